@@ -1,0 +1,156 @@
+Design review
+=============
+
+The architecture was reviewed before design work by readers who had only the
+requirements and the architecture, and a second set of cases was worked
+through later. Each row gives a failing case, its severity, what we changed
+and the test or run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Counted from the ``clk_core`` pin, a 4.0 ns insertion, 5% derate and
+       0.45 ns clock-to-Q leave ``drain_ready`` 0.7 ns late and
+       ``lane_data`` under 0.2 ns.
+     - serious
+     - Top port budgets count from the mean clock arrival at the port
+       registers, AXI budgets from ``axi_aclk`` at its pin. Insertion stays
+       at most 5.1 ns.
+     - sign-off timing at both levels (port budgets, port-register skew),
+       input hold at the fast corner with minimum delays of 0
+   * - R2
+     - Clusters at random positions straddle cores in about 30% of cases:
+       1.05 records per cycle against the tree's 1, 37 of the lanes' 41.4
+       bits per cycle.
+     - serious
+     - None to the tree, since a wider tree still loads the lanes to 90%.
+       The throughput requirement's cluster is one core in one BX, so
+       2 hits per cycle is 0.8 records per cycle.
+     - testbench run ``test=workload`` (sustained rate and lost hits) and
+       the straddling stress run (rate and drops reported)
+   * - R3
+     - ``LANE_EN`` changed from 1111 to 0011 after ``RUN`` falls, with about
+       24 blocks still in flight: blocks are striped over a new lane set
+       without a mark, or left in disabled lanes. A ``WINDOW`` change skips
+       or repeats bins. An AXI reset cleared the configuration in mid-run.
+     - serious
+     - Configuration on ``clk_core`` under ``rst_n``. ``WINDOW`` and
+       ``LANE_EN`` writes only while ``IDLE``, else SLVERR. The AXI reset
+       clears only the interface state.
+     - testbench runs with writes while not idle and an AXI reset in
+       mid-traffic
+   * - R4
+     - A 0 shifted into a partition's reset register clears all eight chains
+       on the next shift edge.
+     - serious
+     - A reset gate holds every reset pin inactive while ``test_mode`` is 1.
+       Lockup latches have their reset tied inactive.
+     - scan shift simulation through every chain, with 0s through the reset
+       registers
+   * - R5
+     - With the divider cleared by both resets, ``axi_aclk`` has no edges
+       during a joint reset, so the AXI domain can be neither reset nor
+       released.
+     - serious
+     - ``rst_n`` alone clears the divider. ``axi_aclk`` stays low during a
+       core reset and starts with a fixed phase after it.
+       ``s_axi_aresetn`` stays asserted for its minimum length after
+       ``rst_n`` is released.
+     - testbench reset runs (each alone, both together at minimum length
+       from a random start), four-state simulation after reset
+   * - R6
+     - A divider balanced like every other top flop puts the ``clk_axi``
+       registers 1.4 ns late, about 5.65 ns with derate, over the 5.1 ns
+       insertion and 0.6 ns skew limits.
+     - serious
+     - The divider is clocked from a tap about 1.4 ns earlier.
+     - insertion and skew from flat timing, ``clk_axi`` sinks included
+   * - R7
+     - Partitions touching the north die edge leave the 1,728 top drain
+       ports wired straight to partition pins without the buffer that the
+       electrical check requires.
+     - serious
+     - Partitions sit 10 um below the north edge, and that strip holds a
+       buffer for each top drain port.
+     - sign-off electrical check at the top, floorplan check in CI
+   * - R8
+     - The drain pin window formula gives -10 to 100 um for pair 0 and 1640
+       to 1750 um for pair 15, outside the block, and the 369 um channel
+       assumed no halo.
+     - minor
+     - Windows clipped to the block. Buffers flush with the outer core
+       edges, 10 um halo on their inner sides, channel 349 um.
+     - floorplan check in CI (pin sides and order, keep-outs)
+   * - R9
+     - Lanes not ready for 2,400 BX while an idle region advances its
+       watermark to 2,500 and another holds a record at 100: the half-range
+       compare reads the watermark as older and a later record overtakes.
+     - minor
+     - The framer raises ``rec_hold`` after 64 cycles without taking a
+       record, and no region opens a bin while it is set. Bins keep their
+       timestamp's upper bits.
+     - merge protocol model with hold and wrap, testbench run with lanes
+       not ready for over 2,048 BX
+   * - R10
+     - A flush with one free bit cannot fit the 2-bit end marker.
+     - minor
+     - That bit is set and the whole next block is padding.
+     - testbench run flushing at every bit position of a block
+   * - S1
+     - Hits held at the drain ports while ``RUN`` is 0 for 3,000 BX are
+       taken after ``RUN`` is set and read modulo 4096 as 1,112 BX in the
+       future. They block bins and are sent 4,096 BX late.
+     - serious
+     - While ``RUN`` is 0 the drain ports take and discard hits.
+       ``drain_ready`` is 0 only during reset.
+     - testbench run with hits offered while ``RUN`` is 0
+   * - S2
+     - Nothing aligns the BX count with the matrix's timestamps: after a
+       core reset alone the block counts from 0 while the matrix goes on, and
+       hits look future or late for good.
+     - serious
+     - The matrix's counter must be cleared with ``rst_n`` and advanced by
+       the same strobe, the first strobe after release taking both from 0
+       to 1. This is an integration rule, stated in the interface note.
+     - testbench reset runs, whose matrix model clears its counter with
+       ``rst_n``
+   * - S3
+     - A core reset asserted on the edge at which the divider rises cuts the
+       ``axi_aclk`` high pulse to about 2 ns.
+     - serious
+     - The divider is cleared synchronously through its D input and has no
+       active reset pin.
+     - structure of ``rop_clock_divider``, pulse-width check in sign-off
+       timing
+   * - S4
+     - ``IDLE`` set while a hit is still in a drain buffer after ``RUN``
+       falls: ``LANE_EN`` = 0 is accepted, the record can never leave and
+       ``LANE_EN`` and ``RUN`` lock up.
+     - serious
+     - Each partition reports ``rec_empty`` from drain buffers to its node.
+       ``IDLE`` needs ``RUN`` = 0 to have reached every partition and the
+       empty status to have come back.
+     - testbench run writing ``LANE_EN`` just after ``RUN`` is cleared
+   * - S5
+     - A lane stall of over 4,096 BX: a hit stored during the stall is read
+       4,096 BX late and mixed with hits of the same 12-bit timestamp.
+     - serious
+     - Partly fixed. A region 1024 BX or more behind drops every hit as
+       overflow. The lag is measured modulo 4096, so a stall past 4,096 BX
+       can still leave an old hit behind. Open.
+     - testbench run with lanes not ready for over 2,048 BX; the stall past
+       4,096 BX is not yet tested
+   * - S6
+     - An AXI access accepted before a core reset waits for a response that
+       the reset has erased, and the bus hangs.
+     - serious
+     - The AXI interface state survives ``rst_n``. An accepted, unanswered
+       access gets SLVERR after the reset and has no effect.
+     - testbench run with a core reset in each cycle of an AXI transfer

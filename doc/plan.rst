@@ -1,0 +1,384 @@
+Grenaa-ROP specification
+========================
+
+Grenaa-ROP is the hit readout periphery of a hybrid pixel readout chip in
+IHP SG13G2. It takes hits from the 128 x 256 pixel matrix over 64 column-pair
+drain ports, files them into timestamp bins, gathers each bin into 2-column x
+8-row cluster records, merges the records of all eight regions in timestamp
+order and sends them as 64-bit blocks over four 1.28 Gb/s serializer lanes.
+Everything runs on ``clk_core`` at 120 MHz, three times the 40 MHz
+bunch-crossing (BX) clock.
+
+The ports, registers, record link and stream format are given in the
+Grenaa-ROP interface note. This document gives the structure, the clocking,
+the floorplan and the budgets that the implementation is held to.
+
+Structure
+---------
+
+The design has two levels. The partition ``rop_partition`` is hardened once
+and placed four times, as ``u_part0`` to ``u_part3`` from west to east,
+identical and unmirrored. The top ``rop_top`` holds the four instances, the
+upper merge levels, the framer, the lane FIFOs, the register block and the
+clock and reset distribution.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - count
+     - function
+   * - drain port
+     - partition
+     - 16
+     - two-entry buffer per column pair, ``drain_ready`` from a register
+   * - region writer
+     - partition
+     - 2
+     - round robin over 8 column pairs, one buffer write per cycle, bin
+       fill counts and tags, drop rules, read pointer and window
+   * - region buffer
+     - partition
+     - 2
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 32 bins x 16 hits, port A
+       writes, port B reads
+   * - clusterer
+     - partition
+     - 2
+     - reads each bin once its window has passed, lookup and insert over
+       ``OPEN_CORES`` open cores in one cycle
+   * - encoder
+     - partition
+     - 2
+     - binary-tree code of the hit map, ToT packing, one record per cycle
+   * - merge node
+     - both
+     - 1 + 3
+     - 2:1 merge in timestamp order
+   * - drop counters
+     - partition
+     - 1
+     - overflow and late drops of both regions
+   * - framer
+     - top
+     - 1
+     - tags, records and end markers packed into 64-bit blocks, striped over
+       the enabled lanes
+   * - lane FIFO
+     - top
+     - 4
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist`` with a two-block prefetch
+       register in front of ``lane_data``
+   * - register block
+     - top
+     - 1
+     - AXI4-Lite slave on ``clk_axi``, register file on ``clk_core``
+   * - BX counter
+     - top
+     - 1
+     - 12-bit count advanced by ``bx_strobe``
+   * - clock and reset
+     - top
+     - 1
+     - divide-by-2 for ``clk_axi`` with a test-mode mux, reset pipelines
+
+There are 12 SRAMs: two region buffers in each partition and four lane FIFOs
+in the top. Every SRAM, clock gate, clock divider, clock mux, reset gate and
+lockup latch sits behind a wrapper module.
+
+Readout
+-------
+
+A region writer takes one hit per cycle from its eight drain ports and
+writes it at ``{ts[4:0], fill_count}`` of its region buffer. The word keeps
+the hit without ``ts[4:0]`` and adds the column pair within the region. The
+writer keeps each bin's fill count and the upper seven bits of the
+timestamp that the bin holds. The drop rules are those of the interface
+note, section Bins and drops.
+
+The clusterer of each region reads bin ``rd_ts`` once the region's BX count
+has reached ``rd_ts + WINDOW``. It reads one hit per cycle from port B into a
+register at the SRAM's output pins, because the read takes 6.6 ns at the
+slow corner (6.9 ns with derate) of the 8.33 ns cycle. Each hit is compared
+with the keys of the open cores and joins one or opens one in the same
+cycle. At the end of a bin the open cores are handed to the encoder as a
+bank, and the next bin is gathered meanwhile.
+
+A bin that holds hits of a later timestamp than ``rd_ts`` (its tag differs)
+is skipped and left as it is, so a clusterer that has fallen behind never
+reads a later bin as its own. While ``rec_hold`` is set no region opens a
+bin. A region that falls 1024 BX or more behind its BX count drops every hit
+as overflow, so that the half-range compare of the 12-bit timestamps stays
+valid for every hit that is stored.
+
+The merge nodes pass records in timestamp order by the watermark rule of the
+interface note, section Record link. Every clusterer closes bin ``t`` in the
+same cycle, because the partitions receive the BX count through pipelines of
+equal depth, so the watermarks advance together by one BX every three
+cycles. Each node has registered outputs and a two-entry skid buffer, so no
+combinational path crosses a node or a partition port.
+
+Throughput
+----------
+
+A cluster in the throughput requirement is the hits of one core in one BX,
+which the clusterer sends as one record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - need
+     - capacity
+   * - hits into one region buffer
+     - 1 per cycle at peak
+     - 1 write per cycle
+   * - records out of the tree
+     - 2 hits per cycle / 2.5 hits = 0.8 per cycle
+     - 1 per cycle
+   * - lane payload
+     - 0.8 x 30 bits + 14 bits / 3 cycles = 29 bits per cycle
+     - 4 x 1.28 Gb/s x 64/66 / 120 MHz = 41.4 bits per cycle
+   * - lane FIFO port
+     - 1 write per 4 cycles + 1 read per 6.2 cycles
+     - 1 access per cycle
+
+The mean record is 12 bits of address and flag, 12.5 bits of map code for
+2.5 hits and 10 bits of ToT, about 30 bits with 5% for tags. Clusters at
+random positions straddle core boundaries in about 30% of cases, giving
+about 1.05 records and 37 bits per cycle. That is over the tree's capacity,
+so the stress run reports its record rate and drops without a claim of no
+loss.
+
+Latency
+-------
+
+Latency counts from the cycle of a bin's last region buffer read to the
+record's arrival at the framer input, for one record and no other traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - read data register
+     - 1
+   * - lookup and insert
+     - 1
+   * - bin close
+     - 1
+   * - encoder
+     - 1
+   * - region output and partition node output (port register)
+     - 2
+   * - top level-1 and level-2 node outputs
+     - 2
+   * - total planned
+     - 8
+
+The bound is 12 cycles, which leaves up to four relay stages for the 3.5 mm
+run from the outer partitions to the top's level-2 node.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``clk_core``
+     - port ``clk_core``, southwest corner
+     - 8.333 ns
+     - func
+   * - ``clk_axi``
+     - divide-by-2 of ``clk_core`` in the top
+     - 16.667 ns
+     - func
+   * - ``clk_axi_out``
+     - ``clk_axi`` forwarded on ``axi_aclk``
+     - 16.667 ns
+     - func
+   * - ``clk_shift``
+     - port ``clk_core`` in scan shift
+     - 40 ns
+     - shift
+
+There are no asynchronous clocks. ``clk_axi`` has a fixed phase to
+``clk_core``, so the register block crosses between them with toggles and no
+synchronizers, timed as ordinary single-cycle paths. The divider is cleared
+synchronously through its D input while the core reset is active, so every
+high phase of ``clk_axi`` lasts a full ``clk_core`` cycle and a reset never
+cuts a pulse short. In test mode a clock mux replaces the divided clock by
+``clk_core``.
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock, with
+5% derates on cells and nets, early and late.
+
+The clock tree is planned as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - limit
+   * - trunk from the southwest corner to each partition clock pin
+     - about 2.5 ns, equal length (about 6.2 mm) by an H-tree
+     - 
+   * - partition tree
+     - about 1.5 ns
+     - 
+   * - insertion at any flop or SRAM
+     - about 4.0 ns, 4.2 ns with derate
+     - 5.1 ns
+   * - skew across both levels
+     - top sinks balanced to the partitions' insertion
+     - 0.6 ns
+   * - ``clk_axi`` registers
+     - divider clocked from a tap about 1.4 ns earlier, so that its
+       clock-to-Q, the mux and its own tree land on the common insertion
+     - same limits
+
+Port budgets
+------------
+
+The top's port budgets count from the mean clock arrival at the registers on
+the port paths, as sign-off counts them, because the chip balances the
+matrix's and the serializers' clocks to ours. The AXI budgets count from
+``axi_aclk`` at its pin, since the AXI master is clocked by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - left for the block after 0.25 ns uncertainty
+   * - ``drain_valid``, ``drain_hit`` in
+     - 4.2 ns
+     - 3.88 ns
+   * - ``drain_ready`` out
+     - 4.2 ns
+     - 3.88 ns
+   * - ``lane_data`` out
+     - 3.3 ns
+     - 4.78 ns
+   * - ``lane_ready`` in
+     - 3.6 ns
+     - 4.48 ns
+   * - ``s_axi_*`` in and out
+     - 7.5 ns against ``axi_aclk``
+     - 8.92 ns
+   * - ``bx_strobe``, ``rst_n`` in
+     - 3.0 ns
+     - 5.08 ns
+
+Every top port path starts or ends at a register next to its pin, so that
+the budget covers one port buffer, the wire to the partition pin and the
+partition's own input or output register.
+
+The partition's port budgets are our own. One constraint set serves all four
+instances and allows for the difference in clock arrival between them. It is
+rebudgeted once, from the first flat timing with extracted parasitics.
+
+Resets
+------
+
+``rst_n`` is the core reset, active low and synchronous to ``clk_core``. The
+top registers it at the west edge and sends it through a fixed pipeline to
+each partition's ``rst_n`` pin, where a local register drives the flops'
+reset pins through a tree timed by recovery and removal. A reset gate holds
+every reset pin inactive while ``test_mode`` is 1, so the reset registers
+shift in the chains without clearing them. The lockup latches have their
+reset tied inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - reason
+   * - ``rst_n``
+     - 16 cycles of ``clk_core``
+     - west register, reset pipeline and local register (5 cycles), then the
+       configuration, BX and ``rec_hold`` pipelines and the divider, with
+       margin
+   * - ``s_axi_aresetn``
+     - 2 cycles of ``axi_aclk``
+     - AXI interface state and its reset register
+
+``s_axi_aresetn`` resets only the AXI interface state. The configuration and
+the counters are kept and the readout goes on. An AXI access that was
+accepted before or during a core reset is answered with SLVERR after it and
+has no effect.
+
+While ``RUN`` is 0 the drain ports still take hits and discard them, so that
+hits queued in the matrix during configuration are never filed under a later
+crossing. ``drain_ready`` is 0 only during reset. ``IDLE`` is set only after
+``RUN`` = 0 has reached every partition and every partition's empty status
+has come back, so a hit taken just before ``RUN`` fell is always counted.
+
+Partition floorplan
+-------------------
+
+The partition is 1740 um wide: 32 columns of 55 um less a 20 um channel,
+which is 3625 sites of 0.48 um. Its height comes from 53% utilization of
+standard cells and macros over the core.
+
+* The region buffers (685.49 x 219.77 um) sit in the southwest and southeast
+  corners, flush with the west, east and south core edges, flipped (MX) so
+  that their pin edges face north toward the logic. A 10 um halo on their
+  inner sides leaves a channel of 349 um between them. Region 0 (column
+  pairs 0 to 7) is in the west half and region 1 in the east half.
+* Drain pins are on the north edge in column order. Column pair ``p`` has its
+  27 pins inside x = 110p - 10 to 110p + 100 um, clipped to the block.
+* The drain registers lie along the north edge. The writers and clusterers
+  lie between them and their buffer's pin edge, with the read data
+  registers at the DOUT pins.
+* The merge node, the counters and the port registers sit in the channel
+  between the buffers. All other ports are on the south edge in that
+  channel, with ``clk_core`` at its centre.
+* Signals use Metal1 to Metal5. The grid is Metal1 rails with Metal5 and
+  TopMetal1 straps and a Metal5 macro grid across the buffers' Metal4 supply
+  pins. Supply pins are on TopMetal1.
+
+Top floorplan
+-------------
+
+The die is 7040 um wide. The partitions are placed at x = 10 + 1760i um,
+10 um below the die's north edge, and the top band lies south of them. The
+10 um strip along the north edge holds a buffer for each of the top's drain
+ports.
+
+* ``clk_core`` enters at the southwest corner. A trunk runs along the band
+  to its centre and branches as an H-tree to each partition's clock pin, so
+  the four instances see trunks of equal length.
+* The register block, the reset and BX input registers, the clock divider
+  and the scan ports are at the west end. ``s_axi_*``, ``axi_aclk``,
+  ``bx_strobe``, ``rst_n``, ``scan_*`` and ``test_mode`` are on the west
+  edge.
+* The level-1 merge nodes sit below the boundaries between ``u_part0`` and
+  ``u_part1`` and between ``u_part2`` and ``u_part3``. The level-2 node and
+  the framer sit at the centre, with the four lane FIFOs beside them along
+  the south edge and the ``lane_*`` pins in front of them.
+* Signals use Metal1 to Metal5. TopMetal2 straps join the partitions'
+  TopMetal1 supply pins and carry the supply along the band.
+
+Static IR drop
+--------------
+
+The limit is 3% per rail for the chip. The drops of the two levels add, so we
+give each level half: 1.5% in the partition and 1.5% in the top.
+
+Scan
+----
+
+Full scan with eight chains per partition. Each top chain runs through the
+top's own segment and then through the same chain of ``u_part0`` to
+``u_part3``. Every partition chain ends in a lockup latch
+(``sg13g2_dllrq_1``), because the instances' clock arrivals differ. Clock
+gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
+``scan_en``.
