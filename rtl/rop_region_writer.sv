@@ -1,0 +1,227 @@
+// Region writer that files the hits of eight column pairs into the timestamp bins of one region buffer.
+module rop_region_writer
+  import rop_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  input  logic [TS_W-1:0]               bx_now,
+  input  logic [WINDOW_W-1:0]           window,
+  input  logic                          hold,
+
+  input  logic [REGION_PAIRS-1:0]       in_valid,
+  input  logic [REGION_PAIRS*HIT_W-1:0] in_hit,
+  output logic [REGION_PAIRS-1:0]       in_take,
+
+  output logic                          write_en,
+  output logic [8:0]                    write_addr,
+  output logic [31:0]                   write_data,
+
+  output logic                          open_valid,
+  output logic [TS_W-1:0]               open_ts,
+  output logic [4:0]                    open_count,
+  input  logic                          open_ready,
+  input  logic [BINS-1:0]               busy_bins,
+
+  output logic                          drop_overflow,
+  output logic                          drop_late,
+  output logic                          empty
+);
+
+  localparam int TAG_W = TS_W - 5;
+
+  // ROUND ROBIN
+  logic [2:0]       last_pair;
+  logic [2:0]       grant_pair;
+  logic             grant_any;
+  logic [HIT_W-1:0] grant_hit;
+
+  always_comb begin
+    grant_any = 1'b0;
+    grant_pair = '0;
+    for (int step = 1; step <= REGION_PAIRS; step++) begin
+      if (!grant_any && in_valid[3'(int'(last_pair) + step)]) begin
+        grant_any = 1'b1;
+        grant_pair = 3'(int'(last_pair) + step);
+      end
+    end
+  end
+
+  always_comb begin
+    in_take = '0;
+    in_take[grant_pair] = grant_any;
+  end
+
+  always_comb begin
+    grant_hit = '0;
+    for (int pair = 0; pair < REGION_PAIRS; pair++) begin
+      grant_hit = grant_hit | (in_hit[pair*HIT_W +: HIT_W] & {HIT_W{in_take[pair]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_pair <= '0;
+    end else if (grant_any) begin
+      last_pair <= grant_pair;
+    end
+  end
+
+  // TAKEN HIT
+  logic             taken_valid;
+  logic [HIT_W-1:0] taken_hit;
+  logic [2:0]       taken_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= grant_any;
+    end
+  end
+
+  // Loaded every cycle, qualified by taken_valid
+  always_ff @(posedge clk) begin
+    taken_hit <= grant_hit;
+    taken_pair <= grant_pair;
+  end
+
+  // BIN STATE
+  logic [4:0]       bin_count [BINS];
+  logic [TAG_W-1:0] bin_tag [BINS];
+  logic [TS_W-1:0]  read_ts;
+
+  // WINDOW AND LAG
+  logic [TS_W-1:0] lag;
+  logic            behind;
+  logic            open_fire;
+  logic [4:0]      read_bin;
+  logic            read_tag_match;
+  logic            read_filled;
+
+  assign lag = bx_now - read_ts;
+  assign behind = |lag[TS_W-1:10];
+  assign read_bin = read_ts[4:0];
+  assign read_tag_match = bin_tag[read_bin] == read_ts[TS_W-1:5];
+
+  assign open_valid = (lag >= TS_W'(window)) && !hold;
+  assign open_ts = read_ts;
+  assign read_filled = (bin_count[read_bin] != '0) && read_tag_match;
+  assign open_count = read_filled ? bin_count[read_bin] : 5'd0;
+  assign open_fire = open_valid && open_ready;
+
+  // HIT CLASSIFICATION
+  logic [TS_W-1:0]  hit_ts;
+  logic [4:0]       hit_bin;
+  logic [TAG_W-1:0] hit_tag;
+  logic [4:0]       hit_count;
+  logic [TS_W-1:0]  age;
+  logic             older;
+  logic             late;
+  logic             clash;
+  logic             overflow;
+  logic             store;
+
+  assign hit_ts = taken_hit[TS_W-1:0];
+  assign hit_bin = hit_ts[4:0];
+  assign hit_tag = hit_ts[TS_W-1:5];
+  assign hit_count = bin_count[hit_bin];
+
+  assign age = read_ts - hit_ts;
+  assign older = (age != '0) && !age[TS_W-1];
+
+  // A hit for the bin that opens in this cycle would miss the count handed over, so it is late
+  assign late = older || (open_fire && (hit_ts == read_ts));
+
+  assign clash = ((hit_count != '0) && (bin_tag[hit_bin] != hit_tag)) || busy_bins[hit_bin];
+  assign overflow = !late && (behind || clash || hit_count[4]);
+  assign store = taken_valid && !late && !overflow;
+
+  // BIN UPDATE
+  logic [BINS-1:0] bin_store;
+  logic [BINS-1:0] bin_clear;
+  logic [4:0]      next_count;
+
+  assign next_count = hit_count + 5'd1;
+
+  // Every bin register is written only when the bin takes a hit or is opened
+  for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+    logic bin_clock;
+
+    assign bin_store[bin] = store && (hit_bin == 5'(bin));
+    assign bin_clear[bin] = open_fire && read_filled && (read_bin == 5'(bin));
+
+    rop_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bin_store[bin] || bin_clear[bin]),
+      .test_enable (scan_en),
+      .gclk        (bin_clock)
+    );
+
+    logic [4:0]       count;
+    logic [TAG_W-1:0] tag;
+
+    always_ff @(posedge bin_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= next_count & {5{bin_store[bin]}};
+      end
+    end
+
+    // The tag matters only while the count is not zero
+    always_ff @(posedge bin_clock) begin
+      tag <= hit_tag;
+    end
+
+    assign bin_count[bin] = count;
+    assign bin_tag[bin] = tag;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ts <= '0;
+    end else if (open_fire) begin
+      read_ts <= read_ts + TS_W'(1);
+    end
+  end
+
+  // BUFFER WRITE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_en <= 1'b0;
+    end else begin
+      write_en <= store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= {hit_bin, hit_count[3:0]};
+    write_data <= {9'd0, taken_pair, taken_hit[HIT_W-1:5]};
+  end
+
+  // DROPS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_late <= 1'b0;
+      drop_overflow <= 1'b0;
+    end else begin
+      drop_late <= taken_valid && late;
+      drop_overflow <= taken_valid && overflow;
+    end
+  end
+
+  // EMPTY
+  logic bins_used;
+
+  always_comb begin
+    bins_used = 1'b0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      bins_used = bins_used | (bin_count[bin] != '0);
+    end
+  end
+
+  assign empty = !taken_valid && !bins_used;
+
+endmodule
