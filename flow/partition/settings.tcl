@@ -1,0 +1,34 @@
+# OUTLINE
+set design rop_partition
+set site_width 0.48
+set row_height 3.78
+set core_sites 3625
+set target_utilization 0.53
+set growth_after_scan 1.17
+
+# REGION BUFFERS
+set buffer_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set buffer_orientation MX
+set buffer_halo 10.0
+
+# PINS
+set drain_pin_layer Metal4
+set drain_window_start -10.0
+set drain_window_end 100.0
+set drain_pair_pitch 110.0
+set drain_pairs 16
+set south_pin_layers {Metal2 Metal4}
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set supply_pin_layer TopMetal1
+
+# SCAN
+set scan_chains 8
+set scan_lockup_master sg13g2_dllrq_1
+set scan_sync_pattern "*sync*"
+
+# PLACEMENT
+set place_density 0.62
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,0 +1,23 @@
+set block [ord::get_db_block]
+
+# REGION BUFFER IN R0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    break
+  }
+}
+
+# DRAIN PIN ON THE SOUTH EDGE
+set pin [lindex [[$block findBTerm "drain_valid\[3\]"] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set height [expr {[$box yMax] - [$box yMin]}]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [ord::microns_to_dbu 900] 0 [expr {[ord::microns_to_dbu 900] + $width}] $height
+
+# CHAIN 5 CUT AHEAD OF ITS LATCH
+set latch [[[[$block findBTerm "scan_out\[5\]"] getNet] getFirstOutput] getInst]
+[$latch findITerm D] disconnect
