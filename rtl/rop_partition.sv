@@ -60,7 +60,6 @@ module rop_partition
   );
 
   // INPUT REGISTERS
-  logic                bx_strobe_q;
   logic [TS_W-1:0]     bx_now;
   logic                run;
   logic [WINDOW_W-1:0] window;
@@ -69,14 +68,12 @@ module rop_partition
 
   always_ff @(posedge clk_core or negedge local_rst_n) begin
     if (!local_rst_n) begin
-      bx_strobe_q <= 1'b0;
       bx_now <= '0;
       run <= 1'b0;
       window <= WINDOW_W'(16);
       mask <= '0;
       hold <= 1'b0;
     end else begin
-      bx_strobe_q <= bx_strobe;
       bx_now <= bx_bcid;
       run <= cfg_run;
       window <= cfg_window;
@@ -84,6 +81,11 @@ module rop_partition
       hold <= rec_hold;
     end
   end
+
+  // The writers follow bx_now alone, so the strobe is not used here.
+  logic unused_bx_strobe;
+
+  assign unused_bx_strobe = bx_strobe;
 
   // DRAIN PORTS
   logic [PAIRS-1:0]       accept;
@@ -136,6 +138,7 @@ module rop_partition
     logic [TS_W-1:0]       open_ts;
     logic [4:0]            open_count;
     logic                  open_ready;
+    logic [BINS-1:0]       busy_bins;
     logic                  core_valid;
     logic                  core_ready;
     logic [TS_W-1:0]       core_ts;
@@ -147,6 +150,7 @@ module rop_partition
     rop_region_writer u_writer (
       .clk           (clk_core),
       .rst_n         (local_rst_n),
+      .scan_en       (scan_en),
       .bx_now        (bx_now),
       .window        (window),
       .hold          (hold),
@@ -160,6 +164,7 @@ module rop_partition
       .open_ts       (open_ts),
       .open_count    (open_count),
       .open_ready    (open_ready),
+      .busy_bins     (busy_bins),
       .drop_overflow (drop_overflow[region]),
       .drop_late     (drop_late[region]),
       .empty         (writer_empty[region])
@@ -178,10 +183,12 @@ module rop_partition
     rop_clusterer u_clusterer (
       .clk        (clk_core),
       .rst_n      (local_rst_n),
+      .scan_en    (scan_en),
       .open_valid (open_valid),
       .open_ts    (open_ts),
       .open_count (open_count),
       .open_ready (open_ready),
+      .busy_bins  (busy_bins),
       .read_en    (read_en),
       .read_addr  (read_addr),
       .read_data  (read_data),
@@ -196,25 +203,26 @@ module rop_partition
     );
 
     rop_encoder u_encoder (
-      .clk         (clk_core),
-      .rst_n       (local_rst_n),
-      .core_valid  (core_valid),
-      .core_ts     (core_ts),
-      .core_key    (core_key),
-      .core_map    (core_map),
-      .core_tot    (core_tot),
-      .core_ready  (core_ready),
-      .done_ts     (done_ts),
-      .rec_valid   (region_valid[region]),
-      .rec_ready   (region_ready[region]),
-      .rec_ts      (region_ts[region]),
-      .rec_addr    (region_addr[region]),
-      .rec_map     (region_map[region]),
-      .rec_map_len (region_map_len[region]),
-      .rec_tot     (region_tot[region]),
-      .rec_hits    (region_hits[region]),
-      .rec_done_ts (region_done_ts[region]),
-      .empty       (encoder_empty[region])
+      .clk          (clk_core),
+      .rst_n        (local_rst_n),
+      .scan_en      (scan_en),
+      .core_valid   (core_valid),
+      .core_ts      (core_ts),
+      .core_key     (core_key),
+      .core_map     (core_map),
+      .core_tot     (core_tot),
+      .core_ready   (core_ready),
+      .core_done_ts (done_ts),
+      .rec_valid    (region_valid[region]),
+      .rec_ready    (region_ready[region]),
+      .rec_ts       (region_ts[region]),
+      .rec_addr     (region_addr[region]),
+      .rec_map      (region_map[region]),
+      .rec_map_len  (region_map_len[region]),
+      .rec_tot      (region_tot[region]),
+      .rec_hits     (region_hits[region]),
+      .rec_done_ts  (region_done_ts[region]),
+      .empty        (encoder_empty[region])
     );
   end
 
