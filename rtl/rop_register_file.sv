@@ -1,0 +1,231 @@
+// Register file of the core side, executing one AXI access per request toggle.
+module rop_register_file
+  import rop_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // REQUEST FROM THE AXI SIDE
+  input  logic                 request_toggle,
+  input  logic                 request_write,
+  input  logic [7:0]           request_address,
+  input  logic [31:0]          request_data,
+  output logic                 acknowledge_toggle,
+  output logic                 core_alive,
+  output logic [1:0]           result_response,
+  output logic [31:0]          result_data,
+
+  // CONFIGURATION
+  output logic                 run,
+  output logic [WINDOW_W-1:0]  window,
+  output logic [3:0]           lane_enable,
+  output logic [63:0]          mask,
+
+  // STATUS AND COUNTS AFTER THE RETURN PIPELINES
+  input  logic                 all_empty,
+  input  logic [8*CNT_W-1:0]   overflow_count,
+  input  logic [8*CNT_W-1:0]   late_count
+);
+
+  localparam logic [7:0] ADDRESS_CTRL = 8'h00;
+  localparam logic [7:0] ADDRESS_WINDOW = 8'h04;
+  localparam logic [7:0] ADDRESS_LANE_EN = 8'h08;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h0C;
+  localparam logic [7:0] ADDRESS_MASK0 = 8'h10;
+  localparam logic [7:0] ADDRESS_MASK1 = 8'h14;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  localparam logic [WINDOW_W-1:0] WINDOW_MIN = 5'd2;
+  localparam logic [WINDOW_W-1:0] WINDOW_MAX = 5'd24;
+
+  // IDLE
+  // RUN = 0 takes 3 cycles to the partitions' input registers, and their empty
+  // flags 3 cycles back. The count allows 9 more for the partitions' own stages
+  // and for empty flags of the tree that lag one another.
+  localparam logic [3:0] SETTLE = 4'd15;
+
+  logic [3:0] idle_count;
+  logic       idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= SETTLE;
+    end else if (run | ~all_empty) begin
+      idle_count <= '0;
+    end else if (idle_count != SETTLE) begin
+      idle_count <= idle_count + 1'b1;
+    end
+  end
+
+  assign idle = idle_count == SETTLE;
+
+  // DECODE
+  logic       execute;
+  logic       count_address;
+  logic [2:0] region;
+  logic       late_select;
+  logic       window_legal;
+
+  assign execute = core_alive & (request_toggle != acknowledge_toggle);
+
+  assign count_address = (request_address[7:6] == 2'b01) & (request_address[1:0] == 2'b00);
+
+  assign region = request_address[5:3];
+
+  assign late_select = request_address[2];
+
+  assign window_legal = (request_data[WINDOW_W-1:0] >= WINDOW_MIN) & (request_data[WINDOW_W-1:0] <= WINDOW_MAX);
+
+  // ACCESS
+  // LANE_EN = 0 while RUN is 1 falls under the IDLE rule.
+  logic [1:0]  response;
+  logic [31:0] read_value;
+  logic        write_run;
+  logic        write_window;
+  logic        write_lane_enable;
+  logic        write_mask0;
+  logic        write_mask1;
+
+  always_comb begin
+    response = OKAY;
+    read_value = '0;
+    write_run = 1'b0;
+    write_window = 1'b0;
+    write_lane_enable = 1'b0;
+    write_mask0 = 1'b0;
+    write_mask1 = 1'b0;
+
+    case (request_address)
+      ADDRESS_CTRL: begin
+        read_value[0] = run;
+        if (request_write) begin
+          if (request_data[0] & (lane_enable == '0)) begin
+            response = SLVERR;
+          end else begin
+            write_run = 1'b1;
+          end
+        end
+      end
+
+      ADDRESS_WINDOW: begin
+        read_value[WINDOW_W-1:0] = window;
+        if (request_write) begin
+          if (!idle || !window_legal) begin
+            response = SLVERR;
+          end else begin
+            write_window = 1'b1;
+          end
+        end
+      end
+
+      ADDRESS_LANE_EN: begin
+        read_value[3:0] = lane_enable;
+        if (request_write) begin
+          if (!idle) begin
+            response = SLVERR;
+          end else begin
+            write_lane_enable = 1'b1;
+          end
+        end
+      end
+
+      ADDRESS_STATUS: begin
+        read_value[0] = idle;
+        if (request_write) begin
+          response = SLVERR;
+        end
+      end
+
+      ADDRESS_MASK0: begin
+        read_value = mask[31:0];
+        write_mask0 = request_write;
+      end
+
+      ADDRESS_MASK1: begin
+        read_value = mask[63:32];
+        write_mask1 = request_write;
+      end
+
+      default: begin
+        if (count_address) begin
+          if (late_select) begin
+            read_value[CNT_W-1:0] = late_count[CNT_W*region +: CNT_W];
+          end else begin
+            read_value[CNT_W-1:0] = overflow_count[CNT_W*region +: CNT_W];
+          end
+          if (request_write) begin
+            response = SLVERR;
+          end
+        end else begin
+          response = DECERR;
+        end
+      end
+    endcase
+  end
+
+  // CORE ALIVE
+  // The AXI clock restarts with a rising edge at the first edge after the reset,
+  // and core_alive rises one edge later. So every signal that the AXI side
+  // samples changes between its edges, and core_alive is still 0 at its first
+  // edge, where the AXI side realigns its request toggle.
+  logic core_started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_started <= 1'b0;
+      core_alive <= 1'b0;
+    end else begin
+      core_started <= 1'b1;
+      core_alive <= core_started;
+    end
+  end
+
+  // RESULT AND ACKNOWLEDGE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge_toggle <= 1'b0;
+      result_response <= OKAY;
+      result_data <= '0;
+    end else begin
+      if (execute) begin
+        acknowledge_toggle <= request_toggle;
+        result_response <= response;
+        result_data <= read_value;
+      end
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      window <= WINDOW_W'(16);
+      lane_enable <= 4'hF;
+      mask <= '0;
+    end else if (execute) begin
+      if (write_run) begin
+        run <= request_data[0];
+      end
+
+      if (write_window) begin
+        window <= request_data[WINDOW_W-1:0];
+      end
+
+      if (write_lane_enable) begin
+        lane_enable <= request_data[3:0];
+      end
+
+      if (write_mask0) begin
+        mask[31:0] <= request_data;
+      end
+
+      if (write_mask1) begin
+        mask[63:32] <= request_data;
+      end
+    end
+  end
+
+endmodule
