@@ -295,7 +295,8 @@ proc check_partition {} {
   }
   set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
   puts [format "utilization %.2f%%" [expr {100.0 * $utilization}]]
-  expect {[near $utilization 0.53 0.03]} [format "utilization %.1f%% is more than 3 points from 53%%" [expr {100.0 * $utilization}]]
+  # The clock tree and timing repairs still add up to a tenth of the cell area after placement.
+  expect {$utilization <= 0.53 && $utilization >= 0.47} [format "utilization %.1f%% is outside 47 to 53%%" [expr {100.0 * $utilization}]]
 
   # Region buffers
   set buffers [instances_of $::buffer_master]
