@@ -35,7 +35,6 @@ module rop_framer
   localparam int ITEM_W = TAG_W + RECORD_W;
   localparam int PACK_W = BLOCK_W + ITEM_W;
   localparam int LEN_W = 7;
-  localparam int QUEUE_DEPTH = 8;
   localparam int IDLE_CYCLES = 16;
   localparam int HOLD_CYCLES = 64;
 
@@ -52,34 +51,66 @@ module rop_framer
     return result;
   endfunction
 
-  // INPUT REGISTER
+  // INPUT SKID
+  // fr_ready is 1 while the skid register is empty. A record taken while the
+  // item register can't take it waits there.
   logic                  accept;
-  logic                  in_valid;
-  logic [TS_W-1:0]       in_ts;       // no reset on the record fields,
-  logic [ADDR_W-1:0]     in_addr;     // qualified by in_valid
-  logic [MAP_W-1:0]      in_map;
-  logic [MAP_LEN_W-1:0]  in_map_len;
-  logic [REC_TOT_W-1:0]  in_tot;
-  logic [REC_HITS_W-1:0] in_hits;
+  logic                  skid_valid;
+  logic                  skid_valid_next;
+  logic [TS_W-1:0]       skid_ts;       // no reset on the record fields,
+  logic [ADDR_W-1:0]     skid_addr;     // qualified by skid_valid
+  logic [MAP_W-1:0]      skid_map;
+  logic [MAP_LEN_W-1:0]  skid_map_len;
+  logic [REC_TOT_W-1:0]  skid_tot;
+  logic [REC_HITS_W-1:0] skid_hits;
+  logic                  source_valid;
+  logic [TS_W-1:0]       source_ts;
+  logic [ADDR_W-1:0]     source_addr;
+  logic [MAP_W-1:0]      source_map;
+  logic [MAP_LEN_W-1:0]  source_map_len;
+  logic [REC_TOT_W-1:0]  source_tot;
+  logic [REC_HITS_W-1:0] source_hits;
+  logic                  item_free;
+  logic                  item_load;
 
   assign accept = fr_valid & fr_ready;
 
+  assign source_valid = skid_valid | accept;
+
+  assign source_ts = skid_valid ? skid_ts : fr_ts;
+
+  assign source_addr = skid_valid ? skid_addr : fr_addr;
+
+  assign source_map = skid_valid ? skid_map : fr_map;
+
+  assign source_map_len = skid_valid ? skid_map_len : fr_map_len;
+
+  assign source_tot = skid_valid ? skid_tot : fr_tot;
+
+  assign source_hits = skid_valid ? skid_hits : fr_hits;
+
+  assign item_load = source_valid & item_free;
+
+  assign skid_valid_next = source_valid & ~item_free;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      fr_ready <= 1'b0;
     end else begin
-      in_valid <= accept;
+      skid_valid <= skid_valid_next;
+      fr_ready <= ~skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_ts <= fr_ts;
-      in_addr <= fr_addr;
-      in_map <= fr_map;
-      in_map_len <= fr_map_len;
-      in_tot <= fr_tot;
-      in_hits <= fr_hits;
+    if (accept & ~item_free) begin
+      skid_ts <= fr_ts;
+      skid_addr <= fr_addr;
+      skid_map <= fr_map;
+      skid_map_len <= fr_map_len;
+      skid_tot <= fr_tot;
+      skid_hits <= fr_hits;
     end
   end
 
@@ -94,68 +125,97 @@ module rop_framer
   logic [RECORD_W-1:0]           record_bits;
   logic [ITEM_W-1:0]             record_item;
   logic [LEN_W-1:0]              record_len;
-  logic                          flush_now;
 
-  assign tag_needed = ~ts_seen | (in_ts != last_ts);
+  assign tag_needed = ~ts_seen | (source_ts != last_ts);
 
-  assign code_and_tot = {in_map, {REC_TOT_W{1'b0}}} | ({in_tot, {MAP_W{1'b0}}} >> in_map_len);
+  assign code_and_tot = {source_map, {REC_TOT_W{1'b0}}} | ({source_tot, {MAP_W{1'b0}}} >> source_map_len);
 
-  assign record_bits = {1'b0, in_addr, code_and_tot};
+  assign record_bits = {1'b0, source_addr, code_and_tot};
 
-  assign record_item = tag_needed ? {2'b10, in_ts, record_bits} : {record_bits, {TAG_W{1'b0}}};
+  assign record_item = tag_needed ? {2'b10, source_ts, record_bits} : {record_bits, {TAG_W{1'b0}}};
 
-  assign record_len = LEN_W'(1 + ADDR_W) + LEN_W'(in_map_len) + {in_hits, 2'b00} + (tag_needed ? LEN_W'(TAG_W) : LEN_W'(0));
+  assign record_len = LEN_W'(1 + ADDR_W) + LEN_W'(source_map_len) + {source_hits, 2'b00} + (tag_needed ? LEN_W'(TAG_W) : LEN_W'(0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_seen <= 1'b0;
       last_ts <= '0;
-    end else if (in_valid) begin
+    end else if (item_load) begin
       ts_seen <= 1'b1;
-      last_ts <= in_ts;
+      last_ts <= source_ts;
     end
   end
 
+  // PACKER STATE AND LANE POINTER
+  logic [5:0]         fill;
+  logic [BLOCK_W-1:0] acc;
+  logic [3:0]         lane_en_seen;
+  logic [1:0]         lane_current;
+
   // ITEM REGISTER
-  // A flush enters here as the end marker. Its length is set by the fill
-  // when it is packed.
+  // A flush enters as the end marker, its length set by the fill when it is
+  // packed. An item that closes two blocks while only the first lane is free
+  // writes the first block and keeps its remainder here.
   logic              item_valid;
   logic              item_flush;
   logic [ITEM_W-1:0] item_bits;  // no reset, qualified by item_valid
   logic [LEN_W-1:0]  item_len;
+  logic              flush_load;
+  logic              pack_done;
+  logic              pack_partial;
+  logic [7:0]        pack_total;
+  logic [PACK_W-1:0] pack_bits;
+
+  assign item_free = ~item_valid | pack_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
       item_flush <= 1'b0;
-    end else begin
-      item_valid <= in_valid | flush_now;
-      item_flush <= flush_now;
+    end else if (item_load) begin
+      item_valid <= 1'b1;
+      item_flush <= 1'b0;
+    end else if (flush_load) begin
+      item_valid <= 1'b1;
+      item_flush <= 1'b1;
+    end else if (pack_partial) begin
+      item_flush <= 1'b0;
+    end else if (pack_done) begin
+      item_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (item_load) begin
       item_bits <= record_item;
       item_len <= record_len;
-    end else if (flush_now) begin
+    end else if (flush_load) begin
       item_bits <= {2'b11, {(ITEM_W - 2){1'b0}}};
+    end else if (pack_partial) begin
+      item_bits <= pack_bits[ITEM_W-1:0];
+      item_len <= {1'b1, pack_total[5:0]};
     end
   end
 
   // PACKER
   // acc holds the open block, fill bits from bit 63 down, zeros below. An item
-  // of up to 120 bits closes at most two blocks.
-  logic [5:0]         fill;
-  logic [BLOCK_W-1:0] acc;
+  // of up to 120 bits closes at most two blocks, which go to the current lane
+  // and the enabled lane after it.
   logic [LEN_W-1:0]   flush_len;
   logic [LEN_W-1:0]   pack_len;
-  logic [7:0]         pack_total;
   logic [1:0]         pack_blocks;
-  logic [PACK_W-1:0]  pack_bits;
   logic [BLOCK_W-1:0] pack_first;
   logic [BLOCK_W-1:0] pack_second;
   logic [BLOCK_W-1:0] pack_rest;
+  logic               lane_en_stable;
+  logic [1:0]         lane_second;
+  logic [1:0]         lane_third;
+  logic [1:0]         lane_lowest;
+  logic [3:0]         lane_free;
+  logic               first_free;
+  logic               second_free;
+  logic               write_first;
+  logic               write_second;
 
   // With one free bit the marker's second 1 opens the next block, which the
   // decoder skips whole, so 65 bits close both blocks.
@@ -169,15 +229,7 @@ module rop_framer
     end
   end
 
-  always_comb begin
-    if (!item_valid) begin
-      pack_len = 7'd0;
-    end else if (item_flush) begin
-      pack_len = flush_len;
-    end else begin
-      pack_len = item_len;
-    end
-  end
+  assign pack_len = item_flush ? flush_len : item_len;
 
   assign pack_total = {2'b00, fill} + {1'b0, pack_len};
 
@@ -191,11 +243,48 @@ module rop_framer
 
   assign pack_rest = {pack_bits[PACK_W-2*BLOCK_W-1:0], {(3*BLOCK_W-PACK_W){1'b0}}};
 
+  assign lane_en_stable = (lane_en == lane_en_seen);
+
+  assign lane_second = following_lane(lane_current, lane_en);
+
+  assign lane_third = following_lane(lane_second, lane_en);
+
+  assign lane_lowest = following_lane(2'd3, lane_en);
+
+  assign lane_free = {4{lane_en_stable}} & lane_en & (~lane_write_valid | lane_write_ready);
+
+  assign first_free = lane_free[lane_current];
+
+  assign second_free = lane_free[lane_second] & (lane_second != lane_current);
+
+  always_comb begin
+    pack_done = 1'b0;
+    pack_partial = 1'b0;
+
+    if (item_valid) begin
+      case (pack_blocks)
+        2'd0: pack_done = 1'b1;
+        2'd1: pack_done = first_free;
+        default: begin
+          pack_done = first_free & second_free;
+          pack_partial = first_free & ~second_free;
+        end
+      endcase
+    end
+  end
+
+  assign write_first = item_valid & (pack_blocks != 2'd0) & first_free;
+
+  assign write_second = pack_done & pack_blocks[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= 6'd0;
       acc <= '0;
-    end else if (item_valid) begin
+    end else if (pack_partial) begin
+      fill <= 6'd0;
+      acc <= '0;
+    end else if (pack_done) begin
       fill <= pack_total[5:0];
 
       if (item_flush) begin
@@ -210,82 +299,17 @@ module rop_framer
     end
   end
 
-  // BLOCK QUEUE
-  logic [BLOCK_W-1:0] queue_data [QUEUE_DEPTH];  // no reset, qualified by queue_count
-  logic [2:0]         queue_head;
-  logic [2:0]         queue_tail;
-  logic [3:0]         queue_count;
-  logic [3:0]         queue_count_next;
-  logic [1:0]         pop_count;
-  logic [BLOCK_W-1:0] queue_first;
-  logic [BLOCK_W-1:0] queue_second;
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if ((pack_blocks != 2'd0) && (queue_tail == 3'(entry))) begin
-        queue_data[entry] <= pack_first;
-      end else if (pack_blocks[1] && (3'(queue_tail + 3'd1) == 3'(entry))) begin
-        queue_data[entry] <= pack_second;
-      end
-    end
-  end
-
-  assign queue_first = queue_data[queue_head];
-
-  assign queue_second = queue_data[3'(queue_head + 3'd1)];
-
-  assign queue_count_next = queue_count + 4'(pack_blocks) - 4'(pop_count);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_head <= 3'd0;
-      queue_tail <= 3'd0;
-      queue_count <= 4'd0;
-    end else begin
-      queue_head <= queue_head + 3'(pop_count);
-      queue_tail <= queue_tail + 3'(pack_blocks);
-      queue_count <= queue_count_next;
-    end
-  end
-
-  // LANE DISPATCH
-  // Up to two blocks a cycle, to the current lane and the enabled lane after
-  // it. Blocks keep the round-robin order, so a lane that is not free stops
-  // both. After a reset or a change of lane_en the next block goes to the
-  // lowest enabled lane.
-  logic [3:0]         lane_en_seen;
-  logic               lane_en_stable;
-  logic [1:0]         lane_current;
-  logic [1:0]         lane_second;
-  logic [1:0]         lane_third;
-  logic [1:0]         lane_lowest;
-  logic [3:0]         lane_free;
-  logic               dispatch_first;
-  logic               dispatch_second;
+  // LANE REGISTERS
+  // After a reset or a change of lane_en the next block goes to the lowest
+  // enabled lane.
   logic [3:0]         load_first;
   logic [3:0]         load_second;
   logic [BLOCK_W-1:0] lane_block [4];  // no reset, qualified by lane_write_valid
 
-  assign lane_en_stable = (lane_en == lane_en_seen);
-
-  assign lane_second = following_lane(lane_current, lane_en);
-
-  assign lane_third = following_lane(lane_second, lane_en);
-
-  assign lane_lowest = following_lane(2'd3, lane_en);
-
-  assign lane_free = ~lane_write_valid | lane_write_ready;
-
-  assign dispatch_first = lane_en_stable & (queue_count != 4'd0) & lane_en[lane_current] & lane_free[lane_current];
-
-  assign dispatch_second = dispatch_first & (queue_count >= 4'd2) & (lane_second != lane_current) & lane_free[lane_second];
-
-  assign pop_count = 2'(dispatch_first) + 2'(dispatch_second);
-
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      load_first[lane] = dispatch_first & (lane_current == 2'(lane));
-      load_second[lane] = dispatch_second & (lane_second == 2'(lane));
+      load_first[lane] = write_first & (lane_current == 2'(lane));
+      load_second[lane] = write_second & (lane_second == 2'(lane));
     end
   end
 
@@ -299,9 +323,9 @@ module rop_framer
 
       if (!lane_en_stable) begin
         lane_current <= lane_lowest;
-      end else if (dispatch_second) begin
+      end else if (write_second) begin
         lane_current <= lane_third;
-      end else if (dispatch_first) begin
+      end else if (write_first) begin
         lane_current <= lane_second;
       end
 
@@ -312,9 +336,9 @@ module rop_framer
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (load_first[lane]) begin
-        lane_block[lane] <= queue_first;
+        lane_block[lane] <= pack_first;
       end else if (load_second[lane]) begin
-        lane_block[lane] <= queue_second;
+        lane_block[lane] <= pack_second;
       end
     end
   end
@@ -325,32 +349,13 @@ module rop_framer
     end
   end
 
-  // INPUT READY
-  // Each item in the pipeline closes at most two blocks. Ready is given only
-  // when the queue has room for the items ahead and one more, counting no
-  // dispatch.
-  logic [1:0] items_ahead_next;
-  logic [4:0] room_needed;
-
-  assign items_ahead_next = 2'(accept) + 2'(in_valid | flush_now);
-
-  assign room_needed = 5'(queue_count_next) + {2'b00, items_ahead_next, 1'b0} + 5'd2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fr_ready <= 1'b0;
-    end else begin
-      fr_ready <= (room_needed <= 5'(QUEUE_DEPTH));
-    end
-  end
-
   // FLUSH AFTER IDLE
-  // Counts cycles without a record. The flush uses the room that ready
-  // reserved for a record, so it goes only in a ready cycle.
+  // Counts cycles without a record taken. The marker enters the item register
+  // when nothing else is waiting for it.
   logic [4:0] idle_count;
   logic       flush_sent;
 
-  assign flush_now = ~flush_sent & (idle_count >= 5'(IDLE_CYCLES - 1)) & ~fr_valid & fr_ready;
+  assign flush_load = ~flush_sent & (idle_count >= 5'(IDLE_CYCLES - 1)) & ~fr_valid & ~skid_valid & item_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,7 +369,7 @@ module rop_framer
         idle_count <= idle_count + 5'd1;
       end
 
-      if (flush_now) begin
+      if (flush_load) begin
         flush_sent <= 1'b1;
       end
     end
@@ -393,6 +398,6 @@ module rop_framer
   end
 
   // STATUS
-  assign empty = ~in_valid & ~item_valid & (fill == 6'd0) & (queue_count == 4'd0) & (lane_write_valid == 4'd0);
+  assign empty = ~skid_valid & ~item_valid & (fill == 6'd0) & (lane_write_valid == 4'd0);
 
 endmodule
