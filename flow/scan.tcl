@@ -117,7 +117,8 @@ proc snake {flops band upward} {
   return [lmap item $sorted {lindex $item 2}]
 }
 
-# Chains take columns of equal flop count from west to east, in the order of their scan inputs.
+# Chains take columns of equal flop count from west to east, in the order of their scan inputs
+# along the edge.
 proc stitch_scan_chains {chain_count sync_pattern} {
   set flops {}
   foreach inst [[block] getInsts] {
@@ -130,9 +131,10 @@ proc stitch_scan_chains {chain_count sync_pattern} {
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [[block] findBTerm "scan_in\[$chain\]"]
-    lappend chains [list [lindex [bterm_location $port] 0] $chain]
+    lappend chains [list {*}[bterm_location $port] $chain]
   }
-  set chains [lmap item [lsort -real -index 0 $chains] {lindex $item 1}]
+  set chains [lsort -real -index 1 $chains]
+  set chains [lmap item [lsort -real -index 0 $chains] {lindex $item 2}]
 
   set total [llength $flops]
   set column 0

@@ -1,0 +1,68 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+source $flow_dir/top/settings.tcl
+load_stage 2_2_scan_replace
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal2 straps run the whole width and join the partitions' TopMetal1 pins. One pair of them
+# lies in the north strip. TopMetal1 pairs in the channels between partitions feed the strip's rails,
+# and the band has its own TopMetal1 and Metal5 straps.
+set die_height [microns [[[block] getDieArea] yMax]]
+set strap_pitch 75.6
+set strip_offset [expr {fmod($die_height - $north_strip / 2.0 - 2.5, $strap_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 60.48 -offset 17.01
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 1.8 -pitch $partition_pitch -offset [expr {$partition_pitch - 3.1}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch $strap_pitch -offset $strip_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# PARTITION GRID
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# LANE FIFO GRID
+define_pdn_grid -name fifos -macro -cells $fifo_master -halo 0 -voltage_domains CORE
+add_pdn_stripe -grid fifos -layer Metal5 -width 2.2 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid fifos -layers {Metal4 Metal5}
+add_pdn_connect -grid fifos -layers {Metal5 TopMetal1}
+
+pdngen -failed_via_report $reports_dir/2_3_pdn.failed_vias.rpt
+
+# SUPPLY PINS
+# Only the TopMetal2 straps stay pins of the die.
+foreach net_name {VDD VSS} {
+  foreach bterm [[[block] findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $supply_pin_layer} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+      if {[llength $kept] > 0} {
+        set pin [odb::dbBPin_create $bterm]
+        foreach shape $kept {
+          odb::dbBox_create $pin {*}$shape
+        }
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
+save_stage 2_3_pdn
