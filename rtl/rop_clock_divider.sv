@@ -8,7 +8,7 @@ module rop_clock_divider (
   logic divided;  // no reset pin
 
   // The clear goes through D, so the output never gets a short high phase and
-  // stays low from the second edge after enable falls.
+  // stays low from the first edge after enable falls.
   always_ff @(posedge clk) begin
     divided <= enable & ~divided;
   end

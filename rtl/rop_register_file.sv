@@ -43,8 +43,8 @@ module rop_register_file
 
   // IDLE
   // RUN = 0 takes 3 cycles to the partitions' input registers, and their empty
-  // flags 3 cycles back. The count allows 9 more for the partitions' own stages
-  // and for empty flags of the tree that lag one another.
+  // flags return 4 cycles later. The count allows 8 more for the partitions'
+  // inner stages and for empty flags of the tree that lag one another.
   localparam logic [3:0] SETTLE = 4'd15;
 
   logic [3:0] idle_count;
