@@ -29,8 +29,6 @@ module rop_lane_fifo (
   logic        read_sent;       // read data arrives on DOUT in this cycle
   logic        capture_valid;
   logic [63:0] capture_data;    // no reset, qualified by capture_valid
-  logic        next_valid;
-  logic [63:0] next_data;       // no reset, qualified by next_valid
   logic        head_valid;
   logic        head_take;
   logic [2:0]  held_blocks;
@@ -57,11 +55,11 @@ module rop_lane_fifo (
   );
 
   // READ PLAN
-  // Blocks held past the buffer: lane data, next, capture and the read in
-  // flight. A read is planned only when at most one is held before it, so the
-  // arriving block always finds room. lane_ready is left out on purpose, which
-  // keeps the serializer's port off the buffer's address path.
-  assign held_blocks = 3'(head_valid) + 3'(next_valid) + 3'(capture_valid) + 3'(read_sent);
+  // Blocks held past the buffer: lane data, capture and the read in flight. A
+  // read is planned only when at most one is held before it, so the arriving
+  // block always finds the capture register free. lane_ready is left out on
+  // purpose, which keeps the serializer's port off the buffer's address path.
+  assign held_blocks = 3'(head_valid) + 3'(capture_valid) + 3'(read_sent);
 
   assign count_next = count + 9'(write_fire) - 9'(read_planned);
 
@@ -74,7 +72,6 @@ module rop_lane_fifo (
       count <= 9'd0;
       read_planned <= 1'b0;
       read_sent <= 1'b0;
-      capture_valid <= 1'b0;
       write_ready <= 1'b0;
     end else begin
       if (write_fire) begin
@@ -88,54 +85,43 @@ module rop_lane_fifo (
       count <= count_next;
       read_planned <= read_planned_next;
       read_sent <= read_planned;
-      capture_valid <= read_sent;
       write_ready <= ~count_next[8] & ~read_planned_next;
     end
   end
 
-  // READ DATA CAPTURE
+  // PREFETCH
+  // The capture register and the lane data register hold the two prefetched
+  // blocks. DOUT keeps the last read word until the next read, so the capture
+  // register, loaded in every cycle, keeps its block until it moves on.
   always_ff @(posedge clk) begin
     capture_data <= buffer_read_data;
   end
 
-  // PREFETCH
-  // A captured block always moves on in the next cycle: to the lane data
-  // register when that is free or taken, else to next, which the read plan
-  // keeps empty for it.
   assign head_take = lane_ready | ~head_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      next_valid <= 1'b0;
+      capture_valid <= 1'b0;
       lane_data <= {IDLE_HEADER, 64'd0};
     end else begin
-      if (head_take) begin
-        head_valid <= next_valid | capture_valid;
-        next_valid <= next_valid & capture_valid;
+      capture_valid <= read_sent | (capture_valid & ~head_take);
 
-        if (next_valid) begin
-          lane_data <= {DATA_HEADER, next_data};
-        end else if (capture_valid) begin
+      if (head_take) begin
+        head_valid <= capture_valid;
+
+        if (capture_valid) begin
           lane_data <= {DATA_HEADER, capture_data};
         end else begin
           lane_data <= {IDLE_HEADER, 64'd0};
         end
-      end else begin
-        next_valid <= next_valid | capture_valid;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      next_data <= capture_data;
     end
   end
 
   // STATUS
   assign full = count[8];
 
-  assign empty = (count == 9'd0) & ~head_valid & ~next_valid & ~capture_valid & ~read_sent;
+  assign empty = (count == 9'd0) & ~head_valid & ~capture_valid & ~read_sent;
 
 endmodule
