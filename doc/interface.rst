@@ -436,12 +436,16 @@ Resets
      - the AXI interface state (handshakes in progress)
      - configuration, counters and readout, which go on
 
-While ``rst_n`` is low, ``drain_ready`` is 0, ``lane_data`` carries idle
-blocks and ``axi_aclk`` stays low. ``axi_aclk`` starts with a rising edge 2
+The top samples ``rst_n`` at its west edge and sends it through a pipeline
+to the partitions. From the fifth cycle in which ``rst_n`` is sampled at 0
+until the reset has passed that pipeline, ``drain_ready`` is 0,
+``lane_data`` carries idle blocks and ``axi_aclk`` stays low. ``axi_aclk`` starts with a rising edge 2
 cycles after the first cycle in which ``rst_n`` is sampled at 1, and
 ``s_axi_aresetn`` must then stay low for its minimum length before it rises.
-An AXI access accepted before or during a core reset and not yet answered is
-answered after the reset with SLVERR and has no effect. While
+An AXI access of which any handshake (AW, W or AR) was taken before or
+during a core reset, and which is not yet answered, is answered after the
+reset with SLVERR and has no effect. A response already offered
+(``bvalid`` or ``rvalid`` at 1) stays as it is until it is taken. While
 ``s_axi_aresetn`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
 and ``rvalid`` are 0. An access that the core side was still carrying out
 when ``s_axi_aresetn`` fell completes in the core without a response.
