@@ -19,6 +19,7 @@ proc report_placement {prefix} {
   puts $file [format "setup_tns_ns %.3f" $total]
   puts $file [format "hold_wns_ns %.3f" $hold]
   puts $file [format "setup_wns_pct_of_period %.2f" [expr {100.0 * $worst / $period}]]
+  puts $file [format "setup_wns_within_5pct %s" [expr {$worst >= -0.05 * $period ? "yes" : "no"}]]
   close $file
   puts "Placement: [string trim [exec cat $prefix.txt]]"
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $prefix.setup.rpt
