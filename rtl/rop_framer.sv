@@ -148,7 +148,7 @@ module rop_framer
 
   // PACKER STATE AND LANE POINTER
   logic [5:0]         fill;
-  logic [BLOCK_W-1:0] acc;
+  logic [BLOCK_W-1:0] open_block;
   logic [3:0]         lane_en_seen;
   logic [1:0]         lane_current;
 
@@ -198,9 +198,9 @@ module rop_framer
   end
 
   // PACKER
-  // acc holds the open block, fill bits from bit 63 down, zeros below. An item
-  // of up to 120 bits closes at most two blocks, which go to the current lane
-  // and the enabled lane after it.
+  // The open block holds fill bits from bit 63 down and zeros below them. An
+  // item of up to 120 bits closes at most two blocks, which go to the current
+  // lane and the enabled lane after it.
   logic [LEN_W-1:0]   flush_len;
   logic [LEN_W-1:0]   pack_len;
   logic [1:0]         pack_blocks;
@@ -235,7 +235,7 @@ module rop_framer
 
   assign pack_blocks = pack_total[7:6];
 
-  assign pack_bits = {acc, {ITEM_W{1'b0}}} | ({item_bits, {BLOCK_W{1'b0}}} >> fill);
+  assign pack_bits = {open_block, {ITEM_W{1'b0}}} | ({item_bits, {BLOCK_W{1'b0}}} >> fill);
 
   assign pack_first = pack_bits[PACK_W-1 -: BLOCK_W];
 
@@ -280,21 +280,21 @@ module rop_framer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= 6'd0;
-      acc <= '0;
+      open_block <= '0;
     end else if (pack_partial) begin
       fill <= 6'd0;
-      acc <= '0;
+      open_block <= '0;
     end else if (pack_done) begin
       fill <= pack_total[5:0];
 
       if (item_flush) begin
-        acc <= '0;
+        open_block <= '0;
       end else if (pack_blocks == 2'd0) begin
-        acc <= pack_first;
+        open_block <= pack_first;
       end else if (pack_blocks == 2'd1) begin
-        acc <= pack_second;
+        open_block <= pack_second;
       end else begin
-        acc <= pack_rest;
+        open_block <= pack_rest;
       end
     end
   end
