@@ -80,6 +80,10 @@ proc inst_y {inst} {
   return [microns [lindex [$inst getLocation] 1]]
 }
 
+proc compare_x {first second} {
+  return [expr {[inst_x $first] < [inst_x $second] ? -1 : [inst_x $first] > [inst_x $second]}]
+}
+
 # Orders the flops of one column up its west half and down its east half, snaking across bands
 # of about one flop spacing, so that a chain starts and ends at the same (south) edge of its column.
 proc order_column {flops} {
@@ -87,7 +91,7 @@ proc order_column {flops} {
   if {$count < 2} {
     return $flops
   }
-  set by_x [lsort -real -command {apply {{a b} {expr {[inst_x $a] < [inst_x $b] ? -1 : [inst_x $a] > [inst_x $b] ? 1 : 0}}}} $flops]
+  set by_x [lsort -command compare_x $flops]
   set half [expr {$count / 2}]
   set west [lrange $by_x 0 [expr {$half - 1}]]
   set east [lrange $by_x $half end]
@@ -126,7 +130,7 @@ proc stitch_scan_chains {chain_count sync_pattern} {
       lappend flops $inst
     }
   }
-  set flops [lsort -command {apply {{a b} {expr {[inst_x $a] < [inst_x $b] ? -1 : [inst_x $a] > [inst_x $b] ? 1 : 0}}}} $flops]
+  set flops [lsort -command compare_x $flops]
 
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -152,7 +156,8 @@ proc stitch_scan_chains {chain_count sync_pattern} {
   return $lengths
 }
 
-# A chain must not end on a synchroniser's first stage, so such a flop is moved back from the end.
+# A chain must not end on a synchroniser's first stage, so the last flop whose name matches no
+# synchroniser moves to the end.
 proc keep_synchroniser_inside {ordered pattern} {
   set last [expr {[llength $ordered] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
