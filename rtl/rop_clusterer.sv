@@ -189,8 +189,10 @@ module rop_clusterer
   logic               evict;
   logic [SLOTS-1:0]   slot_allocate;
   logic [SLOTS-1:0]   slot_write;
-  logic [COUNT_W-1:0] open_after;
-  logic [COUNT_W-1:0] closed_added;
+  logic               cores_full;
+  logic               bin_end;
+  logic [COUNT_W-1:0] closed_base;
+  logic [COUNT_W-1:0] reserved_base;
   logic               take;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
@@ -199,12 +201,15 @@ module rop_clusterer
 
   assign join_core = data_valid && (match != '0);
   assign allocate = data_valid && (match == '0);
-  assign evict = allocate && (open_cores == COUNT_W'(OPEN_CORES));
+  assign cores_full = open_cores == COUNT_W'(OPEN_CORES);
+  assign evict = allocate && cores_full;
+  assign bin_end = data_valid && data_last;
   assign slot_allocate = tail & {SLOTS{allocate}};
   assign slot_write = slot_allocate | (match & {SLOTS{data_valid}});
 
-  assign open_after = open_cores + COUNT_W'(allocate && !evict);
-  assign closed_added = data_valid && data_last ? open_after + COUNT_W'(evict) : COUNT_W'(evict);
+  // Counts are prepared without the lookup result, which then adds or takes one at the end
+  assign closed_base = closed_cores - COUNT_W'(take) + (bin_end ? open_cores : '0);
+  assign reserved_base = reserved + COUNT_W'(issue) - COUNT_W'(take);
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic key_clock;
@@ -272,7 +277,7 @@ module rop_clusterer
       closed_cores <= '0;
       reserved <= '0;
     end else begin
-      if (data_valid && data_last) begin
+      if (bin_end) begin
         slot_open <= '0;
       end else if (evict) begin
         slot_open <= (slot_open & ~head) | slot_allocate;
@@ -284,9 +289,9 @@ module rop_clusterer
         tail <= {tail[SLOTS-2:0], tail[SLOTS-1]};
       end
 
-      if (data_valid && data_last && allocate) begin
+      if (bin_end && allocate) begin
         head <= {tail[SLOTS-2:0], tail[SLOTS-1]};
-      end else if (data_valid && data_last) begin
+      end else if (bin_end) begin
         head <= tail;
       end else if (evict) begin
         head <= {head[SLOTS-2:0], head[SLOTS-1]};
@@ -296,14 +301,23 @@ module rop_clusterer
         send <= {send[SLOTS-2:0], send[SLOTS-1]};
       end
 
-      if (data_valid && data_last) begin
+      if (bin_end) begin
         open_cores <= '0;
-      end else begin
-        open_cores <= open_after;
+      end else if (allocate && !cores_full) begin
+        open_cores <= open_cores + COUNT_W'(1);
       end
 
-      closed_cores <= closed_cores + closed_added - COUNT_W'(take);
-      reserved <= reserved + COUNT_W'(issue) - COUNT_W'(join_core) - COUNT_W'(take);
+      if (allocate && (bin_end || cores_full)) begin
+        closed_cores <= closed_base + COUNT_W'(1);
+      end else begin
+        closed_cores <= closed_base;
+      end
+
+      if (join_core) begin
+        reserved <= reserved_base - COUNT_W'(1);
+      end else begin
+        reserved <= reserved_base;
+      end
     end
   end
 

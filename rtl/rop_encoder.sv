@@ -27,7 +27,74 @@ module rop_encoder
   output logic                  empty
 );
 
+  // TREE CODE
+  // The two halves are joined after the encoder stage
+  // Codes are left-aligned and zero past their length, so a child's code is placed by a shift and an OR
+  logic [7:0]       pair_set;
+  logic [1:0]       pair_code [8];
+  logic [3:0]       quad_set;
+  logic [5:0]       quad_code [4];
+  logic [1:0]       quad_symbols [4];
+  logic [1:0]       half_set;
+  logic [13:0]      half_code [2];
+  logic [2:0]       half_symbols [2];
+
+  always_comb begin
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_set[pair] = core_map[2*pair] || core_map[2*pair+1];
+      pair_code[pair] = {core_map[2*pair], core_map[2*pair+1]};
+    end
+
+    for (int quad = 0; quad < 4; quad++) begin
+      quad_set[quad] = pair_set[2*quad] || pair_set[2*quad+1];
+      quad_code[quad] = {pair_set[2*quad], pair_set[2*quad+1],
+                         {pair_code[2*quad], 2'b00} | ({pair_code[2*quad+1], 2'b00} >> (2 * pair_set[2*quad]))};
+      quad_symbols[quad] = quad_set[quad] ? 2'd1 + 2'(pair_set[2*quad]) + 2'(pair_set[2*quad+1]) : 2'd0;
+    end
+
+    for (int half = 0; half < 2; half++) begin
+      half_set[half] = quad_set[2*half] || quad_set[2*half+1];
+      half_code[half] = {quad_set[2*half], quad_set[2*half+1],
+                         {quad_code[2*half], 6'd0} | ({quad_code[2*half+1], 6'd0} >> (2 * quad_symbols[2*half]))};
+      half_symbols[half] = half_set[half] ? 3'd1 + 3'(quad_symbols[2*half]) + 3'(quad_symbols[2*half+1]) : 3'd0;
+    end
+
+  end
+
+  // TOT PACKING
+  // The same halving as the code: each half is packed left, then the upper half follows the lower one
+  logic [7:0]            pair_tot [8];
+  logic [1:0]            pair_hits [8];
+  logic [15:0]           quad_tot [4];
+  logic [2:0]            quad_hits [4];
+  logic [31:0]           half_tot [2];
+  logic [3:0]            half_hits [2];
+
+  always_comb begin
+    for (int pair = 0; pair < 8; pair++) begin
+      logic [3:0] low;
+      logic [3:0] high;
+
+      low = core_tot[8*pair +: 4] & {4{core_map[2*pair]}};
+      high = core_tot[8*pair+4 +: 4] & {4{core_map[2*pair+1]}};
+      pair_tot[pair] = core_map[2*pair] ? {low, high} : {high, 4'd0};
+      pair_hits[pair] = 2'(core_map[2*pair]) + 2'(core_map[2*pair+1]);
+    end
+
+    for (int quad = 0; quad < 4; quad++) begin
+      quad_tot[quad] = {pair_tot[2*quad], 8'd0} | ({pair_tot[2*quad+1], 8'd0} >> (4 * pair_hits[2*quad]));
+      quad_hits[quad] = 3'(pair_hits[2*quad]) + 3'(pair_hits[2*quad+1]);
+    end
+
+    for (int half = 0; half < 2; half++) begin
+      half_tot[half] = {quad_tot[2*half], 16'd0} | ({quad_tot[2*half+1], 16'd0} >> (4 * quad_hits[2*half]));
+      half_hits[half] = 4'(quad_hits[2*half]) + 4'(quad_hits[2*half+1]);
+    end
+
+  end
+
   // HANDSHAKE
+  // The skid register holds an encoded record, so the encoding starts straight at the core register
   logic core_fire;
   logic encode_valid;
   logic encode_load;
@@ -68,11 +135,14 @@ module rop_encoder
   end
 
   // INPUT SKID
-  logic [TS_W-1:0]       skid_ts;
-  logic [CORE_KEY_W-1:0] skid_key;
-  logic [15:0]           skid_map;
-  logic [REC_TOT_W-1:0]  skid_tot;
   logic                  skid_clock;
+  logic [TS_W-1:0]       skid_ts;
+  logic [CORE_KEY_W-1:0] skid_addr;
+  logic [1:0]            skid_half_set;
+  logic [13:0]           skid_half_code [2];
+  logic [2:0]            skid_half_symbols [2];
+  logic [31:0]           skid_half_tot [2];
+  logic [3:0]            skid_half_hits [2];
 
   rop_clock_gate u_skid_gate (
     .clk         (clk),
@@ -83,130 +153,23 @@ module rop_encoder
 
   always_ff @(posedge skid_clock) begin
     skid_ts <= core_ts;
-    skid_key <= core_key;
-    skid_map <= core_map;
-    skid_tot <= core_tot;
-  end
-
-  logic [TS_W-1:0]       source_ts;
-  logic [CORE_KEY_W-1:0] source_key;
-  logic [15:0]           source_map;
-  logic [REC_TOT_W-1:0]  source_tot;
-
-  assign source_ts = skid_valid ? skid_ts : core_ts;
-  assign source_key = skid_valid ? skid_key : core_key;
-  assign source_map = skid_valid ? skid_map : core_map;
-  assign source_tot = skid_valid ? skid_tot : core_tot;
-
-  // TREE CODE
-  // Codes are left-aligned and zero past their length, so a child's code is placed by a shift and an OR
-  logic [7:0]  pair_set;
-  logic [1:0]  pair_code [8];
-  logic [3:0]  quad_set;
-  logic [5:0]  quad_code [4];
-  logic [1:0]  quad_symbols [4];
-  logic [1:0]  half_set;
-  logic [13:0] half_code [2];
-  logic [2:0]  half_symbols [2];
-  logic [MAP_W-1:0] tree_code;
-  logic [3:0]  tree_symbols;
-
-  always_comb begin
-    for (int pair = 0; pair < 8; pair++) begin
-      pair_set[pair] = source_map[2*pair] || source_map[2*pair+1];
-      pair_code[pair] = {source_map[2*pair], source_map[2*pair+1]};
-    end
-
-    for (int quad = 0; quad < 4; quad++) begin
-      quad_set[quad] = pair_set[2*quad] || pair_set[2*quad+1];
-      quad_code[quad] = {pair_set[2*quad], pair_set[2*quad+1],
-                         {pair_code[2*quad], 2'b00} | ({pair_code[2*quad+1], 2'b00} >> (2 * pair_set[2*quad]))};
-      quad_symbols[quad] = quad_set[quad] ? 2'd1 + 2'(pair_set[2*quad]) + 2'(pair_set[2*quad+1]) : 2'd0;
-    end
-
-    for (int half = 0; half < 2; half++) begin
-      half_set[half] = quad_set[2*half] || quad_set[2*half+1];
-      half_code[half] = {quad_set[2*half], quad_set[2*half+1],
-                         {quad_code[2*half], 6'd0} | ({quad_code[2*half+1], 6'd0} >> (2 * quad_symbols[2*half]))};
-      half_symbols[half] = half_set[half] ? 3'd1 + 3'(quad_symbols[2*half]) + 3'(quad_symbols[2*half+1]) : 3'd0;
-    end
-
-    tree_code = {half_set[0], half_set[1],
-                 {half_code[0], 14'd0} | ({half_code[1], 14'd0} >> (2 * half_symbols[0]))};
-    tree_symbols = 4'd1 + 4'(half_symbols[0]) + 4'(half_symbols[1]);
-  end
-
-  // TOT PACKING
-  // Each nibble moves down by the count of empty pixels below it, one bit of that count per step
-  logic [4:0]       zeros_upto [4][16];
-  logic [3:0]       zeros_below [16];
-  logic [TOT_W-1:0] pack_tot [5][16];
-  logic             pack_valid [5][16];
-  logic [3:0]       pack_shift [5][16];
-  logic [REC_TOT_W-1:0] packed_tot;
-  logic [REC_HITS_W-1:0] hit_count;
-
-  always_comb begin
-    for (int pixel = 0; pixel < 16; pixel++) begin
-      zeros_upto[0][pixel] = 5'(!source_map[pixel]);
-      if (pixel >= 1) begin
-        zeros_upto[0][pixel] = zeros_upto[0][pixel] + 5'(!source_map[pixel-1]);
-      end
-    end
-
-    for (int level = 1; level < 4; level++) begin
-      for (int pixel = 0; pixel < 16; pixel++) begin
-        zeros_upto[level][pixel] = zeros_upto[level-1][pixel];
-        if (pixel >= (1 << level)) begin
-          zeros_upto[level][pixel] = zeros_upto[level-1][pixel] + zeros_upto[level-1][pixel - (1 << level)];
-        end
-      end
-    end
-
-    zeros_below[0] = 4'd0;
-    for (int pixel = 1; pixel < 16; pixel++) begin
-      zeros_below[pixel] = 4'(zeros_upto[3][pixel-1]);
-    end
-
-    hit_count = 5'd16 - zeros_upto[3][15];
-
-    for (int pixel = 0; pixel < 16; pixel++) begin
-      pack_valid[0][pixel] = source_map[pixel];
-      pack_tot[0][pixel] = source_tot[4*pixel +: 4] & {4{source_map[pixel]}};
-      pack_shift[0][pixel] = zeros_below[pixel] & {4{source_map[pixel]}};
-    end
-
-    for (int step = 0; step < 4; step++) begin
-      for (int pixel = 0; pixel < 16; pixel++) begin
-        logic stay;
-        logic arrive;
-
-        stay = pack_valid[step][pixel] && !pack_shift[step][pixel][step];
-        arrive = 1'b0;
-        pack_tot[step+1][pixel] = pack_tot[step][pixel] & {4{stay}};
-        pack_shift[step+1][pixel] = pack_shift[step][pixel] & {4{stay}};
-        if (pixel + (1 << step) < 16) begin
-          arrive = pack_valid[step][pixel + (1 << step)] && pack_shift[step][pixel + (1 << step)][step];
-          pack_tot[step+1][pixel] = pack_tot[step+1][pixel] | (pack_tot[step][pixel + (1 << step)] & {4{arrive}});
-          pack_shift[step+1][pixel] = pack_shift[step+1][pixel] | (pack_shift[step][pixel + (1 << step)] & {4{arrive}});
-        end
-        pack_valid[step+1][pixel] = stay || arrive;
-      end
-    end
-
-    for (int position = 0; position < 16; position++) begin
-      packed_tot[REC_TOT_W-1-4*position -: 4] = pack_tot[4][position];
-    end
+    skid_addr <= core_key;
+    skid_half_set <= half_set;
+    skid_half_code <= half_code;
+    skid_half_symbols <= half_symbols;
+    skid_half_tot <= half_tot;
+    skid_half_hits <= half_hits;
   end
 
   // ENCODER STAGE
   logic                  encode_clock;
   logic [TS_W-1:0]       encode_ts;
   logic [CORE_KEY_W-1:0] encode_addr;
-  logic [MAP_W-1:0]      encode_map;
-  logic [MAP_LEN_W-1:0]  encode_map_len;
-  logic [REC_TOT_W-1:0]  encode_tot;
-  logic [REC_HITS_W-1:0] encode_hits;
+  logic [1:0]            encode_half_set;
+  logic [13:0]           encode_half_code [2];
+  logic [2:0]            encode_half_symbols [2];
+  logic [31:0]           encode_half_tot [2];
+  logic [3:0]            encode_half_hits [2];
 
   rop_clock_gate u_encode_gate (
     .clk         (clk),
@@ -216,15 +179,27 @@ module rop_encoder
   );
 
   always_ff @(posedge encode_clock) begin
-    encode_ts <= source_ts;
-    encode_addr <= source_key;
-    encode_map <= tree_code;
-    encode_map_len <= {tree_symbols, 1'b0};
-    encode_tot <= packed_tot;
-    encode_hits <= hit_count;
+    if (skid_valid) begin
+      encode_ts <= skid_ts;
+      encode_addr <= skid_addr;
+      encode_half_set <= skid_half_set;
+      encode_half_code <= skid_half_code;
+      encode_half_symbols <= skid_half_symbols;
+      encode_half_tot <= skid_half_tot;
+      encode_half_hits <= skid_half_hits;
+    end else begin
+      encode_ts <= core_ts;
+      encode_addr <= core_key;
+      encode_half_set <= half_set;
+      encode_half_code <= half_code;
+      encode_half_symbols <= half_symbols;
+      encode_half_tot <= half_tot;
+      encode_half_hits <= half_hits;
+    end
   end
 
   // REGION OUTPUT
+  // The upper half follows the lower half's length
   logic output_clock;
 
   rop_clock_gate u_output_gate (
@@ -237,10 +212,10 @@ module rop_encoder
   always_ff @(posedge output_clock) begin
     rec_ts <= encode_ts;
     rec_addr <= encode_addr;
-    rec_map <= encode_map;
-    rec_map_len <= encode_map_len;
-    rec_tot <= encode_tot;
-    rec_hits <= encode_hits;
+    rec_map <= {encode_half_set[0], encode_half_set[1], {encode_half_code[0], 14'd0} | ({encode_half_code[1], 14'd0} >> (2 * encode_half_symbols[0]))};
+    rec_map_len <= {4'd1 + 4'(encode_half_symbols[0]) + 4'(encode_half_symbols[1]), 1'b0};
+    rec_tot <= {encode_half_tot[0], 32'd0} | ({encode_half_tot[1], 32'd0} >> (4 * encode_half_hits[0]));
+    rec_hits <= 5'(encode_half_hits[0]) + 5'(encode_half_hits[1]);
   end
 
   // WATERMARK

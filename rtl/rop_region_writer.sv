@@ -32,39 +32,39 @@ module rop_region_writer
   localparam int TAG_W = TS_W - 5;
 
   // ROUND ROBIN
-  logic [2:0]       last_pair;
-  logic [2:0]       grant_pair;
-  logic             grant_any;
-  logic [HIT_W-1:0] grant_hit;
+  // Pairs above the one served last go first
+  logic [REGION_PAIRS-1:0] above_last;
+  logic [REGION_PAIRS-1:0] masked_valid;
+  logic [REGION_PAIRS-1:0] grant;
+  logic                    grant_any;
+  logic [2:0]              grant_pair;
+  logic [HIT_W-1:0]        grant_hit;
+  logic [BINS-1:0]         grant_bin;
+
+  assign masked_valid = in_valid & above_last;
+  assign grant = masked_valid != '0 ? masked_valid & (~masked_valid + 1'b1) : in_valid & (~in_valid + 1'b1);
+  assign grant_any = in_valid != '0;
+  assign in_take = grant;
 
   always_comb begin
-    grant_any = 1'b0;
     grant_pair = '0;
-    for (int step = 1; step <= REGION_PAIRS; step++) begin
-      if (!grant_any && in_valid[3'(int'(last_pair) + step)]) begin
-        grant_any = 1'b1;
-        grant_pair = 3'(int'(last_pair) + step);
-      end
-    end
-  end
-
-  always_comb begin
-    in_take = '0;
-    in_take[grant_pair] = grant_any;
-  end
-
-  always_comb begin
     grant_hit = '0;
     for (int pair = 0; pair < REGION_PAIRS; pair++) begin
-      grant_hit = grant_hit | (in_hit[pair*HIT_W +: HIT_W] & {HIT_W{in_take[pair]}});
+      grant_pair = grant_pair | (3'(pair) & {3{grant[pair]}});
+      grant_hit = grant_hit | (in_hit[pair*HIT_W +: HIT_W] & {HIT_W{grant[pair]}});
     end
+  end
+
+  always_comb begin
+    grant_bin = '0;
+    grant_bin[grant_hit[4:0]] = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_pair <= '0;
+      above_last <= '1;
     end else if (grant_any) begin
-      last_pair <= grant_pair;
+      above_last <= ~(grant | (grant - 1'b1));
     end
   end
 
@@ -72,6 +72,7 @@ module rop_region_writer
   logic             taken_valid;
   logic [HIT_W-1:0] taken_hit;
   logic [2:0]       taken_pair;
+  logic [BINS-1:0]  taken_bin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,6 +86,7 @@ module rop_region_writer
   always_ff @(posedge clk) begin
     taken_hit <= grant_hit;
     taken_pair <= grant_pair;
+    taken_bin <= grant_bin;
   end
 
   // BIN STATE
@@ -93,21 +95,36 @@ module rop_region_writer
   logic [TS_W-1:0]  read_ts;
 
   // WINDOW AND LAG
-  logic [TS_W-1:0] lag;
+  // Both outcomes of this cycle's open are prepared, so the open only selects one
+  logic [TS_W-1:0] lag_step;
+  logic [TS_W-1:0] lag_stay;
+  logic            due;
   logic            behind;
   logic            open_fire;
   logic [4:0]      read_bin;
-  logic            read_tag_match;
   logic            read_filled;
 
-  assign lag = bx_now - read_ts;
-  assign behind = |lag[TS_W-1:10];
-  assign read_bin = read_ts[4:0];
-  assign read_tag_match = bin_tag[read_bin] == read_ts[TS_W-1:5];
+  assign lag_step = bx_now + ~read_ts;
+  assign lag_stay = bx_now - read_ts;
 
-  assign open_valid = (lag >= TS_W'(window)) && !hold;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due <= 1'b0;
+      behind <= 1'b0;
+    end else if (open_fire) begin
+      due <= lag_step >= TS_W'(window);
+      behind <= lag_step[TS_W-1:10] != '0;
+    end else begin
+      due <= lag_stay >= TS_W'(window);
+      behind <= lag_stay[TS_W-1:10] != '0;
+    end
+  end
+
+  assign read_bin = read_ts[4:0];
+  assign read_filled = (bin_count[read_bin] != '0) && (bin_tag[read_bin] == read_ts[TS_W-1:5]);
+
+  assign open_valid = due && !hold;
   assign open_ts = read_ts;
-  assign read_filled = (bin_count[read_bin] != '0) && read_tag_match;
   assign open_count = read_filled ? bin_count[read_bin] : 5'd0;
   assign open_fire = open_valid && open_ready;
 
@@ -116,6 +133,8 @@ module rop_region_writer
   logic [4:0]       hit_bin;
   logic [TAG_W-1:0] hit_tag;
   logic [4:0]       hit_count;
+  logic [TAG_W-1:0] hit_bin_tag;
+  logic             hit_busy;
   logic [TS_W-1:0]  age;
   logic             older;
   logic             late;
@@ -126,7 +145,17 @@ module rop_region_writer
   assign hit_ts = taken_hit[TS_W-1:0];
   assign hit_bin = hit_ts[4:0];
   assign hit_tag = hit_ts[TS_W-1:5];
-  assign hit_count = bin_count[hit_bin];
+
+  always_comb begin
+    hit_count = '0;
+    hit_bin_tag = '0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      hit_count = hit_count | (bin_count[bin] & {5{taken_bin[bin]}});
+      hit_bin_tag = hit_bin_tag | (bin_tag[bin] & {TAG_W{taken_bin[bin]}});
+    end
+  end
+
+  assign hit_busy = (busy_bins & taken_bin) != '0;
 
   assign age = read_ts - hit_ts;
   assign older = (age != '0) && !age[TS_W-1];
@@ -134,7 +163,7 @@ module rop_region_writer
   // A hit for the bin that opens in this cycle would miss the count handed over, so it is late
   assign late = older || (open_fire && (hit_ts == read_ts));
 
-  assign clash = ((hit_count != '0) && (bin_tag[hit_bin] != hit_tag)) || busy_bins[hit_bin];
+  assign clash = ((hit_count != '0) && (hit_bin_tag != hit_tag)) || hit_busy;
   assign overflow = !late && (behind || clash || hit_count[4]);
   assign store = taken_valid && !late && !overflow;
 
@@ -149,7 +178,7 @@ module rop_region_writer
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
     logic bin_clock;
 
-    assign bin_store[bin] = store && (hit_bin == 5'(bin));
+    assign bin_store[bin] = store && taken_bin[bin];
     assign bin_clear[bin] = open_fire && read_filled && (read_bin == 5'(bin));
 
     rop_clock_gate u_gate (
