@@ -147,9 +147,12 @@ module rop_framer
   end
 
   // PACKER STATE AND LANE POINTER
+  // lane_en comes from the register block at the far end of the band, so it
+  // is registered here first. It changes only while the framer is empty.
   logic [5:0]         fill;
   logic [BLOCK_W-1:0] open_block;
-  logic [3:0]         lane_en_seen;
+  logic [3:0]         lane_enabled;
+  logic [3:0]         lane_enabled_last;
   logic [1:0]         lane_current;
 
   // ITEM REGISTER
@@ -243,15 +246,15 @@ module rop_framer
 
   assign pack_rest = {pack_bits[PACK_W-2*BLOCK_W-1:0], {(3*BLOCK_W-PACK_W){1'b0}}};
 
-  assign lane_en_stable = (lane_en == lane_en_seen);
+  assign lane_en_stable = (lane_enabled == lane_enabled_last);
 
-  assign lane_second = following_lane(lane_current, lane_en);
+  assign lane_second = following_lane(lane_current, lane_enabled);
 
-  assign lane_third = following_lane(lane_second, lane_en);
+  assign lane_third = following_lane(lane_second, lane_enabled);
 
-  assign lane_lowest = following_lane(2'd3, lane_en);
+  assign lane_lowest = following_lane(2'd3, lane_enabled);
 
-  assign lane_free = {4{lane_en_stable}} & lane_en & (~lane_write_valid | lane_write_ready);
+  assign lane_free = {4{lane_en_stable}} & lane_enabled & (~lane_write_valid | lane_write_ready);
 
   assign first_free = lane_free[lane_current];
 
@@ -315,11 +318,13 @@ module rop_framer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_en_seen <= 4'd0;
+      lane_enabled <= 4'd0;
+      lane_enabled_last <= 4'd0;
       lane_current <= 2'd0;
       lane_write_valid <= 4'd0;
     end else begin
-      lane_en_seen <= lane_en;
+      lane_enabled <= lane_en;
+      lane_enabled_last <= lane_enabled;
 
       if (!lane_en_stable) begin
         lane_current <= lane_lowest;
