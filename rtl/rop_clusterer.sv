@@ -32,7 +32,7 @@ module rop_clusterer
   output logic                  empty
 );
 
-  // Open cores plus room for the closed cores of the previous bin while they drain
+  // Open cores plus one slot for each hit in the read pipeline, so reads go on at one per cycle
   localparam int SLOTS = OPEN_CORES + 4;
   localparam int COUNT_W = $clog2(SLOTS + 1);
 
@@ -113,7 +113,12 @@ module rop_clusterer
 
   // The writer stores nothing in a bin from its open until its last read is issued
   for (genvar bin = 0; bin < BINS; bin++) begin : g_busy
-    assign busy_bins[bin] = (active_valid && (active_ts[4:0] == 5'(bin))) || (pending_valid && (pending_ts[4:0] == 5'(bin)));
+    logic active_here;
+    logic pending_here;
+
+    assign active_here = active_valid && (active_ts[4:0] == 5'(bin));
+    assign pending_here = pending_valid && (pending_ts[4:0] == 5'(bin));
+    assign busy_bins[bin] = active_here || pending_here;
   end
 
   // READ PIPELINE
