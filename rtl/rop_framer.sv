@@ -356,11 +356,12 @@ module rop_framer
 
   // FLUSH AFTER IDLE
   // Counts cycles without a record taken. The marker enters the item register
-  // when nothing else is waiting for it.
+  // when nothing else is waiting for it and the open block holds bits, so an
+  // empty framer never drops its empty status for a marker of no length.
   logic [4:0] idle_count;
   logic       flush_sent;
 
-  assign flush_load = ~flush_sent & (idle_count >= 5'(IDLE_CYCLES - 1)) & ~fr_valid & ~skid_valid & item_free;
+  assign flush_load = ~flush_sent & (idle_count >= 5'(IDLE_CYCLES - 1)) & ~fr_valid & ~skid_valid & item_free & (fill != 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
