@@ -101,8 +101,10 @@ and the test or run that covers it. No requirement was eased.
    * - R10
      - A flush with one free bit cannot fit the 2-bit end marker.
      - minor
-     - That bit is set and the whole next block is padding.
-     - testbench run flushing at every bit position of a block
+     - That bit is set and the whole next block is padding. Every item has
+       an even length, so from the record link only even positions occur.
+     - testbench run flushing at every even bit position of a block; odd
+       positions only in the framer's own unit test, which is not kept
    * - S1
      - Hits held at the drain ports while ``RUN`` is 0 for 3,000 BX are
        taken after ``RUN`` is set and read modulo 4096 as 1,112 BX in the

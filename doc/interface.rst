@@ -302,19 +302,25 @@ next block.
 
 A timestamp tag goes before the first record of every timestamp that differs
 from the previous record's, and before the first record after a reset. After
-16 cycles in which no record arrives, a partly filled block is closed with an
-end marker. With exactly one free bit left, that bit is set to 1 and the next
-block is ``1`` followed by 63 zeros, so the marker spans the boundary and a
-decoder skips the rest of that next block.
+16 cycles in which no record is taken and none is offered, a partly filled
+block is closed with an end marker. An empty block gets no marker. With
+exactly one free bit left, that bit is set to 1 and the next block is ``1``
+followed by 63 zeros, so the marker spans the boundary and a decoder skips
+the rest of that next block. Every item has an even length, so the fill of a
+block is always even and the one-bit case cannot arise from the record link.
+The framer handles it all the same.
 
 Data blocks carry header ``01`` (``lane_data[66l+65:66l+64] = 01``) and go to
-the enabled lanes in turn, in lane order, skipping disabled lanes. A lane
+the enabled lanes in turn, in lane order, skipping disabled lanes. After a
+reset and after every change of ``LANE_EN`` the next block goes to the lowest
+enabled lane. A lane
 whose FIFO is empty sends idle blocks (header ``10``, payload 0). The lane
 FIFO holds 256 blocks and a two-block prefetch register. Each cycle in which
 ``lane_ready[l]`` is 1 the serializer takes ``lane_data`` of lane ``l``, and
 the next block (or an idle block) is on the port in the next cycle. When the
-next lane's FIFO is full, the framer waits, and after 64 cycles in which it
-could not take a record it sets ``rec_hold`` until it takes one again.
+next lane's FIFO is full, the framer waits. After 64 cycles in which a
+record was offered and not taken, it sets ``rec_hold`` until it takes one
+again.
 
 Registers
 ---------
