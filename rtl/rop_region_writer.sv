@@ -176,31 +176,33 @@ module rop_region_writer
 
   // Every bin register is written only when the bin takes a hit or is opened
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
-    logic bin_clock;
+    logic             tag_clock;
+    logic [4:0]       count;
+    logic [TAG_W-1:0] tag;
 
     assign bin_store[bin] = store && taken_bin[bin];
     assign bin_clear[bin] = open_fire && read_filled && (read_bin == 5'(bin));
 
-    rop_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (bin_store[bin] || bin_clear[bin]),
-      .test_enable (scan_en),
-      .gclk        (bin_clock)
-    );
-
-    logic [4:0]       count;
-    logic [TAG_W-1:0] tag;
-
-    always_ff @(posedge bin_clock or negedge rst_n) begin
+    // The count stays on the free clock, so the reset clears it without a clock edge from the gate
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-      end else begin
-        count <= next_count & {5{bin_store[bin]}};
+      end else if (bin_store[bin]) begin
+        count <= next_count;
+      end else if (bin_clear[bin]) begin
+        count <= '0;
       end
     end
 
+    rop_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bin_store[bin]),
+      .test_enable (scan_en),
+      .gclk        (tag_clock)
+    );
+
     // The tag matters only while the count is not zero
-    always_ff @(posedge bin_clock) begin
+    always_ff @(posedge tag_clock) begin
       tag <= hit_tag;
     end
 
