@@ -217,8 +217,11 @@ module rop_clusterer
   assign reserved_base = reserved + COUNT_W'(issue) - COUNT_W'(take);
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic key_clock;
-    logic map_clock;
+    logic                  key_clock;
+    logic                  map_clock;
+    logic [CORE_KEY_W-1:0] key;
+    logic [TS_W-1:0]       ts;
+    logic [15:0]           map;
 
     rop_clock_gate u_key_gate (
       .clk         (clk),
@@ -233,10 +236,6 @@ module rop_clusterer
       .test_enable (scan_en),
       .gclk        (map_clock)
     );
-
-    logic [CORE_KEY_W-1:0] key;
-    logic [TS_W-1:0]       ts;
-    logic [15:0]           map;
 
     always_ff @(posedge key_clock) begin
       key <= hit_key;
@@ -253,7 +252,8 @@ module rop_clusterer
 
     // A nibble is kept only where its map bit is set, so a new core clears nothing
     for (genvar pixel = 0; pixel < 16; pixel++) begin : g_pixel
-      logic tot_clock;
+      logic             tot_clock;
+      logic [TOT_W-1:0] tot;
 
       rop_clock_gate u_tot_gate (
         .clk         (clk),
@@ -261,8 +261,6 @@ module rop_clusterer
         .test_enable (scan_en),
         .gclk        (tot_clock)
       );
-
-      logic [TOT_W-1:0] tot;
 
       always_ff @(posedge tot_clock) begin
         tot <= hit_tot;

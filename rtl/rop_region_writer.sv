@@ -96,27 +96,27 @@ module rop_region_writer
 
   // WINDOW AND LAG
   // Both outcomes of this cycle's open are prepared, so the open only selects one
-  logic [TS_W-1:0] lag_step;
-  logic [TS_W-1:0] lag_stay;
+  logic [TS_W-1:0] lag_after_open;
+  logic [TS_W-1:0] lag_without_open;
   logic            due;
   logic            behind;
   logic            open_fire;
   logic [4:0]      read_bin;
   logic            read_filled;
 
-  assign lag_step = bx_now + ~read_ts;
-  assign lag_stay = bx_now - read_ts;
+  assign lag_after_open = bx_now + ~read_ts;
+  assign lag_without_open = bx_now - read_ts;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       due <= 1'b0;
       behind <= 1'b0;
     end else if (open_fire) begin
-      due <= lag_step >= TS_W'(window);
-      behind <= lag_step[TS_W-1:10] != '0;
+      due <= lag_after_open >= TS_W'(window);
+      behind <= lag_after_open[TS_W-1:10] != '0;
     end else begin
-      due <= lag_stay >= TS_W'(window);
-      behind <= lag_stay[TS_W-1:10] != '0;
+      due <= lag_without_open >= TS_W'(window);
+      behind <= lag_without_open[TS_W-1:10] != '0;
     end
   end
 
