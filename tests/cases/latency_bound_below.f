@@ -1,0 +1,1 @@
++latency_bound=4
