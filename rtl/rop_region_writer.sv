@@ -95,37 +95,62 @@ module rop_region_writer
   logic [TS_W-1:0]  read_ts;
 
   // WINDOW AND LAG
-  // Both outcomes of this cycle's open are prepared, so the open only selects one
-  logic [TS_W-1:0] lag_after_open;
-  logic [TS_W-1:0] lag_without_open;
-  logic            due;
-  logic            behind;
-  logic            open_fire;
-  logic [4:0]      read_bin;
-  logic            read_filled;
+  // The lag is taken from a registered difference, less the opens made since it was taken
+  logic [TS_W-1:0]  lag;
+  logic             opened_last;
+  logic [2:0]       due_after;
+  logic [2:0]       behind_after;
+  logic             due;
+  logic             behind;
+  logic             open_fire;
+  logic [BINS-1:0]  read_bin;
+  logic [4:0]       read_count;
+  logic [TAG_W-1:0] read_tag;
+  logic             read_filled;
 
-  assign lag_after_open = bx_now + ~read_ts;
-  assign lag_without_open = bx_now - read_ts;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      due <= 1'b0;
-      behind <= 1'b0;
-    end else if (open_fire) begin
-      due <= lag_after_open >= TS_W'(window);
-      behind <= lag_after_open[TS_W-1:10] != '0;
-    end else begin
-      due <= lag_without_open >= TS_W'(window);
-      behind <= lag_without_open[TS_W-1:10] != '0;
+  always_comb begin
+    for (int opens = 0; opens < 3; opens++) begin
+      due_after[opens] = lag >= TS_W'(window) + TS_W'(opens);
+      behind_after[opens] = lag >= TS_W'(1024 + opens);
     end
   end
 
-  assign read_bin = read_ts[4:0];
-  assign read_filled = (bin_count[read_bin] != '0) && (bin_tag[read_bin] == read_ts[TS_W-1:5]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag <= '0;
+      opened_last <= 1'b0;
+      due <= 1'b0;
+      behind <= 1'b0;
+    end else begin
+      lag <= bx_now - read_ts;
+      opened_last <= open_fire;
+      if (opened_last && open_fire) begin
+        due <= due_after[2];
+        behind <= behind_after[2];
+      end else if (opened_last || open_fire) begin
+        due <= due_after[1];
+        behind <= behind_after[1];
+      end else begin
+        due <= due_after[0];
+        behind <= behind_after[0];
+      end
+    end
+  end
+
+  always_comb begin
+    read_count = '0;
+    read_tag = '0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      read_count = read_count | (bin_count[bin] & {5{read_bin[bin]}});
+      read_tag = read_tag | (bin_tag[bin] & {TAG_W{read_bin[bin]}});
+    end
+  end
+
+  assign read_filled = (read_count != '0) && (read_tag == read_ts[TS_W-1:5]);
 
   assign open_valid = due && !hold;
   assign open_ts = read_ts;
-  assign open_count = read_filled ? bin_count[read_bin] : 5'd0;
+  assign open_count = read_filled ? read_count : 5'd0;
   assign open_fire = open_valid && open_ready;
 
   // HIT CLASSIFICATION
@@ -181,7 +206,7 @@ module rop_region_writer
     logic [TAG_W-1:0] tag;
 
     assign bin_store[bin] = store && taken_bin[bin];
-    assign bin_clear[bin] = open_fire && read_filled && (read_bin == 5'(bin));
+    assign bin_clear[bin] = open_fire && read_filled && read_bin[bin];
 
     // The count stays on the free clock, so the reset clears it without a clock edge from the gate
     always_ff @(posedge clk or negedge rst_n) begin
@@ -210,11 +235,14 @@ module rop_region_writer
     assign bin_tag[bin] = tag;
   end
 
+  // The read pointer is kept both as a count and as a one-hot bin select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_ts <= '0;
+      read_bin <= BINS'(1);
     end else if (open_fire) begin
       read_ts <= read_ts + TS_W'(1);
+      read_bin <= {read_bin[BINS-2:0], read_bin[BINS-1]};
     end
   end
 
