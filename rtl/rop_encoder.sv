@@ -28,8 +28,8 @@ module rop_encoder
 );
 
   // TREE CODE
-  // The two halves are joined after the encoder stage
-  // Codes are left-aligned and zero past their length, so a child's code is placed by a shift and an OR
+  // Codes are left-aligned and zero past their length, so a child's code is placed by a shift and an OR.
+  // The two halves are joined only after the encoder stage.
   logic [7:0]       pair_set;
   logic [1:0]       pair_code [8];
   logic [3:0]       quad_set;
@@ -58,7 +58,6 @@ module rop_encoder
                          {quad_code[2*half], 6'd0} | ({quad_code[2*half+1], 6'd0} >> (2 * quad_symbols[2*half]))};
       half_symbols[half] = half_set[half] ? 3'd1 + 3'(quad_symbols[2*half]) + 3'(quad_symbols[2*half+1]) : 3'd0;
     end
-
   end
 
   // TOT PACKING
@@ -90,11 +89,10 @@ module rop_encoder
       half_tot[half] = {quad_tot[2*half], 16'd0} | ({quad_tot[2*half+1], 16'd0} >> (4 * quad_hits[2*half]));
       half_hits[half] = 4'(quad_hits[2*half]) + 4'(quad_hits[2*half+1]);
     end
-
   end
 
   // HANDSHAKE
-  // The skid register holds an encoded record, so the encoding starts straight at the core register
+  // The skid register holds a half-encoded record, so the encoding starts straight at the core register
   logic core_fire;
   logic encode_valid;
   logic encode_load;
@@ -200,7 +198,12 @@ module rop_encoder
 
   // REGION OUTPUT
   // The upper half follows the lower half's length
-  logic output_clock;
+  logic                 output_clock;
+  logic [MAP_W-3:0]     joined_code;
+  logic [REC_TOT_W-1:0] joined_tot;
+
+  assign joined_code = {encode_half_code[0], 14'd0} | ({encode_half_code[1], 14'd0} >> (2 * encode_half_symbols[0]));
+  assign joined_tot = {encode_half_tot[0], 32'd0} | ({encode_half_tot[1], 32'd0} >> (4 * encode_half_hits[0]));
 
   rop_clock_gate u_output_gate (
     .clk         (clk),
@@ -212,9 +215,9 @@ module rop_encoder
   always_ff @(posedge output_clock) begin
     rec_ts <= encode_ts;
     rec_addr <= encode_addr;
-    rec_map <= {encode_half_set[0], encode_half_set[1], {encode_half_code[0], 14'd0} | ({encode_half_code[1], 14'd0} >> (2 * encode_half_symbols[0]))};
+    rec_map <= {encode_half_set[0], encode_half_set[1], joined_code};
     rec_map_len <= {4'd1 + 4'(encode_half_symbols[0]) + 4'(encode_half_symbols[1]), 1'b0};
-    rec_tot <= {encode_half_tot[0], 32'd0} | ({encode_half_tot[1], 32'd0} >> (4 * encode_half_hits[0]));
+    rec_tot <= joined_tot;
     rec_hits <= 5'(encode_half_hits[0]) + 5'(encode_half_hits[1]);
   end
 
