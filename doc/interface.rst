@@ -170,16 +170,20 @@ checked in this order:
      - dropped, counted as late
    * - the region is 1024 BX or more behind (its BX count minus ``rd_ts``)
      - dropped, counted as overflow
-   * - bin ``ts[4:0]`` holds hits of another timestamp
+   * - bin ``ts[4:0]`` holds hits of another timestamp, or has been opened
+       and not yet read out
      - dropped, counted as overflow
    * - bin ``ts[4:0]`` holds 16 hits
      - dropped, counted as overflow
    * - otherwise
      - stored in the bin
 
-Two hits of one region are never taken in one cycle for the same bin in any
-other order than the writer's round-robin order over its column pairs,
-starting after the pair served last. The write of a hit and the read of its
+A region writer takes one hit per cycle, in round-robin order over its column
+pairs, starting after the pair served last and with pair 0 after a reset.
+The region's BX count is the top's count delayed by the pipelines, and the
+window rule sees it two cycles later still, which is the same in every
+region. A hit whose timestamp equals ``rd_ts`` in the cycle in which that
+bin is opened is late. The write of a hit and the read of its
 bin cannot meet, because a bin is read only once its timestamp is older than
 every hit that can still be stored in it.
 
