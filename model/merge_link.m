@@ -7,12 +7,13 @@ const
   LAG_LIMIT : 3;          -- newest open bin at most this far past the node watermark
   STALL_LIMIT : 2;        -- node steps without a take before the stall rule holds
 
-  -- protocol choices, the checked design is 1, 1, true, true, true
+  -- protocol choices, the checked design is 1, 1, true, true, true, true
   FORWARD_RULE : 1;       -- 0 watermark alone qualifies a head, 1 heads compare first
   HOLD_RULE : 1;          -- 0 hold after a run of stalled steps, 1 hold on watermark lag
   CATCH_UP : true;        -- a source behind the newest open bin may open bins under hold
   HOLD_BELOW : true;      -- node watermark held below the records it holds
   INPUT_REGISTER : true;  -- node registers the input watermarks before using them
+  BYPASS : true;          -- a record reaching an empty buffer can be selected at once
 
 type
   ts_t : 0..TS_SPAN - 1;
@@ -138,6 +139,29 @@ begin
   endif;
 end;
 
+-- LINK TRANSFERS AT THE EDGE
+
+procedure transfer();
+var
+  entry : entry_t;
+begin
+  for i : source_t do
+    if sender[i].valid & ready[i] then
+      if count[i] = BUFFER_DEPTH then
+        error "record offered to a full buffer";
+      endif;
+      assert older(sender[i].done_ts, sender[i].ts) "record behind its link watermark";
+      entry.ts := sender[i].ts;
+      entry.seq := sender[i].seq;
+      buffer[i][count[i]] := entry;
+      count[i] := count[i] + 1;
+      sender[i].valid := false;
+      undefine sender[i].ts;
+      undefine sender[i].seq;
+    endif;
+  endfor;
+end;
+
 -- START
 
 startstate "reset"
@@ -228,7 +252,6 @@ ruleset take_ready : boolean do
     a_eligible : boolean;
     b_eligible : boolean;
     watermark : ts_t;
-    entry : entry_t;
   begin
     take := output.valid & take_ready;
     for i : source_t do
@@ -239,7 +262,25 @@ ruleset take_ready : boolean do
       endif;
     endfor;
 
-    -- SELECT FROM THE STATE BEFORE THE EDGE
+    -- WATERMARK FROM THE STATE BEFORE THE EDGE
+    watermark := older_of(link_done_ts[0], link_done_ts[1]);
+    if HOLD_BELOW then
+      for i : source_t do
+        if count[i] > 0 then
+          watermark := older_of(watermark, previous(buffer[i][0].ts));
+        endif;
+      endfor;
+      if output.valid then
+        watermark := older_of(watermark, previous(output.ts));
+      endif;
+    endif;
+
+    -- A record arriving at an empty buffer is a head already
+    if BYPASS then
+      transfer();
+    endif;
+
+    -- SELECT
     select_valid := false;
     if FORWARD_RULE = 1 then
       if count[0] > 0 & count[1] > 0 then
@@ -284,19 +325,6 @@ ruleset take_ready : boolean do
       endif;
     endif;
 
-    -- WATERMARK FROM THE STATE BEFORE THE EDGE
-    watermark := older_of(link_done_ts[0], link_done_ts[1]);
-    if HOLD_BELOW then
-      for i : source_t do
-        if count[i] > 0 then
-          watermark := older_of(watermark, previous(buffer[i][0].ts));
-        endif;
-      endfor;
-      if output.valid then
-        watermark := older_of(watermark, previous(output.ts));
-      endif;
-    endif;
-
     -- OUTPUT REGISTER
     if take then
       deliver();
@@ -321,21 +349,10 @@ ruleset take_ready : boolean do
       undefine buffer[selected][count[selected]];
     endif;
 
-    -- LINK TRANSFERS
+    if !BYPASS then
+      transfer();
+    endif;
     for i : source_t do
-      if sender[i].valid & ready[i] then
-        if count[i] = BUFFER_DEPTH then
-          error "record offered to a full buffer";
-        endif;
-        assert older(sender[i].done_ts, sender[i].ts) "record behind its link watermark";
-        entry.ts := sender[i].ts;
-        entry.seq := sender[i].seq;
-        buffer[i][count[i]] := entry;
-        count[i] := count[i] + 1;
-        sender[i].valid := false;
-        undefine sender[i].ts;
-        undefine sender[i].seq;
-      endif;
       ready[i] := count[i] < BUFFER_DEPTH;
     endfor;
 
