@@ -44,7 +44,6 @@ module rop_bx_counter
       .DEPTH (DEPTH)
     ) u_pipeline (
       .clk   (clk),
-      .rst_n (rst_n),
       .d     ({advanced, count}),
       .q     ({partition_strobe[partition], partition_bcid[TS_W*partition +: TS_W]})
     );

@@ -1,27 +1,21 @@
-// Fixed-depth register pipeline with a reset value.
+// Fixed-depth register pipeline without a reset pin.
 module rop_pipeline #(
-  parameter int               WIDTH       = 1,
-  parameter int               DEPTH       = 2,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 2
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage [DEPTH];
+  // The stages take no reset: they cross the die, and the core reset lasts long
+  // enough to fill them with the reset values of their sources.
+  logic [WIDTH-1:0] stage [DEPTH];  // no reset pin
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        stage[index] <= RESET_VALUE;
-      end
-    end else begin
-      stage[0] <= d;
-      for (int index = 1; index < DEPTH; index++) begin
-        stage[index] <= stage[index-1];
-      end
+  always_ff @(posedge clk) begin
+    stage[0] <= d;
+    for (int index = 1; index < DEPTH; index++) begin
+      stage[index] <= stage[index-1];
     end
   end
 

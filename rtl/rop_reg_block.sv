@@ -118,11 +118,9 @@ module rop_reg_block
   for (genvar partition = 0; partition < 4; partition++) begin : g_config
     rop_pipeline #(
       .WIDTH       (CONFIG_W),
-      .DEPTH       (DEPTH),
-      .RESET_VALUE ({1'b0, WINDOW_W'(16), PAIRS'(0)})
+      .DEPTH       (DEPTH)
     ) u_pipeline (
       .clk   (clk_core),
-      .rst_n (rst_n),
       .d     ({run, window, mask[PAIRS*partition +: PAIRS]}),
       .q     ({cfg_run[partition], cfg_window[WINDOW_W*partition +: WINDOW_W], cfg_mask[PAIRS*partition +: PAIRS]})
     );
@@ -130,11 +128,9 @@ module rop_reg_block
 
   rop_pipeline #(
     .WIDTH       (4),
-    .DEPTH       (DEPTH),
-    .RESET_VALUE (4'hF)
+    .DEPTH       (DEPTH)
   ) u_lane_pipeline (
     .clk   (clk_core),
-    .rst_n (rst_n),
     .d     (lane_enable_register),
     .q     (lane_enable)
   );
@@ -148,11 +144,9 @@ module rop_reg_block
   for (genvar partition = 0; partition < 4; partition++) begin : g_return
     rop_pipeline #(
       .WIDTH       (RETURN_W),
-      .DEPTH       (DEPTH),
-      .RESET_VALUE ({1'b1, (4 * CNT_W)'(0)})
+      .DEPTH       (DEPTH)
     ) u_pipeline (
       .clk   (clk_core),
-      .rst_n (rst_n),
       .d     ({partition_empty[partition], cnt_late[2*CNT_W*partition +: 2*CNT_W], cnt_overflow[2*CNT_W*partition +: 2*CNT_W]}),
       .q     ({partition_empty_returned[partition], late_count[2*CNT_W*partition +: 2*CNT_W], overflow_count[2*CNT_W*partition +: 2*CNT_W]})
     );
@@ -160,11 +154,9 @@ module rop_reg_block
 
   rop_pipeline #(
     .WIDTH       (8),
-    .DEPTH       (DEPTH),
-    .RESET_VALUE (8'hFF)
+    .DEPTH       (DEPTH)
   ) u_unit_pipeline (
     .clk   (clk_core),
-    .rst_n (rst_n),
     .d     (unit_empty),
     .q     (unit_empty_returned)
   );

@@ -69,7 +69,22 @@ module rop_register_file
   logic       late_select;
   logic       window_legal;
 
-  assign execute = core_alive & (request_toggle != acknowledge_toggle);
+  // A request waits two cycles in the core. The counter select below then has
+  // a cycle of its own across the band, and the acknowledge still changes on
+  // the core edges between the AXI clock's rising edges.
+  logic [1:0] request_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_age <= '0;
+    end else if (execute) begin
+      request_age <= '0;
+    end else if (core_alive & (request_toggle != acknowledge_toggle)) begin
+      request_age <= request_age + 2'd1;
+    end
+  end
+
+  assign execute = request_age == 2'd2;
 
   assign count_address = (request_address[7:6] == 2'b01) & (request_address[1:0] == 2'b00);
 
@@ -78,6 +93,17 @@ module rop_register_file
   assign late_select = request_address[2];
 
   assign window_legal = (request_data[WINDOW_W-1:0] >= WINDOW_MIN) & (request_data[WINDOW_W-1:0] <= WINDOW_MAX);
+
+  // COUNTER SELECT
+  logic [CNT_W-1:0] count_value;
+
+  always_ff @(posedge clk) begin
+    if (late_select) begin
+      count_value <= late_count[CNT_W*region +: CNT_W];
+    end else begin
+      count_value <= overflow_count[CNT_W*region +: CNT_W];
+    end
+  end
 
   // ACCESS
   // LANE_EN = 0 while RUN is 1 falls under the IDLE rule.
@@ -151,11 +177,7 @@ module rop_register_file
 
       default: begin
         if (count_address) begin
-          if (late_select) begin
-            read_value[CNT_W-1:0] = late_count[CNT_W*region +: CNT_W];
-          end else begin
-            read_value[CNT_W-1:0] = overflow_count[CNT_W*region +: CNT_W];
-          end
+          read_value[CNT_W-1:0] = count_value;
           if (request_write) begin
             response = SLVERR;
           end

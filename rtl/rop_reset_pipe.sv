@@ -1,13 +1,14 @@
-// Core reset input register and its pipelines to the partitions and the top.
+// Core reset input register and its pipelines to the partitions and the groups of the top.
 module rop_reset_pipe #(
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int GROUPS = 4
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       test_mode,
-  output logic [3:0] partition_rst_n,
-  output logic       core_released,
-  output logic       local_rst_n
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+  output logic [3:0]        partition_rst_n,
+  output logic              core_released,
+  output logic [GROUPS-1:0] local_rst_n
 );
 
   // INPUT REGISTER
@@ -17,22 +18,27 @@ module rop_reset_pipe #(
     reset_sample <= rst_n;
   end
 
-  // LOCAL RESET OF THE TOP
-  logic local_sample;  // no reset pin
+  // LOCAL RESETS OF THE TOP
+  // The top spans the die, so each group of its units gets a reset register of
+  // its own, placed among its loads. All of them take the input register, so
+  // the whole top leaves reset in one cycle.
+  logic [GROUPS-1:0] group_sample;  // no reset pin
 
-  always_ff @(posedge clk) begin
-    local_sample <= reset_sample;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    always_ff @(posedge clk) begin
+      group_sample[group] <= reset_sample;
+    end
+
+    rop_reset_gate u_reset_gate (
+      .rst_n_in  (group_sample[group]),
+      .test_mode (test_mode),
+      .rst_n_out (local_rst_n[group])
+    );
   end
 
-  rop_reset_gate u_reset_gate (
-    .rst_n_in  (local_sample),
-    .test_mode (test_mode),
-    .rst_n_out (local_rst_n)
-  );
-
-  // The clock divider takes the ungated register, so the AXI clock starts in
-  // the same cycle as the top's flops leave reset.
-  assign core_released = local_sample;
+  // The clock divider takes the ungated register of the first group, so the
+  // AXI clock starts in the same cycle as the register block leaves reset.
+  assign core_released = group_sample[0];
 
   // PARTITION PIPELINES
   for (genvar partition = 0; partition < 4; partition++) begin : g_partition

@@ -63,12 +63,17 @@ module rop_top
   assign ignored_wstrb = s_axi_wstrb;
 
   // RESETS
+  // Groups: 0 west (register block, BX counter), 1 and 2 the level-1 nodes,
+  // 3 the centre (level-2 node, framer, lanes, hold pipelines)
+  localparam int GROUPS = 4;
+
   logic [PARTITIONS-1:0] partition_rst_n;
   logic                  core_released;
-  logic                  local_rst_n;
+  logic [GROUPS-1:0]     local_rst_n;
 
   rop_reset_pipe #(
-    .DEPTH (DEPTH)
+    .DEPTH  (DEPTH),
+    .GROUPS (GROUPS)
   ) u_reset_pipe (
     .clk             (clk_core),
     .rst_n           (rst_n),
@@ -106,7 +111,7 @@ module rop_top
     .DEPTH (DEPTH)
   ) u_bx_counter (
     .clk              (clk_core),
-    .rst_n            (local_rst_n),
+    .rst_n            (local_rst_n[0]),
     .bx_strobe        (bx_strobe),
     .partition_strobe (partition_strobe),
     .partition_bcid   (partition_bcid)
@@ -126,7 +131,7 @@ module rop_top
     .DEPTH (DEPTH)
   ) u_reg_block (
     .clk_core        (clk_core),
-    .rst_n           (local_rst_n),
+    .rst_n           (local_rst_n[0]),
     .clk_axi         (clk_axi),
     .test_mode       (test_mode),
     .s_axi_aresetn   (s_axi_aresetn),
@@ -166,7 +171,6 @@ module rop_top
       .DEPTH (DEPTH)
     ) u_pipeline (
       .clk   (clk_core),
-      .rst_n (local_rst_n),
       .d     (rec_hold),
       .q     (partition_hold[partition])
     );
@@ -238,7 +242,7 @@ module rop_top
     .ADDR_W (L1_ADDR_W)
   ) u_node_l1_0 (
     .clk         (clk_core),
-    .rst_n       (local_rst_n),
+    .rst_n       (local_rst_n[1]),
     .a_valid     (part_valid[0]),
     .a_ready     (part_ready[0]),
     .a_ts        (part_ts[0]),
@@ -273,7 +277,7 @@ module rop_top
     .ADDR_W (L1_ADDR_W)
   ) u_node_l1_1 (
     .clk         (clk_core),
-    .rst_n       (local_rst_n),
+    .rst_n       (local_rst_n[2]),
     .a_valid     (part_valid[2]),
     .a_ready     (part_ready[2]),
     .a_ts        (part_ts[2]),
@@ -322,7 +326,7 @@ module rop_top
     .ADDR_W (L2_ADDR_W)
   ) u_node_l2 (
     .clk         (clk_core),
-    .rst_n       (local_rst_n),
+    .rst_n       (local_rst_n[3]),
     .a_valid     (l1_valid[0]),
     .a_ready     (l1_ready[0]),
     .a_ts        (l1_ts[0]),
@@ -361,7 +365,7 @@ module rop_top
 
   rop_framer u_framer (
     .clk              (clk_core),
-    .rst_n            (local_rst_n),
+    .rst_n            (local_rst_n[3]),
     .fr_valid         (fr_valid),
     .fr_ready         (fr_ready),
     .fr_ts            (fr_ts),
@@ -386,7 +390,7 @@ module rop_top
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rop_lane_fifo u_lane (
       .clk         (clk_core),
-      .rst_n       (local_rst_n),
+      .rst_n       (local_rst_n[3]),
       .write_valid (lane_write_valid[lane]),
       .write_data  (lane_write_data[64*lane +: 64]),
       .write_ready (lane_write_ready[lane]),
