@@ -2,7 +2,7 @@
 module rop_clusterer
   import rop_pkg::*;
 #(
-  parameter int OPEN_CORES = 8
+  parameter int OPEN_CORES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
