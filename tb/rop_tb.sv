@@ -1,0 +1,1260 @@
+`timescale 1ns/1ps
+
+module rop_tb;
+
+  import rop_model::*;
+  import rop_axi::*;
+
+  // CLOCK
+  real period_ns = 8.333;
+  logic clk_core = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // DUT PORTS
+  logic rst_n = 1'b0;
+  logic bx_strobe = 1'b0;
+  logic [63:0] drain_valid = '0;
+  logic [1599:0] drain_hit = '0;
+  wire [63:0] drain_ready;
+  wire [263:0] lane_data;
+  logic [3:0] lane_ready = '0;
+  wire axi_aclk;
+  logic s_axi_aresetn = 1'b0;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [7:0] s_axi_awaddr = '0;
+  logic [2:0] s_axi_awprot = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = 4'hf;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  logic [7:0] s_axi_araddr = '0;
+  logic [2:0] s_axi_arprot = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  rop_top dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .bx_strobe(bx_strobe),
+    .drain_valid(drain_valid),
+    .drain_hit(drain_hit),
+    .drain_ready(drain_ready),
+    .lane_data(lane_data),
+    .lane_ready(lane_ready),
+    .axi_aclk(axi_aclk),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle = 0;
+  int strobe_phase = 0;
+  int bx = 0;
+  int abs_bx = 0;
+  int epoch_base = 0;
+  bit live = 1'b0;                 // a core reset has been released since time 0
+  int reset_low = 0;               // consecutive cycles with rst_n sampled at 0
+  int since_release = 1000;
+  bit no_traffic_since_release = 1'b1;
+  bit axi_clock_seen = 1'b0;
+  scoreboard board = new();
+  stream_reader reader = new();
+
+  // SAMPLED OUTPUTS (after each falling edge, valid for the next rising edge)
+  logic [63:0] seen_ready = '0;
+  logic [263:0] seen_lane = '0;
+  logic seen_aclk = 1'b0;
+  logic seen_awready = 1'b0;
+  logic seen_wready = 1'b0;
+  logic seen_bvalid = 1'b0;
+  logic [1:0] seen_bresp = '0;
+  logic seen_arready = 1'b0;
+  logic seen_rvalid = 1'b0;
+  logic [31:0] seen_rdata = '0;
+  logic [1:0] seen_rresp = '0;
+
+  // REGISTER MIRROR
+  bit run_now = 1'b0;
+  int window_now = 16;
+  int lane_enable_now = 4'hf;
+  bit [63:0] mask_now = '0;
+  bit unsure_open [64];
+  longint unsure_until [64];
+
+  // MATRIX
+  int port_queue [64][$];
+  int port_offer [64];
+  longint port_last [64];
+  bit [63:0] pair_hold = '0;
+  int traffic_mode = 0;            // 0 none, 1 clusters inside one core, 2 clusters at random positions
+  real traffic_rate = 0.0;
+  real traffic_budget = 0.0;
+  bit [63:0] traffic_pairs = '1;
+  longint made_hits = 0;
+  longint made_first_cycle = -1;
+  longint made_last_cycle = -1;
+  int made_crossings = 0;
+  int made_ids [$];
+  bit used_pixel [int];
+  bit used_core [int];
+
+  // LANES
+  int lane_mode = 0;               // 0 always ready, 1 random, 2 stalled
+  int lane_ready_percent = 100;
+
+  // AXI MASTER
+  axi_op axi_queue [$];
+  axi_op axi_now = null;
+  int axi_low_edges = 0;
+  int axi_release_after = 0;       // edges with s_axi_aresetn low before the bench releases it, 0 for never
+  bit axi_edge = 1'b0;             // axi_aclk rose at the last rising edge of clk_core
+  longint axi_edges = 0;
+
+  // FIGURES
+  longint recovered_cycle = -1;
+  int recovery_margin_bx = 12;
+  bit watch_recovery = 1'b0;
+
+  // HELPERS
+  function automatic int urange(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic int eligibility(int pair);
+    if (unsure_open[pair] || cycle < unsure_until[pair]) return -1;
+    return (run_now && !mask_now[pair]) ? 1 : 0;
+  endfunction
+
+  // CLUSTERS
+  function automatic void add_hit(int pair, int row, int col);
+    hit_item item;
+    item = board.make_hit(pair, row, col, urange(0, 15), abs_bx, cycle);
+    port_queue[pair].push_back(item.id);
+    made_ids.push_back(item.id);
+    made_hits++;
+  endfunction
+
+  function automatic bit pick_pair(output int pair);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      pair = urange(0, 63);
+      if (traffic_pairs[pair] && !pair_hold[pair]) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int core_cluster();
+    int pair;
+    int core;
+    int size;
+    int rows [$];
+    int cols [$];
+    int pick;
+    int row;
+    int col;
+    int step;
+    bit taken;
+
+    if (!pick_pair(pair)) return 4;
+    core = urange(0, 31);
+    if (used_core.exists(pair * 32 + core)) return 0;
+    used_core[pair * 32 + core] = 1;
+    size = urange(1, 4);
+    rows.push_back(urange(0, 7));
+    cols.push_back(urange(0, 1));
+    for (int attempt = 0; attempt < 64 && rows.size() < size; attempt++) begin
+      pick = urange(0, rows.size() - 1);
+      row = rows[pick];
+      col = cols[pick];
+      step = urange(0, 3);
+      if (step == 0) row++;
+      if (step == 1) row--;
+      if (step == 2) col++;
+      if (step == 3) col--;
+      if (row < 0 || row > 7 || col < 0 || col > 1) continue;
+      taken = 0;
+      foreach (rows[i]) if (rows[i] == row && cols[i] == col) taken = 1;
+      if (taken) continue;
+      rows.push_back(row);
+      cols.push_back(col);
+    end
+    foreach (rows[i]) add_hit(pair, core * 8 + rows[i], cols[i]);
+    return rows.size();
+  endfunction
+
+  function automatic int loose_cluster();
+    int columns [$];
+    int rows [$];
+    int size;
+    int pick;
+    int column;
+    int row;
+    int pair;
+
+    size = urange(1, 4);
+    for (int attempt = 0; attempt < 20 && columns.size() == 0; attempt++) begin
+      column = urange(0, 127);
+      row = urange(0, 255);
+      if (!traffic_pairs[column / 2] || used_pixel.exists(column * 256 + row)) continue;
+      columns.push_back(column);
+      rows.push_back(row);
+      used_pixel[column * 256 + row] = 1;
+    end
+    if (columns.size() == 0) return 4;
+    for (int attempt = 0; attempt < 64 && columns.size() < size; attempt++) begin
+      pick = urange(0, columns.size() - 1);
+      column = columns[pick] + urange(-1, 1);
+      row = rows[pick] + urange(-1, 1);
+      if (column < 0 || column > 127 || row < 0 || row > 255) continue;
+      if (!traffic_pairs[column / 2] || used_pixel.exists(column * 256 + row)) continue;
+      used_pixel[column * 256 + row] = 1;
+      columns.push_back(column);
+      rows.push_back(row);
+    end
+    foreach (columns[i]) begin
+      pair = columns[i] / 2;
+      add_hit(pair, rows[i], columns[i] % 2);
+    end
+    return columns.size();
+  endfunction
+
+  // A new crossing has started: the matrix fires its clusters with this BX count.
+  function automatic void new_crossing();
+    used_pixel.delete();
+    used_core.delete();
+    if (traffic_mode == 0) return;
+    if (made_first_cycle < 0) made_first_cycle = cycle;
+    made_last_cycle = cycle + 2;
+    made_crossings++;
+    traffic_budget += 3.0 * traffic_rate;
+    while (traffic_budget > 0.0) begin
+      if (traffic_mode == 1) traffic_budget -= core_cluster();
+      else traffic_budget -= loose_cluster();
+    end
+  endfunction
+
+  // CORE RESET EVENTS
+  function automatic void core_reset_asserted();
+    for (int p = 0; p < 64; p++) begin
+      port_queue[p].delete();
+      port_offer[p] = -1;
+    end
+  endfunction
+
+  function automatic void core_reset_released();
+    epoch_base += 8192;
+    abs_bx = epoch_base;
+    board.core_reset(epoch_base);
+    reader.reset(4'hf);
+    run_now = 0;
+    window_now = 16;
+    lane_enable_now = 4'hf;
+    mask_now = '0;
+    for (int p = 0; p < 64; p++) begin
+      unsure_open[p] = 0;
+      unsure_until[p] = 0;
+    end
+    axi_low_edges = 0;
+    live = 1;
+    no_traffic_since_release = 1;
+  endfunction
+
+  // AXI MASTER: one step at each rising edge of axi_aclk
+  function automatic void axi_settle(axi_op op);
+    if (op.is_write && op.aw_done && op.w_done && op.is_read && op.ar_done && op.accept_cycle < 0) op.accept_cycle = cycle;
+    if (op.is_write && !op.is_read && op.aw_done && op.w_done && op.accept_cycle < 0) op.accept_cycle = cycle;
+    if (op.is_read && !op.is_write && op.ar_done && op.accept_cycle < 0) op.accept_cycle = cycle;
+    if (op.accept_cycle == cycle && reset_low > 0) op.reset_during = 1;
+  endfunction
+
+  function automatic void axi_step();
+    axi_op op;
+    op = axi_now;
+
+    if (!s_axi_aresetn) begin
+      axi_low_edges++;
+      if (axi_low_edges >= 2 && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid))
+        log::error($sformatf("AXI handshake output high while s_axi_aresetn is low (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                             seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid));
+      if (op != null) begin
+        op.aborted = 1;
+        op.done = 1;
+        axi_now = null;
+        for (int p = 0; p < 64; p++) begin
+          if (unsure_open[p]) begin
+            unsure_open[p] = 0;
+            unsure_until[p] = cycle + 20;
+          end
+        end
+      end
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_arvalid = 0;
+      s_axi_bready = 0;
+      s_axi_rready = 0;
+      if (axi_release_after > 0 && axi_low_edges >= axi_release_after) begin
+        s_axi_aresetn = 1;
+        axi_release_after = 0;
+        axi_low_edges = 0;
+      end
+      return;
+    end
+
+    // handshakes at this edge
+    if (live && (op == null || !op.is_write || !op.aw_done || !op.w_done || op.b_done) && seen_bvalid)
+      log::error("bvalid with no write waiting for its response");
+    if (live && (op == null || !op.is_read || !op.ar_done || op.r_done) && seen_rvalid)
+      log::error("rvalid with no read waiting for its data");
+    if (op == null) return;
+    if (s_axi_awvalid && seen_awready) op.aw_done = 1;
+    if (s_axi_wvalid && seen_wready) op.w_done = 1;
+    if (s_axi_arvalid && seen_arready) op.ar_done = 1;
+    axi_settle(op);
+    if (s_axi_bready && seen_bvalid && op.is_write && op.aw_done && op.w_done && !op.b_done) begin
+      op.b_done = 1;
+      op.bresp = seen_bresp;
+    end
+    if (s_axi_rready && seen_rvalid && op.is_read && op.ar_done && !op.r_done) begin
+      op.r_done = 1;
+      op.rresp = seen_rresp;
+      op.rdata = seen_rdata;
+    end
+
+    // next drives
+    if (op.aw_delay > 0) op.aw_delay--;
+    if (op.w_delay > 0) op.w_delay--;
+    if (op.ar_delay > 0) op.ar_delay--;
+    s_axi_awvalid = op.is_write && !op.aw_done && op.aw_delay == 0;
+    s_axi_wvalid = op.is_write && !op.w_done && op.w_delay == 0;
+    s_axi_arvalid = op.is_read && !op.ar_done && op.ar_delay == 0;
+    s_axi_bready = op.is_write;
+    s_axi_rready = op.is_read;
+    if ((!op.is_write || op.b_done) && (!op.is_read || op.r_done)) begin
+      op.done = 1;
+      op.response_cycle = cycle;
+      axi_now = null;
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_arvalid = 0;
+      s_axi_bready = 0;
+      s_axi_rready = 0;
+      axi_finished(op);
+    end
+  endfunction
+
+  function automatic void axi_start();
+    axi_op op;
+    if (axi_now != null || axi_queue.size() == 0 || !s_axi_aresetn) return;
+    op = axi_queue.pop_front();
+    axi_now = op;
+    op.started = 1;
+    op.start_cycle = cycle;
+    s_axi_awaddr = op.write_addr;
+    s_axi_wdata = op.write_data;
+    s_axi_araddr = op.read_addr;
+    s_axi_awvalid = op.is_write && op.aw_delay == 0;
+    s_axi_wvalid = op.is_write && op.w_delay == 0;
+    s_axi_arvalid = op.is_read && op.ar_delay == 0;
+    s_axi_bready = op.is_write;
+    s_axi_rready = op.is_read;
+    if (op.is_write) config_may_change(op.write_addr, op.write_data);
+  endfunction
+
+  // Pairs whose RUN or mask may change are not predictable from the first valid until 10 cycles after the response.
+  function automatic void config_may_change(int addr, int data);
+    for (int p = 0; p < 64; p++) begin
+      if (addr == CTRL && data[0] != run_now) unsure_open[p] = 1;
+      if (addr == MASK0 && p < 32 && data[p] != mask_now[p]) unsure_open[p] = 1;
+      if (addr == MASK1 && p >= 32 && data[p - 32] != mask_now[p]) unsure_open[p] = 1;
+    end
+  endfunction
+
+  function automatic void axi_finished(axi_op op);
+    if (op.reset_during && op.is_write && op.bresp != SLVERR)
+      log::error($sformatf("%s accepted before or during a core reset answered %0d, expected SLVERR", op.show(), op.bresp));
+    if (op.reset_during && op.is_read && op.rresp != SLVERR)
+      log::error($sformatf("%s accepted before or during a core reset answered %0d, expected SLVERR", op.show(), op.rresp));
+    for (int p = 0; p < 64; p++) begin
+      if (unsure_open[p]) begin
+        unsure_open[p] = 0;
+        unsure_until[p] = cycle + 10;
+      end
+    end
+    if (!op.is_write || op.bresp != OKAY || op.reset_during) return;
+    case (op.write_addr)
+      CTRL: run_now = op.write_data[0];
+      WINDOW: begin
+        window_now = op.write_data[4:0];
+        board.set_window(window_now);
+      end
+      LANE_EN: begin
+        lane_enable_now = op.write_data[3:0];
+        reader.set_lanes(lane_enable_now);
+      end
+      MASK0: mask_now[31:0] = op.write_data;
+      MASK1: mask_now[63:32] = op.write_data;
+      default: ;
+    endcase
+  endfunction
+
+  // ONE CYCLE
+  // At each falling edge the bench first takes what happened at the rising edge before it, then sets its inputs for
+  // the next rising edge, and samples the outputs shortly after.
+  task automatic tick();
+    bit [24:0] word;
+    int strobe_before;
+    hit_item item;
+
+    @(negedge clk_core);
+    cycle++;
+
+    // RESET AS SAMPLED
+    if (!rst_n) begin
+      reset_low++;
+      since_release = 1000;
+      if (reset_low == 1) core_reset_asserted();
+      if (reset_low == 8 && axi_now != null && axi_now.accepted() && !axi_now.done) axi_now.reset_during = 1;
+    end
+    else if (reset_low > 0) begin
+      reset_low = 0;
+      since_release = 0;
+      core_reset_released();
+    end
+    else if (since_release < 1000) begin
+      since_release++;
+    end
+
+    // DRAIN HANDSHAKES
+    for (int p = 0; p < 64; p++) begin
+      if (drain_valid[p] && seen_ready[p] && port_offer[p] >= 0) begin
+        item = board.hits[port_offer[p]];
+        board.accept(item, cycle, (bx - item.ts) & 12'hfff, eligibility(p));
+        port_last[p] = cycle;
+        port_offer[p] = -1;
+        no_traffic_since_release = 0;
+      end
+    end
+
+    // LANES
+    if (live) begin
+      for (int l = 0; l < 4; l++) begin
+        if (lane_ready[l]) reader.take(l, seen_lane[66 * l +: 66]);
+      end
+    end
+
+    // BX COUNT
+    strobe_before = bx_strobe;
+    if (!rst_n) begin
+      bx = 0;
+    end
+    else if (bx_strobe) begin
+      bx = (bx + 1) & 12'hfff;
+      abs_bx++;
+      board.strobe(cycle, abs_bx);
+      new_crossing();
+    end
+
+    // AXI EDGE
+    axi_edge = !seen_aclk && axi_aclk;
+    if (axi_edge) begin
+      axi_edges++;
+      axi_step();
+    end
+    seen_aclk = axi_aclk;
+
+    // MODEL AND READER
+    board.step(cycle);
+    reader.cycle = cycle;
+    reader.service();
+    while (reader.records.size() > 0) deliver(reader.records.pop_front());
+
+    // NEXT INPUTS
+    strobe_phase = (strobe_phase + 1) % 3;
+    bx_strobe = strobe_phase == 0;
+    for (int p = 0; p < 64; p++) begin
+      if (port_offer[p] < 0 && port_queue[p].size() > 0 && cycle + 1 - port_last[p] >= 4 && since_release > 8) begin
+        port_offer[p] = port_queue[p].pop_front();
+        word = board.hits[port_offer[p]].word();
+        drain_hit[25 * p +: 25] = word;
+      end
+      drain_valid[p] = port_offer[p] >= 0;
+    end
+    for (int l = 0; l < 4; l++) begin
+      case (lane_mode)
+        0: lane_ready[l] = 1'b1;
+        1: lane_ready[l] = urange(1, 100) <= lane_ready_percent;
+        default: lane_ready[l] = 1'b0;
+      endcase
+    end
+    if (!live || reset_low > 0) lane_ready = 4'hf;
+    axi_start();
+
+    #1;
+    seen_ready = drain_ready;
+    seen_lane = lane_data;
+    seen_awready = s_axi_awready;
+    seen_wready = s_axi_wready;
+    seen_bvalid = s_axi_bvalid;
+    seen_bresp = s_axi_bresp;
+    seen_arready = s_axi_arready;
+    seen_rvalid = s_axi_rvalid;
+    seen_rdata = s_axi_rdata;
+    seen_rresp = s_axi_rresp;
+    check_reset_outputs();
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count) tick();
+  endtask
+
+  // PORT RULES AROUND A CORE RESET
+  function automatic void check_reset_outputs();
+    if (!live) return;
+    if (reset_low >= 8) begin
+      if (drain_ready != 0) log::error($sformatf("drain_ready %h while rst_n is low", drain_ready));
+      if (axi_aclk) log::error("axi_aclk high while rst_n is low");
+      for (int l = 0; l < 4; l++) begin
+        if (lane_data[66 * l +: 66] != {2'b10, 64'd0})
+          log::error($sformatf("lane %0d carries %h while rst_n is low, expected an idle block", l, lane_data[66 * l +: 66]));
+      end
+    end
+    if (reset_low == 0 && since_release <= 2) begin
+      if (since_release < 2 && axi_aclk)
+        log::error($sformatf("axi_aclk high %0d cycles after the first cycle with rst_n at 1", since_release));
+      if (since_release == 2 && !axi_aclk)
+        log::error("axi_aclk has no rising edge 2 cycles after the first cycle with rst_n at 1");
+    end
+    if (reset_low == 0 && since_release == 8 && no_traffic_since_release && drain_ready != '1)
+      log::error($sformatf("drain_ready %h 8 cycles after reset, expected all ones", drain_ready));
+  endfunction
+
+  // DECODED RECORDS
+  function automatic void deliver(record_item record);
+    board.deliver(record, abs_bx);
+    if (watch_recovery && recovered_cycle < 0 && record.abs_ts >= abs_bx - window_now - recovery_margin_bx)
+      recovered_cycle = cycle;
+  endfunction
+
+  // AXI ACCESSES
+  task automatic axi_wait(axi_op op, int limit = 3000);
+    for (int i = 0; i < limit && !op.done; i++) tick();
+    if (!op.done) log::error($sformatf("%s not answered within %0d cycles", op.show(), limit));
+  endtask
+
+  task automatic axi_write(int addr, int data, int expected = OKAY, int aw_delay = 0, int w_delay = 0);
+    axi_op op;
+    op = new(1, 0, addr, data, 0);
+    op.aw_delay = aw_delay;
+    op.w_delay = w_delay;
+    axi_queue.push_back(op);
+    axi_wait(op);
+    if (op.done && !op.aborted && expected >= 0 && op.bresp != expected)
+      log::error($sformatf("%s answered %0d, expected %0d", op.show(), op.bresp, expected));
+  endtask
+
+  task automatic axi_read(int addr, output int data, input int expected = OKAY);
+    axi_op op;
+    op = new(0, 1, 0, 0, addr);
+    axi_queue.push_back(op);
+    axi_wait(op);
+    data = op.rdata;
+    if (op.done && !op.aborted && expected >= 0 && op.rresp != expected)
+      log::error($sformatf("%s answered %0d, expected %0d", op.show(), op.rresp, expected));
+  endtask
+
+  task automatic expect_register(int addr, int value, string why = "");
+    int data;
+    axi_read(addr, data);
+    if (data != value) log::error($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h %s", addr, data, value, why));
+  endtask
+
+  task automatic wait_idle(int limit = 6000);
+    int data;
+    data = 0;
+    for (int i = 0; i < 200 && !data[0]; i++) begin
+      axi_read(STATUS, data);
+      if (!data[0]) ticks(limit / 200);
+    end
+    if (!data[0]) log::error("STATUS.IDLE does not rise after RUN was cleared");
+  endtask
+
+  // RESETS
+  task automatic core_reset(int length = 16);
+    rst_n = 0;
+    ticks(length);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_axi_release(int limit = 200);
+    for (int i = 0; i < limit && !s_axi_aresetn; i++) tick();
+    if (!s_axi_aresetn) log::error("axi_aclk did not run for the AXI reset");
+  endtask
+
+  // Both resets from any state: rst_n for 16 cycles, s_axi_aresetn until 2 axi_aclk cycles after that.
+  task automatic joint_reset();
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    axi_release_after = 2;
+    ticks(16);
+    rst_n = 1;
+    wait_axi_release();
+  endtask
+
+  task automatic axi_reset();
+    for (int i = 0; i < 8 && !axi_edge; i++) tick();
+    s_axi_aresetn = 0;
+    axi_low_edges = 0;
+    axi_release_after = 2;
+    wait_axi_release();
+  endtask
+
+  // TRAFFIC
+  task automatic traffic(int mode, real rate, bit [63:0] pairs = '1);
+    traffic_mode = mode;
+    traffic_rate = rate;
+    traffic_pairs = pairs;
+    traffic_budget = 0.0;
+  endtask
+
+  function automatic bit ports_empty();
+    for (int p = 0; p < 64; p++) if (port_offer[p] >= 0 || port_queue[p].size() > 0) return 0;
+    return 1;
+  endfunction
+
+  task automatic quiet(int extra = 0);
+    traffic_mode = 0;
+    for (int i = 0; i < 4000 && !ports_empty(); i++) tick();
+    if (!ports_empty()) log::error("drain ports do not take the last hits");
+    ticks(3 * window_now + 250 + extra);
+  endtask
+
+  // A mask change with no hits on the changed pairs until it has reached the partitions
+  task automatic mask_write(int addr, bit [31:0] value);
+    bit [63:0] changed;
+    changed = '0;
+    if (addr == MASK0) changed[31:0] = value ^ mask_now[31:0];
+    else changed[63:32] = value ^ mask_now[63:32];
+    pair_hold |= changed;
+    for (int i = 0; i < 100; i++) begin
+      if ((drain_valid & changed) == 0 && held_queues_empty(changed)) break;
+      tick();
+    end
+    axi_write(addr, value);
+    ticks(10);
+    pair_hold &= ~changed;
+  endtask
+
+  function automatic bit held_queues_empty(bit [63:0] pairs);
+    for (int p = 0; p < 64; p++) if (pairs[p] && (port_queue[p].size() > 0 || port_offer[p] >= 0)) return 0;
+    return 1;
+  endfunction
+
+  task automatic enable_readout(int lanes = 4'hf, int window = 16);
+    if (window != window_now) axi_write(WINDOW, window);
+    if (lanes != lane_enable_now) axi_write(LANE_EN, lanes);
+    axi_write(CTRL, 1);
+    ticks(12);
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    axi_release_after = 2;
+    ticks(16);
+    rst_n = 1;
+    wait_axi_release();
+    ticks(2);
+  endtask
+
+  // COUNTERS AND END OF RUN
+  task automatic read_counters(output int overflow_count [REGIONS], output int late_count [REGIONS]);
+    int data;
+    for (int k = 0; k < REGIONS; k++) begin
+      axi_read(OVF0 + 8 * k, data);
+      overflow_count[k] = data;
+      if (data[31:16] != 0) log::error($sformatf("OVF[%0d] has bits above 15 set: %h", k, data));
+      axi_read(LATE0 + 8 * k, data);
+      late_count[k] = data;
+      if (data[31:16] != 0) log::error($sformatf("LATE[%0d] has bits above 15 set: %h", k, data));
+    end
+  endtask
+
+  int final_lost = 0;
+  int final_surprise = 0;
+
+  task automatic close_run(bit counters = 1);
+    int overflow_count [REGIONS];
+    int late_count [REGIONS];
+    quiet();
+    for (int k = 0; k < REGIONS; k++) begin
+      overflow_count[k] = 0;
+      late_count[k] = 0;
+    end
+    if (counters) read_counters(overflow_count, late_count);
+    board.finish(overflow_count, late_count, counters, final_lost, final_surprise);
+    if (reader.broken) log::error("the output stream could not be parsed to its end");
+    if (reader.blocks.size() > 0 || reader.available() > 0)
+      log::error($sformatf("%0d bits left in the output stream after the run", reader.available()));
+  endtask
+
+  function automatic int delivered_of_made();
+    int count;
+    count = 0;
+    foreach (made_ids[i]) if (board.hits[made_ids[i]].delivered) count++;
+    return count;
+  endfunction
+
+  task automatic conclude();
+    $display("FIGURE cycles %0d", cycle);
+    $display("NOTE hits accepted %0d, records decoded %0d, data blocks %0d", accepted_count(), reader.record_count,
+             reader.data_blocks);
+    if (log::errors == 0) $display("BENCH PASS");
+    else begin
+      $display("NOTE %0d errors", log::errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic int accepted_count();
+    int count;
+    count = 0;
+    foreach (board.hits[i]) if (board.hits[i].accepted) count++;
+    return count;
+  endfunction
+
+  // TEST: SUSTAINED WORKLOAD
+  task automatic test_workload();
+    int length;
+    int delivered;
+    real rate;
+    if (!$value$plusargs("cycles=%d", length)) length = 6000;
+    power_up();
+    enable_readout();
+    traffic(1, 2.0);
+    ticks(length);
+    traffic(0, 0.0);
+    close_run();
+    delivered = delivered_of_made();
+    rate = delivered / (3.0 * made_crossings);
+    $display("NOTE workload: %0d hits made in %0d crossings (%0d cycles), %0d delivered, %0d accepted", made_hits,
+             made_crossings, 3 * made_crossings, delivered, accepted_count());
+    $display("FIGURE sustained_hits_per_cycle %0.4f", rate);
+    $display("FIGURE sustained_lost_hits %0d", made_hits - delivered);
+    if (rate < 2.0) log::error($sformatf("sustained rate %0.4f hits per cycle is below 2.0", rate));
+    if (made_hits != delivered) log::error($sformatf("%0d hits of the workload were not delivered", made_hits - delivered));
+  endtask
+
+  // TEST: CLUSTERS AT RANDOM POSITIONS
+  task automatic test_straddle();
+    int length;
+    int delivered;
+    int records;
+    if (!$value$plusargs("cycles=%d", length)) length = 3000;
+    power_up();
+    enable_readout();
+    board.unsure_zone = 1;
+    traffic(2, 2.0);
+    ticks(length);
+    traffic(0, 0.0);
+    close_run();
+    delivered = delivered_of_made();
+    records = board.delivered.size();
+    $display("FIGURE straddle_records_per_cycle %0.4f", records / (3.0 * made_crossings));
+    $display("FIGURE straddle_dropped_hits %0d", made_hits - delivered);
+    $display("FIGURE straddle_hits_per_cycle %0.4f", delivered / (3.0 * made_crossings));
+  endtask
+
+  // TEST: DROPS, FULL BINS AND OPEN CORES
+  task automatic send_now(int pair, int row, int col, int age);
+    hit_item item;
+    item = board.make_hit(pair, row, col, urange(0, 15), abs_bx - age, cycle);
+    port_queue[pair].push_back(item.id);
+  endtask
+
+  task automatic wait_crossing();
+    int start;
+    start = abs_bx;
+    while (abs_bx == start) tick();
+  endtask
+
+  task automatic test_drops();
+    int ages [$];
+    int pair;
+    int count;
+    power_up();
+    enable_readout();
+
+    // late hits around the window, one pair each
+    ages = '{0, 2, 5, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22, 25, 40, 100, 600, 1500, 2000};
+    foreach (ages[i]) begin
+      wait_crossing();
+      send_now(i % 64, urange(0, 255), urange(0, 1), ages[i]);
+      send_now((i + 24) % 64, urange(0, 255), urange(0, 1), ages[i] + 1);
+    end
+    quiet();
+
+    // twenty hits for one bin of region 2
+    wait_crossing();
+    count = 0;
+    for (int row = 0; row < 3 && count < 20; row++) begin
+      for (int p = 16; p < 24 && count < 20; p++) begin
+        send_now(p, 40 + row, p % 2, 0);
+        count++;
+      end
+    end
+    quiet();
+
+    // region 5: nine cores and a second hit of the first one, three cycles apart
+    wait_crossing();
+    for (int i = 0; i < 8; i++) begin
+      send_now(40 + i, 8 * i + 1, 0, 0);
+      ticks(3);
+    end
+    send_now(41, 8 * 9 + 2, 1, 0);
+    ticks(3);
+    send_now(40, 8 * 0 + 5, 1, 0);
+    quiet();
+
+    // region 6: exactly OPEN_CORES cores in one bin
+    wait_crossing();
+    for (int i = 0; i < OPEN_CORES; i++) send_now(48 + i, 8 * (3 * i) + i % 8, i % 2, 0);
+    quiet();
+
+    // region 7: all sixteen pixels of one core, the longest record
+    wait_crossing();
+    for (int m = 0; m < 16; m++) send_now(56 + m % 2, 200 + m / 2, m % 2, 0);
+    quiet();
+
+    // hits while RUN is 0 are discarded and counted nowhere
+    axi_write(CTRL, 0);
+    ticks(12);
+    wait_crossing();
+    for (int p = 0; p < 64; p += 5) send_now(p, 7, 0, 0);
+    quiet();
+    axi_write(CTRL, 1);
+    ticks(12);
+    traffic(1, 0.5);
+    ticks(600);
+    close_run();
+  endtask
+
+  // TEST: END MARKER AT EVERY BIT POSITION OF A BLOCK
+  int burst_ts [$];
+  int burst_bits [$];
+  int burst_records [$];
+
+  task automatic test_flush();
+    int extra [5] = '{0, 28, 30, 32, 34};
+    int singles;
+    int pair_bits;
+    int found;
+    int length;
+    int region;
+    int core;
+    longint position;
+    int index;
+    int record_total;
+    record_item record;
+    int tots [16];
+
+    power_up();
+    enable_readout(4'b1101);
+    lane_mode = 1;
+    lane_ready_percent = 70;
+    reader.keep_items = 1;
+    for (int residue = 0; residue < 64; residue += 2) begin
+      found = 0;
+      for (int k = 0; k < 8 && !found; k++) begin
+        for (int x = 0; x < 5 && !found; x++) begin
+          if ((TAG_BITS + 24 * k + extra[x]) % 64 == residue && k + (x > 0) > 0) begin
+            singles = k;
+            pair_bits = extra[x];
+            found = 1;
+          end
+        end
+      end
+      if (!found) log::error($sformatf("no burst for residue %0d", residue));
+      wait_crossing();
+      length = TAG_BITS;
+      record_total = 0;
+      for (int i = 0; i < singles; i++) begin
+        region = i;
+        core = urange(0, 31);
+        send_now(8 * region + urange(0, 7), 8 * core + urange(0, 7), urange(0, 1), 0);
+        length += 24;
+        record_total++;
+      end
+      if (pair_bits > 0) begin
+        core = 8 * urange(0, 31);
+        case (pair_bits)
+          28: begin
+            send_now(63, core, 0, 0);
+            send_now(63, core, 1, 0);
+          end
+          30: begin
+            send_now(63, core, 0, 0);
+            send_now(63, core + 1, 0, 0);
+          end
+          32: begin
+            send_now(63, core, 0, 0);
+            send_now(63, core + 2, 0, 0);
+          end
+          default: begin
+            send_now(63, core, 0, 0);
+            send_now(63, core + 4, 0, 0);
+          end
+        endcase
+        length += pair_bits;
+        record_total++;
+      end
+      burst_ts.push_back(abs_bx & 12'hfff);
+      burst_bits.push_back(length);
+      burst_records.push_back(record_total);
+      ticks(3 * 11);
+    end
+    lane_mode = 0;
+    close_run();
+
+    // each burst starts a block, and its end marker follows its last record
+    index = 0;
+    foreach (burst_ts[b]) begin
+      while (index < reader.item_kind.size() &&
+             !(reader.item_kind[index] == ITEM_TAG && reader.item_value[index] == burst_ts[b])) index++;
+      if (index >= reader.item_kind.size()) begin
+        log::error($sformatf("burst %0d with timestamp %0d not found in the stream", b, burst_ts[b]));
+        break;
+      end
+      position = reader.item_position[index];
+      if (position % 64 != 0)
+        log::error($sformatf("burst %0d starts at bit %0d of a block, expected a new block", b, 63 - position % 64));
+      for (int r = 1; r <= burst_records[b]; r++) begin
+        if (index + r >= reader.item_kind.size() || reader.item_kind[index + r] != ITEM_RECORD)
+          log::error($sformatf("burst %0d: item %0d after its tag is not a record", b, r));
+      end
+      index += burst_records[b] + 1;
+      if (burst_bits[b] % 64 != 0) begin
+        if (index >= reader.item_kind.size() || reader.item_kind[index] != ITEM_MARKER ||
+            reader.item_position[index] != position + burst_bits[b])
+          log::error($sformatf("burst %0d of %0d bits: no end marker at bit %0d of its last block", b, burst_bits[b],
+                               63 - burst_bits[b] % 64));
+      end
+      else begin
+        if (index < reader.item_kind.size() && reader.item_kind[index] == ITEM_MARKER)
+          log::error($sformatf("burst %0d fills its last block exactly, but an end marker follows", b));
+      end
+    end
+    $display("NOTE flush: %0d bursts, end markers checked at even bit positions 0 to 62", burst_ts.size());
+  endtask
+
+  // TEST: REGISTERS, CONFIGURATION CHANGES, MASKS AND AN AXI RESET
+  task automatic test_config();
+    int data;
+    axi_op op;
+    bit [31:0] mask_low;
+    power_up();
+
+    // reset values and access rules
+    expect_register(CTRL, 0);
+    expect_register(WINDOW, 16);
+    expect_register(LANE_EN, 4'hf);
+    expect_register(STATUS, 1);
+    expect_register(MASK0, 0);
+    expect_register(MASK1, 0);
+    for (int k = 0; k < REGIONS; k++) begin
+      expect_register(OVF0 + 8 * k, 0);
+      expect_register(LATE0 + 8 * k, 0);
+    end
+    axi_read(8'h18, data, DECERR);
+    if (data != 0) log::error($sformatf("read of an unlisted address returns 0x%08h", data));
+    axi_read(8'h80, data, DECERR);
+    axi_read(8'hfc, data, DECERR);
+    axi_write(8'h3c, 1, DECERR);
+    axi_write(STATUS, 0, SLVERR);
+    axi_write(OVF0 + 24, 5, SLVERR);
+    axi_write(LATE0, 5, SLVERR);
+    axi_write(WINDOW, 1, SLVERR);
+    axi_write(WINDOW, 25, SLVERR);
+    axi_write(WINDOW, 0, SLVERR);
+    expect_register(WINDOW, 16, "after refused writes");
+    axi_write(WINDOW, 2);
+    axi_write(WINDOW, 24);
+    expect_register(WINDOW, 24);
+    axi_write(LANE_EN, 0);
+    axi_write(CTRL, 1, SLVERR);
+    expect_register(CTRL, 0, "after RUN = 1 with no lane");
+    axi_write(LANE_EN, 4'hf);
+    axi_write(WINDOW, 16);
+
+    // address before data, data before address, and a read in the same cycle as a write
+    axi_write(MASK0, 32'h1234_5678, OKAY, 0, 3);
+    expect_register(MASK0, 32'h1234_5678);
+    axi_write(MASK0, 32'h8765_4321, OKAY, 3, 0);
+    expect_register(MASK0, 32'h8765_4321);
+    op = new(1, 1, MASK1, 32'h0f0f_0f0f, MASK1);
+    axi_queue.push_back(op);
+    axi_wait(op);
+    if (op.bresp != OKAY || op.rresp != OKAY || op.rdata != 32'h0f0f_0f0f)
+      log::error($sformatf("write and read in one cycle: bresp %0d rresp %0d data 0x%08h, expected the written 0x0f0f0f0f",
+                           op.bresp, op.rresp, op.rdata));
+    axi_write(MASK0, 0);
+    axi_write(MASK1, 0);
+
+    // hits while RUN is 0 go nowhere
+    traffic(1, 0.5);
+    ticks(300);
+    quiet();
+
+    // masks: traffic on all pairs while masks change
+    enable_readout();
+    traffic(1, 1.0);
+    ticks(300);
+    mask_low = $urandom;
+    mask_write(MASK0, mask_low);
+    ticks(300);
+    mask_write(MASK1, $urandom);
+    ticks(300);
+    mask_write(MASK0, 0);
+    ticks(200);
+    expect_register(STATUS, 0, "while RUN is 1");
+
+    // WINDOW and LANE_EN while busy are refused and change nothing
+    axi_write(WINDOW, 8, SLVERR);
+    axi_write(LANE_EN, 4'b0011, SLVERR);
+    axi_write(LANE_EN, 0, SLVERR);
+    ticks(200);
+    traffic(0, 0.0);
+    for (int i = 0; i < 100 && !ports_empty(); i++) tick();
+    axi_write(CTRL, 0);
+    axi_write(WINDOW, 4, SLVERR);
+    axi_write(LANE_EN, 4'b0101, SLVERR);
+    expect_register(WINDOW, 16, "after a refused write while not idle");
+    expect_register(LANE_EN, 4'hf, "after a refused write while not idle");
+    wait_idle();
+
+    // new window and lanes once idle
+    axi_write(WINDOW, 24);
+    axi_write(LANE_EN, 4'b0101);
+    enable_readout(4'b0101, 24);
+    lane_mode = 1;
+    lane_ready_percent = 80;
+    traffic(1, 1.0);
+    ticks(600);
+
+    // AXI reset alone in mid-traffic: readout goes on, configuration kept, then an access at once
+    mask_write(MASK1, 32'h0000_00ff);
+    ticks(50);
+    axi_reset();
+    axi_read(CTRL, data);
+    if (data != 1) log::error($sformatf("CTRL reads 0x%08h after an AXI reset, expected RUN kept at 1", data));
+    expect_register(WINDOW, 24, "after an AXI reset");
+    expect_register(LANE_EN, 4'b0101, "after an AXI reset");
+    expect_register(MASK1, 32'h0000_00ff, "after an AXI reset");
+    ticks(400);
+    traffic(0, 0.0);
+    for (int i = 0; i < 100 && !ports_empty(); i++) tick();
+    axi_write(CTRL, 0);
+    wait_idle();
+    lane_mode = 0;
+
+    // smallest window and a single lane
+    axi_write(WINDOW, 2);
+    axi_write(LANE_EN, 4'b1000);
+    mask_write(MASK1, 0);
+    enable_readout(4'b1000, 2);
+    traffic(1, 0.5);
+    ticks(600);
+    close_run();
+  endtask
+
+  // TEST: RESETS
+  task automatic test_resets();
+    int data;
+    int duration;
+    axi_op op;
+
+    // both resets at their minimum length from the power-up state, then an access at once
+    power_up();
+    axi_write(CTRL, 1);
+    expect_register(CTRL, 1);
+    ticks(12);
+    traffic(1, 1.0);
+    ticks(400 + urange(0, 50));
+
+    // core reset alone in mid-traffic, and an access in the first axi_aclk cycle after it
+    core_reset();
+    op = new(1, 0, CTRL, 1, 0);
+    axi_queue.push_back(op);
+    axi_wait(op);
+    if (op.bresp != OKAY) log::error($sformatf("write right after a core reset answered %0d", op.bresp));
+    if (op.start_cycle < 0) log::error("the write after the core reset did not start");
+    expect_register(WINDOW, 16, "after a core reset");
+    ticks(12);
+    ticks(300);
+
+    // core reset while a write is accepted and not yet answered
+    op = new(1, 0, MASK1, 32'h00ff_0000, 0);
+    axi_queue.push_back(op);
+    while (!op.accepted()) tick();
+    core_reset();
+    axi_wait(op);
+    expect_register(MASK1, 0, "after a write answered SLVERR across a core reset");
+    axi_write(CTRL, 1);
+    ticks(12);
+    ticks(300);
+
+    // AXI reset alone in mid-traffic, and an access in the first cycle after it
+    axi_reset();
+    expect_register(CTRL, 1, "after an AXI reset");
+    ticks(300);
+
+    // both resets in each cycle of a write and of a read
+    traffic(0, 0.0);
+    quiet();
+    op = new(1, 0, MASK0, 32'h5555_aaaa, 0);
+    axi_queue.push_back(op);
+    axi_wait(op);
+    duration = op.response_cycle - op.start_cycle + 2;
+    for (int offset = 0; offset <= duration; offset++) begin
+      op = new(1, 0, MASK0, 32'h0000_ffff, 0);
+      axi_queue.push_back(op);
+      tick();
+      ticks(offset);
+      joint_reset();
+      expect_register(MASK0, 0, $sformatf("after both resets %0d cycles into a write", offset));
+    end
+    for (int offset = 0; offset <= duration; offset++) begin
+      op = new(0, 1, 0, 0, WINDOW);
+      axi_queue.push_back(op);
+      tick();
+      ticks(offset);
+      joint_reset();
+      expect_register(STATUS, 1, $sformatf("after both resets %0d cycles into a read", offset));
+    end
+
+    // both resets in mid-traffic from random states
+    for (int i = 0; i < 3; i++) begin
+      axi_write(CTRL, 1);
+      ticks(12);
+      traffic(1, 1.5);
+      ticks(urange(20, 300));
+      joint_reset();
+      traffic(0, 0.0);
+      expect_register(CTRL, 0, "after both resets");
+    end
+
+    axi_write(CTRL, 1);
+    ticks(12);
+    traffic(1, 1.0);
+    ticks(500);
+    close_run();
+  endtask
+
+  // TEST: LANES NOT READY FOR OVER 2048 BX, THEN THROUGH THE TIMESTAMP WRAP
+  task automatic test_stall();
+    int stall_start;
+    int stall_length;
+    int run_to;
+    int limit;
+    if (!$value$plusargs("stall_start=%d", stall_start)) stall_start = 1700;
+    if (!$value$plusargs("stall_bx=%d", stall_length)) stall_length = 2060;
+    if (!$value$plusargs("run_to=%d", run_to)) run_to = 4400;
+    power_up();
+    enable_readout();
+    traffic(1, 0.3);
+    while (abs_bx - epoch_base < stall_start) tick();
+    board.unsure_zone = 1;
+    lane_mode = 2;
+    traffic(1, 1.0);
+    while (abs_bx - epoch_base < stall_start + stall_length) tick();
+    lane_mode = 0;
+    traffic(1, 0.3);
+    watch_recovery = 1;
+    limit = 0;
+    while (recovered_cycle < 0 && limit < 9000) begin
+      tick();
+      limit++;
+    end
+    if (recovered_cycle < 0) log::error("readout does not catch up within 3000 BX after the lanes resume");
+    else $display("NOTE stall: readout current again %0d cycles after the lanes resumed", limit);
+    ticks(60);
+    board.unsure_zone = 0;
+    while (abs_bx - epoch_base < run_to) tick();
+    close_run();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 60000;
+    #(limit * 8.4);
+    log::error($sformatf("watchdog: the run did not end within %0d cycles", limit));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    for (int p = 0; p < 64; p++) begin
+      port_offer[p] = -1;
+      port_last[p] = -100;
+      unsure_open[p] = 0;
+      unsure_until[p] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    self_check();
+    $display("NOTE test %s, seed %0d, OPEN_CORES %0d", test_name, seed, OPEN_CORES);
+    case (test_name)
+      "workload": test_workload();
+      "straddle": test_straddle();
+      "drops": test_drops();
+      "flush": test_flush();
+      "config": test_config();
+      "resets": test_resets();
+      "stall": test_stall();
+      default: log::error($sformatf("unknown test %s", test_name));
+    endcase
+    conclude();
+  end
+
+endmodule
