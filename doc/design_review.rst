@@ -93,8 +93,8 @@ and the test or run that covers it. No requirement was eased.
        watermark to 2,500 and another holds a record at 100: the half-range
        compare reads the watermark as older and a later record overtakes.
      - minor
-     - The framer raises ``rec_hold`` after 64 cycles without taking a
-       record, and no region opens a bin while it is set. Bins keep their
+     - No region opens a bin more than 1024 BX past the framer's input
+       watermark (the hold limit ``rec_hold_ts``, see M4). Bins keep their
        timestamp's upper bits.
      - merge protocol model with hold and wrap, testbench run with lanes
        not ready for over 2,048 BX
@@ -156,3 +156,43 @@ and the test or run that covers it. No requirement was eased.
      - The AXI interface state survives ``rst_n``. An accepted, unanswered
        access gets SLVERR after the reset and has no effect.
      - testbench run with a core reset in each cycle of an AXI transfer
+   * - M1
+     - Merge model: A holds ts 1, B holds ts 0 and B's watermark is 1. Read
+       literally, the watermark rule lets A's record go first.
+     - serious
+     - With records at both inputs the heads are compared. The other input's
+       watermark counts only while it holds no record.
+     - merge model counterexample 1, rebuilt by ``make model``
+   * - M2
+     - Merge model: without the hold below held records the node's watermark
+       reads 0 while a record of ts 0 sits in its output register.
+     - serious
+     - The watermark is held one below every record that the node holds,
+       and leaves reset at 4095.
+     - merge model counterexample 2
+   * - M3
+     - Merge model at 3-bit timestamps: a lag limit of half the range makes
+       the compare ambiguous.
+     - serious
+     - The hold limit keeps every value within 1024 BX of the watermark, well
+       inside the 2048 BX half range.
+     - merge model counterexample 3
+   * - M4
+     - Merge model: the plan's hold after 64 cycles without taking a record
+       bounds nothing while the framer still takes a record now and then. An
+       idle region's watermark runs ahead of a busy region's records past
+       the half range.
+     - serious
+     - The 1-bit ``rec_hold`` is replaced by a 12-bit hold limit, the
+       framer's input watermark plus 1024. No region opens a bin newer than
+       the limit.
+     - merge model counterexample 4, testbench run with lanes not ready for
+       over 2,048 BX
+   * - M5
+     - Merge model: with a hold bit for all regions, a region behind the
+       others cannot open the bin that another region's record waits for,
+       and the tree stops.
+     - serious
+     - The hold limit stops only regions that have reached it. A region
+       behind it can always open its next bin.
+     - merge model counterexample 5

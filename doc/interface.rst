@@ -263,10 +263,10 @@ from a register.
      - 12
      - watermark: every record with a timestamp not newer than this has been
        taken
-   * - ``rec_hold``
+   * - ``rec_hold_ts``
      - in
-     - 1
-     - no region opens a new bin while this is 1
+     - 12
+     - hold limit: no region opens a bin whose timestamp is newer than this
    * - ``rec_empty``
      - out
      - 1
@@ -274,11 +274,20 @@ from a register.
        nothing
 
 Records on one link leave in timestamp order. A merge node forwards the
-record at input A only when input B holds a record that is not older or
-B's watermark is not older than A's timestamp, and the same with A and B
-exchanged. Where both inputs hold records with equal timestamps, input 0
-goes first. A node's watermark is the older of its inputs' watermarks, held
-one below the timestamp of any record that it holds.
+record at input A only when input B holds a record that is not older, or
+when B holds none and B's watermark is not older than A's timestamp, and the
+same with A and B exchanged. Where both inputs hold records with equal
+timestamps, input 0 goes first. A node's watermark is the older of its
+inputs' watermarks, held one below the timestamp of any record that it holds.
+Watermarks leave reset at 4095, one below timestamp 0.
+
+The framer sets the hold limit to its input watermark plus 1024 and sends it
+to every region. A region that has reached the limit opens no further bin
+until the watermark moves on. Every record and watermark in the tree then
+lies within 1024 BX plus the limit's travel time of every other, inside the
+half range of the compare, however slowly the lanes take blocks. A region
+behind the limit can always open its next bin, so the tree cannot stop on
+it.
 
 Output stream
 -------------
@@ -322,9 +331,7 @@ whose FIFO is empty sends idle blocks (header ``10``, payload 0). The lane
 FIFO holds 256 blocks and a two-block prefetch register. Each cycle in which
 ``lane_ready[l]`` is 1 the serializer takes ``lane_data`` of lane ``l``, and
 the next block (or an idle block) is on the port in the next cycle. When the
-next lane's FIFO is full, the framer waits. After 64 cycles in which a
-record was offered and not taken, it sets ``rec_hold`` until it takes one
-again.
+next lane's FIFO is full, the framer waits.
 
 Registers
 ---------

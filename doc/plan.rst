@@ -107,8 +107,9 @@ bank, and the next bin is gathered meanwhile.
 
 A bin that holds hits of a later timestamp than ``rd_ts`` (its tag differs)
 is skipped and left as it is, so a clusterer that has fallen behind never
-reads a later bin as its own. While ``rec_hold`` is set no region opens a
-bin. A region that falls 1024 BX or more behind its BX count drops every hit
+reads a later bin as its own. No region opens a bin newer than the
+hold limit ``rec_hold_ts``, which the framer sets 1024 BX past its input
+watermark. A region that falls 1024 BX or more behind its BX count drops every hit
 as overflow, so that the half-range compare of the 12-bit timestamps stays
 valid for every hit that is stored.
 
@@ -304,7 +305,7 @@ reset tied inactive.
    * - ``rst_n``
      - 16 cycles of ``clk_core``
      - west register, reset pipeline and local register (5 cycles), then the
-       configuration, BX and ``rec_hold`` pipelines and the divider, with
+       configuration, BX and hold limit pipelines and the divider, with
        margin
    * - ``s_axi_aresetn``
      - 2 cycles of ``axi_aclk``
