@@ -3,7 +3,7 @@
 package rop_model;
 
   // SHAPE
-  localparam int OPEN_CORES = 8;
+  localparam int OPEN_CORES = 4;
   localparam int PAIRS = 64;
   localparam int REGIONS = 8;
   localparam int LANES = 4;
@@ -42,12 +42,12 @@ package rop_model;
       errors++;
       if (shown < 40) begin
         shown++;
-        $display("ERROR %0t ns: %s", $time, text);
+        $display("ERROR %0t: %s", $realtime, text);
       end
     endfunction
 
     static function void note(string text);
-      $display("NOTE %0t ns: %s", $time, text);
+      $display("NOTE %0t: %s", $realtime, text);
     endfunction
   endclass
 
@@ -1213,23 +1213,22 @@ package rop_model;
       if (reader.available() != 0) log::error("model: bits left after reading back");
     end
 
-    // nine cores and a repeat of the first give ten records, the first core twice
+    // one core more than OPEN_CORES and a repeat of the first: the first two cores leave early, the first twice
     hits.delete();
-    for (int i = 0; i < 10; i++) begin
-      if (i < 8) item = new(i, 40 + i, 8 * i + 1, 0, 3, 100);
-      else if (i == 8) item = new(8, 41, 8 * 9 + 2, 1, 4, 100);
-      else item = new(9, 40, 5, 1, 5, 100);
+    for (int i = 0; i <= OPEN_CORES + 1; i++) begin
+      if (i <= OPEN_CORES) item = new(i, 40 + i % 8, 8 * i + 1, 0, 3, 100);
+      else item = new(i, 40, 5, 1, 5, 100);
       item.accept_cycle = 3 * i;
       hits.push_back(item);
     end
     cluster_bin(hits, records);
-    if (records.size() != 10) log::error($sformatf("model: open-core eviction gives %0d records", records.size()));
+    if (records.size() != OPEN_CORES + 2) log::error($sformatf("model: open-core eviction gives %0d records", records.size()));
     else begin
       if (records[0].addr != core_address(40, 1) || records[0].map != 16'h0004)
         log::error($sformatf("model: first evicted record %s", records[0].show()));
       if (records[1].addr != core_address(41, 9)) log::error($sformatf("model: second evicted record %s", records[1].show()));
-      if (records[9].addr != core_address(40, 5) || records[9].map != 16'h0800)
-        log::error($sformatf("model: last record %s", records[9].show()));
+      if (records[OPEN_CORES + 1].addr != core_address(40, 5) || records[OPEN_CORES + 1].map != 16'h0800)
+        log::error($sformatf("model: last record %s", records[OPEN_CORES + 1].show()));
     end
 
     // half-range timestamp order

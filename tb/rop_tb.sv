@@ -439,12 +439,23 @@ module rop_tb;
   // ONE CYCLE
   // At each falling edge the bench first takes what happened at the rising edge before it, then sets its inputs for
   // the next rising edge, and samples the outputs shortly after.
+  event cycle_done;
+
+  always @(negedge clk_core) begin
+    cycle_step();
+    #1;
+    sample_outputs();
+    ->cycle_done;
+  end
+
   task automatic tick();
+    @(cycle_done);
+  endtask
+
+  function automatic void cycle_step();
     bit [24:0] word;
-    int strobe_before;
     hit_item item;
 
-    @(negedge clk_core);
     cycle++;
 
     // RESET AS SAMPLED
@@ -482,7 +493,6 @@ module rop_tb;
     end
 
     // BX COUNT
-    strobe_before = bx_strobe;
     if (!rst_n) begin
       bx = 0;
     end
@@ -527,8 +537,9 @@ module rop_tb;
     end
     if (!live || reset_low > 0) lane_ready = 4'hf;
     axi_start();
+  endfunction
 
-    #1;
+  function automatic void sample_outputs();
     seen_ready = drain_ready;
     seen_lane = lane_data;
     seen_awready = s_axi_awready;
@@ -540,7 +551,7 @@ module rop_tb;
     seen_rdata = s_axi_rdata;
     seen_rresp = s_axi_rresp;
     check_reset_outputs();
-  endtask
+  endfunction
 
   task automatic ticks(int count);
     repeat (count) tick();
@@ -844,15 +855,21 @@ module rop_tb;
     end
     quiet();
 
-    // region 5: nine cores and a second hit of the first one, three cycles apart
+    // region 5: one core more than OPEN_CORES and a second hit of the first one, three cycles apart
     wait_crossing();
-    for (int i = 0; i < 8; i++) begin
-      send_now(40 + i, 8 * i + 1, 0, 0);
+    for (int i = 0; i <= OPEN_CORES; i++) begin
+      send_now(40 + i % 8, 8 * i + 1, 0, 0);
       ticks(3);
     end
-    send_now(41, 8 * 9 + 2, 1, 0);
-    ticks(3);
-    send_now(40, 8 * 0 + 5, 1, 0);
+    send_now(40, 5, 1, 0);
+    quiet();
+
+    // region 4: twice OPEN_CORES cores, two hits each, for split records
+    wait_crossing();
+    for (int i = 0; i < 2 * OPEN_CORES; i++) begin
+      send_now(32 + i % 8, 8 * (i + 4) + 2, 0, 0);
+      send_now(32 + i % 8, 8 * (i + 4) + 3, 1, 0);
+    end
     quiet();
 
     // region 6: exactly OPEN_CORES cores in one bin
@@ -1240,6 +1257,7 @@ module rop_tb;
       unsure_open[p] = 0;
       unsure_until[p] = 0;
     end
+    $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     self_check();
