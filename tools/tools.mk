@@ -1,0 +1,29 @@
+# COMMANDS
+SYNTHESIS := gatesyn
+LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PLATFORM_DIR
+
+# SYNTHESIS
+# $(call synthesize,TOP,SDC,OUT,FILES,BLACKBOXES,MACRO_LIBS)
+synthesize = mkdir -p $(3) && \
+  SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_OUT='$(3)' SYNTH_FILES='$(4)' \
+  SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_THREADS=$(THREADS) \
+  $(SYNTHESIS) tools/synth.tcl > $(3)/synth.log 2>&1 || (tail -40 $(3)/synth.log; exit 1)
+
+# LAYOUT
+# $(call layout,LEVEL,SCRIPT,LOG)
+layout = RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports NETLIST=build/$(1)/1_synth.v \
+  SDC_FILE=constraints/$(1).sdc NUM_THREADS=$(THREADS) \
+  $(LAYOUT) -log build/$(1)/$(3).log $(2) > /dev/null || (tail -40 build/$(1)/$(3).log; exit 1)
+
+# EQUIVALENCE
+# $(call equivalence,LEVEL,TOP,FILES,NETLIST)
+# eqcheck refuses inputs in its working folder and paths through links, so the job runs in the
+# real build folder with its inputs one folder below.
+equivalence = tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' $(THREADS)
