@@ -1,0 +1,63 @@
+include = "signoff/rop_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rop_top/1_synth.v"
+def = "build/rop_top/6_final.def"
+gds = "build/rop_top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_top.sdc", "constraints/rop_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "rop_partition"
+lef = "build/rop_partition/rop_partition.lef"
+gds = "build/rop_partition/6_final.gds"
+lib = { slow = "build/rop_partition/rop_partition_slow.lib", typical = "build/rop_partition/rop_partition_typ.lib", fast = "build/rop_partition/rop_partition_fast.lib" }
+
+# PORTS BEYOND THE SPECIFICATION'S
+# Scan ports and test mode enter on the west edge beside the strobe and reset, and take their budget
+# in the functional mode. The chain outputs are timed in shift alone.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_core"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "axi_aclk"
+modes = ["func"]
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the layout swaps every top flop for its scan twin and stitches the top's segment of each chain ahead of the partitions"
