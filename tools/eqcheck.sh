@@ -17,7 +17,8 @@ done
 # WORK FOLDER
 # eqcheck refuses paths through links and inputs in its working folder.
 root=$(pwd)
-work=$(realpath build)/$level/eqcheck
+build=${BUILD:-build}
+work=$(realpath "$build")/$level/eqcheck
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -36,12 +37,12 @@ gatesyn ref --top "$top" $lib_words --remove-port scan_out --findings "$work/in/
 sed -e '/^module '"$top"' *(/,/);/s/^\( *\)scan_out,$/\1/' \
     -e '/^module '"$top"' *(/,/);/s/, *scan_out\([,)]\)/\1/' \
     -e 's/^\( *\)output \(\[[0-9]*:[0-9]*\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-    "$root/$netlist" > "$work/in/netlist.v"
+    "$netlist" > "$work/in/netlist.v"
 if grep -q "output.*scan_out" "$work/in/netlist.v"; then
   echo "eqcheck: scan_out is still an output of the netlist copy" >&2
   exit 1
 fi
-cp -r "$root/build/$level/1_synth_stages" "$work/in/stages"
+cp -r "$build/$level/1_synth_stages" "$work/in/stages"
 
 # JOB
 quoted=$(for file in $liberty; do printf "'%s', " "$file"; done | sed 's/, $//')

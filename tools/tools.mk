@@ -18,12 +18,12 @@ synthesize = mkdir -p $(3) && \
 
 # LAYOUT
 # $(call layout,LEVEL,SCRIPT,LOG)
-layout = RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports NETLIST=build/$(1)/1_synth.v \
+layout = RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports NETLIST=$(BUILD)/$(1)/1_synth.v \
   SDC_FILE=constraints/$(1).sdc NUM_THREADS=$(THREADS) \
-  $(LAYOUT) -log build/$(1)/$(3).log $(2) > /dev/null || (tail -40 build/$(1)/$(3).log; exit 1)
+  $(LAYOUT) -log $(BUILD)/$(1)/$(3).log $(2) > /dev/null || (tail -40 $(BUILD)/$(1)/$(3).log; exit 1)
 
 # EQUIVALENCE
 # $(call equivalence,LEVEL,TOP,FILES,NETLIST)
 # eqcheck refuses inputs in its working folder and paths through links, so the job runs in the
 # real build folder with its inputs one folder below.
-equivalence = tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' $(THREADS)
+equivalence = BUILD=$(BUILD) tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' $(THREADS)
