@@ -86,12 +86,16 @@ proc stage_figures {} {
 }
 
 # Clock pins of registers and macros: worst slew, and the spread of late arrivals (slow corner) and
-# early arrivals (fast corner).
-proc clock_pin_figures {} {
+# early arrivals (fast corner). With a clock named, only the pins of that clock alone count, since a
+# divided clock's arrivals hold its own edges.
+proc clock_pin_figures {{clock_name ""}} {
   set worst_slew 0.0
   set late {}
   set early {}
   foreach pin [all_registers -clock_pins] {
+    if {$clock_name ne "" && [lmap clock [get_property $pin clocks] {get_name $clock}] ne [list $clock_name]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} {
       continue

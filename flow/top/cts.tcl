@@ -1,0 +1,236 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+source $flow_dir/layout.tcl
+source $flow_dir/top/settings.tcl
+load_corner_stage 3_3_place
+
+# The trunk's nets drive only buffers and run the die's length, so they keep to the two upper layers.
+set clock_trunk_layers Metal4-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# CLOCK SINKS
+# Each sink of clk_core belongs to the quarter of the die that holds its pin. The partitions' clock
+# pins, and the clk_axi divider with the test-mode clock mux, are kept apart.
+set quarter_width [expr {$die_width / 4.0}]
+set divider_pattern "u_clock_divider.*"
+set clock_mux_pattern "u_clock_mux.*"
+set sinks {}
+foreach pin [get_pins -of_objects [get_nets clk_core]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set quarter [expr {min(3, int([microns $x] / $quarter_width))}]
+  if {[string match $divider_pattern [$inst getName]] || [string match $clock_mux_pattern [$inst getName]]} {
+    dict lappend sinks divider $pin
+  } elseif {[[$inst getMaster] getName] eq $partition_master} {
+    dict lappend sinks partition$quarter $pin
+  } else {
+    dict lappend sinks $quarter $pin
+  }
+}
+
+# CLOCK TRUNK
+# clk_core enters at the southwest corner. A chain of buffers runs along the band to its centre,
+# where an H-tree of equal branches leads to a pair of taps below each partition's clock pin, one for
+# the partition alone and one for the top's sinks of that quarter. The trunk is placed here, and the
+# tree builder only builds the trees below the taps.
+set trunk_cell sg13g2_buf_16
+set trunk_step [expr {$die_width / 8.0}]
+set band_top [microns [[[lindex [instances_of_master $partition_master] 0] getBBox] yMin]]
+set trunk_y [expr {$band_top - 30.0}]
+set branch_y [expr {$band_top - 15.0}]
+set trunk_buffers {}
+
+proc output_net {buffer} {
+  return [[[[sta::sta_to_db_inst $buffer] findITerm X] getNet] getName]
+}
+
+proc buffer_after {net name x y} {
+  set buffer [insert_buffer -buffer_cell $::trunk_cell -net $net -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  lappend ::trunk_buffers $buffer
+  return [output_net $buffer]
+}
+
+proc buffer_before {pins name x y} {
+  set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  lappend ::trunk_buffers $buffer
+  return [output_net $buffer]
+}
+
+set net [buffer_after clk_core clock_trunk_port 5.0 10.0]
+set step 0
+for {set x $trunk_step} {$x <= $die_width / 2.0 + 1.0} {set x [expr {$x + $trunk_step}]} {
+  set net [buffer_after $net clock_trunk_$step $x $trunk_y]
+  incr step
+}
+
+# H-TREE
+# Both halves have the same buffers at the same spacing, so the four tap pairs see equal trunks.
+set top_taps {}
+set centre [expr {$die_width / 2.0}]
+foreach side {west east} direction {-1 1} quarters {{0 1} {2 3}} {
+  set side_pins {}
+  foreach quarter $quarters {
+    lappend side_pins {*}[dict get $sinks $quarter] {*}[dict get $sinks partition$quarter]
+  }
+  if {$side eq "west"} {
+    lappend side_pins {*}[dict get $sinks divider]
+  }
+  set side_net [buffer_before $side_pins clock_${side}_0 [expr {$centre + $direction * $trunk_step}] $branch_y]
+  set half_x [expr {$centre + $direction * $quarter_width}]
+  set side_net [buffer_after $side_net clock_${side}_1 $half_x $branch_y]
+  foreach quarter $quarters {
+    set tap_x [expr {($quarter + 0.5) * $quarter_width}]
+    buffer_before [dict get $sinks partition$quarter] clock_partition$quarter $tap_x $branch_y
+    dict set top_taps $quarter [buffer_before [dict get $sinks $quarter] clock_quarter$quarter $tap_x \
+      [expr {$branch_y - 2 * $row_height}]]
+  }
+  if {$side eq "west"} {
+    dict set top_taps divider [buffer_before [dict get $sinks divider] clock_divider $half_x \
+      [expr {$branch_y - 2 * $row_height}]]
+  }
+}
+
+# The trunk is fixed and kept out of the repairs.
+detailed_placement
+foreach buffer $trunk_buffers {
+  [sta::sta_to_db_inst $buffer] setPlacementStatus FIRM
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+}
+
+# CLOCK TREES
+# The top's quarters, the divider's tap and the AXI clock behind the clock mux get trees of their own.
+# Each is built on its own and without regard to the data paths, since their latencies are set by
+# hand below.
+set axi_nets {}
+foreach inst [[block] getInsts] {
+  if {[string match $clock_mux_pattern [$inst getName]]} {
+    lappend axi_nets [[[$inst findITerm X] getNet] getName]
+  }
+}
+set clock_cluster_size 8
+set clock_buffer_distance 160
+set clock_max_skew 0.15
+set clock_sink_slew 0.22
+foreach net [list {*}[dict values $top_taps] {*}$axi_nets] {
+  clock_tree_synthesis -clk_nets $net -sink_clustering_size $clock_cluster_size \
+    -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew \
+    -no_timing
+}
+report_cts -out_file $reports_dir/4_1_cts.tree.rpt
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# BALANCE TO THE PARTITIONS
+# A partition's registers lie its timing view's insertion behind its clock pin. Each quarter's tree
+# gets buffers between its tap and its root until the mean late arrival of its sinks reaches that.
+# The divider's tap leads by the time that clk_axi takes through the divider, the clock mux and its
+# own tree.
+proc clock_tree_insertion {library} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> value]} {
+    error "$library holds no clock tree insertion"
+  }
+  return $value
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Each buffer adds about the gain of the last one, so the loop stops within half a buffer of the target.
+proc pad_tap {tap_net pins target name} {
+  set inst [[[[block] findNet $tap_net] getFirstOutput] getInst]
+  lassign [$inst getLocation] x y
+  set location [list [microns $x] [microns $y]]
+  set arrival [mean_arrival $pins]
+  set gain $::balance_gain
+  set count 0
+  while {$count < $::balance_limit && $target - $arrival > $gain / 2.0} {
+    set loads [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"]
+    set buffer [insert_buffer -buffer_cell $::balance_cell -load_pins $loads -location $location \
+      -buffer_name ${name}_$count -net_name ${name}_$count]
+    lappend ::balance_buffers $buffer
+    estimate_parasitics -placement
+    set later [mean_arrival $pins]
+    set gain [expr {$later - $arrival}]
+    set arrival $later
+    incr count
+  }
+  return [format "%s %d buffers, mean arrival %.3f ns against %.3f" $name $count $arrival $target]
+}
+
+set balance_cell sg13g2_buf_2
+set balance_gain 0.1
+set balance_limit 24
+set balance_buffers {}
+set partition_insertion [clock_tree_insertion [partition_library slow]]
+set common 0.0
+foreach quarter {0 1 2 3} {
+  set partition_pin [lindex [dict get $sinks partition$quarter] 0]
+  set target [expr {[get_property $partition_pin arrival_max_rise] + $partition_insertion}]
+  set common [expr {$common + $target / 4.0}]
+  puts [pad_tap [dict get $top_taps $quarter] [dict get $sinks $quarter] $target clock_balance$quarter]
+}
+
+# The divider's tap buffer moves to the last trunk net that still leaves room for the lead of clk_axi
+# as the layout gives it, and is then padded to the rest.
+set divider_pins [lmap pin [dict get $sinks divider] {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
+set axi_pins [all_registers -clock clk_axi -clock_pins]
+set axi_lead [expr {[mean_arrival $axi_pins] - [mean_arrival $divider_pins]}]
+set divider_target [expr {$common - $axi_lead}]
+set divider_buffer [[[[block] findNet [dict get $top_taps divider]] getFirstOutput] getInst]
+set divider_input [$divider_buffer findITerm A]
+set divider_delay [expr {[mean_arrival $divider_pins] - [get_property [sta::db_to_sta_pin $divider_input] arrival_max_rise]}]
+foreach buffer $trunk_buffers {
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  if {[string match clock_trunk_* [get_name $buffer]] && [get_property $output arrival_max_rise] + $divider_delay <= $divider_target} {
+    set divider_source [[sta::sta_to_db_pin $output] getNet]
+  }
+}
+set divider_sta [sta::db_inst_to_sta $divider_buffer]
+set touched_nets [list [sta::db_net_to_sta [$divider_input getNet]] [sta::db_net_to_sta $divider_source]]
+unset_dont_touch $divider_sta
+unset_dont_touch $touched_nets
+$divider_input disconnect
+$divider_input connect $divider_source
+set_dont_touch $divider_sta
+set_dont_touch $touched_nets
+estimate_parasitics -placement
+puts [format "clk_axi lead %.3f ns, divider tap on %s" $axi_lead [$divider_source getName]]
+puts [pad_tap [dict get $top_taps divider] $divider_pins $divider_target clock_balance_divider]
+detailed_placement
+foreach buffer $balance_buffers {
+  [sta::sta_to_db_inst $buffer] setPlacementStatus FIRM
+  set_dont_touch $buffer
+}
+estimate_parasitics -placement
+
+# TIMING REPAIR
+set hold_margin 0.1
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+report_stage 4_1_cts [clock_pin_figures clk_core]
+report_clock_latency > $reports_dir/4_1_cts.latency.rpt
+save_stage 4_1_cts

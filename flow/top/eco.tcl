@@ -1,0 +1,51 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+source $flow_dir/layout.tcl
+source $flow_dir/top/settings.tcl
+set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+load_corner_stage $source_stage
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_rules $min_signal_layer $max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-$max_signal_layer
+
+# EXTRACTED PARASITICS
+# Sign-off's own parasitics can stand in for the flow's, one file for each corner.
+foreach corner {slow fast} {
+  set variable ECO_SPEF_[string toupper $corner]
+  set spef [expr {[info exists ::env($variable)] ? $::env($variable) : "$results_dir/$source_stage.spef"}]
+  read_spef -corner $corner $spef
+}
+report_stage 5_3_eco_before
+
+# REPAIR
+# Only new, resized and moved cells lose their wires, so the router keeps the rest of the layout.
+set hold_margin 0.05
+remove_fillers
+set before [instance_places]
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+set touched [touched_nets $before]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco.congestion.rpt
+detailed_route -output_drc $reports_dir/5_3_eco.drc.rpt -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_signal_layer
+
+# ANTENNAS
+set diode_cell sg13g2_antennanp
+if {[check_antennas] > 0} {
+  repair_antennas $diode_cell -ratio_margin 10
+  detailed_route -output_drc $reports_dir/5_3_eco.drc.rpt -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer
+}
+
+save_stage 5_3_eco
+extract_stage 5_3_eco
+report_stage 5_3_eco [list touched_nets [llength $touched] router_violations [router_violations $reports_dir/5_3_eco.drc.rpt]]
