@@ -34,14 +34,19 @@ gatesyn ref --top "$top" $lib_words --remove-port scan_out --findings "$work/in/
 
 # NETLIST
 # The netlist's copy declares the scan outputs as wires.
-sed -e '/^module '"$top"' *(/,/);/s/^\( *\)scan_out,$/\1/' \
-    -e '/^module '"$top"' *(/,/);/s/, *scan_out\([,)]\)/\1/' \
-    -e 's/^\( *\)output \(\[[0-9]*:[0-9]*\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-    "$netlist" > "$work/in/netlist.v"
-if grep -q "output.*scan_out" "$work/in/netlist.v"; then
-  echo "eqcheck: scan_out is still an output of the netlist copy" >&2
-  exit 1
-fi
+python3 - "$netlist" "$work/in/netlist.v" "$top" <<'SCRIPT'
+import re, sys
+source, target, top = sys.argv[1:]
+text = open(source).read()
+header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+ports = [port.strip() for port in header.group(1).split(",")]
+kept = ",\n    ".join(port for port in ports if port != "scan_out")
+text = text[:header.start(1)] + kept + text[header.end(1):]
+text, count = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;", text, flags=re.M)
+if count != 1:
+    sys.exit("eqcheck: no single scan_out output declaration in " + source)
+open(target, "w").write(text)
+SCRIPT
 cp -r "$build/$level/1_synth_stages" "$work/in/stages"
 
 # JOB
