@@ -202,3 +202,15 @@ proc touched_nets {before} {
   }
   return [dict values $nets]
 }
+
+proc unchanged_instances {before} {
+  set unchanged {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [instance_place $inst]} {
+      lappend unchanged $inst
+    }
+  }
+  return $unchanged
+}

@@ -19,14 +19,22 @@ foreach corner {slow fast} {
 report_stage 5_3_eco_before
 
 # REPAIR
-# Only new, resized and moved cells lose their wires, so the router keeps the rest of the layout.
+# Unchanged cells are locked while the new and resized ones are legalized. Only the nets of changed
+# cells lose their wires, so the router keeps the rest of the layout.
 set hold_margin 0.05
 remove_fillers
 set before [instance_places]
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+set locked [unchanged_instances $before]
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set touched [touched_nets $before]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
