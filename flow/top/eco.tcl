@@ -22,7 +22,7 @@ report_stage 5_3_eco_before
 # REPAIR
 # Unchanged cells are locked while the new and resized ones are legalized. Only the nets of changed
 # cells lose their wires, so the router keeps the rest of the layout.
-set hold_margin 0.05
+set hold_margin 0.1
 remove_fillers
 set before [instance_places]
 global_route -start_incremental
