@@ -13,13 +13,14 @@ def setting(name, default=None):
     return value
 
 
-platform_dir = setting("platform_dir", os.environ.get("PLATFORM_DIR"))
+platform_dir = os.path.abspath(setting("platform_dir", os.environ.get("PLATFORM_DIR")))
 sram_dir = os.path.join(setting("pdk_root", os.environ.get("PDK_ROOT")), "ihp-sg13g2/libs.ref/sg13g2_sram")
-def_file = setting("def_file")
+def_file = os.path.abspath(setting("def_file"))
 gds_file = setting("gds_file")
 sram_names = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
-extra_lefs = setting("extra_lefs", "").split()
-extra_gds = setting("extra_gds", "").split()
+# The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
+extra_lefs = [os.path.abspath(path) for path in setting("extra_lefs", "").split()]
+extra_gds = [os.path.abspath(path) for path in setting("extra_gds", "").split()]
 
 lef_files = [os.path.join(platform_dir, "lef/sg13g2_tech.lef"), os.path.join(platform_dir, "lef/sg13g2_stdcell.lef")]
 lef_files += [os.path.join(sram_dir, "lef", name + ".lef") for name in sram_names]
