@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: tools/eqcheck.sh LEVEL TOP "RTL FILES" NETLIST THREADS
 set -eu
 level=$1
 top=$2

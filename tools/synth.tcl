@@ -1,4 +1,3 @@
-# Run as: gatesyn tools/synth.tcl, with the variables that tools/tools.mk exports.
 set top $::env(SYNTH_TOP)
 set out_dir $::env(SYNTH_OUT)
 set reports_dir $out_dir/reports
