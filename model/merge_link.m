@@ -4,13 +4,14 @@ const
   TS_SPAN : 8;            -- 3-bit timestamps, compared over half range
   IN_FLIGHT : 4;          -- records of one source between its sender and the framer
   BUFFER_DEPTH : 2;       -- skid buffer entries per input
-  LAG_LIMIT : 3;          -- newest open bin at most this far past the node watermark
+  LAG_LIMIT : 3;          -- hold limit this far past the node watermark
   STALL_LIMIT : 2;        -- node steps without a take before the stall rule holds
+  LIMIT_LATE : false;     -- the hold limit may also wait any number of further edges
 
-  -- protocol choices, the checked design is 1, 1, true, true, true, true
+  -- protocol choices, the checked design is 1, 2, true, true, true, true
   FORWARD_RULE : 1;       -- 0 watermark alone qualifies a head, 1 heads compare first
-  HOLD_RULE : 1;          -- 0 hold after a run of stalled steps, 1 hold on watermark lag
-  CATCH_UP : true;        -- a source behind the newest open bin may open bins under hold
+  HOLD_RULE : 2;          -- hold bit after stalled steps (0) or on watermark lag (1), hold limit (2)
+  CATCH_UP : true;        -- under a hold bit a source behind the newest bin may open bins
   HOLD_BELOW : true;      -- node watermark held below the records it holds
   INPUT_REGISTER : true;  -- node registers the input watermarks before using them
   BYPASS : true;          -- a record reaching an empty buffer can be selected at once
@@ -57,6 +58,7 @@ var
   stall : stall_t;
   last_ts : ts_t;                                 -- framer's last record, ghost
   last_valid : boolean;
+  hold_ts : ts_t;                                 -- hold limit as the sources see it
 
 -- TIMESTAMP ARITHMETIC
 
@@ -94,12 +96,26 @@ end;
 
 -- HOLD
 
+-- the hold limit's compare, as in the region writer
+function not_newer(a : ts_t; limit : ts_t) : boolean;
+begin
+  return (limit + TS_SPAN - a) % TS_SPAN <= TS_SPAN / 2 - 1;
+end;
+
+function may_open(i : source_t) : boolean;
+begin
+  return HOLD_RULE != 2 | not_newer(following(sender[i].open_ts), hold_ts);
+end;
+
+-- hold bit of the variants 0 and 1
 function hold() : boolean;
 begin
   if HOLD_RULE = 0 then
     return stall = STALL_LIMIT;
+  elsif HOLD_RULE = 1 then
+    return age(done_ts) >= LAG_LIMIT;
   endif;
-  return age(done_ts) >= LAG_LIMIT;
+  return false;
 end;
 
 -- FRAMER CHECKS
@@ -188,6 +204,11 @@ begin
   stall := 0;
   last_valid := false;
   undefine last_ts;
+  if HOLD_RULE = 2 then
+    hold_ts := (previous(0) + LAG_LIMIT) % TS_SPAN;
+  else
+    undefine hold_ts;
+  endif;
 end;
 
 -- SOURCES
@@ -211,7 +232,7 @@ ruleset i : source_t do
   end;
 
   rule "source catches up to the newest bin"
-    sender[i].closed & sender[i].open_ts != newest & (CATCH_UP | !hold())
+    sender[i].closed & sender[i].open_ts != newest & (CATCH_UP | !hold()) & may_open(i)
   ==>
   begin
     sender[i].open_ts := following(sender[i].open_ts);
@@ -219,7 +240,7 @@ ruleset i : source_t do
   end;
 
   rule "source opens a new bin"
-    sender[i].closed & sender[i].open_ts = newest & !newest_moved & !hold()
+    sender[i].closed & sender[i].open_ts = newest & !newest_moved & !hold() & may_open(i)
   ==>
   begin
     newest := following(newest);
@@ -240,9 +261,12 @@ endruleset;
 
 -- MERGE NODE, ONE CLOCK EDGE
 
-ruleset take_ready : boolean do
+-- The hold limit reaches the sources one edge after the watermark. With
+-- LIMIT_LATE an edge with limit_load false keeps the old limit, so the limit
+-- can arrive any number of edges late.
+ruleset take_ready : boolean; limit_load : boolean do
   rule "node clock edge"
-    true
+    limit_load | (HOLD_RULE = 2 & LIMIT_LATE)
   ==>
   var
     take : boolean;
@@ -356,6 +380,11 @@ ruleset take_ready : boolean do
       ready[i] := count[i] < BUFFER_DEPTH;
     endfor;
 
+    -- HOLD LIMIT FROM THE WATERMARK BEFORE THE EDGE
+    if HOLD_RULE = 2 & limit_load then
+      hold_ts := (done_ts + LAG_LIMIT) % TS_SPAN;
+    endif;
+
     done_ts := watermark;
     for i : source_t do
       input_done_ts[i] := sender[i].done_ts;
@@ -442,7 +471,12 @@ cover "both buffers full"
   count[0] = BUFFER_DEPTH & count[1] = BUFFER_DEPTH;
 
 cover "hold with records in the node"
-  hold() & output.valid & count[0] > 0;
+  (HOLD_RULE = 2 -> !may_open(0) & !may_open(1))
+  & (HOLD_RULE != 2 -> hold())
+  & output.valid & count[0] > 0;
+
+cover "hold limit behind the watermark's limit"
+  HOLD_RULE = 2 -> hold_ts != (done_ts + LAG_LIMIT) % TS_SPAN;
 
 cover "equal timestamps at both heads"
   count[0] > 0 & count[1] > 0 & buffer[0][0].ts = buffer[1][0].ts;

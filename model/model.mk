@@ -24,18 +24,22 @@ $(MODEL_DIR)/%.passed: $(MODEL_DIR)/%.checker
 	grep "rules fired in" $(MODEL_DIR)/$*.log | tail -1
 	touch $@
 
-# name, constant settings, the failure it must reproduce
+# name, constant settings separated by commas, the failure it must reproduce
 MERGE_LINK_COUNTEREXAMPLES := \
   forward_by_watermark:FORWARD_RULE=0:records_out_of_timestamp_order \
   watermark_not_held:HOLD_BELOW=false:node_watermark_below_every_record \
   lag_limit_four:LAG_LIMIT=4:every_value_inside_the_compare_window \
   hold_after_stall:HOLD_RULE=0:every_value_inside_the_compare_window \
-  hold_without_catch_up:CATCH_UP=false:deadlock
+  hold_without_catch_up:HOLD_RULE=1,CATCH_UP=false:deadlock
 
 model-counterexamples: $(MODEL_DIR)/merge_link.c
 	@set -e; for entry in $(MERGE_LINK_COUNTEREXAMPLES); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; setting=$${rest%%:*}; expect=$$(echo $${rest#*:} | tr _ ' '); \
-	  sed "s/^  $${setting%%=*} : [^;]*;/  $${setting%%=*} : $${setting#*=};/" model/merge_link.m > $(MODEL_DIR)/$$name.m; \
+	  cp model/merge_link.m $(MODEL_DIR)/$$name.m; \
+	  for assignment in $$(echo $$setting | tr , ' '); do \
+	    grep -q "^  $${assignment%%=*} : " $(MODEL_DIR)/$$name.m || { echo "$$name: no constant $${assignment%%=*}"; exit 1; }; \
+	    sed -i "s/^  $${assignment%%=*} : [^;]*;/  $${assignment%%=*} : $${assignment#*=};/" $(MODEL_DIR)/$$name.m; \
+	  done; \
 	  rumur --threads 1 --output $(MODEL_DIR)/$$name.c $(MODEL_DIR)/$$name.m; \
 	  $(MODEL_CC) -o $(MODEL_DIR)/$$name.checker $(MODEL_DIR)/$$name.c -lpthread; \
 	  if ./$(MODEL_DIR)/$$name.checker > $(MODEL_DIR)/$$name.log 2>&1; then \
@@ -43,3 +47,16 @@ model-counterexamples: $(MODEL_DIR)/merge_link.c
 	  grep -q "$$expect" $(MODEL_DIR)/$$name.log || { echo "$$name: failed otherwise than $$expect"; exit 1; }; \
 	  echo "$$name: fails as recorded ($$expect)"; \
 	done
+
+# The hold limit arriving any number of edges late. It runs for about six
+# minutes, past the time allowed for make model, so it is run by hand.
+.PHONY: model-limit-late
+
+model-limit-late: $(MODEL_DIR)/merge_link_late.passed
+
+$(MODEL_DIR)/merge_link_late.m: model/merge_link.m
+	mkdir -p $(MODEL_DIR)
+	sed "s/^  LIMIT_LATE : [^;]*;/  LIMIT_LATE : true;/" $< > $@
+
+$(MODEL_DIR)/merge_link_late.c: $(MODEL_DIR)/merge_link_late.m
+	rumur --threads $(MODEL_THREADS) --output $@ $<
