@@ -69,11 +69,6 @@ set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set_output_delay -clock clk_axi_out -max 7.5 $axi_outputs
 set_output_delay -clock clk_axi_out -min 0.0 $axi_outputs
 
-# FORWARDED CLOCK
-# The port is the forwarded clock's own source, so this delay times nothing. It is there because
-# the flow's setup check asks every output for one.
-set_output_delay -clock clk_axi_out 0.0 [get_ports axi_aclk]
-
 # SCAN PORTS
 # The flow leaves the scan enable free, so that shift paths get hold repair at the functional
 # period. The scan ports enter on the west edge beside the strobe and reset and take their budget.
