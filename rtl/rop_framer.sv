@@ -14,10 +14,8 @@ module rop_framer
   input  logic [MAP_LEN_W-1:0]  fr_map_len,
   input  logic [REC_TOT_W-1:0]  fr_tot,
   input  logic [REC_HITS_W-1:0] fr_hits,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [TS_W-1:0]       fr_done_ts,  // the watermark ends here
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic                  rec_hold,
+  input  logic [TS_W-1:0]       fr_done_ts,
+  output logic [TS_W-1:0]       rec_hold_ts,
 
   // LANE FIFOS
   input  logic [3:0]            lane_en,
@@ -36,7 +34,7 @@ module rop_framer
   localparam int PACK_W = BLOCK_W + ITEM_W;
   localparam int LEN_W = 7;
   localparam int IDLE_CYCLES = 16;
-  localparam int HOLD_CYCLES = 64;
+  localparam int HOLD_LAG = 1024;
 
   // First enabled lane after the given one, or the lane itself when no other
   // is enabled.
@@ -381,25 +379,19 @@ module rop_framer
     end
   end
 
-  // RECORD HOLD
-  logic [5:0] stall_count;
-  logic       stalled;
-
-  assign stalled = fr_valid & ~fr_ready;
+  // HOLD LIMIT
+  // The watermark is registered first because it arrives over the band from
+  // the level-2 node. The reset values follow from the watermark's reset
+  // value 4095.
+  logic [TS_W-1:0] watermark;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stall_count <= 6'd0;
-      rec_hold <= 1'b0;
-    end else if (accept) begin
-      stall_count <= 6'd0;
-      rec_hold <= 1'b0;
-    end else if (stalled) begin
-      if (stall_count == 6'(HOLD_CYCLES - 1)) begin
-        rec_hold <= 1'b1;
-      end else begin
-        stall_count <= stall_count + 6'd1;
-      end
+      watermark <= '1;
+      rec_hold_ts <= TS_W'(HOLD_LAG - 1);
+    end else begin
+      watermark <= fr_done_ts;
+      rec_hold_ts <= watermark + TS_W'(HOLD_LAG);
     end
   end
 

@@ -33,7 +33,7 @@ module rop_partition
   output logic [REC_TOT_W-1:0]   rec_tot,
   output logic [REC_HITS_W-1:0]  rec_hits,
   output logic [TS_W-1:0]        rec_done_ts,
-  input  logic                   rec_hold,
+  input  logic [TS_W-1:0]        rec_hold_ts,
   output logic                   rec_empty,
 
   // SCAN
@@ -64,7 +64,7 @@ module rop_partition
   logic                run;
   logic [WINDOW_W-1:0] window;
   logic [PAIRS-1:0]    mask;
-  logic                hold;
+  logic [TS_W-1:0]     hold_ts;
 
   always_ff @(posedge clk_core or negedge local_rst_n) begin
     if (!local_rst_n) begin
@@ -72,13 +72,13 @@ module rop_partition
       run <= 1'b0;
       window <= WINDOW_W'(16);
       mask <= '0;
-      hold <= 1'b0;
+      hold_ts <= TS_W'(1023);  // limit of the watermark's reset value 4095
     end else begin
       bx_now <= bx_bcid;
       run <= cfg_run;
       window <= cfg_window;
       mask <= cfg_mask;
-      hold <= rec_hold;
+      hold_ts <= rec_hold_ts;
     end
   end
 
@@ -153,7 +153,7 @@ module rop_partition
       .scan_en       (scan_en),
       .bx_now        (bx_now),
       .window        (window),
-      .hold          (hold),
+      .hold_ts       (hold_ts),
       .in_valid      (hit_valid[FIRST +: REGION_PAIRS]),
       .in_hit        (hit[HIT_W*FIRST +: HIT_W*REGION_PAIRS]),
       .in_take       (hit_take[FIRST +: REGION_PAIRS]),

@@ -8,7 +8,7 @@ module rop_region_writer
 
   input  logic [TS_W-1:0]               bx_now,
   input  logic [WINDOW_W-1:0]           window,
-  input  logic                          hold,
+  input  logic [TS_W-1:0]               hold_ts,
 
   input  logic [REGION_PAIRS-1:0]       in_valid,
   input  logic [REGION_PAIRS*HIT_W-1:0] in_hit,
@@ -148,7 +148,29 @@ module rop_region_writer
 
   assign read_filled = (read_count != '0) && (read_tag == read_ts[TS_W-1:5]);
 
-  assign open_valid = due && !hold;
+  // HOLD LIMIT
+  // Bin read_ts may open while it is not newer than hold_ts. The flag is taken
+  // from the limit of the cycle before, which is only more conservative because
+  // the limit never moves back.
+  logic [TS_W-1:0] limit_gap;
+  logic [TS_W-1:0] limit_gap_after_open;
+  logic            below_limit;
+
+  assign limit_gap = hold_ts - read_ts;
+
+  assign limit_gap_after_open = limit_gap - TS_W'(1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      below_limit <= 1'b1;
+    end else if (open_fire) begin
+      below_limit <= !limit_gap_after_open[TS_W-1];
+    end else begin
+      below_limit <= !limit_gap[TS_W-1];
+    end
+  end
+
+  assign open_valid = due && below_limit;
   assign open_ts = read_ts;
   assign open_count = read_filled ? read_count : 5'd0;
   assign open_fire = open_valid && open_ready;

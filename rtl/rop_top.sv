@@ -162,17 +162,17 @@ module rop_top
   );
 
   // HOLD PIPELINES
-  logic                  rec_hold;
-  logic [PARTITIONS-1:0] partition_hold;
+  logic [TS_W-1:0]                 rec_hold_ts;
+  logic [PARTITIONS-1:0][TS_W-1:0] partition_hold_ts;
 
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_hold
     rop_pipeline #(
-      .WIDTH (1),
+      .WIDTH (TS_W),
       .DEPTH (DEPTH)
     ) u_pipeline (
       .clk   (clk_core),
-      .d     (rec_hold),
-      .q     (partition_hold[partition])
+      .d     (rec_hold_ts),
+      .q     (partition_hold_ts[partition])
     );
   end
 
@@ -213,7 +213,7 @@ module rop_top
       .rec_tot      (part_tot[partition]),
       .rec_hits     (part_hits[partition]),
       .rec_done_ts  (part_done_ts[partition]),
-      .rec_hold     (partition_hold[partition]),
+      .rec_hold_ts  (partition_hold_ts[partition]),
       .rec_empty    (partition_empty[partition]),
       .scan_en      (scan_en),
       .test_mode    (test_mode),
@@ -375,7 +375,7 @@ module rop_top
     .fr_tot           (fr_tot),
     .fr_hits          (fr_hits),
     .fr_done_ts       (fr_done_ts),
-    .rec_hold         (rec_hold),
+    .rec_hold_ts      (rec_hold_ts),
     .lane_en          (lane_enable),
     .lane_write_valid (lane_write_valid),
     .lane_write_data  (lane_write_data),
