@@ -70,6 +70,10 @@ package rop_axi;
       response_cycle = -1;
     endfunction
 
+    function bit any_handshake();
+      return aw_done || w_done || ar_done;
+    endfunction
+
     function bit accepted();
       return (!is_write || (aw_done && w_done)) && (!is_read || ar_done);
     endfunction

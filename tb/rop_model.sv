@@ -294,9 +294,11 @@ package rop_model;
     endfunction
 
     function string show();
-      return $sformatf("record ts %0d addr 0x%03h (region %0d pair %0d core %0d) map %04h code %0d'b%b tot %h hits %0d",
-                       ts, addr, addr >> 8, addr >> 5, addr & 31, map, code_length,
-                       code >> (30 - code_length), tot, hits);
+      string bits;
+      bits = "";
+      for (int i = 0; i < code_length; i++) bits = {bits, code[29 - i] ? "1" : "0"};
+      return $sformatf("record ts %0d addr 0x%03h (region %0d pair %0d core %0d) map %04h code %s tot %h hits %0d",
+                       ts, addr, addr >> 8, addr >> 5, addr & 31, map, bits, tot, hits);
     endfunction
   endclass
 
@@ -527,7 +529,6 @@ package rop_model;
     bit [63:0] lane_queue[LANES][$];
     int lane_enable;
     int next_lane;
-    bit resync;
     bit [63:0] blocks[$];
     int read_offset;
     longint block_serial;
@@ -560,7 +561,6 @@ package rop_model;
       for (int l = 0; l < LANES; l++) lane_queue[l].delete();
       this.lane_enable = lane_enable;
       next_lane = 0;
-      resync = 0;
       while (next_lane < LANES && !lane_enable[next_lane]) next_lane++;
       if (next_lane == LANES) next_lane = 0;
       blocks.delete();
@@ -572,10 +572,12 @@ package rop_model;
       broken = 0;
     endfunction
 
-    // A lane set change is allowed only while everything is empty, so the reader follows the first lane that speaks.
+    // After a change of LANE_EN the next block goes to the lowest enabled lane.
     function void set_lanes(int lane_enable);
       this.lane_enable = lane_enable;
-      resync = 1;
+      next_lane = 0;
+      while (next_lane < LANES && !lane_enable[next_lane]) next_lane++;
+      if (next_lane == LANES) next_lane = 0;
     endfunction
 
     function void take(int lane, bit [65:0] block);
@@ -604,18 +606,7 @@ package rop_model;
     endfunction
 
     function void service();
-      int lane;
       forever begin
-        if (resync) begin
-          lane = -1;
-          for (int i = 0; i < LANES; i++) begin
-            if (lane < 0 && lane_enable[(next_lane + i) % LANES] && lane_queue[(next_lane + i) % LANES].size() > 0)
-              lane = (next_lane + i) % LANES;
-          end
-          if (lane < 0) break;
-          next_lane = lane;
-          resync = 0;
-        end
         if (lane_queue[next_lane].size() == 0) break;
         blocks.push_back(lane_queue[next_lane].pop_front());
         next_lane = following_lane(next_lane);
@@ -920,6 +911,8 @@ package rop_model;
       longint group;
       int cores[int];
       int full_count[longint];
+      int summary[6];
+      int exact_bins;
       int undelivered[REGIONS];
       int certain_late[REGIONS];
       int certain_overflow[REGIONS];
@@ -933,6 +926,7 @@ package rop_model;
 
       lost = 0;
       surprise = 0;
+      exact_bins = 0;
       for (int k = 0; k < REGIONS; k++) begin
         undelivered[k] = 0;
         certain_late[k] = 0;
@@ -1025,6 +1019,7 @@ package rop_model;
         expected.delete();
         cluster_bin(stored, expected);
         exact = cores.size() <= OPEN_CORES || order_is_clear(stored);
+        if (exact) exact_bins++;
         if (exact) begin
           if (expected.size() != got.size()) begin
             log::error($sformatf("bin of BX %0d region %0d: %0d records where the model gives %0d", g / REGIONS,
@@ -1058,8 +1053,15 @@ package rop_model;
         end
       end
 
+      summary = '{0, 0, 0, 0, 0, 0};
+      foreach (hits[i]) if (hits[i].accepted) summary[hits[i].outlook]++;
+      log::note($sformatf("model: %0d hits to deliver, %0d late, %0d overflow, %0d discarded, %0d either way, %0d not counted; %0d bins, %0d checked record by record",
+                          summary[EXPECT_DELIVER], summary[EXPECT_LATE], summary[EXPECT_OVERFLOW], summary[EXPECT_DISCARD],
+                          summary[EXPECT_ANY], summary[EXPECT_ANY_UNCOUNTED], groups.size(), exact_bins));
+
       // drop counters
       if (counters_valid) begin
+        log::note($sformatf("counters: OVF %p LATE %p", overflow_count, late_count));
         for (int k = 0; k < REGIONS; k++) begin
           if (!uncounted[k] && ((overflow_count[k] + late_count[k]) & 16'hffff) != (undelivered[k] & 16'hffff))
             log::error($sformatf("region %0d: OVF %0d + LATE %0d, but %0d hits were not delivered", k,

@@ -303,7 +303,6 @@ module rop_tb;
     if (op.is_write && op.aw_done && op.w_done && op.is_read && op.ar_done && op.accept_cycle < 0) op.accept_cycle = cycle;
     if (op.is_write && !op.is_read && op.aw_done && op.w_done && op.accept_cycle < 0) op.accept_cycle = cycle;
     if (op.is_read && !op.is_write && op.ar_done && op.accept_cycle < 0) op.accept_cycle = cycle;
-    if (op.accept_cycle == cycle && reset_low > 0) op.reset_during = 1;
   endfunction
 
   function automatic void axi_step();
@@ -340,14 +339,20 @@ module rop_tb;
     end
 
     // handshakes at this edge
-    if (live && (op == null || !op.is_write || !op.aw_done || !op.w_done || op.b_done) && seen_bvalid)
-      log::error("bvalid with no write waiting for its response");
-    if (live && (op == null || !op.is_read || !op.ar_done || op.r_done) && seen_rvalid)
-      log::error("rvalid with no read waiting for its data");
-    if (op == null) return;
+    if (op == null) begin
+      if (live && seen_bvalid) log::error("bvalid with no write waiting for its response");
+      if (live && seen_rvalid) log::error("rvalid with no read waiting for its data");
+      return;
+    end
+    if (live && seen_bvalid && !(op.is_write && op.aw_done && op.w_done && !op.b_done))
+      log::error($sformatf("bvalid while %s has no response due", op.show()));
+    if (live && seen_rvalid && !(op.is_read && op.ar_done && !op.r_done))
+      log::error($sformatf("rvalid while %s has no read data due", op.show()));
     if (s_axi_awvalid && seen_awready) op.aw_done = 1;
     if (s_axi_wvalid && seen_wready) op.w_done = 1;
     if (s_axi_arvalid && seen_arready) op.ar_done = 1;
+    if (reset_low > 0 && ((s_axi_awvalid && seen_awready) || (s_axi_wvalid && seen_wready) || (s_axi_arvalid && seen_arready)))
+      op.reset_during = 1;
     axi_settle(op);
     if (s_axi_bready && seen_bvalid && op.is_write && op.aw_done && op.w_done && !op.b_done) begin
       op.b_done = 1;
@@ -463,7 +468,9 @@ module rop_tb;
       reset_low++;
       since_release = 1000;
       if (reset_low == 1) core_reset_asserted();
-      if (reset_low == 8 && axi_now != null && axi_now.accepted() && !axi_now.done) axi_now.reset_during = 1;
+      if (reset_low == 5 && axi_now != null) begin
+        if (axi_now.any_handshake() && !axi_now.done && !seen_bvalid && !seen_rvalid) axi_now.reset_during = 1;
+      end
     end
     else if (reset_low > 0) begin
       reset_low = 0;
@@ -560,7 +567,7 @@ module rop_tb;
   // PORT RULES AROUND A CORE RESET
   function automatic void check_reset_outputs();
     if (!live) return;
-    if (reset_low >= 8) begin
+    if (reset_low >= 5) begin
       if (drain_ready != 0) log::error($sformatf("drain_ready %h while rst_n is low", drain_ready));
       if (axi_aclk) log::error("axi_aclk high while rst_n is low");
       for (int l = 0; l < 4; l++) begin
@@ -822,6 +829,14 @@ module rop_tb;
     port_queue[pair].push_back(item.id);
   endtask
 
+  // One hit of each age on its own pair, each in its own crossing
+  task automatic send_ages(int ages [$]);
+    foreach (ages[i]) begin
+      wait_crossing();
+      send_now((7 * i) % 64, urange(0, 255), urange(0, 1), ages[i]);
+    end
+  endtask
+
   task automatic wait_crossing();
     int start;
     start = abs_bx;
@@ -837,11 +852,9 @@ module rop_tb;
 
     // late hits around the window, one pair each
     ages = '{0, 2, 5, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22, 25, 40, 100, 600, 1500, 2000};
-    foreach (ages[i]) begin
-      wait_crossing();
-      send_now(i % 64, urange(0, 255), urange(0, 1), ages[i]);
-      send_now((i + 24) % 64, urange(0, 255), urange(0, 1), ages[i] + 1);
-    end
+    send_ages(ages);
+    foreach (ages[i]) ages[i] = ages[i] + 1;
+    send_ages(ages);
     quiet();
 
     // twenty hits for one bin of region 2
@@ -899,6 +912,8 @@ module rop_tb;
   int burst_ts [$];
   int burst_bits [$];
   int burst_records [$];
+  int train_spacing [2] = '{4, 7};
+  int train_ts [2][$];
 
   task automatic test_flush();
     int extra [5] = '{0, 28, 30, 32, 34};
@@ -969,6 +984,17 @@ module rop_tb;
       burst_records.push_back(record_total);
       ticks(3 * 11);
     end
+
+    // trains of single records 4 BX apart (12 cycles, no flush) and 7 BX apart (21 cycles, a flush after each)
+    foreach (train_spacing[s]) begin
+      for (int i = 0; i < 6; i++) begin
+        wait_crossing();
+        send_now(24 + i % 8, 8 * urange(0, 31), 0, 0);
+        train_ts[s].push_back(abs_bx & 12'hfff);
+        if (i < 5) ticks(3 * train_spacing[s] - 3);
+      end
+      ticks(3 * 12);
+    end
     lane_mode = 0;
     close_run();
 
@@ -1001,6 +1027,26 @@ module rop_tb;
       end
     end
     $display("NOTE flush: %0d bursts, end markers checked at even bit positions 0 to 62", burst_ts.size());
+
+    foreach (train_spacing[s]) begin
+      index = 0;
+      while (index < reader.item_kind.size() &&
+             !(reader.item_kind[index] == ITEM_TAG && reader.item_value[index] == train_ts[s][0])) index++;
+      for (int i = 0; i < 6; i++) begin
+        if (index + 1 >= reader.item_kind.size() || reader.item_kind[index] != ITEM_TAG ||
+            reader.item_value[index] != train_ts[s][i] || reader.item_kind[index + 1] != ITEM_RECORD) begin
+          log::error($sformatf("train %0d BX apart: record %0d with its tag not found in order", train_spacing[s], i));
+          break;
+        end
+        index += 2;
+        if (i == 5) break;
+        if (train_spacing[s] < 5 && reader.item_kind[index] != ITEM_TAG)
+          log::error($sformatf("records %0d BX apart are split by an end marker after record %0d", train_spacing[s], i));
+        if (train_spacing[s] > 6 && reader.item_kind[index] == ITEM_TAG && reader.item_position[index] % 64 != 0)
+          log::error($sformatf("records %0d BX apart: no end marker after record %0d", train_spacing[s], i));
+        if (reader.item_kind[index] == ITEM_MARKER) index++;
+      end
+    end
   endtask
 
   // TEST: REGISTERS, CONFIGURATION CHANGES, MASKS AND AN AXI RESET
@@ -1094,6 +1140,7 @@ module rop_tb;
     enable_readout(4'b0101, 24);
     lane_mode = 1;
     lane_ready_percent = 80;
+    send_ages('{0, 8, 14, 17, 19, 30, 34, 60});
     traffic(1, 1.0);
     ticks(600);
 
@@ -1118,6 +1165,7 @@ module rop_tb;
     axi_write(LANE_EN, 4'b1000);
     mask_write(MASK1, 0);
     enable_readout(4'b1000, 2);
+    send_ages('{6, 8, 12, 16, 30});
     traffic(1, 0.5);
     ticks(600);
     close_run();
