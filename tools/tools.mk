@@ -3,6 +3,7 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
 
 # KIT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
