@@ -26,8 +26,8 @@ $(TOP)/%: export PARTITION_LIB = $(PARTITION)/rop_partition_slow.lib
 .PHONY: all synth-partition synth-top floorplan-partition scan-partition pdn-partition place-partition \
 	cts-partition route-partition finish-partition gds-partition abstract-partition \
 	floorplan-top scan-top pdn-top place-top cts-top route-top finish-top gds-top \
-	check-partition check-partition-bad check-top check-top-bad eqcheck-partition \
-	early-partition early-top design-partition design-top picture-partition picture-top ci signoff
+	check-partition check-partition-bad check-top check-top-bad equivalence-partition \
+	early-partition early-top design-partition design-top picture-partition picture-top ci tools-present signoff
 
 all: gds-partition gds-top
 
@@ -133,7 +133,7 @@ check-top-bad: $(TOP)/3_3_place.odb
 	! PARTITION_LEF=$(PARTITION)/rop_partition.lef $(call check_floorplan,top,$(TOP)/3_3_place.def,tests/cases/floorplan_bad_top.tcl)
 
 # EQUIVALENCE OF THE PLACED PARTITION
-eqcheck-partition: $(PARTITION)/3_3_place.odb
+equivalence-partition: $(PARTITION)/3_3_place.odb
 	$(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION)/3_3_place.v)
 
 # SIGN-OFF
@@ -167,3 +167,8 @@ picture-top: $(TOP)/6_final.odb
 # CONTINUOUS INTEGRATION
 ci:
 	.ci/run
+
+tools-present:
+	@for command in $(TOOL_COMMANDS) signoff openroad; do \
+	  command -v $$command > /dev/null || { echo "not installed: $$command"; exit 1; }; \
+	done
