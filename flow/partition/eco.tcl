@@ -21,12 +21,15 @@ report_stage 5_3_eco_before
 # REPAIR
 # Unchanged cells are locked while the new and resized ones are legalized. Only the nets of changed
 # cells lose their wires, so the router keeps the rest of the layout.
+# The flow extracts at nominal RC and sign-off's slow corner at maximum RC, which read setup 0.07 ns
+# worse, so setup keeps 0.1 ns in hand.
+set setup_margin 0.1
 set hold_margin 0.1
 remove_fillers
 set before [instance_places]
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set locked [unchanged_instances $before]
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
