@@ -1202,6 +1202,8 @@ module rop_tb;
     while (!op.accepted()) tick();
     core_reset();
     axi_wait(op);
+    if (!op.reset_during) log::error("the write was answered before the core reset took hold");
+    log::note($sformatf("%s cut by a core reset answered %0d", op.show(), op.bresp));
     expect_register(MASK1, 0, "after a write answered SLVERR across a core reset");
     axi_write(CTRL, 1);
     ticks(12);
