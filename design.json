@@ -62,7 +62,7 @@
       "+test=drops",
       "+test=flush",
       "+test=config",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=stall"
     ]
   },
