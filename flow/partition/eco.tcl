@@ -19,12 +19,13 @@ foreach corner {slow fast} {
 report_stage 5_3_eco_before
 
 # REPAIR
-# Unchanged cells are locked while the new and resized ones are legalized. Only the nets of changed
-# cells lose their wires, so the router keeps the rest of the layout.
 # The flow extracts at nominal RC and sign-off's slow corner at maximum RC, which read setup 0.07 ns
 # worse, so setup keeps 0.1 ns in hand.
 set setup_margin 0.1
 set hold_margin 0.1
+
+# Unchanged cells are locked while the new and resized ones are legalized. Only the nets of changed
+# cells lose their wires, so the router keeps the rest of the layout.
 remove_fillers
 set before [instance_places]
 global_route -start_incremental
@@ -58,4 +59,5 @@ if {[check_antennas] > 0} {
 
 save_stage 5_3_eco
 extract_stage 5_3_eco
-report_stage 5_3_eco [list touched_nets [llength $touched] router_violations [router_violations $reports_dir/5_3_eco.drc.rpt]]
+set violations [router_violations $reports_dir/5_3_eco.drc.rpt]
+report_stage 5_3_eco [list touched_nets [llength $touched] router_violations $violations]

@@ -31,7 +31,8 @@ repair_antennas $diode_cell -ratio_margin 20
 set antenna_count [check_antennas -report_file $reports_dir/5_1_grt.antenna.rpt]
 estimate_parasitics -global_routing
 
-report_stage 5_1_grt [dict merge [clock_pin_figures] [list global_route_overflow $overflow antenna_violations $antenna_count]]
+report_stage 5_1_grt [dict merge [clock_pin_figures] \
+  [list global_route_overflow $overflow antenna_violations $antenna_count]]
 save_stage 5_1_grt
 write_guides $results_dir/5_1_grt.guide
 
