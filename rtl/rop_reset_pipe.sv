@@ -20,13 +20,25 @@ module rop_reset_pipe #(
 
   // LOCAL RESETS OF THE TOP
   // The top spans the die, so each group of its units gets a reset register of
-  // its own, placed among its loads. All of them take the input register, so
-  // the whole top leaves reset in one cycle.
+  // its own, placed among its loads. The first group sits at the west edge
+  // beside the input register. The others are far from it and take a second
+  // stage, so the run across the band ends at a register and leaves the last
+  // one free to sit among its loads. They leave reset one cycle after the
+  // first group.
   logic [GROUPS-1:0] group_sample;  // no reset pin
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    always_ff @(posedge clk) begin
-      group_sample[group] <= reset_sample;
+    if (group == 0) begin : g_west
+      always_ff @(posedge clk) begin
+        group_sample[group] <= reset_sample;
+      end
+    end else begin : g_far
+      logic relay;  // no reset pin
+
+      always_ff @(posedge clk) begin
+        relay <= reset_sample;
+        group_sample[group] <= relay;
+      end
     end
 
     rop_reset_gate u_reset_gate (

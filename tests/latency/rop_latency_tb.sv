@@ -82,11 +82,14 @@ module rop_latency_tb;
   logic                          record_taken;
   logic [10:0]                   record_addr;
 
-  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_partition
-    for (genvar region = 0; region < REGIONS; region++) begin : g_region
-      assign read_strobe[REGIONS*partition+region] = dut.g_part[partition].u_part.g_region[region].u_buffer.read_en;
-    end
-  end
+  assign read_strobe[0] = dut.u_part0.g_region[0].u_buffer.read_en;
+  assign read_strobe[1] = dut.u_part0.g_region[1].u_buffer.read_en;
+  assign read_strobe[2] = dut.u_part1.g_region[0].u_buffer.read_en;
+  assign read_strobe[3] = dut.u_part1.g_region[1].u_buffer.read_en;
+  assign read_strobe[4] = dut.u_part2.g_region[0].u_buffer.read_en;
+  assign read_strobe[5] = dut.u_part2.g_region[1].u_buffer.read_en;
+  assign read_strobe[6] = dut.u_part3.g_region[0].u_buffer.read_en;
+  assign read_strobe[7] = dut.u_part3.g_region[1].u_buffer.read_en;
 
   assign record_taken = dut.u_framer.fr_valid & dut.u_framer.fr_ready;
   assign record_addr = dut.u_framer.fr_addr;
