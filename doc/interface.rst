@@ -284,8 +284,9 @@ Watermarks leave reset at 4095, one below timestamp 0.
 The framer sets the hold limit to its input watermark plus 1024 and sends it
 to every region. A region that has reached the limit opens no further bin
 until the watermark moves on. Every record and watermark in the tree then
-lies within 1024 BX plus the limit's travel time of every other, inside the
-half range of the compare, however slowly the lanes take blocks. A region
+lies within 1024 BX of every other, inside the half range of the compare,
+however slowly the lanes take blocks. A limit that arrives late was computed
+from an older watermark, so its travel time only makes it stricter. A region
 behind the limit can always open its next bin, so the tree cannot stop on
 it.
 
