@@ -39,11 +39,43 @@ proc check_flow_rules {prefix} {
     }
   }
 
+  # An output port on which a generated clock starts (a forwarded clock) takes no output delay, since
+  # the timer drops it there, so it is left out of both the missing delay and unconstrained lists.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      foreach source [get_property $clock sources] {
+        if {[get_ports -quiet [get_full_name $source]] ne ""} {
+          lappend clock_ports [get_full_name $source]
+        }
+      }
+    }
+  }
   sta::redirect_string_begin
-  set clean [check_setup -verbose]
+  check_setup -verbose
   set setup_text [sta::redirect_string_end]
-  if {!$clean} {
-    lappend faults "check_setup: [lindex [split [string trim $setup_text] "\n"] 0]"
+  set heading {}
+  set items {}
+  foreach line [split $setup_text "\n"] {
+    if {[regexp {^\s*$} $line]} {
+      continue
+    }
+    if {![regexp {^\s} $line]} {
+      set heading [string trim $line]
+      dict set items $heading {}
+      continue
+    }
+    dict lappend items $heading [string trim $line]
+  }
+  dict for {heading names} $items {
+    if {[llength $names] == 0} {
+      lappend faults "check_setup: $heading"
+    }
+    foreach name $names {
+      if {$name ni $clock_ports || ![regexp {missing set_output_delay|unconstrained endpoint} $heading]} {
+        lappend faults "check_setup: $heading $name"
+      }
+    }
   }
 
   set die [[block] getDieArea]
