@@ -19,9 +19,10 @@ synthesize = mkdir -p $(3) && \
 
 # LAYOUT
 # $(call layout,LEVEL,SCRIPT,LOG)
+# Only the command: the Makefile decides what a failed stage leaves.
 layout = RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports NETLIST=$(BUILD)/$(1)/1_synth.v \
   SDC_FILE=constraints/$(1).sdc NUM_THREADS=$(THREADS) \
-  $(LAYOUT) -log $(BUILD)/$(1)/$(3).log $(2) > /dev/null || (tail -40 $(BUILD)/$(1)/$(3).log; exit 1)
+  $(LAYOUT) -log $(BUILD)/$(1)/$(3).log $(2) > /dev/null
 
 # EQUIVALENCE
 # $(call equivalence,LEVEL,TOP,FILES,NETLIST)
