@@ -1,4 +1,4 @@
-THREADS ?= 2
+THREADS ?= 4
 BUILD ?= build
 
 include tools/tools.mk
@@ -13,34 +13,77 @@ TOP_RTL := $(call design_files,design.json)
 include tools/checks.mk
 include model/model.mk
 
-COMMON_FLOW := flow/common.tcl flow/tracks.tcl flow/scan.tcl flow/reports.tcl
-CORNER_FLOW := $(COMMON_FLOW) flow/layout.tcl
-PARTITION_FLOW := $(COMMON_FLOW) flow/partition/settings.tcl
-TOP_FLOW := $(COMMON_FLOW) flow/top/settings.tcl
+.DEFAULT_GOAL := all
 
-# The top's stages read the partition's views.
-PARTITION_VIEWS := $(PARTITION)/rop_partition.lef $(PARTITION)/rop_partition_slow.lib
-$(TOP)/%: export PARTITION_LEF = $(PARTITION)/rop_partition.lef
-$(TOP)/%: export PARTITION_LIB = $(PARTITION)/rop_partition_slow.lib
+# CONTENT STAMPS
+# Stages are redone when the content of their inputs or settings changes, never on dates alone: the
+# build folder may be new or moved, and a checkout dates every file anew. Each stage's stamp holds
+# the hashes of its inputs and its settings, and is rewritten only when those differ, so a touched
+# but unchanged file redoes nothing.
+.PHONY: FORCE
+FORCE:
 
-.PHONY: all synth-partition synth-top floorplan-partition scan-partition pdn-partition place-partition \
-	cts-partition route-partition finish-partition gds-partition abstract-partition \
-	floorplan-top scan-top pdn-top place-top cts-top route-top finish-top gds-top \
+%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(STAMP_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $(basename $@))"; fi
+
+stamp = $(BUILD)/$(1)/stamps/$(2).sha256
+STAMP_SETTINGS = threads=$(THREADS) platform=$(PLATFORM_DIR) pdk=$(PDK_ROOT) \
+  synthesis=$(SYNTHESIS) layout=$(LAYOUT) $(STAGE_SETTINGS)
+
+# STAGE FAILURES
+# A stage that fails its own checks after saving its database leaves a mark, so the next run redoes
+# it. With FLOW_CHECKS=keep, as in make signoff, the saved database is kept and the build goes on,
+# so that sign-off judges the furthest layout there is. The marks are listed at the end.
+FLOW_CHECKS ?= stop
+failure_mark = $(BUILD)/$(1)/$(2).failed
+redo_failed = $(if $(filter stop,$(FLOW_CHECKS)),$(wildcard $(call failure_mark,$(1),$(2))))
+
+# $(call stage,LEVEL,SCRIPT,LOG,ENVIRONMENT)
+stage = rm -f $(call failure_mark,$(1),$(3)); \
+  if ! $(4) $(call layout,$(1),$(2),$(3)); then \
+    tail -40 $(BUILD)/$(1)/$(3).log | tee $(call failure_mark,$(1),$(3)); \
+    if [ $(FLOW_CHECKS) = keep ] && [ $@ -nt $< ]; then echo "$(1) $(3): checks failed, database kept"; else exit 1; fi; \
+  fi
+
+# FLOW FILES
+SDC_HELPER := $(wildcard /opt/signoff/sdc.tcl)
+FLOW_SHARED := $(filter-out flow/check_floorplan.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
+PARTITION_SETTINGS := $(FLOW_SHARED) flow/partition/settings.tcl constraints/rop_partition.sdc $(SDC_HELPER)
+TOP_SETTINGS := $(FLOW_SHARED) flow/top/settings.tcl constraints/rop_top.sdc $(SDC_HELPER)
+
+# ECO ROUNDS
+# An ECO round repairs the routed layout on its extracted parasitics before finishing. ECO=0 finishes
+# straight from the route.
+ECO ?= 1
+FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
+
+.PHONY: all synth-partition synth-top \
+	floorplan-partition scan-partition pdn-partition place-partition cts-partition grt-partition \
+	route-partition eco-partition finish-partition gds-partition abstract-partition views-partition \
+	floorplan-top scan-top pdn-top place-top cts-top grt-top route-top eco-top finish-top gds-top \
 	check-partition check-partition-bad check-top check-top-bad equivalence-partition \
-	early-partition early-top design-partition design-top picture-partition picture-top ci tools-present signoff
+	xcheck-bad-fails latency-bad-fails \
+	early-partition early-top design-partition design-top picture-partition picture-top \
+	signoff signoff-build signoff-partition signoff-top flow-failures handoff ci tools-present
 
-all: gds-partition gds-top
+all: gds-partition views-partition gds-top
 
 # SYNTHESIS
 synth-partition: $(PARTITION)/1_synth.v
 synth-top: $(TOP)/1_synth.v
 
-$(PARTITION)/1_synth.v: $(PARTITION_RTL) constraints/rop_partition.sdc tools/synth.tcl tools/tools.mk
-	$(call synthesize,rop_partition,constraints/rop_partition.sdc,$(PARTITION),$(PARTITION_RTL),,)
+$(PARTITION)/1_synth.v: $(call stamp,rop_partition,1_synth)
+	$(call synthesize,rop_partition,constraints/rop_partition.sdc,$(PARTITION),$(PARTITION_RTL),,) || { rm -f $@; exit 1; }
+
+$(call stamp,rop_partition,1_synth): $(PARTITION_RTL) constraints/rop_partition.sdc $(SDC_HELPER) tools/synth.tcl
 
 # The partition stays a black box, so that the top can be synthesized before the partition's views exist.
-$(TOP)/1_synth.v: $(TOP_RTL) constraints/rop_top.sdc tools/synth.tcl tools/tools.mk
-	$(call synthesize,rop_top,constraints/rop_top.sdc,$(TOP),$(TOP_RTL),rop_partition,)
+$(TOP)/1_synth.v: $(call stamp,rop_top,1_synth)
+	$(call synthesize,rop_top,constraints/rop_top.sdc,$(TOP),$(TOP_RTL),rop_partition,) || { rm -f $@; exit 1; }
+
+$(call stamp,rop_top,1_synth): $(TOP_RTL) constraints/rop_top.sdc $(SDC_HELPER) tools/synth.tcl
 
 # PARTITION LAYOUT
 floorplan-partition: $(PARTITION)/2_1_floorplan.odb
@@ -48,127 +91,289 @@ scan-partition: $(PARTITION)/2_2_scan_replace.odb
 pdn-partition: $(PARTITION)/2_3_pdn.odb
 place-partition: $(PARTITION)/3_3_place.odb
 cts-partition: $(PARTITION)/4_1_cts.odb
+grt-partition: $(PARTITION)/5_1_grt.odb
 route-partition: $(PARTITION)/5_2_route.odb
+eco-partition: $(PARTITION)/5_3_eco.odb
 finish-partition: $(PARTITION)/6_final.odb
 gds-partition: $(PARTITION)/6_final.gds
-abstract-partition: $(PARTITION_VIEWS)
 
-$(PARTITION)/2_1_floorplan.odb: $(PARTITION)/1_synth.v flow/partition/floorplan.tcl $(PARTITION_FLOW) constraints/rop_partition.sdc
-	$(call layout,rop_partition,flow/partition/floorplan.tcl,2_1_floorplan)
+$(PARTITION)/2_1_floorplan.odb: $(call stamp,rop_partition,2_1_floorplan) $(call redo_failed,rop_partition,2_1_floorplan)
+	$(call stage,rop_partition,flow/partition/floorplan.tcl,2_1_floorplan)
 
-$(PARTITION)/2_2_scan_replace.odb: $(PARTITION)/2_1_floorplan.odb flow/partition/scan_replace.tcl
-	$(call layout,rop_partition,flow/partition/scan_replace.tcl,2_2_scan_replace)
+$(call stamp,rop_partition,2_1_floorplan): $(PARTITION)/1_synth.v flow/partition/floorplan.tcl $(PARTITION_SETTINGS)
+$(call stamp,rop_partition,2_1_floorplan): private STAGE_SETTINGS = core_rows=$(CORE_ROWS)
 
-$(PARTITION)/2_3_pdn.odb: $(PARTITION)/2_2_scan_replace.odb flow/partition/pdn.tcl
-	$(call layout,rop_partition,flow/partition/pdn.tcl,2_3_pdn)
+$(PARTITION)/2_2_scan_replace.odb: $(call stamp,rop_partition,2_2_scan_replace) $(call redo_failed,rop_partition,2_2_scan_replace)
+	$(call stage,rop_partition,flow/partition/scan_replace.tcl,2_2_scan_replace)
 
-$(PARTITION)/3_3_place.odb: $(PARTITION)/2_3_pdn.odb flow/partition/place.tcl flow/partition/scan_stitch.tcl
-	$(call layout,rop_partition,flow/partition/place.tcl,3_3_place)
+$(call stamp,rop_partition,2_2_scan_replace): $(PARTITION)/2_1_floorplan.odb flow/partition/scan_replace.tcl $(PARTITION_SETTINGS)
 
-$(PARTITION)/4_1_cts.odb: $(PARTITION)/3_3_place.odb flow/partition/cts.tcl $(CORNER_FLOW)
-	$(call layout,rop_partition,flow/partition/cts.tcl,4_1_cts)
+$(PARTITION)/2_3_pdn.odb: $(call stamp,rop_partition,2_3_pdn) $(call redo_failed,rop_partition,2_3_pdn)
+	$(call stage,rop_partition,flow/partition/pdn.tcl,2_3_pdn)
 
-$(PARTITION)/5_2_route.odb: $(PARTITION)/4_1_cts.odb flow/partition/route.tcl
-	$(call layout,rop_partition,flow/partition/route.tcl,5_2_route)
+$(call stamp,rop_partition,2_3_pdn): $(PARTITION)/2_2_scan_replace.odb flow/partition/pdn.tcl $(PARTITION_SETTINGS)
 
-$(PARTITION)/6_final.odb: $(PARTITION)/5_2_route.odb flow/partition/finish.tcl
-	$(call layout,rop_partition,flow/partition/finish.tcl,6_final)
+# Placement ends with the flow's rules: an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply pin fails it.
+$(PARTITION)/3_3_place.odb: $(call stamp,rop_partition,3_3_place) $(call redo_failed,rop_partition,3_3_place)
+	$(call stage,rop_partition,flow/partition/place.tcl,3_3_place)
 
-$(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb flow/gds_merge.py
+$(call stamp,rop_partition,3_3_place): $(PARTITION)/2_3_pdn.odb flow/partition/place.tcl flow/partition/scan_stitch.tcl \
+  $(PARTITION_SETTINGS)
+
+$(PARTITION)/4_1_cts.odb: $(call stamp,rop_partition,4_1_cts) $(call redo_failed,rop_partition,4_1_cts)
+	$(call stage,rop_partition,flow/partition/cts.tcl,4_1_cts)
+
+$(call stamp,rop_partition,4_1_cts): $(PARTITION)/3_3_place.odb flow/partition/cts.tcl $(PARTITION_SETTINGS)
+
+# Global route alone, to judge timing and congestion before the detailed route.
+$(PARTITION)/5_1_grt.odb: $(call stamp,rop_partition,5_1_grt) $(call redo_failed,rop_partition,5_1_grt)
+	$(call stage,rop_partition,flow/partition/route.tcl,5_1_grt,GLOBAL_ROUTE_ONLY=1)
+
+$(call stamp,rop_partition,5_1_grt): $(PARTITION)/4_1_cts.odb flow/partition/route.tcl $(PARTITION_SETTINGS)
+
+$(PARTITION)/5_2_route.odb: $(call stamp,rop_partition,5_2_route) $(call redo_failed,rop_partition,5_2_route)
+	$(call stage,rop_partition,flow/partition/route.tcl,5_2_route)
+
+$(call stamp,rop_partition,5_2_route): $(PARTITION)/4_1_cts.odb flow/partition/route.tcl $(PARTITION_SETTINGS)
+
+$(PARTITION)/5_3_eco.odb: $(call stamp,rop_partition,5_3_eco) $(call redo_failed,rop_partition,5_3_eco)
+	$(call stage,rop_partition,flow/partition/eco.tcl,5_3_eco,ECO_FROM=5_2_route)
+
+$(call stamp,rop_partition,5_3_eco): $(PARTITION)/5_2_route.odb flow/partition/eco.tcl $(PARTITION_SETTINGS)
+
+$(PARTITION)/6_final.odb: $(call stamp,rop_partition,6_final) $(call redo_failed,rop_partition,6_final)
+	$(call stage,rop_partition,flow/partition/finish.tcl,6_final,FINISH_FROM=$(FINISH_FROM))
+
+$(call stamp,rop_partition,6_final): $(PARTITION)/$(FINISH_FROM).odb flow/partition/finish.tcl $(PARTITION_SETTINGS)
+$(call stamp,rop_partition,6_final): private STAGE_SETTINGS = finish_from=$(FINISH_FROM)
+
+$(PARTITION)/6_final.gds: $(call stamp,rop_partition,6_final_gds)
 	DEF_FILE=$(PARTITION)/6_final.def GDS_FILE=$@ python3 flow/gds_merge.py
 
-# The views come from the finished layout, one corner a session.
-$(PARTITION_VIEWS) &: $(PARTITION)/6_final.odb flow/partition/abstract.tcl
-	ABSTRACT_STAGE=6_final $(call layout,rop_partition,flow/partition/abstract.tcl,abstract)
+$(call stamp,rop_partition,6_final_gds): $(PARTITION)/6_final.odb flow/gds_merge.py
+
+# PARTITION VIEWS
+# The top reads the partition's abstract and its timing views from the finished layout, each corner
+# written in a session of its own. The slow session also writes the abstract.
+PARTITION_LEF := $(PARTITION)/rop_partition.lef
+PARTITION_LIBS := $(PARTITION)/rop_partition_slow.lib $(PARTITION)/rop_partition_typ.lib \
+  $(PARTITION)/rop_partition_fast.lib
+abstract-partition: $(PARTITION_LEF) $(PARTITION)/rop_partition_slow.lib
+views-partition: $(PARTITION_LEF) $(PARTITION_LIBS)
+
+# $(call view,CORNER)
+view = $(call stage,rop_partition,flow/partition/abstract.tcl,abstract_$(1),ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1))
+written = @[ $(1) -nt $< ] || { echo "the abstract stage wrote no $(1)"; exit 1; }
+
+$(PARTITION_LEF) $(PARTITION)/rop_partition_slow.lib &: $(call stamp,rop_partition,views)
+	$(call view,slow)
+	$(call written,$(PARTITION_LEF))
+	$(call written,$(PARTITION)/rop_partition_slow.lib)
+
+$(PARTITION)/rop_partition_typ.lib: $(call stamp,rop_partition,views)
+	$(call view,typ)
+	$(call written,$@)
+
+$(PARTITION)/rop_partition_fast.lib: $(call stamp,rop_partition,views)
+	$(call view,fast)
+	$(call written,$@)
+
+$(call stamp,rop_partition,views): $(PARTITION)/6_final.odb flow/partition/abstract.tcl $(PARTITION_SETTINGS)
 
 # TOP LAYOUT
+# The top's stages read the partition's views.
+$(TOP)/%: private export PARTITION_LEF = $(PARTITION)/rop_partition.lef
+$(TOP)/%: private export PARTITION_LIB = $(PARTITION)/rop_partition_slow.lib
+$(TOP)/%: private export PARTITION_LIB_FAST = $(PARTITION)/rop_partition_fast.lib
+
 floorplan-top: $(TOP)/2_1_floorplan.odb
 scan-top: $(TOP)/2_2_scan_replace.odb
 pdn-top: $(TOP)/2_3_pdn.odb
 place-top: $(TOP)/3_3_place.odb
 cts-top: $(TOP)/4_1_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 finish-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PARTITION_VIEWS) flow/top/floorplan.tcl $(TOP_FLOW) constraints/rop_top.sdc
-	$(call layout,rop_top,flow/top/floorplan.tcl,2_1_floorplan)
+$(TOP)/2_1_floorplan.odb: $(call stamp,rop_top,2_1_floorplan) $(call redo_failed,rop_top,2_1_floorplan)
+	$(call stage,rop_top,flow/top/floorplan.tcl,2_1_floorplan)
 
-$(TOP)/2_2_scan_replace.odb: $(TOP)/2_1_floorplan.odb flow/top/scan_replace.tcl
-	$(call layout,rop_top,flow/top/scan_replace.tcl,2_2_scan_replace)
+$(call stamp,rop_top,2_1_floorplan): $(TOP)/1_synth.v $(PARTITION_LEF) $(PARTITION)/rop_partition_slow.lib \
+  flow/top/floorplan.tcl $(TOP_SETTINGS)
+$(call stamp,rop_top,2_1_floorplan): private STAGE_SETTINGS = top_band_height=$(TOP_BAND_HEIGHT)
 
-$(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan_replace.odb flow/top/pdn.tcl
-	$(call layout,rop_top,flow/top/pdn.tcl,2_3_pdn)
+$(TOP)/2_2_scan_replace.odb: $(call stamp,rop_top,2_2_scan_replace) $(call redo_failed,rop_top,2_2_scan_replace)
+	$(call stage,rop_top,flow/top/scan_replace.tcl,2_2_scan_replace)
 
-$(TOP)/3_3_place.odb: $(TOP)/2_3_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl
-	$(call layout,rop_top,flow/top/place.tcl,3_3_place)
+$(call stamp,rop_top,2_2_scan_replace): $(TOP)/2_1_floorplan.odb flow/top/scan_replace.tcl $(TOP_SETTINGS)
 
-$(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb flow/top/cts.tcl $(CORNER_FLOW)
-	$(call layout,rop_top,flow/top/cts.tcl,4_1_cts)
+$(TOP)/2_3_pdn.odb: $(call stamp,rop_top,2_3_pdn) $(call redo_failed,rop_top,2_3_pdn)
+	$(call stage,rop_top,flow/top/pdn.tcl,2_3_pdn)
 
-$(TOP)/5_2_route.odb: $(TOP)/4_1_cts.odb flow/top/route.tcl
-	$(call layout,rop_top,flow/top/route.tcl,5_2_route)
+$(call stamp,rop_top,2_3_pdn): $(TOP)/2_2_scan_replace.odb flow/top/pdn.tcl $(TOP_SETTINGS)
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/top/finish.tcl
-	$(call layout,rop_top,flow/top/finish.tcl,6_final)
+$(TOP)/3_3_place.odb: $(call stamp,rop_top,3_3_place) $(call redo_failed,rop_top,3_3_place)
+	$(call stage,rop_top,flow/top/place.tcl,3_3_place)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds flow/gds_merge.py
-	DEF_FILE=$(TOP)/6_final.def GDS_FILE=$@ EXTRA_LEFS=$(PARTITION)/rop_partition.lef \
+$(call stamp,rop_top,3_3_place): $(TOP)/2_3_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SETTINGS)
+
+# From the clock tree on, both corners are read, so the partition's fast view joins.
+$(TOP)/4_1_cts.odb: $(call stamp,rop_top,4_1_cts) $(call redo_failed,rop_top,4_1_cts)
+	$(call stage,rop_top,flow/top/cts.tcl,4_1_cts)
+
+$(call stamp,rop_top,4_1_cts): $(TOP)/3_3_place.odb $(PARTITION)/rop_partition_fast.lib flow/top/cts.tcl $(TOP_SETTINGS)
+
+$(TOP)/5_1_grt.odb: $(call stamp,rop_top,5_1_grt) $(call redo_failed,rop_top,5_1_grt)
+	$(call stage,rop_top,flow/top/route.tcl,5_1_grt,GLOBAL_ROUTE_ONLY=1)
+
+$(call stamp,rop_top,5_1_grt): $(TOP)/4_1_cts.odb flow/top/route.tcl $(TOP_SETTINGS)
+
+$(TOP)/5_2_route.odb: $(call stamp,rop_top,5_2_route) $(call redo_failed,rop_top,5_2_route)
+	$(call stage,rop_top,flow/top/route.tcl,5_2_route)
+
+$(call stamp,rop_top,5_2_route): $(TOP)/4_1_cts.odb flow/top/route.tcl $(TOP_SETTINGS)
+
+$(TOP)/5_3_eco.odb: $(call stamp,rop_top,5_3_eco) $(call redo_failed,rop_top,5_3_eco)
+	$(call stage,rop_top,flow/top/eco.tcl,5_3_eco,ECO_FROM=5_2_route)
+
+$(call stamp,rop_top,5_3_eco): $(TOP)/5_2_route.odb flow/top/eco.tcl $(TOP_SETTINGS)
+
+$(TOP)/6_final.odb: $(call stamp,rop_top,6_final) $(call redo_failed,rop_top,6_final)
+	$(call stage,rop_top,flow/top/finish.tcl,6_final,FINISH_FROM=$(FINISH_FROM))
+
+$(call stamp,rop_top,6_final): $(TOP)/$(FINISH_FROM).odb flow/top/finish.tcl $(TOP_SETTINGS)
+$(call stamp,rop_top,6_final): private STAGE_SETTINGS = finish_from=$(FINISH_FROM)
+
+# The assembled GDS holds the partition's layout in place of its abstract.
+$(TOP)/6_final.gds: $(call stamp,rop_top,6_final_gds)
+	DEF_FILE=$(TOP)/6_final.def GDS_FILE=$@ EXTRA_LEFS=$(PARTITION_LEF) \
 	  EXTRA_GDS=$(PARTITION)/6_final.gds python3 flow/gds_merge.py
 
+$(call stamp,rop_top,6_final_gds): $(TOP)/6_final.odb $(PARTITION_LEF) $(PARTITION)/6_final.gds flow/gds_merge.py
+
 # FLOORPLAN AND SCAN CHECKS
-# Each bad case edits the placed design, and the check must then fail.
+# Each bad case edits the placed design, and the check must then run to its end and report a miss.
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_EDIT=$(3) $(LAYOUT) flow/check_floorplan.tcl
+CHECK_MISSED := floorplan check: [0-9]* passed, [1-9][0-9]* failed
+
+# $(call fails_with,COMMAND,PATTERN)
+fails_with = output=$$($(1) 2>&1); status=$$?; echo "$$output"; \
+  if [ $$status -eq 0 ]; then echo "bad case passed"; exit 1; fi; \
+  echo "$$output" | grep -q '$(2)' || { echo "bad case failed without '$(2)'"; exit 1; }
 
 check-partition: $(PARTITION)/3_3_place.odb
 	$(call check_floorplan,partition,$(PARTITION)/3_3_place.def,)
 
 check-partition-bad: $(PARTITION)/3_3_place.odb
-	! $(call check_floorplan,partition,$(PARTITION)/3_3_place.def,tests/cases/floorplan_bad_partition.tcl)
+	@$(call fails_with,$(call check_floorplan,partition,$(PARTITION)/3_3_place.def,tests/cases/floorplan_bad_partition.tcl),$(CHECK_MISSED))
 
 check-top: $(TOP)/3_3_place.odb
-	PARTITION_LEF=$(PARTITION)/rop_partition.lef $(call check_floorplan,top,$(TOP)/3_3_place.def,)
+	PARTITION_LEF=$(PARTITION_LEF) $(call check_floorplan,top,$(TOP)/3_3_place.def,)
 
 check-top-bad: $(TOP)/3_3_place.odb
-	! PARTITION_LEF=$(PARTITION)/rop_partition.lef $(call check_floorplan,top,$(TOP)/3_3_place.def,tests/cases/floorplan_bad_top.tcl)
+	@$(call fails_with,PARTITION_LEF=$(PARTITION_LEF) $(call check_floorplan,top,$(TOP)/3_3_place.def,tests/cases/floorplan_bad_top.tcl),$(CHECK_MISSED))
+
+# BAD CASES OF THE OWN SIMULATIONS
+xcheck-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory xcheck-bad,XCHECK FAIL [0-9]* unknown)
+
+latency-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory latency-bad,LATENCY FAIL .* bound)
 
 # EQUIVALENCE OF THE PLACED PARTITION
 equivalence-partition: $(PARTITION)/3_3_place.odb
 	$(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION)/3_3_place.v)
 
 # SIGN-OFF
+# Each run writes to a folder of its own. The configurations find the build through the variable
+# build.
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff_run = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS)
+
 early-partition: $(PARTITION)/3_3_place.odb
-	signoff run signoff/rop_partition.toml --early $(PARTITION)/3_3_place.def
+	$(call signoff_run,rop_partition) --early $(PARTITION)/3_3_place.def --out $(SIGNOFF_OUT)/rop_partition.early
 
 early-top: $(TOP)/1_synth.v
-	signoff run signoff/rop_top.toml --early $(TOP)/1_synth.v
+	$(call signoff_run,rop_top) --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/rop_top.early
 
 design-partition:
-	signoff run signoff/rop_partition.toml --only lock,design,bench
+	$(call signoff_run,rop_partition) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rop_partition.design
 
 design-top:
-	signoff run signoff/rop_top.toml --only lock,design,bench
+	$(call signoff_run,rop_top) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rop_top.design
 
-# Every level from the checkout to GDS, the command at each level, then the own checks.
-signoff: gds-partition abstract-partition gds-top
-	signoff run signoff/rop_partition.toml
-	signoff run signoff/rop_top.toml
-	$(MAKE) check-partition check-top xcheck xcheck-routed latency
+signoff-partition:
+	$(call signoff_run,rop_partition) --out $(SIGNOFF_OUT)/rop_partition
+
+signoff-top:
+	$(call signoff_run,rop_top) --out $(SIGNOFF_OUT)/rop_top
+
+# Stages whose own checks failed while the build went on.
+flow-failures:
+	@marks="$(wildcard $(PARTITION)/*.failed $(TOP)/*.failed)"; \
+	if [ -n "$$marks" ]; then echo "stages that failed their checks: $$marks"; exit 1; fi
+
+# Every level from the checkout to GDS with its ECO round, then the command at each level and the
+# own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-bad check-top check-top-bad \
+  equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
+  flow-failures
+
+signoff-build:
+	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition gds-top
+
+signoff: signoff-build
+	$(MAKE) --no-print-directory -k FLOW_CHECKS=keep $(SIGNOFF_CHECKS)
+
+# HAND-OFF
+# The partition's views for chip integration and the assembled layout.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(HANDOFF)/rop_partition.gds $(HANDOFF)/rop_partition.lef \
+  $(HANDOFF)/rop_partition_slow.lib $(HANDOFF)/rop_partition_typ.lib $(HANDOFF)/rop_partition_fast.lib \
+  $(HANDOFF)/rop_partition.v $(HANDOFF)/rop_partition.spef $(HANDOFF)/rop_partition.sdc \
+  $(HANDOFF)/rop_partition_func.sdc $(HANDOFF)/rop_partition_shift.sdc $(HANDOFF)/rop_top.gds
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/rop_partition.gds: $(PARTITION)/6_final.gds
+$(HANDOFF)/rop_partition.lef: $(PARTITION_LEF)
+$(HANDOFF)/rop_partition_slow.lib: $(PARTITION)/rop_partition_slow.lib
+$(HANDOFF)/rop_partition_typ.lib: $(PARTITION)/rop_partition_typ.lib
+$(HANDOFF)/rop_partition_fast.lib: $(PARTITION)/rop_partition_fast.lib
+$(HANDOFF)/rop_partition.v: $(PARTITION)/6_final.v
+$(HANDOFF)/rop_partition.spef: $(PARTITION)/6_final.spef
+$(HANDOFF)/rop_partition.sdc: constraints/rop_partition.sdc
+$(HANDOFF)/rop_partition_func.sdc: constraints/rop_partition_func.sdc
+$(HANDOFF)/rop_partition_shift.sdc: constraints/rop_partition_shift.sdc
+$(HANDOFF)/rop_top.gds: $(TOP)/6_final.gds
+
+# The finishing stage writes the netlist and parasitics beside its database.
+$(PARTITION)/6_final.v $(PARTITION)/6_final.spef: $(PARTITION)/6_final.odb ;
+
+$(HANDOFF_FILES):
+	@mkdir -p $(@D)
+	cp $< $@
 
 # PICTURES
-picture-partition: $(PARTITION)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PARTITION)/6_final.def PICTURE_PNG=$(PARTITION)/6_final.png \
-	  openroad -no_init -exit flow/picture.tcl
+# The placed and the final layout of each level.
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1).def PICTURE_PNG=$(1).png $(2) openroad -no_init -exit flow/picture.tcl
 
-picture-top: $(TOP)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$(TOP)/6_final.png \
-	  PARTITION_LEF=$(PARTITION)/rop_partition.lef openroad -no_init -exit flow/picture.tcl
+picture-partition: $(PARTITION)/3_3_place.odb $(PARTITION)/6_final.odb
+	$(call picture,$(PARTITION)/3_3_place,)
+	$(call picture,$(PARTITION)/6_final,)
+
+picture-top: $(TOP)/3_3_place.odb $(TOP)/6_final.odb
+	$(call picture,$(TOP)/3_3_place,PARTITION_LEF=$(PARTITION_LEF))
+	$(call picture,$(TOP)/6_final,PARTITION_LEF=$(PARTITION_LEF))
 
 # CONTINUOUS INTEGRATION
 ci:
 	.ci/run
 
 tools-present:
-	@for command in $(TOOL_COMMANDS) signoff openroad; do \
+	@for command in $(TOOL_COMMANDS) signoff openroad python3 sha256sum; do \
 	  command -v $$command > /dev/null || { echo "not installed: $$command"; exit 1; }; \
 	done

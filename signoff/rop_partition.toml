@@ -1,10 +1,13 @@
 include = "signoff/rop_partition.limits.toml"
 design = "designs/rop_partition.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/rop_partition/1_synth.v"
-def = "build/rop_partition/6_final.def"
-gds = "build/rop_partition/6_final.gds"
+synth = "$build/rop_partition/1_synth.v"
+def = "$build/rop_partition/6_final.def"
+gds = "$build/rop_partition/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,10 +1,13 @@
 include = "signoff/rop_top.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/rop_top/1_synth.v"
-def = "build/rop_top/6_final.def"
-gds = "build/rop_top/6_final.gds"
+synth = "$build/rop_top/1_synth.v"
+def = "$build/rop_top/6_final.def"
+gds = "$build/rop_top/6_final.gds"
 
 # MODES
 [[mode]]
@@ -24,9 +27,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "rop_partition"
-lef = "build/rop_partition/rop_partition.lef"
-gds = "build/rop_partition/6_final.gds"
-lib = { slow = "build/rop_partition/rop_partition_slow.lib", typical = "build/rop_partition/rop_partition_typ.lib", fast = "build/rop_partition/rop_partition_fast.lib" }
+lef = "$build/rop_partition/rop_partition.lef"
+gds = "$build/rop_partition/6_final.gds"
+lib = { slow = "$build/rop_partition/rop_partition_slow.lib", typical = "$build/rop_partition/rop_partition_typ.lib", fast = "$build/rop_partition/rop_partition_fast.lib" }
 
 # PORTS BEYOND THE SPECIFICATION'S
 # Scan ports and test mode enter on the west edge beside the strobe and reset, and take their budget
