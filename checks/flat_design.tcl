@@ -87,6 +87,12 @@ proc flat_load {check} {
     read_sdc $sdc
   }
 
+  # A failing case edits the loaded design here.
+  if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} {
+    set ::flat_instances $names
+    uplevel #0 [list source $::env(FLAT_EDIT)]
+  }
+
   return [dict create corner $corner mode $mode instances $names missing $missing partial $partial]
 }
 
