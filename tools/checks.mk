@@ -36,3 +36,93 @@ latency:
 # Bound below the measured latency, must fail
 latency-bad:
 	$(call sim_check,latency_bad,LATENCY PASS,) -f $(CHECK_KIT) $(TOP_RTL) -f tests/cases/latency_bound_below.f $(LATENCY_BENCH)
+
+# FLAT TIMING AND CLOCK TREE OVER BOTH LEVELS
+# One session for each corner and mode, on the routed netlists and parasitics of both levels.
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_PARTITION_NETLIST ?= $(PARTITION)/6_final.v
+FLAT_PARTITION_SPEF ?= $(PARTITION)/6_final.spef
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
+
+# $(call flat_check,SCRIPT,NAME,CORNER,MODE,EDIT): runs one session, prints its lines from the
+# first verdict or table on, and passes only on exit 0 with the script's PASS line.
+flat_check = (mkdir -p $(CHECKS) && \
+  FLAT_CORNER=$(3) FLAT_MODE=$(4) FLAT_EDIT=$(5) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  FLAT_REPORT=$(CHECKS)/$(2)_$(3)_$(4).rpt \
+  $(LAYOUT) checks/$(1).tcl > $(CHECKS)/$(2)_$(3)_$(4).log 2>&1; status=$$?; \
+  sed -n '/^\(FLAT TIMING\|CLOCK TREE\)/,$$p' $(CHECKS)/$(2)_$(3)_$(4).log; \
+  [ $$status -eq 0 ] && grep -q '^\(FLAT TIMING\|CLOCK TREE\) PASS' $(CHECKS)/$(2)_$(3)_$(4).log)
+
+.PHONY: flat-timing flat-timing-bad clock-tree clock-tree-bad utilization utilization-bad scan scan-bad own-checks
+
+# NO NEGATIVE SLACK AT ANY INSTANCE'S PORTS
+flat-timing: $(FLAT_INPUTS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    $(call flat_check,flat_timing,flat_timing,$$corner,$$mode,) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# A 1 ns bound on every path into the first instance, must fail at its ports
+flat-timing-bad: $(FLAT_INPUTS)
+	! $(call flat_check,flat_timing,flat_timing_bad,slow,func,tests/cases/flat_timing_bad.tcl)
+	grep -q 'setup slack .* at .* input pins' $(CHECKS)/flat_timing_bad_slow_func.log
+
+# INSERTION AND SKEW FROM clk_core TO EVERY FLOP AND SRAM
+clock-tree: $(FLAT_INPUTS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  $(call flat_check,clock_tree,clock_tree,$$corner,func,) || failed=1; \
+	done; \
+	exit $$failed
+
+# One instance's clock root 1 ns slower, must fail on skew
+clock-tree-bad: $(FLAT_INPUTS)
+	! $(call flat_check,clock_tree,clock_tree_bad,slow,func,tests/cases/clock_tree_bad.tcl)
+	grep -q 'skew .* over' $(CHECKS)/clock_tree_bad_slow_func.log
+
+# PARTITION UTILIZATION
+UTILIZATION_DEF ?= $(PARTITION)/6_final.def
+utilization_check = (mkdir -p $(CHECKS) && UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_EDIT=$(2) \
+  $(LAYOUT) checks/utilization.tcl > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+  grep '^UTILIZATION' $(CHECKS)/$(1).log; \
+  [ $$status -eq 0 ] && grep -q '^UTILIZATION PASS' $(CHECKS)/$(1).log)
+
+utilization: $(UTILIZATION_DEF)
+	@$(call utilization_check,utilization,)
+
+# Core a tenth smaller, must fail
+utilization-bad: $(UTILIZATION_DEF)
+	! $(call utilization_check,utilization_bad,tests/cases/utilization_bad.tcl)
+	grep -q '^UTILIZATION FAIL .*limit' $(CHECKS)/utilization_bad.log
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+# The chains are traced through both levels for their flop counts, then shifted in the simulator
+# on the flat netlists.
+SCAN_TOP_NETLIST ?= $(TOP)/6_final.v
+SCAN_PARTITION_NETLIST ?= $(PARTITION)/6_final.v
+SCAN_BENCH := tests/scan/rop_scan_tb.sv --top rop_scan_tb
+
+scan: $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+	mkdir -p $(CHECKS)/scan
+	python3 tests/scan/scan_chains.py --top $(SCAN_TOP_NETLIST) --partition $(SCAN_PARTITION_NETLIST) \
+	  --package $(CHECKS)/scan/rop_scan_chains.sv
+	$(call sim_check,scan,SCAN PASS,) -f $(CHECK_KIT) -nospecify $(CHECKS)/scan/rop_scan_chains.sv \
+	  $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) $(SCAN_BENCH)
+
+# One chain link cut in a copy of the top's netlist, must fail in the shift
+scan-bad: $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+	mkdir -p $(CHECKS)/scan_bad
+	python3 tests/scan/scan_chains.py --top $(SCAN_TOP_NETLIST) --partition $(SCAN_PARTITION_NETLIST) \
+	  --package $(CHECKS)/scan_bad/rop_scan_chains.sv
+	python3 tests/cases/scan_cut_link.py $(SCAN_TOP_NETLIST) $(CHECKS)/scan_bad/rop_top_cut.v
+	! $(call sim_check,scan_bad,SCAN PASS,) -f $(CHECK_KIT) -nospecify $(CHECKS)/scan_bad/rop_scan_chains.sv \
+	  $(CHECKS)/scan_bad/rop_top_cut.v $(SCAN_PARTITION_NETLIST) $(SCAN_BENCH)
+	grep -q 'SCAN FAIL chain' $(CHECKS)/scan_bad/sim.log
+
+# ALL OWN CHECKS ON THE ROUTED DESIGN
+own-checks: flat-timing clock-tree utilization scan
