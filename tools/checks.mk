@@ -52,7 +52,7 @@ flat_check = (mkdir -p $(CHECKS) && \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
   FLAT_REPORT=$(CHECKS)/$(2)_$(3)_$(4).rpt \
   $(LAYOUT) checks/$(1).tcl > $(CHECKS)/$(2)_$(3)_$(4).log 2>&1; status=$$?; \
-  sed -n '/^\(FLAT TIMING\|CLOCK TREE\)/,$$p' $(CHECKS)/$(2)_$(3)_$(4).log; \
+  sed -n '/^\(FLAT TIMING\|CLOCK TREE\)/,$$p' $(CHECKS)/$(2)_$(3)_$(4).log | grep -v '^wrote '; \
   [ $$status -eq 0 ] && grep -q '^\(FLAT TIMING\|CLOCK TREE\) PASS' $(CHECKS)/$(2)_$(3)_$(4).log)
 
 .PHONY: flat-timing flat-timing-bad clock-tree clock-tree-bad utilization utilization-bad scan scan-bad own-checks
@@ -62,7 +62,7 @@ flat-timing: $(FLAT_INPUTS)
 	@failed=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    $(call flat_check,flat_timing,flat_timing,$$corner,$$mode,) || failed=1; \
+	    $(call flat_check,flat_timing,flat_timing,$${corner},$${mode},) || failed=1; \
 	  done; \
 	done; \
 	exit $$failed
@@ -76,7 +76,7 @@ flat-timing-bad: $(FLAT_INPUTS)
 clock-tree: $(FLAT_INPUTS)
 	@failed=0; \
 	for corner in slow fast; do \
-	  $(call flat_check,clock_tree,clock_tree,$$corner,func,) || failed=1; \
+	  $(call flat_check,clock_tree,clock_tree,$${corner},func,) || failed=1; \
 	done; \
 	exit $$failed
 
