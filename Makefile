@@ -42,7 +42,7 @@ redo_failed = $(if $(filter stop,$(FLOW_CHECKS)),$(wildcard $(call failure_mark,
 
 # $(call stage,LEVEL,SCRIPT,LOG,ENVIRONMENT)
 stage = rm -f $(call failure_mark,$(1),$(3)); \
-  if ! $(4) $(call layout,$(1),$(2),$(3)); then \
+  if ! $(if $(filter rop_top,$(1)),$(TOP_VIEWS)) $(4) $(call layout,$(1),$(2),$(3)); then \
     tail -40 $(BUILD)/$(1)/$(3).log | tee $(call failure_mark,$(1),$(3)); \
     if [ $(FLOW_CHECKS) = keep ] && [ $@ -nt $< ]; then echo "$(1) $(3): checks failed, database kept"; else exit 1; fi; \
   fi
@@ -153,6 +153,9 @@ $(PARTITION)/6_final.gds: $(call stamp,rop_partition,6_final_gds)
 
 $(call stamp,rop_partition,6_final_gds): $(PARTITION)/6_final.odb flow/gds_merge.py
 
+# The finishing stage writes the layout, netlist and parasitics beside its database.
+$(PARTITION)/6_final.def $(PARTITION)/6_final.v $(PARTITION)/6_final.spef: $(PARTITION)/6_final.odb ;
+
 # PARTITION VIEWS
 # The top reads the partition's abstract and its timing views from the finished layout, each corner
 # written in a session of its own. The slow session also writes the abstract.
@@ -183,9 +186,9 @@ $(call stamp,rop_partition,views): $(PARTITION)/6_final.odb flow/partition/abstr
 
 # TOP LAYOUT
 # The top's stages read the partition's views.
-$(TOP)/%: private export PARTITION_LEF = $(PARTITION)/rop_partition.lef
-$(TOP)/%: private export PARTITION_LIB = $(PARTITION)/rop_partition_slow.lib
-$(TOP)/%: private export PARTITION_LIB_FAST = $(PARTITION)/rop_partition_fast.lib
+TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION)/rop_partition_slow.lib \
+  PARTITION_LIB_FAST=$(PARTITION)/rop_partition_fast.lib
+
 
 floorplan-top: $(TOP)/2_1_floorplan.odb
 scan-top: $(TOP)/2_2_scan_replace.odb
@@ -254,6 +257,8 @@ $(TOP)/6_final.gds: $(call stamp,rop_top,6_final_gds)
 
 $(call stamp,rop_top,6_final_gds): $(TOP)/6_final.odb $(PARTITION_LEF) $(PARTITION)/6_final.gds flow/gds_merge.py
 
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
 # FLOORPLAN AND SCAN CHECKS
 # Each bad case edits the placed design, and the check must then run to its end and report a miss.
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_EDIT=$(3) $(LAYOUT) flow/check_floorplan.tcl
@@ -320,7 +325,7 @@ flow-failures:
 # own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
-  flow-failures
+  flat-timing flat-timing-bad clock-tree clock-tree-bad utilization utilization-bad scan scan-bad flow-failures
 
 signoff-build:
 	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition gds-top
@@ -350,8 +355,6 @@ $(HANDOFF)/rop_partition_func.sdc: constraints/rop_partition_func.sdc
 $(HANDOFF)/rop_partition_shift.sdc: constraints/rop_partition_shift.sdc
 $(HANDOFF)/rop_top.gds: $(TOP)/6_final.gds
 
-# The finishing stage writes the netlist and parasitics beside its database.
-$(PARTITION)/6_final.v $(PARTITION)/6_final.spef: $(PARTITION)/6_final.odb ;
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
