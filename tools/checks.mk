@@ -55,7 +55,8 @@ flat_check = (mkdir -p $(CHECKS) && \
   sed -n '/^\(FLAT TIMING\|CLOCK TREE\)/,$$p' $(CHECKS)/$(2)_$(3)_$(4).log | grep -v '^wrote '; \
   [ $$status -eq 0 ] && grep -q '^\(FLAT TIMING\|CLOCK TREE\) PASS' $(CHECKS)/$(2)_$(3)_$(4).log)
 
-.PHONY: flat-timing flat-timing-bad clock-tree clock-tree-bad utilization utilization-bad scan scan-bad own-checks
+.PHONY: flat-timing flat-timing-bad flat-timing-bad-fails clock-tree clock-tree-bad clock-tree-bad-fails \
+  utilization utilization-bad utilization-bad-fails scan scan-bad scan-bad-fails own-checks
 
 # NO NEGATIVE SLACK AT ANY INSTANCE'S PORTS
 flat-timing: $(FLAT_INPUTS)
@@ -69,8 +70,10 @@ flat-timing: $(FLAT_INPUTS)
 
 # A 1 ns bound on every path into the first instance, must fail at its ports
 flat-timing-bad: $(FLAT_INPUTS)
-	! $(call flat_check,flat_timing,flat_timing_bad,slow,func,tests/cases/flat_timing_bad.tcl)
-	grep -q 'setup slack .* at .* input pins' $(CHECKS)/flat_timing_bad_slow_func.log
+	@$(call flat_check,flat_timing,flat_timing_bad,slow,func,tests/cases/flat_timing_bad.tcl)
+
+flat-timing-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory flat-timing-bad,setup slack .* at .* input pins)
 
 # INSERTION AND SKEW FROM clk_core TO EVERY FLOP AND SRAM
 clock-tree: $(FLAT_INPUTS)
@@ -82,8 +85,10 @@ clock-tree: $(FLAT_INPUTS)
 
 # One instance's clock root 1 ns slower, must fail on skew
 clock-tree-bad: $(FLAT_INPUTS)
-	! $(call flat_check,clock_tree,clock_tree_bad,slow,func,tests/cases/clock_tree_bad.tcl)
-	grep -q 'skew .* over' $(CHECKS)/clock_tree_bad_slow_func.log
+	@$(call flat_check,clock_tree,clock_tree_bad,slow,func,tests/cases/clock_tree_bad.tcl)
+
+clock-tree-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory clock-tree-bad,skew .* over)
 
 # PARTITION UTILIZATION
 UTILIZATION_DEF ?= $(PARTITION)/6_final.def
@@ -97,8 +102,10 @@ utilization: $(UTILIZATION_DEF)
 
 # Core a tenth smaller, must fail
 utilization-bad: $(UTILIZATION_DEF)
-	! $(call utilization_check,utilization_bad,tests/cases/utilization_bad.tcl)
-	grep -q '^UTILIZATION FAIL .*limit' $(CHECKS)/utilization_bad.log
+	@$(call utilization_check,utilization_bad,tests/cases/utilization_bad.tcl)
+
+utilization-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory utilization-bad,UTILIZATION FAIL .*limit)
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 # The chains are traced through both levels for their flop counts, then shifted in the simulator
@@ -120,9 +127,14 @@ scan-bad: $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
 	python3 tests/scan/scan_chains.py --top $(SCAN_TOP_NETLIST) --partition $(SCAN_PARTITION_NETLIST) \
 	  --package $(CHECKS)/scan_bad/rop_scan_chains.sv
 	python3 tests/cases/scan_cut_link.py $(SCAN_TOP_NETLIST) $(CHECKS)/scan_bad/rop_top_cut.v
-	! $(call sim_check,scan_bad,SCAN PASS,) -f $(CHECK_KIT) -nospecify $(CHECKS)/scan_bad/rop_scan_chains.sv \
+	$(call sim_check,scan_bad,SCAN PASS,) -f $(CHECK_KIT) -nospecify $(CHECKS)/scan_bad/rop_scan_chains.sv \
 	  $(CHECKS)/scan_bad/rop_top_cut.v $(SCAN_PARTITION_NETLIST) $(SCAN_BENCH)
-	grep -q 'SCAN FAIL chain' $(CHECKS)/scan_bad/sim.log
+
+scan-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory scan-bad,SCAN FAIL chain)
 
 # ALL OWN CHECKS ON THE ROUTED DESIGN
-own-checks: flat-timing clock-tree utilization scan
+OWN_CHECKS := flat-timing flat-timing-bad-fails clock-tree clock-tree-bad-fails utilization utilization-bad-fails \
+  scan scan-bad-fails
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
