@@ -5,6 +5,27 @@ load_stage 2_3_pdn
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 
+# AXI CLOCK GROUP
+# The clk_axi divider, the test-mode clock mux and the AXI registers stay together at the west end,
+# beside the AXI pins, so that the AXI clock's lead from the divider's clock pin to its registers
+# stays short. The group is made after the scan swap, which replaces the flops.
+set band_top [microns [[[lindex [instances_of_master $partition_master] 0] getBBox] yMin]]
+set axi_region [odb::dbRegion_create [block] axi_clock]
+$axi_region setRegionType INCLUSIVE
+odb::dbBox_create $axi_region 0 0 [dbu $axi_region_width] [dbu $band_top]
+set axi_group [odb::dbGroup_create $axi_region axi_clock]
+set axi_count 0
+foreach inst [[block] getInsts] {
+  foreach pattern $axi_group_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      $axi_group addInst $inst
+      incr axi_count
+      break
+    }
+  }
+}
+puts "AXI clock group: $axi_count instances west of x = $axi_region_width um"
+
 # FIRST PLACEMENT
 # Only for stitching: the chains are ordered by where this placement puts the flops.
 global_placement -density $place_density

@@ -3,7 +3,7 @@ set design rop_top
 set site_width 0.48
 set row_height 3.78
 set die_width 7040.0
-set band_height 350.0
+set band_height 500.0
 set north_strip 10.0
 
 # PARTITIONS
@@ -17,6 +17,10 @@ set fifo_gap 40.0
 set fifo_centre_gap 120.0
 set fifo_south_gap 30.0
 set fifo_halo 10.0
+
+# AXI CLOCK GROUP
+set axi_region_width 400.0
+set axi_group_patterns {u_clock_divider.* u_clock_mux.* u_reg_block.u_axi_slave.*}
 
 # PINS
 set drain_pin_layer Metal4
