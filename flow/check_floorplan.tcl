@@ -282,7 +282,9 @@ proc check_partition {} {
   set height [um [$die dy]]
   expect {[near $width [expr {$::core_sites * $::site_width}] 0.001]} "block is $width um wide, not [expr {$::core_sites * $::site_width}]"
   expect {[near $width 1740.0 0.001]} "block width $width um differs from 1740 um"
-  expect {[near [um [$core dx]] $width 0.001] && [near [um [$core dy]] $height 0.001]} "core and die differ"
+  expect {[near [um [$core dx]] $width 0.001]} "core and die differ in width"
+  expect {[near [um [$core yMin]] [expr {[um [$die yMin]] + $::edge_margin}] 0.001]
+    && [near [um [$core yMax]] [expr {[um [$die yMax]] - $::edge_margin}] 0.001]} "rows do not stop $::edge_margin um inside the south and north edges"
   set rows [expr {$height / $::row_height}]
   expect {[near $rows [expr {round($rows)}] 0.001]} "height $height um is not a whole number of rows"
 

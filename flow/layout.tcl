@@ -1,7 +1,7 @@
 # CORNERS
 # Clock tree, routing and finishing repair at both corners: slow for setup, fast for hold.
-set corner_suffix {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set sram_suffix {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set corner_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 proc partition_library {corner} {
@@ -37,9 +37,9 @@ proc load_corner_stage {name} {
 # ROUTING RULES
 # Metal2 and Metal3 carry most pin access, so they keep the larger share of their tracks free for
 # the detailed router. The layer values follow the kit's notes on large blocks.
-proc set_routing_rules {min_layer max_layer} {
+proc set_routing_rules {min_layer max_layer {metal2_adjustment 0.65}} {
   set_routing_layers -signal $min_layer-$max_layer
-  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal2 $metal2_adjustment
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-$max_layer 0.15
 }

@@ -10,12 +10,12 @@ estimate_parasitics -placement
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most. The
 # skew bound keeps the tree from trading skew for slack, since the top balances to one insertion.
+# The tree builder spaces its own buffers: a bound of 160 um between them gave 22 levels and 2.7 ns
+# of latency, against 7 levels and 1.2 ns without.
 set clock_cluster_size 8
-set clock_buffer_distance 160
 set clock_max_skew 0.15
 set clock_sink_slew 0.22
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 report_cts -out_file $reports_dir/4_1_cts.tree.rpt
 
 # The constraints switch to propagated clocks once the tree stands.

@@ -7,7 +7,7 @@ load_corner_stage $source_stage
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
-set_routing_rules $min_signal_layer $max_signal_layer
+set_routing_rules $min_signal_layer $max_signal_layer $metal2_adjustment
 
 # EXTRACTED PARASITICS
 # Sign-off's own parasitics can stand in for the flow's, one file for each corner.

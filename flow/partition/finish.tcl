@@ -7,7 +7,7 @@ load_corner_stage $source_stage
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
-set_routing_rules $min_signal_layer $max_signal_layer
+set_routing_rules $min_signal_layer $max_signal_layer $metal2_adjustment
 
 # ANTENNAS
 # Each repair reroutes the nets it touches, which can break the rule on a neighbour again.

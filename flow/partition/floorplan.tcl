@@ -43,7 +43,9 @@ puts [format "Outline: cells %.0f um2 (scan adds %.0f), macros %.0f um2, core %.
   $cell_area $scan_area $macro_area $core_width $core_height $core_rows \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites -core_space 0
+set die_height [expr {$core_height + 2 * $edge_margin}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $core_width $die_height] \
+  -core_area [list 0 $edge_margin $core_width [expr {$edge_margin + $core_height}]]
 source $flow_dir/tracks.tcl
 
 # REGION BUFFERS
@@ -54,8 +56,8 @@ if {[llength $buffers] != 2} {
   error "expected 2 instances of $buffer_master, found [llength $buffers]"
 }
 set buffer_width [microns [[[lindex $buffers 0] getMaster] getWidth]]
-place_macro -macro_name [[lindex $buffers 0] getName] -location {0 0} -orientation $buffer_orientation -exact
-place_macro -macro_name [[lindex $buffers 1] getName] -location [list [expr {$core_width - $buffer_width}] 0] \
+place_macro -macro_name [[lindex $buffers 0] getName] -location [list 0 $edge_margin] -orientation $buffer_orientation -exact
+place_macro -macro_name [[lindex $buffers 1] getName] -location [list [expr {$core_width - $buffer_width}] $edge_margin] \
   -orientation $buffer_orientation -exact
 foreach buffer $buffers {
   $buffer setPlacementStatus FIRM
@@ -65,7 +67,6 @@ cut_rows -halo_width_x $buffer_halo -halo_width_y $buffer_halo
 # DRAIN PINS
 # Column pair p owns x = 110p - 10 to 110p + 100 um, clipped to the block. Its 27 pins are spread
 # evenly over that window on Metal4 tracks, valid and ready first.
-set die_height [microns [[[block] getDieArea] yMax]]
 for {set pair 0} {$pair < $drain_pairs} {incr pair} {
   set window_low [expr {max(0.0, $drain_pair_pitch * $pair + $drain_window_start)}]
   set window_high [expr {min($core_width, $drain_pair_pitch * $pair + $drain_window_end)}]
@@ -99,7 +100,9 @@ foreach bterm [[block] getBTerms] {
   lappend south_pins $name
 }
 # The placer holds pin centres to the region, so the region is kept one micron inside the channel.
+# Five tracks apart, the pins fill the channel. Closer, they bunched at its centre, and the routes
+# above them overflowed.
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$channel_low + 1.0}]-[expr {$channel_high - 1.0}]
-place_pins -hor_layers Metal3 -ver_layers $south_pin_layers -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers Metal3 -ver_layers $south_pin_layers -min_distance 5 -min_distance_in_tracks
 
 save_stage 2_1_floorplan

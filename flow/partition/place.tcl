@@ -14,6 +14,27 @@ save_stage 3_1_place_global
 source $flow_dir/partition/scan_stitch.tcl
 save_stage 3_2_scan_stitch
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own. They go in ahead of the timing-driven placement,
+# which spreads them, since legalized at the south pins they overflowed the routes there. buffer_ports
+# leaves out inputs under case analysis and bx_strobe, so any port still without a buffer gets one by
+# hand, kept by set_dont_touch through the later repairs.
+set port_buffer_cell sg13g2_buf_2
+buffer_ports -buffer_cell $port_buffer_cell
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk_core" || $net eq "NULL"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [string match "sg13g2_buf_*" [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer]
+  set_dont_touch $buffer
+  puts "Port buffer [get_full_name $buffer] on [$bterm getName]"
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement

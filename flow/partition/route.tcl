@@ -6,7 +6,7 @@ load_corner_stage 4_1_cts
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
-set_routing_rules $min_signal_layer $max_signal_layer
+set_routing_rules $min_signal_layer $max_signal_layer $metal2_adjustment
 
 # GLOBAL ROUTE
 # An overflow stops the flow here with the congestion report, before detailed routing.

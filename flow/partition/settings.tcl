@@ -6,6 +6,10 @@ set core_sites 3625
 set target_utilization 0.53
 set growth_after_scan 1.17
 
+# The rows stop one row short of the south and north edges. An edge rail on the die boundary lies half
+# outside the die, and its via stacks to TopMetal1 short the edge pins.
+set edge_margin 3.78
+
 # REGION BUFFERS
 set buffer_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set buffer_orientation MX
@@ -23,6 +27,10 @@ set south_pin_layers {Metal2 Metal4}
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set supply_pin_layer TopMetal1
+
+# The port buffers and their hold cells crowd Metal2 above the south pins, where 0.65 and 0.5 still
+# overflowed by a few tracks at the channel centre.
+set metal2_adjustment 0.45
 
 # SCAN
 set scan_chains 8
