@@ -95,8 +95,17 @@ module rop_region_writer
   logic [TS_W-1:0]  read_ts;
 
   // WINDOW AND LAG
-  // The lag is taken from a registered difference, less the opens made since it was taken
-  logic [TS_W-1:0]  lag;
+  // The lag is taken from a registered difference, less the opens made since it was taken.
+  // The difference is modulo 4096, so a count of its wraps extends it to the exact lag.
+  localparam int WRAPS_W = 4;
+  localparam logic [WRAPS_W-1:0] WRAPS_FULL = '1;
+
+  logic [TS_W-1:0]    lag;
+  logic [TS_W-1:0]    lag_next;
+  logic [WRAPS_W-1:0] lag_wraps;
+  logic               wrap_up;
+  logic               wrap_down;
+  logic               far;
   logic             opened_last;
   logic [2:0]       due_after;
   logic [2:0]       behind_after;
@@ -108,10 +117,35 @@ module rop_region_writer
   logic [TAG_W-1:0] read_tag;
   logic             read_filled;
 
+  assign lag_next = bx_now - read_ts;
+
+  // The difference moves by at most one per cycle, so a wrap shows in its top two bits
+  assign wrap_up = (lag[TS_W-1:TS_W-2] == 2'b11) && (lag_next[TS_W-1:TS_W-2] == 2'b00);
+  assign wrap_down = (lag[TS_W-1:TS_W-2] == 2'b00) && (lag_next[TS_W-1:TS_W-2] == 2'b11);
+
+  // Any wrap means at least 4096 BX, far past the window and the 1024 BX limit
+  assign far = lag_wraps != '0;
+
   always_comb begin
     for (int opens = 0; opens < 3; opens++) begin
-      due_after[opens] = lag >= TS_W'(window) + TS_W'(opens);
-      behind_after[opens] = lag >= TS_W'(1024 + opens);
+      due_after[opens] = far || (lag >= TS_W'(window) + TS_W'(opens));
+      behind_after[opens] = far || (lag >= TS_W'(1024 + opens));
+    end
+  end
+
+  // A full wrap count (61,440 BX) stays until the reset, since the number of wraps
+  // is then lost. A region that guessed another multiple of 4096 than the other
+  // regions could store hits under a timestamp whose older hits are still in the
+  // tree, or stay behind the hold limit for good.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_wraps <= '0;
+    end else if (lag_wraps != WRAPS_FULL) begin
+      if (wrap_up) begin
+        lag_wraps <= lag_wraps + WRAPS_W'(1);
+      end else if (wrap_down) begin
+        lag_wraps <= lag_wraps - WRAPS_W'(1);
+      end
     end
   end
 
@@ -122,7 +156,7 @@ module rop_region_writer
       due <= 1'b0;
       behind <= 1'b0;
     end else begin
-      lag <= bx_now - read_ts;
+      lag <= lag_next;
       opened_last <= open_fire;
       if (opened_last && open_fire) begin
         due <= due_after[2];
