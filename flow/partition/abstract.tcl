@@ -14,7 +14,7 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
   error "$::env(SDC_FILE) has no set_driving_cell line to leave out"
 }
-set view_sdc $results_dir/rop_partition_views.sdc
+set view_sdc $results_dir/rop_partition_views_$corner.sdc
 set file [open $view_sdc w]
 puts -nonewline $file [join $kept "\n"]
 close $file
