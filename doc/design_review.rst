@@ -144,11 +144,11 @@ and the test or run that covers it. No requirement was eased.
      - A lane stall of over 4,096 BX: a hit stored during the stall is read
        4,096 BX late and mixed with hits of the same 12-bit timestamp.
      - serious
-     - Partly fixed. A region 1024 BX or more behind drops every hit as
-       overflow. The lag is measured modulo 4096, so a stall past 4,096 BX
-       can still leave an old hit behind. Open.
-     - testbench run with lanes not ready for over 2,048 BX; the stall past
-       4,096 BX is not yet tested
+     - A region 1024 BX or more behind drops every hit as overflow, and its
+       lag is counted exactly, not modulo 4096, up to 61,440 BX. Past that it
+       drops every hit until a core reset.
+     - the writer's lag counter; a testbench run with lanes not ready for
+       over 4,096 BX
    * - S6
      - An AXI access accepted before a core reset waits for a response that
        the reset has erased, and the bus hangs.

@@ -168,7 +168,7 @@ checked in this order:
      - discarded, not counted
    * - ``ts`` is older than ``rd_ts``, or equal to it once the bin is opened
      - dropped, counted as late
-   * - the region is 1024 BX or more behind (its BX count minus ``rd_ts``)
+   * - the region is 1024 BX or more behind (its lag, below)
      - dropped, counted as overflow
    * - bin ``ts[4:0]`` holds hits of another timestamp, or has been opened
        and not yet read out
@@ -177,6 +177,14 @@ checked in this order:
      - dropped, counted as overflow
    * - otherwise
      - stored in the bin
+
+A region's lag is its BX count minus ``rd_ts``, counted exactly and not
+modulo 4096, up to 61,440 BX. The window rule and the 1024 BX rule use this
+lag, so a region that falls 4,096 BX or more behind stays far behind until it
+has caught up by opening bins. A region whose lag reaches 61,440 BX (a stall
+of about 1.5 ms) stays far behind until ``rst_n``. It drops every hit that it
+takes and keeps opening bins as the window and the hold limit allow, so its
+watermark still advances and the tree never stops on it.
 
 A region writer takes one hit per cycle, in round-robin order over its column
 pairs, starting after the pair served last and with pair 0 after a reset.
