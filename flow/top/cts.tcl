@@ -80,9 +80,6 @@ foreach side {west east} direction {-1 1} quarters {{0 1} {2 3}} {
   foreach quarter $quarters {
     lappend side_pins {*}[dict get $sinks $quarter] {*}[dict get $sinks partition$quarter]
   }
-  if {$side eq "west"} {
-    lappend side_pins {*}[dict get $sinks divider]
-  }
   set side_net [buffer_before $side_pins clock_${side}_0 [expr {$centre + $direction * $trunk_step}] $branch_y]
   set half_x [expr {$centre + $direction * $quarter_width}]
   set side_net [buffer_after $side_net clock_${side}_1 $half_x $branch_y]
@@ -92,11 +89,25 @@ foreach side {west east} direction {-1 1} quarters {{0 1} {2 3}} {
     dict set top_taps $quarter [buffer_before [dict get $sinks $quarter] clock_quarter$quarter $tap_x \
       [expr {$branch_y - 2 * $row_height}]]
   }
-  if {$side eq "west"} {
-    dict set top_taps divider [buffer_before [dict get $sinks divider] clock_divider $half_x \
-      [expr {$branch_y - 2 * $row_height}]]
-  }
 }
+
+# DIVIDER TAP
+# The divider and the clock mux sit at the west end, beside the trunk's start. Their tap buffer
+# stands beside them and hangs on the port buffer's net, ahead of the split, so that it loads both
+# halves of the H-tree alike. It is padded to its lead once the trees are built.
+set divider_x 0.0
+set divider_y 0.0
+foreach pin [dict get $sinks divider] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set divider_x [expr {$divider_x + [microns $x] / [llength [dict get $sinks divider]]}]
+  set divider_y [expr {$divider_y + [microns $y] / [llength [dict get $sinks divider]]}]
+}
+dict set top_taps divider [buffer_before [dict get $sinks divider] clock_divider $divider_x $divider_y]
+set divider_input [[[[block] findNet [dict get $top_taps divider]] getFirstOutput] getInst]
+set divider_input [$divider_input findITerm A]
+set port_buffer [sta::sta_to_db_inst [lindex $trunk_buffers 0]]
+$divider_input disconnect
+$divider_input connect [[$port_buffer findITerm X] getNet]
 
 # The trunk is fixed and kept out of the repairs.
 detailed_placement
@@ -189,31 +200,13 @@ foreach quarter {0 1 2 3} {
   puts [pad_tap [dict get $top_taps $quarter] [dict get $sinks $quarter] $target clock_balance$quarter]
 }
 
-# The divider's tap buffer moves to the last trunk net that still leaves room for the lead of clk_axi
-# as the layout gives it, and is then padded to the rest.
+# The divider's tap is padded to the common insertion less the lead of clk_axi as the layout gives it.
 set divider_pins [lmap pin [dict get $sinks divider] {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
 set axi_pins [all_registers -clock clk_axi -clock_pins]
 set axi_lead [expr {[mean_arrival $axi_pins] - [mean_arrival $divider_pins]}]
 set divider_target [expr {$common - $axi_lead}]
-set divider_buffer [[[[block] findNet [dict get $top_taps divider]] getFirstOutput] getInst]
-set divider_input [$divider_buffer findITerm A]
-set divider_delay [expr {[mean_arrival $divider_pins] - [get_property [sta::db_to_sta_pin $divider_input] arrival_max_rise]}]
-foreach buffer $trunk_buffers {
-  set output [get_pins -of_objects $buffer -filter "direction == output"]
-  if {[string match clock_trunk_* [get_name $buffer]] && [get_property $output arrival_max_rise] + $divider_delay <= $divider_target} {
-    set divider_source [[sta::sta_to_db_pin $output] getNet]
-  }
-}
-set divider_sta [sta::db_inst_to_sta $divider_buffer]
-set touched_nets [list [sta::db_net_to_sta [$divider_input getNet]] [sta::db_net_to_sta $divider_source]]
-unset_dont_touch $divider_sta
-unset_dont_touch $touched_nets
-$divider_input disconnect
-$divider_input connect $divider_source
-set_dont_touch $divider_sta
-set_dont_touch $touched_nets
-estimate_parasitics -placement
-puts [format "clk_axi lead %.3f ns, divider tap on %s" $axi_lead [$divider_source getName]]
+puts [format "clk_axi lead %.3f ns" $axi_lead]
+set balance_limit 40
 puts [pad_tap [dict get $top_taps divider] $divider_pins $divider_target clock_balance_divider]
 detailed_placement
 foreach buffer $balance_buffers {
@@ -225,6 +218,31 @@ estimate_parasitics -placement
 # TIMING REPAIR
 set hold_margin 0.1
 repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+
+# SHIFT MODE HOLD
+# In scan shift the AXI registers take clk_core through the clock mux's core input, about 1.2 ns
+# ahead of the divided clock, and the divider's own flop leads every other flop. Hold is repaired
+# once more under the shift constraints, which replace the functional clocks and case analysis, and
+# the functional constraints are then read again.
+set func_sdc $::env(SDC_FILE)
+set shift_sdc [file join [file dirname $flow_dir] constraints rop_top_shift.sdc]
+if {[info exists ::env(SHIFT_SDC_FILE)]} {
+  set shift_sdc $::env(SHIFT_SDC_FILE)
+}
+delete_clock [all_clocks]
+unset_case_analysis [get_ports test_mode]
+set ::env(SDC_FILE) $shift_sdc
+read_constraints
+estimate_parasitics -placement
+puts [format "Shift mode before repair: hold %.3f ns" [sta::worst_slack -min]]
+repair_timing -hold -hold_margin $hold_margin
+puts [format "Shift mode after repair: hold %.3f ns" [sta::worst_slack -min]]
+delete_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set ::env(SDC_FILE) $func_sdc
+read_constraints
+estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -8,11 +8,12 @@ set_dont_use $dont_use_cells
 # AXI CLOCK GROUP
 # The clk_axi divider, the test-mode clock mux and the AXI registers stay together at the west end,
 # beside the AXI pins, so that the AXI clock's lead from the divider's clock pin to its registers
-# stays short. The group is made after the scan swap, which replaces the flops.
+# stays short. The region leaves the southwest corner free for the clock's port buffer. The group is
+# made after the scan swap, which replaces the flops.
 set band_top [microns [[[lindex [instances_of_master $partition_master] 0] getBBox] yMin]]
 set axi_region [odb::dbRegion_create [block] axi_clock]
 $axi_region setRegionType INCLUSIVE
-odb::dbBox_create $axi_region 0 0 [dbu $axi_region_width] [dbu $band_top]
+odb::dbBox_create $axi_region 0 [dbu $axi_region_bottom] [dbu $axi_region_width] [dbu $band_top]
 set axi_group [odb::dbGroup_create $axi_region axi_clock]
 set axi_count 0
 foreach inst [[block] getInsts] {

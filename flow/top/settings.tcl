@@ -20,6 +20,7 @@ set fifo_halo 10.0
 
 # AXI CLOCK GROUP
 set axi_region_width 400.0
+set axi_region_bottom 100.0
 set axi_group_patterns {u_clock_divider.* u_clock_mux.* u_reg_block.u_axi_slave.*}
 
 # PINS
