@@ -17,8 +17,8 @@ save_stage 3_2_scan_stitch
 # PORT BUFFERS
 # Every switching port meets a buffer of its own. They go in ahead of the timing-driven placement,
 # which spreads them, since legalized at the south pins they overflowed the routes there. buffer_ports
-# leaves out inputs under case analysis and bx_strobe, so any port still without a buffer gets one by
-# hand, kept by set_dont_touch through the later repairs.
+# leaves out inputs under case analysis, so any port still without a buffer gets one by hand, kept by
+# set_dont_touch through the later repairs. An unread port (bx_strobe) gets none.
 set port_buffer_cell sg13g2_buf_2
 buffer_ports -buffer_cell $port_buffer_cell
 foreach bterm [[block] getBTerms] {
@@ -27,6 +27,9 @@ foreach bterm [[block] getBTerms] {
     continue
   }
   set pins [$net getITerms]
+  if {[llength $pins] == 0} {
+    continue
+  }
   if {[llength $pins] == 1 && [string match "sg13g2_buf_*" [[[[lindex $pins 0] getInst] getMaster] getName]]} {
     continue
   }
