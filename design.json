@@ -63,7 +63,9 @@
       "+test=flush",
       "+test=config",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=stall"
+      "+test=stall",
+      "+test=run_edges",
+      "+test=long_stall"
     ]
   },
   "spec": "doc/plan.rst",

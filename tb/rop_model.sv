@@ -27,6 +27,7 @@ package rop_model;
   localparam int EXPECT_DISCARD = 3;
   localparam int EXPECT_ANY = 4;
   localparam int EXPECT_ANY_UNCOUNTED = 5;
+  localparam int EXPECT_DROP = 6;
 
   // STREAM ITEMS
   localparam int ITEM_TAG = 0;
@@ -37,10 +38,11 @@ package rop_model;
   class log;
     static int errors = 0;
     static int shown = 0;
+    static int show_limit = 40;
 
     static function void error(string text);
       errors++;
-      if (shown < 40) begin
+      if (shown < show_limit) begin
         shown++;
         $display("ERROR %0t: %s", $realtime, text);
       end
@@ -243,6 +245,7 @@ package rop_model;
     longint cycle;
     int seq;
     longint first_order;     // acceptance cycle of the hit that opened the core
+    longint position;        // first bit of the record in the stream
 
     function new();
       ts = 0;
@@ -256,6 +259,7 @@ package rop_model;
       cycle = 0;
       seq = -1;
       first_order = 0;
+      position = 0;
     endfunction
 
     function int stream_bits();
@@ -374,6 +378,8 @@ package rop_model;
     int rd_ts;
     int bin_tag[BINS];
     int bin_count[BINS];
+    bit limited;             // a hold limit applies
+    int limit;               // newest bin that may open
     longint busy_until;
     longint strobe_time[$];
     int strobe_value[$];
@@ -391,6 +397,8 @@ package rop_model;
       this.window = window;
       bx = base;
       rd_ts = base;
+      limited = 0;
+      limit = 0;
       busy_until = 0;
       for (int b = 0; b < BINS; b++) begin
         bin_tag[b] = -1;
@@ -415,6 +423,7 @@ package rop_model;
     function void open_bins(longint now);
       int b;
       while (bx - rd_ts >= window) begin
+        if (limited && rd_ts > limit) return;
         if (late_reading && now < busy_until) return;
         b = rd_ts & (BINS - 1);
         if (bin_count[b] > 0 && bin_tag[b] == rd_ts) begin
@@ -424,6 +433,19 @@ package rop_model;
         end
         else if (late_reading) begin
           busy_until = now + 2;
+        end
+        rd_ts++;
+      end
+    endfunction
+
+    // Opens every due bin at once, for a region known to be current again
+    function void catch_up(longint now);
+      busy_until = now;
+      limited = 0;
+      while (bx - rd_ts >= window) begin
+        if (bin_count[rd_ts & (BINS - 1)] > 0 && bin_tag[rd_ts & (BINS - 1)] == rd_ts) begin
+          bin_count[rd_ts & (BINS - 1)] = 0;
+          bin_tag[rd_ts & (BINS - 1)] = -1;
         end
         rd_ts++;
       end
@@ -683,6 +705,7 @@ package rop_model;
           record.tot = '0;
           for (int i = 0; i < 4 * hits; i++) record.tot[63 - i] = peek(12 + code_length + i);
           record.cycle = cycle;
+          record.position = block_serial * 64 + read_offset;
           if (!ts_valid) begin
             log::error($sformatf("record without a timestamp tag before it: %s", record.show()));
             broken = 1;
@@ -744,8 +767,18 @@ package rop_model;
     bit order_valid;
     bit unsure_zone;
     int errors_at_start;
+    longint now;
+    int epoch_base;
+
+    // EVENTS OF THE EPOCH, FOR A REPLAY UNDER THE HOLD LIMIT
+    longint event_time[$];
+    int event_kind[$];        // 0 strobe, 1 hit, 2 window
+    int event_value[$];
+    hit_item event_hit[$];
 
     function new();
+      now = 0;
+      epoch_base = 0;
       epoch = 0;
       window = 16;
       order_valid = 0;
@@ -764,7 +797,15 @@ package rop_model;
       return item;
     endfunction
 
+    function void log_event(longint time_of, int kind, int value, hit_item item);
+      event_time.push_back(time_of);
+      event_kind.push_back(kind);
+      event_value.push_back(value);
+      event_hit.push_back(item);
+    endfunction
+
     function void set_window(int window);
+      log_event(now + 1, 2, window, null);
       this.window = window;
       for (int k = 0; k < REGIONS; k++) begin
         early[k].window = window;
@@ -778,8 +819,13 @@ package rop_model;
         if (hits[i].accepted && !hits[i].delivered && !hits[i].lost_reset && hits[i].epoch == epoch) hits[i].lost_reset = 1;
       end
       epoch++;
+      epoch_base = base;
       order_valid = 0;
       set_window(16);
+      event_time.delete();
+      event_kind.delete();
+      event_value.delete();
+      event_hit.delete();
       for (int k = 0; k < REGIONS; k++) begin
         early[k].reset(16, base);
         late[k].reset(16, base);
@@ -787,6 +833,7 @@ package rop_model;
     endfunction
 
     function void strobe(longint now, int abs_bx);
+      log_event(now, 0, abs_bx, null);
       for (int k = 0; k < REGIONS; k++) begin
         early[k].strobe(now, abs_bx);
         late[k].strobe(now, abs_bx);
@@ -803,6 +850,7 @@ package rop_model;
       if (!by_key.exists(item.key())) by_key[item.key()] = new();
       by_key[item.key()].ids.push_back(item.id);
       if (eligible != 0) begin
+        log_event(now, 1, 0, item);
         early[item.region()].hit(now, item);
         late[item.region()].hit(now, item);
       end
@@ -813,9 +861,91 @@ package rop_model;
     endfunction
 
     function void step(longint now);
+      this.now = now;
       for (int k = 0; k < REGIONS; k++) begin
         early[k].step(now);
         late[k].step(now);
+      end
+    endfunction
+
+    // HOLD LIMIT
+    // Bounds of the framer's watermark while the lanes are stopped, from the stream. Once the framer waits, the
+    // lane FIFOs hold at least 4 x 256 blocks past those taken before the stop, so every record ending inside
+    // them was taken. At most the FIFOs, their prefetch registers and a margin for the framer's own registers
+    // can have been taken, so a record starting past them was not.
+    function void watermark_bounds(longint first_block, output int low, output int high);
+      longint taken_end;
+      longint waiting_start;
+      taken_end = 64 * (first_block + LANES * 256);
+      waiting_start = 64 * (first_block + LANES * 258 + 16);
+      low = epoch_base - 1;
+      high = 32'h7fff_ffff;
+      foreach (delivered[i]) begin
+        if (delivered[i].position + delivered[i].stream_bits() <= taken_end && delivered[i].abs_ts - 1 > low)
+          low = delivered[i].abs_ts - 1;
+        if (delivered[i].position >= waiting_start && high == 32'h7fff_ffff) high = delivered[i].abs_ts - 1;
+      end
+    endfunction
+
+    // Replays the epoch's regions with the hold limit in both readings. The early reading may open bins up to the
+    // highest watermark plus LAG_LIMIT while the lanes are stopped. The late reading opens none past the lowest
+    // watermark, or past the newest record seen in the stream, until the readout is current again, since a
+    // region with records waiting may stop anywhere above the watermark. Outcomes of the replay replace those
+    // of the run.
+    function void hold_replay(longint stop_from, longint stop_to, longint free_from, int watermark_low,
+                              int watermark_high);
+      region_timeline first[REGIONS];
+      region_timeline last[REGIONS];
+      int index;
+      int decoded;
+      int taken;
+      int region;
+      longint time_of;
+      longint end_time;
+
+      if (event_time.size() == 0) return;
+      for (int k = 0; k < REGIONS; k++) begin
+        first[k] = new(0, 16);
+        last[k] = new(1, 16);
+        first[k].reset(16, epoch_base);
+        last[k].reset(16, epoch_base);
+      end
+      index = 0;
+      decoded = 0;
+      taken = watermark_low;
+      end_time = now;
+      for (time_of = event_time[0]; time_of <= end_time; time_of++) begin
+        while (index < event_time.size() && event_time[index] <= time_of) begin
+          case (event_kind[index])
+            0: for (int k = 0; k < REGIONS; k++) begin
+              first[k].strobe(time_of, event_value[index]);
+              last[k].strobe(time_of, event_value[index]);
+            end
+            1: begin
+              region = event_hit[index].region();
+              first[region].hit(time_of, event_hit[index]);
+              last[region].hit(time_of, event_hit[index]);
+            end
+            default: for (int k = 0; k < REGIONS; k++) begin
+              first[k].window = event_value[index];
+              last[k].window = event_value[index];
+            end
+          endcase
+          index++;
+        end
+        while (decoded < delivered.size() && delivered[decoded].cycle <= time_of) begin
+          if (delivered[decoded].abs_ts - 1 > taken) taken = delivered[decoded].abs_ts - 1;
+          decoded++;
+        end
+        for (int k = 0; k < REGIONS; k++) begin
+          if (time_of == free_from) last[k].catch_up(time_of);
+          first[k].limited = time_of >= stop_from && time_of < stop_to;
+          first[k].limit = watermark_high + LAG_LIMIT;
+          last[k].limited = time_of >= stop_from && time_of < free_from;
+          last[k].limit = taken + 1;
+          first[k].step(time_of);
+          last[k].step(time_of);
+        end
       end
     endfunction
 
@@ -865,6 +995,11 @@ package rop_model;
         if (record.tot_of(m) != item.tot)
           log::error($sformatf("ToT %0d where %0d was sent for %s", record.tot_of(m), item.tot, item.show()));
         if (item.eligible == 0) log::error($sformatf("discarded hit delivered: %s", item.show()));
+        if (abs_ts >= 0 && item.abs_ts != abs_ts)
+          log::error($sformatf("record combines hits of crossings %0d and %0d: %s", abs_ts, item.abs_ts, record.show()));
+        if (order_valid && item.abs_ts <= last_abs - 2048)
+          log::error($sformatf("hit of crossing %0d comes out after a record of crossing %0d: %s", item.abs_ts, last_abs,
+                               item.show()));
         if (abs_ts < 0) abs_ts = item.abs_ts;
       end
       if (abs_ts < 0) abs_ts = abs_hint;
@@ -882,13 +1017,20 @@ package rop_model;
       delivered.push_back(record);
     endfunction
 
+    function bit dropped(int outcome);
+      return outcome == DROP_LATE || outcome == DROP_LAG || outcome == DROP_TAG;
+    endfunction
+
     // Expectation for one hit once its outcomes are known
     function int expectation(hit_item item);
       if (item.lost_reset) return EXPECT_ANY;
       if (item.eligible == 0) return EXPECT_DISCARD;
       if (item.eligible < 0) return EXPECT_ANY_UNCOUNTED;
       if (item.unsure_zone) return EXPECT_ANY;
-      if (item.early_outcome != item.late_outcome) return EXPECT_ANY;
+      if (item.early_outcome != item.late_outcome) begin
+        if (dropped(item.early_outcome) && dropped(item.late_outcome)) return EXPECT_DROP;
+        return EXPECT_ANY;
+      end
       case (item.early_outcome)
         STORED: return EXPECT_DELIVER;
         DROP_LATE: return EXPECT_LATE;
@@ -911,7 +1053,7 @@ package rop_model;
       longint group;
       int cores[int];
       int full_count[longint];
-      int summary[6];
+      int summary[7];
       int exact_bins;
       int undelivered[REGIONS];
       int certain_late[REGIONS];
@@ -957,11 +1099,12 @@ package rop_model;
             lost++;
             log::error($sformatf("hit lost: %s", hits[i].show()));
           end
-          EXPECT_LATE, EXPECT_OVERFLOW, EXPECT_DISCARD: if (hits[i].delivered) begin
+          EXPECT_LATE, EXPECT_OVERFLOW, EXPECT_DISCARD, EXPECT_DROP: if (hits[i].delivered) begin
             surprise++;
             log::error($sformatf("hit delivered although the model drops it (%s): %s",
                                  hits[i].outlook == EXPECT_LATE ? "late" :
-                                 hits[i].outlook == EXPECT_OVERFLOW ? "overflow" : "discarded", hits[i].show()));
+                                 hits[i].outlook == EXPECT_OVERFLOW ? "overflow" :
+                                 hits[i].outlook == EXPECT_DROP ? "late or overflow" : "discarded", hits[i].show()));
           end
           default: ;
         endcase
@@ -1053,11 +1196,12 @@ package rop_model;
         end
       end
 
-      summary = '{0, 0, 0, 0, 0, 0};
+      summary = '{0, 0, 0, 0, 0, 0, 0};
       foreach (hits[i]) if (hits[i].accepted) summary[hits[i].outlook]++;
-      log::note($sformatf("model: %0d hits to deliver, %0d late, %0d overflow, %0d discarded, %0d either way, %0d not counted; %0d bins, %0d checked record by record",
-                          summary[EXPECT_DELIVER], summary[EXPECT_LATE], summary[EXPECT_OVERFLOW], summary[EXPECT_DISCARD],
-                          summary[EXPECT_ANY], summary[EXPECT_ANY_UNCOUNTED], groups.size(), exact_bins));
+      log::note($sformatf("model: %0d hits to deliver, %0d late, %0d overflow, %0d late or overflow, %0d discarded, %0d either way, %0d not counted; %0d bins, %0d checked record by record",
+                          summary[EXPECT_DELIVER], summary[EXPECT_LATE], summary[EXPECT_OVERFLOW], summary[EXPECT_DROP],
+                          summary[EXPECT_DISCARD], summary[EXPECT_ANY], summary[EXPECT_ANY_UNCOUNTED], groups.size(),
+                          exact_bins));
 
       // drop counters
       if (counters_valid) begin

@@ -137,6 +137,8 @@ module rop_tb;
   int made_ids [$];
   bit used_pixel [int];
   bit used_core [int];
+  bit unique_keys = 1'b0;          // no pixel fires twice with one 12-bit timestamp in the run
+  bit used_key [int];
 
   // LANES
   int lane_mode = 0;               // 0 always ready, 1 random, 2 stalled
@@ -155,6 +157,16 @@ module rop_tb;
   int recovery_margin_bx = 12;
   bit watch_recovery = 1'b0;
 
+  // STATUS SEEN BY THE BENCH
+  bit idle_claimed = 1'b0;         // a write that needs IDLE was taken, and RUN is still 0
+
+  // HOLD LIMIT REPLAY
+  bit replay_hold = 1'b0;
+  longint replay_stop = 0;
+  longint replay_resume = 0;
+  longint replay_free = 0;
+  longint replay_first_block = 0;
+
   // HELPERS
   function automatic int urange(int low, int high);
     return low + int'($urandom % (high - low + 1));
@@ -168,6 +180,12 @@ module rop_tb;
   // CLUSTERS
   function automatic void add_hit(int pair, int row, int col);
     hit_item item;
+    int key;
+    if (unique_keys) begin
+      key = (((pair * 256 + row) * 2 + col) << 12) | (abs_bx & 12'hfff);
+      if (used_key.exists(key)) return;
+      used_key[key] = 1;
+    end
     item = board.make_hit(pair, row, col, urange(0, 15), abs_bx, cycle);
     port_queue[pair].push_back(item.id);
     made_ids.push_back(item.id);
@@ -587,6 +605,8 @@ module rop_tb;
 
   // DECODED RECORDS
   function automatic void deliver(record_item record);
+    if (idle_claimed)
+      log::error($sformatf("record decoded after a write that needs IDLE was taken: %s", record.show()));
     board.deliver(record, abs_bx);
     if (watch_recovery && recovered_cycle < 0 && record.abs_ts >= abs_bx - window_now - recovery_margin_bx)
       recovered_cycle = cycle;
@@ -742,7 +762,15 @@ module rop_tb;
   task automatic close_run(bit counters = 1);
     int overflow_count [REGIONS];
     int late_count [REGIONS];
+    int watermark_low;
+    int watermark_high;
     quiet();
+    if (replay_hold) begin
+      board.watermark_bounds(replay_first_block, watermark_low, watermark_high);
+      $display("NOTE hold limit: framer watermark during the stop between crossing %0d and %0d (%0d blocks out before it)",
+               watermark_low - epoch_base, watermark_high - epoch_base, replay_first_block);
+      board.hold_replay(replay_stop, replay_resume, replay_free, watermark_low, watermark_high);
+    end
     for (int k = 0; k < REGIONS; k++) begin
       overflow_count[k] = 0;
       late_count[k] = 0;
@@ -894,6 +922,37 @@ module rop_tb;
     wait_crossing();
     for (int m = 0; m < 16; m++) send_now(56 + m % 2, 200 + m / 2, m % 2, 0);
     quiet();
+
+    // drop counters past 1024 in every region, under WINDOW 24. In each group of 20 BX two cores of eight hits
+    // fill a bin of each region, then 24 more hits for that bin are dropped as overflow. Then three hits a BX
+    // for each region, 30 BX old, are dropped as late.
+    axi_write(CTRL, 0);
+    wait_idle();
+    enable_readout(4'hf, 24);
+    for (int group = 0; group < 46; group++) begin
+      for (int b = 0; b < 20; b++) begin
+        wait_crossing();
+        for (int region = 0; region < REGIONS; region++) begin
+          if (b < 8) begin
+            send_now(8 * region, 8 * (group % 32) + b / 2, b % 2, b);
+            send_now(8 * region + 1, 8 * (group % 32) + b / 2, b % 2, b);
+          end
+          if (b >= 12) begin
+            for (int j = 0; j < 3; j++) send_now(8 * region + 2 + (3 * b + j) % 6, 3 * b + j, j % 2, b);
+          end
+        end
+      end
+    end
+    for (int b = 0; b < 370; b++) begin
+      wait_crossing();
+      for (int region = 0; region < REGIONS; region++) begin
+        for (int j = 0; j < 3; j++) send_now(8 * region + (3 * b + j) % 8, 100 + j, j % 2, 30);
+      end
+    end
+    quiet();
+    axi_write(CTRL, 0);
+    wait_idle();
+    enable_readout(4'hf, 16);
 
     // hits while RUN is 0 are discarded and counted nowhere
     axi_write(CTRL, 0);
@@ -1175,6 +1234,7 @@ module rop_tb;
   task automatic test_resets();
     int data;
     int duration;
+    int wrong;
     axi_op op;
 
     // both resets at their minimum length from the power-up state, then an access at once
@@ -1205,6 +1265,57 @@ module rop_tb;
     if (!op.reset_during) log::error("the write was answered before the core reset took hold");
     log::note($sformatf("%s cut by a core reset answered %0d", op.show(), op.bresp));
     expect_register(MASK1, 0, "after a write answered SLVERR across a core reset");
+
+    // core reset alone in each cycle of a write and of a read: an access with a handshake before or during the
+    // reset is answered SLVERR and has no effect, one taken after it completes normally
+    traffic(0, 0.0);
+    op = new(1, 0, MASK1, 32'h00ff_0000, 0);
+    axi_queue.push_back(op);
+    axi_wait(op);
+    duration = op.response_cycle - op.start_cycle + 2;
+    axi_write(MASK1, 0);
+    for (int kind = 0; kind < 2; kind++) begin
+      int refused;
+      int answered;
+      longint released;
+      string access;
+      refused = 0;
+      answered = 0;
+      for (int offset = 0; offset <= duration; offset++) begin
+        if (kind == 0) op = new(1, 0, MASK1, 32'h0f0f_0000 | offset, 0);
+        else op = new(0, 1, 0, 0, WINDOW);
+        axi_queue.push_back(op);
+        tick();
+        ticks(offset);
+        core_reset();
+        released = cycle;
+        axi_wait(op);
+        if (op.reset_during) refused++;
+        else answered++;
+        if (kind == 0) begin
+          axi_read(MASK1, data);
+          if (op.bresp == OKAY && op.accept_cycle >= released) begin
+            if (data != op.write_data)
+              log::error($sformatf("MASK1 reads 0x%08h after %s taken after a core reset", data, op.show()));
+          end
+          else if (data != 0) begin
+            log::error($sformatf("MASK1 reads 0x%08h after %s answered %0d across a core reset %0d cycles in", data,
+                                 op.show(), op.bresp, offset));
+          end
+        end
+        else begin
+          if (op.rresp == OKAY && op.rdata != 16)
+            log::error($sformatf("%s answered OKAY with 0x%08h across a core reset %0d cycles in", op.show(), op.rdata,
+                                 offset));
+        end
+      end
+      access = kind == 0 ? "write" : "read";
+      log::note($sformatf("core reset in each of %0d cycles of a %s: %0d answered SLVERR, %0d completed", duration + 1,
+                          access, refused, answered));
+      if (refused == 0) log::error($sformatf("no %s was cut by a core reset", access));
+    end
+    traffic(1, 1.0);
+
     axi_write(CTRL, 1);
     ticks(12);
     ticks(300);
@@ -1238,6 +1349,21 @@ module rop_tb;
       expect_register(STATUS, 1, $sformatf("after both resets %0d cycles into a read", offset));
     end
 
+    // test mode puts the AXI domain on clk_core, so axi_aclk follows clk_core
+    test_mode = 1;
+    ticks(2);
+    wrong = 0;
+    for (int i = 0; i < 8; i++) begin
+      tick();
+      if (axi_aclk !== 1'b0) wrong++;
+      @(posedge clk_core);
+      #1;
+      if (axi_aclk !== 1'b1) wrong++;
+    end
+    if (wrong > 0) log::error($sformatf("axi_aclk does not follow clk_core in test mode (%0d of 16 samples)", wrong));
+    test_mode = 0;
+    joint_reset();
+
     // both resets in mid-traffic from random states
     for (int i = 0; i < 3; i++) begin
       axi_write(CTRL, 1);
@@ -1256,35 +1382,154 @@ module rop_tb;
     close_run();
   endtask
 
-  // TEST: LANES NOT READY FOR OVER 2048 BX, THEN THROUGH THE TIMESTAMP WRAP
-  task automatic test_stall();
+  // TEST: HITS WHILE RUN IS 0, AND LANE_EN WRITTEN JUST AFTER RUN IS CLEARED
+  // A burst on the eight pairs of one region, four hits each, keeps the region's drain buffers filled for
+  // about 24 cycles. It starts at several offsets from the write that clears RUN, so that hits are still in
+  // the buffers when RUN reaches the partitions.
+  task automatic burst(int region);
+    for (int age = 3; age >= 0; age--) begin
+      for (int pair = 8 * region; pair < 8 * region + 8; pair++) send_now(pair, 8 * urange(0, 31) + 2 * age, pair % 2, age);
+    end
+  endtask
+
+  task automatic test_run_edges();
+    int start;
+    int refused;
+    int wrong_ready;
+    int offsets [$] = '{-24, -16, -12, -8, -4, 0, 4, 8, 12};
+    axi_op op;
+    power_up();
+
+    // RUN at 0 for 3,000 BX with hits on every pair: each port takes its hit at once and discards it
+    traffic(1, 1.0);
+    start = abs_bx;
+    wrong_ready = 0;
+    while (abs_bx - start < 3000) begin
+      tick();
+      if (seen_ready != '1) wrong_ready++;
+    end
+    if (wrong_ready > 0) log::error($sformatf("drain_ready not all ones in %0d cycles while RUN is 0", wrong_ready));
+    $display("NOTE run_edges: %0d hits offered while RUN was 0", made_hits);
+
+    // RUN set while hits keep coming: only hits taken after it are delivered
+    axi_write(CTRL, 1);
+    ticks(900);
+    traffic(0, 0.0);
+
+    // LANE_EN written as soon as the write of RUN = 0 is answered, until it is taken
+    foreach (offsets[i]) begin
+      quiet();
+      if (offsets[i] < 0) begin
+        burst(i % REGIONS);
+        ticks(-offsets[i]);
+      end
+      op = new(1, 0, CTRL, 0, 0);
+      axi_queue.push_back(op);
+      if (offsets[i] >= 0) begin
+        ticks(offsets[i]);
+        burst(i % REGIONS);
+      end
+      axi_wait(op);
+      if (op.bresp != OKAY) log::error($sformatf("RUN = 0 answered %0d", op.bresp));
+      refused = 0;
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        op = new(1, 0, LANE_EN, 0, 0);
+        axi_queue.push_back(op);
+        axi_wait(op);
+        if (op.bresp == OKAY) break;
+        if (op.bresp != SLVERR) log::error($sformatf("LANE_EN = 0 after RUN = 0 answered %0d", op.bresp));
+        refused++;
+      end
+      if (op.bresp != OKAY) log::error("LANE_EN = 0 still refused 100 writes after RUN = 0");
+      if (offsets[i] < 0 && refused == 0)
+        log::error($sformatf("LANE_EN = 0 taken at once although hits taken %0d cycles before RUN = 0 are in flight",
+                             -offsets[i]));
+      $display("NOTE run_edges: burst %0d cycles from RUN = 0, LANE_EN = 0 refused %0d times", offsets[i], refused);
+      idle_claimed = 1;
+      ticks(150);
+      axi_write(LANE_EN, 4'hf);
+      idle_claimed = 0;
+      axi_write(CTRL, 1);
+      ticks(12);
+    end
+
+    // IDLE waits for the lane FIFOs: with the lanes stopped and blocks in them, LANE_EN is refused until they drain
+    traffic(1, 1.0);
+    ticks(300);
+    lane_mode = 2;
+    ticks(200);
+    traffic(0, 0.0);
+    for (int i = 0; i < 400 && !ports_empty(); i++) tick();
+    ticks(3 * window_now + 100);
+    axi_write(CTRL, 0);
+    for (int attempt = 0; attempt < 20; attempt++) axi_write(LANE_EN, 4'b0011, SLVERR);
+    lane_mode = 0;
+    refused = 0;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      op = new(1, 0, LANE_EN, 4'b0011, 0);
+      axi_queue.push_back(op);
+      axi_wait(op);
+      if (op.bresp == OKAY) break;
+      refused++;
+    end
+    if (op.bresp != OKAY) log::error("LANE_EN still refused 100 writes after the lanes resumed");
+    $display("NOTE run_edges: LANE_EN refused %0d more times after the lanes resumed", refused);
+    idle_claimed = 1;
+    ticks(150);
+    axi_write(LANE_EN, 4'hf);
+    idle_claimed = 0;
+    axi_write(CTRL, 1);
+    ticks(12);
+
+    traffic(1, 1.0);
+    ticks(600);
+    close_run();
+  endtask
+
+  // TEST: LANES NOT READY FOR OVER 2048 BX, OR FOR OVER 4096 BX, THEN THROUGH THE TIMESTAMP WRAP
+  // Hits keep coming during the stop. Their outcomes come from a replay of the regions under the hold limit, with
+  // the framer's watermark bounded from the stream, so hits of a region that is 1024 BX or more behind are
+  // certain drops. Hits after the lanes resume are open until the readout is current again.
+  task automatic test_stall(int start_default, int length_default, real rate_default, int recovery_default);
     int stall_start;
     int stall_length;
     int run_to;
     int limit;
-    if (!$value$plusargs("stall_start=%d", stall_start)) stall_start = 1700;
-    if (!$value$plusargs("stall_bx=%d", stall_length)) stall_length = 2060;
-    if (!$value$plusargs("run_to=%d", run_to)) run_to = 4400;
+    int recovery_limit;
+    real stall_rate;
+    if (!$value$plusargs("stall_start=%d", stall_start)) stall_start = start_default;
+    if (!$value$plusargs("stall_bx=%d", stall_length)) stall_length = length_default;
+    if (!$value$plusargs("run_to=%d", run_to)) run_to = stall_start + stall_length + 640;
+    if (!$value$plusargs("stall_rate=%f", stall_rate)) stall_rate = rate_default;
+    recovery_limit = recovery_default;
+    unique_keys = 1;
     power_up();
     enable_readout();
     traffic(1, 0.3);
     while (abs_bx - epoch_base < stall_start) tick();
-    board.unsure_zone = 1;
     lane_mode = 2;
-    traffic(1, 1.0);
+    tick();
+    replay_stop = cycle;
+    replay_first_block = reader.data_blocks;
+    traffic(1, stall_rate);
     while (abs_bx - epoch_base < stall_start + stall_length) tick();
     lane_mode = 0;
+    replay_resume = cycle;
+    board.unsure_zone = 1;
     traffic(1, 0.3);
     watch_recovery = 1;
     limit = 0;
-    while (recovered_cycle < 0 && limit < 9000) begin
+    while (recovered_cycle < 0 && limit < recovery_limit) begin
       tick();
       limit++;
     end
-    if (recovered_cycle < 0) log::error("readout does not catch up within 3000 BX after the lanes resume");
+    if (recovered_cycle < 0) log::error($sformatf("readout does not catch up within %0d cycles after the lanes resume",
+                                                  recovery_limit));
     else $display("NOTE stall: readout current again %0d cycles after the lanes resumed", limit);
     ticks(60);
     board.unsure_zone = 0;
+    replay_free = cycle;
+    replay_hold = 1;
     while (abs_bx - epoch_base < run_to) tick();
     close_run();
   endtask
@@ -1309,6 +1554,7 @@ module rop_tb;
     end
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("error_lines=%d", log::show_limit));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     self_check();
     $display("NOTE test %s, seed %0d, OPEN_CORES %0d", test_name, seed, OPEN_CORES);
@@ -1319,7 +1565,9 @@ module rop_tb;
       "flush": test_flush();
       "config": test_config();
       "resets": test_resets();
-      "stall": test_stall();
+      "run_edges": test_run_edges();
+      "stall": test_stall(1700, 2060, 1.0, 9000);
+      "long_stall": test_stall(300, 5000, 2.0, 24000);
       default: log::error($sformatf("unknown test %s", test_name));
     endcase
     conclude();
