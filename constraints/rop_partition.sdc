@@ -67,10 +67,12 @@ set_output_delay {*}$outside -min -0.45 $top_outputs
 
 # SCAN PORTS
 # The flow leaves the scan enable free, so that shift paths get hold repair at the functional
-# period. It comes from the top's west edge port through the band like a register.
-# max 2.95, min -0.30 as above
+# period. The enable and test mode come from the top's west edge port, up to 6.2 mm away. They
+# change only between shift and capture at the 25 MHz shift clock, so at the functional period the
+# top gets 5.0 ns to bring them here and the partition keeps 3.1 ns for its own tree.
+# max 5.0, min -0.30 as from a top register
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 2.95 $scan_controls
+set_input_delay {*}$outside -max 5.0 $scan_controls
 set_input_delay {*}$outside -min -0.30 $scan_controls
 
 # A chain's input comes from a top register or from the previous instance's lockup latch, which
