@@ -78,3 +78,9 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 what = "latch"
 names = ["g_scan*.u_lockup.u_cell"]
 reason = "each chain ends in a lockup latch, because the instances' clock arrivals differ"
+
+# PORTS THE PARTITION DOES NOT READ
+[[allow]]
+what = "unread_input"
+names = ["bx_strobe"]
+reason = "the interface gives every instance the strobe beside the BX count, and the region writers follow the count alone"
