@@ -180,6 +180,8 @@ package rop_model;
     bit unsure_zone;         // accepted while the readout is not predictable
     int early_outcome;
     int late_outcome;
+    bit early_far;           // the region was 1024 BX or more behind in the reading
+    bit late_far;
     int outlook;
     bit accepted;
     bit delivered;
@@ -202,6 +204,8 @@ package rop_model;
       this.unsure_zone = 0;
       this.early_outcome = PENDING;
       this.late_outcome = PENDING;
+      this.early_far = 0;
+      this.late_far = 0;
       this.outlook = EXPECT_ANY;
       this.accepted = 0;
       this.delivered = 0;
@@ -474,8 +478,14 @@ package rop_model;
       end
       while (hit_time.size() > 0 && hit_time[0] <= now) begin
         outcome = write(hit_queue[0]);
-        if (late_reading) hit_queue[0].late_outcome = outcome;
-        else hit_queue[0].early_outcome = outcome;
+        if (late_reading) begin
+          hit_queue[0].late_outcome = outcome;
+          hit_queue[0].late_far = bx - rd_ts >= LAG_LIMIT;
+        end
+        else begin
+          hit_queue[0].early_outcome = outcome;
+          hit_queue[0].early_far = bx - rd_ts >= LAG_LIMIT;
+        end
         void'(hit_time.pop_front());
         void'(hit_queue.pop_front());
       end
@@ -1017,18 +1027,16 @@ package rop_model;
       delivered.push_back(record);
     endfunction
 
-    function bit dropped(int outcome);
-      return outcome == DROP_LATE || outcome == DROP_LAG || outcome == DROP_TAG;
-    endfunction
-
     // Expectation for one hit once its outcomes are known
     function int expectation(hit_item item);
       if (item.lost_reset) return EXPECT_ANY;
       if (item.eligible == 0) return EXPECT_DISCARD;
       if (item.eligible < 0) return EXPECT_ANY_UNCOUNTED;
       if (item.unsure_zone) return EXPECT_ANY;
+      // A reading between the two is as far behind as the early one at least, so the hit is dropped whether
+      // it is late there or not.
       if (item.early_outcome != item.late_outcome) begin
-        if (dropped(item.early_outcome) && dropped(item.late_outcome)) return EXPECT_DROP;
+        if (item.early_far && item.late_far) return EXPECT_DROP;
         return EXPECT_ANY;
       end
       case (item.early_outcome)
