@@ -321,14 +321,16 @@ flow-failures:
 	@marks="$(wildcard $(PARTITION)/*.failed $(TOP)/*.failed)"; \
 	if [ -n "$$marks" ]; then echo "stages that failed their checks: $$marks"; exit 1; fi
 
-# Every level from the checkout to GDS with its ECO round, then the command at each level and the
-# own checks. Every step runs, and the target fails if any of them failed.
+# Every level from the checkout to GDS with its ECO round, the hand-off folder and the pictures, then
+# the command at each level and the own checks. Every step runs, and the target fails if any of them
+# failed.
 SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
   flat-timing flat-timing-bad clock-tree clock-tree-bad utilization utilization-bad scan scan-bad flow-failures
 
 signoff-build:
-	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition gds-top
+	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition gds-top handoff \
+	  picture-partition picture-top
 
 signoff: signoff-build
 	$(MAKE) --no-print-directory -k FLOW_CHECKS=keep $(SIGNOFF_CHECKS)
