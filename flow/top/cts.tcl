@@ -42,8 +42,9 @@ foreach pin [get_pins -of_objects [get_nets clk_core]] {
 set trunk_cell sg13g2_buf_16
 set trunk_step [expr {$die_width / 8.0}]
 set band_top [microns [[[lindex [instances_of_master $partition_master] 0] getBBox] yMin]]
-set trunk_y [expr {$band_top - 30.0}]
-set branch_y [expr {$band_top - 15.0}]
+set trunk_y [expr {$band_top - $clock_trunk_depth - 15.0}]
+set branch_y [expr {$band_top - $clock_trunk_depth}]
+set partition_tap_y [expr {$band_top - 15.0}]
 set trunk_buffers {}
 
 proc output_net {buffer} {
@@ -85,7 +86,7 @@ foreach side {west east} direction {-1 1} quarters {{0 1} {2 3}} {
   set side_net [buffer_after $side_net clock_${side}_1 $half_x $branch_y]
   foreach quarter $quarters {
     set tap_x [expr {($quarter + 0.5) * $quarter_width}]
-    buffer_before [dict get $sinks partition$quarter] clock_partition$quarter $tap_x $branch_y
+    buffer_before [dict get $sinks partition$quarter] clock_partition$quarter $tap_x $partition_tap_y
     dict set top_taps $quarter [buffer_before [dict get $sinks $quarter] clock_quarter$quarter $tap_x \
       [expr {$branch_y - 2 * $row_height}]]
   }

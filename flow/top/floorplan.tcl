@@ -42,8 +42,7 @@ foreach partition $partitions {
 }
 
 # LANE FIFOS
-# Two FIFOs on each side of the centre, flipped so that their pins face the framer above them. The
-# strip south of them carries lane_data to the pins in front of each FIFO.
+# Two FIFOs on each side of the centre, flipped so that their pins face the framer above them.
 set fifos [instances_of_master $fifo_master]
 if {[llength $fifos] != 4} {
   error "expected 4 instances of $fifo_master, found [llength $fifos]"
@@ -90,6 +89,28 @@ foreach fifo $fifos {
     [expr {[microns [$box xMax]] + $fifo_halo}] [expr {[microns [$box yMax]] + $fifo_halo}]]
 }
 
+# PARTITION PIN CHANNELS
+# Each partition's south pins stand in the channel between its region buffers, and several hundred
+# wires turn there from the pins to run along the band. A soft blockage keeps the placer's logic out
+# of a strip below each channel, so that the turns find horizontal tracks; buffers may still go there.
+foreach partition $partitions {
+  set partition_box [$partition getBBox]
+  set pins_west {}
+  set pins_east {}
+  foreach iterm [$partition getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMin] - [$partition_box yMin] < [dbu 1.0]} {
+      set pins_west [expr {$pins_west eq {} ? [$box xMin] : min($pins_west, [$box xMin])}]
+      set pins_east [expr {$pins_east eq {} ? [$box xMax] : max($pins_east, [$box xMax])}]
+    }
+  }
+  create_blockage -soft -region [list [microns $pins_west] [expr {$partition_y - $pin_channel_depth}] \
+    [microns $pins_east] $partition_y]
+}
+
 # DRAIN PORTS
 # Each top drain port lies straight above the partition pin that it feeds.
 foreach bterm [ports_matching "drain_*"] {
@@ -116,13 +137,23 @@ foreach bterm [[block] getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$row_height * 6}]-[expr {$die_height - $north_strip - $partition_height}]
+# The lane wires leave each FIFO's pin edge round the end away from its neighbour in the pair, so
+# that the gap between the two FIFOs of a pair carries none: the outer FIFOs' pins lie beyond their
+# outer ends and the inner FIFOs' pins in the centre gap.
 foreach fifo $fifos lane {0 1 2 3} {
   set names [list "lane_ready\[$lane\]"]
   for {set bit [expr {66 * $lane}]} {$bit < 66 * $lane + 66} {incr bit} {
     lappend names "lane_data\[$bit\]"
   }
   set box [$fifo getBBox]
-  set_io_pin_constraint -pin_names $names -region bottom:[expr {[microns [$box xMin]] + 1.0}]-[expr {[microns [$box xMax]] - 1.0}]
+  if {$lane % 2 == 0} {
+    set pins_east [expr {[microns [$box xMin]] - 1.0}]
+    set pins_west [expr {$pins_east - $lane_pin_span}]
+  } else {
+    set pins_west [expr {[microns [$box xMax]] + 1.0}]
+    set pins_east [expr {$pins_west + $lane_pin_span}]
+  }
+  set_io_pin_constraint -pin_names $names -region bottom:$pins_west-$pins_east
 }
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 

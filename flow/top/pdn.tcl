@@ -15,19 +15,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # TopMetal2 straps run the whole width and join the partitions' TopMetal1 pins. One pair of them
 # lies in the north strip. TopMetal1 pairs in the channels between partitions feed the strip's rails,
-# and the band has its own TopMetal1 and Metal5 straps.
+# and the band has its own TopMetal1 straps, which feed the rails directly. The band has no Metal5
+# straps, since its horizontal tracks are what its routes run short of. Each TopMetal1 strap reaches
+# the rails by a via stack on every row, which takes horizontal tracks on Metal3 and Metal5 along its
+# whole length. Under a partition's pin channel several hundred wires turn onto those tracks, so the
+# band's straps stand three to a partition pitch, clear of the channels.
 set die_height [microns [[[block] getDieArea] yMax]]
 set strap_pitch 75.6
 set strip_offset [expr {fmod($die_height - $north_strip / 2.0 - 2.5, $strap_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 60.48 -offset 17.01
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch [expr {round($partition_pitch / 3.0 / 0.005) * 0.005}] -offset 20.0
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 1.8 -pitch $partition_pitch -offset [expr {$partition_pitch - 3.1}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch $strap_pitch -offset $strip_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # PARTITION GRID

@@ -5,27 +5,30 @@ load_stage 2_3_pdn
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 
-# AXI CLOCK GROUP
-# The clk_axi divider, the test-mode clock mux and the AXI registers stay together at the west end,
-# beside the AXI pins, so that the AXI clock's lead from the divider's clock pin to its registers
-# stays short. The region leaves the southwest corner free for the clock's port buffer. The group is
-# made after the scan swap, which replaces the flops.
-set band_top [microns [[[lindex [instances_of_master $partition_master] 0] getBBox] yMin]]
-set axi_region [odb::dbRegion_create [block] axi_clock]
-$axi_region setRegionType INCLUSIVE
-odb::dbBox_create $axi_region 0 [dbu $axi_region_bottom] [dbu $axi_region_width] [dbu $band_top]
-set axi_group [odb::dbGroup_create $axi_region axi_clock]
-set axi_count 0
-foreach inst [[block] getInsts] {
-  foreach pattern $axi_group_patterns {
+# AXI CLOCK SOURCE
+# The clk_axi divider and the test-mode clock mux are fixed side by side at the west end, where the
+# AXI registers gather between them and the AXI pins, so that the AXI clock's lead from the
+# divider's clock pin to its registers stays short. A fence around the registers packed them
+# against its edge, and the global route overflowed there.
+set clock_row {}
+foreach row [[block] getRows] {
+  set row_y [microns [lindex [$row getOrigin] 1]]
+  if {$row_y <= $axi_clock_y && ($clock_row eq {} || $row_y > [microns [lindex [$clock_row getOrigin] 1]])} {
+    set clock_row $row
+  }
+}
+set x [expr {round($axi_clock_x / $site_width) * $site_width}]
+foreach pattern $axi_clock_patterns {
+  foreach inst [[block] getInsts] {
     if {[string match $pattern [$inst getName]]} {
-      $axi_group addInst $inst
-      incr axi_count
-      break
+      $inst setOrient [$clock_row getOrient]
+      $inst setLocation [dbu $x] [lindex [$clock_row getOrigin] 1]
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
+      puts "AXI clock source: [$inst getName] at [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]"
     }
   }
 }
-puts "AXI clock group: $axi_count instances west of x = $axi_region_width um"
 
 # FIRST PLACEMENT
 # Only for stitching: the chains are ordered by where this placement puts the flops.

@@ -59,12 +59,20 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_unrepaired [list global_route_overflow $overflow]
 
 # TIMING REPAIR
-# The repaired placement is routed again in full, so the overflow is read on the final routes.
+# Only the nets that the repair touches are routed again. A full second route spread the new
+# buffers' wires over gcells that the first route had just filled, and overflowed there.
 set hold_margin 0.1
+global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
-set overflow [global_route_overflow $congestion_report]
+sta::redirect_string_begin
+global_route -end_incremental -verbose -congestion_report_file $congestion_report
+set route_log [sta::redirect_string_end]
+puts -nonewline $route_log
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+  error "the incremental global route printed no congestion total"
+}
 check_overflow $overflow $congestion_report
 
 # ANTENNAS
