@@ -923,6 +923,16 @@ module rop_tb;
     for (int m = 0; m < 16; m++) send_now(56 + m % 2, 200 + m / 2, m % 2, 0);
     quiet();
 
+    // every drain buffer full: three hits on each of the 64 pairs at once, so that each port's second entry is
+    // used with random hit bits
+    for (int round = 0; round < 4; round++) begin
+      wait_crossing();
+      for (int p = 0; p < 64; p++) begin
+        for (int age = 2; age >= 0; age--) send_now(p, 8 * urange(0, 9) + 3 * age + urange(0, 2), urange(0, 1), age);
+      end
+      quiet();
+    end
+
     // drop counters past 1024 in every region, under WINDOW 24. In each group of 20 BX two cores of eight hits
     // fill a bin of each region, then 24 more hits for that bin are dropped as overflow. Then three hits a BX
     // for each region, 30 BX old, are dropped as late.
@@ -1053,6 +1063,18 @@ module rop_tb;
         if (i < 5) ticks(3 * train_spacing[s] - 3);
       end
       ticks(3 * 12);
+    end
+
+    // 1, 2 or 4 single records, then in the next BX a record of ten hits of one core, whose 90 bits with the tag
+    // close two blocks; the lanes' random ready leaves the second lane busy now and then
+    for (int i = 0; i < 18; i++) begin
+      wait_crossing();
+      for (int r = 0; r < (i % 3 == 2 ? 4 : 1 + i % 3); r++)
+        send_now(8 * r + urange(0, 7), 8 * urange(0, 31) + urange(0, 7), urange(0, 1), 0);
+      wait_crossing();
+      core = 8 * urange(0, 31);
+      for (int m = 0; m < 10; m++) send_now(56 + i % 8, core + m / 2, m % 2, 0);
+      ticks(3 * 24);
     end
     lane_mode = 0;
     close_run();
@@ -1530,7 +1552,8 @@ module rop_tb;
     board.unsure_zone = 0;
     replay_free = cycle;
     replay_hold = 1;
-    while (abs_bx - epoch_base < run_to) tick();
+    limit = abs_bx;
+    while (abs_bx - epoch_base < run_to || abs_bx - limit < 600) tick();
     close_run();
   endtask
 
