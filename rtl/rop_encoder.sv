@@ -36,8 +36,8 @@ module rop_encoder
   logic [5:0]       quad_code [4];
   logic [1:0]       quad_symbols [4];
   logic [1:0]       half_set;
-  logic [13:0]      half_code [2];
-  logic [2:0]       half_symbols [2];
+  logic [1:0][13:0] half_code;
+  logic [1:0][2:0]  half_symbols;
 
   always_comb begin
     for (int pair = 0; pair < 8; pair++) begin
@@ -66,8 +66,8 @@ module rop_encoder
   logic [1:0]            pair_hits [8];
   logic [15:0]           quad_tot [4];
   logic [2:0]            quad_hits [4];
-  logic [31:0]           half_tot [2];
-  logic [3:0]            half_hits [2];
+  logic [1:0][31:0]      half_tot;
+  logic [1:0][3:0]       half_hits;
 
   always_comb begin
     for (int pair = 0; pair < 8; pair++) begin
@@ -137,10 +137,10 @@ module rop_encoder
   logic [TS_W-1:0]       skid_ts;
   logic [CORE_KEY_W-1:0] skid_addr;
   logic [1:0]            skid_half_set;
-  logic [13:0]           skid_half_code [2];
-  logic [2:0]            skid_half_symbols [2];
-  logic [31:0]           skid_half_tot [2];
-  logic [3:0]            skid_half_hits [2];
+  logic [1:0][13:0]      skid_half_code;
+  logic [1:0][2:0]       skid_half_symbols;
+  logic [1:0][31:0]      skid_half_tot;
+  logic [1:0][3:0]       skid_half_hits;
 
   rop_clock_gate u_skid_gate (
     .clk         (clk),
@@ -164,10 +164,10 @@ module rop_encoder
   logic [TS_W-1:0]       encode_ts;
   logic [CORE_KEY_W-1:0] encode_addr;
   logic [1:0]            encode_half_set;
-  logic [13:0]           encode_half_code [2];
-  logic [2:0]            encode_half_symbols [2];
-  logic [31:0]           encode_half_tot [2];
-  logic [3:0]            encode_half_hits [2];
+  logic [1:0][13:0]      encode_half_code;
+  logic [1:0][2:0]       encode_half_symbols;
+  logic [1:0][31:0]      encode_half_tot;
+  logic [1:0][3:0]       encode_half_hits;
 
   rop_clock_gate u_encode_gate (
     .clk         (clk),
