@@ -22,9 +22,12 @@ set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
 if {[info exists ::env(TOP_BAND_HEIGHT)]} {
   set band_height $::env(TOP_BAND_HEIGHT)
 }
+# The core stops one row inside the south edge, so that no rail or via stack of the grid lies
+# beside the lane pins there.
 set core_rows [expr {int(ceil(($band_height + $partition_height + $north_strip) / $row_height))}]
-set outline [list 0 0 $die_width [expr {$core_rows * $row_height}]]
-initialize_floorplan -site CoreSite -die_area $outline -core_area $outline
+set die_top [expr {($core_rows + 1) * $row_height}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_top] \
+  -core_area [list 0 $row_height $die_width $die_top]
 source $flow_dir/tracks.tcl
 set die_height [microns [[[block] getDieArea] yMax]]
 puts [format "Outline: die %.2f x %.2f um, band %.2f um" $die_width $die_height \
@@ -62,8 +65,10 @@ foreach fifo $fifos x $fifo_x {
 # ROWS
 # cut_rows also drops the rows in the narrow strip above the partitions, so the strip's rows are laid
 # again across the die after it, with their former orientation. Pieces narrower than 25 um, in the
-# channels between partitions and at the die's ends beside them, are dropped. The FIFOs get their
-# halo as placement blockages.
+# channels between partitions and at the die's ends beside them, are dropped, and so are the rows
+# under the FIFOs, where the lane wires run. The rows stop a halo short of every macro, since the
+# rails that ran up to the FIFOs' sides broke Metal1 spacing to the SRAMs' own shapes. The FIFOs'
+# halo is a placement blockage too.
 set strip_bottom [expr {$die_height - $north_strip}]
 set strip_rows {}
 foreach row [[block] getRows] {
@@ -72,9 +77,19 @@ foreach row [[block] getRows] {
     lappend strip_rows [list [$row getName] [$row getSite] [lindex [$row getOrigin] 0] $row_y [$row getOrient] [$row getSiteCount]]
   }
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+cut_rows -halo_width_x $fifo_halo -halo_width_y $fifo_halo
+proc under_fifo {row} {
+  set row_box [$row getBBox]
+  foreach fifo $::fifos {
+    set box [$fifo getBBox]
+    if {[$row_box yMax] <= [$box yMin] && [$row_box xMin] < [$box xMax] && [$box xMin] < [$row_box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach row [[block] getRows] {
-  if {[microns [lindex [$row getOrigin] 1]] >= $strip_bottom || [microns [[$row getBBox] dx]] < 25.0} {
+  if {[microns [lindex [$row getOrigin] 1]] >= $strip_bottom || [microns [[$row getBBox] dx]] < 25.0 || [under_fifo $row]} {
     odb::dbRow_destroy $row
   }
 }
@@ -137,9 +152,9 @@ foreach bterm [[block] getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$row_height * 6}]-[expr {$die_height - $north_strip - $partition_height}]
-# The lane wires leave each FIFO's pin edge round the end away from its neighbour in the pair, so
-# that the gap between the two FIFOs of a pair carries none: the outer FIFOs' pins lie beyond their
-# outer ends and the inner FIFOs' pins in the centre gap.
+# Each lane's pins stand in front of its FIFO, at the end away from its neighbour in the pair. Its
+# wires then leave the pin edge round that end and reach the pins through the channel under the
+# FIFO, and the gap between the two FIFOs of a pair carries none.
 foreach fifo $fifos lane {0 1 2 3} {
   set names [list "lane_ready\[$lane\]"]
   for {set bit [expr {66 * $lane}]} {$bit < 66 * $lane + 66} {incr bit} {
@@ -147,11 +162,11 @@ foreach fifo $fifos lane {0 1 2 3} {
   }
   set box [$fifo getBBox]
   if {$lane % 2 == 0} {
-    set pins_east [expr {[microns [$box xMin]] - 1.0}]
-    set pins_west [expr {$pins_east - $lane_pin_span}]
-  } else {
-    set pins_west [expr {[microns [$box xMax]] + 1.0}]
+    set pins_west [expr {[microns [$box xMin]] + 1.0}]
     set pins_east [expr {$pins_west + $lane_pin_span}]
+  } else {
+    set pins_east [expr {[microns [$box xMax]] - 1.0}]
+    set pins_west [expr {$pins_east - $lane_pin_span}]
   }
   set_io_pin_constraint -pin_names $names -region bottom:$pins_west-$pins_east
 }

@@ -15,7 +15,7 @@ set partition_pitch 1760.0
 set fifo_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set fifo_gap 40.0
 set fifo_centre_gap 160.0
-set fifo_south_gap 0.0
+set fifo_south_gap 30.0
 set fifo_halo 10.0
 set lane_pin_span 60.0
 
