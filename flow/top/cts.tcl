@@ -202,11 +202,23 @@ foreach quarter {0 1 2 3} {
 }
 
 # The divider's tap is padded to the common insertion less the lead of clk_axi as the layout gives it.
+# The placement estimate takes the trunk's long nets at about twice their routed delay, and the
+# quarters share that error with their partitions, but the divider's tap shares little of it. A global
+# route gives both errors, and the divider's target moves by their difference.
 set divider_pins [lmap pin [dict get $sinks divider] {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
 set axi_pins [all_registers -clock clk_axi -clock_pins]
 set axi_lead [expr {[mean_arrival $axi_pins] - [mean_arrival $divider_pins]}]
-set divider_target [expr {$common - $axi_lead}]
-puts [format "clk_axi lead %.3f ns" $axi_lead]
+set partition_pins [lmap quarter {0 1 2 3} {lindex [dict get $sinks partition$quarter] 0}]
+set estimated_trunk [mean_arrival $partition_pins]
+set estimated_divider [mean_arrival $divider_pins]
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set trunk_error [expr {$estimated_trunk - [mean_arrival $partition_pins]}]
+set divider_error [expr {$estimated_divider - [mean_arrival $divider_pins]}]
+estimate_parasitics -placement
+set divider_target [expr {$common - $trunk_error + $divider_error - $axi_lead}]
+puts [format "clk_axi lead %.3f ns, estimate over route %.3f ns on the trunk and %.3f ns at the divider" \
+  $axi_lead $trunk_error $divider_error]
 set balance_limit 40
 puts [pad_tap [dict get $top_taps divider] $divider_pins $divider_target clock_balance_divider]
 detailed_placement
