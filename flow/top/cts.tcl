@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/layout.tcl
 source $flow_dir/top/settings.tcl
+source $flow_dir/top/modes.tcl
 load_corner_stage 3_3_place
 
 # The trunk's nets drive only buffers and run the die's length, so they keep to the two upper layers.
@@ -234,28 +235,7 @@ repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
 
 # SHIFT MODE HOLD
-# In scan shift the AXI registers take clk_core through the clock mux's core input, about 1.2 ns
-# ahead of the divided clock, and the divider's own flop leads every other flop. Hold is repaired
-# once more under the shift constraints, which replace the functional clocks and case analysis, and
-# the functional constraints are then read again.
-set func_sdc $::env(SDC_FILE)
-set shift_sdc [file join [file dirname $flow_dir] constraints rop_top_shift.sdc]
-if {[info exists ::env(SHIFT_SDC_FILE)]} {
-  set shift_sdc $::env(SHIFT_SDC_FILE)
-}
-delete_clock [all_clocks]
-unset_case_analysis [get_ports test_mode]
-set ::env(SDC_FILE) $shift_sdc
-read_constraints
-estimate_parasitics -placement
-puts [format "Shift mode before repair: hold %.3f ns" [sta::worst_slack -min]]
-repair_timing -hold -hold_margin $hold_margin
-puts [format "Shift mode after repair: hold %.3f ns" [sta::worst_slack -min]]
-delete_clock [all_clocks]
-unset_case_analysis [get_ports {scan_en test_mode}]
-set ::env(SDC_FILE) $func_sdc
-read_constraints
-estimate_parasitics -placement
+repair_shift_hold $hold_margin {estimate_parasitics -placement}
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

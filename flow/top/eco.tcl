@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/layout.tcl
 source $flow_dir/top/settings.tcl
+source $flow_dir/top/modes.tcl
 set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
 load_corner_stage $source_stage
 set ::clock_tree_built 1
@@ -15,6 +16,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-$ma
 foreach corner {slow fast} {
   set variable ECO_SPEF_[string toupper $corner]
   set spef [expr {[info exists ::env($variable)] ? $::env($variable) : "$results_dir/$source_stage.spef"}]
+  set spef_files($corner) $spef
   read_spef -corner $corner $spef
 }
 report_stage 5_3_eco_before
@@ -31,6 +33,12 @@ remove_fillers
 set before [instance_places]
 global_route -start_incremental
 repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_shift_hold $hold_margin {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_files($corner)
+  }
+}
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set locked [unchanged_instances $before]
 foreach inst $locked {

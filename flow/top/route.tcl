@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/layout.tcl
 source $flow_dir/top/settings.tcl
+source $flow_dir/top/modes.tcl
 load_corner_stage 4_1_cts
 set ::clock_tree_built 1
 read_constraints
@@ -64,6 +65,8 @@ report_stage 5_1_grt_unrepaired [list global_route_overflow $overflow]
 set hold_margin 0.1
 global_route -start_incremental
 repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin {estimate_parasitics -global_routing}
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 sta::redirect_string_begin
