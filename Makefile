@@ -326,7 +326,8 @@ flow-failures:
 # failed.
 SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
-  flat-timing flat-timing-bad clock-tree clock-tree-bad utilization utilization-bad scan scan-bad flow-failures
+  flat-timing flat-timing-bad-fails clock-tree clock-tree-bad-fails utilization utilization-bad-fails scan \
+  scan-bad-fails flow-failures
 
 signoff-build:
 	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition gds-top handoff \
