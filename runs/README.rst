@@ -1,0 +1,25 @@
+Runs
+====
+
+Each record gives a deciding run: its cause, the change and the figures
+before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - subject
+     - result
+   * - 001_first_synthesis
+     - partition
+     - open-core table size against cell count
+     - ``OPEN_CORES`` = 4
+   * - 002_top_congestion
+     - top
+     - band, lane pins and grid against global-route overflow
+     - overflow 16,985 to 0, detailed route 166 violations to 0
+   * - 003_top_clock_and_route
+     - top
+     - clock tree, shift hold and route to GDS
+     - 6_final setup +0.234 ns, hold +0.142 ns, clk_axi lead 1.22 ns
