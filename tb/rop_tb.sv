@@ -141,7 +141,7 @@ module rop_tb;
   bit used_key [int];
 
   // LANES
-  int lane_mode = 0;               // 0 always ready, 1 random, 2 stalled
+  int lane_mode = 0;               // 0 always ready, 1 random, 2 stalled, 3 lane 2 random and the others ready
   int lane_ready_percent = 100;
 
   // AXI MASTER
@@ -557,7 +557,8 @@ module rop_tb;
       case (lane_mode)
         0: lane_ready[l] = 1'b1;
         1: lane_ready[l] = urange(1, 100) <= lane_ready_percent;
-        default: lane_ready[l] = 1'b0;
+        2: lane_ready[l] = 1'b0;
+        default: lane_ready[l] = l != 2 || urange(1, 100) <= lane_ready_percent;
       endcase
     end
     if (!live || reset_low > 0) lane_ready = 4'hf;
@@ -875,6 +876,7 @@ module rop_tb;
     int ages [$];
     int pair;
     int count;
+    int core;
     power_up();
     enable_readout();
 
@@ -923,12 +925,31 @@ module rop_tb;
     for (int m = 0; m < 16; m++) send_now(56 + m % 2, 200 + m / 2, m % 2, 0);
     quiet();
 
-    // every drain buffer full: three hits on each of the 64 pairs at once, so that each port's second entry is
-    // used with random hit bits
-    for (int round = 0; round < 4; round++) begin
+    // every drain buffer full: four hits on each of the 64 pairs, each pair starting 0 to 3 cycles late, so that
+    // each port's second entry, and a take in the cycle of a new hit, meet random hit bits
+    for (int round = 0; round < 8; round++) begin
+      int start [64];
       wait_crossing();
-      for (int p = 0; p < 64; p++) begin
-        for (int age = 2; age >= 0; age--) send_now(p, 8 * urange(0, 9) + 3 * age + urange(0, 2), urange(0, 1), age);
+      foreach (start[p]) start[p] = urange(0, 3);
+      for (int delay = 0; delay < 4; delay++) begin
+        for (int p = 0; p < 64; p++) begin
+          if (start[p] != delay) continue;
+          for (int age = 3; age >= 0; age--) send_now(p, urange(0, 255), urange(0, 1), age + (delay > 0));
+        end
+        tick();
+      end
+      quiet();
+    end
+
+    // four pairs of one region offered a hit every 4 cycles keep its writer busy, so a port's hit is often taken in
+    // the cycle in which the next one arrives; each pair's hits of 4 BX fill one core
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        for (int b = 0; b < 24; b++) begin
+          wait_crossing();
+          if (b % 4 == 0) core = urange(0, 31);
+          for (int q = 0; q < 4; q++) send_now(8 * region + 2 * q + parity, 8 * core + 2 * (b % 4) + q % 2, q / 2, b % 4);
+        end
       end
       quiet();
     end
@@ -1065,15 +1086,20 @@ module rop_tb;
       ticks(3 * 12);
     end
 
-    // 1, 2 or 4 single records, then in the next BX a record of ten hits of one core, whose 90 bits with the tag
-    // close two blocks; the lanes' random ready leaves the second lane busy now and then
+    // 1, 2 or 4 single records, then in the next BX three records of ten hits of one core each, whose 76 bits
+    // (90 with the tag) often close two blocks. Lane 2 is ready at random and the others always, so the lane
+    // after lane 0 is now and then busy when an item needs both.
+    lane_mode = 3;
+    lane_ready_percent = 50;
     for (int i = 0; i < 18; i++) begin
       wait_crossing();
       for (int r = 0; r < (i % 3 == 2 ? 4 : 1 + i % 3); r++)
         send_now(8 * r + urange(0, 7), 8 * urange(0, 31) + urange(0, 7), urange(0, 1), 0);
       wait_crossing();
-      core = 8 * urange(0, 31);
-      for (int m = 0; m < 10; m++) send_now(56 + i % 8, core + m / 2, m % 2, 0);
+      for (int region = 5; region < 8; region++) begin
+        core = 8 * urange(0, 31);
+        for (int m = 0; m < 10; m++) send_now(8 * region + i % 8, core + m / 2, m % 2, 0);
+      end
       ticks(3 * 24);
     end
     lane_mode = 0;
