@@ -19,5 +19,15 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [ord::microns_to_dbu 900] 0 [expr {[ord::microns_to_dbu 900] + $width}] $height
 
 # CHAIN 5 CUT AHEAD OF ITS LATCH
-set latch [[[[$block findBTerm "scan_out\[5\]"] getNet] getFirstOutput] getInst]
-[$latch findITerm D] disconnect
+# The port has a buffer, so the latch is found behind it.
+set driver [[[[$block findBTerm "scan_out\[5\]"] getNet] getFirstOutput] getInst]
+while {[[$driver getMaster] getName] ne "sg13g2_dllrq_1"} {
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+      break
+    }
+  }
+  set driver [[[$input getNet] getFirstOutput] getInst]
+}
+[$driver findITerm D] disconnect
