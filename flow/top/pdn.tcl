@@ -19,14 +19,48 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps, since its horizontal tracks are what its routes run short of. Each TopMetal1 strap reaches
 # the rails by a via stack on every row, which takes horizontal tracks on Metal3 and Metal5 along its
 # whole length. Under a partition's pin channel several hundred wires turn onto those tracks, so the
-# band's straps stand three to a partition pitch, clear of the channels.
+# band's straps stand in groups between the channels, and clear of the pairs between partitions.
 set die_height [microns [[[block] getDieArea] yMax]]
 set strap_pitch 75.6
 set strip_offset [expr {fmod($die_height - $north_strip / 2.0 - 2.5, $strap_pitch)}]
 
+set kept_out {}
+foreach partition [instances_of_master $partition_master] {
+  set partition_box [$partition getBBox]
+  set pins_west {}
+  set pins_east {}
+  foreach iterm [$partition getITerms] {
+    set box [$iterm getBBox]
+    if {[$iterm getSigType] eq "SIGNAL" && [$box yMin] - [$partition_box yMin] < [dbu 1.0]} {
+      set pins_west [expr {$pins_west eq {} ? [microns [$box xMin]] : min($pins_west, [microns [$box xMin]])}]
+      set pins_east [expr {$pins_east eq {} ? [microns [$box xMax]] : max($pins_east, [microns [$box xMax]])}]
+    }
+  }
+  lappend kept_out [list [expr {$pins_west - $strap_channel_margin}] [expr {$pins_east + $strap_channel_margin}]]
+  set pair_x [microns [$partition_box xMax]]
+  lappend kept_out [list [expr {$pair_x - $strap_pair_margin}] [expr {$pair_x + 20.0 + $strap_pair_margin}]]
+}
+set strap_groups {}
+set group_west 0.0
+foreach span [lsort -real -index 0 $kept_out] {
+  lassign $span west east
+  if {$west - $group_west > $strap_pitch} {
+    lappend strap_groups [list $group_west $west]
+  }
+  set group_west [expr {max($group_west, $east)}]
+}
+if {$die_width - $group_west > $strap_pitch} {
+  lappend strap_groups [list $group_west $die_width]
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch [expr {round($partition_pitch / 3.0 / 0.005) * 0.005}] -offset 20.0
+foreach group $strap_groups {
+  lassign $group west east
+  set count [expr {int(($east - $west - $strap_pitch / 2.0 - 2.2) / $strap_pitch) + 1}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch \
+    -offset [expr {round($west / 0.005) * 0.005}] -number_of_straps $count
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 1.8 -pitch $partition_pitch -offset [expr {$partition_pitch - 3.1}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch $strap_pitch -offset $strip_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -19,6 +19,10 @@ set fifo_south_gap 30.0
 set fifo_halo 10.0
 set lane_pin_span 60.0
 
+# BAND STRAPS
+set strap_channel_margin 60.0
+set strap_pair_margin 10.0
+
 # PARTITION PIN CHANNELS
 set pin_channel_depth 60.0
 
