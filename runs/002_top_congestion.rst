@@ -40,8 +40,10 @@ Fix
 * Lane pins in front of each FIFO at its end away from its pair neighbour,
   a centre gap of 160 um, and the FIFOs 30 um above the south edge over a
   channel without rows, so each lane's wires leave round one end.
-* TopMetal1 straps of the band three to a partition pitch (586.67 um), all
-  clear of the partitions' pin channels, and no Metal5 straps in the band.
+* TopMetal1 straps of the band at 75.6 um in groups between the partitions'
+  pin channels (none within 60 um of a channel's pins), and no Metal5 straps
+  in the band. Metal5 runs along the rails and never met them, so those
+  straps fed nothing but took tracks.
 * A soft blockage 60 um deep under each partition's pin channel.
 * The clk_axi divider and clock mux fixed at x = 600 um instead of a fence.
 * The repairs after global routing are routed incrementally; a full second
@@ -83,6 +85,9 @@ Fix
    * - routed partition's views, FIFOs over the south channel
      - 0
      - 0, and 0 after repair
+   * - straps at 75.6 um in groups between the channels (final)
+     - 0
+     - 0, and 0 after repair
 
 Detailed routing of that layout left 166 violations: Metal1 rails that ran
 up to the FIFOs' sides broke spacing to the SRAMs' own shapes, and a rail's
@@ -90,9 +95,16 @@ via stack at the die's south edge stood beside a lane pin. The core now stops
 one row inside the south edge and the rows stop a halo (10 um) short of the
 FIFOs. The route then ended with no violation.
 
-Unchecked
----------
+Open
+----
 
-The static IR drop of the sparser grid is not yet measured (sign-off ir). The
-level-1 merge nodes are placed freely, at about x = 2,470 and 4,630 um, not
-under the partition boundaries as the plan's floorplan has them.
+The flow's own IR analysis (sources on the straps, the timer's powers at the
+slow corner) reads a worst drop of 14.5% on VDD on the final layout, in the
+north strip at the east end, where the drain buffers' rails are fed only by
+the TopMetal1 pairs between partitions. The grid before these changes read
+14.1% there. In the band the worst is 6.4% on VDD and 5.3% on VSS, at the
+FIFO tops under the pin channels, which have no strap. Both are over the
+top's 1.5%. Sign-off's ir check, with the real sources, has not been run.
+
+The level-1 merge nodes are placed freely, at about x = 2,470 and 4,630 um,
+not under the partition boundaries as the plan's floorplan has them.

@@ -37,22 +37,23 @@ missed shift hold by 0.26 ns after routing.
      - final, extracted
    * - partition clock pins
      - 3.15 east and 3.49 west, first tree, estimate
-     - 1.539 to 1.558
+     - 1.539 to 1.571
    * - top registers by quarter (mean)
      - 5.24, 5.25, 4.98, 4.96, first tree, estimate
-     - 2.831, 2.969, 2.912, 2.858
+     - 2.847, 2.989, 2.914, 2.856
    * - lane FIFO SRAMs
      - 4.98 to 5.25, first tree, estimate
-     - 2.907 to 2.973
+     - 2.913 to 2.984
    * - clk_axi registers
      - 4.12, extracted, before the divider correction
-     - 2.771 to 2.776
+     - 2.819 to 2.823
    * - divider flop (clk_axi lead)
      - 2.817 (1.30), same run
-     - 1.550 (1.22)
+     - 1.553 (1.27)
 
 With the views' 1.27 ns the partitions' registers lie at about 2.81 to
-2.83 ns, so the top's sinks and the partitions' are within 0.3 ns. Flat
+2.84 ns, so the top's sinks (2.82 to 3.05) and the partitions' are within
+0.3 ns, and the largest insertion is 3.05 ns. Flat
 timing across both levels has not been run on this layout.
 
 Stages
@@ -73,30 +74,30 @@ Figures from ``reports/<stage>.txt`` of the final run. Extraction from
      - (before the tree)
      - 28,042 cells, clk_axi lead 1.34 ns
    * - 4_1_cts
-     - +0.141
+     - +0.278
      - +0.101
      - shift hold -2.05 to +0.10
    * - 5_1_grt
-     - +0.490
-     - +0.093
+     - +0.489
+     - +0.097
      - overflow 0, antennas 0
    * - 5_2_route
-     - +0.238
-     - +0.033
+     - +0.506
+     - +0.037
      - router violations 0
    * - 5_3_eco
-     - +0.234
-     - +0.142
-     - 2,303 nets rerouted
+     - +0.510
+     - +0.144
+     - 2,221 nets rerouted
    * - 6_final
-     - +0.234
-     - +0.142
-     - 33,497 cells, antennas 0, supply pins without a net 0
+     - +0.457
+     - +0.144
+     - 33,177 cells, antennas 0, supply pins without a net 0
 
 The merged GDS holds the four partitions' full layout (``rop_partition``
-with 361,886 instances, 90 MB). The floorplan check passes 46,850 items and
-its bad case fails as it must. The shift constraints read +0.934 ns setup and
-+0.142 ns hold on ``6_final``.
+with 361,886 instances, 90 MB). The floorplan check passes 46,786 items and
+its bad case fails as it must. The shift constraints read +0.973 ns setup and
++0.144 ns hold on ``6_final``.
 
 Constraints
 -----------
@@ -106,12 +107,13 @@ scan enable and the chain links into the partitions over four cycles, since
 they switch only in shift (40 ns). ``constraints/rop_top.sdc`` times them as
 single-cycle paths, and the partitions' own setup at their ``scan_en`` pin is
 2.7 ns, so they cannot meet it across 7 mm. With that file the same
-``6_final`` reads -3.658 ns. All 1,006 failing ends are scan pins (981 scan
-enables of top flops, 22 partition scan inputs, 3 partition scan enables),
+``6_final`` reads -2.022 ns. All 79 failing ends are scan pins (52 scan
+enables of top flops, 24 partition scan inputs, 3 partition scan enables),
 and no functional end fails. A false path in place of the multicycle let the
 repairs string the scan enable into a 13 ns chain.
 
 Unchecked
 ---------
 
-Sign-off was not run on this layout, nor flat timing, IR drop, DRC or LVS.
+Sign-off was not run on this layout, nor flat timing, DRC or LVS. The flow's
+IR analysis is in the congestion record.
