@@ -1089,9 +1089,18 @@ module rop_tb;
     // 1, 2 or 4 single records, then in the next BX three records of ten hits of one core each, whose 76 bits
     // (90 with the tag) often close two blocks. Lane 2 is ready at random and the others always, so the lane
     // after lane 0 is now and then busy when an item needs both.
+    // The second half runs on lane 2 alone, where every item that closes two blocks waits with its remainder.
     lane_mode = 3;
     lane_ready_percent = 50;
     for (int i = 0; i < 18; i++) begin
+      if (i == 9) begin
+        quiet();
+        axi_write(CTRL, 0);
+        wait_idle();
+        axi_write(LANE_EN, 4'b0100);
+        axi_write(CTRL, 1);
+        ticks(12);
+      end
       wait_crossing();
       for (int r = 0; r < (i % 3 == 2 ? 4 : 1 + i % 3); r++)
         send_now(8 * r + urange(0, 7), 8 * urange(0, 31) + urange(0, 7), urange(0, 1), 0);
