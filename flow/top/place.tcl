@@ -45,6 +45,9 @@ estimate_parasitics -placement
 
 # The scan enable is under case analysis in the functional constraints, so its tree needs -case_ports.
 repair_design -case_ports
+
+# The scan enable runs 7 mm to the last partition, and the long nets' last drivers came out small.
+repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement
