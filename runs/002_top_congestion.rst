@@ -102,9 +102,9 @@ The flow's own IR analysis (sources on the straps, the timer's powers at the
 slow corner) reads a worst drop of 14.5% on VDD on the final layout, in the
 north strip at the east end, where the drain buffers' rails are fed only by
 the TopMetal1 pairs between partitions. The grid before these changes read
-14.1% there. In the band the worst is 6.4% on VDD and 5.3% on VSS, at the
-FIFO tops under the pin channels, which have no strap. Both are over the
-top's 1.5%. Sign-off's ir check, with the real sources, has not been run.
+14.1% there. In the band the worst is 5.5% on VDD and 4.5% on VSS, under
+the pin channel of ``u_part0``, which has no strap. Both are over the top's
+1.5%. Sign-off's ir check, with the real sources, has not been run.
 
 The level-1 merge nodes are placed freely, at about x = 2,470 and 4,630 um,
 not under the partition boundaries as the plan's floorplan has them.

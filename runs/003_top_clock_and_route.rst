@@ -1,10 +1,11 @@
 Top clock tree and route to GDS
 ===============================
 
-We took ``rop_top`` from the HEAD netlist to a merged GDS with the routed
-partition's views (insertion 1.27 ns slow and 0.55 ns fast in the views), at
-the slow corner for setup and the fast corner for hold, 5% derates and
-0.25 ns setup uncertainty. The layout is that of the congestion record.
+We took ``rop_top`` from the HEAD netlist to a merged GDS with
+``constraints/rop_top.sdc`` and the routed partition's views (insertion
+1.27 ns slow and 0.55 ns fast in the views), at the slow corner for setup and
+the fast corner for hold, 5% derates and 0.25 ns setup uncertainty. The
+layout is that of the congestion record.
 
 Clock tree
 ----------
@@ -37,24 +38,24 @@ missed shift hold by 0.26 ns after routing.
      - final, extracted
    * - partition clock pins
      - 3.15 east and 3.49 west, first tree, estimate
-     - 1.539 to 1.571
+     - 1.535 to 1.553
    * - top registers by quarter (mean)
      - 5.24, 5.25, 4.98, 4.96, first tree, estimate
-     - 2.847, 2.989, 2.914, 2.856
+     - 2.869, 2.792, 2.920, 2.879
    * - lane FIFO SRAMs
      - 4.98 to 5.25, first tree, estimate
-     - 2.913 to 2.984
+     - 2.783 to 2.917
    * - clk_axi registers
      - 4.12, extracted, before the divider correction
-     - 2.819 to 2.823
+     - 2.679 to 2.684
    * - divider flop (clk_axi lead)
      - 2.817 (1.30), same run
-     - 1.553 (1.27)
+     - 1.446 (1.24)
 
-With the views' 1.27 ns the partitions' registers lie at about 2.81 to
-2.84 ns, so the top's sinks (2.82 to 3.05) and the partitions' are within
-0.3 ns, and the largest insertion is 3.05 ns. Flat
-timing across both levels has not been run on this layout.
+With the views' 1.27 ns the partitions' registers lie at about 2.80 to
+2.82 ns, so the top's sinks (2.68 to 2.94) and the partitions' are within
+0.3 ns, and the largest insertion is 2.94 ns. Flat timing across both
+levels has not been run on this layout.
 
 Stages
 ------
@@ -70,47 +71,41 @@ Figures from ``reports/<stage>.txt`` of the final run. Extraction from
      - hold WNS fast (ns)
      - notes
    * - 3_3_place
-     - +0.325
+     - +0.593
      - (before the tree)
-     - 28,042 cells, clk_axi lead 1.34 ns
+     - 27,926 cells
    * - 4_1_cts
-     - +0.278
-     - +0.101
-     - shift hold -2.05 to +0.10
+     - +0.038
+     - +0.100
+     - shift hold -2.15 to +0.10, clk_axi lead 1.34 ns
    * - 5_1_grt
-     - +0.489
-     - +0.097
+     - +0.563
+     - +0.054
      - overflow 0, antennas 0
    * - 5_2_route
-     - +0.506
-     - +0.037
+     - +0.560
+     - +0.026
      - router violations 0
    * - 5_3_eco
-     - +0.510
-     - +0.144
-     - 2,221 nets rerouted
+     - +0.566
+     - +0.142
+     - 2,365 nets rerouted
    * - 6_final
-     - +0.457
-     - +0.144
-     - 33,177 cells, antennas 0, supply pins without a net 0
+     - +0.646
+     - +0.142
+     - 34,081 cells, antennas 0, supply pins without a net 0
 
 The merged GDS holds the four partitions' full layout (``rop_partition``
-with 361,886 instances, 90 MB). The floorplan check passes 46,786 items and
-its bad case fails as it must. The shift constraints read +0.973 ns setup and
-+0.144 ns hold on ``6_final``.
+with 361,886 instances, 94 MB). The floorplan check passes 46,670 items and
+its bad case fails with 435. The shift constraints read +0.294 ns setup and
++0.142 ns hold on ``6_final``.
 
-Constraints
------------
-
-These figures are with a scratch copy of the flow constraints that times the
-scan enable and the chain links into the partitions over four cycles, since
-they switch only in shift (40 ns). ``constraints/rop_top.sdc`` times them as
-single-cycle paths, and the partitions' own setup at their ``scan_en`` pin is
-2.7 ns, so they cannot meet it across 7 mm. With that file the same
-``6_final`` reads -2.022 ns. All 79 failing ends are scan pins (52 scan
-enables of top flops, 24 partition scan inputs, 3 partition scan enables),
-and no functional end fails. A false path in place of the multicycle let the
-repairs string the scan enable into a 13 ns chain.
+Placement first read -0.449 ns with these constraints: the scan enable's
+path to ``u_part3`` ended in a ``sg13g2_buf_1`` and a ``sg13g2_buf_2``
+driving 0.13 pF after 7 mm. A setup repair after the design repair at
+placement took it to +0.593 ns. Our earlier views, written from a placed
+partition, asked 2.7 ns of setup at the partition's ``scan_en`` pin, and
+with them every layout missed by 2 to 3 ns on that path alone.
 
 Unchecked
 ---------
