@@ -63,7 +63,19 @@ foreach group $strap_groups {
 }
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 1.8 -pitch $partition_pitch -offset [expr {$partition_pitch - 3.1}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch $strap_pitch -offset $strip_offset
+
+# Metal4 straps, a quarter pitch from the TopMetal1 straps, also reach the rails of the north strip
+# above the partitions, which the TopMetal1 straps, cut by the partitions, never did. They join the
+# TopMetal2 straps where they cross them.
+foreach group $strap_groups {
+  lassign $group west east
+  set count [expr {int(($east - $west - $strap_pitch - 1.0) / $strap_pitch) + 1}]
+  add_pdn_stripe -grid core -layer Metal4 -width 1.0 -pitch $strap_pitch \
+    -offset [expr {round(($west + $strap_pitch / 4.0) / 0.005) * 0.005}] -number_of_straps $count
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # PARTITION GRID
