@@ -40,10 +40,11 @@ Fix
 * Lane pins in front of each FIFO at its end away from its pair neighbour,
   a centre gap of 160 um, and the FIFOs 30 um above the south edge over a
   channel without rows, so each lane's wires leave round one end.
-* TopMetal1 straps of the band at 75.6 um in groups between the partitions'
-  pin channels (none within 60 um of a channel's pins), and no Metal5 straps
-  in the band. Metal5 runs along the rails and never met them, so those
-  straps fed nothing but took tracks.
+* TopMetal1 and Metal4 straps of the band at 75.6 um in groups between the
+  partitions' pin channels (none within 60 um of a channel's pins), and no
+  Metal5 straps in the band. Metal5 runs along the rails and never met them,
+  so those straps fed nothing but took tracks. The Metal4 straps also reach
+  the north strip's rails above the partitions.
 * A soft blockage 60 um deep under each partition's pin channel.
 * The clk_axi divider and clock mux fixed at x = 600 um instead of a fence.
 * The repairs after global routing are routed incrementally; a full second
@@ -85,7 +86,10 @@ Fix
    * - routed partition's views, FIFOs over the south channel
      - 0
      - 0, and 0 after repair
-   * - straps at 75.6 um in groups between the channels (final)
+   * - straps at 75.6 um in groups between the channels
+     - 0
+     - 0, and 0 after repair
+   * - Metal4 straps in the same groups (final)
      - 0
      - 0, and 0 after repair
 
@@ -99,12 +103,12 @@ Open
 ----
 
 The flow's own IR analysis (sources on the straps, the timer's powers at the
-slow corner) reads a worst drop of 14.5% on VDD on the final layout, in the
-north strip at the east end, where the drain buffers' rails are fed only by
-the TopMetal1 pairs between partitions. The grid before these changes read
-14.1% there. In the band the worst is 5.5% on VDD and 4.5% on VSS, under
-the pin channel of ``u_part0``, which has no strap. Both are over the top's
-1.5%. Sign-off's ir check, with the real sources, has not been run.
+slow corner) read a worst drop of 14.5% on VDD in the north strip's east end,
+where the drain buffers' rails were fed only by the TopMetal1 pairs between
+partitions; the grid before these changes read 14.1% there. With the Metal4
+straps the final layout reads 7.3% there (VDD), 4.9% in the band under the
+pin channel of ``u_part0``, which has no strap, and 4.5% on VSS. All are over
+the top's 1.5%. Sign-off's ir check, with the real sources, has not been run.
 
 The level-1 merge nodes are placed freely, at about x = 2,470 and 4,630 um,
 not under the partition boundaries as the plan's floorplan has them.
