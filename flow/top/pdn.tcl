@@ -64,15 +64,10 @@ foreach group $strap_groups {
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 1.8 -pitch $partition_pitch -offset [expr {$partition_pitch - 3.1}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch $strap_pitch -offset $strip_offset
 
-# Metal4 straps, a quarter pitch from the TopMetal1 straps, also reach the rails of the north strip
-# above the partitions, which the TopMetal1 straps, cut by the partitions, never did. They join the
-# TopMetal2 straps where they cross them.
-foreach group $strap_groups {
-  lassign $group west east
-  set count [expr {int(($east - $west - $strap_pitch - 1.0) / $strap_pitch) + 1}]
-  add_pdn_stripe -grid core -layer Metal4 -width 1.0 -pitch $strap_pitch \
-    -offset [expr {round(($west + $strap_pitch / 4.0) / 0.005) * 0.005}] -number_of_straps $count
-}
+# Metal4 straps run the whole band, the pin channels too, since their via stacks to the rails take
+# no Metal5 track. They also reach the rails of the north strip above the partitions, which the
+# TopMetal1 straps, cut by the partitions, never did, and join the TopMetal2 straps where they cross.
+add_pdn_stripe -grid core -layer Metal4 -width 1.0 -pitch $strap_pitch -offset 18.9
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 TopMetal2}
