@@ -40,11 +40,13 @@ Fix
 * Lane pins in front of each FIFO at its end away from its pair neighbour,
   a centre gap of 160 um, and the FIFOs 30 um above the south edge over a
   channel without rows, so each lane's wires leave round one end.
-* TopMetal1 and Metal4 straps of the band at 75.6 um in groups between the
-  partitions' pin channels (none within 60 um of a channel's pins), and no
-  Metal5 straps in the band. Metal5 runs along the rails and never met them,
-  so those straps fed nothing but took tracks. The Metal4 straps also reach
-  the north strip's rails above the partitions.
+* TopMetal1 straps of the band at 75.6 um in groups between the partitions'
+  pin channels (none within 60 um of a channel's pins), Metal4 straps at
+  75.6 um over the whole band, and no Metal5 straps in the band. Metal5 runs
+  along the rails and never met them, so those straps fed nothing but took
+  tracks. A Metal4 stack to the rails takes no Metal5 track, so the Metal4
+  straps may cross the channels, and they also reach the north strip's rails
+  above the partitions.
 * A soft blockage 60 um deep under each partition's pin channel.
 * The clk_axi divider and clock mux fixed at x = 600 um instead of a fence.
 * The repairs after global routing are routed incrementally; a full second
@@ -89,7 +91,7 @@ Fix
    * - straps at 75.6 um in groups between the channels
      - 0
      - 0, and 0 after repair
-   * - Metal4 straps in the same groups (final)
+   * - Metal4 straps over the whole band (final)
      - 0
      - 0, and 0 after repair
 
@@ -106,9 +108,10 @@ The flow's own IR analysis (sources on the straps, the timer's powers at the
 slow corner) read a worst drop of 14.5% on VDD in the north strip's east end,
 where the drain buffers' rails were fed only by the TopMetal1 pairs between
 partitions; the grid before these changes read 14.1% there. With the Metal4
-straps the final layout reads 7.3% there (VDD), 4.9% in the band under the
-pin channel of ``u_part0``, which has no strap, and 4.5% on VSS. All are over
-the top's 1.5%. Sign-off's ir check, with the real sources, has not been run.
+straps the final layout reads 1.8% in the band on both nets, and 7.3% on VDD
+in the north strip, which sags from the middle towards both ends of the die.
+Both are over the top's 1.5%. Sign-off's ir check, with the real sources,
+has not been run.
 
 The level-1 merge nodes are placed freely, at about x = 2,470 and 4,630 um,
 not under the partition boundaries as the plan's floorplan has them.

@@ -38,23 +38,23 @@ missed shift hold by 0.26 ns after routing.
      - final, extracted
    * - partition clock pins
      - 3.15 east and 3.49 west, first tree, estimate
-     - 1.541 to 1.569
+     - 1.559 to 1.576
    * - top registers by quarter (mean)
      - 5.24, 5.25, 4.98, 4.96, first tree, estimate
-     - 2.892, 2.810, 2.926, 2.876
+     - 2.890, 2.817, 2.945, 2.900
    * - lane FIFO SRAMs
      - 4.98 to 5.25, first tree, estimate
-     - 2.792 to 2.922
+     - 2.803 to 2.950
    * - clk_axi registers
      - 4.12, extracted, before the divider correction
-     - 2.715 to 2.721
+     - 2.692 to 2.696
    * - divider flop (clk_axi lead)
      - 2.817 (1.30), same run
-     - 1.446 (1.27)
+     - 1.455 (1.24)
 
-With the views' 1.27 ns the partitions' registers lie at about 2.81 to
-2.84 ns, so the top's sinks (2.72 to 2.95) and the partitions' are within
-0.25 ns, and the largest insertion is 2.95 ns. Flat timing across both
+With the views' 1.27 ns the partitions' registers lie at about 2.83 to
+2.85 ns, so the top's sinks (2.69 to 2.98) and the partitions' are within
+0.3 ns, and the largest insertion is 2.98 ns. Flat timing across both
 levels has not been run on this layout.
 
 Stages
@@ -75,30 +75,30 @@ Figures from ``reports/<stage>.txt`` of the final run. Extraction from
      - (before the tree)
      - 27,926 cells
    * - 4_1_cts
-     - +0.049
+     - +0.144
      - +0.100
-     - shift hold -2.15 to +0.10, clk_axi lead 1.34 ns (estimate)
+     - shift hold -2.16 to +0.10, clk_axi lead 1.34 ns (estimate)
    * - 5_1_grt
-     - +0.565
-     - +0.094
+     - +0.562
+     - +0.052
      - overflow 0, antennas 0
    * - 5_2_route
-     - +0.525
-     - +0.048
+     - +0.563
+     - +0.052
      - router violations 0
    * - 5_3_eco
-     - +0.528
-     - +0.141
-     - 2,485 nets rerouted
+     - +0.564
+     - +0.132
+     - 2,450 nets rerouted
    * - 6_final
-     - +0.593
-     - +0.141
-     - 33,298 cells, antennas 0, supply pins without a net 0
+     - +0.642
+     - +0.132
+     - 34,053 cells, antennas 0, supply pins without a net 0
 
 The merged GDS holds the four partitions' full layout (``rop_partition``
-with 361,886 instances, 96 MB). The floorplan check passes 46,670 items and
-its bad case fails with 435. The shift constraints read +0.697 ns setup and
-+0.141 ns hold on ``6_final``, and the electrical report is empty.
+with 361,886 instances, 97 MB). The floorplan check passes 46,670 items and
+its bad case fails with 435. The shift constraints read +1.003 ns setup and
++0.132 ns hold on ``6_final``, and the electrical report is empty.
 
 Placement first read -0.449 ns with these constraints: the scan enable's
 path to ``u_part3`` ended in a ``sg13g2_buf_1`` and a ``sg13g2_buf_2``

@@ -22,4 +22,4 @@ before and after.
    * - 003_top_clock_and_route
      - top
      - clock tree, shift hold and route to GDS
-     - 6_final setup +0.593 ns, hold +0.141 ns, clk_axi lead 1.27 ns
+     - 6_final setup +0.642 ns, hold +0.132 ns, clk_axi lead 1.24 ns
