@@ -66,7 +66,10 @@ Fix
      - 147
    * - lane wires round the outer FIFO ends
      - 7
-     - 72
+     - 72, cells in the rows under the FIFOs
+   * - no rows under the FIFOs
+     - 2
+     - 3
    * - band 540 um, divider and mux fixed, trunk 100 um below the pins
      - 3
      - 10
