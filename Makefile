@@ -51,7 +51,7 @@ stage = rm -f $(call failure_mark,$(1),$(3)); \
 SDC_HELPER := $(wildcard /opt/signoff/sdc.tcl)
 FLOW_SHARED := $(filter-out flow/check_floorplan.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
 PARTITION_SETTINGS := $(FLOW_SHARED) flow/partition/settings.tcl constraints/rop_partition.sdc $(SDC_HELPER)
-TOP_SETTINGS := $(FLOW_SHARED) flow/top/settings.tcl constraints/rop_top.sdc $(SDC_HELPER)
+TOP_SETTINGS := $(FLOW_SHARED) flow/top/settings.tcl flow/top/modes.tcl constraints/rop_top.sdc constraints/rop_top_shift.sdc $(SDC_HELPER)
 
 # ECO ROUNDS
 # An ECO round repairs the routed layout on its extracted parasitics before finishing. ECO=0 finishes
