@@ -196,3 +196,19 @@ and the test or run that covers it. No requirement was eased.
      - The hold limit stops only regions that have reached it. A region
        behind it can always open its next bin.
      - merge model counterexample 5
+   * - L1
+     - Layout: the band at the architecture's 350 um overflows global routing
+       by 16,985 gcell edges, all along the band.
+     - serious
+     - Band of 600 um, lane pins at each FIFO's outer end over a channel
+       without rows, band straps regrouped clear of the partitions' pin
+       channels. The top's band area is not capped.
+     - run records 002 and 003, global route overflow 0
+   * - L2
+     - Layout: with the divider placed like any top flop, its tap on the
+       trunk's centre loads the west half of the H-tree, and the partitions'
+       clock pins differ by 0.35 ns between the halves.
+     - serious
+     - The divider and clock mux are fixed at the west end and the tap
+       stands beside the divider on the trunk's first net.
+     - run record 003, own clock tree check on flat timing

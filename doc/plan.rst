@@ -354,19 +354,36 @@ The die is 7040 um wide. The partitions are placed at x = 10 + 1760i um,
 10 um strip along the north edge holds a buffer for each of the top's drain
 ports.
 
-* ``clk_core`` enters at the southwest corner. A trunk runs along the band
-  to its centre and branches as an H-tree to each partition's clock pin, so
-  the four instances see trunks of equal length.
-* The register block, the reset and BX input registers, the clock divider
-  and the scan ports are at the west end. ``s_axi_*``, ``axi_aclk``,
-  ``bx_strobe``, ``rst_n``, ``scan_*`` and ``test_mode`` are on the west
-  edge.
-* The level-1 merge nodes sit below the boundaries between ``u_part0`` and
-  ``u_part1`` and between ``u_part2`` and ``u_part3``. The level-2 node and
-  the framer sit at the centre, with the four lane FIFOs beside them along
-  the south edge and the ``lane_*`` pins in front of them.
+* The band is 600 um high. The architecture's first estimate was 350 um, but
+  nearly every wire of the band runs along it and the partitions' abstracts
+  block every signal layer, so Metal3 and Metal5 overflowed at 350 and 500 um
+  (run record 002).
+* ``clk_core`` enters at the southwest corner. A trunk runs along the band,
+  100 um below the partitions' pin channels, to its centre and branches as
+  an H-tree to each partition's clock pin, so the four instances see trunks
+  of equal length. The ``clk_axi`` divider's tap stands beside the divider
+  on the trunk's first net.
+* The register block, the reset and BX input registers and the scan ports
+  are at the west end, with the divider and the clock mux fixed at
+  x = 600 um. ``s_axi_*``, ``axi_aclk``, ``bx_strobe``, ``rst_n``,
+  ``scan_*`` and ``test_mode`` are on the west edge.
+* The level-2 node and the framer sit at the centre in a 160 um gap between
+  the FIFO pairs. The four lane FIFOs lie 30 um above the south edge over a
+  channel without rows, and each lane's ``lane_*`` pins are on the south
+  edge in front of its FIFO at the end away from its pair neighbour, so the
+  lane wires leave round that end.
+* The level-1 merge nodes are placed freely by the timing-driven placer. They
+  settle at about x = 2,470 and 4,630 um, between the partitions' pin
+  channels and the centre, and not under the partition boundaries that the
+  architecture names.
+* A soft blockage 60 um deep keeps logic out from under each partition's pin
+  channel.
 * Signals use Metal1 to Metal5. TopMetal2 straps join the partitions'
-  TopMetal1 supply pins and carry the supply along the band.
+  TopMetal1 supply pins and carry the supply along the band. The band has
+  TopMetal1 straps at 75.6 um in groups between the partitions' pin
+  channels and Metal4 straps at 75.6 um over its whole width, which also
+  feed the north strip's rails. It has no Metal5 straps, since Metal5 runs
+  along the rails and such straps fed nothing but took tracks.
 
 Static IR drop
 --------------
