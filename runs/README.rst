@@ -23,3 +23,7 @@ before and after.
      - top
      - clock tree, shift hold and route to GDS
      - 6_final setup +0.642 ns, hold +0.132 ns, clk_axi lead 1.24 ns
+   * - 004_partition_to_gds
+     - partition
+     - south-edge shorts, port buffers, clock tree and views
+     - sign-off OPEN (27 passed, rtl pending), setup +0.089 ns, hold +0.116 ns, no router or DRC violation
