@@ -1086,7 +1086,8 @@ module rop_tb;
       ticks(3 * 12);
     end
 
-    // 1, 2 or 4 single records, then in the next BX three records of ten hits of one core each, whose 76 bits
+    // 1, 2 or 4 single records, then in the next BX three records of ten hits of one core each (rows 3 to 7, so
+    // the upper half of the map is full), whose 76 bits
     // (90 with the tag) often close two blocks. Lane 2 is ready at random and the others always, so the lane
     // after lane 0 is now and then busy when an item needs both.
     // The second half runs on lane 2 alone, where every item that closes two blocks waits with its remainder.
@@ -1105,9 +1106,9 @@ module rop_tb;
       for (int r = 0; r < (i % 3 == 2 ? 4 : 1 + i % 3); r++)
         send_now(8 * r + urange(0, 7), 8 * urange(0, 31) + urange(0, 7), urange(0, 1), 0);
       wait_crossing();
-      for (int region = 5; region < 8; region++) begin
+      for (int k = 0; k < 3; k++) begin
         core = 8 * urange(0, 31);
-        for (int m = 0; m < 10; m++) send_now(8 * region + i % 8, core + m / 2, m % 2, 0);
+        for (int m = 6; m < 16; m++) send_now(8 * ((i + 3 * k) % REGIONS) + i % 8, core + m / 2, m % 2, 0);
       end
       ticks(3 * 24);
     end
@@ -1502,6 +1503,36 @@ module rop_tb;
         log::error($sformatf("LANE_EN = 0 taken at once although hits taken %0d cycles before RUN = 0 are in flight",
                              -offsets[i]));
       $display("NOTE run_edges: burst %0d cycles from RUN = 0, LANE_EN = 0 refused %0d times", offsets[i], refused);
+      idle_claimed = 1;
+      ticks(150);
+      axi_write(LANE_EN, 4'hf);
+      idle_claimed = 0;
+      axi_write(CTRL, 1);
+      ticks(12);
+    end
+
+    // IDLE waits for a bin that holds exactly 16 hits: under WINDOW 24 the bin is read well after RUN = 0 has
+    // reached the partitions, and LANE_EN is refused until then
+    axi_write(CTRL, 0);
+    wait_idle();
+    enable_readout(4'hf, 24);
+    for (int region = 0; region < REGIONS; region++) begin
+      quiet();
+      for (int pair = 8 * region; pair < 8 * region + 8; pair++) begin
+        send_now(pair, 8 * urange(0, 31), 0, 0);
+        send_now(pair, 8 * urange(0, 31) + 1, 1, 0);
+      end
+      ticks(18);
+      axi_write(CTRL, 0);
+      refused = 0;
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        op = new(1, 0, LANE_EN, 0, 0);
+        axi_queue.push_back(op);
+        axi_wait(op);
+        if (op.bresp == OKAY) break;
+        refused++;
+      end
+      if (refused == 0) log::error($sformatf("LANE_EN = 0 taken at once while a full bin of region %0d waits", region));
       idle_claimed = 1;
       ticks(150);
       axi_write(LANE_EN, 4'hf);
