@@ -1513,14 +1513,25 @@ module rop_tb;
 
     // IDLE waits for a bin that holds exactly 16 hits: under WINDOW 24 the bin is read well after RUN = 0 has
     // reached the partitions, and LANE_EN is refused until then
+    // Each region once, then every bin of the first partition's two regions.
     axi_write(CTRL, 0);
     wait_idle();
     enable_readout(4'hf, 24);
-    for (int region = 0; region < REGIONS; region++) begin
-      quiet();
+    for (int k = 0; k < REGIONS + 64; k++) begin
+      int region;
+      int age;
+      region = k < REGIONS ? k : k % 2;
+      if (k < REGIONS) begin
+        quiet();
+        age = 0;
+      end
+      else begin
+        while (((abs_bx - (k - REGIONS) / 2) & 31) > 8) tick();
+        age = (abs_bx - (k - REGIONS) / 2) & 31;
+      end
       for (int pair = 8 * region; pair < 8 * region + 8; pair++) begin
-        send_now(pair, 8 * urange(0, 31), 0, 0);
-        send_now(pair, 8 * urange(0, 31) + 1, 1, 0);
+        send_now(pair, 8 * urange(0, 31), 0, age);
+        send_now(pair, 8 * urange(0, 31) + 1, 1, age);
       end
       ticks(18);
       axi_write(CTRL, 0);
@@ -1534,7 +1545,7 @@ module rop_tb;
       end
       if (refused == 0) log::error($sformatf("LANE_EN = 0 taken at once while a full bin of region %0d waits", region));
       idle_claimed = 1;
-      ticks(150);
+      ticks(k < REGIONS ? 150 : 40);
       axi_write(LANE_EN, 4'hf);
       idle_claimed = 0;
       axi_write(CTRL, 1);
