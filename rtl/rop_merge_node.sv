@@ -54,10 +54,10 @@ module rop_merge_node
 
   // INPUT BUNDLES
 
-  logic                 link_valid [2];
-  logic                 link_ready [2];
-  logic [PAYLOAD_W-1:0] link_payload [2];
-  logic [TS_W-1:0]      link_done_ts [2];
+  logic [1:0]                  link_valid;
+  logic [1:0]                  link_ready;
+  logic [1:0][PAYLOAD_W-1:0]   link_payload;
+  logic [1:0][TS_W-1:0]        link_done_ts;
 
   assign link_valid[0] = a_valid;
   assign link_valid[1] = b_valid;
@@ -70,18 +70,18 @@ module rop_merge_node
 
   // INPUT BUFFERS
 
-  logic                 head_valid [2];
-  logic [PAYLOAD_W-1:0] head_payload [2];
-  logic                 skid_valid [2];
-  logic [PAYLOAD_W-1:0] skid_payload [2];
-  logic [TS_W-1:0]      input_done_ts [2];  // watermarks one cycle late
-  logic [TS_W-1:0]      head_ts [2];
-  logic                 pop [2];
-  logic                 push [2];
-  logic                 head_valid_next [2];
-  logic                 front_valid [2];
-  logic [PAYLOAD_W-1:0] front_payload [2];
-  logic [TS_W-1:0]      front_ts [2];
+  logic [1:0]                  head_valid;
+  logic [1:0][PAYLOAD_W-1:0]   head_payload;
+  logic [1:0]                  skid_valid;
+  logic [1:0][PAYLOAD_W-1:0]   skid_payload;
+  logic [1:0][TS_W-1:0]        input_done_ts;  // watermarks one cycle late
+  logic [1:0][TS_W-1:0]        head_ts;
+  logic [1:0]                  pop;
+  logic [1:0]                  push;
+  logic [1:0]                  head_valid_next;
+  logic [1:0]                  front_valid;
+  logic [1:0][PAYLOAD_W-1:0]   front_payload;
+  logic [1:0][TS_W-1:0]        front_ts;
 
   for (genvar side = 0; side < 2; side++) begin : g_input
 
