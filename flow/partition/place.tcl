@@ -5,6 +5,18 @@ load_stage 2_3_pdn
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 
+# PIN ESCAPE
+# Every south pin's wire turns north through the first rows of the channel between the region
+# buffers, and around the clock pin these gcells overflowed. A soft blockage keeps the placer's
+# cells off those rows, and the legalizer may still use them.
+set buffer_boxes [lmap buffer [instances_of_master $buffer_master] {$buffer getBBox}]
+set escape_low [tcl::mathfunc::min {*}[lmap box $buffer_boxes {$box xMax}]]
+set escape_high [tcl::mathfunc::max {*}[lmap box $buffer_boxes {$box xMin}]]
+set escape_bottom [[[block] getCoreArea] yMin]
+set escape_top [expr {$escape_bottom + [ord::microns_to_dbu $pin_escape_depth]}]
+set escape [odb::dbBlockage_create [block] $escape_low $escape_bottom $escape_high $escape_top]
+$escape setSoft
+
 # FIRST PLACEMENT
 # Only for stitching: the chains are ordered by where this placement puts the flops.
 global_placement -density $place_density

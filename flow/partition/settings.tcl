@@ -14,6 +14,7 @@ set edge_margin 3.78
 set buffer_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set buffer_orientation MX
 set buffer_halo 10.0
+set pin_escape_depth 12.0  ;# soft blockage over the south pins' first rows
 
 # PINS
 set drain_pin_layer Metal4
