@@ -27,3 +27,7 @@ before and after.
      - partition
      - south-edge shorts, port buffers, clock tree and views
      - sign-off OPEN (27 passed, rtl pending), setup +0.089 ns, hold +0.116 ns, no router or DRC violation
+   * - 005_top_ir_drop
+     - top
+     - grid faults in the north strip and one band strap group against static IR drop
+     - flow's analysis 14.5% to 0.56% (VDD), 1.9% to 0.29% (VSS), sign-off 0.12% (VDD) and 0.11% (VSS)
