@@ -383,7 +383,10 @@ ports.
   TopMetal1 straps at 75.6 um in groups between the partitions' pin
   channels and Metal4 straps at 75.6 um over its whole width, which also
   feed the north strip's rails. It has no Metal5 straps, since Metal5 runs
-  along the rails and such straps fed nothing but took tracks.
+  along the rails and such straps fed nothing but took tracks. Each band
+  TopMetal1 group starts a quarter pitch after the Metal4 straps, because
+  where the two coincide neither via stack is built. The north strip has a
+  TopMetal2 pair of its own in its upper 7 um.
 
 Static IR drop
 --------------
