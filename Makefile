@@ -305,10 +305,10 @@ early-top: $(TOP)/1_synth.v
 	$(call signoff_run,rop_top) --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/rop_top.early
 
 design-partition:
-	$(call signoff_run,rop_partition) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rop_partition.design
+	$(call signoff_run,rop_partition) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_partition.design
 
 design-top:
-	$(call signoff_run,rop_top) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rop_top.design
+	$(call signoff_run,rop_top) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_top.design
 
 signoff-partition:
 	$(call signoff_run,rop_partition) --out $(SIGNOFF_OUT)/rop_partition
