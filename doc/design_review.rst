@@ -112,7 +112,8 @@ and the test or run that covers it. No requirement was eased.
      - serious
      - While ``RUN`` is 0 the drain ports take and discard hits.
        ``drain_ready`` is 0 only during reset.
-     - testbench run with hits offered while ``RUN`` is 0
+     - testbench run ``test=run_edges`` (hits offered while ``RUN`` is 0
+       for 3,000 BX)
    * - S2
      - Nothing aligns the BX count with the matrix's timestamps: after a
        core reset alone the block counts from 0 while the matrix goes on, and
@@ -139,7 +140,8 @@ and the test or run that covers it. No requirement was eased.
      - Each partition reports ``rec_empty`` from drain buffers to its node.
        ``IDLE`` needs ``RUN`` = 0 to have reached every partition and the
        empty status to have come back.
-     - testbench run writing ``LANE_EN`` just after ``RUN`` is cleared
+     - testbench run ``test=run_edges`` (``LANE_EN`` written just after
+       ``RUN`` is cleared)
    * - S5
      - A lane stall of over 4,096 BX: a hit stored during the stall is read
        4,096 BX late and mixed with hits of the same 12-bit timestamp.
@@ -147,15 +149,17 @@ and the test or run that covers it. No requirement was eased.
      - A region 1024 BX or more behind drops every hit as overflow, and its
        lag is counted exactly, not modulo 4096, up to 61,440 BX. Past that it
        drops every hit until a core reset.
-     - the writer's lag counter; a testbench run with lanes not ready for
-       over 4,096 BX
+     - testbench run ``test=long_stall`` (lanes not ready for 5,000 BX,
+       each hit's true crossing checked), which fails on the writer
+       without the exact lag
    * - S6
      - An AXI access accepted before a core reset waits for a response that
        the reset has erased, and the bus hangs.
      - serious
      - The AXI interface state survives ``rst_n``. An accepted, unanswered
        access gets SLVERR after the reset and has no effect.
-     - testbench run with a core reset in each cycle of an AXI transfer
+     - testbench run ``test=resets`` (a core reset alone in each cycle of
+       a write and of a read)
    * - M1
      - Merge model: A holds ts 1, B holds ts 0 and B's watermark is 1. Read
        literally, the watermark rule lets A's record go first.
