@@ -179,7 +179,11 @@ record's arrival at the framer input, for one record and no other traffic.
      - 8
 
 The bound is 12 cycles, which leaves up to four relay stages for the 3.5 mm
-run from the outer partitions to the top's level-2 node.
+run from the outer partitions to the top's level-2 node. The latency check
+(``make latency``) measures 9 cycles for every region of every partition:
+the region's five stages after the read reach the encoder output in 6
+cycles, and each of the three merge nodes adds one. No relay stage was
+needed.
 
 Clocks
 ------
@@ -403,3 +407,10 @@ top's own segment and then through the same chain of ``u_part0`` to
 (``sg13g2_dllrq_1``), because the instances' clock arrivals differ. Clock
 gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ad5e1a2``. Every later change to rtl/ needs a
+reason from a report, a review finding or a failing test, named in its
+commit message.
