@@ -39,6 +39,44 @@ save_stage 3_1_place_global
 source $flow_dir/top/scan_stitch.tcl
 save_stage 3_2_scan_stitch
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own. The drain ports have theirs in the north strip
+# from the floorplan. Every other port gets one here, between the port and its net, placed at the
+# pin and kept by dont_touch through the later repairs. The forwarded AXI clock gets its buffer on
+# the port alone, so the AXI registers' clock net is left as the tree stage expects it. An unread
+# input gets none.
+set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+foreach bterm [[block] getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || $name eq "clk_core" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  if {[llength $pins] == 1 && [string match "sg13g2_buf_*" [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set base [string map {[ _ ] {}} $name]
+  set port_net [odb::dbNet_create [block] "${base}_port"]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create [block] $port_buffer_master "port_buffer_$base"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+global_connect
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement

@@ -53,3 +53,4 @@ set scan_sync_pattern "*sync*"
 # PLACEMENT
 set place_density 0.45
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set port_buffer_cell sg13g2_buf_4  ;# on every port but the drain ports and the clock
