@@ -61,6 +61,11 @@ load_ff = 10
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_part0/scan_in*"]
 stage = "layout"
-reason = "the layout swaps every top flop for its scan twin and stitches the top's segment of each chain ahead of the partitions"
+reason = "the layout swaps every top flop for its scan twin and stitches the top's segment of each chain ahead of the partitions, so the first partition's chain inputs come from that segment"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot*", "s_axi_arprot*", "s_axi_wstrb*"]
+reason = "the interface ignores the AXI protection bits and the write strobes: every write writes the whole word"
