@@ -59,16 +59,20 @@ foreach bterm [[block] getBTerms] {
   if {[llength $pins] == 1 && [string match "sg13g2_buf_*" [[[[lindex $pins 0] getInst] getMaster] getName]]} {
     continue
   }
+  # The port keeps its net, whose name the netlist gives the port, and the cells move to a new one.
   set base [string map {[ _ ] {}} $name]
-  set port_net [odb::dbNet_create [block] "${base}_port"]
-  $bterm connect $port_net
+  set inner [odb::dbNet_create [block] "${base}_buffered"]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   set buffer [odb::dbInst_create [block] $port_buffer_master "port_buffer_$base"]
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
