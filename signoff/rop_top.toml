@@ -61,9 +61,9 @@ load_ff = 10
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*", "u_part0/scan_in*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the layout swaps every top flop for its scan twin and stitches the top's segment of each chain ahead of the partitions, so the first partition's chain inputs come from that segment"
+reason = "the layout swaps every top flop for its scan twin and stitches the top's segment of each chain ahead of the partitions"
 
 [[allow]]
 what = "unread_input"
