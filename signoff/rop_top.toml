@@ -69,3 +69,8 @@ reason = "the layout swaps every top flop for its scan twin and stitches the top
 what = "unread_input"
 names = ["s_axi_awprot*", "s_axi_arprot*", "s_axi_wstrb*"]
 reason = "the interface ignores the AXI protection bits and the write strobes: every write writes the whole word"
+
+# CLOCKS
+[[timing.offset]]
+name = ["u_clock_divider.divided*"]
+reason = "the clk_axi divider is clocked from an earlier tap of the trunk, so that the AXI registers behind its clock-to-output, the test-mode mux and their own tree land on the common insertion; its path to axi_aclk is the forwarded clock, which the AXI budgets count from at the pin"
