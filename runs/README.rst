@@ -31,3 +31,113 @@ before and after.
      - top
      - grid faults in the north strip and one band strap group against static IR drop
      - flow's analysis 14.5% to 0.56% (VDD), 1.9% to 0.29% (VSS), sign-off 0.12% (VDD) and 0.11% (VSS)
+   * - 006_first_full_pass
+     - both
+     - ``make signoff`` from a clean checkout, register naming, port buffers
+       and the divider's offset
+     - partition SIGNOFF PASS, top every check but drc (running) and two
+       ``tool:`` rows, own checks pass
+
+.. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - 001
+     - ``4a2fa08``
+     - partition
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 732,579 cells and macros
+   * - 002, band of 350 um
+     - before ``39b03c9``
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 16,985
+     - 
+     - die 7040 x 1425
+   * - ``make all``
+     - ``ba9a2de``
+     - top
+     - global route
+     - -2.658 at placement (scan enable budget)
+     - -9.054 at placement
+     - 
+     - 57
+     - 
+     - not recorded
+   * - 002, final floorplan
+     - ``6698c4d``
+     - top
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 166 to 0 router violations
+     - die 7040 x 1614
+   * - 003
+     - ``04250ec``
+     - top
+     - 6_final, GDS
+     - +0.642
+     - 0
+     - +0.132
+     - 0
+     - 0 router violations
+     - die 7040 x 1614
+   * - 004
+     - ``4c56495``
+     - partition
+     - sign-off
+     - +0.089 (sign-off)
+     - 0
+     - +0.116 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 997.92
+   * - 005
+     - ``2a55967``
+     - top
+     - 6_final
+     - +0.258
+     - 0
+     - +0.142
+     - 0
+     - 0 router violations
+     - die 7040 x 1614
+   * - 006
+     - ``24af59d``
+     - partition
+     - sign-off PASS
+     - +0.156 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 997.92, cells 599,146
+   * - 006
+     - ``2676efc``
+     - top
+     - sign-off
+     - +0.527 (flow, extracted)
+     - 0
+     - +0.141 (flow, extracted)
+     - 0
+     - 0 router violations, deck not finished
+     - die 7040 x 1614.06
