@@ -56,7 +56,7 @@ flat_check = (mkdir -p $(CHECKS) && \
   [ $$status -eq 0 ] && grep -q '^\(FLAT TIMING\|CLOCK TREE\) PASS' $(CHECKS)/$(2)_$(3)_$(4).log)
 
 .PHONY: flat-timing flat-timing-bad flat-timing-bad-fails clock-tree clock-tree-bad clock-tree-bad-fails \
-  utilization utilization-bad utilization-bad-fails scan scan-bad scan-bad-fails own-checks
+  port-budgets port-budgets-bad port-budgets-bad-fails utilization utilization-bad utilization-bad-fails scan scan-bad scan-bad-fails own-checks
 
 # NO NEGATIVE SLACK AT ANY INSTANCE'S PORTS
 flat-timing: $(FLAT_INPUTS)
@@ -74,6 +74,31 @@ flat-timing-bad: $(FLAT_INPUTS)
 
 flat-timing-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory flat-timing-bad,setup slack .* at .* input pins)
+
+# PARTITION PORT BUDGETS IN ALL FOUR CONTEXTS
+# The outside delay at each instance's pins against the partition's constraints of the same mode.
+port_budget_check = (mkdir -p $(CHECKS) && \
+  FLAT_CORNER=$(2) FLAT_MODE=$(3) BUDGET_EXTRA=$(4) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  $(LAYOUT) checks/port_budgets.tcl > $(CHECKS)/$(1)_$(2)_$(3).log 2>&1; status=$$?; \
+  sed -n '/^port /,$$p' $(CHECKS)/$(1)_$(2)_$(3).log; \
+  [ $$status -eq 0 ] && grep -q '^PORT BUDGETS PASS' $(CHECKS)/$(1)_$(2)_$(3).log)
+
+port-budgets: $(FLAT_INPUTS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    $(call port_budget_check,port_budgets,$${corner},$${mode},) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Drain inputs budgeted at 3.0 ns, must fail
+port-budgets-bad: $(FLAT_INPUTS)
+	@$(call port_budget_check,port_budgets_bad,slow,func,tests/cases/port_budgets_tight.sdc)
+
+port-budgets-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory port-budgets-bad,drain_.* max delay .* outside its budget 3.000)
 
 # INSERTION AND SKEW FROM clk_core TO EVERY FLOP AND SRAM
 clock-tree: $(FLAT_INPUTS)
@@ -134,7 +159,8 @@ scan-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory scan-bad,SCAN FAIL chain)
 
 # ALL OWN CHECKS ON THE ROUTED DESIGN
-OWN_CHECKS := flat-timing flat-timing-bad-fails clock-tree clock-tree-bad-fails utilization utilization-bad-fails \
+OWN_CHECKS := flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
+  utilization utilization-bad-fails \
   scan scan-bad-fails
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
