@@ -66,7 +66,7 @@ FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 	check-partition check-partition-bad check-top check-top-bad equivalence-partition \
 	xcheck-bad-fails latency-bad-fails \
 	early-partition early-top design-partition design-top picture-partition picture-top \
-	signoff signoff-build signoff-partition signoff-top flow-failures handoff ci tools-present
+	signoff signoff-build signoff-partition signoff-top flow-failures handoff handoff-timing ci tools-present
 
 all: gds-partition views-partition gds-top
 
@@ -326,8 +326,8 @@ flow-failures:
 # failed.
 SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
-  flat-timing flat-timing-bad-fails clock-tree clock-tree-bad-fails utilization utilization-bad-fails scan \
-  scan-bad-fails flow-failures
+  flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
+  utilization utilization-bad-fails scan scan-bad-fails handoff-timing flow-failures
 
 signoff-build:
 	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition gds-top handoff \
@@ -342,7 +342,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := $(HANDOFF)/rop_partition.gds $(HANDOFF)/rop_partition.lef \
   $(HANDOFF)/rop_partition_slow.lib $(HANDOFF)/rop_partition_typ.lib $(HANDOFF)/rop_partition_fast.lib \
   $(HANDOFF)/rop_partition.v $(HANDOFF)/rop_partition.spef $(HANDOFF)/rop_partition.sdc \
-  $(HANDOFF)/rop_partition_func.sdc $(HANDOFF)/rop_partition_shift.sdc $(HANDOFF)/rop_top.gds
+  $(HANDOFF)/rop_partition_func.sdc $(HANDOFF)/rop_partition_shift.sdc $(HANDOFF)/rop_top.gds \
+  $(addprefix $(HANDOFF)/first_budgets/,rop_partition.sdc rop_partition_func.sdc rop_partition_shift.sdc)
 
 handoff: $(HANDOFF_FILES)
 
@@ -357,11 +358,23 @@ $(HANDOFF)/rop_partition.sdc: constraints/rop_partition.sdc
 $(HANDOFF)/rop_partition_func.sdc: constraints/rop_partition_func.sdc
 $(HANDOFF)/rop_partition_shift.sdc: constraints/rop_partition_shift.sdc
 $(HANDOFF)/rop_top.gds: $(TOP)/6_final.gds
+$(HANDOFF)/first_budgets/%.sdc: constraints/first_budgets/%.sdc
 
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The flat timing and the port budgets of the last own checks, one log for each corner and mode.
+HANDOFF_TIMING := $(foreach corner,slow fast,$(foreach mode,func shift,\
+  flat_timing_$(corner)_$(mode).log flat_timing_$(corner)_$(mode).rpt port_budgets_$(corner)_$(mode).log))
+
+handoff-timing:
+	@mkdir -p $(HANDOFF)/flat_timing
+	@for file in $(HANDOFF_TIMING); do \
+	  [ -f $(CHECKS)/$$file ] || { echo "no $(CHECKS)/$$file: run make flat-timing port-budgets"; exit 1; }; \
+	  cp $(CHECKS)/$$file $(HANDOFF)/flat_timing/; \
+	done
 
 # PICTURES
 # The placed and the final layout of each level.
