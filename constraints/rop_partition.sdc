@@ -23,67 +23,82 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # CLOCK ARRIVAL MODEL
-# Budgets count from this instance's mean register arrival. The plan clocks a partition's registers
-# at its trunk (about 2.5 ns) plus its own tree (about 1.5 ns), and the top's registers on the same
-# 4.0 ns. Every sink of both levels lies within the 0.6 ns skew limit, and this instance's port
-# registers lie within 0.15 ns of their own mean, so a top register or another instance is clocked
-# at most 0.45 ns before or after this mean. The top register's clock-to-Q is 0.5 ns at the slow
-# corner with derate and 0.15 ns at the fast one. A run across the band to the top's merge and
-# relay registers is at most 3.5 mm, which we budget at 2.0 ns repeated at the slow corner.
+# Budgets count from this instance's mean register arrival. The first budgets came from the plan's
+# clock and wire model (kept with the hand-off as the first budget version). They were set again
+# from the first flat timing across both levels: each budget below is the worst outside delay that
+# flat timing gave over the four instances, both corners and both modes, plus 0.25 ns on a maximum
+# and less 0.15 ns on a minimum for the top's rebuild against the new views, rounded out to 0.05 ns.
+# A budget that the top met with more room than that kept its first value.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # DRAIN INPUTS
-# The top takes 4.2 ns after its mean arrival at these same registers and puts one buffer in the
-# north strip (0.3 ns slow, 0.05 ns fast). An instance clocked 0.45 ns early has that much less.
-# max 4.2 + 0.45 + 0.3 = 4.95, min 0.0 - 0.45 + 0.05 = -0.40
+# The top takes 4.2 ns and one north strip buffer, up to 4.49 ns after the mean (u_part3). The
+# earliest is -0.05 ns, so the first minimum of -0.40 ns asked for hold delay that no instance needs.
 set drain_inputs [get_ports {drain_valid[*] drain_hit[*]}]
 set_input_delay {*}$outside -max 4.95 $drain_inputs
-set_input_delay {*}$outside -min -0.40 $drain_inputs
+set_input_delay {*}$outside -min -0.20 $drain_inputs
 
 # DRAIN OUTPUTS
-# The top gives 4.2 ns after its mean arrival, behind the north strip buffer. An instance clocked
-# 0.45 ns late launches that much later, and one clocked 0.45 ns early must still hold past the mean.
-# max 4.2 + 0.45 + 0.3 = 4.95, min -(0.45 - 0.05) = -0.40
+# Up to 4.38 ns after the pin, and the outside holds for at most 0.02 ns.
 set drain_outputs [get_ports {drain_ready[*]}]
 set_output_delay {*}$outside -max 4.95 $drain_outputs
-set_output_delay {*}$outside -min -0.40 $drain_outputs
+set_output_delay {*}$outside -min -0.15 $drain_outputs
 
-# INPUTS FROM TOP REGISTERS
-# Reset and BX pipelines, configuration, the level-1 node's registered ready and the framer's hold
-# limit.
-# max 0.45 + 0.5 + 2.0 = 2.95, min -0.45 + 0.15 = -0.30
-set top_inputs [get_ports -filter "direction == input" {rst_n bx_* cfg_* rec_*}]
-set_input_delay {*}$outside -max 2.95 $top_inputs
-set_input_delay {*}$outside -min -0.30 $top_inputs
+# RESET AND BX INPUTS
+# The BX count runs from the west end to the far instance, 3.76 ns after its mean (u_part3), not the
+# 2.95 ns of the first model. The reset arrives by 2.13 ns. Both arrive 0.10 ns or more after the
+# mean at the fast corner.
+set_input_delay {*}$outside -max 2.95 [get_ports rst_n]
+set_input_delay {*}$outside -max 4.05 [get_ports {bx_*}]
+set_input_delay {*}$outside -min -0.10 [get_ports {rst_n bx_*}]
 
-# OUTPUTS TO TOP REGISTERS
-# The record link ends in the level-1 node's skid and compare logic, budgeted at 1.5 ns with 0.2 ns
-# of setup. Counts and the empty flag end in the register block's pipelines.
-# max 0.45 + 2.0 + 1.5 + 0.2 = 4.15, min -0.45
-set top_outputs [get_ports -filter "direction == output" {rec_* cnt_*}]
-set_output_delay {*}$outside -max 4.15 $top_outputs
-set_output_delay {*}$outside -min -0.45 $top_outputs
+# CONFIGURATION INPUTS
+# The register block's outputs reach the middle and far instances 4.61 ns after their mean
+# (u_part2), 1.66 ns over the first model. They change only while RUN is 0 or between windows.
+set config_inputs [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 4.90 $config_inputs
+set_input_delay {*}$outside -min -0.05 $config_inputs
+
+# RECORD LINK INPUTS
+# The level-1 node's registered ready and the framer's hold limit, up to 2.80 ns (u_part0).
+set link_inputs [get_ports {rec_ready rec_hold_ts[*]}]
+set_input_delay {*}$outside -max 3.10 $link_inputs
+set_input_delay {*}$outside -min -0.05 $link_inputs
+
+# RECORD LINK OUTPUTS
+# The level-1 node's skid and compare logic takes up to 4.61 ns after the pin (rec_ts of u_part0),
+# 0.46 ns over the first model.
+set link_outputs [get_ports -filter "direction == output" {rec_valid rec_addr[*] rec_ts[*] rec_map[*] rec_map_len[*] rec_tot[*] rec_hits[*] rec_done_ts[*]}]
+set_output_delay {*}$outside -max 4.90 $link_outputs
+set_output_delay {*}$outside -min -0.05 $link_outputs
+
+# COUNT OUTPUTS
+# Counts and the empty flag end in the register block's pipelines, at most 1.59 ns after the pin.
+# The first maximum stays.
+set count_outputs [get_ports {cnt_* rec_empty}]
+set_output_delay {*}$outside -max 4.15 $count_outputs
+set_output_delay {*}$outside -min -0.10 $count_outputs
 
 # SCAN PORTS
 # The flow leaves the scan enable free, so that shift paths get hold repair at the functional
 # period. The enable and test mode come from the top's west edge port, up to 6.2 mm away. They
 # change only between shift and capture at the 25 MHz shift clock, so at the functional period the
-# top gets 5.0 ns to bring them here and the partition keeps 3.1 ns for its own tree.
-# max 5.0, min -0.30 as from a top register
+# top gets 5.0 ns to bring them here and the partition keeps 3.1 ns for its own tree. Both are held
+# by case analysis in every mode at the top, so flat timing gives no figure and these stay.
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 5.0 $scan_controls
 set_input_delay {*}$outside -min -0.30 $scan_controls
 
 # A chain's input comes from a top register or from the previous instance's lockup latch, which
-# opens on the falling edge and lies one instance pitch (1.76 mm, 1.0 ns) away.
-# max 4.17 + 0.45 + 0.5 + 1.0 = 6.12, min as from a top register -0.30
+# opens on the falling edge. It arrives 5.67 ns after the mean at the latest (u_part3), within the
+# first maximum, and 0.44 ns at the earliest.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 6.12 $scan_inputs
-set_input_delay {*}$outside -min -0.30 $scan_inputs
+set_input_delay {*}$outside -min 0.25 $scan_inputs
 
-# A chain's output leaves this instance's lockup latch for the next instance's first flop.
-# max 0.45 + 1.0 + 0.2 = 1.65, min -0.45
+# A chain's output leaves this instance's lockup latch for the next instance's first flop, which
+# takes up to 2.41 ns after the pin (u_part2), 0.76 ns over the first model.
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 1.65 $scan_outputs
-set_output_delay {*}$outside -min -0.45 $scan_outputs
+set_output_delay {*}$outside -max 2.70 $scan_outputs
+set_output_delay {*}$outside -min 0.55 $scan_outputs

@@ -24,41 +24,48 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # PORT BUDGETS
-# The clock arrival model and the wire figures are those of the functional constraints. The top's
+# The clock arrival model and the rebudget rule are those of the functional constraints. The top's
 # ports take 10 ns each way in shift.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_shift]
 
-# max 10.0 + 0.45 + 0.3 = 10.75, min 0.0 - 0.45 + 0.05 = -0.40
+# DRAIN PORTS
+# Up to 10.29 ns in and 10.18 ns out (u_part3 and u_part2), within the first maximum of 10.75 ns.
 set drain_inputs [get_ports {drain_valid[*] drain_hit[*]}]
 set_input_delay {*}$outside -max 10.75 $drain_inputs
-set_input_delay {*}$outside -min -0.40 $drain_inputs
+set_input_delay {*}$outside -min -0.20 $drain_inputs
 
 set drain_outputs [get_ports {drain_ready[*]}]
 set_output_delay {*}$outside -max 10.75 $drain_outputs
-set_output_delay {*}$outside -min -0.40 $drain_outputs
+set_output_delay {*}$outside -min -0.15 $drain_outputs
 
-# max 0.45 + 0.5 + 2.0 = 2.95, min -0.45 + 0.15 = -0.30
-set top_inputs [get_ports -filter "direction == input" {rst_n bx_* cfg_* rec_* scan_en test_mode}]
-set_input_delay {*}$outside -max 2.95 $top_inputs
-set_input_delay {*}$outside -min -0.30 $top_inputs
+# INPUTS FROM TOP REGISTERS
+set_input_delay {*}$outside -max 2.95 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -max 4.05 [get_ports {bx_*}]
+set_input_delay {*}$outside -max 4.90 [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 3.10 [get_ports {rec_ready rec_hold_ts[*]}]
+set_input_delay {*}$outside -min -0.10 [get_ports {rst_n bx_*}]
+set_input_delay {*}$outside -min -0.05 [get_ports {cfg_* rec_ready rec_hold_ts[*]}]
+set_input_delay {*}$outside -min -0.30 [get_ports {scan_en test_mode}]
 
-# max 0.45 + 2.0 + 1.5 + 0.2 = 4.15, min -0.45
-set top_outputs [get_ports -filter "direction == output" {rec_* cnt_*}]
-set_output_delay {*}$outside -max 4.15 $top_outputs
-set_output_delay {*}$outside -min -0.45 $top_outputs
+# OUTPUTS TO TOP REGISTERS
+set link_outputs [get_ports -filter "direction == output" {rec_valid rec_addr[*] rec_ts[*] rec_map[*] rec_map_len[*] rec_tot[*] rec_hits[*] rec_done_ts[*]}]
+set_output_delay {*}$outside -max 4.90 $link_outputs
+set_output_delay {*}$outside -min -0.05 $link_outputs
+
+set count_outputs [get_ports {cnt_* rec_empty}]
+set_output_delay {*}$outside -max 4.15 $count_outputs
+set_output_delay {*}$outside -min -0.10 $count_outputs
 
 # SCAN CHAINS
 # A chain's input comes from a top register or from the previous instance's lockup latch, which
-# opens on the falling edge one instance pitch (1.76 mm, 1.0 ns) away.
-# max 20.0 + 0.45 + 0.5 + 1.0 = 21.95, min -0.30
+# opens on the falling edge. It arrives up to 21.50 ns after the mean, within the first maximum.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 21.95 $scan_inputs
-set_input_delay {*}$outside -min -0.30 $scan_inputs
+set_input_delay {*}$outside -min 0.25 $scan_inputs
 
-# The last instance's chain ends at the top's scan_out port on the west edge, 7 mm away (3.5 ns),
-# which takes the top's 10 ns.
-# max 10.0 + 0.45 + 3.5 = 13.95, min -0.45
+# The last instance's chain ends at the top's scan_out port on the west edge, 7 mm away, which
+# takes 17.65 ns after the pin in flat timing, not the 13.95 ns of the first model.
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 13.95 $scan_outputs
-set_output_delay {*}$outside -min -0.45 $scan_outputs
+set_output_delay {*}$outside -max 17.95 $scan_outputs
+set_output_delay {*}$outside -min 0.55 $scan_outputs
