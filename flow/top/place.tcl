@@ -82,7 +82,9 @@ foreach bterm [[block] getBTerms] {
 global_connect
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
+# Routability-driven as well: the level-1 merge nodes' payload buses met their registers in one
+# gcell column, and the first global route overflowed there by one Metal3 track.
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
 
 # The scan enable is under case analysis in the functional constraints, so its tree needs -case_ports.
