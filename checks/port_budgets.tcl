@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow budgets.tcl]
 set check "PORT BUDGETS"
 set design [flat_load $check]
 set corner [dict get $design corner]
@@ -6,9 +7,6 @@ set mode [dict get $design mode]
 set infinity 1e20
 
 # PARTITION BUDGETS
-# The partition's constraints are read in an interpreter of their own, which records each port delay
-# with its ports and ignores every other command. A later delay replaces an earlier one on the same
-# side of a port, as in the timer.
 set partition_sdc [dict create \
   func [list $flat_constraints/rop_partition.sdc $flat_constraints/rop_partition_func.sdc] \
   shift [list $flat_constraints/rop_partition_shift.sdc]]
@@ -17,93 +15,8 @@ if {[info exists ::env(BUDGET_EXTRA)] && $::env(BUDGET_EXTRA) ne ""} {
   lappend budget_files {*}$::env(BUDGET_EXTRA)
 }
 
-set budget_calls {}
-proc record_delay {direction args} {
-  set side {max min}
-  set value ""
-  set ports ""
-  set index 0
-  while {$index < [llength $args]} {
-    set word [lindex $args $index]
-    switch -- $word {
-      -max { set side max }
-      -min { set side min }
-      -clock - -reference_pin - -clock_fall - -add_delay {
-        if {$word in {-clock -reference_pin}} {
-          incr index
-        }
-      }
-      default {
-        if {$value eq ""} {
-          set value $word
-        } else {
-          set ports $word
-        }
-      }
-    }
-    incr index
-  }
-  if {$value eq "" || [lindex $ports 0] ne "PORTS"} {
-    error "cannot read the port delay: $args"
-  }
-  foreach each $side {
-    lappend ::budget_calls [list $direction $each $value [lindex $ports 1] [lindex $ports 2]]
-  }
-}
-
-set reader [interp create]
-$reader eval {
-  proc unknown {args} {}
-  proc source {args} {}
-  proc get_ports {args} {
-    set filter ""
-    if {[lindex $args 0] eq "-filter"} {
-      set filter [lindex $args 1]
-      set args [lrange $args 2 end]
-    }
-    list PORTS $filter [lindex $args 0]
-  }
-  proc all_inputs {} { list PORTS {direction == input} * }
-  proc all_outputs {} { list PORTS {direction == output} * }
-  proc at_mean_arrival {clock} { list -clock $clock }
-}
-$reader alias set_input_delay record_delay input
-$reader alias set_output_delay record_delay output
-foreach file $budget_files {
-  if {![file readable $file]} {
-    flat_fail $check "constraints $file are missing"
-  }
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {[catch {$reader eval $text} message]} {
-    flat_fail $check "cannot read $file: $message"
-  }
-}
-interp delete $reader
-if {[llength $budget_calls] == 0} {
-  flat_fail $check "the partition constraints set no port delay"
-}
-
-# {pin {max value min value}} for one instance, the clock pin left out
-proc instance_budgets {instance} {
-  set budgets {}
-  foreach call $::budget_calls {
-    lassign $call direction side value filter patterns
-    foreach pattern $patterns {
-      foreach pin [get_pins -quiet $instance/$pattern] {
-        set pin_direction [get_property $pin direction]
-        if {$pin_direction ne $direction} {
-          continue
-        }
-        if {$filter ne "" && ![string match "*$pin_direction" $filter]} {
-          continue
-        }
-        dict set budgets [get_full_name $pin] $side $value
-      }
-    }
-  }
-  return $budgets
+if {[catch {read_port_budgets $budget_files} budget_entries]} {
+  flat_fail $check $budget_entries
 }
 
 # CLOCK ARRIVAL AT EACH INSTANCE
@@ -204,7 +117,7 @@ set skipped [dict create constant {} unread {} uncaptured {}]
 foreach instance [dict get $design instances] {
   set mean [mean_arrival $instance]
   puts [format "%s %s %s: mean register clock arrival %.3f ns" $check $corner $instance $mean]
-  set budgets [instance_budgets $instance]
+  set budgets [expand_port_budgets $budget_entries $instance/]
   foreach direction {input output} {
     foreach pin [flat_instance_pins $instance $direction] {
       set name [get_full_name $pin]
