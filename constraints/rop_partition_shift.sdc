@@ -68,4 +68,4 @@ set_input_delay {*}$outside -min 0.25 $scan_inputs
 # takes 17.65 ns after the pin in flat timing, not the 13.95 ns of the first model.
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 17.95 $scan_outputs
-set_output_delay {*}$outside -min 0.55 $scan_outputs
+set_output_delay {*}$outside -min -0.45 $scan_outputs
