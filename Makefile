@@ -173,6 +173,7 @@ $(PARTITION_LEF) $(PARTITION)/rop_partition_slow.lib &: $(call stamp,rop_partiti
 	$(call view,slow)
 	$(call written,$(PARTITION_LEF))
 	$(call written,$(PARTITION)/rop_partition_slow.lib)
+	$(call written,$(PARTITION)/rop_partition_slow.budgets)
 
 $(PARTITION)/rop_partition_typ.lib: $(call stamp,rop_partition,views)
 	$(call view,typ)
@@ -181,13 +182,29 @@ $(PARTITION)/rop_partition_typ.lib: $(call stamp,rop_partition,views)
 $(PARTITION)/rop_partition_fast.lib: $(call stamp,rop_partition,views)
 	$(call view,fast)
 	$(call written,$@)
+	$(call written,$(PARTITION)/rop_partition_fast.budgets)
 
-$(call stamp,rop_partition,views): $(PARTITION)/6_final.odb flow/partition/abstract.tcl $(PARTITION_SETTINGS)
+$(call stamp,rop_partition,views): $(PARTITION)/6_final.odb flow/partition/abstract.tcl flow/budgets.tcl \
+  $(PARTITION_SETTINGS)
+
+$(PARTITION)/rop_partition_slow.budgets: $(PARTITION)/rop_partition_slow.lib ;
+$(PARTITION)/rop_partition_fast.budgets: $(PARTITION)/rop_partition_fast.lib ;
+
+# BUDGET VIEWS
+# The partition's own views give the top its real timing, so the top's repair stops wherever the
+# whole path meets and may take more than its budget where the partition meets its own with room to
+# spare. The top's flow reads views whose port arcs are the budgets instead, counted from the mean
+# register clock arrival that each corner's session measured. Sign-off and flat timing read the real
+# views and netlists.
+$(PARTITION)/rop_partition_budget_%.lib: $(PARTITION)/rop_partition_%.lib $(PARTITION)/rop_partition_%.budgets \
+  flow/budget_view.py
+	python3 flow/budget_view.py --view $< --budgets $(PARTITION)/rop_partition_$*.budgets \
+	  --library rop_partition_budget_$* --out $@
 
 # TOP LAYOUT
-# The top's stages read the partition's views.
-TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION)/rop_partition_slow.lib \
-  PARTITION_LIB_FAST=$(PARTITION)/rop_partition_fast.lib
+# The top's stages read the partition's abstract and budget views.
+TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION)/rop_partition_budget_slow.lib \
+  PARTITION_LIB_FAST=$(PARTITION)/rop_partition_budget_fast.lib
 
 
 floorplan-top: $(TOP)/2_1_floorplan.odb
@@ -204,7 +221,7 @@ gds-top: $(TOP)/6_final.gds
 $(TOP)/2_1_floorplan.odb: $(call stamp,rop_top,2_1_floorplan) $(call redo_failed,rop_top,2_1_floorplan)
 	$(call stage,rop_top,flow/top/floorplan.tcl,2_1_floorplan)
 
-$(call stamp,rop_top,2_1_floorplan): $(TOP)/1_synth.v $(PARTITION_LEF) $(PARTITION)/rop_partition_slow.lib \
+$(call stamp,rop_top,2_1_floorplan): $(TOP)/1_synth.v $(PARTITION_LEF) $(PARTITION)/rop_partition_budget_slow.lib \
   flow/top/floorplan.tcl $(TOP_SETTINGS)
 $(call stamp,rop_top,2_1_floorplan): private STAGE_SETTINGS = top_band_height=$(TOP_BAND_HEIGHT)
 
@@ -227,7 +244,8 @@ $(call stamp,rop_top,3_3_place): $(TOP)/2_3_pdn.odb flow/top/place.tcl flow/top/
 $(TOP)/4_1_cts.odb: $(call stamp,rop_top,4_1_cts) $(call redo_failed,rop_top,4_1_cts)
 	$(call stage,rop_top,flow/top/cts.tcl,4_1_cts)
 
-$(call stamp,rop_top,4_1_cts): $(TOP)/3_3_place.odb $(PARTITION)/rop_partition_fast.lib flow/top/cts.tcl $(TOP_SETTINGS)
+$(call stamp,rop_top,4_1_cts): $(TOP)/3_3_place.odb $(PARTITION)/rop_partition_budget_fast.lib flow/top/cts.tcl \
+  $(TOP_SETTINGS)
 
 $(TOP)/5_1_grt.odb: $(call stamp,rop_top,5_1_grt) $(call redo_failed,rop_top,5_1_grt)
 	$(call stage,rop_top,flow/top/route.tcl,5_1_grt,GLOBAL_ROUTE_ONLY=1)

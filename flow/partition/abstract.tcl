@@ -40,3 +40,16 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results_dir/rop_partition.lef
 }
 write_timing_model -corner $corner -library_name rop_partition_$corner $results_dir/rop_partition_$corner.lib
+
+# BUDGETS FOR THE TOP'S FLOW
+# The mean register clock arrival behind the clock pin at this corner and each port's budget, from
+# which the budget view is built.
+source $flow_dir/budgets.tcl
+set budgets [expand_port_budgets [read_port_budgets [list $view_sdc]] ""]
+set budget_file [open $results_dir/rop_partition_$corner.budgets w]
+puts $budget_file "period [get_property [get_clocks clk_core] period]"
+puts $budget_file "mean [mean_clock_arrival clk_core]"
+dict for {port sides} $budgets {
+  puts $budget_file "port $port [get_property [get_ports $port] direction] [dict get $sides max] [dict get $sides min]"
+}
+close $budget_file
