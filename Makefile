@@ -376,7 +376,9 @@ $(HANDOFF)/rop_partition.sdc: constraints/rop_partition.sdc
 $(HANDOFF)/rop_partition_func.sdc: constraints/rop_partition_func.sdc
 $(HANDOFF)/rop_partition_shift.sdc: constraints/rop_partition_shift.sdc
 $(HANDOFF)/rop_top.gds: $(TOP)/6_final.gds
-$(HANDOFF)/first_budgets/%.sdc: constraints/first_budgets/%.sdc
+$(HANDOFF)/first_budgets/rop_partition.sdc: constraints/first_budgets/rop_partition.sdc
+$(HANDOFF)/first_budgets/rop_partition_func.sdc: constraints/first_budgets/rop_partition_func.sdc
+$(HANDOFF)/first_budgets/rop_partition_shift.sdc: constraints/first_budgets/rop_partition_shift.sdc
 
 
 $(HANDOFF_FILES):
