@@ -2,9 +2,13 @@ import argparse
 import re
 import sys
 
-# The uncertainty that the top's constraints add to every setup and hold check (ns)
+# The uncertainty that the top's constraints add to every setup and hold check (ns), and the
+# variation derate that they put on every cell arc. A clock-to-output arc is divided by its derate,
+# so that the top times it at the budget.
 SETUP_UNCERTAINTY = 0.25
 HOLD_UNCERTAINTY = 0.05
+LATE_DERATE = 1.05
+EARLY_DERATE = 0.95
 
 TABLE = re.compile(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\)\s*\{[^}]*\}")
 
@@ -41,8 +45,8 @@ def arc_value(timing_type, early, budget, period, mean):
         # A falling-edge arc counts from the clock's fall, half a period after its rise.
         offset = period / 2 if timing_type == "falling_edge" else 0.0
         if early:
-            return mean + HOLD_UNCERTAINTY - minimum - offset
-        return mean + period - SETUP_UNCERTAINTY - maximum - offset
+            return (mean + HOLD_UNCERTAINTY - minimum - offset) / EARLY_DERATE
+        return (mean + period - SETUP_UNCERTAINTY - maximum - offset) / LATE_DERATE
     return None
 
 
