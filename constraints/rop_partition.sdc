@@ -41,10 +41,12 @@ set_input_delay {*}$outside -max 4.95 $drain_inputs
 set_input_delay {*}$outside -min -0.20 $drain_inputs
 
 # DRAIN OUTPUTS
-# Up to 4.38 ns after the pin, and the outside holds for at most 0.02 ns.
+# Up to 4.38 ns after the pin. The minimum stays, because the top's path from here to its own
+# drain_ready port is bound on both sides by the port's budget. At -0.15 ns the top's flow put hold
+# delay on it, and the maximum then missed by 0.04 ns.
 set drain_outputs [get_ports {drain_ready[*]}]
 set_output_delay {*}$outside -max 4.95 $drain_outputs
-set_output_delay {*}$outside -min -0.15 $drain_outputs
+set_output_delay {*}$outside -min -0.40 $drain_outputs
 
 # RESET AND BX INPUTS
 # The BX count runs from the west end to the far instance, 3.76 ns after its mean (u_part3), not the

@@ -37,7 +37,7 @@ set_input_delay {*}$outside -min -0.20 $drain_inputs
 
 set drain_outputs [get_ports {drain_ready[*]}]
 set_output_delay {*}$outside -max 10.75 $drain_outputs
-set_output_delay {*}$outside -min -0.15 $drain_outputs
+set_output_delay {*}$outside -min -0.40 $drain_outputs
 
 # INPUTS FROM TOP REGISTERS
 set_input_delay {*}$outside -max 2.95 [get_ports {rst_n scan_en test_mode}]
