@@ -41,12 +41,13 @@ set_input_delay {*}$outside -max 4.95 $drain_inputs
 set_input_delay {*}$outside -min -0.20 $drain_inputs
 
 # DRAIN OUTPUTS
-# Up to 4.38 ns after the pin. The minimum stays, because the top's path from here to its own
-# drain_ready port is bound on both sides by the port's budget. At -0.15 ns the top's flow put hold
-# delay on it, and the maximum then missed by 0.04 ns.
+# The top's registers, from which its drain_ready port budget counts, are clocked up to 0.3 ns
+# after this instance's, so the top's path from here to the port needs hold delay. The partition's
+# own path is one flop with 0.93 ns of room at the first 4.95 ns, so the maximum gives the top
+# 0.3 ns more. The minimum follows the earliest outside delay, 0.02 ns.
 set drain_outputs [get_ports {drain_ready[*]}]
-set_output_delay {*}$outside -max 4.95 $drain_outputs
-set_output_delay {*}$outside -min -0.40 $drain_outputs
+set_output_delay {*}$outside -max 5.25 $drain_outputs
+set_output_delay {*}$outside -min -0.15 $drain_outputs
 
 # RESET AND BX INPUTS
 # The BX count runs from the west end to the far instance, 3.76 ns after its mean (u_part3), not the

@@ -30,14 +30,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_shift]
 
 # DRAIN PORTS
-# Up to 10.29 ns in and 10.18 ns out (u_part3 and u_part2), within the first maximum of 10.75 ns.
+# Up to 10.29 ns in (u_part3), within the first maximum of 10.75 ns. The outputs get the functional
+# constraints' 0.3 ns more for the top's hold delay.
 set drain_inputs [get_ports {drain_valid[*] drain_hit[*]}]
 set_input_delay {*}$outside -max 10.75 $drain_inputs
 set_input_delay {*}$outside -min -0.20 $drain_inputs
 
 set drain_outputs [get_ports {drain_ready[*]}]
-set_output_delay {*}$outside -max 10.75 $drain_outputs
-set_output_delay {*}$outside -min -0.40 $drain_outputs
+set_output_delay {*}$outside -max 11.05 $drain_outputs
+set_output_delay {*}$outside -min -0.15 $drain_outputs
 
 # INPUTS FROM TOP REGISTERS
 set_input_delay {*}$outside -max 2.95 [get_ports {rst_n scan_en test_mode}]
