@@ -1634,11 +1634,77 @@ module rop_tb;
     close_run();
   endtask
 
+  // TEST: SCAN SHIFT THROUGH EVERY CHAIN
+  // The chain length is not assumed, since the RTL's chains hold only the lockup latches and a netlist's hold
+  // thousands of flops from random states. Each chain must give back a random sequence at one fixed delay, exactly
+  // and in polarity, over at least the last SCAN_MATCH cycles of the run.
+  localparam int SCAN_DELAY_LIMIT = 8000;
+  localparam int SCAN_MATCH = 512;
+  localparam real SHIFT_PERIOD_NS = 40.0;
+
+  bit [7:0] scan_sent [];
+  bit [7:0] scan_seen [];
+
+  function automatic bit chain_repeats(int chain, int delay, bit inverted);
+    for (int i = delay; i < scan_sent.size(); i++) begin
+      if ((scan_seen[i][chain] ^ inverted) != scan_sent[i - delay][chain]) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic test_scan();
+    int length;
+    int ones;
+    int inverted_delay;
+    bit found;
+
+    // shift mode at 25 MHz, with no reset at any time
+    period_ns = SHIFT_PERIOD_NS;
+    rst_n = 1;
+    test_mode = 1;
+    scan_en = 1;
+    length = SCAN_DELAY_LIMIT + SCAN_MATCH + 64;
+    scan_sent = new[length];
+    scan_seen = new[length];
+
+    // one random bit per chain and cycle, scan_out taken before each new bit
+    for (int i = 0; i < length; i++) begin
+      tick();
+      scan_seen[i] = scan_out;
+      scan_sent[i] = 8'($urandom);
+      scan_in = scan_sent[i];
+    end
+
+    // each chain's delay
+    for (int chain = 0; chain < 8; chain++) begin
+      found = 0;
+      for (int delay = 0; delay <= SCAN_DELAY_LIMIT && !found; delay++) begin
+        if (chain_repeats(chain, delay, 0)) begin
+          found = 1;
+          $display("NOTE scan: chain %0d gives back scan_in after %0d cycles, checked over %0d cycles", chain, delay,
+                   length - delay);
+        end
+      end
+      if (found) continue;
+      ones = 0;
+      foreach (scan_seen[i]) ones += scan_seen[i][chain];
+      inverted_delay = -1;
+      for (int delay = 0; delay <= SCAN_DELAY_LIMIT && inverted_delay < 0; delay++) begin
+        if (chain_repeats(chain, delay, 1)) inverted_delay = delay;
+      end
+      if (inverted_delay >= 0)
+        log::error($sformatf("scan chain %0d gives back scan_in inverted after %0d cycles", chain, inverted_delay));
+      else
+        log::error($sformatf("scan chain %0d does not give back scan_in at any delay up to %0d cycles (scan_out 1 in %0d of %0d cycles)",
+                             chain, SCAN_DELAY_LIMIT, ones, length));
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit;
     if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 60000;
-    #(limit * 8.4);
+    repeat (limit) @(posedge clk_core);
     log::error($sformatf("watchdog: the run did not end within %0d cycles", limit));
     $display("BENCH FAIL");
     $finish;
@@ -1668,6 +1734,7 @@ module rop_tb;
       "run_edges": test_run_edges();
       "stall": test_stall(1700, 2060, 1.0, 9000);
       "long_stall": test_stall(300, 5000, 2.0, 24000);
+      "scan": test_scan();
       default: log::error($sformatf("unknown test %s", test_name));
     endcase
     conclude();
