@@ -872,6 +872,41 @@ module rop_tb;
     while (abs_bx == start) tick();
   endtask
 
+  // Late counts past 4096 in every region. Four pairs of a region offer a late hit every 4 cycles each, so its
+  // writer drops one in every cycle, and each count passes 2048 in a first run and 4096 in a second. The second
+  // run starts after a gap of 8 cycles in one region of each partition and 9 in the other, so in one of the two
+  // the passes fall in cycles of opposite parity.
+  localparam int LATE_FIRST_RUN = 2080;
+  localparam int LATE_SECOND_RUN = 2048;
+
+  task automatic late_runs();
+    int gap [REGIONS];
+    int sent [REGIONS];
+    int start;
+    int data;
+
+    foreach (gap[k]) gap[k] = 8 + ((k ^ (k >> 1)) & 1);
+    foreach (sent[k]) sent[k] = 0;
+    start = cycle;
+    while (cycle - start < LATE_FIRST_RUN + LATE_SECOND_RUN + 9) begin
+      for (int k = 0; k < REGIONS; k++) begin
+        if (cycle - start >= LATE_FIRST_RUN && cycle - start < LATE_FIRST_RUN + gap[k]) continue;
+        if (sent[k] == LATE_FIRST_RUN + LATE_SECOND_RUN) continue;
+        send_now(8 * k + sent[k] % 4, urange(0, 255), urange(0, 1), 40);
+        sent[k]++;
+      end
+      tick();
+    end
+    quiet();
+    for (int k = 0; k < REGIONS; k++) begin
+      axi_read(LATE0 + 8 * k, data);
+      if (data != LATE_FIRST_RUN + LATE_SECOND_RUN)
+        log::error($sformatf("LATE[%0d] reads %0d after %0d late hits", k, data, LATE_FIRST_RUN + LATE_SECOND_RUN));
+      axi_read(OVF0 + 8 * k, data);
+      if (data != 0) log::error($sformatf("OVF[%0d] reads %0d after late hits only", k, data));
+    end
+  endtask
+
   task automatic test_drops();
     int ages [$];
     int pair;
@@ -879,6 +914,9 @@ module rop_tb;
     int core;
     power_up();
     enable_readout();
+
+    // late counts past 4096
+    late_runs();
 
     // late hits around the window, one pair each
     ages = '{0, 2, 5, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22, 25, 40, 100, 600, 1500, 2000};
