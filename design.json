@@ -66,6 +66,7 @@
       "+test=stall",
       "+test=run_edges",
       "+test=long_stall",
+      "+test=lag",
       "+test=scan"
     ]
   },

@@ -178,6 +178,7 @@ package rop_model;
     int epoch;
     int eligible;            // 1 stored by the writer, 0 discarded, -1 not known
     bit unsure_zone;         // accepted while the readout is not predictable
+    bit certain_far;         // taken while its region was certainly 1024 BX or more behind
     int early_outcome;
     int late_outcome;
     bit early_far;           // the region was 1024 BX or more behind in the reading
@@ -202,6 +203,7 @@ package rop_model;
       this.epoch = 0;
       this.eligible = 1;
       this.unsure_zone = 0;
+      this.certain_far = 0;
       this.early_outcome = PENDING;
       this.late_outcome = PENDING;
       this.early_far = 0;
@@ -880,14 +882,14 @@ package rop_model;
 
     // HOLD LIMIT
     // Bounds of the framer's watermark while the lanes are stopped, from the stream. Once the framer waits, the
-    // lane FIFOs hold at least 4 x 256 blocks past those taken before the stop, so every record ending inside
-    // them was taken. At most the FIFOs, their prefetch registers and a margin for the framer's own registers
-    // can have been taken, so a record starting past them was not.
-    function void watermark_bounds(longint first_block, output int low, output int high);
+    // enabled lanes' FIFOs hold at least 256 blocks each past those taken before the stop, so every record ending
+    // inside them was taken. At most the FIFOs, their prefetch registers and a margin for the framer's own
+    // registers can have been taken, so a record starting past them was not.
+    function void watermark_bounds(longint first_block, output int low, output int high, input int lanes = LANES);
       longint taken_end;
       longint waiting_start;
-      taken_end = 64 * (first_block + LANES * 256);
-      waiting_start = 64 * (first_block + LANES * 258 + 16);
+      taken_end = 64 * (first_block + lanes * 256);
+      waiting_start = 64 * (first_block + lanes * 258 + 16);
       low = epoch_base - 1;
       high = 32'h7fff_ffff;
       foreach (delivered[i]) begin
@@ -1032,6 +1034,7 @@ package rop_model;
       if (item.lost_reset) return EXPECT_ANY;
       if (item.eligible == 0) return EXPECT_DISCARD;
       if (item.eligible < 0) return EXPECT_ANY_UNCOUNTED;
+      if (item.certain_far) return EXPECT_OVERFLOW;
       if (item.unsure_zone) return EXPECT_ANY;
       // A reading between the two is as far behind as the early one at least, so the hit is dropped whether
       // it is late there or not.

@@ -777,6 +777,7 @@ module rop_tb;
       late_count[k] = 0;
     end
     if (counters) read_counters(overflow_count, late_count);
+    if (lag_probes.size() > 0) classify_lag_probes();
     board.finish(overflow_count, late_count, counters, final_lost, final_surprise);
     if (reader.broken) log::error("the output stream could not be parsed to its end");
     if (reader.blocks.size() > 0 || reader.available() > 0)
@@ -1672,6 +1673,116 @@ module rop_tb;
     close_run();
   endtask
 
+  // TEST: REGIONS 1024 BX OR MORE BEHIND WHILE THEY OPEN BINS
+  // Lane 0 alone is enabled, and it is stopped from the start while the even regions fill it, so the framer
+  // waits and its watermark stops. Every region then opens bins up to the hold limit and falls behind, the odd
+  // regions with no hits. Once the lane resumes, the regions open bins again as the limit moves on, and each odd
+  // region is offered a hit in every cycle whose timestamp is newer than its read pointer can be, and less than
+  // 2048 BX ahead of it. A hit taken while its region is certainly 1024 BX or more behind must be dropped and
+  // counted as overflow. The bounds on the read pointers come from the stream after the run: during the stop no
+  // region opens a bin past the framer's watermark plus 1024, the watermark never falls below 4095 of the epoch,
+  // and after the stop a region opens at most one bin a cycle.
+  localparam int LAG_FILL_CYCLES = 600;
+  localparam int LAG_AT_RESUME = 2000;
+  localparam int LAG_PROBE_CYCLES = 1500;
+  localparam int LAG_MARGIN_BX = 16;       // the regions' BX count trails the bench's by a few BX
+  localparam int LAG_TAKE_CYCLES = 24;     // a hit reaches its writer within this many cycles
+
+  hit_item lag_probes [$];
+  int lag_probe_bx [$];
+  longint lag_resume = 0;
+
+  task automatic test_lag();
+    bit [63:0] even_pairs;
+    int fill_end;
+    int limit;
+    int pair;
+    int ahead;
+    hit_item item;
+
+    even_pairs = '0;
+    for (int p = 0; p < 64; p++) even_pairs[p] = (p / 8) % 2 == 0;
+    power_up();
+    enable_readout(4'b0001, 16);
+
+    // the lane stops while the even regions fill it
+    lane_mode = 2;
+    tick();
+    replay_first_block = reader.data_blocks;
+    board.unsure_zone = 1;
+    traffic(1, 3.0, even_pairs);
+    ticks(LAG_FILL_CYCLES);
+    traffic(0, 0.0);
+    fill_end = abs_bx;
+
+    // every region reaches the hold limit and falls behind it
+    while (abs_bx < fill_end + LAG_LIMIT + 1 + LAG_AT_RESUME) tick();
+
+    // the lane resumes, and each odd region gets a hit in every cycle, on each of its pairs in turn
+    lane_mode = 0;
+    lag_resume = cycle;
+    for (int i = 0; i < LAG_PROBE_CYCLES; i++) begin
+      ahead = fill_end + LAG_LIMIT + 1 + i + LAG_TAKE_CYCLES + 8;
+      for (int region = 1; region < REGIONS; region += 2) begin
+        pair = 8 * region + i % 8;
+        item = board.make_hit(pair, urange(0, 255), urange(0, 1), urange(0, 15), ahead, cycle);
+        port_queue[pair].push_back(item.id);
+        lag_probes.push_back(item);
+        lag_probe_bx.push_back(abs_bx);
+      end
+      tick();
+    end
+
+    // light traffic everywhere until the readout is current again
+    traffic(1, 0.3);
+    watch_recovery = 1;
+    limit = 0;
+    while (recovered_cycle < 0 && limit < 12000) begin
+      tick();
+      limit++;
+    end
+    if (recovered_cycle < 0) log::error("readout does not catch up within 12000 cycles after the probe hits");
+    else $display("NOTE lag: readout current again %0d cycles after the probe hits", limit);
+    ticks(60);
+    board.unsure_zone = 0;
+    ticks(600);
+    close_run();
+  endtask
+
+  // Marks the probe hits that were taken while their region was certainly 1024 BX or more behind, and not late
+  function automatic void classify_lag_probes();
+    int low;
+    int high;
+    int certain;
+    longint taken;
+    longint newest;
+    longint oldest;
+    hit_item item;
+
+    board.watermark_bounds(replay_first_block, low, high, 1);
+    if (high == 32'h7fff_ffff) begin
+      log::error("no record came out past the stopped lane's FIFO, so the watermark during the stop has no bound");
+      return;
+    end
+    certain = 0;
+    foreach (lag_probes[i]) begin
+      item = lag_probes[i];
+      if (!item.accepted || item.eligible != 1 || item.lost_reset) continue;
+      taken = item.accept_cycle + LAG_TAKE_CYCLES;
+      newest = high + LAG_LIMIT + 1 + (taken > lag_resume ? taken - lag_resume : 0);
+      oldest = epoch_base + LAG_LIMIT;
+      if (item.abs_ts <= newest || item.abs_ts - oldest > 2047) continue;
+      if (lag_probe_bx[i] - LAG_MARGIN_BX - newest < LAG_LIMIT) continue;
+      item.certain_far = 1;
+      certain++;
+    end
+    $display("NOTE lag: framer watermark during the stop at most crossing %0d, %0d of %0d probe hits taken while certainly %0d BX or more behind",
+             high - epoch_base, certain, lag_probes.size(), LAG_LIMIT);
+    if (certain < lag_probes.size() / 2)
+      log::error($sformatf("only %0d of %0d probe hits were taken while certainly %0d BX or more behind", certain,
+                           lag_probes.size(), LAG_LIMIT));
+  endfunction
+
   // TEST: SCAN SHIFT THROUGH EVERY CHAIN
   // The chain length is not assumed, since the RTL's chains hold only the lockup latches and a netlist's hold
   // thousands of flops from random states. Each chain must give back a random sequence at one fixed delay, exactly
@@ -1772,6 +1883,7 @@ module rop_tb;
       "run_edges": test_run_edges();
       "stall": test_stall(1700, 2060, 1.0, 9000);
       "long_stall": test_stall(300, 5000, 2.0, 24000);
+      "lag": test_lag();
       "scan": test_scan();
       default: log::error($sformatf("unknown test %s", test_name));
     endcase
