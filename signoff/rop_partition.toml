@@ -27,43 +27,180 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # PORT BUDGETS
-# One set for all four instances, derived in the functional constraints.
+# One set for all four instances, derived in the functional constraints and set again from the
+# first flat timing. The first entry takes the loosest bar of each side, and each later one holds a
+# group to its own budget.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.30, 2.95]
-output_ns = [-0.40, 1.65]
+input_ns = [0.25, 2.95]
+output_ns = [-0.05, 2.70]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "drain_*"
 modes = ["func"]
-input_ns = [-0.40, 4.95]
-output_ns = [-0.40, 4.95]
+input_ns = [-0.20, 4.95]
+output_ns = [-0.15, 5.25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bx_*"
+modes = ["func"]
+input_ns = [-0.10, 4.05]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.10, 2.95]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [-0.05, 4.90]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_empty"
+modes = ["func"]
+output_ns = [-0.10, 4.15]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rec_*"
 modes = ["func"]
-input_ns = [-0.30, 2.95]
-output_ns = [-0.45, 4.15]
+input_ns = [-0.05, 3.10]
+output_ns = [-0.05, 4.90]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "cnt_*"
 modes = ["func"]
-output_ns = [-0.45, 4.15]
+output_ns = [-0.10, 4.15]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [-0.30, 5.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [-0.30, 5.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.25, 6.12]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.45, 2.70]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.25, 2.95]
+output_ns = [-0.05, 4.15]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "drain_*"
+modes = ["shift"]
+input_ns = [-0.20, 10.75]
+output_ns = [-0.15, 11.05]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bx_*"
+modes = ["shift"]
+input_ns = [-0.10, 4.05]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [-0.10, 2.95]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [-0.05, 4.90]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_empty"
+modes = ["shift"]
+output_ns = [-0.10, 4.15]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [-0.05, 3.10]
+output_ns = [-0.05, 4.90]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cnt_*"
+modes = ["shift"]
+output_ns = [-0.10, 4.15]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
 input_ns = [-0.30, 2.95]
-output_ns = [-0.40, 4.15]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [-0.30, 2.95]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.25, 21.95]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.45, 17.95]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
