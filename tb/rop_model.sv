@@ -179,6 +179,7 @@ package rop_model;
     int eligible;            // 1 stored by the writer, 0 discarded, -1 not known
     bit unsure_zone;         // accepted while the readout is not predictable
     bit certain_far;         // taken while its region was certainly 1024 BX or more behind
+    bit off_timeline;        // kept out of the region timelines, whose bins it would hold for good
     int early_outcome;
     int late_outcome;
     bit early_far;           // the region was 1024 BX or more behind in the reading
@@ -204,6 +205,7 @@ package rop_model;
       this.eligible = 1;
       this.unsure_zone = 0;
       this.certain_far = 0;
+      this.off_timeline = 0;
       this.early_outcome = PENDING;
       this.late_outcome = PENDING;
       this.early_far = 0;
@@ -861,7 +863,11 @@ package rop_model;
       item.unsure_zone = unsure_zone;
       if (!by_key.exists(item.key())) by_key[item.key()] = new();
       by_key[item.key()].ids.push_back(item.id);
-      if (eligible != 0) begin
+      if (eligible != 0 && item.off_timeline) begin
+        item.early_outcome = PENDING;
+        item.late_outcome = PENDING;
+      end
+      else if (eligible != 0) begin
         log_event(now, 1, 0, item);
         early[item.region()].hit(now, item);
         late[item.region()].hit(now, item);
@@ -882,14 +888,14 @@ package rop_model;
 
     // HOLD LIMIT
     // Bounds of the framer's watermark while the lanes are stopped, from the stream. Once the framer waits, the
-    // enabled lanes' FIFOs hold at least 256 blocks each past those taken before the stop, so every record ending
-    // inside them was taken. At most the FIFOs, their prefetch registers and a margin for the framer's own
-    // registers can have been taken, so a record starting past them was not.
-    function void watermark_bounds(longint first_block, output int low, output int high, input int lanes = LANES);
+    // lane FIFOs hold at least 4 x 256 blocks past those taken before the stop, so every record ending inside
+    // them was taken. At most the FIFOs, their prefetch registers and a margin for the framer's own registers
+    // can have been taken, so a record starting past them was not.
+    function void watermark_bounds(longint first_block, output int low, output int high);
       longint taken_end;
       longint waiting_start;
-      taken_end = 64 * (first_block + lanes * 256);
-      waiting_start = 64 * (first_block + lanes * 258 + 16);
+      taken_end = 64 * (first_block + LANES * 256);
+      waiting_start = 64 * (first_block + LANES * 258 + 16);
       low = epoch_base - 1;
       high = 32'h7fff_ffff;
       foreach (delivered[i]) begin

@@ -1676,28 +1676,29 @@ module rop_tb;
   // TEST: REGIONS 1024 BX OR MORE BEHIND WHILE THEY OPEN BINS
   // Lane 0 alone is enabled, and it is stopped from the start while the even regions fill it, so the framer
   // waits and its watermark stops. Every region then opens bins up to the hold limit and falls behind, the odd
-  // regions with no hits. Once the lane resumes, the regions open bins again as the limit moves on, and each odd
-  // region is offered a hit in every cycle whose timestamp is newer than its read pointer can be, and less than
-  // 2048 BX ahead of it. A hit taken while its region is certainly 1024 BX or more behind must be dropped and
-  // counted as overflow. The bounds on the read pointers come from the stream after the run: during the stop no
-  // region opens a bin past the framer's watermark plus 1024, the watermark never falls below 4095 of the epoch,
-  // and after the stop a region opens at most one bin a cycle.
-  localparam int LAG_FILL_CYCLES = 600;
-  localparam int LAG_AT_RESUME = 2000;
-  localparam int LAG_PROBE_CYCLES = 1500;
+  // regions with no hits. The lane then takes a block now and then, so the watermark moves on slowly and the
+  // regions open a bin or two at a time, while each odd region is offered a hit in every cycle. A hit taken while
+  // its region is certainly 1024 BX or more behind, and newer than its read pointer, must be dropped and counted
+  // as overflow. The bounds come from the stream after the run: no region opens a bin past the framer's
+  // watermark plus 1024, the watermark stays below every record that the framer has not taken, and it never
+  // falls below 4095 of the epoch.
+  localparam int LAG_FILL_CYCLES = 900;
+  localparam int LAG_AT_PROBES = 1300;
+  localparam int LAG_PROBE_CYCLES = 2000;
+  localparam int LAG_DRIP_PERCENT = 6;
   localparam int LAG_MARGIN_BX = 16;       // the regions' BX count trails the bench's by a few BX
   localparam int LAG_TAKE_CYCLES = 24;     // a hit reaches its writer within this many cycles
 
   hit_item lag_probes [$];
   int lag_probe_bx [$];
-  longint lag_resume = 0;
+  longint lag_blocks [$];                  // data blocks taken by the lane, from the first probe on
+  longint lag_start = 0;
 
   task automatic test_lag();
     bit [63:0] even_pairs;
     int fill_end;
     int limit;
     int pair;
-    int ahead;
     hit_item item;
 
     even_pairs = '0;
@@ -1716,24 +1717,32 @@ module rop_tb;
     fill_end = abs_bx;
 
     // every region reaches the hold limit and falls behind it
-    while (abs_bx < fill_end + LAG_LIMIT + 1 + LAG_AT_RESUME) tick();
+    while (abs_bx < fill_end + LAG_LIMIT + 1 + LAG_AT_PROBES) tick();
 
-    // the lane resumes, and each odd region gets a hit in every cycle, on each of its pairs in turn
-    lane_mode = 0;
-    lag_resume = cycle;
+    // the lane takes a block now and then, and each odd region gets a hit in every cycle, on its pairs in turn
+    lane_mode = 1;
+    lane_ready_percent = LAG_DRIP_PERCENT;
+    lag_start = cycle;
     for (int i = 0; i < LAG_PROBE_CYCLES; i++) begin
-      ahead = fill_end + LAG_LIMIT + 1 + i + LAG_TAKE_CYCLES + 8;
       for (int region = 1; region < REGIONS; region += 2) begin
         pair = 8 * region + i % 8;
-        item = board.make_hit(pair, urange(0, 255), urange(0, 1), urange(0, 15), ahead, cycle);
+        item = board.make_hit(pair, (i / 64) % 256, (i / 16384) % 2, urange(0, 15),
+                              fill_end + LAG_LIMIT + 9 + (i / 8) % 8, cycle);
+        item.off_timeline = 1;
         port_queue[pair].push_back(item.id);
         lag_probes.push_back(item);
         lag_probe_bx.push_back(abs_bx);
       end
+      lag_blocks.push_back(reader.data_blocks);
+      tick();
+    end
+    for (int i = 0; i <= LAG_TAKE_CYCLES + 16; i++) begin
+      lag_blocks.push_back(reader.data_blocks);
       tick();
     end
 
-    // light traffic everywhere until the readout is current again
+    // the lane always ready and light traffic everywhere until the readout is current again
+    lane_mode = 0;
     traffic(1, 0.3);
     watch_recovery = 1;
     limit = 0;
@@ -1749,35 +1758,39 @@ module rop_tb;
     close_run();
   endtask
 
-  // Marks the probe hits that were taken while their region was certainly 1024 BX or more behind, and not late
+  // Marks the probe hits that were taken while their region was certainly 1024 BX or more behind, and not late.
+  // When a hit is taken, the framer has taken no record that starts past the blocks the lane had taken by then,
+  // the FIFO and its prefetch registers and a margin for the framer's own registers.
   function automatic void classify_lag_probes();
-    int low;
-    int high;
     int certain;
+    int next;
     longint taken;
+    longint waiting_start;
+    longint watermark;
     longint newest;
     longint oldest;
     hit_item item;
 
-    board.watermark_bounds(replay_first_block, low, high, 1);
-    if (high == 32'h7fff_ffff) begin
-      log::error("no record came out past the stopped lane's FIFO, so the watermark during the stop has no bound");
-      return;
-    end
     certain = 0;
+    oldest = epoch_base + LAG_LIMIT;
     foreach (lag_probes[i]) begin
       item = lag_probes[i];
       if (!item.accepted || item.eligible != 1 || item.lost_reset) continue;
-      taken = item.accept_cycle + LAG_TAKE_CYCLES;
-      newest = high + LAG_LIMIT + 1 + (taken > lag_resume ? taken - lag_resume : 0);
-      oldest = epoch_base + LAG_LIMIT;
+      taken = item.accept_cycle + LAG_TAKE_CYCLES - lag_start;
+      if (taken < 0 || taken >= lag_blocks.size()) continue;
+      waiting_start = 64 * (lag_blocks[taken] + 258 + 16);
+      next = 0;
+      while (next < board.delivered.size() && board.delivered[next].position < waiting_start) next++;
+      if (next >= board.delivered.size()) continue;
+      watermark = board.delivered[next].abs_ts - 1;
+      newest = watermark + LAG_LIMIT + 1;
       if (item.abs_ts <= newest || item.abs_ts - oldest > 2047) continue;
       if (lag_probe_bx[i] - LAG_MARGIN_BX - newest < LAG_LIMIT) continue;
       item.certain_far = 1;
       certain++;
     end
-    $display("NOTE lag: framer watermark during the stop at most crossing %0d, %0d of %0d probe hits taken while certainly %0d BX or more behind",
-             high - epoch_base, certain, lag_probes.size(), LAG_LIMIT);
+    $display("NOTE lag: %0d of %0d probe hits taken while certainly %0d BX or more behind", certain, lag_probes.size(),
+             LAG_LIMIT);
     if (certain < lag_probes.size() / 2)
       log::error($sformatf("only %0d of %0d probe hits were taken while certainly %0d BX or more behind", certain,
                            lag_probes.size(), LAG_LIMIT));
