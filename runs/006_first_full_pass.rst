@@ -183,9 +183,12 @@ listed as clocked apart it passes.
      - +0.527
      - +0.675
 
-The first partition budgets hold in all four placed contexts, so they were
-not rebudgeted in this pass. The requirements ask for one rebudget from
-this first flat timing, which is still to be done.
+Slack at every instance's ports was positive, and we first read that as the
+first partition budgets holding in all four placed contexts. The port budget
+check written afterwards found that they did not: the top took longer than
+five groups' budgets, and the paths met only because the partition met those
+budgets with room. The rebudget that followed is in run record "Partition
+rebudget from flat timing".
 
 The flat timing reads the top's final netlist with the four partition
 netlists linked and each instance's SPEF read with its path, one corner per
