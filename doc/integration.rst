@@ -5,7 +5,7 @@ Grenaa-ROP reaches chip integration as one hardened partition,
 ``rop_partition``, which the top ``rop_top`` places four times, and as the
 assembled layout of ``rop_top``. The block is a strip of 7040 x 1614.06 um
 under the pixel matrix, with the four partitions along its north edge above a
-band of 606.14 um (run record 006, "First full pass of both levels"). Ports
+band of 606.14 um (run record "First full pass of both levels"). Ports
 and resets are specified in the Grenaa-ROP interface, and structure, clocks
 and floorplans in the Grenaa-ROP specification.
 
@@ -29,6 +29,8 @@ file                           content                                          
 ``rop_partition_shift.sdc``    scan shift mode, read alone                      copied from constraints/
 ``rop_partition.gds``          partition layout with its cells and SRAMs        ``make gds-partition``
 ``rop_top.gds``                top with the partition's layout merged in        ``make gds-top``
+``first_budgets/*.sdc``        the constraint set with the first budgets        copied from constraints/
+``flat_timing/*``              flat timing and port budget logs and reports     ``make handoff-timing``
 =============================  ===============================================  ========================
 
 The partition's files other than its GDS are the integration views. The
@@ -42,7 +44,7 @@ Placing the partition
 ---------------------
 
 The partition is 1740 um wide, which is 32 columns of 55 um less a 20 um
-channel, and 997.92 um high (run record 006). Its core rows stop one row
+channel, and 997.92 um high (run record "First full pass of both levels"). Its core rows stop one row
 (3.78 um) inside the north and south edges. In ``rop_top`` instance
 ``u_part<i>`` is fixed at x = 10 + 1760i um, 10 um below the die's north edge,
 in orientation R0. All four are identical and unmirrored, and the 1760 um
@@ -91,10 +93,10 @@ Clocking
 
 ``clk_core`` enters each partition at its south pin. The partition's own tree
 has clusters of at most 8 sinks and a skew bound of 0.15 ns, which keeps it
-from trading skew for slack, since the top balances to one insertion. The views of the layout in run record 004,
+from trading skew for slack, since the top balances to one insertion. The views of the layout in run record "Partition to GDS with its views",
 "Partition to GDS with its views", gave an insertion of 1.231 ns late and
 1.036 ns early at the slow corner, 0.785 and 0.662 ns at typical and 0.530 and
-0.451 ns at fast. The layout of run record 006 gave 1.130 ns clock latency and
+0.451 ns at fast. The layout of run record "First full pass of both levels" gave 1.130 ns clock latency and
 0.116 ns skew at sign-off. The insertion in its views is not recorded.
 
 The top's tree must bring ``clk_core`` to the four partition pins at equal
@@ -106,15 +108,18 @@ arrival plus the slow view's insertion. Every flop, latch and SRAM of both
 levels must lie within the specification's 0.6 ns of skew, and the port
 budgets below assume a top register or another instance at most 0.45 ns
 before or after an instance's mean register arrival. ``make clock-tree``
-measured 2.789 ns insertion (limit 5.1 ns) and a skew of 0.270 ns slow and
-0.197 ns fast (run record 006).
+measured 3.058 ns insertion (limit 5.1 ns) and a skew of 0.516 ns slow and
+0.264 ns fast on the rebudgeted layout (run record "Partition rebudget from
+flat timing"). The trees of quarters 1 and 2 come out later than the
+partitions' insertion, and the padding can only add latency, so the top's
+registers lie up to 0.3 ns after the partitions'.
 
 The ``clk_axi`` divider and the test-mode clock mux are fixed side by side at
 x = 600 um at the west end. Their tap stands beside them on the trunk's first
 net, ahead of the H-tree, and is padded so that the AXI registers land on the
 common insertion after the divider's clock-to-output, the mux and their own
 tree. The divider's flop is therefore clocked 1.264 ns before the mean at the
-slow corner (run record 006), and the top's sign-off configuration lists it as
+slow corner (run record "First full pass of both levels"), and the top's sign-off configuration lists it as
 clocked apart. ``clk_axi`` leaves on ``axi_aclk``, and the AXI budgets count
 from that pin.
 
@@ -130,36 +135,53 @@ source that file, and must set the Tcl variable ``clock_tree_built`` to 1 on the
 routed partition, or the clocks stay ideal and the budgets count from the
 clock's edge. One set of budgets serves all four instances.
 
-==============================================  ===========  ============  ============================================
-ports                                           func (ns)    shift (ns)    made up of
-==============================================  ===========  ============  ============================================
-``drain_valid``, ``drain_hit`` in               4.95, -0.40  10.75, -0.40  the top's 4.2 ns (10 ns in shift), 0.45 ns
-                                                                           arrival spread, north strip buffer 0.3 ns
-                                                                           slow and 0.05 ns fast
-``drain_ready`` out                             4.95, -0.40  10.75, -0.40  as for the drain inputs
-``rst_n``, ``bx_*``, ``cfg_*``, ``rec_*`` in    2.95, -0.30  2.95, -0.30   spread, top clock-to-output 0.5 ns slow and
-                                                                           0.15 ns fast, 2.0 ns for up to 3.5 mm
-``rec_*``, ``cnt_*`` out                        4.15, -0.45  4.15, -0.45   spread, 2.0 ns run, 1.5 ns of level-1 node
-                                                                           logic, 0.2 ns setup
-``scan_en``, ``test_mode`` in                   5.0, -0.30   2.95, -0.30   5.0 ns from the west edge, 3.1 ns for the
-                                                                           partition's own tree
-``scan_in`` in                                  6.12, -0.30  21.95, -0.30  previous lockup latch opens at the falling
-                                                                           edge, one pitch (1.0 ns) away
-``scan_out`` out                                1.65, -0.45  13.95, -0.45  next instance's first flop 1.0 ns away, in
-                                                                           shift the top's 10 ns and 3.5 ns to the
-                                                                           west edge
-==============================================  ===========  ============  ============================================
+==================================================  =============  ==============  ==============
+ports                                               func (ns)      shift (ns)      first, func (ns)
+==================================================  =============  ==============  ==============
+``drain_valid``, ``drain_hit`` in                   4.95, -0.20    10.75, -0.20    4.95, -0.40
+``drain_ready`` out                                 5.25, -0.15    11.05, -0.15    4.95, -0.40
+``rst_n`` in                                        2.95, -0.10    2.95, -0.10     2.95, -0.30
+``bx_*`` in                                         4.05, -0.10    4.05, -0.10     2.95, -0.30
+``cfg_*`` in                                        4.90, -0.05    4.90, -0.05     2.95, -0.30
+``rec_ready``, ``rec_hold_ts`` in                   3.10, -0.05    3.10, -0.05     2.95, -0.30
+record link out (``rec_valid`` to ``rec_done_ts``)  4.90, -0.05    4.90, -0.05     4.15, -0.45
+``cnt_*``, ``rec_empty`` out                        4.15, -0.10    4.15, -0.10     4.15, -0.45
+``scan_en``, ``test_mode`` in                       5.0, -0.30     2.95, -0.30     5.0, -0.30
+``scan_in`` in                                      6.12, 0.25     21.95, 0.25     6.12, -0.30
+``scan_out`` out                                    2.70, -0.45    17.95, -0.45    1.65, -0.45
+==================================================  =============  ==============  ==============
 
-Each pair is the max and min delay. The budgets are to be rebudgeted once
-from the first flat timing with extracted parasitics, and both budget
-versions are handed over.
+Each pair is the max and min delay. The first version came from the
+specification's clock and wire model. It is kept in
+``constraints/first_budgets/`` and handed over in
+``build/handoff/first_budgets/``.
 
 Rebudget
 ~~~~~~~~
 
-The first budgets hold in all four placed contexts in that flat timing (run
-record 006). The rebudget is not done yet, and ``build/handoff/`` holds the
-first budgets only.
+The first flat timing had positive slack at every instance's ports, but the
+port budget check (``make port-budgets``) showed that the top took longer
+than five groups' first budgets, up to 1.66 ns for the configuration inputs
+(run record "Partition rebudget from flat timing"). Each budget was set again
+to the worst outside delay over the four instances, both corners and both
+modes, plus 0.25 ns on a maximum and less 0.15 ns on a minimum. Three
+exceptions follow from the later runs. The chain outputs keep their first
+minimum, because they meet the next instance's chain input directly.
+``drain_ready`` gets 5.25 ns, because the top's path to its port needs hold
+delay. The scan enable and test mode keep their first budgets, because case
+analysis holds them in every mode at the top.
+
+The top's flow closes against budget views, not against the partition's own
+views. For each corner ``flow/budget_view.py`` rewrites the partition's view
+so that every port arc is the budget, counted from the mean register arrival
+that the view's session measures (1.037 ns slow, 0.460 ns fast), with the
+top's uncertainty and derate taken out. A top that closes on these views
+keeps to the budgets whatever room the partition leaves. The hand-off views
+are the real ones, which sign-off and any timing of the assembly should use.
+
+On the rebudgeted layout the port budget check passes at both corners in
+both modes. Its least margins are 0.186 ns on a maximum and 0.150 ns on a
+minimum.
 
 Timing views
 ------------
@@ -210,7 +232,7 @@ Static IR drop
 The specification's limit of 3% per rail is shared between the levels, 1.5%
 each, because their drops add (Grenaa-ROP specification, Static IR drop). Both
 sign-off configurations hold that 1.5%. Sign-off read 0.058% in the partition
-and 0.13% on VDD and 0.11% on VSS in the top (run record 006). The two shares
+and 0.13% on VDD and 0.11% on VSS in the top (run record "First full pass of both levels"). The two shares
 take the whole 3%, so this split leaves no share for a chip grid above the
 top's TopMetal2 pins.
 
@@ -232,30 +254,32 @@ hand-off files instead.
 ===========  ==============  ===============  =============  ==============
 instance     setup slow, in  setup slow, out  hold fast, in  hold fast, out
 ===========  ==============  ===============  =============  ==============
-``u_part0``  +0.713          +1.018           +0.506         +0.675
-``u_part1``  +0.714          +0.959           +0.505         +0.676
-``u_part2``  +0.681          +0.913           +0.525         +0.699
-``u_part3``  +0.680          +1.038           +0.527         +0.675
+``u_part0``  +0.531          +1.789           +0.319         +0.439
+``u_part1``  +0.536          +1.661           +0.316         +0.486
+``u_part2``  +0.528          +1.885           +0.323         +0.449
+``u_part3``  +0.528          +1.694           +0.322         +0.449
 ===========  ==============  ===============  =============  ==============
 
 These are the worst slacks (ns) at each instance's ports in the functional
-mode (run record 006). In shift the worst were +1.342 ns setup and +0.504 ns
-hold.
+mode on the rebudgeted layout (run record "Partition rebudget from flat
+timing"). In shift the worst were +1.328 ns setup and +0.315 ns hold. The
+logs of every corner and mode, with those of the port budget check, are
+copied into ``build/handoff/flat_timing/`` by ``make signoff``
+(``make handoff-timing``).
 
 Open items
 ----------
 
 * ``rop_top`` is not signed off (README, Status). Its sign-off passed every
-  check but three. ``drc`` had not finished when run record 006 was written.
+  check but three. ``drc`` had not finished when run record "First full pass of both levels" was written.
   ``equiv`` and ``rtl`` stay open on the 8 ``scan_in`` pins of ``u_part0``,
   which the top's scan segment feeds and the sign-off configuration cannot
   name on a hardened block. The scan shift simulation stands in for both.
-* The rebudget from flat timing is not done, so the second budget version
-  does not exist yet.
+* The skew across both levels is 0.516 ns at the slow corner against the
+  specification's 0.6 ns, the least margin of any clock target.
 * The SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither in the
   repository nor in the hand-off.
 * Sign-off does not compare the timing views with the partition's layout (run
   record 004). The top's sign-off times the instances by their views, and the
   flat timing on netlists and SPEF passes beside it.
-* The flat timing reports stay in ``build/checks/`` and are not copied into
-  ``build/handoff/``.
+
