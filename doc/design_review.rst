@@ -215,4 +215,4 @@ and the test or run that covers it. No requirement was eased.
      - serious
      - The divider and clock mux are fixed at the west end and the tap
        stands beside the divider on the trunk's first net.
-     - run record 003, own clock tree check on flat timing
+     - run record "Top clock tree and route to GDS", own clock tree check on flat timing

@@ -204,7 +204,7 @@ clock arrivals differ. Each top chain runs from ``scan_in`` through the top's
 own segment, then through the same chain of ``u_part0``, ``u_part1``,
 ``u_part2`` and ``u_part3`` to ``scan_out``. ``make scan`` shifted 8 chains of
 3,404 to 3,407 flops and 4 lockup latches each on the routed netlists (run
-record 006). In shift ``clk_core`` runs at 25 MHz, ``scan_en`` and
+record "First full pass of both levels"). In shift ``clk_core`` runs at 25 MHz, ``scan_en`` and
 ``test_mode`` are 1 and the top's ports have 10 ns each way. In the functional
 mode the top gives ``test_mode`` and ``scan_in`` 3.0 ns and ``scan_en`` the
 whole cycle up to the partition's 5.0 ns, and leaves ``scan_out`` untimed.
@@ -280,6 +280,6 @@ Open items
 * The SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither in the
   repository nor in the hand-off.
 * Sign-off does not compare the timing views with the partition's layout (run
-  record 004). The top's sign-off times the instances by their views, and the
+  record "Partition to GDS with its views"). The top's sign-off times the instances by their views, and the
   flat timing on netlists and SPEF passes beside it.
 

@@ -361,7 +361,7 @@ ports.
 * The band is 600 um high. The architecture's first estimate was 350 um, but
   nearly every wire of the band runs along it and the partitions' abstracts
   block every signal layer, so Metal3 and Metal5 overflowed at 350 and 500 um
-  (run record 002).
+  (run record "Top band congestion").
 * ``clk_core`` enters at the southwest corner. A trunk runs along the band,
   100 um below the partitions' pin channels, to its centre and branches as
   an H-tree to each partition's clock pin, so the four instances see trunks
