@@ -32,7 +32,8 @@ of this pass and were made before the figures below.
 
 The partition was signed off at ``24af59d`` and again, on the same build
 folder, at ``2676efc`` (SIGNOFF PASS both times, same figures). The top's
-sign-off ran at ``2676efc`` with ``--record``.
+sign-off ran at ``2676efc`` with ``--record`` and was cut off in the DRC
+decks. It ran again in full on the same layout at ``600a439``.
 
 .. list-table:: Flow figures (slow corner for setup, fast for hold)
    :header-rows: 1
@@ -85,7 +86,7 @@ sign-off ran at ``2676efc`` with ``--record``.
    * - DRC, LVS
      - 0 violations, clean
 
-.. list-table:: Top sign-off at 2676efc (``--record``)
+.. list-table:: Top sign-off at 2676efc and 600a439, same layout
    :header-rows: 1
 
    * - check
@@ -106,8 +107,11 @@ sign-off ran at ``2676efc`` with ``--record``.
        ``u_part0/scan_in`` pins that the top's scan stitching feeds from the
        top's segment, which ``[[inserted]]`` cannot name
    * - drc
-     - not finished when this record was written (two of the deck's extra
-       rule sets still running after 28 minutes)
+     - PASS, 3 items, in a second run of the whole configuration on the
+       same layout at ``600a439`` (``--record``), which took 5,849 s for the
+       decks. The verdict was SIGNOFF OPEN: 28 checks passed, ``equiv`` and
+       ``rtl`` open on their ``tool:`` rows. The deck's density check was
+       not run (sign-off note)
 
 The top's own clocks check at first failed on the ``clk_axi`` divider as a
 port register (1.264 ns from the mean at the slow corner). With the divider

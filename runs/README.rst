@@ -132,12 +132,12 @@ before and after.
      - 0 (deck)
      - die 1740 x 997.92, cells 599,146
    * - 006
-     - ``2676efc``
+     - ``600a439``
      - top
-     - sign-off
+     - sign-off OPEN (``tool:`` rows)
      - +0.527 (flow, extracted)
      - 0
      - +0.141 (flow, extracted)
      - 0
-     - 0 router violations, deck not finished
+     - 0 router violations, deck clean
      - die 7040 x 1614.06
