@@ -59,7 +59,9 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=stall",
       "+test=run_edges",
-      "+test=long_stall"
+      "+test=long_stall",
+      "+test=lag",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",
