@@ -3,10 +3,11 @@ design = "design.json"
 
 [vars]
 build = "build"
+stage = "6_final"
 
 [files]
 synth = "$build/rop_top/1_synth.v"
-def = "$build/rop_top/6_final.def"
+def = "$build/rop_top/$stage.def"
 gds = "$build/rop_top/6_final.gds"
 
 # MODES

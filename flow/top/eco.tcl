@@ -4,6 +4,7 @@ source $flow_dir/layout.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/modes.tcl
 set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+set eco_stage [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
 load_corner_stage $source_stage
 set ::clock_tree_built 1
 read_constraints
@@ -19,7 +20,7 @@ foreach corner {slow fast} {
   set spef_files($corner) $spef
   read_spef -corner $corner $spef
 }
-report_stage 5_3_eco_before
+report_stage ${eco_stage}_before
 
 # REPAIR
 # The flow extracts at nominal RC and sign-off's slow corner at maximum RC, which read setup 0.07 ns
@@ -54,19 +55,19 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco.congestion.rpt
-detailed_route -output_drc $reports_dir/5_3_eco.drc.rpt -bottom_routing_layer $min_signal_layer \
+global_route -end_incremental -congestion_report_file $reports_dir/$eco_stage.congestion.rpt
+detailed_route -output_drc $reports_dir/$eco_stage.drc.rpt -bottom_routing_layer $min_signal_layer \
   -top_routing_layer $max_signal_layer
 
 # ANTENNAS
 set diode_cell sg13g2_antennanp
 if {[check_antennas] > 0} {
   repair_antennas $diode_cell -ratio_margin 10
-  detailed_route -output_drc $reports_dir/5_3_eco.drc.rpt -bottom_routing_layer $min_signal_layer \
+  detailed_route -output_drc $reports_dir/$eco_stage.drc.rpt -bottom_routing_layer $min_signal_layer \
     -top_routing_layer $max_signal_layer
 }
 
-save_stage 5_3_eco
-extract_stage 5_3_eco
-set violations [router_violations $reports_dir/5_3_eco.drc.rpt]
-report_stage 5_3_eco [list touched_nets [llength $touched] router_violations $violations]
+save_stage $eco_stage
+extract_stage $eco_stage
+set violations [router_violations $reports_dir/$eco_stage.drc.rpt]
+report_stage $eco_stage [list touched_nets [llength $touched] router_violations $violations]
