@@ -108,8 +108,8 @@ arrival plus the slow view's insertion. Every flop, latch and SRAM of both
 levels must lie within the specification's 0.6 ns of skew, and the port
 budgets below assume a top register or another instance at most 0.45 ns
 before or after an instance's mean register arrival. ``make clock-tree``
-measured 3.058 ns insertion (limit 5.1 ns) and a skew of 0.516 ns slow and
-0.264 ns fast on the rebudgeted layout (run record "Partition rebudget from
+measured 3.059 ns insertion (limit 5.1 ns) and a skew of 0.514 ns slow and
+0.265 ns fast on the rebudgeted layout (run record "Partition rebudget from
 flat timing"). The trees of quarters 1 and 2 come out later than the
 partitions' insertion, and the padding can only add latency, so the top's
 registers lie up to 0.3 ns after the partitions'.
@@ -180,7 +180,7 @@ keeps to the budgets whatever room the partition leaves. The hand-off views
 are the real ones, which sign-off and any timing of the assembly should use.
 
 On the rebudgeted layout the port budget check passes at both corners in
-both modes. Its least margins are 0.186 ns on a maximum and 0.150 ns on a
+both modes. Its least margins are 0.227 ns on a maximum and 0.150 ns on a
 minimum.
 
 Timing views
@@ -254,15 +254,15 @@ hand-off files instead.
 ===========  ==============  ===============  =============  ==============
 instance     setup slow, in  setup slow, out  hold fast, in  hold fast, out
 ===========  ==============  ===============  =============  ==============
-``u_part0``  +0.531          +1.789           +0.319         +0.439
-``u_part1``  +0.536          +1.661           +0.316         +0.486
-``u_part2``  +0.528          +1.885           +0.323         +0.449
-``u_part3``  +0.528          +1.694           +0.322         +0.449
+``u_part0``  +0.530          +1.787           +0.319         +0.475
+``u_part1``  +0.534          +1.670           +0.317         +0.501
+``u_part2``  +0.528          +1.790           +0.322         +0.488
+``u_part3``  +0.529          +1.709           +0.321         +0.480
 ===========  ==============  ===============  =============  ==============
 
 These are the worst slacks (ns) at each instance's ports in the functional
 mode on the rebudgeted layout (run record "Partition rebudget from flat
-timing"). In shift the worst were +1.328 ns setup and +0.315 ns hold. The
+timing"). In shift the worst were +1.327 ns setup and +0.316 ns hold. The
 logs of every corner and mode, with those of the port budget check, are
 copied into ``build/handoff/flat_timing/`` by ``make signoff``
 (``make handoff-timing``).
@@ -275,7 +275,7 @@ Open items
   ``equiv`` and ``rtl`` stay open on the 8 ``scan_in`` pins of ``u_part0``,
   which the top's scan segment feeds and the sign-off configuration cannot
   name on a hardened block. The scan shift simulation stands in for both.
-* The skew across both levels is 0.516 ns at the slow corner against the
+* The skew across both levels is 0.514 ns at the slow corner against the
   specification's 0.6 ns, the least margin of any clock target.
 * The SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither in the
   repository nor in the hand-off.

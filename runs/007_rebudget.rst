@@ -112,10 +112,33 @@ The partition's sign-off configuration held the constraints to the first
 bars, and its ``sdc`` check failed 4 of 20 items on the new budgets. Its port
 entries now give each group's rebudgeted bars (``2bb5156``).
 
+Sign-off of the rebuilt top
+---------------------------
+
+The partition's sign-off at ``2bb5156`` gave SIGNOFF PASS (28 checks, setup
++0.174 ns, hold +0.113 ns). The top's sign-off on the same build failed
+``slack`` on three endpoints, while the flow and the flat timing had read
+that layout with positive slack everywhere::
+
+    fail setup/func/slow_1p08V_125C: -0.32162 ns (at least 0),
+    u_reg_block.u_axi_slave.request_write$_DFFE_PP_/Q to
+    u_reg_block.u_register_file.count_value[2]$_DFF_P_/D; 3 of 11145 endpoints miss
+
+The path runs from the AXI request register through the count select to the
+register file's count register, over nets of up to 0.58 pF. Sign-off's own
+extraction at the slow corner read it 0.62 ns slower than the flow's (flat
+timing gave +0.297 ns on the flow's parasitics). The top now takes a second
+ECO round before finishing (``0388a52``). Make runs sign-off's parasitic
+extraction alone on the first ECO's layout, and the round repairs on those
+parasitics with the usual 0.1 ns of setup margin. Before it the round read
+setup -0.323 ns, and after it +0.063 ns on the flow's extraction, with 0
+router violations, 553 more cells and 3,836 nets rerouted. Sign-off's
+``slack`` then passed 42 of 42 items at ``0388a52``.
+
 Result
 ------
 
-.. list-table:: Rebudgeted groups on the final layout at ``2bb5156``, worst of four instances (ns)
+.. list-table:: Rebudgeted groups on the final layout at ``0388a52``, worst of four instances (ns)
    :header-rows: 1
 
    * - pins
@@ -126,43 +149,43 @@ Result
    * - ``bx_bcid``, max
      - 2.95
      - 4.05
-     - 3.159
-     - +0.891
+     - 3.198
+     - +0.852
    * - ``cfg_*``, max
      - 2.95
      - 4.90
-     - 3.970
-     - +0.930
+     - 3.968
+     - +0.932
    * - ``rec_ready``, ``rec_hold_ts``, max
      - 2.95
      - 3.10
-     - 2.373
-     - +0.727
+     - 2.369
+     - +0.731
    * - record link outputs, max
      - 4.15
      - 4.90
-     - 4.672
-     - +0.228
+     - 4.673
+     - +0.227
    * - ``drain_ready``, max
      - 4.95
      - 5.25
-     - 4.996
-     - +0.254
+     - 4.997
+     - +0.253
    * - ``scan_out``, max (functional, shift)
      - 1.65, 13.95
      - 2.70, 17.95
-     - 1.178, 17.645
-     - +1.522, +0.305
+     - 1.174, 17.646
+     - +1.526, +0.304
    * - drain inputs, min
      - -0.40
      - -0.20
-     - -0.013
-     - +0.187
+     - -0.011
+     - +0.189
    * - ``drain_ready``, min
      - -0.40
      - -0.15
-     - 0.205
-     - +0.355
+     - 0.230
+     - +0.380
    * - reset and BX count, min
      - -0.30
      - -0.10
@@ -176,27 +199,27 @@ Result
    * - record link outputs, min
      - -0.45
      - -0.05
-     - 0.244
-     - +0.294
+     - 0.263
+     - +0.313
    * - counts and ``rec_empty``, min
      - -0.45
      - -0.10
-     - 0.218
-     - +0.318
+     - 0.233
+     - +0.333
    * - ``scan_in``, min
      - -0.30
      - 0.25
-     - 0.593
-     - +0.343
+     - 0.594
+     - +0.344
 
 The port budget check passes at both corners in both modes. The least
-margins are 0.186 ns on a maximum (``u_part2/scan_in[5]``, shift) and
+margins are 0.227 ns on a maximum (``u_part3/rec_ts[2]``, slow) and
 0.150 ns on a minimum (``u_part0/cfg_window[0]``, fast). It leaves out 16
 pin sides held by case analysis (``scan_en`` and ``test_mode``), the unread
 ``bx_strobe`` and, in the functional mode, the last instance's chain outputs,
 which no top register captures in that mode.
 
-.. list-table:: Flat timing at each instance's ports on the final layout (ns)
+.. list-table:: Flat timing at each instance's ports on the final layout at ``0388a52`` (ns)
    :header-rows: 1
 
    * - instance
@@ -205,28 +228,28 @@ which no top register captures in that mode.
      - hold fast, inputs
      - hold fast, outputs
    * - u_part0
-     - +0.531
-     - +1.789
+     - +0.530
+     - +1.787
      - +0.319
-     - +0.439
+     - +0.475
    * - u_part1
-     - +0.536
-     - +1.661
-     - +0.316
-     - +0.486
+     - +0.534
+     - +1.670
+     - +0.317
+     - +0.501
    * - u_part2
      - +0.528
-     - +1.885
-     - +0.323
-     - +0.449
-   * - u_part3
-     - +0.528
-     - +1.694
+     - +1.790
      - +0.322
-     - +0.449
+     - +0.488
+   * - u_part3
+     - +0.529
+     - +1.709
+     - +0.321
+     - +0.480
 
-In shift the worst port setup is +1.328 ns and the worst port hold
-+0.315 ns. The whole design has setup WNS +0.297 ns (slow) and hold WNS
+In shift the worst port setup is +1.327 ns and the worst port hold
++0.316 ns. The whole design has setup WNS +0.528 ns (slow) and hold WNS
 +0.126 ns (fast), with no negative slack anywhere.
 
 .. list-table:: Flow figures before and after
@@ -234,7 +257,7 @@ In shift the worst port setup is +1.328 ns and the worst port hold
 
    * - figure
      - first pass
-     - after the rebudget
+     - after the rebudget (``0388a52``)
    * - partition 6_final setup, hold (ns)
      - +0.150, +0.140
      - +0.189, +0.126
@@ -243,24 +266,24 @@ In shift the worst port setup is +1.328 ns and the worst port hold
      - 28,894, 51.11%
    * - top 6_final setup, hold (ns)
      - +0.527, +0.141 (real views)
-     - +0.039, +0.091 (budget views)
+     - +0.063, +0.095 (budget views)
    * - top cells at 6_final
      - 34,090
-     - 36,168
+     - 36,721
    * - global route overflow, router violations
      - 0, 0
      - 0, 0
    * - clock insertion, skew across both levels, slow (ns)
      - 2.789, 0.270
-     - 3.058, 0.516
+     - 3.059, 0.514
    * - skew, fast (ns)
      - 0.197
-     - 0.264
+     - 0.265
 
 The top now closes against the budgets, which cost it about 2,100 cells,
-most of them hold buffers for the raised minimums. The skew across both
-levels rose to 0.516 ns against the limit of 0.6 ns. The quarter trees of
-quarters 1 and 2 came out 0.30 and 0.16 ns later than the partitions'
-insertion, and the balance step can only add latency, so the top's
-registers lie later than the partitions'. This is the weakest margin of the
-rebuilt design and is not yet mended.
+most of them hold buffers for the raised minimums, and the sign-off ECO
+round 553 more. The skew across both levels rose to 0.514 ns against the
+limit of 0.6 ns. The quarter trees of quarters 1 and 2 came out 0.30 and
+0.16 ns later than the partitions' insertion, and the balance step can only
+add latency, so the top's registers lie later than the partitions'. This is
+the weakest margin of the rebuilt design and is not yet mended.
