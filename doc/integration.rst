@@ -270,11 +270,11 @@ copied into ``build/handoff/flat_timing/`` by ``make signoff``
 Open items
 ----------
 
-* ``rop_top`` is not signed off (README, Status). Its sign-off passed every
-  check but three. ``drc`` had not finished when run record "First full pass of both levels" was written.
-  ``equiv`` and ``rtl`` stay open on the 8 ``scan_in`` pins of ``u_part0``,
-  which the top's scan segment feeds and the sign-off configuration cannot
-  name on a hardened block. The scan shift simulation stands in for both.
+* ``rop_top`` is not signed off (README, Status). Its sign-off at ``0388a52``
+  passed every check, DRC and LVS included, but ``equiv`` and ``rtl``, which
+  stay open on the 8 ``scan_in`` pins of ``u_part0``. The top's scan segment
+  feeds them, and the sign-off configuration cannot name a hardened block's
+  pins. The scan shift simulation stands in for both.
 * The skew across both levels is 0.514 ns at the slow corner against the
   specification's 0.6 ns, the least margin of any clock target.
 * The SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither in the

@@ -35,8 +35,14 @@ before and after.
      - both
      - ``make signoff`` from a clean checkout, register naming, port buffers
        and the divider's offset
-     - partition SIGNOFF PASS, top every check but drc (running) and two
-       ``tool:`` rows, own checks pass
+     - partition SIGNOFF PASS, top SIGNOFF OPEN on two ``tool:`` rows, own
+       checks pass
+   * - 007_rebudget
+     - both
+     - port budgets in the four contexts, rebudget, budget views and a
+       sign-off ECO round
+     - port budgets hold with 0.150 ns or more, flat timing positive,
+       partition SIGNOFF PASS
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -141,3 +147,53 @@ before and after.
      - 0
      - 0 router violations, deck clean
      - die 7040 x 1614.06
+   * - 007, rebudget
+     - ``187c401``
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 1 (one Metal3 track)
+     - 
+     - die 7040 x 1614.06
+   * - 007, budget views
+     - ``17e0a6f``
+     - both
+     - 6_final, own checks
+     - +0.189 partition, +0.039 top (budget views)
+     - 0
+     - +0.126, +0.091
+     - 0
+     - 0 router violations
+     - partition 28,894 cells, 51.11%
+   * - 007
+     - ``2bb5156``
+     - partition
+     - sign-off PASS
+     - +0.174 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 997.92
+   * - 007
+     - ``2bb5156``
+     - top
+     - sign-off FAIL (``slack``)
+     - -0.322 (sign-off, 3 endpoints)
+     - -0.451
+     - +0.123 (sign-off)
+     - 0
+     - 0 (deck)
+     - top 36,168 cells
+   * - 007, sign-off ECO
+     - ``0388a52``
+     - top
+     - sign-off
+     - +0.156 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - 0
+     - 0 (deck), SIGNOFF OPEN on ``tool:`` rows
+     - top 36,721 cells
