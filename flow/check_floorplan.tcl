@@ -471,25 +471,28 @@ proc check_top {} {
       expect 0 "port scan_in\[$chain\] is missing"
       continue
     }
+    # The scan input leads straight into the first partition, as in the RTL.
     lassign [trace_chain $chain [$port getNet]] flops ends_in end_term
-    lappend covered {*}$flops
-    lappend lengths [llength $flops]
-    if {[llength $flops] > 0} {
-      expect {![string match $::scan_sync_pattern [[lindex $flops end] getName]]} "chain $chain's top segment ends on synchroniser [[lindex $flops end] getName]"
-    }
     foreach partition $partitions {
+      expect {[llength $flops] == 0} "chain $chain passes [llength $flops] top flops ahead of [$partition getName]"
       set ok [expr {$ends_in eq "block" && [$end_term getInst] eq $partition && [[$end_term getMTerm] getName] eq "scan_in\[$chain\]"}]
       expect $ok "chain $chain does not enter [$partition getName] at scan_in\[$chain\]"
       if {!$ok} {
         break
       }
-      set next [next_scan_pin [[$partition findITerm "scan_out\[$chain\]"] getNet]]
-      set ends_in none
-      if {[llength $next] == 1} {
-        lassign [lindex $next 0] ends_in end_term parity
-      }
+      set exit_net [[$partition findITerm "scan_out\[$chain\]"] getNet]
+      lassign [trace_chain $chain $exit_net] flops ends_in end_term
     }
-    expect {$ends_in eq "port" && [$end_term getName] eq "scan_out\[$chain\]"} "chain $chain does not leave the last partition to scan_out\[$chain\]"
+
+    # The top's segment follows the last partition and ends at the chain's output port.
+    expect {$ends_in eq "port" && [$end_term getName] eq "scan_out\[$chain\]"} "chain $chain does not run from the last partition to scan_out\[$chain\]"
+    expect {[llength $flops] > 0} "chain $chain holds no top flop"
+    if {[llength $flops] > 0} {
+      expect {![string match $::scan_sync_pattern [[lindex $flops end] getName]]} "chain $chain's top segment ends on synchroniser [[lindex $flops end] getName]"
+      expect {[um [lindex [[lindex $flops 0] getLocation] 0]] > [um [lindex [[lindex $flops end] getLocation] 0]]} "chain $chain's top segment does not run west"
+    }
+    lappend covered {*}$flops
+    lappend lengths [llength $flops]
   }
   expect {[llength [lsort -unique $covered]] == $scan_count} "chains hold [llength [lsort -unique $covered]] of $scan_count scan flops"
   check_chain_lengths $lengths 2

@@ -64,7 +64,7 @@ load_ff = 10
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the layout swaps every top flop for its scan twin and stitches the top's segment of each chain ahead of the partitions"
+reason = "the layout swaps every top flop for its scan twin and stitches the top's segment of each chain between the last partition and the chain's scan_out port"
 
 [[allow]]
 what = "unread_input"
