@@ -164,3 +164,21 @@ OWN_CHECKS := flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fa
   scan scan-bad-fails
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+# CELLS BY UNIT
+# Each level is synthesized again with its modules kept, once optimised across their borders and
+# once with the borders kept, and set beside its own synthesis. A report with no verdict.
+UNIT_SIZES := $(BUILD)/unit_sizes
+PARTITION_COUNTS := $(PARTITION)/reports/synth_counts.txt
+TOP_COUNTS := $(TOP)/reports/synth_counts.txt
+
+.PHONY: unit-sizes
+unit-sizes: $(PARTITION)/1_synth.v $(TOP)/1_synth.v
+	@$(call unit_sizes,rop_partition,constraints/rop_partition.sdc,$(UNIT_SIZES)/rop_partition/across,$(PARTITION_RTL),,$(PARTITION_COUNTS),across)
+	@$(call unit_sizes,rop_partition,constraints/rop_partition.sdc,$(UNIT_SIZES)/rop_partition/kept,$(PARTITION_RTL),,$(PARTITION_COUNTS),kept)
+	@$(call unit_sizes,rop_top,constraints/rop_top.sdc,$(UNIT_SIZES)/rop_top/across,$(TOP_RTL),rop_partition,$(TOP_COUNTS),across)
+	@$(call unit_sizes,rop_top,constraints/rop_top.sdc,$(UNIT_SIZES)/rop_top/kept,$(TOP_RTL),rop_partition,$(TOP_COUNTS),kept)
+	@for report in $(UNIT_SIZES)/rop_partition/across $(UNIT_SIZES)/rop_partition/kept $(UNIT_SIZES)/rop_top/across $(UNIT_SIZES)/rop_top/kept; do \
+	  cat $${report}/reports/unit_sizes.txt; \
+	  echo; \
+	done

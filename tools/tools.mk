@@ -29,3 +29,11 @@ layout = RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports NETLIST=$(B
 # eqcheck refuses inputs in its working folder and paths through links, so the job runs in the
 # real build folder with its inputs one folder below.
 equivalence = BUILD=$(BUILD) tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' $(THREADS)
+
+# CELLS BY UNIT
+# $(call unit_sizes,TOP,SDC,OUT,FILES,BLACKBOXES,FLAT_COUNTS,BORDERS)
+unit_sizes = mkdir -p $(3) && \
+  SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_OUT='$(3)' SYNTH_FILES='$(4)' \
+  SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS= SYNTH_THREADS=$(THREADS) UNIT_SIZES_FLAT='$(6)' \
+  UNIT_SIZES_BORDERS='$(7)' \
+  $(SYNTHESIS) tools/unit_sizes.tcl > $(3)/synth.log 2>&1 || (tail -40 $(3)/synth.log; exit 1)
