@@ -326,6 +326,219 @@ crossing. ``drain_ready`` is 0 only during reset. ``IDLE`` is set only after
 ``RUN`` = 0 has reached every partition and every partition's empty status
 has come back, so a hit taken just before ``RUN`` fell is always counted.
 
+Sizes
+-----
+
+Sizes are counted in logic cells, as sign-off counts its size limit. These
+are all cells of the synthesized netlist but buffers and ties, so each SRAM
+counts as one cell, and so does each partition instance in the top. The
+requirements estimated 17,000 cells per partition and 10,000 for the top.
+Synthesis at ``OPEN_CORES`` = 4 gives 21,332 and 19,276 logic cells, the same
+counts as in the run record "First full pass of both levels", and these are
+the planned sizes. The size limits of sign-off are twice the estimates
+(34,000 and 20,000 cells), which leaves the top 724 cells below its limit.
+
+The tables split each level by unit. ``make unit-sizes`` synthesizes the
+level again with the same settings and every module kept, in two ways.
+
+* Across borders. Logic is optimized over the module borders and the cells
+  are grouped into the modules afterwards. The partition's netlist has the
+  same cells as its own synthesis but for 140 more buffers at the kept
+  ports, so its units add up to 21,332. The top's has 134 more buffers and
+  one more inverter, so its units add up to 19,277.
+* Borders kept. Nothing crosses a module's ports, so each unit is built as
+  written, where it stands. The total is 621 cells (2.9%) below the
+  partition's own synthesis and 88 cells (0.5%) below the top's. Flat
+  synthesis can restructure and copy logic over the borders, and it meets
+  the clock with less spare time (0.003 ns against 0.02 ns in the
+  partition), so we take the difference as the cost of that freedom. We
+  have not traced it further.
+
+Where logic is merged over a border, the first way puts its cells into one
+of the modules. The partition's own logic (its input registers, empty status
+and local reset) then holds 1,192 cells against 101 with borders kept. Most
+of them connect to the region writers, which is why the writers come out
+smaller in that column. Registers are flip-flops
+and latches, without the SRAMs.
+
+The figures come from ``make synth-partition synth-top unit-sizes`` at commit
+``8a25863``.
+
+.. list-table:: Partition by unit
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - logic cells across borders
+     - logic cells, borders kept
+     - registers
+   * - drain port
+     - 16
+     - 3,316
+     - 3,265
+     - 848
+   * - region writer, with 32 bin clock gates
+     - 2
+     - 4,116
+     - 4,660
+     - 1,122
+   * - region buffer wrapper (SRAM)
+     - 2
+     - 2
+     - 2
+     - 0
+   * - clusterer, with 145 clock gates
+     - 2
+     - 5,362
+     - 5,497
+     - 2,150
+   * - encoder, with 3 clock gates
+     - 2
+     - 3,572
+     - 3,431
+     - 792
+   * - merge node
+     - 1
+     - 3,555
+     - 3,559
+     - 665
+   * - drop counters
+     - 1
+     - 209
+     - 188
+     - 64
+   * - input registers, empty status, local reset and gate
+     - 1
+     - 1,192
+     - 101
+     - 48
+   * - lockup latch
+     - 8
+     - 8
+     - 8
+     - 8
+   * - total
+     -
+     - 21,332
+     - 20,711
+     - 5,697
+
+The two clusterers take a quarter of the partition and the two writers a
+fifth. The encoders, the merge node and the drain ports take about a sixth
+each.
+
+.. list-table:: Top by unit
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - logic cells across borders
+     - logic cells, borders kept
+     - registers
+   * - level-1 merge node
+     - 2
+     - 7,368
+     - 7,253
+     - 1,340
+   * - level-2 merge node
+     - 1
+     - 3,564
+     - 3,572
+     - 675
+   * - framer
+     - 1
+     - 4,703
+     - 4,739
+     - 641
+   * - register block
+     - 1
+     - 1,767
+     - 1,739
+     - 951
+   * - lane FIFO, with its SRAM wrapper
+     - 4
+     - 1,572
+     - 1,617
+     - 640
+   * - BX counter, with its pipelines to the partitions
+     - 1
+     - 142
+     - 143
+     - 119
+   * - hold limit pipeline
+     - 4
+     - 96
+     - 96
+     - 96
+   * - reset pipeline
+     - 1
+     - 20
+     - 22
+     - 16
+   * - clock divider and clock mux
+     - 1 + 1
+     - 3
+     - 3
+     - 1
+   * - partition (black box)
+     - 4
+     - 4
+     - 4
+     - 0
+   * - top's own logic
+     - 1
+     - 38
+     - 0
+     - 0
+   * - total
+     -
+     - 19,277
+     - 19,188
+     - 4,479
+
+.. list-table:: Register block by part
+   :header-rows: 1
+
+   * - part
+     - logic cells across borders
+     - logic cells, borders kept
+   * - register file
+     - 701
+     - 680
+   * - AXI slave
+     - 319
+     - 335
+   * - count pipelines from the partitions
+     - 520
+     - 520
+   * - configuration pipelines to the partitions
+     - 176
+     - 176
+   * - other pipelines and glue
+     - 51
+     - 28
+
+The top's 19,276 cells are nearly twice its estimate, and the merge levels
+alone are over it.
+
+* The three merge nodes take 57% (10,932 cells). Each holds five copies of
+  its record of 125 or 126 bits (the two-entry skid buffer of each input
+  and the output register), 670 registers in all, with a 2:1 selection in
+  front of nearly every bit. A node costs about 3,600 cells in the top as
+  in the partition.
+* The framer takes 24% (4,703 cells). It shifts each item of up to 120 bits
+  by the fill of the open 64-bit block, a shifter over 184 bits, and
+  stripes the closed blocks over the lanes. It has 641 registers.
+* The register block takes 9% (1,767 cells). Its register file with the
+  read selection is 700 cells and the AXI slave 320. The two-stage
+  pipelines that carry the drop counts and empty status from the partitions
+  and the configuration to them are 696 cells, registers only.
+* The four lane FIFOs take 8% (1,572 cells). Each has 160 registers, most of
+  them the 64-bit capture register and the 66-bit ``lane_data`` register.
+  The SRAM wrappers are 2 cells each with borders kept.
+* The BX counter, the hold limit and reset pipelines, the clocks, the four
+  partition instances and the top's own logic take the last 2% (303 cells).
+
 Partition floorplan
 -------------------
 
