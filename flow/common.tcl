@@ -28,11 +28,57 @@ proc read_libraries {} {
 }
 
 # STAGE DATABASES
+# Before the clock tree only the slow corner is read, and its estimates take the slow corner's wire
+# values.
 proc load_stage {name} {
   read_libraries
   read_db $::results_dir/$name.odb
   read_constraints
+  set_wire_values {}
+}
+
+# WIRE VALUES
+# Sign-off extracts once at nominal and scales the capacitance in each corner's SPEF file: maximum
+# at the slow corner, minimum at the fast one. The flow's estimates and extractions take the same
+# factors.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+# The technology LEF's via resistances, in ohms, which sign-off also sets. The platform's estimate
+# values are a tenth of these, and set_layer_rc -via writes them into the database, where extraction
+# reads them too.
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# The platform's layer and wire values for each corner, or for the slow corner alone without a list
+# of corners.
+proc set_wire_values {corners} {
   source $::platform_dir/setRC.tcl
+  set file [open $::platform_dir/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line] || [lsearch -exact $line -capacitance] < 0} {
+      continue
+    }
+    set index [expr {[lsearch -exact $line -capacitance] + 1}]
+    set capacitance [lindex $line $index]
+    if {[llength $corners] == 0} {
+      eval [lreplace $line $index $index [expr {$capacitance * [dict get $::corner_capacitance slow]}]]
+    }
+    foreach corner $corners {
+      eval [lreplace $line $index $index [expr {$capacitance * [dict get $::corner_capacitance $corner]}]] \
+        -corner $corner
+    }
+  }
+  # Liberty's resistance unit is the kilohm.
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::via_resistance {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+    if {abs([[$tech findLayer $layer] getResistance] - $ohms) > 1e-6} {
+      error "$layer has [[$tech findLayer $layer] getResistance] ohms, not $ohms"
+    }
+  }
 }
 
 # The messages of reading the constraints are kept, so that a name which matches nothing fails the

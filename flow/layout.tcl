@@ -31,7 +31,7 @@ proc load_corner_stage {name} {
   read_corner_libraries
   read_db $::results_dir/$name.odb
   read_constraints
-  source $::platform_dir/setRC.tcl
+  set_wire_values {slow fast}
 }
 
 # ROUTING RULES
