@@ -262,30 +262,11 @@ $(TOP)/5_3_eco.odb: $(call stamp,rop_top,5_3_eco) $(call redo_failed,rop_top,5_3
 
 $(call stamp,rop_top,5_3_eco): $(TOP)/5_2_route.odb flow/top/eco.tcl $(TOP_SETTINGS)
 
-# A second round repairs on sign-off's own parasitics of that layout. On the rebudgeted top they read
-# three AXI-to-count paths 0.62 ns slower than the flow's extraction, and sign-off's setup failed
-# by 0.32 ns.
-TOP_ECO_PARASITICS := $(BUILD)/signoff/rop_top.eco/parasitics
-$(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef $(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef &: $(TOP)/5_3_eco.odb \
-  signoff/rop_top.toml
-	signoff run signoff/rop_top.toml -D build=$(BUILD) -D stage=5_3_eco -j $(THREADS) --only parasitics \
-	  --out $(BUILD)/signoff/rop_top.eco
-	@[ -f $(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef ] && [ -f $(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef ]
-
-$(TOP)/5_4_eco.odb: $(call stamp,rop_top,5_4_eco) $(call redo_failed,rop_top,5_4_eco)
-	$(call stage,rop_top,flow/top/eco.tcl,5_4_eco,ECO_FROM=5_3_eco ECO_TO=5_4_eco \
-	  ECO_SPEF_SLOW=$(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef)
-
-$(call stamp,rop_top,5_4_eco): $(TOP)/5_3_eco.odb $(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef \
-  $(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef flow/top/eco.tcl $(TOP_SETTINGS)
-
-TOP_FINISH_FROM := $(if $(filter 1,$(ECO)),5_4_eco,5_2_route)
-
 $(TOP)/6_final.odb: $(call stamp,rop_top,6_final) $(call redo_failed,rop_top,6_final)
-	$(call stage,rop_top,flow/top/finish.tcl,6_final,FINISH_FROM=$(TOP_FINISH_FROM))
+	$(call stage,rop_top,flow/top/finish.tcl,6_final,FINISH_FROM=$(FINISH_FROM))
 
-$(call stamp,rop_top,6_final): $(TOP)/$(TOP_FINISH_FROM).odb flow/top/finish.tcl $(TOP_SETTINGS)
-$(call stamp,rop_top,6_final): private STAGE_SETTINGS = finish_from=$(TOP_FINISH_FROM)
+$(call stamp,rop_top,6_final): $(TOP)/$(FINISH_FROM).odb flow/top/finish.tcl $(TOP_SETTINGS)
+$(call stamp,rop_top,6_final): private STAGE_SETTINGS = finish_from=$(FINISH_FROM)
 
 # The assembled GDS holds the partition's layout in place of its abstract.
 $(TOP)/6_final.gds: $(call stamp,rop_top,6_final_gds)

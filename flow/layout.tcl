@@ -45,12 +45,49 @@ proc set_routing_rules {min_layer max_layer {metal2_adjustment 0.65}} {
 }
 
 # EXTRACTION
-# The timer gets the extracted parasitics through the SPEF file. A short already fails the stage's
-# checks, so extraction goes on past it to report timing.
+# The timer gets the extracted parasitics through SPEF files. A short already fails the stage's
+# checks, so extraction goes on past it to report timing. The nominal file is the hand-off's; each
+# corner reads a copy whose capacitance unit carries the corner's factor, as sign-off's files do.
 proc extract_stage {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
   write_spef $::results_dir/$name.spef
-  read_spef $::results_dir/$name.spef
+  foreach corner {slow fast} {
+    write_corner_spef $name $corner
+  }
+  read_stage_spef $name
+}
+
+proc corner_spef {name corner} {
+  if {[dict get $::corner_capacitance $corner] == 1.0} {
+    return $::results_dir/$name.spef
+  }
+  return $::results_dir/${name}_$corner.spef
+}
+
+proc write_corner_spef {name corner} {
+  set source [open $::results_dir/$name.spef]
+  set target [open [corner_spef $name $corner] w]
+  set factor [dict get $::corner_capacitance $corner]
+  set scaled 0
+  while {!$scaled && [gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $factor}] $unit"
+      set scaled 1
+    }
+    puts $target $line
+  }
+  if {!$scaled} {
+    error "$name.spef has no *C_UNIT line"
+  }
+  fcopy $source $target
+  close $source
+  close $target
+}
+
+proc read_stage_spef {name} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [corner_spef $name $corner]
+  }
 }
 
 # STAGE REPORTS

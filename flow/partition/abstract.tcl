@@ -33,7 +33,7 @@ read_db $results_dir/$stage.odb
 # The clocks are propagated through the built tree, on the routed parasitics.
 set ::clock_tree_built 1
 read_constraints
-read_spef $results_dir/$stage.spef
+read_spef [corner_spef $stage $corner]
 
 # VIEWS
 if {$corner eq "slow"} {

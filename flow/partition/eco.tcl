@@ -10,17 +10,10 @@ set_dont_use $dont_use_cells
 set_routing_rules $min_signal_layer $max_signal_layer $metal2_adjustment
 
 # EXTRACTED PARASITICS
-# Sign-off's own parasitics can stand in for the flow's, one file for each corner.
-foreach corner {slow fast} {
-  set variable ECO_SPEF_[string toupper $corner]
-  set spef [expr {[info exists ::env($variable)] ? $::env($variable) : "$results_dir/$source_stage.spef"}]
-  read_spef -corner $corner $spef
-}
+read_stage_spef $source_stage
 report_stage 5_3_eco_before
 
 # REPAIR
-# The flow extracts at nominal RC and sign-off's slow corner at maximum RC, which read setup 0.07 ns
-# worse, so setup keeps 0.1 ns in hand.
 set setup_margin 0.1
 set hold_margin 0.1
 

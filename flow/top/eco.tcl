@@ -13,18 +13,10 @@ set_routing_rules $min_signal_layer $max_signal_layer
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-$max_signal_layer
 
 # EXTRACTED PARASITICS
-# Sign-off's own parasitics can stand in for the flow's, one file for each corner.
-foreach corner {slow fast} {
-  set variable ECO_SPEF_[string toupper $corner]
-  set spef [expr {[info exists ::env($variable)] ? $::env($variable) : "$results_dir/$source_stage.spef"}]
-  set spef_files($corner) $spef
-  read_spef -corner $corner $spef
-}
+read_stage_spef $source_stage
 report_stage ${eco_stage}_before
 
 # REPAIR
-# The flow extracts at nominal RC and sign-off's slow corner at maximum RC, which read setup 0.07 ns
-# worse, so setup keeps 0.1 ns in hand.
 set setup_margin 0.1
 set hold_margin 0.1
 
@@ -35,11 +27,7 @@ set before [instance_places]
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-repair_shift_hold $hold_margin {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef_files($corner)
-  }
-}
+repair_shift_hold $hold_margin [list read_stage_spef $source_stage]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set locked [unchanged_instances $before]
 foreach inst $locked {
