@@ -49,7 +49,7 @@ stage = rm -f $(call failure_mark,$(1),$(3)); \
 
 # FLOW FILES
 SDC_HELPER := $(wildcard /opt/signoff/sdc.tcl)
-FLOW_SHARED := $(filter-out flow/check_floorplan.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out flow/check_floorplan.tcl flow/picture.tcl flow/endpoints.tcl flow/spef_timing.tcl,$(wildcard flow/*.tcl))
 PARTITION_SETTINGS := $(FLOW_SHARED) flow/partition/settings.tcl constraints/rop_partition.sdc $(SDC_HELPER)
 TOP_SETTINGS := $(FLOW_SHARED) flow/top/settings.tcl flow/top/modes.tcl constraints/rop_top.sdc constraints/rop_top_shift.sdc $(SDC_HELPER)
 
@@ -276,6 +276,17 @@ $(TOP)/6_final.gds: $(call stamp,rop_top,6_final_gds)
 $(call stamp,rop_top,6_final_gds): $(TOP)/6_final.odb $(PARTITION_LEF) $(PARTITION)/6_final.gds flow/gds_merge.py
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
+# ENDPOINT SLACKS
+# The flow's setup and hold slack at every endpoint of a saved stage (ENDPOINT_STAGE, 6_final by
+# default), for comparison with sign-off's, into ENDPOINT_FILE if given. They read what is built and
+# rebuild nothing.
+.PHONY: endpoints-partition endpoints-top
+endpoints-partition:
+	$(call layout,rop_partition,flow/endpoints.tcl,endpoints)
+
+endpoints-top:
+	$(TOP_VIEWS) $(call layout,rop_top,flow/endpoints.tcl,endpoints)
 
 # FLOORPLAN AND SCAN CHECKS
 # Each bad case edits the placed design, and the check must then run to its end and report a miss.
