@@ -43,6 +43,12 @@ before and after.
        sign-off ECO round
      - port budgets hold with 0.150 ns or more, flat timing positive,
        partition SIGNOFF PASS
+   * - 008_extraction
+     - both
+     - the flow's parasitics against sign-off's: via resistances and corner
+       capacitance, and the top's sign-off ECO round removed
+     - sign-off setup +0.507 ns (partition) and +0.265 ns (top), flow 0.006 to
+       0.105 ns below sign-off at the 20 worst endpoints
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -197,3 +203,23 @@ before and after.
      - 0
      - 0 (deck), SIGNOFF OPEN on ``tool:`` rows
      - top 36,721 cells
+   * - 008
+     - ``682a836``
+     - partition
+     - 6_final, sign-off ``parasitics``, ``slack``, ``electrical``
+     - +0.478 (flow), +0.507 (sign-off)
+     - 0
+     - +0.121 (flow), +0.129 (sign-off)
+     - 0
+     - 0 router violations
+     - partition 29,110 cells, 51.56%
+   * - 008
+     - ``682a836``
+     - top
+     - 6_final, sign-off ``parasitics``, ``slack``, ``electrical``
+     - +0.055 (flow, budget views), +0.265 (sign-off)
+     - 0
+     - +0.056 (flow, budget views), +0.142 (sign-off)
+     - 0
+     - 0 router violations
+     - top 38,522 cells, 69.70%
