@@ -49,7 +49,7 @@ stage = rm -f $(call failure_mark,$(1),$(3)); \
 
 # FLOW FILES
 SDC_HELPER := $(wildcard /opt/signoff/sdc.tcl)
-FLOW_SHARED := $(filter-out flow/check_floorplan.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out flow/check_floorplan.tcl flow/picture.tcl flow/endpoints.tcl flow/spef_timing.tcl,$(wildcard flow/*.tcl))
 PARTITION_SETTINGS := $(FLOW_SHARED) flow/partition/settings.tcl constraints/rop_partition.sdc $(SDC_HELPER)
 TOP_SETTINGS := $(FLOW_SHARED) flow/top/settings.tcl flow/top/modes.tcl constraints/rop_top.sdc constraints/rop_top_shift.sdc $(SDC_HELPER)
 
@@ -262,30 +262,11 @@ $(TOP)/5_3_eco.odb: $(call stamp,rop_top,5_3_eco) $(call redo_failed,rop_top,5_3
 
 $(call stamp,rop_top,5_3_eco): $(TOP)/5_2_route.odb flow/top/eco.tcl $(TOP_SETTINGS)
 
-# A second round repairs on sign-off's own parasitics of that layout. On the rebudgeted top they read
-# three AXI-to-count paths 0.62 ns slower than the flow's extraction, and sign-off's setup failed
-# by 0.32 ns.
-TOP_ECO_PARASITICS := $(BUILD)/signoff/rop_top.eco/parasitics
-$(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef $(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef &: $(TOP)/5_3_eco.odb \
-  signoff/rop_top.toml
-	signoff run signoff/rop_top.toml -D build=$(BUILD) -D stage=5_3_eco -j $(THREADS) --only parasitics \
-	  --out $(BUILD)/signoff/rop_top.eco
-	@[ -f $(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef ] && [ -f $(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef ]
-
-$(TOP)/5_4_eco.odb: $(call stamp,rop_top,5_4_eco) $(call redo_failed,rop_top,5_4_eco)
-	$(call stage,rop_top,flow/top/eco.tcl,5_4_eco,ECO_FROM=5_3_eco ECO_TO=5_4_eco \
-	  ECO_SPEF_SLOW=$(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef)
-
-$(call stamp,rop_top,5_4_eco): $(TOP)/5_3_eco.odb $(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef \
-  $(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef flow/top/eco.tcl $(TOP_SETTINGS)
-
-TOP_FINISH_FROM := $(if $(filter 1,$(ECO)),5_4_eco,5_2_route)
-
 $(TOP)/6_final.odb: $(call stamp,rop_top,6_final) $(call redo_failed,rop_top,6_final)
-	$(call stage,rop_top,flow/top/finish.tcl,6_final,FINISH_FROM=$(TOP_FINISH_FROM))
+	$(call stage,rop_top,flow/top/finish.tcl,6_final,FINISH_FROM=$(FINISH_FROM))
 
-$(call stamp,rop_top,6_final): $(TOP)/$(TOP_FINISH_FROM).odb flow/top/finish.tcl $(TOP_SETTINGS)
-$(call stamp,rop_top,6_final): private STAGE_SETTINGS = finish_from=$(TOP_FINISH_FROM)
+$(call stamp,rop_top,6_final): $(TOP)/$(FINISH_FROM).odb flow/top/finish.tcl $(TOP_SETTINGS)
+$(call stamp,rop_top,6_final): private STAGE_SETTINGS = finish_from=$(FINISH_FROM)
 
 # The assembled GDS holds the partition's layout in place of its abstract.
 $(TOP)/6_final.gds: $(call stamp,rop_top,6_final_gds)
@@ -295,6 +276,17 @@ $(TOP)/6_final.gds: $(call stamp,rop_top,6_final_gds)
 $(call stamp,rop_top,6_final_gds): $(TOP)/6_final.odb $(PARTITION_LEF) $(PARTITION)/6_final.gds flow/gds_merge.py
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
+# ENDPOINT SLACKS
+# The flow's setup and hold slack at every endpoint of a saved stage (ENDPOINT_STAGE, 6_final by
+# default), for comparison with sign-off's, into ENDPOINT_FILE if given. They read what is built and
+# rebuild nothing.
+.PHONY: endpoints-partition endpoints-top
+endpoints-partition:
+	$(call layout,rop_partition,flow/endpoints.tcl,endpoints)
+
+endpoints-top:
+	$(TOP_VIEWS) $(call layout,rop_top,flow/endpoints.tcl,endpoints)
 
 # FLOORPLAN AND SCAN CHECKS
 # Each bad case edits the placed design, and the check must then run to its end and report a miss.
