@@ -154,7 +154,8 @@ $(PARTITION)/6_final.gds: $(call stamp,rop_partition,6_final_gds)
 $(call stamp,rop_partition,6_final_gds): $(PARTITION)/6_final.odb flow/gds_merge.py
 
 # The finishing stage writes the layout, netlist and parasitics beside its database.
-$(PARTITION)/6_final.def $(PARTITION)/6_final.v $(PARTITION)/6_final.spef: $(PARTITION)/6_final.odb ;
+$(PARTITION)/6_final.def $(PARTITION)/6_final.v $(PARTITION)/6_final.spef $(PARTITION)/6_final_slow.spef \
+  $(PARTITION)/6_final_fast.spef: $(PARTITION)/6_final.odb ;
 
 # PARTITION VIEWS
 # The top reads the partition's abstract and its timing views from the finished layout, each corner
@@ -275,7 +276,8 @@ $(TOP)/6_final.gds: $(call stamp,rop_top,6_final_gds)
 
 $(call stamp,rop_top,6_final_gds): $(TOP)/6_final.odb $(PARTITION_LEF) $(PARTITION)/6_final.gds flow/gds_merge.py
 
-$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final_slow.spef $(TOP)/6_final_fast.spef: \
+  $(TOP)/6_final.odb ;
 
 # ENDPOINT SLACKS
 # The flow's setup and hold slack at every endpoint of a saved stage (ENDPOINT_STAGE, 6_final by
