@@ -40,16 +40,18 @@ latency-bad:
 # FLAT TIMING AND CLOCK TREE OVER BOTH LEVELS
 # One session for each corner and mode, on the routed netlists and parasitics of both levels.
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
 FLAT_PARTITION_NETLIST ?= $(PARTITION)/6_final.v
-FLAT_PARTITION_SPEF ?= $(PARTITION)/6_final.spef
-FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
+# Each corner reads the parasitics that the flow scaled for it.
+flat_top_spef = $(TOP)/6_final_$(1).spef
+flat_partition_spef = $(PARTITION)/6_final_$(1).spef
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(foreach corner,slow fast,$(call flat_top_spef,$(corner)) \
+  $(call flat_partition_spef,$(corner)))
 
 # $(call flat_check,SCRIPT,NAME,CORNER,MODE,EDIT): runs one session, prints its lines from the
 # first verdict or table on, and passes only on exit 0 with the script's PASS line.
 flat_check = (mkdir -p $(CHECKS) && \
-  FLAT_CORNER=$(3) FLAT_MODE=$(4) FLAT_EDIT=$(5) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  FLAT_CORNER=$(3) FLAT_MODE=$(4) FLAT_EDIT=$(5) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(3)) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(call flat_partition_spef,$(3)) \
   FLAT_REPORT=$(CHECKS)/$(2)_$(3)_$(4).rpt \
   $(LAYOUT) checks/$(1).tcl > $(CHECKS)/$(2)_$(3)_$(4).log 2>&1; status=$$?; \
   sed -n '/^\(FLAT TIMING\|CLOCK TREE\)/,$$p' $(CHECKS)/$(2)_$(3)_$(4).log | grep -v '^wrote '; \
@@ -78,8 +80,8 @@ flat-timing-bad-fails:
 # PARTITION PORT BUDGETS IN ALL FOUR CONTEXTS
 # The outside delay at each instance's pins against the partition's constraints of the same mode.
 port_budget_check = (mkdir -p $(CHECKS) && \
-  FLAT_CORNER=$(2) FLAT_MODE=$(3) BUDGET_EXTRA=$(4) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  FLAT_CORNER=$(2) FLAT_MODE=$(3) BUDGET_EXTRA=$(4) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(call flat_partition_spef,$(2)) \
   $(LAYOUT) checks/port_budgets.tcl > $(CHECKS)/$(1)_$(2)_$(3).log 2>&1; status=$$?; \
   sed -n '/^port /,$$p' $(CHECKS)/$(1)_$(2)_$(3).log; \
   [ $$status -eq 0 ] && grep -q '^PORT BUDGETS PASS' $(CHECKS)/$(1)_$(2)_$(3).log)
