@@ -67,7 +67,8 @@
       "+test=run_edges",
       "+test=long_stall",
       "+test=lag",
-      "+test=scan"
+      "+test=scan",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/plan.rst",

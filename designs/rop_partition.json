@@ -61,7 +61,8 @@
       "+test=run_edges",
       "+test=long_stall",
       "+test=lag",
-      "+test=scan"
+      "+test=scan",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/plan.rst",

@@ -891,11 +891,11 @@ package rop_model;
     // lane FIFOs hold at least 4 x 256 blocks past those taken before the stop, so every record ending inside
     // them was taken. At most the FIFOs, their prefetch registers and a margin for the framer's own registers
     // can have been taken, so a record starting past them was not.
-    function void watermark_bounds(longint first_block, output int low, output int high);
+    function void watermark_bounds(longint first_block, int framer_blocks, output int low, output int high);
       longint taken_end;
       longint waiting_start;
       taken_end = 64 * (first_block + LANES * 256);
-      waiting_start = 64 * (first_block + LANES * 258 + 16);
+      waiting_start = 64 * (first_block + LANES * 258 + framer_blocks);
       low = epoch_base - 1;
       high = 32'h7fff_ffff;
       foreach (delivered[i]) begin

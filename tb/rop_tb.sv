@@ -167,6 +167,21 @@ module rop_tb;
   longint replay_free = 0;
   longint replay_first_block = 0;
 
+  // BOUNDS OF THE LAG RUN
+  // Each is checked wherever the ports show it. The plusargs set them tighter for the bad cases.
+  int take_bound = 24;             // cycles from a hit's handshake to its region writer
+  int trail_bound = 16;            // BX by which a region's BX count trails the bench's
+  int framer_bound = 16;           // blocks that the framer holds of its own
+  localparam int QUIET_CYCLES = 200;
+  longint handshake_cycle [64][$]; // last two handshakes of each drain port
+  bit handshake_stored [64][$];    // the hit went into the port's buffer
+  longint wait_reported [64];
+  int longest_wait = -1;
+  longint region_last_hit [REGIONS];
+  int quiet_excess [int];          // hit id: age at the handshake less the window, in a quiet region
+  int framer_hold_ts = -1;         // read pointer of a region stopped at the hold limit
+  longint framer_hold_blocks = 0;
+
   // HELPERS
   function automatic int urange(int low, int high);
     return low + int'($urandom % (high - low + 1));
@@ -295,6 +310,8 @@ module rop_tb;
     for (int p = 0; p < 64; p++) begin
       port_queue[p].delete();
       port_offer[p] = -1;
+      handshake_cycle[p].delete();
+      handshake_stored[p].delete();
     end
   endfunction
 
@@ -504,6 +521,7 @@ module rop_tb;
       if (drain_valid[p] && seen_ready[p] && port_offer[p] >= 0) begin
         item = board.hits[port_offer[p]];
         board.accept(item, cycle, (bx - item.ts) & 12'hfff, eligibility(p));
+        note_handshake(p, item);
         port_last[p] = cycle;
         port_offer[p] = -1;
         no_traffic_since_release = 0;
@@ -577,6 +595,7 @@ module rop_tb;
     seen_rdata = s_axi_rdata;
     seen_rresp = s_axi_rresp;
     check_reset_outputs();
+    check_buffer_waits();
   endfunction
 
   task automatic ticks(int count);
@@ -602,6 +621,83 @@ module rop_tb;
     end
     if (reset_low == 0 && since_release == 8 && no_traffic_since_release && drain_ready != '1)
       log::error($sformatf("drain_ready %h 8 cycles after reset, expected all ones", drain_ready));
+  endfunction
+
+  // TAKE BOUND
+  // While drain_ready is 0 the port's buffer holds the last two hits that went into it, so the older one has not
+  // reached its writer yet.
+  function automatic void note_handshake(int pair, hit_item item);
+    int region;
+    int age;
+    handshake_cycle[pair].push_back(cycle);
+    handshake_stored[pair].push_back(item.eligible == 1);
+    if (handshake_cycle[pair].size() > 2) begin
+      void'(handshake_cycle[pair].pop_front());
+      void'(handshake_stored[pair].pop_front());
+    end
+
+    // A hit in a region that took none for QUIET_CYCLES finds its clusterer idle, so its bin opens as soon as the
+    // region's count reaches the window.
+    region = pair / 8;
+    age = (bx - item.ts) & 12'hfff;
+    if (item.eligible == 1 && !board.unsure_zone && lane_mode != 2 && age < 2048 &&
+        cycle - region_last_hit[region] > QUIET_CYCLES)
+      quiet_excess[item.id] = age - window_now;
+    region_last_hit[region] = cycle;
+  endfunction
+
+  function automatic void check_buffer_waits();
+    longint wait_cycles;
+    if (!live || reset_low > 0) return;
+    for (int p = 0; p < 64; p++) begin
+      if (drain_ready[p] || handshake_cycle[p].size() < 2) continue;
+      if (!handshake_stored[p][0] || !handshake_stored[p][1]) continue;
+      wait_cycles = cycle - handshake_cycle[p][0];
+      if (wait_cycles > longest_wait) longest_wait = wait_cycles;
+      if (wait_cycles >= take_bound && wait_reported[p] != handshake_cycle[p][0]) begin
+        wait_reported[p] = handshake_cycle[p][0];
+        log::error($sformatf("take bound: a hit on pair %0d is still in its drain buffer %0d cycles after its handshake, bound %0d",
+                             p, wait_cycles, take_bound));
+      end
+    end
+  endfunction
+
+  // TRAIL BOUND
+  // A hit stored although it was older than the window when it was taken shows how far the region's count
+  // trailed the bench's count.
+  function automatic void check_quiet_hits();
+    int excess;
+    excess = -1000;
+    foreach (quiet_excess[id]) begin
+      if (!board.hits[id].delivered) continue;
+      if (quiet_excess[id] > excess) excess = quiet_excess[id];
+      if (quiet_excess[id] > trail_bound)
+        log::error($sformatf("trail bound: %s stored although %0d BX past its window, bound %0d", board.hits[id].show(),
+                             quiet_excess[id], trail_bound));
+    end
+    if (excess > -1000) $display("NOTE trail: stored hits of quiet regions up to %0d BX past the window", excess);
+    quiet_excess.delete();
+  endfunction
+
+  // FRAMER BOUND
+  // Every record up to the watermark under the hold limit has been taken by the framer, and the lane FIFO and its
+  // prefetch registers hold at most 258 blocks past those that the lane took, so the rest is in the framer.
+  function automatic void check_framer_hold();
+    int watermark;
+    longint taken_end;
+    longint held;
+    watermark = framer_hold_ts - 1 - LAG_LIMIT;
+    taken_end = 0;
+    foreach (board.delivered[i]) begin
+      if (board.delivered[i].abs_ts <= watermark && board.delivered[i].position + board.delivered[i].stream_bits() > taken_end)
+        taken_end = board.delivered[i].position + board.delivered[i].stream_bits();
+    end
+    held = taken_end - 64 * (framer_hold_blocks + 258);
+    $display("NOTE framer: watermark at crossing %0d under the hold limit, framer holding at least %0d bits of its own",
+             watermark - epoch_base, held);
+    if (held > 64 * framer_bound)
+      log::error($sformatf("framer bound: the framer holds at least %0d bits of its own, bound %0d blocks", held,
+                           framer_bound));
   endfunction
 
   // DECODED RECORDS
@@ -767,7 +863,7 @@ module rop_tb;
     int watermark_high;
     quiet();
     if (replay_hold) begin
-      board.watermark_bounds(replay_first_block, watermark_low, watermark_high);
+      board.watermark_bounds(replay_first_block, framer_bound, watermark_low, watermark_high);
       $display("NOTE hold limit: framer watermark during the stop between crossing %0d and %0d (%0d blocks out before it)",
                watermark_low - epoch_base, watermark_high - epoch_base, replay_first_block);
       board.hold_replay(replay_stop, replay_resume, replay_free, watermark_low, watermark_high);
@@ -778,6 +874,8 @@ module rop_tb;
     end
     if (counters) read_counters(overflow_count, late_count);
     if (lag_probes.size() > 0) classify_lag_probes();
+    if (framer_hold_ts >= 0) check_framer_hold();
+    check_quiet_hits();
     board.finish(overflow_count, late_count, counters, final_lost, final_surprise);
     if (reader.broken) log::error("the output stream could not be parsed to its end");
     if (reader.blocks.size() > 0 || reader.available() > 0)
@@ -793,6 +891,7 @@ module rop_tb;
 
   task automatic conclude();
     $display("FIGURE cycles %0d", cycle);
+    if (longest_wait >= 0) $display("NOTE take: longest wait seen in a full drain buffer %0d cycles", longest_wait);
     $display("NOTE hits accepted %0d, records decoded %0d, data blocks %0d", accepted_count(), reader.record_count,
              reader.data_blocks);
     if (log::errors == 0) $display("BENCH PASS");
@@ -1686,8 +1785,6 @@ module rop_tb;
   localparam int LAG_AT_PROBES = 1300;
   localparam int LAG_PROBE_CYCLES = 2000;
   localparam int LAG_DRIP_PERCENT = 6;
-  localparam int LAG_MARGIN_BX = 16;       // the regions' BX count trails the bench's by a few BX
-  localparam int LAG_TAKE_CYCLES = 24;     // a hit reaches its writer within this many cycles
 
   hit_item lag_probes [$];
   int lag_probe_bx [$];
@@ -1716,7 +1813,9 @@ module rop_tb;
     traffic(0, 0.0);
     fill_end = abs_bx;
 
-    // every region reaches the hold limit and falls behind it
+    // every region reaches the hold limit and falls behind it, and region 1's read pointer is found on the way
+    while (abs_bx < fill_end + LAG_LIMIT + 1 + window_now + 16) tick();
+    find_hold_pointer(epoch_base + LAG_LIMIT, fill_end + LAG_LIMIT + 1);
     while (abs_bx < fill_end + LAG_LIMIT + 1 + LAG_AT_PROBES) tick();
 
     // the lane takes a block now and then, and each odd region gets a hit in every cycle, on its pairs in turn
@@ -1736,7 +1835,7 @@ module rop_tb;
       lag_blocks.push_back(reader.data_blocks);
       tick();
     end
-    for (int i = 0; i <= LAG_TAKE_CYCLES + 16; i++) begin
+    for (int i = 0; i <= take_bound + 16; i++) begin
       lag_blocks.push_back(reader.data_blocks);
       tick();
     end
@@ -1758,6 +1857,39 @@ module rop_tb;
     close_run();
   endtask
 
+  // Region 1 takes no hit while the lane is stopped, so it stops at the hold limit. A hit older than its read
+  // pointer is late, so a search over probe timestamps with the late count finds the pointer.
+  task automatic find_hold_pointer(int low, int high);
+    int late_before;
+    int late_after;
+    int probe_ts;
+    int probes;
+    int pair;
+    hit_item item;
+    axi_read(LATE0 + 8, late_before);
+    probes = 0;
+    while (low < high) begin
+      probe_ts = (low + high) / 2;
+      pair = 8 + probes % 8;
+      item = board.make_hit(pair, 2 * probes, 0, urange(0, 15), probe_ts, cycle);
+      port_queue[pair].push_back(item.id);
+      for (int i = 0; i < 100 && !item.accepted; i++) tick();
+      ticks(30);
+      axi_read(LATE0 + 8, late_after);
+      if (late_after != late_before) low = probe_ts + 1;
+      else high = probe_ts;
+      late_before = late_after;
+      probes++;
+    end
+    if (abs_bx - low < window_now + 4)
+      log::error($sformatf("region 1 reads crossing %0d at crossing %0d, not stopped by the hold limit", low - epoch_base,
+                           abs_bx - epoch_base));
+    framer_hold_ts = low;
+    framer_hold_blocks = reader.data_blocks;
+    $display("NOTE lag: region 1 stopped before crossing %0d at crossing %0d, found with %0d probes", low - epoch_base,
+             abs_bx - epoch_base, probes);
+  endtask
+
   // Marks the probe hits that were taken while their region was certainly 1024 BX or more behind, and not late.
   // When a hit is taken, the framer has taken no record that starts past the blocks the lane had taken by then,
   // the FIFO and its prefetch registers and a margin for the framer's own registers.
@@ -1776,16 +1908,16 @@ module rop_tb;
     foreach (lag_probes[i]) begin
       item = lag_probes[i];
       if (!item.accepted || item.eligible != 1 || item.lost_reset) continue;
-      taken = item.accept_cycle + LAG_TAKE_CYCLES - lag_start;
+      taken = item.accept_cycle + take_bound - lag_start;
       if (taken < 0 || taken >= lag_blocks.size()) continue;
-      waiting_start = 64 * (lag_blocks[taken] + 258 + 16);
+      waiting_start = 64 * (lag_blocks[taken] + 258 + framer_bound);
       next = 0;
       while (next < board.delivered.size() && board.delivered[next].position < waiting_start) next++;
       if (next >= board.delivered.size()) continue;
       watermark = board.delivered[next].abs_ts - 1;
       newest = watermark + LAG_LIMIT + 1;
       if (item.abs_ts <= newest || item.abs_ts - oldest > 2047) continue;
-      if (lag_probe_bx[i] - LAG_MARGIN_BX - newest < LAG_LIMIT) continue;
+      if (lag_probe_bx[i] - trail_bound - newest < LAG_LIMIT) continue;
       item.certain_far = 1;
       certain++;
     end
@@ -1795,6 +1927,145 @@ module rop_tb;
       log::error($sformatf("only %0d of %0d probe hits were taken while certainly %0d BX or more behind", certain,
                            lag_probes.size(), LAG_LIMIT));
   endfunction
+
+  // TEST: IDLE AS THE LAST BLOCKS LEAVE, CORE RESETS ACROSS LANE TRANSFERS, ONE REGION ALONE
+  // STATUS is read back to back while the lanes take the last blocks at random after RUN is cleared. A read that
+  // gives IDLE must find no data block on a lane port, and no data block may leave after its response.
+  localparam int LAST_BLOCK_ROUNDS = 4;
+  localparam int LANE_RESET_OFFSETS = 8;
+  localparam int LANE_RESET_QUIET = 40;
+
+  task automatic idle_read_round(int percent);
+    int data;
+    longint blocks_at_idle;
+    bit seen_idle;
+    int reads;
+    axi_op op;
+
+    lane_mode = 1;
+    lane_ready_percent = percent;
+    traffic(1, 1.0);
+    ticks(250);
+    traffic(0, 0.0);
+    for (int i = 0; i < 400 && !ports_empty(); i++) tick();
+    axi_write(CTRL, 0);
+    seen_idle = 0;
+    reads = 0;
+    blocks_at_idle = 0;
+    for (int attempt = 0; attempt < 400 && !seen_idle; attempt++) begin
+      op = new(0, 1, 0, 0, STATUS);
+      axi_queue.push_back(op);
+      axi_wait(op);
+      reads++;
+      data = op.rdata;
+      if (op.rresp != OKAY) log::error($sformatf("%s answered %0d while the last blocks leave", op.show(), op.rresp));
+      if (!data[0]) continue;
+      seen_idle = 1;
+      blocks_at_idle = reader.data_blocks;
+      for (int l = 0; l < 4; l++) begin
+        if (seen_lane[66 * l + 64 +: 2] == 2'b01)
+          log::error($sformatf("STATUS gives IDLE while lane %0d still offers a data block", l));
+      end
+    end
+    if (!seen_idle) log::error($sformatf("STATUS.IDLE does not rise in %0d reads after RUN was cleared", reads));
+    idle_claimed = 1;
+    lane_mode = 0;
+    ticks(120);
+    if (reader.data_blocks != blocks_at_idle)
+      log::error($sformatf("%0d data blocks left the lanes after STATUS gave IDLE",
+                           reader.data_blocks - blocks_at_idle));
+    expect_register(STATUS, 1, "after the lanes were left ready");
+    idle_claimed = 0;
+    $display("NOTE boundaries: lanes ready %0d%%, IDLE after %0d back-to-back STATUS reads", percent, reads);
+    axi_write(CTRL, 1);
+    ticks(12);
+  endtask
+
+  // A core reset that starts in each cycle after a lane has taken a data block, with lane_ready at random. After
+  // it the lanes carry idle blocks only and the first access finds IDLE.
+  task automatic lane_reset_round(int offset);
+    int limit;
+    longint blocks_before;
+    power_up();
+    enable_readout();
+    lane_mode = 1;
+    lane_ready_percent = 50;
+    traffic(1, 1.0);
+    ticks(200);
+    blocks_before = reader.data_blocks;
+    limit = 0;
+    while (reader.data_blocks == blocks_before && limit < 500) begin
+      tick();
+      limit++;
+    end
+    if (reader.data_blocks == blocks_before) log::error("no data block leaves before the core reset");
+    ticks(offset);
+    traffic(0, 0.0);
+    rst_n = 0;
+    ticks(16);
+    rst_n = 1;
+    lane_mode = 0;
+    for (int i = 0; i < LANE_RESET_QUIET; i++) begin
+      tick();
+      for (int l = 0; l < 4; l++) begin
+        if (seen_lane[66 * l +: 66] != {2'b10, 64'd0})
+          log::error($sformatf("lane %0d carries %h %0d cycles after a core reset %0d cycles into a lane transfer", l,
+                               seen_lane[66 * l +: 66], i + 1, offset));
+      end
+    end
+    expect_register(STATUS, 1, $sformatf("after a core reset %0d cycles into a lane transfer", offset));
+  endtask
+
+  task automatic test_boundaries();
+    bit [63:0] pairs;
+    int core;
+
+    // last blocks at several lane rates
+    power_up();
+    enable_readout();
+    for (int round = 0; round < LAST_BLOCK_ROUNDS; round++) idle_read_round(10 + 20 * round);
+    close_run();
+
+    // core reset in each cycle of a lane transfer
+    for (int offset = 0; offset < LANE_RESET_OFFSETS; offset++) lane_reset_round(offset);
+
+    // hits on region 1 of the first partition and region 0 of the second only, so that region 1 holds the first
+    // partition's lower watermark and ties at the first level-1 node meet records from both. A full bin now and
+    // then keeps region 1's clusterer busy while region 0 of the partition opens its empty bins.
+    power_up();
+    enable_readout(4'hf, 24);
+    pairs = '0;
+    for (int p = 8; p < 24; p++) pairs[p] = 1'b1;
+    traffic(1, 0.5, pairs);
+    for (int burst = 0; burst < 16; burst++) begin
+      wait_crossing();
+      for (int k = 0; k < 2; k++) begin
+        core = urange(0, 31);
+        for (int m = 0; m < 8; m++) send_now(8 + 2 * (burst % 4) + k, 8 * core + m / 2, m % 2, 0);
+      end
+      ticks(3 * urange(2, 10));
+    end
+    traffic(0, 0.0);
+    close_run();
+
+    // one hit just past the window in each region in turn, each region quiet before it, at every cycle after the
+    // strobe, then four hits on every pair of a region at once, which fill the drain buffers
+    power_up();
+    enable_readout();
+    for (int k = 0; k < 3 * REGIONS; k++) begin
+      wait_crossing();
+      ticks(k / REGIONS);
+      send_now(8 * (k % REGIONS) + k / REGIONS, urange(0, 255), urange(0, 1), window_now + 1 + k % 2);
+      ticks(3 * 9);
+    end
+    for (int region = 0; region < REGIONS; region++) begin
+      wait_crossing();
+      for (int pair = 8 * region; pair < 8 * region + 8; pair++) begin
+        for (int age = 3; age >= 0; age--) send_now(pair, 8 * urange(0, 31) + 2 * age, pair % 2, age);
+      end
+    end
+    close_run();
+  endtask
 
   // TEST: SCAN SHIFT THROUGH EVERY CHAIN
   // The chain length is not assumed, since the RTL's chains hold only the lockup latches and a netlist's hold
@@ -1879,11 +2150,16 @@ module rop_tb;
       port_last[p] = -100;
       unsure_open[p] = 0;
       unsure_until[p] = 0;
+      wait_reported[p] = -1;
     end
+    foreach (region_last_hit[k]) region_last_hit[k] = -1000;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("error_lines=%d", log::show_limit));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("take_bound=%d", take_bound));
+    void'($value$plusargs("trail_bound=%d", trail_bound));
+    void'($value$plusargs("framer_bound=%d", framer_bound));
     self_check();
     $display("NOTE test %s, seed %0d, OPEN_CORES %0d", test_name, seed, OPEN_CORES);
     case (test_name)
@@ -1898,6 +2174,7 @@ module rop_tb;
       "long_stall": test_stall(300, 5000, 2.0, 24000);
       "lag": test_lag();
       "scan": test_scan();
+      "boundaries": test_boundaries();
       default: log::error($sformatf("unknown test %s", test_name));
     endcase
     conclude();
