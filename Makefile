@@ -64,7 +64,8 @@ FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 	route-partition eco-partition finish-partition gds-partition abstract-partition views-partition \
 	floorplan-top scan-top pdn-top place-top cts-top grt-top route-top eco-top finish-top gds-top \
 	check-partition check-partition-bad check-top check-top-bad equivalence-partition \
-	xcheck-bad-fails latency-bad-fails \
+	xcheck-bad-fails latency-bad-fails bench-take-bad bench-trail-bad bench-framer-bad \
+	bench-take-bad-fails bench-trail-bad-fails bench-framer-bad-fails bench-bounds-bad-fails \
 	early-partition early-top design-partition design-top picture-partition picture-top \
 	signoff signoff-build signoff-partition signoff-top flow-failures handoff handoff-timing ci tools-present
 
@@ -325,6 +326,48 @@ xcheck-bad-fails:
 latency-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory latency-bad,LATENCY FAIL .* bound)
 
+# BOUNDS OF THE BENCH'S LAG RUN
+# The testbench on the kit's cell and SRAM models, for the bad cases of its bound checks. Each case
+# file holds the plusargs of one run with one bound set below what the design reaches.
+BENCH_DIR := $(BUILD)/bench
+BENCH := $(BENCH_DIR)/obj/bench
+BENCH_FILES := tb/rop_model.sv tb/rop_axi.sv tb/rop_tb.sv
+KIT_MODELS := -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+$(BENCH): $(TOP_RTL) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(THREADS) \
+	  --x-initial unique --x-assign unique --top-module rop_tb --Mdir $(BENCH_DIR)/obj -o bench \
+	  $(KIT_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+# $(call bench_case,NAME): the run of tests/cases/NAME.args, which passes only with its BENCH PASS line
+bench_case = $(BENCH) +verilator+seed+1 +verilator+rand+reset+1 $$(cat tests/cases/$(1).args) +period_ns=8.333 \
+  > $(BENCH_DIR)/$(1).log 2>&1; status=$$?; grep -E '^(ERROR|BENCH)' $(BENCH_DIR)/$(1).log | head -5; \
+  [ $$status -eq 0 ] && tail -5 $(BENCH_DIR)/$(1).log | grep -q '^BENCH PASS'
+
+bench-take-bad: $(BENCH)
+	@$(call bench_case,bench_take_bound_below)
+
+bench-trail-bad: $(BENCH)
+	@$(call bench_case,bench_trail_bound_below)
+
+bench-framer-bad: $(BENCH)
+	@$(call bench_case,bench_framer_bound_below)
+
+bench-take-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory bench-take-bad,take bound: .* bound 3$$)
+
+bench-trail-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory bench-trail-bad,trail bound: .* bound 0$$)
+
+bench-framer-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory bench-framer-bad,framer bound: .* bound 0 blocks)
+
+bench-bounds-bad-fails: bench-take-bad-fails bench-trail-bad-fails bench-framer-bad-fails
+
 # EQUIVALENCE OF THE PLACED PARTITION
 equivalence-partition: $(PARTITION)/3_3_place.odb
 	$(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION)/3_3_place.v)
@@ -363,6 +406,7 @@ flow-failures:
 # failed.
 SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
+  bench-bounds-bad-fails \
   flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
   utilization utilization-bad-fails scan scan-bad-fails handoff-timing flow-failures
 
