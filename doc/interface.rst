@@ -195,6 +195,50 @@ bin is opened is late. The write of a hit and the read of its
 bin cannot meet, because a bin is read only once its timestamp is older than
 every hit that can still be stored in it.
 
+Bounds
+------
+
+Which hits are late or behind depends on two delays inside the block. A
+test may rely on the bounds below, which lie well above what the design
+reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - bound
+     - design
+   * - from a hit's handshake at a drain port to the cycle in which its
+       region writer stores or drops it
+     - 24 cycles
+     - 17 cycles
+   * - a region's BX count, as the window rule sees it, behind the count of
+       strobes sampled at ``bx_strobe``
+     - 16 BX
+     - 3 BX
+
+We derive the first from the drain port and the writer. A port takes a hit
+only while the second entry of its two-entry buffer is free, so at most one
+hit waits ahead of it. The writer grants one of its eight ports in every
+cycle, starting after the pair served last, and never waits, because every
+hit that it takes is stored or dropped. A port with a hit at the head of its
+buffer is therefore served within 8 cycles. The hit ahead leaves within 8
+cycles of the handshake, the hit itself within 8 more, and the writer
+stores or drops it in the cycle after it has taken it.
+
+The second comes from the BX pipeline. A strobe passes two input registers,
+the count register, the two stages of the pipeline to the partitions and the
+partition's input register, so a region's count follows it 5 cycles later,
+and the window rule sees that count after 2 more cycles. With one strobe in
+three cycles, those 7 cycles hold at most 3 strobes.
+
+The testbench checks both at the ports in every run. While ``drain_ready``
+of a port is 0 its buffer holds its last two hits, so the older one has not
+reached its writer. A hit stored by a region that took no other hit in the
+200 cycles before it shows by how much the region's count trailed, since
+its bin was not yet open when its age at the handshake already passed the
+window.
+
 Clusters
 --------
 

@@ -185,6 +185,44 @@ the region's five stages after the read reach the encoder output in 6
 cycles, and each of the three merge nodes adds one. No relay stage was
 needed.
 
+Bounds
+------
+
+The framer holds at most 16 blocks of the stream of its own, beyond the
+lane FIFOs and their prefetch registers. The hold limit rests on this bound
+while the lanes are stopped: every record that the framer has taken ends
+within the blocks that the lanes have taken, the FIFOs' 258 blocks each and
+these 16, so the framer's watermark lies below the first record that starts
+past them. The registers give under 9 blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits at most
+   * - input skid register, one record with its timestamp tag
+     - 120
+   * - item register, one record with its tag, or an end marker
+     - 120
+   * - open block, before it is full
+     - 63
+   * - block register of each lane
+     - 4 x 64
+   * - total
+     - 559
+
+A record is 12 bits of flag and address, up to 30 bits of map code and up
+to 64 bits of ToT, 106 bits with 14 more for its tag. The item register
+keeps the remainder of an item that closed two blocks in place of the item.
+
+The lag run of the testbench measures the bound. With the lane stopped
+and the framer waiting, an idle region stops at the hold limit, and the
+region's late count shows its read pointer. Every record up to the
+watermark under that limit has been taken by the framer, and what lies
+past the FIFO's 258 blocks is the framer's own. The run finds at least 10
+bits there (the records of the next crossing, which it may also hold, are
+not counted), and it fails if it finds more than 16 blocks.
+
 Clocks
 ------
 
