@@ -189,11 +189,11 @@ Bounds
 ------
 
 The framer holds at most 16 blocks of the stream of its own, beyond the
-lane FIFOs and their prefetch registers. The hold limit rests on this bound
-while the lanes are stopped: every record that the framer has taken ends
-within the blocks that the lanes have taken, the FIFOs' 258 blocks each and
-these 16, so the framer's watermark lies below the first record that starts
-past them. The registers give under 9 blocks.
+lane FIFOs and their prefetch registers. The testbench's bounds on the hold
+limit while the lanes are stopped rest on this figure. Every record that the
+framer has taken ends within the blocks that the lanes have taken, the
+FIFOs' 258 blocks each and these 16, so the framer's watermark lies below
+the first record that starts past them. The registers give under 9 blocks.
 
 .. list-table::
    :header-rows: 1
@@ -215,13 +215,14 @@ A record is 12 bits of flag and address, up to 30 bits of map code and up
 to 64 bits of ToT, 106 bits with 14 more for its tag. The item register
 keeps the remainder of an item that closed two blocks in place of the item.
 
-The lag run of the testbench measures the bound. With the lane stopped
-and the framer waiting, an idle region stops at the hold limit, and the
+The lag run of the testbench checks the bound. With the lane stopped and
+the framer waiting, an idle region stops at the hold limit, and the
 region's late count shows its read pointer. Every record up to the
-watermark under that limit has been taken by the framer, and what lies
-past the FIFO's 258 blocks is the framer's own. The run finds at least 10
-bits there (the records of the next crossing, which it may also hold, are
-not counted), and it fails if it finds more than 16 blocks.
+watermark under that limit has been taken by the framer, and what lies past
+the FIFO's 258 blocks is the framer's own. At ``0164325`` the run
+(``+test=lag``) finds at least 10 bits there, and it fails if it finds more
+than 16 blocks. The records of the next crossing, which the framer may also
+hold, are not counted.
 
 Clocks
 ------
