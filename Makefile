@@ -49,7 +49,7 @@ stage = rm -f $(call failure_mark,$(1),$(3)); \
 
 # FLOW FILES
 SDC_HELPER := $(wildcard /opt/signoff/sdc.tcl)
-FLOW_SHARED := $(filter-out flow/check_floorplan.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out flow/check_floorplan.tcl flow/picture.tcl flow/standalone_sdc.tcl,$(wildcard flow/*.tcl))
 PARTITION_SETTINGS := $(FLOW_SHARED) flow/partition/settings.tcl constraints/rop_partition.sdc $(SDC_HELPER)
 TOP_SETTINGS := $(FLOW_SHARED) flow/top/settings.tcl flow/top/modes.tcl constraints/rop_top.sdc constraints/rop_top_shift.sdc $(SDC_HELPER)
 
@@ -66,7 +66,7 @@ FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 	check-partition check-partition-bad check-top check-top-bad equivalence-partition \
 	xcheck-bad-fails latency-bad-fails \
 	early-partition early-top design-partition design-top picture-partition picture-top \
-	signoff signoff-build signoff-partition signoff-top flow-failures handoff handoff-timing ci tools-present
+	signoff signoff-build signoff-partition signoff-top flow-failures handoff handoff-timing standalone-sdc ci tools-present
 
 all: gds-partition views-partition gds-top
 
@@ -367,7 +367,7 @@ SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-
   utilization utilization-bad-fails scan scan-bad-fails handoff-timing flow-failures
 
 signoff-build:
-	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition gds-top handoff \
+	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition standalone-sdc gds-top handoff \
 	  picture-partition picture-top
 
 signoff: signoff-build
@@ -376,6 +376,43 @@ signoff: signoff-build
 # HAND-OFF
 # The partition's views for chip integration and the assembled layout.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+# STANDALONE CONSTRAINTS
+# The partition's constraints for each corner, mode and budget version, with the reference
+# register's clock arrival written out, so that they read without the sign-off helper. make
+# standalone-sdc builds them from the final layout, and sign-off compares the copies committed in
+# constraints/standalone with them.
+STANDALONE := $(BUILD)/standalone
+STANDALONE_VERSIONS := current first_budgets
+STANDALONE_MODES := func shift
+STANDALONE_NAMES := $(foreach version,$(STANDALONE_VERSIONS),$(foreach mode,$(STANDALONE_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(version)/rop_partition_$(mode)_$(corner).sdc)))
+STANDALONE_FILES := $(addprefix $(STANDALONE)/,$(STANDALONE_NAMES))
+
+# $(call standalone_sources,VERSION,MODE)
+standalone_sources = $(addprefix constraints/$(if $(filter first_budgets,$(1)),first_budgets/),\
+  $(if $(filter func,$(2)),rop_partition.sdc rop_partition_func.sdc,rop_partition_shift.sdc))
+STANDALONE_SOURCES := $(sort $(foreach version,$(STANDALONE_VERSIONS),$(foreach mode,$(STANDALONE_MODES),\
+  $(call standalone_sources,$(version),$(mode)))))
+
+# The stem is VERSION/rop_partition_MODE_CORNER.
+standalone_version = $(patsubst %/,%,$(dir $(1)))
+standalone_mode = $(word 3,$(subst _, ,$(notdir $(1))))
+standalone_corner = $(word 4,$(subst _, ,$(notdir $(1))))
+
+standalone-sdc: $(STANDALONE_FILES)
+
+$(STANDALONE)/%.sdc: $(call stamp,rop_partition,standalone)
+	@mkdir -p $(@D)
+	STANDALONE_CORNER=$(call standalone_corner,$*) \
+	  STANDALONE_SOURCES='$(call standalone_sources,$(call standalone_version,$*),$(call standalone_mode,$*))' \
+	  STANDALONE_NETLIST=$(PARTITION)/6_final.v STANDALONE_SPEF=$(PARTITION)/6_final.spef STANDALONE_OUT=$@ \
+	  $(LAYOUT) flow/standalone_sdc.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+$(call stamp,rop_partition,standalone): $(PARTITION)/6_final.v $(PARTITION)/6_final.spef flow/standalone_sdc.tcl \
+  flow/budgets.tcl $(STANDALONE_SOURCES) $(SDC_HELPER)
+
 HANDOFF_FILES := $(HANDOFF)/rop_partition.gds $(HANDOFF)/rop_partition.lef \
   $(HANDOFF)/rop_partition_slow.lib $(HANDOFF)/rop_partition_typ.lib $(HANDOFF)/rop_partition_fast.lib \
   $(HANDOFF)/rop_partition.v $(HANDOFF)/rop_partition.spef $(HANDOFF)/rop_partition.sdc \

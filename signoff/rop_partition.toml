@@ -221,3 +221,13 @@ reason = "each chain ends in a lockup latch, because the instances' clock arriva
 what = "unread_input"
 names = ["bx_strobe"]
 reason = "the interface gives every instance the strobe beside the BX count, and the region writers follow the count alone"
+
+# STANDALONE CONSTRAINTS
+# The committed files for the hand-off equal those that make standalone-sdc builds from this layout.
+[[rebuilt]]
+committed = "constraints/standalone/current/*.sdc"
+built = "$build/standalone/current/*.sdc"
+
+[[rebuilt]]
+committed = "constraints/standalone/first_budgets/*.sdc"
+built = "$build/standalone/first_budgets/*.sdc"
