@@ -374,7 +374,8 @@ signoff: signoff-build
 	$(MAKE) --no-print-directory -k FLOW_CHECKS=keep $(SIGNOFF_CHECKS)
 
 # HAND-OFF
-# The partition's views for chip integration and the assembled layout.
+# The partition's views for chip integration, its standalone constraints, both levels' final
+# netlists and parasitics, and the assembled layout.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 
@@ -413,11 +414,20 @@ $(STANDALONE)/%.sdc: $(call stamp,rop_partition,standalone)
 $(call stamp,rop_partition,standalone): $(PARTITION)/6_final.v $(PARTITION)/6_final.spef flow/standalone_sdc.tcl \
   flow/budgets.tcl $(STANDALONE_SOURCES) $(SDC_HELPER)
 
+# PARASITICS BY CORNER
+# $(call handoff_spef,LEVEL,CORNER) names a level's parasitics at one extraction corner. The flow
+# extracts once, at nominal RC, and that file stands for each corner until the flow writes one for
+# each.
+handoff_spef = $(1)/6_final.spef
+
 HANDOFF_FILES := $(HANDOFF)/rop_partition.gds $(HANDOFF)/rop_partition.lef \
   $(HANDOFF)/rop_partition_slow.lib $(HANDOFF)/rop_partition_typ.lib $(HANDOFF)/rop_partition_fast.lib \
   $(HANDOFF)/rop_partition.v $(HANDOFF)/rop_partition.spef $(HANDOFF)/rop_partition.sdc \
   $(HANDOFF)/rop_partition_func.sdc $(HANDOFF)/rop_partition_shift.sdc $(HANDOFF)/rop_top.gds \
-  $(addprefix $(HANDOFF)/first_budgets/,rop_partition.sdc rop_partition_func.sdc rop_partition_shift.sdc)
+  $(addprefix $(HANDOFF)/first_budgets/,rop_partition.sdc rop_partition_func.sdc rop_partition_shift.sdc) \
+  $(addprefix $(HANDOFF)/standalone/,$(STANDALONE_NAMES)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rop_partition_$(corner).spef $(HANDOFF)/rop_top_$(corner).spef) \
+  $(HANDOFF)/rop_top.v $(HANDOFF)/rop_top.spef
 
 handoff: $(HANDOFF_FILES)
 
@@ -428,14 +438,22 @@ $(HANDOFF)/rop_partition_typ.lib: $(PARTITION)/rop_partition_typ.lib
 $(HANDOFF)/rop_partition_fast.lib: $(PARTITION)/rop_partition_fast.lib
 $(HANDOFF)/rop_partition.v: $(PARTITION)/6_final.v
 $(HANDOFF)/rop_partition.spef: $(PARTITION)/6_final.spef
+$(HANDOFF)/rop_partition_slow.spef: $(call handoff_spef,$(PARTITION),slow)
+$(HANDOFF)/rop_partition_typ.spef: $(call handoff_spef,$(PARTITION),typ)
+$(HANDOFF)/rop_partition_fast.spef: $(call handoff_spef,$(PARTITION),fast)
 $(HANDOFF)/rop_partition.sdc: constraints/rop_partition.sdc
 $(HANDOFF)/rop_partition_func.sdc: constraints/rop_partition_func.sdc
 $(HANDOFF)/rop_partition_shift.sdc: constraints/rop_partition_shift.sdc
 $(HANDOFF)/rop_top.gds: $(TOP)/6_final.gds
+$(HANDOFF)/rop_top.v: $(TOP)/6_final.v
+$(HANDOFF)/rop_top.spef: $(TOP)/6_final.spef
+$(HANDOFF)/rop_top_slow.spef: $(call handoff_spef,$(TOP),slow)
+$(HANDOFF)/rop_top_typ.spef: $(call handoff_spef,$(TOP),typ)
+$(HANDOFF)/rop_top_fast.spef: $(call handoff_spef,$(TOP),fast)
 $(HANDOFF)/first_budgets/rop_partition.sdc: constraints/first_budgets/rop_partition.sdc
 $(HANDOFF)/first_budgets/rop_partition_func.sdc: constraints/first_budgets/rop_partition_func.sdc
 $(HANDOFF)/first_budgets/rop_partition_shift.sdc: constraints/first_budgets/rop_partition_shift.sdc
-
+$(addprefix $(HANDOFF)/standalone/,$(STANDALONE_NAMES)): $(HANDOFF)/standalone/%: constraints/standalone/%
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
