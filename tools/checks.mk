@@ -56,7 +56,8 @@ flat_check = (mkdir -p $(CHECKS) && \
   [ $$status -eq 0 ] && grep -q '^\(FLAT TIMING\|CLOCK TREE\) PASS' $(CHECKS)/$(2)_$(3)_$(4).log)
 
 .PHONY: flat-timing flat-timing-bad flat-timing-bad-fails clock-tree clock-tree-bad clock-tree-bad-fails \
-  port-budgets port-budgets-bad port-budgets-bad-fails utilization utilization-bad utilization-bad-fails scan scan-bad scan-bad-fails own-checks
+  port-budgets port-budgets-bad port-budgets-bad-fails utilization utilization-bad utilization-bad-fails scan scan-bad scan-bad-fails \
+  standalone-compare standalone-compare-bad standalone-compare-bad-fails own-checks
 
 # NO NEGATIVE SLACK AT ANY INSTANCE'S PORTS
 flat-timing: $(FLAT_INPUTS)
@@ -114,6 +115,46 @@ clock-tree-bad: $(FLAT_INPUTS)
 
 clock-tree-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory clock-tree-bad,skew .* over)
+
+# STANDALONE CONSTRAINTS AGAINST THE SOURCE
+# Two sessions for each corner, mode and budget version on the partition's final netlist: the
+# source constraints with the helper, then the committed standalone file, which compares its port
+# figures with the source's.
+STANDALONE_CHECK_NETLIST ?= $(PARTITION)/6_final.v
+STANDALONE_CHECK_SPEF ?= $(PARTITION)/6_final.spef
+
+standalone_committed = constraints/standalone/$(1)/rop_partition_$(2)_$(3).sdc
+
+# $(call standalone_check,NAME,CORNER,MODE,SOURCES,STANDALONE)
+standalone_check = (mkdir -p $(CHECKS) && rm -f $(CHECKS)/$(1)_$(2)_$(3).source $(CHECKS)/$(1)_$(2)_$(3).log && \
+  export STANDALONE_CORNER=$(2) STANDALONE_MODE=$(3) STANDALONE_NETLIST=$(STANDALONE_CHECK_NETLIST) \
+    STANDALONE_SPEF=$(STANDALONE_CHECK_SPEF) && \
+  STANDALONE_SIDE=source STANDALONE_SDC='$(4)' STANDALONE_TABLE=$(CHECKS)/$(1)_$(2)_$(3).source \
+    $(LAYOUT) checks/standalone_sdc.tcl > $(CHECKS)/$(1)_$(2)_$(3).source.log 2>&1; source_status=$$?; \
+  grep '^STANDALONE SDC' $(CHECKS)/$(1)_$(2)_$(3).source.log || tail -5 $(CHECKS)/$(1)_$(2)_$(3).source.log; \
+  STANDALONE_SIDE=standalone STANDALONE_SDC=$(5) STANDALONE_TABLE=$(CHECKS)/$(1)_$(2)_$(3).standalone \
+    STANDALONE_AGAINST=$(CHECKS)/$(1)_$(2)_$(3).source \
+    $(LAYOUT) checks/standalone_sdc.tcl > $(CHECKS)/$(1)_$(2)_$(3).log 2>&1; status=$$?; \
+  grep '^\(  \|STANDALONE SDC\)' $(CHECKS)/$(1)_$(2)_$(3).log || tail -5 $(CHECKS)/$(1)_$(2)_$(3).log; \
+  [ $$source_status -eq 0 ] && [ $$status -eq 0 ] && grep -q '^STANDALONE SDC PASS' $(CHECKS)/$(1)_$(2)_$(3).log)
+
+standalone-compare: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEF)
+	@failed=0; \
+	$(foreach version,$(STANDALONE_VERSIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  echo "$(version):"; \
+	  $(call standalone_check,standalone_$(version),$(corner),$(mode),$(call standalone_sources,$(version),$(mode)),$(call standalone_committed,$(version),$(mode),$(corner))) \
+	    || failed=1; ))) \
+	exit $$failed
+
+# One budget raised by 0.1 ns in a copy of the slow functional file, must fail at that port
+standalone-compare-bad: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEF)
+	@mkdir -p $(CHECKS) && \
+	python3 tests/cases/standalone_sdc_bad.py $(call standalone_committed,current,func,slow) \
+	  $(CHECKS)/standalone_sdc_bad.sdc && \
+	$(call standalone_check,standalone_bad,slow,func,$(call standalone_sources,current,func),$(CHECKS)/standalone_sdc_bad.sdc)
+
+standalone-compare-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory standalone-compare-bad,drain_valid.* max rise: source .* ps apart)
 
 # PARTITION UTILIZATION
 UTILIZATION_DEF ?= $(PARTITION)/6_final.def
