@@ -364,7 +364,8 @@ flow-failures:
 SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
   flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
-  utilization utilization-bad-fails scan scan-bad-fails handoff-timing flow-failures
+  utilization utilization-bad-fails scan scan-bad-fails standalone-compare standalone-compare-bad-fails \
+  handoff-timing flow-failures
 
 signoff-build:
 	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition standalone-sdc gds-top handoff \
