@@ -123,14 +123,14 @@ clock-tree-bad-fails:
 # source constraints with the helper, then the committed standalone file, which compares its port
 # figures with the source's.
 STANDALONE_CHECK_NETLIST ?= $(PARTITION)/6_final.v
-STANDALONE_CHECK_SPEF ?= $(PARTITION)/6_final.spef
+STANDALONE_CHECK_SPEFS := $(PARTITION)/6_final.spef $(PARTITION)/6_final_slow.spef $(PARTITION)/6_final_fast.spef
 
 standalone_committed = constraints/standalone/$(1)/rop_partition_$(2)_$(3).sdc
 
 # $(call standalone_check,NAME,CORNER,MODE,SOURCES,STANDALONE)
 standalone_check = (mkdir -p $(CHECKS) && rm -f $(CHECKS)/$(1)_$(2)_$(3).source $(CHECKS)/$(1)_$(2)_$(3).log && \
   export STANDALONE_CORNER=$(2) STANDALONE_MODE=$(3) STANDALONE_NETLIST=$(STANDALONE_CHECK_NETLIST) \
-    STANDALONE_SPEF=$(STANDALONE_CHECK_SPEF) && \
+    STANDALONE_SPEF=$(call handoff_spef,$(PARTITION),$(2)) && \
   STANDALONE_SIDE=source STANDALONE_SDC='$(4)' STANDALONE_TABLE=$(CHECKS)/$(1)_$(2)_$(3).source \
     $(LAYOUT) checks/standalone_sdc.tcl > $(CHECKS)/$(1)_$(2)_$(3).source.log 2>&1; source_status=$$?; \
   grep '^STANDALONE SDC' $(CHECKS)/$(1)_$(2)_$(3).source.log || tail -5 $(CHECKS)/$(1)_$(2)_$(3).source.log; \
@@ -140,7 +140,7 @@ standalone_check = (mkdir -p $(CHECKS) && rm -f $(CHECKS)/$(1)_$(2)_$(3).source 
   grep '^\(  \|STANDALONE SDC\)' $(CHECKS)/$(1)_$(2)_$(3).log || tail -5 $(CHECKS)/$(1)_$(2)_$(3).log; \
   [ $$source_status -eq 0 ] && [ $$status -eq 0 ] && grep -q '^STANDALONE SDC PASS' $(CHECKS)/$(1)_$(2)_$(3).log)
 
-standalone-compare: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEF)
+standalone-compare: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEFS)
 	@failed=0; \
 	$(foreach version,$(STANDALONE_VERSIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  echo "$(version):"; \
@@ -149,7 +149,7 @@ standalone-compare: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEF)
 	exit $$failed
 
 # One budget raised by 0.1 ns in a copy of the slow functional file, must fail at that port
-standalone-compare-bad: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEF)
+standalone-compare-bad: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEFS)
 	@mkdir -p $(CHECKS) && \
 	python3 tests/cases/standalone_sdc_bad.py $(call standalone_committed,current,func,slow) \
 	  $(CHECKS)/standalone_sdc_bad.sdc && \
