@@ -46,8 +46,10 @@ proc band_order {flops} {
 }
 
 # A chain must not end on a synchroniser's first stage, nor on the clk_axi divider, whose output
-# would then run to the scan_out port buffer and be rebuffered ahead of the clock mux. The last flop
-# that matches neither moves to the end.
+# would then run to the scan_out port buffer and be rebuffered ahead of the clock mux. Nor may it end
+# on an AXI register: in shift these take clk_core through the clock mux, ahead of the other flops,
+# and scan_out then missed its hold at the fast corner by 0.064 ns. The last flop that matches none
+# of them moves to the end.
 proc keep_off_chain_end {ordered patterns} {
   for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
     set name [[lindex $ordered $index] getName]
@@ -62,6 +64,7 @@ proc keep_off_chain_end {ordered patterns} {
   return [concat [lreplace $ordered $index $index] [list $flop]]
 }
 
+set axi_register_pattern "u_reg_block.u_axi_slave.*"
 set flops {}
 foreach inst [[block] getInsts] {
   if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
@@ -85,7 +88,7 @@ foreach chain $chains {
   set first [expr {$total * $band / $scan_chains}]
   set last [expr {$total * ($band + 1) / $scan_chains - 1}]
   set ordered [band_order [lrange $flops $first $last]]
-  set ordered [keep_off_chain_end $ordered [list $scan_sync_pattern {*}$axi_clock_patterns]]
+  set ordered [keep_off_chain_end $ordered [list $scan_sync_pattern {*}$axi_clock_patterns $axi_register_pattern]]
 
   set port [[block] findBTerm "scan_out\[$chain\]"]
   set previous_net [dict get $chain_starts $chain]
