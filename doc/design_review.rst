@@ -216,3 +216,55 @@ and the test or run that covers it. No requirement was eased.
      - The divider and clock mux are fixed at the west end and the tap
        stands beside the divider on the trunk's first net.
      - run record "Top clock tree and route to GDS", own clock tree check on flat timing
+   * - C1
+     - Closure: the top's scan segment stands between the ``scan_in`` ports
+       and ``u_part0``, so eight pins of the hardened block differ from the
+       RTL, and the top's ``equiv`` and ``rtl`` checks cannot pass.
+     - serious
+     - The top's segment follows ``u_part3`` and runs west to the
+       ``scan_out`` ports. No chain ends on a synchronizer, the ``clk_axi``
+       divider or an AXI register.
+     - sign-off ``equiv`` and ``rtl`` at the top, ``make scan``, floorplan
+       check, run record "Top scan order and clock skew"
+   * - C2
+     - Closure: sign-off reads three AXI-to-count paths of the top 0.62 ns
+       slower than the flow, so the layout needs a sign-off run to build.
+     - serious
+     - The flow keeps the technology LEF's via resistances and reads
+       parasitics scaled for each corner as sign-off does. The ECO round on
+       sign-off's parasitics is gone.
+     - run record "Extraction against sign-off's"
+   * - C3
+     - Closure: skew across both levels is 0.514 ns against 0.6 ns, because
+       the top's inner quarter trees arrive later than the partitions.
+     - moderate
+     - None kept. Bringing the inner quarters back moved the top's mean
+       arrival earlier and broke the drain inputs' hold at the partitions.
+     - run record "Top scan order and clock skew", ``make clock-tree``
+   * - C4
+     - Closure: three mutants survive every bench run.
+     - moderate
+     - Directed run ``test=boundaries`` (STATUS at the end of a run, resets
+       in lane transfers, region 1 alone). The three still survive, for the
+       reasons given in the README.
+     - sign-off ``mutants``
+   * - C5
+     - Closure: the ``lag`` run assumes three bounds that no document
+       states.
+     - minor
+     - The bounds are stated with their derivations in the interface and
+       the plan, and the bench checks each.
+     - ``make bench-bounds-bad-fails``
+   * - C6
+     - Closure: the planned sizes restate the requirements' estimates,
+       while synthesis gives 21,332 and 19,276 logic cells.
+     - minor
+     - The plan gives the synthesized sizes by unit for both levels.
+     - ``make unit-sizes``, sign-off ``size``
+   * - C7
+     - Closure: the partition's outline is fixed by the floorplan alone and
+       no limit holds it.
+     - minor
+     - The outline joins the limits as a goal on ``die_area_um2`` of at
+       most 1,736,400 um2.
+     - sign-off ``goals``
