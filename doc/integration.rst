@@ -5,9 +5,17 @@ Grenaa-ROP reaches chip integration as one hardened partition,
 ``rop_partition``, which the top ``rop_top`` places four times, and as the
 assembled layout of ``rop_top``. The block is a strip of 7040 x 1614.06 um
 under the pixel matrix, with the four partitions along its north edge above a
-band of 606.14 um (run record "First full pass of both levels"). Ports
-and resets are specified in the Grenaa-ROP interface, and structure, clocks
-and floorplans in the Grenaa-ROP specification.
+band of 606.14 um. Ports and resets are specified in the Grenaa-ROP
+interface, and structure, clocks and floorplans in the Grenaa-ROP
+specification.
+
+Unless a section says otherwise, every figure in these notes comes from the
+layout of ``c2383fa``, built with ``make all THREADS=4`` and checked with
+``make clock-tree flat-timing port-budgets scan standalone-compare``. Each
+section names the command behind its figures. Figures that rest on the
+partition's abstract or timing views rather than its netlist and parasitics
+are marked as estimates. Timing figures use the kit's SRAM models of the
+corner in question, so none rests on a typical-only SRAM model.
 
 Hand-off
 --------
@@ -15,41 +23,58 @@ Hand-off
 ``make handoff`` builds whatever is missing and copies these files into
 ``build/handoff/``.
 
-=============================  ===============================================  ========================
-file                           content                                          built by
-=============================  ===============================================  ========================
-``rop_partition.lef``          abstract with outline, pins and obstructions     ``make views-partition``
-``rop_partition_slow.lib``     timing view at 1.08 V and 125 C                  ``make views-partition``
-``rop_partition_typ.lib``      timing view at 1.20 V and 25 C                   ``make views-partition``
-``rop_partition_fast.lib``     timing view at 1.32 V and -40 C                  ``make views-partition``
-``rop_partition.v``            routed netlist, no fill cells or supply pins     ``make finish-partition``
-``rop_partition.spef``         parasitics extracted from the final layout       ``make finish-partition``
-``rop_partition.sdc``          clock, derates and functional port budgets       copied from constraints/
-``rop_partition_func.sdc``     functional mode, read after the file above       copied from constraints/
-``rop_partition_shift.sdc``    scan shift mode, read alone                      copied from constraints/
-``rop_partition.gds``          partition layout with its cells and SRAMs        ``make gds-partition``
-``rop_top.gds``                top with the partition's layout merged in        ``make gds-top``
-``first_budgets/*.sdc``        the constraint set with the first budgets        copied from constraints/
-``flat_timing/*``              flat timing and port budget logs and reports     ``make handoff-timing``
-=============================  ===============================================  ========================
+===============================  ============================================  =========================
+file                             content                                       built by
+===============================  ============================================  =========================
+``rop_partition.lef``            abstract with outline, pins and obstructions  ``make views-partition``
+``rop_partition_slow.lib``       timing view at 1.08 V and 125 C               ``make views-partition``
+``rop_partition_typ.lib``        timing view at 1.20 V and 25 C                ``make views-partition``
+``rop_partition_fast.lib``       timing view at 1.32 V and -40 C               ``make views-partition``
+``rop_partition.v``              routed netlist, no fill cells or supply pins  ``make finish-partition``
+``rop_partition.spef``           parasitics at nominal RC                      ``make finish-partition``
+``rop_partition_<corner>.spef``  parasitics of the slow, typ and fast corners  ``make finish-partition``
+``rop_partition.sdc``            clock, derates and functional port budgets    copied from constraints/
+``rop_partition_func.sdc``       functional mode, read after the file above    copied from constraints/
+``rop_partition_shift.sdc``      scan shift mode, read alone                   copied from constraints/
+``first_budgets/*.sdc``          the same three files with the first budgets   copied from constraints/
+``standalone/<version>/*.sdc``   standalone constraints, 12 files              copied from constraints/
+``rop_partition.gds``            partition layout with its cells and SRAMs     ``make gds-partition``
+``rop_top.v``                    routed netlist of the top                     ``make finish-top``
+``rop_top.spef``                 the top's parasitics at nominal RC            ``make finish-top``
+``rop_top_<corner>.spef``        the top's parasitics of each corner           ``make finish-top``
+``rop_top.gds``                  top with the partition's layout merged in     ``make gds-top``
+===============================  ============================================  =========================
+
+The standalone files are named ``rop_partition_<mode>_<corner>.sdc``, for
+the modes ``func`` and ``shift`` and the corners ``slow``, ``typ`` and
+``fast``, in one folder for each budget version (``current`` and
+``first_budgets``).
+
+``make signoff`` also copies the flat timing and port budget logs of the last
+own checks into ``build/handoff/flat_timing/`` (``make handoff-timing``).
+They are not part of ``make handoff``.
 
 The partition's files other than its GDS are the integration views. The
 top's flow places, routes and times the instances against the abstract and
-the views, and the flat timing reads the netlist and SPEF. The partition GDS
-takes the abstract's place when the layouts are merged. ``rop_top.gds`` is
-the finished block for the chip's layout merge, DRC and LVS. The hand-off
-holds no abstract, view or netlist of ``rop_top``.
+the views, and the flat timing reads the two netlists and their parasitics.
+The partition GDS takes the abstract's place when the layouts are merged.
+``rop_top.gds`` is the finished block for the chip's layout merge, DRC and
+LVS. ``rop_top.v`` and its parasitics are for timing the assembly flat. The
+hand-off holds no abstract or timing view of ``rop_top``.
 
 Placing the partition
 ---------------------
 
+Sizes and positions are those of the layout of ``c2383fa`` (``make all``),
+read from the partition's abstract and the top's final DEF.
+
 The partition is 1740 um wide, which is 32 columns of 55 um less a 20 um
-channel, and 997.92 um high (run record "First full pass of both levels"). Its core rows stop one row
-(3.78 um) inside the north and south edges. In ``rop_top`` instance
-``u_part<i>`` is fixed at x = 10 + 1760i um, 10 um below the die's north edge,
-in orientation R0. All four are identical and unmirrored, and the 1760 um
-pitch leaves channels of 20 um between them. The 10 um strip above them holds
-a buffer for each top drain port, straight above the partition pin it feeds.
+channel, and 997.92 um high. Its core rows stop one row (3.78 um) inside the
+north and south edges. In ``rop_top`` instance ``u_part<i>`` is fixed at
+x = 10 + 1760i um, y = 606.14 um, 10 um below the die's north edge, in
+orientation R0. All four are identical and unmirrored, and the 1760 um pitch
+leaves channels of 20 um between them. The 10 um strip above them holds a
+buffer for each top drain port, straight above the partition pin it feeds.
 
 ==========================  ======  ==============  ================================================
 pins                        edge    layer           placement
@@ -62,13 +87,6 @@ every other signal port     south   Metal2, Metal4  in that channel (about 349 u
 ``VDD``, ``VSS``            above   TopMetal1       straps 2.2 um wide at a pitch of 75.6 um
 ==========================  ======  ==============  ================================================
 
-The partition's grid has Metal1 rails, Metal5 straps at 60.48 um, TopMetal1
-straps at 75.6 um and a Metal5 grid at 20 um across the region buffers'
-Metal4 supply pins. Only the TopMetal1 straps are supply pins, so the block is
-joined from above alone. The top joins it with TopMetal2 straps (3.0 um wide
-at 75.6 um) that cross the partitions and drop vias onto their TopMetal1
-pins. The top's own supply pins are its TopMetal2 straps.
-
 Signals are routed on Metal2 to Metal5 at both levels, inside the
 specification's Metal1 to Metal5, and the top routes its clock nets on Metal4
 and Metal5. TopMetal1 and TopMetal2 carry power only.
@@ -79,135 +97,414 @@ beside every top gate that a partition output drives. The flow does not count
 on antenna values in the abstract, so a top wire that ends on a partition pin
 is protected at the top whatever the abstract carries.
 
-Keep-outs around and over the partition:
+Keep-outs and halos around and over the partition:
 
 * The abstract blocks Metal1 to TopMetal1 over its whole outline, so only
   TopMetal2 crosses it.
-* The 10 um strip above the partitions holds the fixed drain port buffers.
+* The top's rows stop 10 um short of every macro, the partitions included.
+  The band's last row ends at y = 593.46 um, 12.68 um below the partitions.
+* The 10 um strip above the partitions holds the fixed drain port buffers in
+  two rows of its own.
 * The 20 um channels hold no cells, only a TopMetal1 supply pair.
 * A soft blockage 60 um deep keeps the top's logic from under each
-  partition's south pin channel.
+  partition's south pin channel. Buffers may still go there.
+
+Supplies
+~~~~~~~~
+
+The design has one supply pair, ``VDD`` and ``VSS``, on both levels.
+
+* Partition: Metal1 rails, Metal5 straps 2.2 um wide at 60.48 um, TopMetal1
+  straps 2.2 um wide at 75.6 um, and a Metal5 grid at 20 um across the region
+  buffers' Metal4 supply pins. Only the TopMetal1 straps are supply pins, so
+  the block is joined from above alone.
+* Top: Metal1 rails, Metal4 straps 1.0 um wide at 75.6 um, TopMetal1 straps
+  at 75.6 um in groups clear of the partitions' pin channels, a TopMetal1 pair
+  in each channel between partitions, which feeds the rails of the north
+  strip, and a Metal5 grid at 20 um over the lane FIFOs. TopMetal2 pairs
+  3.0 um wide at 75.6 um cross the band and the partitions and drop vias
+  onto the partitions' TopMetal1 pins. A pair of 2.0 um TopMetal2 straps runs
+  in the north strip.
+* The top's supply pins are its TopMetal2 straps. The chip grid joins the
+  block there and nowhere else.
+
+The finishing stage of each level reported no open supply pin.
 
 Clocking
 --------
 
-``clk_core`` enters each partition at its south pin. The partition's own tree
-has clusters of at most 8 sinks and a skew bound of 0.15 ns, which keeps it
-from trading skew for slack, since the top balances to one insertion. The views of the layout in run record "Partition to GDS with its views",
-"Partition to GDS with its views", gave an insertion of 1.231 ns late and
-1.036 ns early at the slow corner, 0.785 and 0.662 ns at typical and 0.530 and
-0.451 ns at fast. The layout of run record "First full pass of both levels" gave 1.130 ns clock latency and
-0.116 ns skew at sign-off. The insertion in its views is not recorded.
+The clock figures below come from ``make clock-tree`` on the layout of
+``c2383fa``, which times both levels flat on their netlists and corner
+parasitics, and from the partition's timing views of that layout (``make
+views-partition``).
+
+``clk_core`` enters ``rop_top`` on Metal3 at the west edge, 10 um above the
+southwest corner, from the chip's clock receiver. It enters each partition
+at the partition's south pin. The partition's own tree has clusters of at
+most 8 sinks and a skew bound of 0.15 ns, which keeps it from trading skew
+for slack, since the top balances to one insertion. Its timing views carry
+the tree as clock tree path arcs on ``clk_core``. With no input slew these
+give 1.089 to 1.317 ns at the slow corner, 0.708 to 0.836 ns at typical and
+0.486 to 0.572 ns at fast.
 
 The top's tree must bring ``clk_core`` to the four partition pins at equal
 arrival and clock the top's own registers at the partitions' insertion. Our
 top runs a trunk from the southwest corner to the band's centre and an H-tree
 of equal branches to a pair of taps below each partition. Each quarter's tree
 is padded until the mean arrival of its sinks reaches the partition pin's
-arrival plus the slow view's insertion. Every flop, latch and SRAM of both
-levels must lie within the specification's 0.6 ns of skew, and the port
-budgets below assume a top register or another instance at most 0.45 ns
-before or after an instance's mean register arrival. ``make clock-tree``
-measured 3.059 ns insertion (limit 5.1 ns) and a skew of 0.514 ns slow and
-0.265 ns fast on the rebudgeted layout (run record "Partition rebudget from
-flat timing"). The trees of quarters 1 and 2 come out later than the
-partitions' insertion, and the padding can only add latency, so the top's
-registers lie up to 0.3 ns after the partitions'.
+arrival plus the slow view's insertion. The padding can only add latency, and
+the trees of the two inner quarters, which hold most of the top's flops,
+come out later than that target (run record "Top scan order and clock skew",
+section Skew).
+
+.. list-table:: Clock arrival from the ``clk_core`` port (ns)
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - slow
+     - fast
+   * - top registers and FIFOs, divider apart
+     - 4,482
+     - 3.090 to 3.439
+     - 1.337 to 1.556
+   * - ``u_part0``
+     - 5,701
+     - 2.973 to 3.196
+     - 1.395 to 1.479
+   * - ``u_part1``
+     - 5,701
+     - 2.983 to 3.206
+     - 1.403 to 1.487
+   * - ``u_part2``
+     - 5,701
+     - 2.949 to 3.172
+     - 1.384 to 1.468
+   * - ``u_part3``
+     - 5,701
+     - 2.938 to 3.162
+     - 1.377 to 1.461
+   * - ``clk_axi`` divider flop
+     - 1
+     - 2.021
+     - 0.891
+
+The insertion is 3.439 ns at the slow corner against the specification's
+5.1 ns. The skew over every flop, latch and SRAM of both levels is 0.500 ns
+at the slow corner and 0.218 ns at the fast one, against 0.6 ns. At the slow
+corner the earliest sinks are the partitions' SRAM clock pins and the latest
+the top's registers in the inner quarters. The port budgets below assume a
+top register or another instance at most 0.45 ns before or after an
+instance's mean register arrival.
 
 The ``clk_axi`` divider and the test-mode clock mux are fixed side by side at
 x = 600 um at the west end. Their tap stands beside them on the trunk's first
 net, ahead of the H-tree, and is padded so that the AXI registers land on the
 common insertion after the divider's clock-to-output, the mux and their own
-tree. The divider's flop is therefore clocked 1.264 ns before the mean at the
-slow corner (run record "First full pass of both levels"), and the top's sign-off configuration lists it as
-clocked apart. ``clk_axi`` leaves on ``axi_aclk``, and the AXI budgets count
-from that pin.
+tree. The divider's flop is therefore clocked 1.07 to 1.42 ns ahead of the
+top's other registers at the slow corner. The top's sign-off configuration
+lists it as clocked apart, and the clock tree check leaves it out of the
+skew. ``clk_axi`` leaves on ``axi_aclk``, and the AXI budgets
+count from that pin.
 
 Timing budgets
 --------------
 
-The partition's budgets count from the mean clock arrival at the instance's
-registers. ``rop_partition.sdc`` and ``rop_partition_shift.sdc`` source
-sign-off's procedures in ``/opt/signoff/sdc.tcl`` and take the reference of
-every port delay from ``at_mean_arrival``, which names the register nearest
-the mean at every corner. A tool that reads these files must be able to
-source that file, and must set the Tcl variable ``clock_tree_built`` to 1 on the
-routed partition, or the clocks stay ideal and the budgets count from the
-clock's edge. One set of budgets serves all four instances.
+Every partition port budget counts from the mean clock arrival at the
+instance's registers, midway between early and late, at the corner being
+timed. A budget therefore moves with its instance's own clock arrival, and
+one set of budgets serves all four instances. ``rop_partition.sdc`` and
+``rop_partition_shift.sdc`` source sign-off's procedures in
+``/opt/signoff/sdc.tcl`` and take the reference of every port delay from
+``at_mean_arrival``, which names the register nearest the mean at every
+corner as ``-reference_pin``. The timer then adds that register's late clock
+arrival to a maximum input delay and its early one to a minimum. A tool that
+reads these files must be able to source that file, and must set the Tcl
+variable ``clock_tree_built`` to 1 on the routed partition, or the clocks stay
+ideal and the budgets count from the clock's edge. The standalone files
+below need neither.
 
-==================================================  =============  ==============  ==============
-ports                                               func (ns)      shift (ns)      first, func (ns)
-==================================================  =============  ==============  ==============
-``drain_valid``, ``drain_hit`` in                   4.95, -0.20    10.75, -0.20    4.95, -0.40
-``drain_ready`` out                                 5.25, -0.15    11.05, -0.15    4.95, -0.40
-``rst_n`` in                                        2.95, -0.10    2.95, -0.10     2.95, -0.30
-``bx_*`` in                                         4.05, -0.10    4.05, -0.10     2.95, -0.30
-``cfg_*`` in                                        4.90, -0.05    4.90, -0.05     2.95, -0.30
-``rec_ready``, ``rec_hold_ts`` in                   3.10, -0.05    3.10, -0.05     2.95, -0.30
-record link out (``rec_valid`` to ``rec_done_ts``)  4.90, -0.05    4.90, -0.05     4.15, -0.45
-``cnt_*``, ``rec_empty`` out                        4.15, -0.10    4.15, -0.10     4.15, -0.45
-``scan_en``, ``test_mode`` in                       5.0, -0.30     2.95, -0.30     5.0, -0.30
-``scan_in`` in                                      6.12, 0.25     21.95, 0.25     6.12, -0.30
-``scan_out`` out                                    2.70, -0.45    17.95, -0.45    1.65, -0.45
-==================================================  =============  ==============  ==============
+==================================================  =============  ==============  ==============  ==============
+ports                                               func (ns)      shift (ns)      first, func     first, shift
+==================================================  =============  ==============  ==============  ==============
+``drain_valid``, ``drain_hit`` in                   4.95, -0.20    10.75, -0.20    4.95, -0.40     10.75, -0.40
+``drain_ready`` out                                 5.25, -0.15    11.05, -0.15    4.95, -0.40     10.75, -0.40
+``rst_n`` in                                        2.95, -0.10    2.95, -0.10     2.95, -0.30     2.95, -0.30
+``bx_*`` in                                         4.05, -0.10    4.05, -0.10     2.95, -0.30     2.95, -0.30
+``cfg_*`` in                                        4.90, -0.05    4.90, -0.05     2.95, -0.30     2.95, -0.30
+``rec_ready``, ``rec_hold_ts`` in                   3.10, -0.05    3.10, -0.05     2.95, -0.30     2.95, -0.30
+record link out (``rec_valid`` to ``rec_done_ts``)  4.90, -0.05    4.90, -0.05     4.15, -0.45     4.15, -0.45
+``cnt_*``, ``rec_empty`` out                        4.15, -0.10    4.15, -0.10     4.15, -0.45     4.15, -0.45
+``scan_en``, ``test_mode`` in                       5.0, -0.30     2.95, -0.30     5.0, -0.30      2.95, -0.30
+``scan_in`` in                                      6.12, 0.25     21.95, 0.25     6.12, -0.30     21.95, -0.30
+``scan_out`` out                                    2.70, -0.45    17.95, -0.45    1.65, -0.45     13.95, -0.45
+==================================================  =============  ==============  ==============  ==============
 
 Each pair is the max and min delay. The first version came from the
 specification's clock and wire model. It is kept in
 ``constraints/first_budgets/`` and handed over in
-``build/handoff/first_budgets/``.
+``build/handoff/first_budgets/``. The current version holds the rebudget
+below and is the one that both levels close and sign off under.
 
 Rebudget
 ~~~~~~~~
 
 The first flat timing had positive slack at every instance's ports, but the
 port budget check (``make port-budgets``) showed that the top took longer
-than five groups' first budgets, up to 1.66 ns for the configuration inputs
-(run record "Partition rebudget from flat timing"). Each budget was set again
-to the worst outside delay over the four instances, both corners and both
-modes, plus 0.25 ns on a maximum and less 0.15 ns on a minimum. Three
-exceptions follow from the later runs. The chain outputs keep their first
-minimum, because they meet the next instance's chain input directly.
-``drain_ready`` gets 5.25 ns, because the top's path to its port needs hold
-delay. The scan enable and test mode keep their first budgets, because case
-analysis holds them in every mode at the top.
+than five groups' first budgets, up to 1.66 ns more for the configuration
+inputs (run record "Partition rebudget from flat timing"). Each budget was set
+again to the worst outside delay over the four instances, both corners and
+both modes, plus 0.25 ns on a maximum and less 0.15 ns on a minimum, rounded
+out to 0.05 ns. A maximum that the top met by more than 0.25 ns kept its
+first value. The top inputs and outputs that had shared one budget were
+split into the reset and BX count, configuration, record link inputs, record
+link outputs and counts. The outside delays in the table are those of the
+first layout, from the same run record.
+
+.. list-table:: Changed budgets and their reasons
+   :header-rows: 1
+
+   * - budget
+     - first
+     - current
+     - reason
+   * - ``bx_*``, max
+     - 2.95
+     - 4.05
+     - the BX count runs from the west end to the far instance, 3.76 ns
+       after its mean (``u_part3``)
+   * - ``cfg_*``, max
+     - 2.95
+     - 4.90
+     - the register block's outputs reach the middle and far instances
+       4.61 ns after their mean (``u_part2``)
+   * - ``rec_ready``, ``rec_hold_ts``, max
+     - 2.95
+     - 3.10
+     - the level-1 node's ready and the framer's hold limit arrive up to
+       2.80 ns after the mean (``u_part0``)
+   * - record link outputs, max
+     - 4.15
+     - 4.90
+     - the level-1 node's skid and compare logic takes up to 4.61 ns after
+       the pin (``rec_ts`` of ``u_part0``)
+   * - ``drain_ready``, max
+     - 4.95 func, 10.75 shift
+     - 5.25 func, 11.05 shift
+     - the top's registers are clocked up to 0.3 ns after the partitions',
+       so the top's path to the port needs hold delay. The partition's side
+       is one flop with 0.93 ns to spare.
+   * - ``scan_out``, max
+     - 1.65 func, 13.95 shift
+     - 2.70 func, 17.95 shift
+     - the next chain stage took up to 2.41 ns after the pin, and the last
+       instance's chain took 17.65 ns to the ``scan_out`` port in shift,
+       both in the scan order of the first layout
+   * - drain inputs, min
+     - -0.40
+     - -0.20
+     - by the rule. The earliest outside delay was -0.05 ns, so the first
+       minimum asked for hold delay that no instance needs.
+   * - ``drain_ready``, min
+     - -0.40
+     - -0.15
+     - by the rule. With -0.40 ns the partition added 1.4 ns of hold delay
+       inside, on top of the top's own.
+   * - ``rst_n``, ``bx_*``, min
+     - -0.30
+     - -0.10
+     - by the rule
+   * - ``cfg_*``, ``rec_ready``, ``rec_hold_ts``, min
+     - -0.30
+     - -0.05
+     - by the rule
+   * - record link outputs, min
+     - -0.45
+     - -0.05
+     - by the rule
+   * - counts and ``rec_empty``, min
+     - -0.45
+     - -0.10
+     - by the rule
+   * - ``scan_in``, min
+     - -0.30
+     - 0.25
+     - by the rule. The earliest chain input arrived 0.44 ns after the mean.
+
+Some budgets kept their first values. The chain outputs keep their first
+minimum, because they meet the next instance's chain input
+directly, whose minimum rose to 0.25 ns. The scan enable and test mode keep
+theirs, because case analysis holds them in every mode at the top, so flat
+timing gives them no figure. ``rst_n``, the drain inputs, the counts and the
+chain inputs keep their first maximum, which the top met with more than
+0.25 ns to spare.
 
 The top's flow closes against budget views, not against the partition's own
 views. For each corner ``flow/budget_view.py`` rewrites the partition's view
 so that every port arc is the budget, counted from the mean register arrival
-that the view's session measures (1.037 ns slow, 0.460 ns fast), with the
-top's uncertainty and derate taken out. A top that closes on these views
-keeps to the budgets whatever room the partition leaves. The hand-off views
-are the real ones, which sign-off and any timing of the assembly should use.
+that the view's session measures (1.256 ns slow, 0.547 ns fast on the layout
+of ``c2383fa``), with the top's uncertainty and derate taken out. A top that
+closes on these views keeps to the budgets whatever room the partition
+leaves. The hand-off views are the real ones, which sign-off and any timing
+of the assembly should use.
 
-On the rebudgeted layout the port budget check passes at both corners in
-both modes. Its least margins are 0.227 ns on a maximum and 0.150 ns on a
-minimum.
+Port budget check
+~~~~~~~~~~~~~~~~~
+
+``make port-budgets`` on the layout of ``c2383fa`` measures, at each
+instance's pins, the outside delay that flat timing gives from that
+instance's mean register arrival, and holds it against the budget of the same
+mode. It passes at both corners in both modes.
+
+* The least margin on a maximum is 0.162 ns (``u_part1/drain_ready[15]``,
+  slow, shift), and 0.167 ns in the functional mode
+  (``u_part0/drain_ready[2]``).
+* The least margin on a minimum is 0.129 ns (``u_part0/cfg_window[2]``,
+  fast).
+* The drain inputs take up to 4.735 ns against 4.95 and the chain inputs
+  5.918 ns against 6.12, both at the slow corner.
+* It leaves out 16 pin sides held by case analysis (``scan_en`` and
+  ``test_mode``) and the 8 of the unread ``bx_strobe``.
+
+With the scan order of ``c2383fa`` the last instance's chain outputs feed a
+top flop beside the instance, and the worst chain output takes 1.161 ns in
+shift against the 17.95 ns budget, which was set for the former order.
 
 Timing views
 ------------
 
 The slow, typical and fast views are each written in a session of their own
-from the final layout, with its SPEF and the clocks propagated through its
-tree. With several corners loaded, the fast view would take the slow corner's
-clock-to-output, which would hide hold misses at the top. Each session reads
-``rop_partition.sdc`` with its ``set_driving_cell`` line left out, because the
-top drives the ports and a driving cell would be counted into every arc of
-the view. The views carry the tree's insertion on ``clk_core``, which the
-top's clock tree stage reads from the slow view.
+from the final layout (``make views-partition``), with the clocks propagated
+through its tree. With several corners loaded, the fast view would take the
+slow corner's clock-to-output, which would hide hold misses at the top. Each
+session reads the parasitics of its own extraction corner, as below. Each
+reads ``rop_partition.sdc`` with its ``set_driving_cell`` line left out,
+because the top drives the ports and a driving cell would be counted into
+every arc of the view. The views carry the tree's insertion on ``clk_core``,
+which the top's clock tree stage reads from the slow view. The kit's only fast
+SRAM models are characterized at -55 C, and the fast view uses them.
+
+Parasitics by corner
+~~~~~~~~~~~~~~~~~~~~
+
+The flow extracts once, at nominal RC, with the technology LEF's via
+resistances (run record "Extraction against sign-off's"). It then writes a
+slow and a fast copy with the capacitance unit scaled, ``*C_UNIT 1.12 PF``
+and ``*C_UNIT 0.88 PF``, as sign-off does. Resistance is not scaled. The
+nominal file stands for the typical corner.
+
+============  ===========================  ====================
+corner        partition file               ``*C_UNIT``
+============  ===========================  ====================
+slow          ``rop_partition_slow.spef``  1.12 PF
+typ           ``rop_partition_typ.spef``   1 PF, the nominal file
+fast          ``rop_partition_fast.spef``  0.88 PF
+============  ===========================  ====================
+
+``rop_partition.spef`` is the nominal file again, and the top's files follow
+the same pattern. Sign-off extracts on its own and reads its own files.
+
+Standalone constraints
+----------------------
+
+``constraints/standalone/{current,first_budgets}/rop_partition_<mode>_<corner>.sdc``
+hold the partition's constraints for each budget version, mode and corner in
+one file that reads alone, without sign-off's helper and without the
+``clock_tree_built`` variable. ``flow/standalone_sdc.tcl`` writes them
+(``make standalone-sdc``). It loads the partition's final netlist with the
+parasitics of the corner, reads the source constraints as above and finds
+the reference register that ``at_mean_arrival`` names. It then writes every
+port delay out with that register's arrival added. An input maximum gets the
+late arrival, an input minimum the early one, and an output delay is set so
+that it gives the same required time as the source. The clock is propagated
+outright. The reference register and its arrival stand in a comment at the
+head of the port budgets.
+
+.. list-table:: Reference register of the standalone files, layout of ``c2383fa`` (ns)
+   :header-rows: 1
+
+   * - corner
+     - reference register
+     - early
+     - late
+     - output credit
+   * - slow
+     - ``g_region[0].u_writer.g_bin[9].tag[2]$_DFF_P_``
+     - 1.2319
+     - 1.3616
+     - up to 0.0832
+   * - typ
+     - ``g_drain[12].u_drain.head_hit[5]$_DFFE_PP_``
+     - 0.7838
+     - 0.8663
+     - up to 0.0728
+   * - fast
+     - ``g_region[1].u_encoder.rec_tot[46]$_DFF_P_``
+     - 0.5328
+     - 0.5889
+     - up to 0.0277
+
+The committed files were generated from the layout of ``c2383fa`` and equal
+those that ``make standalone-sdc`` writes from it. The written-out arrivals
+belong to that layout, so a new partition layout needs the files generated
+again.
+
+``make standalone-compare`` reads the source constraints and each standalone
+file, each in a session of its own on the partition's final netlist and the
+corner's parasitics, and compares the external arrival and required time at
+every port. Each of the 12 files gives 2,812 figures over 703 ports. The
+largest difference is 0.047 ps (``scan_out[4]``, fast, shift) against the
+check's limit of 1 ps. Its bad case raises one budget by 0.1 ns and fails, as
+``make standalone-compare-bad-fails`` expects.
+
+This leaves a known limit. The output delays keep the common clock path
+credit that the source constraints get from ``-reference_pin``. In the
+source the timer removes the part of the clock path that an output's launching register shares
+with the reference register, and the standalone file folds that credit into
+the delay so that the two agree. An integrator's capturing registers do not
+share that path. A partition output path that meets its standalone file and
+a top path that meets the same budget can therefore miss together by up to
+the credit, 0.083 ns at the slow corner, 0.073 ns at typical and 0.028 ns at
+fast. Timing the assembly flat on the netlists and parasitics counts the
+clock paths as they are.
 
 Scan
 ----
 
-Each partition has 8 chains, and each ends in a lockup latch
-(``sg13g2_dllrq_1``, open while ``clk_core`` is low), because the instances'
-clock arrivals differ. Each top chain runs from ``scan_in`` through the top's
-own segment, then through the same chain of ``u_part0``, ``u_part1``,
-``u_part2`` and ``u_part3`` to ``scan_out``. ``make scan`` shifted 8 chains of
-3,404 to 3,407 flops and 4 lockup latches each on the routed netlists (run
-record "First full pass of both levels"). In shift ``clk_core`` runs at 25 MHz, ``scan_en`` and
-``test_mode`` are 1 and the top's ports have 10 ns each way. In the functional
-mode the top gives ``test_mode`` and ``scan_in`` 3.0 ns and ``scan_en`` the
-whole cycle up to the partition's 5.0 ns, and leaves ``scan_out`` untimed.
+Each partition has 8 chains of 711 flops (one of 712), and each ends in a
+lockup latch (``sg13g2_dllrq_1``, open while ``clk_core`` is low, its reset
+tied inactive), because the instances' clock arrivals differ. The partition's
+stitch stage stops if a ``scan_out`` pin is driven by anything but a lockup
+latch.
+
+Each top chain ``i`` runs as follows.
+
+* It enters ``u_part0`` straight from the top's ``scan_in[i]`` port on the
+  west edge.
+* It passes chain ``i`` of ``u_part0``, ``u_part1``, ``u_part2`` and
+  ``u_part3`` in that order, as the RTL wires them, through each instance's
+  lockup latch.
+* It leaves ``u_part3`` into the top's own flops. These are cut into eight
+  bands of equal count from south to north, and the chains take the bands in
+  the order of their ``scan_out`` ports up the west edge. Within its band a
+  chain snakes from the east end to the west end.
+* It ends at ``scan_out[i]`` on the west edge.
+
+No chain ends on a synchronizer, the ``clk_axi`` divider or clock mux, or an
+AXI register. In shift the AXI registers take ``clk_core`` through the clock
+mux, ahead of every other flop, and a chain that ended on one missed its
+output hold at ``scan_out`` by 0.064 ns at the fast corner. A chain that ended on the
+divider put a repair inverter pair ahead of the clock mux (run record "Top
+scan order and clock skew", section Scan order). Only the top's ``scan_out``
+ports are rewired by the stitch, never a partition pin.
+
+The top's stitch put 4,479 flops into chains of 559 or 560. ``make scan``
+shifted all 8 chains on the routed netlists of ``c2383fa``, each with 3,404
+to 3,407 flops and 4 lockup latches, 27,789 bits in all. In shift
+``clk_core`` runs at 25 MHz, ``scan_en`` and ``test_mode`` are 1 and the
+top's ports have 10 ns each way. In the functional mode the top gives
+``test_mode`` and ``scan_in`` 3.0 ns and ``scan_en`` the whole cycle up to
+the partition's 5.0 ns, and leaves ``scan_out`` untimed.
 
 Resets and static signals
 -------------------------
@@ -231,8 +528,8 @@ Static IR drop
 
 The specification's limit of 3% per rail is shared between the levels, 1.5%
 each, because their drops add (Grenaa-ROP specification, Static IR drop). Both
-sign-off configurations hold that 1.5%. Sign-off read 0.058% in the partition
-and 0.13% on VDD and 0.11% on VSS in the top (run record "First full pass of both levels"). The two shares
+sign-off configurations hold that 1.5%. Sign-off read 0.054% in the partition
+and 0.118% on VDD and 0.120% on VSS in the top at ``0388a52``. The two shares
 take the whole 3%, so this split leaves no share for a chip grid above the
 top's TopMetal2 pins.
 
@@ -242,44 +539,71 @@ Flat timing
 ``make flat-timing`` times both levels flat, one session for each corner
 (slow, fast) and mode (func, shift). Each session reads the top's final
 netlist, links the partition's netlist into all four instances with the
-hierarchy kept, and reads the top's SPEF, the partition's SPEF once for each
-instance with its path, and the top's constraints of that mode. It fails on
-negative setup or hold slack at any instance's input or output pins. ``make
-clock-tree`` loads the same in the functional mode at both corners and checks
-insertion and skew from ``clk_core`` to every flop, latch and SRAM. Both
-write their reports to ``build/checks/``. The make variables
-``FLAT_PARTITION_NETLIST`` and ``FLAT_PARTITION_SPEF`` point them at the
-hand-off files instead.
+hierarchy kept, and reads the top's parasitics, the partition's parasitics
+once for each instance with its path, and the top's constraints of that mode.
+The parasitics are the corner's scaled files. It fails on negative setup or
+hold slack at any instance's input or output pins. ``make clock-tree`` loads
+the same in the functional mode at both corners and checks insertion and
+skew from ``clk_core`` to every flop, latch and SRAM. Both write their
+reports to ``build/checks/``. The make variables ``FLAT_TOP_NETLIST`` and
+``FLAT_PARTITION_NETLIST`` point them at other netlists, such as the
+hand-off's.
 
-===========  ==============  ===============  =============  ==============
-instance     setup slow, in  setup slow, out  hold fast, in  hold fast, out
-===========  ==============  ===============  =============  ==============
-``u_part0``  +0.530          +1.787           +0.319         +0.475
-``u_part1``  +0.534          +1.670           +0.317         +0.501
-``u_part2``  +0.528          +1.790           +0.322         +0.488
-``u_part3``  +0.529          +1.709           +0.321         +0.480
-===========  ==============  ===============  =============  ==============
+.. list-table:: Worst slack at each instance's ports, functional mode, layout of ``c2383fa``, ``make flat-timing`` (ns)
+   :header-rows: 1
 
-These are the worst slacks (ns) at each instance's ports in the functional
-mode on the rebudgeted layout (run record "Partition rebudget from flat
-timing"). In shift the worst were +1.327 ns setup and +0.316 ns hold. The
-logs of every corner and mode, with those of the port budget check, are
-copied into ``build/handoff/flat_timing/`` by ``make signoff``
-(``make handoff-timing``).
+   * - instance
+     - setup slow, in
+     - setup slow, out
+     - hold fast, in
+     - hold fast, out
+   * - ``u_part0``
+     - +0.795
+     - +1.567
+     - +0.340
+     - +0.445
+   * - ``u_part1``
+     - +0.741
+     - +1.666
+     - +0.339
+     - +0.461
+   * - ``u_part2``
+     - +0.742
+     - +1.646
+     - +0.330
+     - +0.433
+   * - ``u_part3``
+     - +0.727
+     - +1.657
+     - +0.322
+     - +0.446
 
-Open items
-----------
+In shift the worst port setup is +17.492 ns (``u_part0`` outputs, slow) and
+the worst port hold +0.321 ns (``u_part3`` inputs, fast). The whole design
+has setup WNS +0.161 ns (slow, func) and hold WNS +0.118 ns (fast, shift),
+with no negative slack anywhere.
 
-* ``rop_top`` is not signed off (README, Status). Its sign-off at ``0388a52``
-  passed every check, DRC and LVS included, but ``equiv`` and ``rtl``, which
-  stay open on the 8 ``scan_in`` pins of ``u_part0``. The top's scan segment
-  feeds them, and the sign-off configuration cannot name a hardened block's
-  pins. The scan shift simulation stands in for both.
-* The skew across both levels is 0.514 ns at the slow corner against the
-  specification's 0.6 ns, the least margin of any clock target.
-* The SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither in the
-  repository nor in the hand-off.
+Known limits
+------------
+
+* The skew across both levels is 0.500 ns at the slow corner against the
+  specification's 0.6 ns, the least margin of any clock target. It moves by
+  about 0.1 ns with the placement of the top's inner quarters, and every
+  attempt to bring it down broke the drain inputs' hold (run record "Top scan
+  order and clock skew", section Skew).
+* The top's registers lie up to 0.233 ns after the latest partition
+  register at the slow corner. The drain port budgets count from the top's mean
+  register arrival, and ``drain_ready`` keeps the least maximum margin of the
+  port budget check, 0.162 ns.
+* The source SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither
+  in the repository nor in the hand-off. The standalone files stand in, with
+  the limits above: they hold the clock arrivals of one layout, and their
+  output delays keep a common clock path credit of up to 0.083 ns that an
+  integrator's registers do not share.
 * Sign-off does not compare the timing views with the partition's layout (run
-  record "Partition to GDS with its views"). The top's sign-off times the instances by their views, and the
-  flat timing on netlists and SPEF passes beside it.
-
+  record "Partition to GDS with its views"). The top's sign-off times the
+  instances by their views, so its slack is an estimate. The flat timing on
+  netlists and parasitics passes beside it.
+* The flow's parasitics read the top's AXI-to-count paths 0.083 to 0.105 ns
+  slower than sign-off's (run record "Extraction against sign-off's",
+  section Unchecked and open). The error lies on the safe side.
