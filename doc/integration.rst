@@ -11,8 +11,9 @@ specification.
 
 Unless a section says otherwise, every figure in these notes comes from the
 layout of ``c2383fa``, built with ``make all THREADS=4`` and checked with
-``make clock-tree flat-timing port-budgets scan standalone-compare``. Each
-section names the command behind its figures. Figures that rest on the
+``make clock-tree flat-timing port-budgets scan standalone-compare``, and
+signed off as in section Sign-off. Each section names the command behind
+its figures. Figures that rest on the
 partition's abstract or timing views rather than its netlist and parasitics
 are marked as estimates. Timing figures use the kit's SRAM models of the
 corner in question, so none rests on a typical-only SRAM model.
@@ -528,8 +529,29 @@ Static IR drop
 
 The specification's limit of 3% per rail is shared between the levels, 1.5%
 each, because their drops add (Grenaa-ROP specification, Static IR drop). Both
-sign-off configurations hold that 1.5%. Sign-off read 0.054% in the partition
-and 0.118% on VDD and 0.120% on VSS in the top at ``0388a52``. The two shares
+sign-off configurations hold that 1.5%. On the layout of ``c2383fa``
+sign-off's ``ir`` check read these drops, each with ideal supplies at the
+level's own supply pins.
+
+.. list-table:: Static IR drop, layout of ``c2383fa``, sign-off runs of ``rop_partition`` and ``rop_top``
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - ``rop_partition``, at its TopMetal1 pins
+     - 0.047% (0.563 mV)
+     - 0.054% (0.648 mV)
+     - 1.5%
+   * - ``rop_top``, at its TopMetal2 pins, estimate
+     - 0.127% (1.53 mV)
+     - 0.116% (1.39 mV)
+     - 1.5%
+
+The top's figure is an estimate, because it takes each partition as one
+load of 25.6 mW, the partition's own power run, drawn at its abstract's
+pins. Added, the two levels drop at most 0.18% against 3%. The two shares
 take the whole 3%, so this split leaves no share for a chip grid above the
 top's TopMetal2 pins.
 
@@ -583,6 +605,43 @@ the worst port hold +0.321 ns (``u_part3`` inputs, fast). The whole design
 has setup WNS +0.161 ns (slow, func) and hold WNS +0.118 ns (fast, shift),
 with no negative slack anywhere.
 
+Sign-off
+--------
+
+Both levels of the layout of ``c2383fa`` ran sign-off with ``signoff run
+signoff/<level>.toml -D build=build -j 4 --record``, each into
+``build/signoff/<level>``. The top's run left out ``drc`` (``--only`` with
+every other check), so the top's DRC on this layout is not checked.
+
+.. list-table:: Sign-off on the layout of ``c2383fa``
+   :header-rows: 1
+
+   * - figure
+     - ``rop_partition``
+     - ``rop_top``
+   * - verdict
+     - PASS, 30 checks passed, 4 not applicable
+     - PARTIAL, 29 checks passed, 4 not applicable, ``drc`` not run
+   * - setup slack, worst mode and corner
+     - +0.507 ns
+     - +0.233 ns, estimate
+   * - hold slack, worst mode and corner
+     - +0.129 ns
+     - +0.138 ns, estimate
+   * - utilization
+     - 51.56% (limit 53%)
+     - 70.33%, not capped
+   * - ``equiv`` and ``rtl``
+     - pass
+     - pass, compared with ``scan_en`` = 0 and the ``scan_out`` ports left out
+   * - ``rebuilt``
+     - 12 of 12 standalone files equal to those written from the layout
+     - not applicable
+
+The top's slack is an estimate, because sign-off times the instances by the
+partition's timing views, not flat. The flat timing above is the figure on
+netlists and parasitics.
+
 Known limits
 ------------
 
@@ -592,18 +651,21 @@ Known limits
   attempt to bring it down broke the drain inputs' hold (run record "Top scan
   order and clock skew", section Skew).
 * The top's registers lie up to 0.233 ns after the latest partition
-  register at the slow corner. The drain port budgets count from the top's mean
-  register arrival, and ``drain_ready`` keeps the least maximum margin of the
-  port budget check, 0.162 ns.
+  register at the slow corner. The top's drain port budgets count from the
+  top's mean register arrival, and ``drain_ready`` keeps the least maximum
+  margin of the port budget check, 0.162 ns.
 * The source SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither
-  in the repository nor in the hand-off. The standalone files stand in, with
-  the limits above: they hold the clock arrivals of one layout, and their
-  output delays keep a common clock path credit of up to 0.083 ns that an
-  integrator's registers do not share.
+  in the repository nor in the hand-off. The standalone files stand in. They
+  hold the clock arrivals of one layout, and their output delays keep a
+  common clock path credit of up to 0.083 ns that an integrator's registers
+  do not share.
 * Sign-off does not compare the timing views with the partition's layout (run
   record "Partition to GDS with its views"). The top's sign-off times the
   instances by their views, so its slack is an estimate. The flat timing on
   netlists and parasitics passes beside it.
-* The flow's parasitics read the top's AXI-to-count paths 0.083 to 0.105 ns
-  slower than sign-off's (run record "Extraction against sign-off's",
+* The top's sign-off run on the layout of ``c2383fa`` left out ``drc``, so
+  the assembled layout's DRC is not checked on it. ``rop_top`` is therefore
+  not signed off on this layout.
+* On the layout of ``682a836`` the flow's parasitics read the top's
+  AXI-to-count paths 0.083 to 0.105 ns slower than sign-off's (run record "Extraction against sign-off's",
   section Unchecked and open). The error lies on the safe side.
