@@ -115,12 +115,12 @@ Supplies
 
 The design has one supply pair, ``VDD`` and ``VSS``, on both levels.
 
-* Partition: Metal1 rails, Metal5 straps 2.2 um wide at 60.48 um, TopMetal1
+* The partition has Metal1 rails, Metal5 straps 2.2 um wide at 60.48 um, TopMetal1
   straps 2.2 um wide at 75.6 um, and a Metal5 grid at 20 um across the region
   buffers' Metal4 supply pins. Only the TopMetal1 straps are supply pins, so
   the block is joined from above alone.
-* Top: Metal1 rails, Metal4 straps 1.0 um wide at 75.6 um, TopMetal1 straps
-  at 75.6 um in groups clear of the partitions' pin channels, a TopMetal1 pair
+* The top has Metal1 rails, Metal4 straps 1.0 um wide at 75.6 um, TopMetal1
+  straps at 75.6 um in groups clear of the partitions' pin channels, a TopMetal1 pair
   in each channel between partitions, which feeds the rails of the north
   strip, and a Metal5 grid at 20 um over the lane FIFOs. TopMetal2 pairs
   3.0 um wide at 75.6 um cross the band and the partitions and drop vias
@@ -620,7 +620,7 @@ every other check), so the top's DRC on this layout is not checked.
      - ``rop_partition``
      - ``rop_top``
    * - verdict
-     - PASS, 30 checks passed, 4 not applicable
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable
      - PARTIAL, 29 checks passed, 4 not applicable, ``drc`` not run
    * - setup slack, worst mode and corner
      - +0.507 ns
