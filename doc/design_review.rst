@@ -103,8 +103,9 @@ and the test or run that covers it. No requirement was eased.
      - minor
      - That bit is set and the whole next block is padding. Every item has
        an even length, so from the record link only even positions occur.
-     - testbench run flushing at every even bit position of a block; odd
-       positions only in the framer's own unit test, which is not kept
+     - testbench run ``test=flush`` (end markers at every even bit position
+       of a block). The odd case is not tested, since the record link cannot
+       produce it.
    * - S1
      - Hits held at the drain ports while ``RUN`` is 0 for 3,000 BX are
        taken after ``RUN`` is set and read modulo 4096 as 1,112 BX in the
@@ -207,7 +208,8 @@ and the test or run that covers it. No requirement was eased.
      - Band of 600 um, lane pins at each FIFO's outer end over a channel
        without rows, band straps regrouped clear of the partitions' pin
        channels. The top's band area is not capped.
-     - run records 002 and 003, global route overflow 0
+     - run records "Top band congestion" and "Top clock tree and route to
+       GDS", global route overflow 0
    * - L2
      - Layout: with the divider placed like any top flop, its tap on the
        trunk's centre loads the west half of the H-tree, and the partitions'
@@ -227,16 +229,18 @@ and the test or run that covers it. No requirement was eased.
      - sign-off ``equiv`` and ``rtl`` at the top, ``make scan``, floorplan
        check, run record "Top scan order and clock skew"
    * - C2
-     - Closure: sign-off reads three AXI-to-count paths of the top 0.62 ns
-       slower than the flow, so the layout needs a sign-off run to build.
+     - Closure: on the top's first ECO layout at ``0388a52`` sign-off reads
+       three AXI-to-count paths 0.62 ns slower than the flow, so the layout
+       needs a sign-off run to build.
      - serious
      - The flow keeps the technology LEF's via resistances and reads
        parasitics scaled for each corner as sign-off does. The ECO round on
        sign-off's parasitics is gone.
      - run record "Extraction against sign-off's"
    * - C3
-     - Closure: skew across both levels is 0.514 ns against 0.6 ns, because
-       the top's inner quarter trees arrive later than the partitions.
+     - Closure: skew across both levels is 0.514 ns against 0.6 ns on the
+       layout of ``0388a52`` (0.500 ns at ``c2383fa``), because the top's
+       inner quarter trees arrive later than the partitions.
      - moderate
      - None kept. Bringing the inner quarters back moved the top's mean
        arrival earlier and broke the drain inputs' hold at the partitions.

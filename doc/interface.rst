@@ -87,7 +87,7 @@ Top ports
      - in, out
      - 8
      - clk_core
-     - eight chains, each through the top's segment and then ``u_part0`` to ``u_part3``
+     - eight chains, each through ``u_part0`` to ``u_part3`` and then the top's segment
 
 The AXI4-Lite signals are ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_awaddr[7:0]``, ``s_axi_awprot[2:0]``, ``s_axi_wvalid``,
@@ -525,9 +525,10 @@ Scan
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and ``clk_core`` runs at
 25 MHz. Every flop then shifts on ``clk_core``, no reset pin is active and
-each chain of the top runs through its own segment and then through the
-same chain of ``u_part0`` to ``u_part3``. Every partition chain ends in a
-lockup latch, open while ``clk_core`` is low.
+each chain of the top runs through the same chain of ``u_part0`` to
+``u_part3`` and then through the top's own segment to its ``scan_out`` port.
+Every partition chain ends in a lockup latch, open while ``clk_core`` is
+low.
 
 Partition ports
 ---------------

@@ -180,10 +180,11 @@ record's arrival at the framer input, for one record and no other traffic.
 
 The bound is 12 cycles, which leaves up to four relay stages for the 3.5 mm
 run from the outer partitions to the top's level-2 node. The latency check
-(``make latency``) measures 9 cycles for every region of every partition:
-the region's five stages after the read reach the encoder output in 6
-cycles, and each of the three merge nodes adds one. No relay stage was
-needed.
+(``make latency``) measured 9 cycles for every region of every partition at
+``1c9d1a4`` (run record "First full pass of both levels"), and the RTL has
+not changed since. The region's five stages after the read reach the
+encoder output in 6 cycles, and each of the three merge nodes adds one. No
+relay stage was needed.
 
 Bounds
 ------
@@ -653,9 +654,10 @@ give each level half: 1.5% in the partition and 1.5% in the top.
 Scan
 ----
 
-Full scan with eight chains per partition. Each top chain runs through the
-top's own segment and then through the same chain of ``u_part0`` to
-``u_part3``. Every partition chain ends in a lockup latch
+Full scan with eight chains per partition. Each top chain runs from its
+``scan_in`` port through the same chain of ``u_part0`` to ``u_part3``, as the
+RTL wires them, and then west through the top's own segment to its
+``scan_out`` port. Every partition chain ends in a lockup latch
 (``sg13g2_dllrq_1``), because the instances' clock arrivals differ. Clock
 gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``.
