@@ -5,8 +5,10 @@ The first top layout stopped at global routing with 16,985 overflowed gcell
 edges, all horizontal, over the band between the lane FIFOs and the
 partitions. We judged each change by a global route of the placed design
 (about 10 seconds) and then of the clock tree stage, in a scratch build with
-the HEAD netlist of ``rop_top``. The partition views were first our own from
-a placed partition and then the routed partition's views (1740 x 994.14 um).
+the netlist of ``rop_top`` of the time. The first layout is that of
+``d27a1cb``, and the final figures were recorded at ``498427b``. The
+partition views were first our own from a placed partition and then the
+routed partition's views (1740 x 994.14 um).
 
 Cause
 -----
@@ -58,7 +60,7 @@ Fix
    * - step
      - overflow, placed design
      - overflow, after the clock tree
-   * - HEAD floorplan, band 350 um
+   * - first floorplan, band 350 um
      - 13,734
      - 16,985
    * - band 500 um
@@ -117,4 +119,4 @@ Both are over the top's 1.5%. Sign-off's ir check, with the real sources,
 has not been run.
 
 The level-1 merge nodes are placed freely, at about x = 2,470 and 4,630 um,
-not under the partition boundaries as the plan's floorplan has them.
+not under the partition boundaries as the plan's floorplan then had them.

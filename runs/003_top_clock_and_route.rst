@@ -1,7 +1,7 @@
 Top clock tree and route to GDS
 ===============================
 
-We took ``rop_top`` from the HEAD netlist to a merged GDS with
+We took ``rop_top`` from its netlist of the time to a merged GDS with
 ``constraints/rop_top.sdc`` and the routed partition's views (insertion
 1.27 ns slow and 0.55 ns fast in the views), at the slow corner for setup and
 the fast corner for hold, 5% derates and 0.25 ns setup uncertainty. The
@@ -60,8 +60,8 @@ levels has not been run on this layout.
 Stages
 ------
 
-Figures from ``reports/<stage>.txt`` of the final run. Extraction from
-``5_2_route`` on.
+Figures from ``reports/<stage>.txt`` of the final run, recorded at
+``498427b``. Extraction from ``5_2_route`` on.
 
 .. list-table::
    :header-rows: 1

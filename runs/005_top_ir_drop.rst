@@ -4,9 +4,10 @@ Top static IR drop
 The top's share of the static IR drop limit is 1.5% per rail. Our own
 analysis of the top (``analyze_power_grid`` with its sources on the straps,
 slow corner at 1.08 V, the timer's activity) read far more than that. We
-rebuilt ``rop_top`` in a scratch build from the HEAD netlist and the routed
-partition's views (1740 x 997.92 um) with the committed grid, then changed
-only ``flow/top/pdn.tcl`` and ran the top again to ``6_final``. Each change
+rebuilt ``rop_top`` in a scratch build at ``248d968`` with the routed
+partition's views (1740 x 997.92 um) and the grid committed then, changed
+only ``flow/top/pdn.tcl`` (committed as ``2a55967``) and ran the top again to
+``6_final``. Each change
 was judged first at placement with the flow's analysis.
 
 Cause

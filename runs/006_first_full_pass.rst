@@ -111,7 +111,8 @@ decks. It ran again in full on the same layout at ``600a439``.
        same layout at ``600a439`` (``--record``), which took 5,849 s for the
        decks. The verdict was SIGNOFF OPEN: 28 checks passed, ``equiv`` and
        ``rtl`` open on their ``tool:`` rows. The deck's density check was
-       not run (sign-off note)
+       not run (sign-off note). Both rows were closed later by the new scan
+       order (run record "Top scan order and clock skew")
 
 The top's own clocks check at first failed on the ``clk_axi`` divider as a
 port register (1.264 ns from the mean at the slow corner). With the divider

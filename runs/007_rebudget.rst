@@ -127,10 +127,12 @@ that layout with positive slack everywhere::
 The path runs from the AXI request register through the count select to the
 register file's count register, over nets of up to 0.58 pF. Sign-off's own
 extraction at the slow corner read it 0.62 ns slower than the flow's (flat
-timing gave +0.297 ns on the flow's parasitics). The top now takes a second
-ECO round before finishing (``0388a52``). Make runs sign-off's parasitic
-extraction alone on the first ECO's layout, and the round repairs on those
-parasitics with the usual 0.1 ns of setup margin. Before it the round read
+timing gave +0.297 ns on the flow's parasitics). The top then took a second
+ECO round before finishing (``0388a52``). Make ran sign-off's parasitic
+extraction alone on the first ECO's layout, and the round repaired on those
+parasitics with the usual 0.1 ns of setup margin. That round was removed
+again when the flow's extraction was fixed (run record "Extraction against
+sign-off's"). Before it the round read
 setup -0.323 ns, and after it +0.063 ns on the flow's extraction, with 0
 router violations, 553 more cells and 3,836 nets rerouted. Sign-off's
 ``slack`` then passed 42 of 42 items at ``0388a52``.
@@ -280,10 +282,11 @@ In shift the worst port setup is +1.327 ns and the worst port hold
      - 0.197
      - 0.265
 
-The top now closes against the budgets, which cost it about 2,100 cells,
-most of them hold buffers for the raised minimums, and the sign-off ECO
-round 553 more. The skew across both levels rose to 0.514 ns against the
+At ``0388a52`` the top closed against the budgets, which cost it about
+2,100 cells, most of them hold buffers for the raised minimums, and the
+sign-off ECO round 553 more. The skew across both levels rose to 0.514 ns against the
 limit of 0.6 ns. The quarter trees of quarters 1 and 2 came out 0.30 and
 0.16 ns later than the partitions' insertion, and the balance step can only
 add latency, so the top's registers lie later than the partitions'. This is
-the weakest margin of the rebuilt design and is not yet mended.
+the weakest margin of the rebuilt design and was not mended here (run
+record "Top scan order and clock skew").

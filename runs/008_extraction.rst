@@ -695,10 +695,11 @@ Unchecked and open
   holds 1.8% more wire capacitance than sign-off's on the new top.
   ``extract_parasitics`` with ``-cc_model 10``, ``-context_depth 5`` or
   ``-coupling_threshold 0.1`` gave the same capacitance on the partition.
-* The flat timing and port budget checks still read the nominal SPEF files
-  at both corners (``FLAT_TOP_SPEF``, ``FLAT_PARTITION_SPEF``), so they are
-  optimistic at the slow corner by the corner factor. They were not run on
-  the new build.
+* At ``682a836`` the flat timing and port budget checks still read the
+  nominal SPEF files at both corners (``FLAT_TOP_SPEF``,
+  ``FLAT_PARTITION_SPEF``), so they were optimistic at the slow corner by the
+  corner factor. They were not run on the new build. Since ``a701f5b`` they
+  read each corner's scaled file.
 * Only sign-off's ``parasitics``, ``slack`` and ``electrical`` checks ran on
   the new build. The GDS changed at both levels, and sign-off's other
   checks, the decks, equivalence and the own checks were not run on it.
