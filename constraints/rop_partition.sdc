@@ -25,11 +25,12 @@ set_max_fanout 8 [current_design]
 # CLOCK ARRIVAL MODEL
 # Budgets count from this instance's mean register arrival. The first budgets came from the plan's
 # clock and wire model (kept with the hand-off as the first budget version). They were set again
-# from the first flat timing across both levels: each budget below is the worst outside delay that
-# flat timing gave over the four instances, both corners and both modes, plus 0.25 ns on a maximum
-# and less 0.15 ns on a minimum, rounded out to 0.05 ns. A budget that the top met with more room
-# than that kept its first value. The top's flow times the partition through views built from these
-# budgets, so that its rebuild keeps to them.
+# from the first flat timing across both levels, as run record "Partition rebudget from flat
+# timing" gives it. Each budget below is the worst outside delay that flat timing gave over the four
+# instances, both corners and both modes, plus 0.25 ns on a maximum and less 0.15 ns on a minimum,
+# rounded out to 0.05 ns. A budget that the top met with more room than that kept its first value.
+# The top's flow times the partition through views built from these budgets, so that its rebuild
+# keeps to them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
@@ -94,9 +95,9 @@ set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 5.0 $scan_controls
 set_input_delay {*}$outside -min -0.30 $scan_controls
 
-# A chain's input comes from a top register or from the previous instance's lockup latch, which
-# opens on the falling edge. It arrives 5.67 ns after the mean at the latest (u_part3), within the
-# first maximum, and 0.44 ns at the earliest.
+# A chain's input comes from the top's scan_in port or from the previous instance's lockup latch,
+# which opens on the falling edge. It arrives 5.67 ns after the mean at the latest (u_part3),
+# within the first maximum, and 0.44 ns at the earliest.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 6.12 $scan_inputs
 set_input_delay {*}$outside -min 0.25 $scan_inputs

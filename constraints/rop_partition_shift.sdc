@@ -59,14 +59,16 @@ set_output_delay {*}$outside -max 4.15 $count_outputs
 set_output_delay {*}$outside -min -0.10 $count_outputs
 
 # SCAN CHAINS
-# A chain's input comes from a top register or from the previous instance's lockup latch, which
-# opens on the falling edge. It arrives up to 21.50 ns after the mean, within the first maximum.
+# A chain's input comes from the top's scan_in port or from the previous instance's lockup latch,
+# which opens on the falling edge. It arrives up to 21.50 ns after the mean, within the first
+# maximum.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 21.95 $scan_inputs
 set_input_delay {*}$outside -min 0.25 $scan_inputs
 
-# The last instance's chain ends at the top's scan_out port on the west edge, 7 mm away, which
-# takes 17.65 ns after the pin in flat timing, not the 13.95 ns of the first model.
+# When the budgets were set, the last instance's chain ended at the top's scan_out port on the
+# west edge, 7 mm away, which took 17.65 ns after the pin in flat timing, not the 13.95 ns of the
+# first model. It now enters the top's own segment at the band's east end, and the budget stays.
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 17.95 $scan_outputs
 set_output_delay {*}$outside -min -0.45 $scan_outputs

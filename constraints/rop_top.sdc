@@ -83,8 +83,7 @@ set_input_delay {*}$core -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
 # The chain outputs carry data in scan shift alone, which the shift mode times with the 10 ns of
-# its budget. At the functional period the last instance's lockup latch opens half a cycle late,
-# 7 mm from the port.
+# its budget.
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$core -max 10.0 $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs

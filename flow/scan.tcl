@@ -46,8 +46,7 @@ proc replace_scan_flops {scan_enable_port} {
 }
 
 # CHAIN STITCHING
-# A chain's end is the one pin that its scan input drives in the netlist: the lockup latch in a
-# partition, the first partition's scan input at the top.
+# A chain's end is the one pin that its scan input drives in the netlist, the chain's lockup latch.
 proc chain_end_pin {port_name} {
   set net [[[block] findBTerm $port_name] getNet]
   set loads {}

@@ -87,8 +87,8 @@ module rop_scan_tb;
     cycles = 2 * longest + EXTRA_BITS;
 
     // SHIFT
-    // A bit applied in cycle c leaves the last flop after FLOPS rising edges. The lockup latch at
-    // the chain's end passes it while the clock is low, so it is sampled late in the low phase.
+    // A bit applied in cycle c leaves the last flop after FLOPS rising edges. It is sampled late
+    // in the low phase, where a chain that ends on a lockup latch has passed it too.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         state[chain] = advance(state[chain]);
