@@ -1,9 +1,7 @@
-# The top's netlist with every partition instance linked to the partition's netlist, each level's
-# parasitics and one mode's constraints, at one corner. Both checks that source this file stop with
-# a FAIL line and exit 1 on anything that keeps them from timing the whole design.
-
 set flat_constraints [file dirname [file dirname [file normalize [info script]]]]/constraints
 
+# FAILURES
+# Anything that keeps a check from timing the whole design stops it with a FAIL line and exit 1.
 proc flat_fail {check message} {
   puts "$check FAIL: $message"
   exit 1

@@ -22,7 +22,7 @@ proc readable {file} {
 }
 
 # SETTINGS
-# The source side writes its table; the standalone side writes its own and compares the two.
+# The source side writes its table. The standalone side writes its own and compares the two.
 set corner [setting STANDALONE_CORNER]
 set mode [setting STANDALONE_MODE]
 set side [setting STANDALONE_SIDE]

@@ -46,7 +46,7 @@ proc set_routing_rules {min_layer max_layer {metal2_adjustment 0.65}} {
 
 # EXTRACTION
 # The timer gets the extracted parasitics through SPEF files. A short already fails the stage's
-# checks, so extraction goes on past it to report timing. The nominal file is the hand-off's; each
+# checks, so extraction goes on past it to report timing. The nominal file is the hand-off's. Each
 # corner reads a copy whose capacitance unit carries the corner's factor, as sign-off's files do.
 proc extract_stage {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
@@ -173,7 +173,7 @@ proc router_violations {report} {
   return $count
 }
 
-# Global route that keeps its log and returns the overflow of the final congestion report; with an
+# Global route that keeps its log and returns the overflow of the final congestion report. With an
 # overflow the route is kept, so that the report can be read.
 proc global_route_overflow {congestion_report} {
   sta::redirect_string_begin
@@ -209,7 +209,7 @@ proc open_supply_pins {} {
 }
 
 # ECO BOOKKEEPING
-# An instance's place, master, orientation and nets; a net on a changed instance is routed again.
+# An instance's place, master, orientation and nets. A net on a changed instance is routed again.
 proc instance_place {inst} {
   set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}}]
   return [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient] $nets]

@@ -1,5 +1,4 @@
-# Sign-off's timer on a layout with a SPEF file of choice, for splitting a slack difference by its
-# parasitics. SPEF_LIBS, SPEF_DB (or SPEF_DEF and SPEF_LEFS), SPEF_SDCS, SPEF_FILE and SPEF_OUT.
+# LIBRARIES AND LAYOUT
 foreach lib $::env(SPEF_LIBS) {
   read_liberty $lib
 }

@@ -1080,7 +1080,7 @@ module rop_tb;
     end
 
     // four pairs of one region offered a hit every 4 cycles keep its writer busy, so a port's hit is often taken in
-    // the cycle in which the next one arrives; each pair's hits of 4 BX fill one core
+    // the cycle in which the next one arrives, and each pair's hits of 4 BX fill one core
     for (int parity = 0; parity < 2; parity++) begin
       for (int region = 0; region < REGIONS; region++) begin
         for (int b = 0; b < 24; b++) begin

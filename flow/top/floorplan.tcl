@@ -107,7 +107,7 @@ foreach fifo $fifos {
 # PARTITION PIN CHANNELS
 # Each partition's south pins stand in the channel between its region buffers, and several hundred
 # wires turn there from the pins to run along the band. A soft blockage keeps the placer's logic out
-# of a strip below each channel, so that the turns find horizontal tracks; buffers may still go there.
+# of a strip below each channel, so that the turns find horizontal tracks. Buffers may still go there.
 foreach partition $partitions {
   set partition_box [$partition getBBox]
   set pins_west {}
