@@ -22,7 +22,7 @@ Top ports
      - in
      - 1
      - 
-     - core clock, 120 MHz; the shift clock in scan shift
+     - core clock, 120 MHz, and the shift clock in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -62,7 +62,7 @@ Top ports
      - out
      - 1
      - 
-     - forwarded ``clk_axi``, 60 MHz; clocks the AXI4-Lite master
+     - forwarded ``clk_axi``, 60 MHz, which clocks the AXI4-Lite master
    * - ``s_axi_aresetn``
      - in
      - 1
@@ -291,8 +291,8 @@ from a register.
    * - ``rec_addr``
      - out
      - 9
-     - ``{region, pair[2:0], row >> 3}``; the top's merge levels prepend their
-       input index, giving ``{partition[1:0], region, pair[2:0], row >> 3}``
+     - ``{region, pair[2:0], row >> 3}``. The top's merge levels prepend
+       their input index, giving ``{partition[1:0], region, pair[2:0], row >> 3}``
        at the framer
    * - ``rec_map``
      - out
@@ -364,7 +364,7 @@ next block.
        ``4 * rec_hits`` ToT bits
    * - end marker
      - 2
-     - ``11``; the rest of the block in which it ends is padding (zeros)
+     - ``11``, and the rest of the block in which it ends is padding (zeros)
 
 A timestamp tag goes before the first record of every timestamp that differs
 from the previous record's, and before the first record after a reset. After
@@ -482,7 +482,7 @@ The slave handles one access at a time. A write and a read that are both
 pending in the same cycle are taken write first, so the read returns the
 written value. A write's address and data may come in either order. A counter
 read returns the count as it was between 4 and 12 cycles before the
-response; a drop in the cycles around the read is counted either in that
+response. A drop in the cycles around the read is counted either in that
 read or in the next one, never in both and never in neither. A ``MASK`` write
 takes effect in the partitions within 8 cycles after the write response.
 
@@ -499,7 +499,7 @@ Resets
    * - ``rst_n`` low
      - 16 cycles of ``clk_core``
      - every register on ``clk_core``: configuration, counters, BX count,
-       bins, merge tree, framer, lane FIFOs; holds ``axi_aclk`` low
+       bins, merge tree, framer, lane FIFOs. It holds ``axi_aclk`` low.
      - the AXI interface state
    * - ``s_axi_aresetn`` low
      - 2 cycles of ``axi_aclk``

@@ -100,7 +100,8 @@ note, section Bins and drops.
 The clusterer of each region reads bin ``rd_ts`` once the region's BX count
 has reached ``rd_ts + WINDOW``. It reads one hit per cycle from port B into a
 register at the SRAM's output pins, because the read takes 6.6 ns at the
-slow corner (6.9 ns with derate) of the 8.33 ns cycle. Each hit is compared
+slow corner in the SRAM's Liberty view (6.9 ns with derate) of the 8.33 ns
+cycle. Each hit is compared
 with the keys of the open cores and joins one or opens one in the same
 cycle. At the end of a bin the open cores are handed to the encoder as a
 bank, and the next bin is gathered meanwhile.

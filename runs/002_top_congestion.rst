@@ -51,7 +51,7 @@ Fix
   above the partitions.
 * A soft blockage 60 um deep under each partition's pin channel.
 * The clk_axi divider and clock mux fixed at x = 600 um instead of a fence.
-* The repairs after global routing are routed incrementally; a full second
+* The repairs after global routing are routed incrementally. A full second
   route spread the new buffers over gcells that the first had just filled.
 
 .. list-table::
@@ -112,7 +112,7 @@ Open
 The flow's own IR analysis (sources on the straps, the timer's powers at the
 slow corner) read a worst drop of 14.5% on VDD in the north strip's east end,
 where the drain buffers' rails were fed only by the TopMetal1 pairs between
-partitions; the grid before these changes read 14.1% there. With the Metal4
+partitions. The grid before these changes read 14.1% there. With the Metal4
 straps the final layout reads 1.8% in the band on both nets, and 7.3% on VDD
 in the north strip, which sags from the middle towards both ends of the die.
 Both are over the top's 1.5%. Sign-off's ir check, with the real sources,
