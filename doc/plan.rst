@@ -630,10 +630,11 @@ ports.
   channel without rows, and each lane's ``lane_*`` pins are on the south
   edge in front of its FIFO at the end away from its pair neighbour, so the
   lane wires leave round that end.
-* The level-1 merge nodes are placed freely by the timing-driven placer. They
-  settle at about x = 2,470 and 4,630 um, between the partitions' pin
-  channels and the centre, and not under the partition boundaries that the
-  architecture names.
+* The level-1 merge nodes are placed freely by the timing-driven placer. In
+  the layout of run record "Top band congestion" they settled at about
+  x = 2,470 and 4,630 um, between the partitions' pin channels and the
+  centre, and not under the partition boundaries that the architecture
+  names.
 * A soft blockage 60 um deep keeps logic out from under each partition's pin
   channel.
 * Signals use Metal1 to Metal5. TopMetal2 straps join the partitions'
