@@ -100,7 +100,8 @@ note, section Bins and drops.
 The clusterer of each region reads bin ``rd_ts`` once the region's BX count
 has reached ``rd_ts + WINDOW``. It reads one hit per cycle from port B into a
 register at the SRAM's output pins, because the read takes 6.6 ns at the
-slow corner (6.9 ns with derate) of the 8.33 ns cycle. Each hit is compared
+slow corner in the SRAM's Liberty view (6.9 ns with derate) of the 8.33 ns
+cycle. Each hit is compared
 with the keys of the open cores and joins one or opens one in the same
 cycle. At the end of a bin the open cores are handed to the encoder as a
 bank, and the next bin is gathered meanwhile.
@@ -180,10 +181,11 @@ record's arrival at the framer input, for one record and no other traffic.
 
 The bound is 12 cycles, which leaves up to four relay stages for the 3.5 mm
 run from the outer partitions to the top's level-2 node. The latency check
-(``make latency``) measures 9 cycles for every region of every partition:
-the region's five stages after the read reach the encoder output in 6
-cycles, and each of the three merge nodes adds one. No relay stage was
-needed.
+(``make latency``) measured 9 cycles for every region of every partition at
+``1c9d1a4`` (run record "First full pass of both levels"), and the RTL has
+not changed since. The region's five stages after the read reach the
+encoder output in 6 cycles, and each of the three merge nodes adds one. No
+relay stage was needed.
 
 Bounds
 ------
@@ -628,10 +630,11 @@ ports.
   channel without rows, and each lane's ``lane_*`` pins are on the south
   edge in front of its FIFO at the end away from its pair neighbour, so the
   lane wires leave round that end.
-* The level-1 merge nodes are placed freely by the timing-driven placer. They
-  settle at about x = 2,470 and 4,630 um, between the partitions' pin
-  channels and the centre, and not under the partition boundaries that the
-  architecture names.
+* The level-1 merge nodes are placed freely by the timing-driven placer. In
+  the layout of run record "Top band congestion" they settled at about
+  x = 2,470 and 4,630 um, between the partitions' pin channels and the
+  centre, and not under the partition boundaries that the architecture
+  names.
 * A soft blockage 60 um deep keeps logic out from under each partition's pin
   channel.
 * Signals use Metal1 to Metal5. TopMetal2 straps join the partitions'
@@ -653,9 +656,10 @@ give each level half: 1.5% in the partition and 1.5% in the top.
 Scan
 ----
 
-Full scan with eight chains per partition. Each top chain runs through the
-top's own segment and then through the same chain of ``u_part0`` to
-``u_part3``. Every partition chain ends in a lockup latch
+Full scan with eight chains per partition. Each top chain runs from its
+``scan_in`` port through the same chain of ``u_part0`` to ``u_part3``, as the
+RTL wires them, and then west through the top's own segment to its
+``scan_out`` port. Every partition chain ends in a lockup latch
 (``sg13g2_dllrq_1``), because the instances' clock arrivals differ. Clock
 gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``.

@@ -5,8 +5,10 @@ The first top layout stopped at global routing with 16,985 overflowed gcell
 edges, all horizontal, over the band between the lane FIFOs and the
 partitions. We judged each change by a global route of the placed design
 (about 10 seconds) and then of the clock tree stage, in a scratch build with
-the HEAD netlist of ``rop_top``. The partition views were first our own from
-a placed partition and then the routed partition's views (1740 x 994.14 um).
+the netlist of ``rop_top`` of the time. The first layout is that of
+``d27a1cb``, and the final figures were recorded at ``498427b``. The
+partition views were first our own from a placed partition and then the
+routed partition's views (1740 x 994.14 um).
 
 Cause
 -----
@@ -49,7 +51,7 @@ Fix
   above the partitions.
 * A soft blockage 60 um deep under each partition's pin channel.
 * The clk_axi divider and clock mux fixed at x = 600 um instead of a fence.
-* The repairs after global routing are routed incrementally; a full second
+* The repairs after global routing are routed incrementally. A full second
   route spread the new buffers over gcells that the first had just filled.
 
 .. list-table::
@@ -58,7 +60,7 @@ Fix
    * - step
      - overflow, placed design
      - overflow, after the clock tree
-   * - HEAD floorplan, band 350 um
+   * - first floorplan, band 350 um
      - 13,734
      - 16,985
    * - band 500 um
@@ -110,11 +112,11 @@ Open
 The flow's own IR analysis (sources on the straps, the timer's powers at the
 slow corner) read a worst drop of 14.5% on VDD in the north strip's east end,
 where the drain buffers' rails were fed only by the TopMetal1 pairs between
-partitions; the grid before these changes read 14.1% there. With the Metal4
+partitions. The grid before these changes read 14.1% there. With the Metal4
 straps the final layout reads 1.8% in the band on both nets, and 7.3% on VDD
 in the north strip, which sags from the middle towards both ends of the die.
 Both are over the top's 1.5%. Sign-off's ir check, with the real sources,
 has not been run.
 
 The level-1 merge nodes are placed freely, at about x = 2,470 and 4,630 um,
-not under the partition boundaries as the plan's floorplan has them.
+not under the partition boundaries as the plan's floorplan then had them.
