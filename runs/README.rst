@@ -49,6 +49,17 @@ before and after.
        capacitance, and the top's sign-off ECO round removed
      - sign-off setup +0.507 ns (partition) and +0.265 ns (top), flow 0.006 to
        0.105 ns below sign-off at the 20 worst endpoints
+   * - 009_scan_order_and_skew
+     - top
+     - the top's scan segment after the last partition, chain ends, and
+       trials on the skew across both levels
+     - sign-off ``equiv`` and ``rtl`` pass at the top, skew 0.500 ns kept
+   * - 010_release
+     - both
+     - release 1.0 from a clean checkout, ``make signoff`` and
+       ``make handoff``, ``signoff run --release``
+     - partition SIGNOFF PASS (31 checks), top 27 checks passed with
+       ``drc`` still running, ``--release`` PASS at both levels
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -223,3 +234,63 @@ before and after.
      - 0
      - 0 router violations
      - top 38,522 cells, 69.70%
+   * - 009, scan order
+     - ``098657e``
+     - top
+     - 6_final, own checks
+     - +0.077 (flow, budget views)
+     - 0
+     - +0.096 (flow, budget views)
+     - 0
+     - 0 router violations, skew 0.780 ns (fails)
+     - top 37,797 cells
+   * - 009, inner taps
+     - uncommitted trial on ``098657e``
+     - top
+     - clock tree
+     - -1.127 (placement estimate)
+     - -419.4
+     - -0.116 (placement estimate)
+     - 74,707 gcell edges at global route
+     - 
+     - 
+   * - 009, quarters behind
+     - uncommitted trial on ``098657e``
+     - top
+     - clock tree
+     - -0.255 (placement estimate)
+     - -325.4
+     - -0.016 (placement estimate)
+     - 
+     - 
+     - 
+   * - 009
+     - ``c2383fa``
+     - top
+     - sign-off without ``drc`` (29 checks passed)
+     - +0.062 (flow, budget views), +0.233 (sign-off)
+     - 0
+     - +0.062 (flow, budget views), +0.138 (sign-off)
+     - 0
+     - 0 router violations, skew 0.500 ns
+     - top 38,071 cells
+   * - 010, release
+     - ``19f245b``
+     - partition
+     - sign-off PASS
+     - +0.507 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 997.92, 51.56%
+   * - 010, release
+     - ``19f245b``
+     - top
+     - sign-off, ``drc`` not ended
+     - +0.233 (sign-off)
+     - 0
+     - +0.138 (sign-off)
+     - 0
+     - 
+     - die 7040 x 1614.06
