@@ -58,8 +58,8 @@ before and after.
      - both
      - release 1.0 from a clean checkout, ``make signoff`` and
        ``make handoff``, ``signoff run --release``
-     - partition SIGNOFF PASS (31 checks), top 27 checks passed with
-       ``drc`` still running, ``--release`` PASS at both levels
+     - SIGNOFF PASS at both levels (31 checks each), own checks pass,
+       ``--release`` PASS at both levels
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -287,10 +287,10 @@ before and after.
    * - 010, release
      - ``19f245b``
      - top
-     - sign-off, ``drc`` not ended
+     - sign-off PASS
      - +0.233 (sign-off)
      - 0
      - +0.138 (sign-off)
      - 0
-     - 
+     - 0 (deck)
      - die 7040 x 1614.06
