@@ -12,8 +12,10 @@ specification.
 Unless a section says otherwise, every figure in these notes comes from the
 layout of ``c2383fa``, built with ``make all THREADS=4`` and checked with
 ``make clock-tree flat-timing port-budgets scan standalone-compare``, and
-signed off as in section Sign-off. Each section names the command behind
-its figures. Figures that rest on the
+signed off as in section Sign-off. The release run of 1.0 at ``19f245b``
+rebuilt the same layouts from a clean checkout (equal DEF files) and gave
+SIGNOFF PASS at both levels (run record "Release 1.0"). Each section names
+the command behind its figures. Figures that rest on the
 partition's abstract or timing views rather than its netlist and parasitics
 are marked as estimates. Timing figures use the kit's SRAM models of the
 corner in question, so none rests on a typical-only SRAM model.
@@ -611,7 +613,10 @@ Sign-off
 Both levels of the layout of ``c2383fa`` ran sign-off with ``signoff run
 signoff/<level>.toml -D build=build -j 4 --record``, each into
 ``build/signoff/<level>``. The top's run left out ``drc`` (``--only`` with
-every other check), so the top's DRC on this layout is not checked.
+every other check). The release run of 1.0 at ``19f245b`` then ran every
+check at both levels on the same layouts and gave SIGNOFF PASS with 31
+checks each, the top's DRC with the kit's extra rules included and the
+partition taken as a block that had passed at its own level.
 
 .. list-table:: Sign-off on the layout of ``c2383fa``
    :header-rows: 1
@@ -663,9 +668,8 @@ Known limits
   record "Partition to GDS with its views"). The top's sign-off times the
   instances by their views, so its slack is an estimate. The flat timing on
   netlists and parasitics passes beside it.
-* The top's sign-off run on the layout of ``c2383fa`` left out ``drc``, so
-  the assembled layout's DRC is not checked on it. ``rop_top`` is therefore
-  not signed off on this layout.
+* The top's DRC takes the partition as a block that passed at its own level
+  on the same GDS, and no sign-off run checked density.
 * On the layout of ``682a836`` the flow's parasitics read the top's
   AXI-to-count paths 0.083 to 0.105 ns slower than sign-off's (run record "Extraction against sign-off's",
   section Unchecked and open). The error lies on the safe side.
