@@ -1,6 +1,10 @@
 include = "signoff/rop_top.limits.toml"
 design = "design.json"
 
+# The kit's extra DRC decks on the 7040 x 1614 um die ran for up to about two hours in the release run of 1.0 and
+# past the 180-minute time-out on a slower machine, so every time-out is tripled.
+patience = 3
+
 [vars]
 build = "build"
 stage = "6_final"
