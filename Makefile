@@ -404,7 +404,7 @@ SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-
   bench-bounds-bad-fails \
   flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
   utilization utilization-bad-fails scan scan-bad-fails standalone-compare standalone-compare-bad-fails \
-  handoff-timing flow-failures
+  standalone-timing standalone-timing-first-budgets standalone-timing-bad-fails handoff-timing flow-failures
 
 signoff-build:
 	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition standalone-sdc gds-top handoff \
@@ -500,7 +500,8 @@ $(HANDOFF_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The flat timing and the port budgets of the last own checks, one log for each corner and mode.
+# The flat timing and the port budgets of the last own checks, one log for each corner and mode, and
+# the partition's slack by port group under each standalone file.
 HANDOFF_TIMING := $(foreach corner,slow fast,$(foreach mode,func shift,\
   flat_timing_$(corner)_$(mode).log flat_timing_$(corner)_$(mode).rpt port_budgets_$(corner)_$(mode).log))
 
@@ -509,6 +510,12 @@ handoff-timing:
 	@for file in $(HANDOFF_TIMING); do \
 	  [ -f $(CHECKS)/$$file ] || { echo "no $(CHECKS)/$$file: run make flat-timing port-budgets"; exit 1; }; \
 	  cp $(CHECKS)/$$file $(HANDOFF)/flat_timing/; \
+	done
+	@mkdir -p $(HANDOFF)/standalone_timing
+	@for name in $(basename $(subst /,_,$(STANDALONE_NAMES))); do \
+	  file=$(CHECKS)/standalone_timing_$$(echo $$name | sed 's/rop_partition_//').rpt; \
+	  [ -f $$file ] || { echo "no $$file: run make standalone-timing"; exit 1; }; \
+	  cp $$file $(HANDOFF)/standalone_timing/; \
 	done
 
 # PICTURES

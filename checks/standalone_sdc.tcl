@@ -1,6 +1,7 @@
 set check "STANDALONE SDC"
 set infinity 1e20
 set tolerance 0.001
+set looser_tolerance 0.000002
 
 proc fail {message} {
   puts "$::check FAIL: $message"
@@ -125,9 +126,24 @@ foreach port $lifted {
   dict set rows $port [figures $port]
 }
 
+# The source side also writes each figure without the common clock path credit, which is what a
+# standalone file may come to at the strictest.
+set plain {}
+if {$side eq "source"} {
+  set ::sta_crpr_enabled 0
+  foreach port [dict keys $rows] {
+    dict set plain $port [figures $port]
+  }
+  set ::sta_crpr_enabled 1
+}
+
 set handle [open $table.new w]
 dict for {port values} $rows {
-  puts $handle [list port $port [get_property [get_ports $port] direction] {*}$values [expr {$port in $lifted}]]
+  set row [list port $port [get_property [get_ports $port] direction] {*}$values [expr {$port in $lifted}]]
+  if {$side eq "source"} {
+    lappend row {*}[dict get $plain $port]
+  }
+  puts $handle $row
 }
 puts $handle "end [dict size $rows]"
 close $handle
@@ -154,11 +170,16 @@ foreach line [lrange $source_lines 0 end-1] {
   dict set source_rows [lindex $line 1] [lrange $line 2 end]
 }
 
+# A standalone figure is never looser than the source's, nor than the same budget counted from the
+# reference register's own arrival without credit. It is stricter than the source by no more than
+# the credit that the source gives that port, plus 1 ps.
 set labels {{max rise} {max fall} {min rise} {min fall}}
 set problems {}
 set compared 0
-set largest 0.0
-set largest_at none
+set strictest 0.0
+set strictest_at none
+set most_credit 0.0
+set looser 0
 foreach port [lsort -dictionary -unique [concat [dict keys $source_rows] [dict keys $rows]]] {
   if {![dict exists $source_rows $port]} {
     lappend problems "$port is missing in the source table"
@@ -168,32 +189,56 @@ foreach port [lsort -dictionary -unique [concat [dict keys $source_rows] [dict k
     lappend problems "$port is missing in the standalone table"
     continue
   }
+  set source_row [dict get $source_rows $port]
+  if {[llength $source_row] != 10} {
+    lappend problems "$port has no figures without credit in the source table"
+    continue
+  }
+  set direction [lindex $source_row 0]
   set mine [dict get $rows $port]
-  set theirs [lrange [dict get $source_rows $port] 1 4]
-  foreach label $labels value $mine source_value $theirs {
+  set theirs [lrange $source_row 1 4]
+  set without [lrange $source_row 6 9]
+  foreach label $labels value $mine source_value $theirs plain_value $without {
     if {$value eq "none" && $source_value eq "none"} {
       continue
     }
-    if {$value eq "none" || $source_value eq "none"} {
-      lappend problems "$port $label: source $source_value, standalone $value"
+    if {$value eq "none" || $source_value eq "none" || $plain_value eq "none"} {
+      lappend problems "$port $label: source $source_value, without credit $plain_value, standalone $value"
       continue
     }
     incr compared
-    set difference [expr {abs($value - $source_value)}]
-    if {$difference > $largest} {
-      set largest $difference
-      set largest_at "$port $label"
+
+    # Stricter is a later input arrival for max, an earlier one for min, and the other way round
+    # for an output's required time.
+    set later_is_stricter [expr {($direction eq "input") == [string match max* $label]}]
+    set sign [expr {$later_is_stricter ? 1.0 : -1.0}]
+    set stricter_by [expr {$sign * ($value - $source_value)}]
+    set credit [expr {max(0.0, $sign * ($plain_value - $source_value))}]
+    set most_credit [expr {max($most_credit, $credit)}]
+    if {$stricter_by > $strictest} {
+      set strictest $stricter_by
+      set strictest_at "$port $label"
     }
-    if {$difference > $tolerance} {
-      lappend problems [format "%s %s: source %.3f ns, standalone %.3f ns, %.1f ps apart" \
-        $port $label $source_value $value [expr {$difference * 1000}]]
+    set past_plain [expr {$sign * ($value - $plain_value)}]
+    if {$stricter_by < -$looser_tolerance || $past_plain < -$looser_tolerance} {
+      incr looser
+    }
+    if {$stricter_by < -$looser_tolerance} {
+      lappend problems [format "%s %s: source %.4f ns, standalone %.4f ns, %.2f ps looser than the source" \
+        $port $label $source_value $value [expr {-$stricter_by * 1000}]]
+    } elseif {$past_plain < -$looser_tolerance} {
+      lappend problems [format "%s %s: without credit %.4f ns, standalone %.4f ns, %.2f ps looser than the budget from the reference register's own arrival" \
+        $port $label $plain_value $value [expr {-$past_plain * 1000}]]
+    } elseif {$stricter_by > $credit + $tolerance} {
+      lappend problems [format "%s %s: source %.4f ns, standalone %.4f ns, %.2f ps stricter, past the credit of %.2f ps by more than 1 ps" \
+        $port $label $source_value $value [expr {$stricter_by * 1000}] [expr {$credit * 1000}]]
     }
   }
 }
 
 # VERDICT
-set summary [format "%d ports, %d figures compared (%d inputs held by case analysis, lifted), largest difference %.3f ps (%s)" \
-  [dict size $rows] $compared [llength $lifted] [expr {$largest * 1000}] $largest_at]
+set summary [format "%d ports, %d figures compared (%d inputs held by case analysis, lifted), %d looser, stricter by up to %.2f ps (%s) against credits up to %.2f ps" \
+  [dict size $rows] $compared [llength $lifted] $looser [expr {$strictest * 1000}] $strictest_at [expr {$most_credit * 1000}]]
 if {$compared == 0} {
   lappend problems "no figure was compared"
 }

@@ -91,8 +91,9 @@ set mean [mean_clock_arrival $clock]
 
 # EXPLICIT DELAYS
 # Inputs add the reference register's late arrival to a maximum and its early one to a minimum, as
-# the timer does with a reference pin. An output's required time also holds the credit for the
-# clock path that its registers share with the reference, which the delay keeps.
+# the timer does with a reference pin. Outputs count from the same arrivals and leave out the
+# credit for the clock path that the source's registers share with the reference, because an
+# integrator's capturing registers share none of it. Every delay is rounded to the stricter side.
 set budgets [expand_port_budgets [read_port_budgets $sources] ""]
 set infinity 1e20
 proc finite {value} {
@@ -105,6 +106,11 @@ proc ns {value {digits 4}} {
     set text [format %.${digits}f 0]
   }
   return $text
+}
+proc stricter {side value} {
+  set steps [expr {$value * 10000.0}]
+  set steps [expr {$side eq "max" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [ns [expr {$steps / 10000.0}]]
 }
 
 set delays {}
@@ -119,37 +125,25 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
   set direction [get_property [get_ports $port] direction]
   foreach side {max min} {
     set budget [dict get $budgets $port $side]
-    set values {}
-    foreach edge {rise fall} {
-      if {$direction eq "input"} {
-        set value [expr {$budget + ($side eq "max" ? $late : $early)}]
-      } elseif {$side eq "max"} {
-        set value [expr {$budget - $early}]
-        set required [get_property [get_ports $port] required_max_$edge]
-        if {[finite $required]} {
-          set value [expr {$period - $setup_uncertainty - $required}]
+    if {$direction eq "input"} {
+      set value [expr {$budget + ($side eq "max" ? $late : $early)}]
+    } else {
+      set value [expr {$budget - ($side eq "max" ? $early : $late)}]
+      foreach edge {rise fall} {
+        set required [get_property [get_ports $port] required_${side}_$edge]
+        if {![finite $required]} {
+          continue
         }
-      } else {
-        set value [expr {$budget - $late}]
-        set required [get_property [get_ports $port] required_min_$edge]
-        if {[finite $required]} {
-          set value [expr {$hold_uncertainty - $required}]
+        if {$side eq "max"} {
+          set credit [expr {$value - ($period - $setup_uncertainty - $required)}]
+        } else {
+          set credit [expr {$hold_uncertainty - $required - $value}]
         }
-      }
-      if {$direction eq "output"} {
-        set credit [expr {$side eq "max" ? $budget - $early - $value : $value - $budget + $late}]
         set most_credit [expr {max($most_credit, $credit)}]
       }
-      dict set values $edge $value
     }
-    # Rise and fall apart by rounding alone take the tighter of the two
-    set rise [dict get $values rise]
-    set fall [dict get $values fall]
-    if {abs($rise - $fall) < 1e-4} {
-      set rise [expr {$side eq "max" ? max($rise, $fall) : min($rise, $fall)}]
-      set fall $rise
-    }
-    dict set delays $port $side [dict create rise [ns $rise] fall [ns $fall]]
+    set value [stricter $side $value]
+    dict set delays $port $side [dict create rise $value fall $value]
   }
 }
 
@@ -198,8 +192,9 @@ proc budget_section {} {
   set lines [list \
     "# PORT BUDGETS" \
     "# The reference register's clock arrival is added to each delay, since a propagated clock adds no" \
-    "# set_clock_latency to a port delay. Outputs also keep the source's common clock path credit." \
-    [format "# %s at the %s corner: early %s ns, late %s ns (mean register arrival %s ns), output credit up to %s ns" \
+    "# set_clock_latency to a port delay. Outputs leave out the common clock path credit that the" \
+    "# source's reference pin gives, since the capturing registers outside share no clock path with it." \
+    [format "# %s at the %s corner: early %s ns, late %s ns (mean register arrival %s ns), credit left out up to %s ns" \
        $reference_name $corner [ns $early 6] [ns $late 6] [ns $mean 6] [ns $most_credit 6]]]
   return [join [concat $lines $budget_lines] "\n"]
 }
