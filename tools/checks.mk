@@ -59,7 +59,8 @@ flat_check = (mkdir -p $(CHECKS) && \
 
 .PHONY: flat-timing flat-timing-bad flat-timing-bad-fails clock-tree clock-tree-bad clock-tree-bad-fails \
   port-budgets port-budgets-bad port-budgets-bad-fails utilization utilization-bad utilization-bad-fails scan scan-bad scan-bad-fails \
-  standalone-compare standalone-compare-bad standalone-compare-bad-fails own-checks
+  standalone-compare standalone-compare-bad-loosen standalone-compare-bad-tighten standalone-compare-bad-fails \
+  standalone-timing standalone-timing-first-budgets standalone-timing-bad standalone-timing-bad-fails own-checks
 
 # NO NEGATIVE SLACK AT ANY INSTANCE'S PORTS
 flat-timing: $(FLAT_INPUTS)
@@ -148,15 +149,55 @@ standalone-compare: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEFS)
 	    || failed=1; ))) \
 	exit $$failed
 
-# One budget raised by 0.1 ns in a copy of the slow functional file, must fail at that port
-standalone-compare-bad: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEFS)
+# One drain_ready budget in a copy of the slow functional file, loosened by 0.01 ns or tightened past
+# its credit, must fail at that port
+standalone-compare-bad-loosen standalone-compare-bad-tighten: standalone-compare-bad-%: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEFS)
 	@mkdir -p $(CHECKS) && \
-	python3 tests/cases/standalone_sdc_bad.py $(call standalone_committed,current,func,slow) \
-	  $(CHECKS)/standalone_sdc_bad.sdc && \
-	$(call standalone_check,standalone_bad,slow,func,$(call standalone_sources,current,func),$(CHECKS)/standalone_sdc_bad.sdc)
+	python3 tests/cases/standalone_sdc_bad.py $* $(call standalone_committed,current,func,slow) \
+	  $(CHECKS)/standalone_sdc_$*.sdc && \
+	$(call standalone_check,standalone_$*,slow,func,$(call standalone_sources,current,func),$(CHECKS)/standalone_sdc_$*.sdc)
 
 standalone-compare-bad-fails:
-	@$(call fails_with,$(MAKE) --no-print-directory standalone-compare-bad,drain_valid.* max rise: source .* ps apart)
+	@$(call fails_with,$(MAKE) --no-print-directory standalone-compare-bad-loosen,drain_ready.* max .* looser than the budget from the reference)
+	@$(call fails_with,$(MAKE) --no-print-directory standalone-compare-bad-tighten,drain_ready.* max .* stricter. past the credit)
+
+# PARTITION ALONE UNDER EACH STANDALONE FILE
+# The final netlist with its parasitics at the file's corner, no other constraints read.
+# $(call standalone_timing,NAME,CORNER,MODE,FILE)
+standalone_timing = (mkdir -p $(CHECKS) && \
+  STANDALONE_CORNER=$(2) STANDALONE_MODE=$(3) STANDALONE_SDC=$(4) STANDALONE_REPORT=$(CHECKS)/$(1)_$(3)_$(2).rpt \
+  STANDALONE_NETLIST=$(STANDALONE_CHECK_NETLIST) STANDALONE_SPEF=$(call handoff_spef,$(PARTITION),$(2)) \
+  $(LAYOUT) checks/standalone_timing.tcl > $(CHECKS)/$(1)_$(3)_$(2).log 2>&1; status=$$?; \
+  grep '^\(  \|STANDALONE TIMING\)' $(CHECKS)/$(1)_$(3)_$(2).log || tail -5 $(CHECKS)/$(1)_$(3)_$(2).log; \
+  [ $$status -eq 0 ] && grep -q '^STANDALONE TIMING PASS' $(CHECKS)/$(1)_$(3)_$(2).log)
+
+# The current budgets must hold at every port. The first budgets, which the layout was not closed
+# to, are timed for the record, and pass as long as each session reaches its verdict.
+standalone-timing: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEFS)
+	@failed=0; \
+	$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call standalone_timing,standalone_timing_current,$(corner),$(mode),$(call standalone_committed,current,$(mode),$(corner))) \
+	    || failed=1; )) \
+	exit $$failed
+
+standalone-timing-first-budgets: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEFS)
+	@failed=0; \
+	$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call standalone_timing,standalone_timing_first_budgets,$(corner),$(mode),$(call standalone_committed,first_budgets,$(mode),$(corner))) \
+	    > $(CHECKS)/standalone_timing_first_budgets.out; \
+	  grep '^STANDALONE TIMING' $(CHECKS)/standalone_timing_first_budgets.out; \
+	  grep -q '^STANDALONE TIMING \(PASS\|FAIL\) $(corner) $(mode):' $(CHECKS)/standalone_timing_first_budgets.out || failed=1; )) \
+	exit $$failed
+
+# A drain_ready budget 2 ns over its slack in a copy of the slow functional file, must fail there
+standalone-timing-bad: $(STANDALONE_CHECK_NETLIST) $(STANDALONE_CHECK_SPEFS)
+	@mkdir -p $(CHECKS) && \
+	python3 tests/cases/standalone_sdc_bad.py overload $(call standalone_committed,current,func,slow) \
+	  $(CHECKS)/standalone_sdc_overload.sdc && \
+	$(call standalone_timing,standalone_timing_overload,slow,func,$(CHECKS)/standalone_sdc_overload.sdc)
+
+standalone-timing-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory standalone-timing-bad,drain_ready.* setup -[0-9])
 
 # PARTITION UTILIZATION
 UTILIZATION_DEF ?= $(PARTITION)/6_final.def
@@ -204,7 +245,8 @@ scan-bad-fails:
 # ALL OWN CHECKS ON THE ROUTED DESIGN
 OWN_CHECKS := flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
   utilization utilization-bad-fails \
-  scan scan-bad-fails
+  scan scan-bad-fails standalone-compare standalone-compare-bad-fails standalone-timing standalone-timing-first-budgets \
+  standalone-timing-bad-fails
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
