@@ -37,6 +37,52 @@ latency:
 latency-bad:
 	$(call sim_check,latency_bad,LATENCY PASS,) -f $(CHECK_KIT) $(TOP_RTL) -f tests/cases/latency_bound_below.f $(LATENCY_BENCH)
 
+# MERGE NODE ALONE
+# One directed case for each counterexample of the merge model. Each bad case is a copy of the node
+# with one rule taken out by a patch, and must fail in the case and check named beside it.
+MERGE_NODE_CHECKS := $(CHECKS)/merge_node
+MERGE_NODE_SOURCES := rtl/rop_pkg.sv rtl/rop_merge_node.sv tests/merge/rop_merge_node_tb.sv --top rop_merge_node_tb
+MERGE_NODE_PATCH ?=
+MERGE_NODE_BAD_CASES := \
+  forward_by_watermark:case_1_order: \
+  watermark_not_held:case_2_watermark: \
+  heads_compare_without_wrap:case_3_order: \
+  watermark_compare_without_wrap:case_4_bound: \
+  release_past_watermark:case_5_release:_.*_still_low_on_the_second_edge \
+  watermark_unregistered:case_5_release:_.*_high_on_the_first_edge \
+  skid_overrun:case_1_lost: \
+  skid_kept:case_1_duplicated: \
+  watermark_stuck:case_2_watermark_progress:
+
+.PHONY: merge-node merge-node-bad merge-node-bad-fails
+
+merge-node:
+	$(call sim_check,merge_node/rtl,MERGE NODE PASS,) $(MERGE_NODE_SOURCES)
+
+# The node patched with tests/cases/merge_node_$(MERGE_NODE_PATCH).patch
+merge-node-bad:
+	rm -rf $(MERGE_NODE_CHECKS)/$(MERGE_NODE_PATCH)
+	mkdir -p $(MERGE_NODE_CHECKS)/$(MERGE_NODE_PATCH)
+	cp rtl/rop_merge_node.sv $(MERGE_NODE_CHECKS)/$(MERGE_NODE_PATCH)/rop_merge_node.sv
+	patch --silent $(MERGE_NODE_CHECKS)/$(MERGE_NODE_PATCH)/rop_merge_node.sv tests/cases/merge_node_$(MERGE_NODE_PATCH).patch
+	$(call sim_check,merge_node/$(MERGE_NODE_PATCH),MERGE NODE PASS,$(MERGE_NODE_CHECKS)/$(MERGE_NODE_PATCH)/rop_merge_node.sv) \
+	  $(MERGE_NODE_SOURCES)
+
+# Each bad case must fail, and its log must hold the failure named for it.
+merge-node-bad-fails:
+	@failed=0; \
+	for entry in $(MERGE_NODE_BAD_CASES); do \
+	  name=$${entry%%:*}; expect="MERGE NODE FAIL $$(echo $${entry#*:} | tr _ ' ')"; log=$(MERGE_NODE_CHECKS)/$$name/sim.log; \
+	  if $(MAKE) --no-print-directory merge-node-bad MERGE_NODE_PATCH=$$name > /dev/null 2>&1; then \
+	    echo "$$name: bad case passed"; failed=1; \
+	  elif grep -q "$$expect" $$log 2> /dev/null; then \
+	    echo "$$name: fails as intended, $$(grep -m1 "$$expect" $$log)"; \
+	  else \
+	    echo "$$name: failed without '$$expect' (log $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # FLAT TIMING AND CLOCK TREE OVER BOTH LEVELS
 # One session for each corner and mode, on the routed netlists and parasitics of both levels.
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
