@@ -272,3 +272,46 @@ and the test or run that covers it. No requirement was eased.
      - The outline joins the limits as a goal on ``die_area_um2`` of at
        most 1,736,400 um2.
      - sign-off ``goals``
+   * - D1
+     - Release: on a slower machine the top's sign-off stopped two of the
+       kit's extra DRC decks at the 180-minute time-out, and ``make
+       signoff`` of a clean checkout failed while every figure matched.
+     - serious
+     - The top's sign-off configuration sets ``patience = 3``, which
+       triples every time-out, from the deck times of both runs. The deck,
+       the checked GDS and the rule set are unchanged.
+     - release run of 1.0.1 with each deck's time (run record "Release
+       1.0.1")
+   * - D2
+     - Hand-off: a partition output path that meets its standalone file
+       with less slack than its common clock path credit, and a top path
+       that meets the same budget exactly, miss together by the difference
+       (up to 0.083 ns at the slow corner).
+     - serious
+     - The standalone files leave the credit out and count every delay
+       from the reference register's own arrival. The comparison holds each
+       figure between the budget without credit and the source plus credit
+       plus 1 ps, and the partition is timed alone under each file.
+     - ``make standalone-compare standalone-compare-bad-fails
+       standalone-timing standalone-timing-bad-fails``
+   * - D3
+     - Verification: the five counterexamples of the merge protocol model
+       were never run on the RTL as tests.
+     - moderate
+     - A testbench of the merge node alone runs one directed case for each,
+       from the stimulus in the model notes, and each case fails once with
+       the rule that its counterexample led to taken out of a copy of the
+       node.
+     - ``make merge-node merge-node-bad-fails``, also in CI
+   * - D4
+     - Release: the release bars of 1.0 ran on another checkout's build,
+       not in the release folder.
+     - moderate
+     - The release run runs ``signoff run --release`` at both levels in the
+       release folder itself, beside ``make signoff``.
+     - release run of 1.0.1 (run record "Release 1.0.1")
+   * - D5
+     - Documents: the README named a tag that the repository does not hold.
+     - minor
+     - A release is named by its commit.
+     - README

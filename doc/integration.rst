@@ -54,8 +54,10 @@ the modes ``func`` and ``shift`` and the corners ``slow``, ``typ`` and
 ``first_budgets``).
 
 ``make signoff`` also copies the flat timing and port budget logs of the last
-own checks into ``build/handoff/flat_timing/`` (``make handoff-timing``).
-They are not part of ``make handoff``.
+own checks into ``build/handoff/flat_timing/``, and the partition's slack by
+port group under each of the 12 standalone files into
+``build/handoff/standalone_timing/`` (``make handoff-timing``). They are not
+part of ``make handoff``.
 
 The partition's files other than its GDS are the integration views. The
 top's flow places, routes and times the instances against the abstract and
@@ -415,22 +417,29 @@ hold the partition's constraints for each budget version, mode and corner in
 one file that reads alone, without sign-off's helper and without the
 ``clock_tree_built`` variable. ``flow/standalone_sdc.tcl`` writes them
 (``make standalone-sdc``). It loads the partition's final netlist with the
-parasitics of the corner, reads the source constraints as above and finds
-the reference register that ``at_mean_arrival`` names. It then writes every
-port delay out with that register's arrival added. An input maximum gets the
-late arrival, an input minimum the early one, and an output delay is set so
-that it gives the same required time as the source. The clock is propagated
-outright. The reference register and its arrival stand in a comment at the
-head of the port budgets.
+parasitics of the corner, reads the source constraints and finds the
+reference register that ``at_mean_arrival`` names. It then writes every port
+delay out with that register's clock arrival added. A maximum counts from the
+late arrival on an input and from the early one on an output, and a minimum
+the other way round. The clock is propagated outright. Each delay is rounded
+to 0.1 ps on the stricter side.
 
-.. list-table:: Reference register of the standalone files, layout of ``c2383fa`` (ns)
+The source constraints time an output against ``-reference_pin``, so the
+timer gives back the part of the clock path that the launching register
+shares with the reference register. The standalone files leave that credit
+out, because an integrator's capturing registers share none of the
+partition's clock path. Their output delays are therefore stricter than the
+source by the credit of each port, and no port is looser than its budget
+counted from the reference register's own arrival.
+
+.. list-table:: Reference register of the standalone files, release 1.0 layout (ns)
    :header-rows: 1
 
    * - corner
      - reference register
      - early
      - late
-     - output credit
+     - credit left out
    * - slow
      - ``g_region[0].u_writer.g_bin[9].tag[2]$_DFF_P_``
      - 1.2319
@@ -447,29 +456,147 @@ head of the port budgets.
      - 0.5889
      - up to 0.0277
 
-The committed files were generated from the layout of ``c2383fa`` and equal
-those that ``make standalone-sdc`` writes from it. The written-out arrivals
-belong to that layout, so a new partition layout needs the files generated
-again.
+The committed files were generated from the release 1.0 layout. The
+written-out arrivals belong to that layout, so a new partition layout needs
+the files generated again, and sign-off's ``rebuilt`` check compares the
+committed files with those that the build writes.
 
 ``make standalone-compare`` reads the source constraints and each standalone
 file, each in a session of its own on the partition's final netlist and the
 corner's parasitics, and compares the external arrival and required time at
-every port. Each of the 12 files gives 2,812 figures over 703 ports. The
-largest difference is 0.047 ps (``scan_out[4]``, fast, shift) against the
-check's limit of 1 ps. Its bad case raises one budget by 0.1 ns and fails, as
-``make standalone-compare-bad-fails`` expects.
+every port (2,812 figures over 703 ports a file). The source session also
+takes every figure with the common clock path credit turned off. A
+standalone figure must not be looser than the source, nor than the figure
+without credit, and must be stricter than the source by no more than that
+port's credit plus 1 ps. Its two bad cases each change one ``drain_ready``
+budget in a copy of the slow functional file. One is loosened by 0.01 ns and
+the other tightened by 0.01 ns past the largest credit, and
+``make standalone-compare-bad-fails`` expects both to fail at that port.
 
-This leaves a known limit. The output delays keep the common clock path
-credit that the source constraints get from ``-reference_pin``. In the
-source the timer removes the part of the clock path that an output's launching register shares
-with the reference register, and the standalone file folds that credit into
-the delay so that the two agree. An integrator's capturing registers do not
-share that path. A partition output path that meets its standalone file and
-a top path that meets the same budget can therefore miss together by up to
-the credit, 0.083 ns at the slow corner, 0.073 ns at typical and 0.028 ns at
-fast. Timing the assembly flat on the netlists and parasitics counts the
-clock paths as they are.
+Partition alone under the standalone files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make standalone-timing`` times the partition's final netlist and the
+corner's parasitics under each current standalone file alone, at the three
+corners in both modes, and fails on any negative slack at a port. It writes
+the least setup and hold slack of each port group to
+``build/checks/standalone_timing_current_<mode>_<corner>.rpt``, and
+``make handoff-timing`` copies these reports to the hand-off. Every port
+group met its budget in every session on the release 1.0 layout. The table
+gives each group's least slack over the six sessions. ``scan_en`` and
+``test_mode`` are held by case analysis, and ``bx_strobe`` reaches no cell in
+the partition. The bad case raises one ``drain_ready`` budget by 2 ns and
+fails there, as ``make standalone-timing-bad-fails`` expects.
+
+.. list-table:: Least port slack of the partition alone under the current standalone files, release 1.0 layout (ns)
+   :header-rows: 1
+
+   * - port group
+     - direction
+     - least setup (corner, mode)
+     - least hold (corner, mode)
+   * - ``bx_bcid``
+     - input
+     - +2.491 (slow, func)
+     - +0.163 (fast, func)
+   * - ``cfg_mask``
+     - input
+     - +1.790 (slow, func)
+     - +0.133 (fast, func)
+   * - ``cfg_run``
+     - input
+     - +1.872 (slow, func)
+     - +0.186 (fast, func)
+   * - ``cfg_window``
+     - input
+     - +1.847 (slow, func)
+     - +0.168 (fast, func)
+   * - ``cnt_late``
+     - output
+     - +2.665 (slow, func)
+     - +0.106 (fast, func)
+   * - ``cnt_overflow``
+     - output
+     - +2.628 (slow, func)
+     - +0.114 (fast, func)
+   * - ``drain_hit``
+     - input
+     - +1.296 (slow, func)
+     - +0.140 (fast, func)
+   * - ``drain_ready``
+     - output
+     - +1.372 (slow, func)
+     - +0.163 (fast, func)
+   * - ``drain_valid``
+     - input
+     - +0.480 (slow, func)
+     - +0.137 (fast, func)
+   * - ``rec_addr``
+     - output
+     - +1.969 (slow, func)
+     - +0.113 (fast, func)
+   * - ``rec_done_ts``
+     - output
+     - +1.792 (slow, func)
+     - +0.154 (fast, func)
+   * - ``rec_empty``
+     - output
+     - +2.520 (slow, func)
+     - +0.196 (fast, func)
+   * - ``rec_hits``
+     - output
+     - +2.236 (slow, func)
+     - +0.111 (fast, func)
+   * - ``rec_hold_ts``
+     - input
+     - +3.660 (slow, func)
+     - +0.157 (fast, func)
+   * - ``rec_map``
+     - output
+     - +1.957 (slow, func)
+     - +0.100 (fast, func)
+   * - ``rec_map_len``
+     - output
+     - +1.922 (slow, func)
+     - +0.161 (fast, func)
+   * - ``rec_ready``
+     - input
+     - +1.678 (slow, func)
+     - +0.198 (fast, func)
+   * - ``rec_tot``
+     - output
+     - +2.146 (slow, func)
+     - +0.091 (fast, func)
+   * - ``rec_ts``
+     - output
+     - +1.921 (slow, func)
+     - +0.142 (fast, func)
+   * - ``rec_valid``
+     - output
+     - +1.946 (slow, func)
+     - +0.191 (fast, func)
+   * - ``rst_n``
+     - input
+     - +3.979 (slow, func)
+     - +0.143 (fast, func)
+   * - ``scan_in``
+     - input
+     - +1.268 (slow, func)
+     - +0.271 (fast, func)
+   * - ``scan_out``
+     - output
+     - +0.590 (slow, func)
+     - +3.766 (fast, func)
+
+The first budgets were replaced by the rebudget from flat timing, and the
+layout was closed to the current ones only. ``make standalone-timing-first-budgets``
+times the first budget files the same way for the record, and passes as long
+as every session reaches its verdict. Their setup holds everywhere, but their
+hold minimums ask for more hold delay than the layout has. Hold fails at 8
+``scan_in`` ports at the slow corner (-0.157 ns), at 182 ports at typical
+(-0.228 ns) and at 684 ports at fast (-0.309 ns, ``rec_tot``). These files
+record the first budget version and should not be used to time an
+integration.
 
 Scan
 ----
@@ -661,9 +788,11 @@ Known limits
   margin of the port budget check, 0.162 ns.
 * The source SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither
   in the repository nor in the hand-off. The standalone files stand in. They
-  hold the clock arrivals of one layout, and their output delays keep a
-  common clock path credit of up to 0.083 ns that an integrator's registers
-  do not share.
+  hold the clock arrivals of one layout. Their delays leave out the common
+  clock path credit, so they are up to 0.083 ns stricter than the source
+  constraints, and the partition meets the current ones alone at every
+  corner and mode. The first budget files fail hold at the layout, which was
+  closed to the current budgets only.
 * Sign-off does not compare the timing views with the partition's layout (run
   record "Partition to GDS with its views"). The top's sign-off times the
   instances by their views, so its slack is an estimate. The flat timing on
