@@ -12,9 +12,11 @@ specification.
 Unless a section says otherwise, every figure in these notes comes from the
 layout of ``c2383fa``, built with ``make all THREADS=4`` and checked with
 ``make clock-tree flat-timing port-budgets scan standalone-compare``, and
-signed off as in section Sign-off. The release run of 1.0 at ``19f245b``
-rebuilt the same layouts from a clean checkout (equal DEF files) and gave
-SIGNOFF PASS at both levels (run record "Release 1.0"). Each section names
+signed off as in section Sign-off. This layout is that of releases 1.0
+(``19f245b``) and 1.0.1 (``f4ddc41``). The release run of 1.0.1 rebuilt it
+from a clean checkout (DEF files equal to release 1.0's), gave SIGNOFF PASS
+at both levels in ``make signoff`` and in ``signoff run --release``, and
+passed every own check (run record "Release 1.0.1"). Each section names
 the command behind its figures. Figures that rest on the
 partition's abstract or timing views rather than its netlist and parasitics
 are marked as estimates. Timing figures use the kit's SRAM models of the
@@ -482,8 +484,9 @@ corners in both modes, and fails on any negative slack at a port. It writes
 the least setup and hold slack of each port group to
 ``build/checks/standalone_timing_current_<mode>_<corner>.rpt``, and
 ``make handoff-timing`` copies these reports to the hand-off. Every port
-group met its budget in every session on the release 1.0 layout. The table
-gives each group's least slack over the six sessions. ``scan_en`` and
+group met its budget in every session of the release run of 1.0.1, on the
+release 1.0 layout. The table gives each group's least slack over the six
+sessions. ``scan_en`` and
 ``test_mode`` are held by case analysis, and ``bx_strobe`` reaches no cell in
 the partition. The bad case raises one ``drain_ready`` budget by 2 ns and
 fails there, as ``make standalone-timing-bad-fails`` expects.
@@ -589,10 +592,12 @@ fails there, as ``make standalone-timing-bad-fails`` expects.
      - +3.766 (fast, func)
 
 The first budgets were replaced by the rebudget from flat timing, and the
-layout was closed to the current ones only. ``make standalone-timing-first-budgets``
-times the first budget files the same way for the record, and passes as long
-as every session reaches its verdict. Their setup holds everywhere, but their
-hold minimums ask for more hold delay than the layout has. Hold fails at 8
+layout was closed to the current ones only.
+``make standalone-timing-first-budgets`` times the first budget files the
+same way for the record, and passes as long as every session reaches its
+verdict, as each did in the release run of 1.0.1. Their setup holds
+everywhere, but their hold minimums ask for more hold delay than the layout
+has. Hold fails at 8
 ``scan_in`` ports at the slow corner (-0.157 ns), at 182 ports at typical
 (-0.228 ns) and at 684 ports at fast (-0.309 ns, ``rec_tot``). These files
 record the first budget version and should not be used to time an
@@ -740,10 +745,14 @@ Sign-off
 Both levels of the layout of ``c2383fa`` ran sign-off with ``signoff run
 signoff/<level>.toml -D build=build -j 4 --record``, each into
 ``build/signoff/<level>``. The top's run left out ``drc`` (``--only`` with
-every other check). The release run of 1.0 at ``19f245b`` then ran every
-check at both levels on the same layouts and gave SIGNOFF PASS with 31
-checks each, the top's DRC with the kit's extra rules included and the
-partition taken as a block that had passed at its own level.
+every other check). The release runs of 1.0 at ``19f245b`` and of 1.0.1 at
+``f4ddc41`` then ran every check at both levels on the same layouts and gave
+SIGNOFF PASS with 31 checks each, the top's DRC with the kit's extra rules
+included and the partition taken as a block that had passed at its own
+level. The release run of 1.0.1 also ran ``signoff run --release`` at both
+levels in its own checkout, and both gave SIGNOFF PASS with 31 checks. The
+top's DRC took 8,801 s there, 140 minutes of it in its longest deck, so the
+top's configuration sets ``patience = 3`` to triple sign-off's time-outs.
 
 .. list-table:: Sign-off on the layout of ``c2383fa``
    :header-rows: 1

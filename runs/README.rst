@@ -60,6 +60,13 @@ before and after.
        ``make handoff``, ``signoff run --release``
      - SIGNOFF PASS at both levels (31 checks each), own checks pass,
        ``--release`` PASS at both levels
+   * - 011_release_1_0_1
+     - both
+     - release 1.0.1 from a clean checkout, ``make signoff``, ``make
+       handoff`` and ``signoff run --release`` in the same checkout, deck
+       times and ``patience``
+     - SIGNOFF PASS at both levels (31 checks each), ``--release`` PASS at
+       both levels, own checks pass, DEF files equal to release 1.0
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -288,6 +295,26 @@ before and after.
      - ``19f245b``
      - top
      - sign-off PASS
+     - +0.233 (sign-off)
+     - 0
+     - +0.138 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 7040 x 1614.06
+   * - 011, release
+     - ``f4ddc41``
+     - partition
+     - sign-off PASS, ``--release`` PASS
+     - +0.507 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 997.92, 51.56%
+   * - 011, release
+     - ``f4ddc41``
+     - top
+     - sign-off PASS, ``--release`` PASS
      - +0.233 (sign-off)
      - 0
      - +0.138 (sign-off)
