@@ -5,8 +5,8 @@ Release 1.0.1 is commit ``f4ddc41``. It keeps the layouts of release 1.0
 and changes what is checked and handed over. The top's sign-off has
 ``patience = 3``, the standalone constraint files leave out the common clock
 path credit, and the merge node has a testbench of its own. We cloned the
-commit into a new folder with an empty build folder at the start of the
-session and ran ``make signoff THREADS=4``, then ``make handoff THREADS=4``.
+commit into a new folder with an empty build folder and, from 03:12, ran
+``make signoff THREADS=4`` and then ``make handoff THREADS=4``.
 Once ``make signoff`` had given the partition's verdict, ``signoff run
 --release`` started at both levels in the same checkout, each with its own
 ``--out`` (``build/signoff/rop_partition.release`` and
@@ -37,8 +37,8 @@ Once ``make signoff`` had given the partition's verdict, ``signoff run
      - 0
 
 The DEF files of both levels are equal to those of release 1.0. We compared
-them byte for byte with a clean build of ``19f245b`` made in the same
-session (SHA-256 ``0b9a6d77...`` for the partition, ``765519b3...`` for the
+them byte for byte with a clean build of ``19f245b`` made on the same
+machine that day (SHA-256 ``0b9a6d77...`` for the partition, ``765519b3...`` for the
 top). The twelve standalone files that the build wrote equal the committed
 ones.
 
