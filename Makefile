@@ -68,7 +68,8 @@ FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 	xcheck-bad-fails latency-bad-fails bench-take-bad bench-trail-bad bench-framer-bad \
 	bench-take-bad-fails bench-trail-bad-fails bench-framer-bad-fails bench-bounds-bad-fails \
 	early-partition early-top design-partition design-top picture-partition picture-top \
-	signoff signoff-build signoff-partition signoff-top flow-failures handoff handoff-timing standalone-sdc ci tools-present
+	signoff signoff-build signoff-partition signoff-top flow-failures handoff handoff-timing standalone-sdc ci tools-present \
+	power-units power-units-bad-fails
 
 all: gds-partition views-partition gds-top
 
@@ -391,6 +392,23 @@ signoff-partition:
 signoff-top:
 	$(call signoff_run,rop_top) --out $(SIGNOFF_OUT)/rop_top
 
+# POWER BY UNIT
+# Each level's power by unit and class, its clock gating by unit, its ungated register banks and its
+# hold buffers by path, from the sign-off folders of the last run. SIGNOFF_DIR may name those of
+# another build.
+SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+POWER_UNITS := $(CHECKS)/power_units
+
+power-units:
+	python3 checks/power_units.py --level rop_partition --signoff $(SIGNOFF_DIR)/rop_partition --out $(POWER_UNITS)
+	python3 checks/power_units.py --level rop_top --signoff $(SIGNOFF_DIR)/rop_top \
+	  --partition-signoff $(SIGNOFF_DIR)/rop_partition --out $(POWER_UNITS)
+
+# A partition netlist with an instance that no rule places, must fail
+power-units-bad-fails:
+	@$(call fails_with,python3 checks/power_units.py --level rop_partition \
+	  --signoff tests/cases/power_units_unplaced --out $(POWER_UNITS)/bad,cannot place instance spare_inverter)
+
 # Stages whose own checks failed while the build went on.
 flow-failures:
 	@marks="$(wildcard $(PARTITION)/*.failed $(TOP)/*.failed)"; \
@@ -399,7 +417,8 @@ flow-failures:
 # Every level from the checkout to GDS with its ECO round, the hand-off folder and the pictures, then
 # the command at each level and the own checks. Every step runs, and the target fails if any of them
 # failed.
-SIGNOFF_CHECKS := signoff-partition signoff-top check-partition check-partition-bad check-top check-top-bad \
+SIGNOFF_CHECKS := signoff-partition signoff-top power-units power-units-bad-fails \
+  check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
   bench-bounds-bad-fails merge-node merge-node-bad-fails \
   flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
