@@ -38,10 +38,14 @@ latency-bad:
 	$(call sim_check,latency_bad,LATENCY PASS,) -f $(CHECK_KIT) $(TOP_RTL) -f tests/cases/latency_bound_below.f $(LATENCY_BENCH)
 
 # MERGE NODE ALONE
-# One directed case for each counterexample of the merge model. Each bad case is a copy of the node
-# with one rule taken out by a patch, and must fail in the case and check named beside it.
+# One directed case for each counterexample of the merge model, then a random run from
+# MERGE_NODE_SEED. Each bad case is a copy of the node with one rule taken out by a patch, and must
+# fail in the case and check named beside it. After a + follows a line that its log must also
+# hold, so that a fault meant for the random run shows that the directed cases pass it.
 MERGE_NODE_CHECKS := $(CHECKS)/merge_node
-MERGE_NODE_SOURCES := rtl/rop_pkg.sv rtl/rop_merge_node.sv tests/merge/rop_merge_node_tb.sv --top rop_merge_node_tb
+MERGE_NODE_SEED ?= 1
+MERGE_NODE_SOURCES := rtl/rop_pkg.sv rtl/rop_merge_node.sv tests/merge/rop_merge_node_tb.sv --top rop_merge_node_tb \
+  +seed=$(MERGE_NODE_SEED)
 MERGE_NODE_PATCH ?=
 MERGE_NODE_BAD_CASES := \
   forward_by_watermark:case_1_order: \
@@ -52,7 +56,14 @@ MERGE_NODE_BAD_CASES := \
   watermark_unregistered:case_5_release:_.*_high_on_the_first_edge \
   skid_overrun:case_1_lost: \
   skid_kept:case_1_duplicated: \
-  watermark_stuck:case_2_watermark_progress:
+  watermark_stuck:case_2_watermark_progress: \
+  arrival_waits:case_1_bound:_.*_was_due_on_the_edge_before \
+  tie_to_input_1:case_1_tie: \
+  ready_through:case_1_registered:_.*_went_from_.*_between_edges \
+  output_overwritten:case_1_handshake: \
+  empty_stuck:case_1_empty:_empty_0_while \
+  empty_late:case_1_empty:_empty_1_while_the_node_holds_1_ \
+  skid_overwritten_both_refused:random_lost:+directed_PASS_5_cases
 
 .PHONY: merge-node merge-node-bad merge-node-bad-fails
 
@@ -72,13 +83,15 @@ merge-node-bad:
 merge-node-bad-fails:
 	@failed=0; \
 	for entry in $(MERGE_NODE_BAD_CASES); do \
-	  name=$${entry%%:*}; expect="MERGE NODE FAIL $$(echo $${entry#*:} | tr _ ' ')"; log=$(MERGE_NODE_CHECKS)/$$name/sim.log; \
+	  name=$${entry%%:*}; rest=$${entry#*:}; also=; \
+	  case $$rest in *+*) also="MERGE NODE $$(echo $${rest#*+} | tr _ ' ')"; rest=$${rest%%+*};; esac; \
+	  expect="MERGE NODE FAIL $$(echo $$rest | tr _ ' ')"; log=$(MERGE_NODE_CHECKS)/$$name/sim.log; \
 	  if $(MAKE) --no-print-directory merge-node-bad MERGE_NODE_PATCH=$$name > /dev/null 2>&1; then \
 	    echo "$$name: bad case passed"; failed=1; \
-	  elif grep -q "$$expect" $$log 2> /dev/null; then \
+	  elif grep -q "$$expect" $$log 2> /dev/null && { [ -z "$$also" ] || grep -q "$$also" $$log; }; then \
 	    echo "$$name: fails as intended, $$(grep -m1 "$$expect" $$log)"; \
 	  else \
-	    echo "$$name: failed without '$$expect' (log $$log)"; failed=1; \
+	    echo "$$name: failed without '$$expect'$${also:+ and '$$also'} (log $$log)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
