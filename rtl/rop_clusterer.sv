@@ -96,19 +96,42 @@ module rop_clusterer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active_free && pending_valid) begin
+  logic active_load;
+  logic pending_load;
+  logic active_clock;
+  logic pending_clock;
+
+  assign active_load = active_free && (pending_valid || open_keep);
+
+  assign pending_load = open_keep && !active_free;
+
+  rop_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (active_load),
+    .test_enable (scan_en),
+    .gclk        (active_clock)
+  );
+
+  rop_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gclk        (pending_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    if (pending_valid) begin
       active_ts <= pending_ts;
       active_last <= pending_last;
-    end else if (active_free) begin
+    end else begin
       active_ts <= open_ts;
       active_last <= 4'(open_count - 5'd1);
     end
+  end
 
-    if (open_keep && !active_free) begin
-      pending_ts <= open_ts;
-      pending_last <= 4'(open_count - 5'd1);
-    end
+  always_ff @(posedge pending_clock) begin
+    pending_ts <= open_ts;
+    pending_last <= 4'(open_count - 5'd1);
   end
 
   // The writer stores nothing in a bin from its open until its last read is issued
@@ -144,18 +167,47 @@ module rop_clusterer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage loads only behind a valid entry
+  logic read_clock;
+  logic access_clock;
+  logic data_clock;
+
+  rop_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  rop_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (read_en),
+    .test_enable (scan_en),
+    .gclk        (access_clock)
+  );
+
+  rop_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gclk        (data_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_addr <= {active_ts[4:0], active_index};
     read_ts <= active_ts;
     read_last <= issue_last;
+  end
+
+  always_ff @(posedge access_clock) begin
     access_ts <= read_ts;
     access_last <= read_last;
-    data_ts <= access_ts;
-    data_last <= access_last;
   end
 
   // Capture register straight at the buffer's data pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clock) begin
+    data_ts <= access_ts;
+    data_last <= access_last;
     data <= read_data[22:7];
   end
 

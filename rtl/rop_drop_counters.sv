@@ -4,6 +4,7 @@ module rop_drop_counters
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [1:0]         drop_overflow,
   input  logic [1:0]         drop_late,
   output logic [2*CNT_W-1:0] cnt_overflow,
@@ -15,18 +16,36 @@ module rop_drop_counters
 
   // COUNTERS, WRAPPING
   for (genvar region = 0; region < 2; region++) begin : g_region
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic overflow_clock;
+    logic late_clock;
+
+    rop_clock_gate u_overflow_gate (
+      .clk         (clk),
+      .enable      (drop_overflow[region]),
+      .test_enable (scan_en),
+      .gclk        (overflow_clock)
+    );
+
+    rop_clock_gate u_late_gate (
+      .clk         (clk),
+      .enable      (drop_late[region]),
+      .test_enable (scan_en),
+      .gclk        (late_clock)
+    );
+
+    always_ff @(posedge overflow_clock or negedge rst_n) begin
       if (!rst_n) begin
         overflow_count[region] <= '0;
+      end else begin
+        overflow_count[region] <= overflow_count[region] + 1'b1;
+      end
+    end
+
+    always_ff @(posedge late_clock or negedge rst_n) begin
+      if (!rst_n) begin
         late_count[region] <= '0;
       end else begin
-        if (drop_overflow[region]) begin
-          overflow_count[region] <= overflow_count[region] + 1'b1;
-        end
-
-        if (drop_late[region]) begin
-          late_count[region] <= late_count[region] + 1'b1;
-        end
+        late_count[region] <= late_count[region] + 1'b1;
       end
     end
 

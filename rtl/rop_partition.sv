@@ -99,6 +99,7 @@ module rop_partition
     rop_drain_port u_drain (
       .clk         (clk_core),
       .rst_n       (local_rst_n),
+      .scan_en     (scan_en),
       .drain_valid (drain_valid[pair]),
       .drain_hit   (drain_hit[HIT_W*pair +: HIT_W]),
       .drain_ready (drain_ready[pair]),
@@ -270,6 +271,7 @@ module rop_partition
   rop_drop_counters u_counters (
     .clk           (clk_core),
     .rst_n         (local_rst_n),
+    .scan_en       (scan_en),
     .drop_overflow (drop_overflow),
     .drop_late     (drop_late),
     .cnt_overflow  (cnt_overflow),

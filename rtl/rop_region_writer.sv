@@ -82,8 +82,16 @@ module rop_region_writer
     end
   end
 
-  // Loaded every cycle, qualified by taken_valid
-  always_ff @(posedge clk) begin
+  logic taken_clock;
+
+  rop_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (grant_any),
+    .test_enable (scan_en),
+    .gclk        (taken_clock)
+  );
+
+  always_ff @(posedge taken_clock) begin
     taken_hit <= grant_hit;
     taken_pair <= grant_pair;
     taken_bin <= grant_bin;
@@ -255,35 +263,34 @@ module rop_region_writer
 
   assign next_count = hit_count + 5'd1;
 
-  // Every bin register is written only when the bin takes a hit or is opened
+  // Every bin register is written only when the bin takes a hit or is opened.
+  // A bin never takes a hit in the cycle in which it opens, because such a hit
+  // is late or clashes with the bin's tag.
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
-    logic             tag_clock;
+    logic             bin_clock;
     logic [4:0]       count;
     logic [TAG_W-1:0] tag;
 
     assign bin_store[bin] = store && taken_bin[bin];
     assign bin_clear[bin] = open_fire && read_filled && read_bin[bin];
 
-    // The count stays on the free clock, so the reset clears it without a clock edge from the gate
-    always_ff @(posedge clk or negedge rst_n) begin
+    rop_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bin_store[bin] || bin_clear[bin]),
+      .test_enable (scan_en),
+      .gclk        (bin_clock)
+    );
+
+    always_ff @(posedge bin_clock or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-      end else if (bin_store[bin]) begin
-        count <= next_count;
-      end else if (bin_clear[bin]) begin
-        count <= '0;
+      end else begin
+        count <= bin_store[bin] ? next_count : 5'd0;
       end
     end
 
-    rop_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (bin_store[bin]),
-      .test_enable (scan_en),
-      .gclk        (tag_clock)
-    );
-
     // The tag matters only while the count is not zero
-    always_ff @(posedge tag_clock) begin
+    always_ff @(posedge bin_clock) begin
       tag <= hit_tag;
     end
 
@@ -292,11 +299,20 @@ module rop_region_writer
   end
 
   // The read pointer is kept both as a count and as a one-hot bin select
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clock;
+
+  rop_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (open_fire),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_ts <= '0;
       read_bin <= BINS'(1);
-    end else if (open_fire) begin
+    end else begin
       read_ts <= read_ts + TS_W'(1);
       read_bin <= {read_bin[BINS-2:0], read_bin[BINS-1]};
     end
@@ -311,7 +327,18 @@ module rop_region_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and data follow every taken hit, stored or dropped, since write_en
+  // qualifies them
+  logic write_clock;
+
+  rop_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (taken_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_addr <= {hit_bin, hit_count[3:0]};
     write_data <= {9'd0, taken_pair, taken_hit[HIT_W-1:5]};
   end
