@@ -480,12 +480,15 @@ $(call stamp,rop_partition,standalone): $(PARTITION)/6_final.v $(PARTITION)/6_fi
 # extracts at nominal RC, which is the typical corner's, and scales the capacitance for the others.
 handoff_spef = $(if $(filter typ,$(2)),$(1)/6_final.spef,$(1)/6_final_$(2).spef)
 
+# The hand-off carries the current budgets only. The final layout fails hold under the first
+# budgets, which stay in the repository as the record of the rebudget.
+HANDOFF_STANDALONE := $(filter current/%,$(STANDALONE_NAMES))
+
 HANDOFF_FILES := $(HANDOFF)/rop_partition.gds $(HANDOFF)/rop_partition.lef \
   $(HANDOFF)/rop_partition_slow.lib $(HANDOFF)/rop_partition_typ.lib $(HANDOFF)/rop_partition_fast.lib \
   $(HANDOFF)/rop_partition.v $(HANDOFF)/rop_partition.spef $(HANDOFF)/rop_partition.sdc \
   $(HANDOFF)/rop_partition_func.sdc $(HANDOFF)/rop_partition_shift.sdc $(HANDOFF)/rop_top.gds \
-  $(addprefix $(HANDOFF)/first_budgets/,rop_partition.sdc rop_partition_func.sdc rop_partition_shift.sdc) \
-  $(addprefix $(HANDOFF)/standalone/,$(STANDALONE_NAMES)) \
+  $(addprefix $(HANDOFF)/standalone/,$(HANDOFF_STANDALONE)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rop_partition_$(corner).spef $(HANDOFF)/rop_top_$(corner).spef) \
   $(HANDOFF)/rop_top.v $(HANDOFF)/rop_top.spef
 
@@ -510,17 +513,14 @@ $(HANDOFF)/rop_top.spef: $(TOP)/6_final.spef
 $(HANDOFF)/rop_top_slow.spef: $(call handoff_spef,$(TOP),slow)
 $(HANDOFF)/rop_top_typ.spef: $(call handoff_spef,$(TOP),typ)
 $(HANDOFF)/rop_top_fast.spef: $(call handoff_spef,$(TOP),fast)
-$(HANDOFF)/first_budgets/rop_partition.sdc: constraints/first_budgets/rop_partition.sdc
-$(HANDOFF)/first_budgets/rop_partition_func.sdc: constraints/first_budgets/rop_partition_func.sdc
-$(HANDOFF)/first_budgets/rop_partition_shift.sdc: constraints/first_budgets/rop_partition_shift.sdc
-$(addprefix $(HANDOFF)/standalone/,$(STANDALONE_NAMES)): $(HANDOFF)/standalone/%: constraints/standalone/%
+$(addprefix $(HANDOFF)/standalone/,$(HANDOFF_STANDALONE)): $(HANDOFF)/standalone/%: constraints/standalone/%
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The flat timing and the port budgets of the last own checks, one log for each corner and mode, and
-# the partition's slack by port group under each standalone file.
+# the partition's slack by port group under each current standalone file.
 HANDOFF_TIMING := $(foreach corner,slow fast,$(foreach mode,func shift,\
   flat_timing_$(corner)_$(mode).log flat_timing_$(corner)_$(mode).rpt port_budgets_$(corner)_$(mode).log))
 
@@ -531,7 +531,7 @@ handoff-timing:
 	  cp $(CHECKS)/$$file $(HANDOFF)/flat_timing/; \
 	done
 	@mkdir -p $(HANDOFF)/standalone_timing
-	@for name in $(basename $(subst /,_,$(STANDALONE_NAMES))); do \
+	@for name in $(basename $(subst /,_,$(HANDOFF_STANDALONE))); do \
 	  file=$(CHECKS)/standalone_timing_$$(echo $$name | sed 's/rop_partition_//').rpt; \
 	  [ -f $$file ] || { echo "no $$file: run make standalone-timing"; exit 1; }; \
 	  cp $$file $(HANDOFF)/standalone_timing/; \
