@@ -9,6 +9,12 @@ synth = "$build/rop_partition/1_synth.v"
 def = "$build/rop_partition/6_final.def"
 gds = "$build/rop_partition/6_final.gds"
 
+# POWER
+# Release 1.1 takes at least 20% off the power of 1.0.1 (25.61 mW on the workload, in func at typical).
+[[goal]]
+figure = "power_mw"
+max = 20.5
+
 # MODES
 [[mode]]
 name = "func"

@@ -14,6 +14,12 @@ synth = "$build/rop_top/1_synth.v"
 def = "$build/rop_top/$stage.def"
 gds = "$build/rop_top/6_final.gds"
 
+# POWER
+# Release 1.1 takes at least 20% off the power of 1.0.1 (144.82 mW on the workload, in func at typical).
+[[goal]]
+figure = "power_mw"
+max = 115.9
+
 # MODES
 [[mode]]
 name = "func"
