@@ -44,7 +44,8 @@ latency-bad:
 # hold, so that a fault meant for the random run shows that the directed cases pass it.
 MERGE_NODE_CHECKS := $(CHECKS)/merge_node
 MERGE_NODE_SEED ?= 1
-MERGE_NODE_SOURCES := rtl/rop_pkg.sv rtl/rop_merge_node.sv tests/merge/rop_merge_node_tb.sv --top rop_merge_node_tb \
+MERGE_NODE_SOURCES := -f $(CHECK_KIT) rtl/rop_pkg.sv rtl/rop_clock_gate.sv rtl/rop_merge_node.sv \
+  tests/merge/rop_merge_node_tb.sv --top rop_merge_node_tb \
   +seed=$(MERGE_NODE_SEED)
 MERGE_NODE_PATCH ?=
 MERGE_NODE_BAD_CASES := \
