@@ -6,6 +6,7 @@ module rop_merge_node
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  a_valid,
   output logic                  a_ready,
@@ -82,6 +83,10 @@ module rop_merge_node
   logic [1:0]                  front_valid;
   logic [1:0][PAYLOAD_W-1:0]   front_payload;
   logic [1:0][TS_W-1:0]        front_ts;
+  logic [1:0]                  head_load;
+  logic [1:0]                  skid_load;
+  logic [1:0]                  head_clock;
+  logic [1:0]                  skid_clock;
 
   for (genvar side = 0; side < 2; side++) begin : g_input
 
@@ -126,14 +131,32 @@ module rop_merge_node
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop[side] | ~head_valid[side]) begin
-        head_payload[side] <= skid_valid[side] ? skid_payload[side] : link_payload[side];
-      end
+    // The head takes the skid entry when there is one and the arriving record
+    // otherwise. The skid entry is never full behind an empty head.
+    assign head_load[side] = (pop[side] & (skid_valid[side] | push[side])) | (push[side] & ~head_valid[side]);
 
-      if (push[side] & head_valid[side] & ~pop[side]) begin
-        skid_payload[side] <= link_payload[side];
-      end
+    assign skid_load[side] = push[side] & head_valid[side] & ~pop[side];
+
+    rop_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load[side]),
+      .test_enable (scan_en),
+      .gclk        (head_clock[side])
+    );
+
+    rop_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load[side]),
+      .test_enable (scan_en),
+      .gclk        (skid_clock[side])
+    );
+
+    always_ff @(posedge head_clock[side]) begin
+      head_payload[side] <= skid_valid[side] ? skid_payload[side] : link_payload[side];
+    end
+
+    always_ff @(posedge skid_clock[side]) begin
+      skid_payload[side] <= link_payload[side];
     end
 
   end
@@ -220,11 +243,18 @@ module rop_merge_node
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      {out_ts, out_addr[ADDR_W-1:0], out_map, out_map_len, out_tot, out_hits} <= selected_payload;
-      out_addr[ADDR_W] <= select_b;
-    end
+  logic output_clock;
+
+  rop_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    {out_ts, out_addr[ADDR_W-1:0], out_map, out_map_len, out_tot, out_hits} <= selected_payload;
+    out_addr[ADDR_W] <= select_b;
   end
 
 endmodule

@@ -237,6 +237,7 @@ module rop_partition
   ) u_node (
     .clk         (clk_core),
     .rst_n       (local_rst_n),
+    .scan_en     (scan_en),
     .a_valid     (region_valid[0]),
     .a_ready     (region_ready[0]),
     .a_ts        (region_ts[0]),

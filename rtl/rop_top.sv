@@ -331,6 +331,7 @@ module rop_top
   ) u_node_l1_0 (
     .clk         (clk_core),
     .rst_n       (local_rst_n[1]),
+    .scan_en     (scan_en),
     .a_valid     (part_valid[0]),
     .a_ready     (part_ready[0]),
     .a_ts        (part_ts[0]),
@@ -366,6 +367,7 @@ module rop_top
   ) u_node_l1_1 (
     .clk         (clk_core),
     .rst_n       (local_rst_n[2]),
+    .scan_en     (scan_en),
     .a_valid     (part_valid[2]),
     .a_ready     (part_ready[2]),
     .a_ts        (part_ts[2]),
@@ -415,6 +417,7 @@ module rop_top
   ) u_node_l2 (
     .clk         (clk_core),
     .rst_n       (local_rst_n[3]),
+    .scan_en     (scan_en),
     .a_valid     (l1_valid[0]),
     .a_ready     (l1_ready[0]),
     .a_ts        (l1_ts[0]),

@@ -49,6 +49,7 @@ module rop_merge_node_tb;
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .a_valid     (in_valid[0]),
     .a_ready     (in_ready[0]),
     .a_ts        (in_ts[0]),
