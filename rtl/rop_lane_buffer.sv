@@ -8,6 +8,12 @@ module rop_lane_buffer (
   output logic [63:0] read_data
 );
 
+  // The read enable is driven only for an access that reads, so the macro's
+  // read circuit stays off in idle cycles.
+  logic read;
+
+  assign read = enable & ~write;
+
   // read_data is the DOUT pin, 5.2 ns after the clock at the slow corner, so the
   // user captures it in a register with no logic in front.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_sram (
@@ -15,7 +21,7 @@ module rop_lane_buffer (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (read),
     .A_ADDR      (addr),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

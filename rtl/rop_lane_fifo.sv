@@ -2,6 +2,7 @@
 module rop_lane_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // FROM THE FRAMER
   input  logic        write_valid,
@@ -31,6 +32,9 @@ module rop_lane_fifo (
   logic [63:0] capture_data;    // no reset, qualified by capture_valid
   logic        head_valid;
   logic        head_take;
+  logic        head_load;
+  logic        capture_clock;
+  logic        head_clock;
   logic [2:0]  held_blocks;
   logic        buffer_enable;
   logic [7:0]  buffer_addr;
@@ -91,9 +95,16 @@ module rop_lane_fifo (
 
   // PREFETCH
   // The capture register and the lane data register hold the two prefetched
-  // blocks. DOUT keeps the last read word until the next read, so the capture
-  // register, loaded in every cycle, keeps its block until it moves on.
-  always_ff @(posedge clk) begin
+  // blocks. DOUT is valid in the cycle of read_sent, and the capture register
+  // loads only then.
+  rop_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_sent),
+    .test_enable (scan_en),
+    .gclk        (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     capture_data <= buffer_read_data;
   end
 
@@ -103,19 +114,36 @@ module rop_lane_fifo (
     if (!rst_n) begin
       head_valid <= 1'b0;
       capture_valid <= 1'b0;
-      lane_data <= {IDLE_HEADER, 64'd0};
     end else begin
       capture_valid <= read_sent | (capture_valid & ~head_take);
 
       if (head_take) begin
         head_valid <= capture_valid;
-
-        if (capture_valid) begin
-          lane_data <= {DATA_HEADER, capture_data};
-        end else begin
-          lane_data <= {IDLE_HEADER, 64'd0};
-        end
       end
+    end
+  end
+
+  // LANE DATA
+  // The register holds the idle block exactly while head_valid is 0, so a
+  // take that finds neither register valid leaves it as it is and needs no
+  // clock. The gate is also open during a reset, because a simulation that
+  // starts in reset has no falling edge of rst_n and needs a clock edge.
+  assign head_load = (head_take & (capture_valid | head_valid)) | ~rst_n;
+
+  rop_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_data <= {IDLE_HEADER, 64'd0};
+    end else if (capture_valid) begin
+      lane_data <= {DATA_HEADER, capture_data};
+    end else begin
+      lane_data <= {IDLE_HEADER, 64'd0};
     end
   end
 

@@ -482,6 +482,7 @@ module rop_top
     rop_lane_fifo u_lane (
       .clk         (clk_core),
       .rst_n       (local_rst_n[3]),
+      .scan_en     (scan_en),
       .write_valid (lane_write_valid[lane]),
       .write_data  (lane_write_data[64*lane +: 64]),
       .write_ready (lane_write_ready[lane]),
