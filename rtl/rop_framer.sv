@@ -4,6 +4,7 @@ module rop_framer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // RECORD LINK
   input  logic                  fr_valid,
@@ -70,6 +71,8 @@ module rop_framer
   logic [REC_HITS_W-1:0] source_hits;
   logic                  item_free;
   logic                  item_load;
+  logic                  skid_load;
+  logic                  skid_clock;
 
   assign accept = fr_valid & fr_ready;
 
@@ -101,15 +104,22 @@ module rop_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept & ~item_free) begin
-      skid_ts <= fr_ts;
-      skid_addr <= fr_addr;
-      skid_map <= fr_map;
-      skid_map_len <= fr_map_len;
-      skid_tot <= fr_tot;
-      skid_hits <= fr_hits;
-    end
+  assign skid_load = accept & ~item_free;
+
+  rop_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gclk        (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_ts <= fr_ts;
+    skid_addr <= fr_addr;
+    skid_map <= fr_map;
+    skid_map_len <= fr_map_len;
+    skid_tot <= fr_tot;
+    skid_hits <= fr_hits;
   end
 
   // ITEM BUILD
@@ -166,6 +176,8 @@ module rop_framer
   logic              pack_partial;
   logic [7:0]        pack_total;
   logic [PACK_W-1:0] pack_bits;
+  logic              item_bits_load;
+  logic              item_clock;
 
   assign item_free = ~item_valid | pack_done;
 
@@ -186,13 +198,25 @@ module rop_framer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A flush item is packed by its flush length, so the length that a flush
+  // loads is never read.
+  assign item_bits_load = item_load | flush_load | pack_partial;
+
+  rop_clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (item_bits_load),
+    .test_enable (scan_en),
+    .gclk        (item_clock)
+  );
+
+  always_ff @(posedge item_clock) begin
     if (item_load) begin
       item_bits <= record_item;
       item_len <= record_len;
     end else if (flush_load) begin
       item_bits <= {2'b11, {(ITEM_W - 2){1'b0}}};
-    end else if (pack_partial) begin
+      item_len <= {1'b1, pack_total[5:0]};
+    end else begin
       item_bits <= pack_bits[ITEM_W-1:0];
       item_len <= {1'b1, pack_total[5:0]};
     end
@@ -217,6 +241,8 @@ module rop_framer
   logic               second_free;
   logic               write_first;
   logic               write_second;
+  logic               open_load;
+  logic               open_clock;
 
   // With one free bit the marker's second 1 opens the next block, which the
   // decoder skips whole, so 65 bits close both blocks.
@@ -278,14 +304,24 @@ module rop_framer
 
   assign write_second = pack_done & pack_blocks[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open during a reset too, for a simulation that starts in reset.
+  assign open_load = pack_partial | pack_done | ~rst_n;
+
+  rop_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (open_load),
+    .test_enable (scan_en),
+    .gclk        (open_clock)
+  );
+
+  always_ff @(posedge open_clock or negedge rst_n) begin
     if (!rst_n) begin
       fill <= 6'd0;
       open_block <= '0;
     end else if (pack_partial) begin
       fill <= 6'd0;
       open_block <= '0;
-    end else if (pack_done) begin
+    end else begin
       fill <= pack_total[5:0];
 
       if (item_flush) begin
@@ -303,9 +339,11 @@ module rop_framer
   // LANE REGISTERS
   // After a reset or a change of lane_en the next block goes to the lowest
   // enabled lane.
-  logic [3:0]         load_first;
-  logic [3:0]         load_second;
-  logic [BLOCK_W-1:0] lane_block [4];  // no reset, qualified by lane_write_valid
+  logic [3:0]              load_first;
+  logic [3:0]              load_second;
+  logic [3:0]              lane_load;
+  logic [3:0]              lane_clock;
+  logic [3:0][BLOCK_W-1:0] lane_block;  // no reset, qualified by lane_write_valid
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -336,21 +374,26 @@ module rop_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
+  assign lane_load = load_first | load_second;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_block
+    rop_clock_gate u_block_gate (
+      .clk         (clk),
+      .enable      (lane_load[lane]),
+      .test_enable (scan_en),
+      .gclk        (lane_clock[lane])
+    );
+
+    always_ff @(posedge lane_clock[lane]) begin
       if (load_first[lane]) begin
         lane_block[lane] <= pack_first;
-      end else if (load_second[lane]) begin
+      end else begin
         lane_block[lane] <= pack_second;
       end
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_write_data[BLOCK_W*lane +: BLOCK_W] = lane_block[lane];
-    end
-  end
+  assign lane_write_data = lane_block;
 
   // FLUSH AFTER IDLE
   // Counts cycles without a record taken. The marker enters the item register

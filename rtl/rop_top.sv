@@ -457,6 +457,7 @@ module rop_top
   rop_framer u_framer (
     .clk              (clk_core),
     .rst_n            (local_rst_n[3]),
+    .scan_en          (scan_en),
     .fr_valid         (fr_valid),
     .fr_ready         (fr_ready),
     .fr_ts            (fr_ts),
