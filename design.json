@@ -13,6 +13,7 @@
     "rtl/rop_merge_node.sv",
     "rtl/rop_drop_counters.sv",
     "rtl/rop_pipeline.sv",
+    "rtl/rop_gated_pipeline.sv",
     "rtl/rop_reset_pipe.sv",
     "rtl/rop_clock_divider.sv",
     "rtl/rop_clock_mux.sv",

@@ -2,6 +2,7 @@
 module rop_axi_slave (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        s_axi_aresetn,
 
   // AXI4-LITE
@@ -72,19 +73,27 @@ module rop_axi_slave (
   logic [7:0]  write_address;
   logic [31:0] write_data;
   logic [7:0]  read_address;
+  logic        write_data_clock;
 
   always_ff @(posedge clk) begin
     if (write_address_take) begin
       write_address <= s_axi_awaddr;
     end
 
-    if (write_data_take) begin
-      write_data <= s_axi_wdata;
-    end
-
     if (read_address_take) begin
       read_address <= s_axi_araddr;
     end
+  end
+
+  rop_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_take),
+    .test_enable (scan_en),
+    .gclk        (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    write_data <= s_axi_wdata;
   end
 
   // CORE RESET
@@ -211,8 +220,6 @@ module rop_axi_slave (
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= '0;
       s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= '0;
-      s_axi_rdata <= '0;
     end else begin
       s_axi_bvalid <= write_response_next;
       s_axi_rvalid <= read_response_next;
@@ -222,14 +229,35 @@ module rop_axi_slave (
       end else if ((abort & request_write) | fail_write) begin
         s_axi_bresp <= SLVERR;
       end
+    end
+  end
 
-      if (done & ~request_write) begin
-        s_axi_rresp <= result_response;
-        s_axi_rdata <= result_data;
-      end else if ((abort & ~request_write) | fail_read) begin
-        s_axi_rresp <= SLVERR;
-        s_axi_rdata <= '0;
-      end
+  // READ RESPONSE
+  // done, abort and fail_read exclude one another, so done alone picks the
+  // result. The gate is also open during a reset, for a simulation that
+  // starts in reset with no falling edge of rst_n.
+  logic read_result_load;
+  logic read_result_clock;
+
+  assign read_result_load = ((done | abort) & ~request_write) | fail_read | ~rst_n;
+
+  rop_clock_gate u_read_result_gate (
+    .clk         (clk),
+    .enable      (read_result_load),
+    .test_enable (scan_en),
+    .gclk        (read_result_clock)
+  );
+
+  always_ff @(posedge read_result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_rresp <= '0;
+      s_axi_rdata <= '0;
+    end else if (done) begin
+      s_axi_rresp <= result_response;
+      s_axi_rdata <= result_data;
+    end else begin
+      s_axi_rresp <= SLVERR;
+      s_axi_rdata <= '0;
     end
   end
 

@@ -8,6 +8,7 @@ module rop_reg_block
   input  logic                   rst_n,
   input  logic                   clk_axi,
   input  logic                   test_mode,
+  input  logic                   scan_en,
 
   // AXI4-LITE
   input  logic                   s_axi_aresetn,
@@ -56,6 +57,7 @@ module rop_reg_block
   rop_axi_slave u_axi_slave (
     .clk                (clk_axi),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .s_axi_aresetn      (s_axi_aresetn),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -91,10 +93,13 @@ module rop_reg_block
   logic                all_empty;
   logic [8*CNT_W-1:0]  overflow_count;
   logic [8*CNT_W-1:0]  late_count;
+  logic                config_load;
+  logic                count_sample;
 
   rop_register_file u_register_file (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -107,6 +112,8 @@ module rop_reg_block
     .window             (window),
     .lane_enable        (lane_enable_register),
     .mask               (mask),
+    .config_load        (config_load),
+    .count_sample       (count_sample),
     .all_empty          (all_empty),
     .overflow_count     (overflow_count),
     .late_count         (late_count)
@@ -116,13 +123,16 @@ module rop_reg_block
   localparam int CONFIG_W = 1 + WINDOW_W + PAIRS;
 
   for (genvar partition = 0; partition < 4; partition++) begin : g_config
-    rop_pipeline #(
+    rop_gated_pipeline #(
       .WIDTH       (CONFIG_W),
       .DEPTH       (DEPTH)
     ) u_pipeline (
-      .clk   (clk_core),
-      .d     ({run, window, mask[PAIRS*partition +: PAIRS]}),
-      .q     ({cfg_run[partition], cfg_window[WINDOW_W*partition +: WINDOW_W], cfg_mask[PAIRS*partition +: PAIRS]})
+      .clk     (clk_core),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (config_load),
+      .d       ({run, window, mask[PAIRS*partition +: PAIRS]}),
+      .q       ({cfg_run[partition], cfg_window[WINDOW_W*partition +: WINDOW_W], cfg_mask[PAIRS*partition +: PAIRS]})
     );
   end
 
@@ -136,20 +146,45 @@ module rop_reg_block
   );
 
   // RETURN PIPELINES
+  // The empty flags go on in every cycle. The counts are read only through
+  // the register file's count select, so their last stage loads only for a
+  // request.
   localparam int RETURN_W = 4 * CNT_W + 1;
 
   logic [3:0] partition_empty_returned;
   logic [7:0] unit_empty_returned;
 
   for (genvar partition = 0; partition < 4; partition++) begin : g_return
+    logic                partition_empty_early;
+    logic [4*CNT_W-1:0]  count_early;
+    logic [4*CNT_W-1:0]  count_held;  // no reset pin
+    logic                count_clock;
+
     rop_pipeline #(
       .WIDTH       (RETURN_W),
-      .DEPTH       (DEPTH)
+      .DEPTH       (DEPTH - 1)
     ) u_pipeline (
       .clk   (clk_core),
       .d     ({partition_empty[partition], cnt_late[2*CNT_W*partition +: 2*CNT_W], cnt_overflow[2*CNT_W*partition +: 2*CNT_W]}),
-      .q     ({partition_empty_returned[partition], late_count[2*CNT_W*partition +: 2*CNT_W], overflow_count[2*CNT_W*partition +: 2*CNT_W]})
+      .q     ({partition_empty_early, count_early})
     );
+
+    always_ff @(posedge clk_core) begin
+      partition_empty_returned[partition] <= partition_empty_early;
+    end
+
+    rop_clock_gate u_count_gate (
+      .clk         (clk_core),
+      .enable      (count_sample),
+      .test_enable (scan_en),
+      .gclk        (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      count_held <= count_early;
+    end
+
+    assign {late_count[2*CNT_W*partition +: 2*CNT_W], overflow_count[2*CNT_W*partition +: 2*CNT_W]} = count_held;
   end
 
   rop_pipeline #(

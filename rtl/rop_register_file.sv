@@ -4,6 +4,7 @@ module rop_register_file
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // REQUEST FROM THE AXI SIDE
   input  logic                 request_toggle,
@@ -20,6 +21,8 @@ module rop_register_file
   output logic [WINDOW_W-1:0]  window,
   output logic [3:0]           lane_enable,
   output logic [63:0]          mask,
+  output logic                 config_load,     // configuration changed or in reset
+  output logic                 count_sample,    // counts are taken for a read
 
   // STATUS AND COUNTS AFTER THE RETURN PIPELINES
   input  logic                 all_empty,
@@ -95,7 +98,12 @@ module rop_register_file
   assign window_legal = (request_data[WINDOW_W-1:0] >= WINDOW_MIN) & (request_data[WINDOW_W-1:0] <= WINDOW_MAX);
 
   // COUNTER SELECT
+  // The last stage of the return pipelines loads only at the end of a
+  // request's first core cycle, the one load that the select below passes on
+  // to the result.
   logic [CNT_W-1:0] count_value;
+
+  assign count_sample = core_alive & (request_toggle != acknowledge_toggle) & (request_age == 2'd0);
 
   always_ff @(posedge clk) begin
     if (late_select) begin
@@ -206,17 +214,32 @@ module rop_register_file
   end
 
   // RESULT AND ACKNOWLEDGE
+  logic result_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge_toggle <= 1'b0;
+    end else if (execute) begin
+      acknowledge_toggle <= request_toggle;
+    end
+  end
+
+  // The result and mask gates are also open during a reset, for a simulation
+  // that starts in reset with no falling edge of rst_n.
+  rop_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (execute | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
       result_response <= OKAY;
       result_data <= '0;
     end else begin
-      if (execute) begin
-        acknowledge_toggle <= request_toggle;
-        result_response <= response;
-        result_data <= read_value;
-      end
+      result_response <= response;
+      result_data <= read_value;
     end
   end
 
@@ -226,7 +249,6 @@ module rop_register_file
       run <= 1'b0;
       window <= WINDOW_W'(16);
       lane_enable <= 4'hF;
-      mask <= '0;
     end else if (execute) begin
       if (write_run) begin
         run <= request_data[0];
@@ -239,14 +261,41 @@ module rop_register_file
       if (write_lane_enable) begin
         lane_enable <= request_data[3:0];
       end
+    end
+  end
 
-      if (write_mask0) begin
-        mask[31:0] <= request_data;
-      end
+  // MASK REGISTERS
+  logic [1:0] mask_load;
+  logic [1:0] mask_clock;
 
-      if (write_mask1) begin
-        mask[63:32] <= request_data;
+  assign mask_load = {(execute & write_mask1) | ~rst_n, (execute & write_mask0) | ~rst_n};
+
+  for (genvar half = 0; half < 2; half++) begin : g_mask
+    rop_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (mask_load[half]),
+      .test_enable (scan_en),
+      .gclk        (mask_clock[half])
+    );
+
+    always_ff @(posedge mask_clock[half] or negedge rst_n) begin
+      if (!rst_n) begin
+        mask[32*half +: 32] <= '0;
+      end else begin
+        mask[32*half +: 32] <= request_data;
       end
+    end
+  end
+
+  // CONFIGURATION PIPELINE LOAD
+  // The pipelines to the partitions take a configuration in the cycle after
+  // any write, and in every cycle of a reset so that they fill with the reset
+  // values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_load <= 1'b1;
+    end else begin
+      config_load <= execute & request_write;
     end
   end
 

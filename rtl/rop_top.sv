@@ -134,6 +134,7 @@ module rop_top
     .rst_n           (local_rst_n[0]),
     .clk_axi         (clk_axi),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .s_axi_aresetn   (s_axi_aresetn),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
