@@ -265,7 +265,9 @@ module rop_region_writer
 
   // Every bin register is written only when the bin takes a hit or is opened.
   // A bin never takes a hit in the cycle in which it opens, because such a hit
-  // is late or clashes with the bin's tag.
+  // is late or clashes with the bin's tag. The gates of registers with a reset
+  // are also open during a reset, so that a simulation that starts in reset,
+  // with no falling edge of rst_n, clears them too.
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
     logic             bin_clock;
     logic [4:0]       count;
@@ -276,7 +278,7 @@ module rop_region_writer
 
     rop_clock_gate u_gate (
       .clk         (clk),
-      .enable      (bin_store[bin] || bin_clear[bin]),
+      .enable      (bin_store[bin] || bin_clear[bin] || !rst_n),
       .test_enable (scan_en),
       .gclk        (bin_clock)
     );
@@ -303,7 +305,7 @@ module rop_region_writer
 
   rop_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (open_fire),
+    .enable      (open_fire || !rst_n),
     .test_enable (scan_en),
     .gclk        (read_clock)
   );
