@@ -32,15 +32,18 @@ foreach inst [[block] getInsts] {
   }
 }
 set core_width [expr {$core_sites * $site_width}]
+# The outline was sized from the first synthesis at the target utilization and is frozen since, because
+# the top places the partitions by it. The rows that the present netlist would need are only reported.
+set needed_area [expr {($cell_area + $scan_area) * $growth_after_scan + $macro_area}]
+set needed_rows [expr {int(ceil($needed_area / $target_utilization / $core_width / $row_height))}]
 if {[info exists ::env(CORE_ROWS)]} {
   set core_rows $::env(CORE_ROWS)
 } else {
-  set needed_area [expr {($cell_area + $scan_area) * $growth_after_scan + $macro_area}]
-  set core_rows [expr {int(ceil($needed_area / $target_utilization / $core_width / $row_height))}]
+  set core_rows $frozen_core_rows
 }
 set core_height [expr {$core_rows * $row_height}]
-puts [format "Outline: cells %.0f um2 (scan adds %.0f), macros %.0f um2, core %.2f x %.2f um (%d rows), %.1f%% at synthesis" \
-  $cell_area $scan_area $macro_area $core_width $core_height $core_rows \
+puts [format "Outline: cells %.0f um2 (scan adds %.0f), macros %.0f um2, core %.2f x %.2f um (%d rows, %d needed), %.1f%% at synthesis" \
+  $cell_area $scan_area $macro_area $core_width $core_height $core_rows $needed_rows \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_height [expr {$core_height + 2 * $edge_margin}]

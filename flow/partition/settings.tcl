@@ -9,6 +9,7 @@ set growth_after_scan 1.17
 # The rows stop one row short of the south and north edges. An edge rail on the die boundary lies half
 # outside the die, and its via stacks to TopMetal1 short the edge pins.
 set edge_margin 3.78
+set frozen_core_rows 262
 
 # REGION BUFFERS
 set buffer_master RM_IHPSG13_2P_512x32_c2_bm_bist
