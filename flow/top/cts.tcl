@@ -15,6 +15,7 @@ estimate_parasitics -placement
 # Each sink of clk_core belongs to the quarter of the die that holds its pin. The partitions' clock
 # pins, and the clk_axi divider with the test-mode clock mux, are kept apart.
 set quarter_width [expr {$die_width / 4.0}]
+set clock_gate_master sg13g2_slgcp_1
 set divider_pattern "u_clock_divider.*"
 set clock_mux_pattern "u_clock_mux.*"
 set sinks {}
@@ -30,6 +31,8 @@ foreach pin [get_pins -of_objects [get_nets clk_core]] {
     dict lappend sinks divider $pin
   } elseif {[[$inst getMaster] getName] eq $partition_master} {
     dict lappend sinks partition$quarter $pin
+  } elseif {[[$inst getMaster] getName] eq $clock_gate_master} {
+    dict lappend sinks gate$quarter $pin
   } else {
     dict lappend sinks $quarter $pin
   }
@@ -81,16 +84,83 @@ foreach side {west east} direction {-1 1} quarters {{0 1} {2 3}} {
   set side_pins {}
   foreach quarter $quarters {
     lappend side_pins {*}[dict get $sinks $quarter] {*}[dict get $sinks partition$quarter]
+    if {[dict exists $sinks gate$quarter]} {
+      lappend side_pins {*}[dict get $sinks gate$quarter]
+    }
   }
   set side_net [buffer_before $side_pins clock_${side}_0 [expr {$centre + $direction * $trunk_step}] $branch_y]
   set half_x [expr {$centre + $direction * $quarter_width}]
   set side_net [buffer_after $side_net clock_${side}_1 $half_x $branch_y]
   foreach quarter $quarters {
     set tap_x [expr {($quarter + 0.5) * $quarter_width}]
-    buffer_before [dict get $sinks partition$quarter] clock_partition$quarter $tap_x $partition_tap_y
-    dict set top_taps $quarter [buffer_before [dict get $sinks $quarter] clock_quarter$quarter $tap_x \
-      [expr {$branch_y - 2 * $row_height}]]
+    dict set partition_taps $quarter [buffer_before [dict get $sinks partition$quarter] clock_partition$quarter \
+      $tap_x $partition_tap_y]
+    set quarter_y [expr {$branch_y - 2 * $row_height}]
+    if {[dict exists $sinks gate$quarter]} {
+      set quarter_pins [list {*}[dict get $sinks $quarter] {*}[dict get $sinks gate$quarter]]
+    } else {
+      set quarter_pins [dict get $sinks $quarter]
+    }
+    dict set top_taps $quarter [buffer_before $quarter_pins clock_quarter$quarter $tap_x $quarter_y]
   }
+}
+
+# GATED BANKS
+# A gated register lies the tree to its gate, the gate and the gate's own tree behind its tap, about
+# 0.6 ns more than a free register under one tree. A tap with gates therefore feeds two buffers, one
+# for its free registers and one for its gates, whose trees are built apart and padded apart below.
+set gated_nets {}
+set branches {}
+
+proc split_branches {name tap_net free_pins gate_pins {early_net ""}} {
+  set driver [[[[block] findNet $tap_net] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set location [list [expr {[microns $x] + 10.0}] [microns $y]]
+  set free [insert_buffer -buffer_cell $::trunk_cell -load_pins $free_pins -location $location \
+    -buffer_name ${name}_free -net_name ${name}_free_net]
+  set gates [insert_buffer -buffer_cell $::trunk_cell -load_pins $gate_pins -location $location \
+    -buffer_name ${name}_gates -net_name ${name}_gates_net]
+  if {$early_net ne ""} {
+    set input [[sta::sta_to_db_inst $gates] findITerm A]
+    $input disconnect
+    $input connect [[block] findNet $early_net]
+  }
+  set_dont_touch $free
+  set_dont_touch $gates
+  set gated_pins {}
+  foreach pin $gate_pins {
+    set gated_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+    lappend ::gated_nets [get_name $gated_net]
+    lappend gated_pins {*}[get_pins -of_objects $gated_net -filter "direction == input"]
+  }
+  dict set ::branches $name [dict create tap $tap_net free_net [output_net $free] gates_net [output_net $gates] \
+    free_pins $free_pins gated_pins $gated_pins buffers [list $free $gates]]
+}
+
+# A quarter's gates branch off ahead of its tap buffer, which wins back a trunk stage of that lead.
+foreach quarter {0 1 2 3} {
+  if {[dict exists $sinks gate$quarter]} {
+    set tap_inst [[[[block] findNet [dict get $top_taps $quarter]] getFirstOutput] getInst]
+    set early_net [[[$tap_inst findITerm A] getNet] getName]
+    split_branches clock_quarter$quarter [dict get $top_taps $quarter] [dict get $sinks $quarter] \
+      [dict get $sinks gate$quarter] $early_net
+  }
+}
+
+# The AXI clock's gates and registers hang on the clock mux's output, beside the buffer of the
+# forwarded clock's port, which stays there.
+set axi_net [get_nets -of_objects [get_pins -of_objects [get_cells $clock_mux_pattern] -filter "direction == output"]]
+set axi_free {}
+set axi_gates {}
+foreach pin [get_pins -of_objects $axi_net -filter "direction == input"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $clock_gate_master} {
+    lappend axi_gates $pin
+  } elseif {[get_property $pin is_register_clock]} {
+    lappend axi_free $pin
+  }
+}
+if {[llength $axi_gates]} {
+  split_branches clock_axi [get_name $axi_net] $axi_free $axi_gates
 }
 
 # DIVIDER TAP
@@ -120,9 +190,9 @@ foreach buffer $trunk_buffers {
 }
 
 # CLOCK TREES
-# The top's quarters, the divider's tap and the AXI clock behind the clock mux get trees of their own.
-# Each is built on its own and without regard to the data paths, since their latencies are set by
-# hand below.
+# The top's quarters with their gated banks, the divider's tap and the AXI clock behind the clock mux
+# get trees of their own. Each is built on its own and without regard to the data paths, since their
+# latencies are set by hand below.
 set axi_nets {}
 foreach inst [[block] getInsts] {
   if {[string match $clock_mux_pattern [$inst getName]]} {
@@ -133,10 +203,31 @@ set clock_cluster_size 8
 set clock_buffer_distance 160
 set clock_max_skew 0.15
 set clock_sink_slew 0.22
-foreach net [list {*}[dict values $top_taps] {*}$axi_nets] {
-  clock_tree_synthesis -clk_nets $net -sink_clustering_size $clock_cluster_size \
-    -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew \
-    -no_timing
+set tree_nets $gated_nets
+foreach quarter {0 1 2 3} {
+  if {[dict exists $branches clock_quarter$quarter]} {
+    lappend tree_nets [dict get $branches clock_quarter$quarter free_net] [dict get $branches clock_quarter$quarter gates_net]
+  } else {
+    lappend tree_nets [dict get $top_taps $quarter]
+  }
+}
+lappend tree_nets [dict get $top_taps divider]
+if {[dict exists $branches clock_axi]} {
+  lappend tree_nets [dict get $branches clock_axi free_net] [dict get $branches clock_axi gates_net]
+} else {
+  lappend tree_nets {*}$axi_nets
+}
+# The trees to the gates span a quarter with a few dozen sinks. Buffered every 160 um they took nine
+# levels, so they are built without that bound.
+set gate_tree_nets [lmap name [dict keys $branches] {dict get $branches $name gates_net}]
+foreach nets $tree_nets {
+  if {$nets in $gate_tree_nets} {
+    set spacing {}
+  } else {
+    set spacing [list -distance_between_buffers $clock_buffer_distance]
+  }
+  clock_tree_synthesis -clk_nets $nets -sink_clustering_size $clock_cluster_size {*}$spacing \
+    -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -no_timing
 }
 report_cts -out_file $reports_dir/4_1_cts.tree.rpt
 
@@ -146,8 +237,8 @@ estimate_parasitics -placement
 
 # BALANCE TO THE PARTITIONS
 # A partition's registers lie its timing view's insertion behind its clock pin. Each quarter's tree
-# gets buffers between its tap and its root until the mean late arrival of its sinks reaches that.
-# The divider's tap leads by the time that clk_axi takes through the divider, the clock mux and its
+# gets buffers between its tap and its root until the mean late arrival of its sinks reaches the
+# common target below. The divider's tap leads by the time that clk_axi takes through the divider, the clock mux and its
 # own tree.
 proc clock_tree_insertion {library} {
   set file [open $library]
@@ -168,7 +259,10 @@ proc mean_arrival {pins} {
 }
 
 # Each buffer adds about the gain of the last one, so the loop stops within half a buffer of the target.
-proc pad_tap {tap_net pins target name} {
+proc pad_tap {tap_net pins target name {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::balance_cell
+  }
   set inst [[[[block] findNet $tap_net] getFirstOutput] getInst]
   lassign [$inst getLocation] x y
   set location [list [microns $x] [microns $y]]
@@ -177,7 +271,7 @@ proc pad_tap {tap_net pins target name} {
   set count 0
   while {$count < $::balance_limit && $target - $arrival > $gain / 2.0} {
     set loads [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"]
-    set buffer [insert_buffer -buffer_cell $::balance_cell -load_pins $loads -location $location \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
       -buffer_name ${name}_$count -net_name ${name}_$count]
     lappend ::balance_buffers $buffer
     estimate_parasitics -placement
@@ -194,21 +288,47 @@ set balance_gain 0.1
 set balance_limit 24
 set balance_buffers {}
 set partition_insertion [clock_tree_insertion [partition_library slow]]
+# In a quarter with gates, each branch is padded on its own buffer until it reaches the target or
+# the other branch, whichever is later. The gates' branch drives a long net to its tree, which a small
+# buffer slowed by 0.7 ns, so it is padded with trunk buffers.
+set gated_lag 0.15
+proc pad_branches {name target} {
+  set branch [dict get $::branches $name]
+  foreach buffer [dict get $branch buffers] {
+    unset_dont_touch $buffer
+  }
+  set free_pins [dict get $branch free_pins]
+  set gated_pins [dict get $branch gated_pins]
+  set goal [expr {max($target, [mean_arrival $free_pins], [mean_arrival $gated_pins])}]
+  puts [pad_tap [dict get $branch free_net] $free_pins $goal clock_balance_${name}_free]
+  puts [pad_tap [dict get $branch gates_net] $gated_pins [expr {$goal + $::gated_lag}] clock_balance_${name}_gates $::trunk_cell]
+}
+
 set common 0.0
 foreach quarter {0 1 2 3} {
   set partition_pin [lindex [dict get $sinks partition$quarter] 0]
   set target [expr {[get_property $partition_pin arrival_max_rise] + $partition_insertion}]
   set common [expr {$common + $target / 4.0}]
-  puts [pad_tap [dict get $top_taps $quarter] [dict get $sinks $quarter] $target clock_balance$quarter]
+  if {[dict exists $branches clock_quarter$quarter]} {
+    pad_branches clock_quarter$quarter $target
+  } else {
+    puts [pad_tap [dict get $top_taps $quarter] [dict get $sinks $quarter] $target clock_balance$quarter]
+  }
+}
+
+# The AXI clock's two branches are evened out before the divider's tap is padded.
+if {[dict exists $branches clock_axi]} {
+  pad_branches clock_axi 0.0
 }
 
 # The divider's tap is padded to the common insertion less the lead of clk_axi as the layout gives it.
 # The placement estimate takes the trunk's long nets at about twice their routed delay, and the
 # quarters share that error with their partitions, but the divider's tap shares little of it. A global
-# route gives both errors, and the divider's target moves by their difference.
+# route gives both errors, and the divider's target moves by their difference. The lead itself is
+# taken from the global route too, since the AXI clock's branch buffers drive nets that the placement
+# estimate took at up to 1.6 ns more.
 set divider_pins [lmap pin [dict get $sinks divider] {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
 set axi_pins [all_registers -clock clk_axi -clock_pins]
-set axi_lead [expr {[mean_arrival $axi_pins] - [mean_arrival $divider_pins]}]
 set partition_pins [lmap quarter {0 1 2 3} {lindex [dict get $sinks partition$quarter] 0}]
 set estimated_trunk [mean_arrival $partition_pins]
 set estimated_divider [mean_arrival $divider_pins]
@@ -216,6 +336,7 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 set trunk_error [expr {$estimated_trunk - [mean_arrival $partition_pins]}]
 set divider_error [expr {$estimated_divider - [mean_arrival $divider_pins]}]
+set axi_lead [expr {[mean_arrival $axi_pins] - [mean_arrival $divider_pins]}]
 estimate_parasitics -placement
 set divider_target [expr {$common - $trunk_error + $divider_error - $axi_lead}]
 puts [format "clk_axi lead %.3f ns, estimate over route %.3f ns on the trunk and %.3f ns at the divider" \
@@ -227,6 +348,11 @@ foreach buffer $balance_buffers {
   [sta::sta_to_db_inst $buffer] setPlacementStatus FIRM
   set_dont_touch $buffer
 }
+
+# The port delays count from the registers' mean clock arrival, which the padding has moved since
+# the constraints were read. Read before the repair, they would leave the drain inputs up to 0.6 ns
+# short of hold.
+read_constraints
 estimate_parasitics -placement
 
 # TIMING REPAIR
