@@ -41,8 +41,7 @@ file                             content                                       b
 ``rop_partition.sdc``            clock, derates and functional port budgets    copied from constraints/
 ``rop_partition_func.sdc``       functional mode, read after the file above    copied from constraints/
 ``rop_partition_shift.sdc``      scan shift mode, read alone                   copied from constraints/
-``first_budgets/*.sdc``          the same three files with the first budgets   copied from constraints/
-``standalone/<version>/*.sdc``   standalone constraints, 12 files              copied from constraints/
+``standalone/current/*.sdc``     standalone constraints, 6 files               copied from constraints/
 ``rop_partition.gds``            partition layout with its cells and SRAMs     ``make gds-partition``
 ``rop_top.v``                    routed netlist of the top                     ``make finish-top``
 ``rop_top.spef``                 the top's parasitics at nominal RC            ``make finish-top``
@@ -52,12 +51,15 @@ file                             content                                       b
 
 The standalone files are named ``rop_partition_<mode>_<corner>.sdc``, for
 the modes ``func`` and ``shift`` and the corners ``slow``, ``typ`` and
-``fast``, in one folder for each budget version (``current`` and
-``first_budgets``).
+``fast``. The hand-off carries the current budgets only, because the current
+files are the only ones that the partition's layout meets. The first budget
+version stays in the repository (``constraints/first_budgets/`` and
+``constraints/standalone/first_budgets/``) as the record of the rebudget,
+marked as superseded, and the layout fails hold under it.
 
 ``make signoff`` also copies the flat timing and port budget logs of the last
 own checks into ``build/handoff/flat_timing/``, and the partition's slack by
-port group under each of the 12 standalone files into
+port group under each of the 6 current standalone files into
 ``build/handoff/standalone_timing/`` (``make handoff-timing``). They are not
 part of ``make handoff``.
 
@@ -249,9 +251,10 @@ record link out (``rec_valid`` to ``rec_done_ts``)  4.90, -0.05    4.90, -0.05  
 
 Each pair is the max and min delay. The first version came from the
 specification's clock and wire model. It is kept in
-``constraints/first_budgets/`` and handed over in
-``build/handoff/first_budgets/``. The current version holds the rebudget
-below and is the one that both levels close and sign off under.
+``constraints/first_budgets/`` as the record of the rebudget and is not in
+the hand-off, since the final layout fails hold under it. The current
+version holds the rebudget below and is the only one that both levels close
+and sign off under.
 
 Rebudget
 ~~~~~~~~
@@ -434,7 +437,7 @@ partition's clock path. Their output delays are therefore stricter than the
 source by the credit of each port, and no port is looser than its budget
 counted from the reference register's own arrival.
 
-.. list-table:: Reference register of the standalone files, release 1.0 layout (ns)
+.. list-table:: Reference register of the standalone files, gated layout of ``c708cc8`` (ns)
    :header-rows: 1
 
    * - corner
@@ -443,25 +446,25 @@ counted from the reference register's own arrival.
      - late
      - credit left out
    * - slow
-     - ``g_region[0].u_writer.g_bin[9].tag[2]$_DFF_P_``
-     - 1.2319
-     - 1.3616
-     - up to 0.0832
+     - ``g_region[0].u_clusterer.g_slot[5].g_pixel[6].tot[3]$_DFF_P_``
+     - 1.2816
+     - 1.4165
+     - up to 0.0911
    * - typ
-     - ``g_drain[12].u_drain.head_hit[5]$_DFFE_PP_``
-     - 0.7838
-     - 0.8663
-     - up to 0.0728
+     - ``g_region[1].u_encoder.rec_addr[4]$_DFF_P_``
+     - 0.8088
+     - 0.8940
+     - up to 0.0445
    * - fast
-     - ``g_region[1].u_encoder.rec_tot[46]$_DFF_P_``
-     - 0.5328
-     - 0.5889
-     - up to 0.0277
+     - ``g_region[1].u_encoder.rec_done_ts[9]$_DFF_PN1_``
+     - 0.5432
+     - 0.6003
+     - up to 0.0489
 
-The committed files were generated from the release 1.0 layout. The
-written-out arrivals belong to that layout, so a new partition layout needs
-the files generated again, and sign-off's ``rebuilt`` check compares the
-committed files with those that the build writes.
+The committed files were generated from the gated partition layout of
+``c708cc8``. The written-out arrivals belong to that layout, so a new
+partition layout needs the files generated again, and sign-off's ``rebuilt``
+check compares the committed files with those that the build writes.
 
 ``make standalone-compare`` reads the source constraints and each standalone
 file, each in a session of its own on the partition's final netlist and the
@@ -484,14 +487,14 @@ corners in both modes, and fails on any negative slack at a port. It writes
 the least setup and hold slack of each port group to
 ``build/checks/standalone_timing_current_<mode>_<corner>.rpt``, and
 ``make handoff-timing`` copies these reports to the hand-off. Every port
-group met its budget in every session of the release run of 1.0.1, on the
-release 1.0 layout. The table gives each group's least slack over the six
-sessions. ``scan_en`` and
+group met its budget in every session on the gated layout of ``c708cc8``,
+built with ``make all THREADS=4`` (run record "Clock gating"). The table
+gives each group's least slack over the six sessions. ``scan_en`` and
 ``test_mode`` are held by case analysis, and ``bx_strobe`` reaches no cell in
 the partition. The bad case raises one ``drain_ready`` budget by 2 ns and
 fails there, as ``make standalone-timing-bad-fails`` expects.
 
-.. list-table:: Least port slack of the partition alone under the current standalone files, release 1.0 layout (ns)
+.. list-table:: Least port slack of the partition alone under the current standalone files, gated layout of ``c708cc8`` (ns)
    :header-rows: 1
 
    * - port group
@@ -500,96 +503,96 @@ fails there, as ``make standalone-timing-bad-fails`` expects.
      - least hold (corner, mode)
    * - ``bx_bcid``
      - input
-     - +2.491 (slow, func)
-     - +0.163 (fast, func)
+     - +2.367 (slow, func)
+     - +0.158 (fast, shift)
    * - ``cfg_mask``
      - input
-     - +1.790 (slow, func)
-     - +0.133 (fast, func)
+     - +1.676 (slow, func)
+     - +0.160 (fast, shift)
    * - ``cfg_run``
      - input
-     - +1.872 (slow, func)
-     - +0.186 (fast, func)
+     - +1.887 (slow, func)
+     - +0.182 (fast, shift)
    * - ``cfg_window``
      - input
-     - +1.847 (slow, func)
-     - +0.168 (fast, func)
+     - +1.867 (slow, func)
+     - +0.146 (fast, shift)
    * - ``cnt_late``
      - output
-     - +2.665 (slow, func)
-     - +0.106 (fast, func)
+     - +2.630 (slow, func)
+     - +0.117 (fast, shift)
    * - ``cnt_overflow``
      - output
-     - +2.628 (slow, func)
-     - +0.114 (fast, func)
+     - +2.606 (slow, func)
+     - +0.120 (fast, shift)
    * - ``drain_hit``
      - input
-     - +1.296 (slow, func)
-     - +0.140 (fast, func)
+     - +1.189 (slow, func)
+     - +0.157 (fast, shift)
    * - ``drain_ready``
      - output
-     - +1.372 (slow, func)
-     - +0.163 (fast, func)
+     - +1.442 (slow, func)
+     - +0.115 (fast, shift)
    * - ``drain_valid``
      - input
-     - +0.480 (slow, func)
-     - +0.137 (fast, func)
+     - +0.493 (slow, func)
+     - +0.155 (fast, shift)
    * - ``rec_addr``
      - output
-     - +1.969 (slow, func)
-     - +0.113 (fast, func)
+     - +2.040 (slow, func)
+     - +0.129 (fast, shift)
    * - ``rec_done_ts``
      - output
-     - +1.792 (slow, func)
-     - +0.154 (fast, func)
+     - +1.961 (slow, func)
+     - +0.145 (fast, shift)
    * - ``rec_empty``
      - output
-     - +2.520 (slow, func)
-     - +0.196 (fast, func)
+     - +2.759 (slow, func)
+     - +0.112 (fast, shift)
    * - ``rec_hits``
      - output
-     - +2.236 (slow, func)
-     - +0.111 (fast, func)
+     - +2.110 (slow, func)
+     - +0.127 (fast, shift)
    * - ``rec_hold_ts``
      - input
-     - +3.660 (slow, func)
-     - +0.157 (fast, func)
+     - +3.584 (slow, func)
+     - +0.171 (fast, shift)
    * - ``rec_map``
      - output
-     - +1.957 (slow, func)
-     - +0.100 (fast, func)
+     - +2.104 (slow, func)
+     - +0.100 (fast, shift)
    * - ``rec_map_len``
      - output
-     - +1.922 (slow, func)
-     - +0.161 (fast, func)
+     - +2.218 (slow, func)
+     - +0.109 (fast, shift)
    * - ``rec_ready``
      - input
-     - +1.678 (slow, func)
-     - +0.198 (fast, func)
+     - +1.898 (slow, func)
+     - +0.217 (fast, shift)
    * - ``rec_tot``
      - output
-     - +2.146 (slow, func)
-     - +0.091 (fast, func)
+     - +2.050 (slow, func)
+     - +0.102 (fast, shift)
    * - ``rec_ts``
      - output
-     - +1.921 (slow, func)
-     - +0.142 (fast, func)
+     - +1.897 (slow, func)
+     - +0.151 (fast, shift)
    * - ``rec_valid``
      - output
-     - +1.946 (slow, func)
-     - +0.191 (fast, func)
+     - +1.871 (slow, func)
+     - +0.207 (fast, shift)
    * - ``rst_n``
      - input
-     - +3.979 (slow, func)
-     - +0.143 (fast, func)
+     - +3.840 (slow, func)
+     - +0.203 (fast, shift)
    * - ``scan_in``
      - input
-     - +1.268 (slow, func)
-     - +0.271 (fast, func)
+     - +1.199 (slow, func)
+     - +0.282 (fast, shift)
    * - ``scan_out``
      - output
-     - +0.590 (slow, func)
-     - +3.766 (fast, func)
+     - +0.617 (slow, func)
+     - +3.748 (fast, func)
 
 The first budgets were replaced by the rebudget from flat timing, and the
 layout was closed to the current ones only.

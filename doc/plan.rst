@@ -289,6 +289,72 @@ The clock tree is planned as follows.
        clock-to-Q, the mux and its own tree land on the common insertion
      - same limits
 
+Clock gating
+~~~~~~~~~~~~
+
+A register bank that holds its value in most cycles loads on a gated clock.
+The gate is ``sg13g2_slgcp_1`` behind ``rop_clock_gate``, with its test
+enable on ``scan_en``, so every register shifts in scan mode. The enable is
+the handshake that loaded the bank before, and the bank takes its new value
+on every gated edge, with no hold path in its data. An enable forced open or
+shut therefore changes what the bank holds. Gates of banks with a reset are
+also open during the reset. The registers keep their asynchronous reset, and
+the open gate lets a simulation that starts in reset clear them too.
+
+.. list-table:: Gated banks
+   :header-rows: 1
+
+   * - unit
+     - banks
+     - enable
+   * - drain port
+     - head and tail entry
+     - the entry's load by the push and pop that already move it
+   * - region writer
+     - taken hit, buffer address and data, each bin's count and tag, read
+       pointer
+     - a grant, a taken hit, the bin's store or clear, an open
+   * - clusterer
+     - read, access and data stages, active and pending bin, core slots,
+       core output
+     - the valid of the stage before, the bin queue's moves, the slot's
+       write
+   * - encoder
+     - skid, encoder stage, region output
+     - the stage's load
+   * - merge node
+     - head and skid of each input, output register
+     - the head's pop or arrival, an arrival behind a staying head, a
+       selected record
+   * - drop counters
+     - each count
+     - its drop
+   * - lane FIFO
+     - capture register, lane data register
+     - the SRAM's read data arriving, a take that moves a block
+   * - framer
+     - skid, item, open block, each lane's block
+     - the handshakes that load them
+   * - register block
+     - configuration pipelines, count return stage, result, masks, AXI
+       write data and read data
+     - a write, a count read, an access
+   * - writer, clusterer, encoder, node
+     - valid flags, pointers, occupancy
+     - not gated: they change on most handshakes and are small
+   * - reset pipeline, BX count pipelines, hold pipelines, watermarks
+     - every stage
+     - not gated: they must follow their source in every cycle
+
+A gated register lies the tree to its gate, the gate and the gate's own tree
+behind the root, about 0.6 ns more than a free register at the slow corner.
+The partition's tree builder balances its gated branches itself. In the top,
+each quarter with gates and the AXI clock feed two buffers, one for the free
+registers and one, ahead of the quarter's tap, for the gates. The two
+branches are built apart and padded apart to the partitions' insertion, the
+gated one 0.15 ns later, because at the fast corner the gate is relatively
+faster and the gated registers would otherwise lead the partitions' inputs.
+
 Port budgets
 ------------
 
