@@ -4,6 +4,7 @@ module rop_drain_port
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             drain_valid,
   input  logic [HIT_W-1:0] drain_hit,
   output logic             drain_ready,
@@ -22,6 +23,10 @@ module rop_drain_port
   logic             pop;
   logic             head_valid_next;
   logic             tail_valid_next;
+  logic             head_load;
+  logic             tail_load;
+  logic             head_clock;
+  logic             tail_clock;
 
   // HANDSHAKES
   // A hit taken while accept is 0 completes the handshake and is discarded.
@@ -52,24 +57,34 @@ module rop_drain_port
   end
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      if (tail_valid) begin
-        head_hit <= tail_hit;
-      end else if (push) begin
-        head_hit <= drain_hit;
-      end
+  // Each entry has its own gate. The head takes the tail's hit when the tail
+  // holds one and the arriving hit otherwise, because an empty head never has
+  // a full tail behind it. A hit reaches the tail only while the head stays,
+  // since ready is low whenever the tail is full.
+  assign head_load = (pop & (tail_valid | push)) | (push & ~head_valid);
 
-      if (tail_valid & push) begin
-        tail_hit <= drain_hit;
-      end
-    end else if (push) begin
-      if (!head_valid) begin
-        head_hit <= drain_hit;
-      end else begin
-        tail_hit <= drain_hit;
-      end
-    end
+  assign tail_load = push & head_valid & ~pop;
+
+  rop_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clock)
+  );
+
+  rop_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gclk        (tail_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_hit <= tail_valid ? tail_hit : drain_hit;
+  end
+
+  always_ff @(posedge tail_clock) begin
+    tail_hit <= drain_hit;
   end
 
   // OUTPUTS
