@@ -5,33 +5,33 @@ rop_partition,bench_straddle_hits_per_cycle,1.687
 rop_partition,bench_straddle_records_per_cycle,1.0587
 rop_partition,bench_sustained_hits_per_cycle,2.0003
 rop_partition,bench_sustained_lost_hits,0
-rop_partition,cell_area_um2,587203
+rop_partition,cell_area_um2,564177
 rop_partition,core_area_um2,1.72323e+06
 rop_partition,die_area_um2,1.73638e+06
 rop_partition,excepted_endpoints,0
 rop_partition,exceptions,4
-rop_partition,hold_slack_ns,0.129449
+rop_partition,hold_slack_ns,0.133065
 rop_partition,period_ns,8.333
-rop_partition,power_mw,25.6099
-rop_partition,setup_slack_ns,0.507439
-rop_partition,synth_cells,22660
-rop_partition,timed_endpoints,24987
-rop_partition,wire_length_um,1.46443e+06
+rop_partition,power_mw,11.1804
+rop_partition,setup_slack_ns,0.518353
+rop_partition,synth_cells,18713
+rop_partition,timed_endpoints,25101
+rop_partition,wire_length_um,1.42205e+06
 rop_top,bench_cycles,6523
 rop_top,bench_straddle_dropped_hits,939
 rop_top,bench_straddle_hits_per_cycle,1.687
 rop_top,bench_straddle_records_per_cycle,1.0587
 rop_top,bench_sustained_hits_per_cycle,2.0003
 rop_top,bench_sustained_lost_hits,0
-rop_top,cell_area_um2,579249
+rop_top,cell_area_um2,585389
 rop_top,core_area_um2,1.12294e+07
 rop_top,die_area_um2,1.1363e+07
 rop_top,excepted_endpoints,8
 rop_top,exceptions,5
-rop_top,hold_slack_ns,0.138483
+rop_top,hold_slack_ns,0.122672
 rop_top,period_ns,8.333
-rop_top,power_mw,144.82
-rop_top,setup_slack_ns,0.233358
-rop_top,synth_cells,20325
-rop_top,timed_endpoints,23860
-rop_top,wire_length_um,3.34106e+06
+rop_top,power_mw,67.8138
+rop_top,setup_slack_ns,0.557907
+rop_top,synth_cells,15771
+rop_top,timed_endpoints,23979
+rop_top,wire_length_um,3.19116e+06
