@@ -70,7 +70,7 @@ PORT_BUFFER_NAMES = re.compile(r"(input|output)\d+|port_buffer\S*|drain_buffer\d
 
 # Names that carry no hierarchy and are placed by connectivity
 FLAT_NAMES = re.compile(r"_\d+_|(rebuffer|hold|fanout|load_slew|remap|input|output|split|max_length|max_cap)\d+"
-                        r"|clkbuf_\S+|clkload\d+|clock_(balance|trunk|quarter|partition|east|west|divider)\S*"
+                        r"|clkbuf_\S+|clkload\d+|clock_(balance|trunk|quarter|partition|east|west|divider|axi)\S*"
                         r"|ANTENNA_\d+|partition_antenna_\d+|FILLER_\S+|TAP_\S+|port_buffer\d+")
 
 # UNIT TABLES
