@@ -315,3 +315,65 @@ and the test or run that covers it. No requirement was eased.
      - minor
      - A release is named by its commit.
      - README
+   * - E1
+     - Power: release 1.0.1 drew 144.82 mW on the workload, and no table
+       said which unit and which class of cell drew it.
+     - moderate
+     - A script splits each level's sign-off power by unit and class, gives
+       clock gating by unit, the free register banks and the top's hold
+       buffers by path, and fails on an instance that no rule places.
+     - ``make power-units power-units-bad-fails``, run record "Clock
+       gating"
+   * - E2
+     - Power: registers that hold their value in most cycles drew 14.87 of
+       the partition's 25.61 mW and 22.76 of the top's own 42.38 mW, with
+       52.8% and 0% of them behind a clock gate.
+     - serious
+     - Each such bank loads on a gated clock whose enable is the handshake
+       that loaded it, with no hold path in its data; gates take
+       ``scan_en`` as test enable. 92.9% and 79.8% of the registers are
+       gated, and the partition draws 11.18 mW, the top with its
+       partitions 67.81 mW.
+     - sign-off ``bench``, ``coverage``, ``mutants``, ``gatesim``,
+       ``equiv``, ``goals`` at both levels, ``make scan``; two surviving
+       mutants in signoff/pending
+   * - E3
+     - Power: the lane buffers' read enable was on in every cycle with the
+       memory enabled, 5.50 mW of SRAM power.
+     - moderate
+     - The read enable is driven only for a read. The lane SRAMs draw
+       1.63 mW. No read of an empty region bin was found.
+     - testbench at the top (every test), run record "Clock gating"
+   * - E4
+     - Clock: under one tree for each quarter, the top's gated registers
+       were clocked 0.6 to 0.8 ns after its free ones, and the skew across
+       both levels read 1.333 ns against 0.6 ns.
+     - serious
+     - Each quarter with gates and the AXI clock feed a free and a gated
+       branch, built and padded apart. Skew 0.462 ns slow, 0.403 ns fast.
+       The top's hold buffers rose from 5,175 to 8,154 cells and are open.
+     - ``make clock-tree flat-timing port-budgets``, run record "Clock
+       gating"
+   * - E5
+     - Verification: the merge node testbench had no random traffic and
+       did not check the node's ``empty`` output.
+     - moderate
+     - A seeded random run of 6,003 records with backpressure and wrap, and
+       checks of ``empty`` and the edge of each load; each new check fails
+       once on a patched copy of the node.
+     - ``make merge-node merge-node-bad-fails``, also in CI
+   * - E6
+     - Hand-off: the hand-off carried the first budget files, under which
+       the final layout fails hold at 684 ports at the fast corner.
+     - serious
+     - ``make handoff`` carries the current files only. The first budget
+       files stay in the repository, marked as superseded.
+     - ``make handoff``, integration notes, section Standalone constraints
+   * - E7
+     - Verification: the bad case of the four-state check was a copy of the
+       drain port without the new ``scan_en`` port, so it failed to compile
+       and the check was not seen to fail on it.
+     - minor
+     - The bad case is written again from the gated drain port and fails
+       with 627 unknown values.
+     - ``make xcheck-bad-fails``, also in CI

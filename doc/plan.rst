@@ -346,8 +346,9 @@ the open gate lets a simulation that starts in reset clear them too.
      - every stage
      - not gated: they must follow their source in every cycle
 
-A gated register lies the tree to its gate, the gate and the gate's own tree
-behind the root, about 0.6 ns more than a free register at the slow corner.
+A gated register lies behind the tree to its gate, the gate and the gate's
+own tree, about 0.6 ns further from the root than a free register at the
+slow corner.
 The partition's tree builder balances its gated branches itself. In the top,
 each quarter with gates and the AXI clock feed two buffers, one for the free
 registers and one, ahead of the quarter's tap, for the gates. The two

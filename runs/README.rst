@@ -67,6 +67,12 @@ before and after.
        times and ``patience``
      - SIGNOFF PASS at both levels (31 checks each), ``--release`` PASS at
        both levels, own checks pass, DEF files equal to release 1.0
+   * - 012_clock_gating
+     - both
+     - power by unit, clock gating of both levels, lane SRAM read enable,
+       gated branches of the top's tree, hold buffers
+     - 25.61 to 11.18 mW (partition), 144.82 to 67.81 mW (top with its
+       partitions), skew 0.462 ns; top hold buffers 5,175 to 8,154
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -321,3 +327,23 @@ before and after.
      - 0
      - 0 (deck)
      - die 7040 x 1614.06
+   * - 012, gated
+     - ``c708cc8`` (sign-off at ``1cace8b``)
+     - partition
+     - sign-off PASS
+     - +0.518 (sign-off)
+     - 0
+     - +0.133 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 997.92, 50.22%, 11.18 mW
+   * - 012, gated
+     - ``c708cc8`` (sign-off at ``1cace8b``)
+     - top
+     - sign-off without ``drc``
+     - +0.558 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 0
+     - 0 router violations
+     - die 7040 x 1614.06, 67.81 mW
