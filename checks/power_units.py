@@ -931,6 +931,50 @@ def hold_groups(level, classes, placer):
     return groups
 
 
+def hold_sinks(level, classes, placer, gate_of):
+    """Hold cells by the kind of pin that their output reaches, past further data cells."""
+    def kind(load):
+        if load == "port":
+            return "output ports"
+        found = classes[load]
+        if found == "registers":
+            return "gated registers" if gate_of.get(load) else "free registers"
+        if found == "partition":
+            return "partition inputs"
+        if found == "port buffers":
+            return "port buffers"
+        if found == "clock":
+            return "clock gate enables"
+        return found
+
+    kinds = defaultdict(lambda: [0, 0.0])
+    for name, found in classes.items():
+        if found != "hold":
+            continue
+        reached = set()
+        seen = set()
+        pending = [name]
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for net in level.outputs[current]:
+                for load, _ in level.loads[net]:
+                    if load != "port" and classes[load] == "antenna":
+                        continue
+                    if load != "port" and placer.passes(load) and classes[load] != "port buffers":
+                        pending.append(load)
+                    else:
+                        reached.add(kind(load))
+        if not reached:
+            fail(f"hold cell {name} reaches no pin")
+        key = ", ".join(sorted(reached))
+        kinds[key][0] += 1
+        kinds[key][1] += level.power[name][1][3]
+    return kinds
+
+
 # TABLES
 def milliwatts(value):
     return f"{value * 1e3:.3f}"
@@ -1109,7 +1153,20 @@ class Tables:
                         "and partitions by their pins. Several (N) stands for N units, ports or "
                         "partitions.", ""]
 
-    def write(self, groups, out, command):
+    def hold_sink_table(self, kinds):
+        if not kinds:
+            return [f"{self.level.name} has no hold buffer.", ""]
+        ordered = sorted(kinds.items(), key=lambda item: (-item[1][0], item[0]))
+        rows = [[key, str(count), milliwatts(kind_power)] for key, (count, kind_power) in ordered]
+        rows.append(["total", str(sum(count for count, _ in kinds.values())),
+                     milliwatts(sum(kind_power for _, kind_power in kinds.values()))])
+        lines = simple_table(f"Hold buffers of {self.level.name} by what they feed",
+                             ["pins reached", "cells", "mW"], rows)
+        return lines + ["Each hold buffer is walked forward through logic, tie, repair and hold cells to "
+                        "the pins that it reaches. A register is gated when a clock gate drives its clock "
+                        "pin through buffers.", ""]
+
+    def write(self, groups, out, command, kinds):
         level = self.level
         title = f"Power of {level.name} by unit"
         lines = heading(title, "=")
@@ -1118,6 +1175,7 @@ class Tables:
         lines += heading("Clock gating", "-") + self.gating_table()
         lines += heading("Ungated register banks", "-") + self.bank_table()
         lines += heading("Hold buffers by path", "-") + self.hold_table(groups)
+        lines += heading("Hold buffers by what they feed", "-") + self.hold_sink_table(kinds)
         with open(os.path.join(out, f"{level.name}.rst"), "w") as handle:
             handle.write("\n".join(lines))
 
@@ -1162,8 +1220,9 @@ def main():
             fail(f"{level.name} holds partitions: give --partition-signoff")
         gate_of, open_share = gating(level, classes)
         groups = hold_groups(level, classes, placer)
+        kinds = hold_sinks(level, classes, placer, gate_of)
         os.makedirs(arguments.out, exist_ok=True)
-        Tables(level, classes, placer, gate_of, open_share).write(groups, arguments.out, command)
+        Tables(level, classes, placer, gate_of, open_share).write(groups, arguments.out, command, kinds)
     except Failure as failure:
         print(f"POWER UNITS FAIL {arguments.level}: {failure}")
         sys.exit(1)
