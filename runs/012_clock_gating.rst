@@ -348,15 +348,45 @@ The top's hold buffers rose from 5,175 cells (0.245 mW) to 8,154
      - 17
      - 0.002
 
-The increase lies on paths into gated banks. Their branch is held 0.15 ns
-after the free registers, which keeps the gated registers from leading the
-partitions' inputs at the fast corner, and the paths from free registers
-and from the partitions' outputs into those banks take the difference as
-hold. The buffers on the drain inputs, which the port budgets set, stayed
-about as they were (1,957 to 2,021). A clock plan that delays only the
-gated banks that drive the partitions was not tried. The hold buffers are
-0.6% of the top's power and no goal depends on them, but this item of the
-release is missed: it is listed as open below.
+By what the hold buffers feed, past further data cells, the increase lies
+on paths into gated registers (``make power-units`` at ``073ea92``, table
+Hold buffers by what they feed, on both runs above).
+
+.. list-table:: Hold buffers of the top by what they feed
+   :header-rows: 1
+
+   * - sinks
+     - 1.0.1 cells
+     - 1.1 cells
+   * - gated registers only
+     - 0
+     - 3,481
+   * - free registers only
+     - 1,740
+     - 1,009
+   * - partition inputs
+     - 1,342
+     - 1,334
+   * - output port buffers
+     - 1,417
+     - 1,597
+   * - SRAM pins
+     - 671
+     - 661
+   * - several kinds, or clock gate enables
+     - 5
+     - 72
+
+The gated branches are held 0.15 ns after the free registers, so that the
+gated registers do not lead the partitions' inputs at the fast corner. The
+paths into the gated banks, from free registers and from the partitions'
+outputs, then need that much more hold. We take this lag to be the cause,
+but no layout without it was made to show it. The hold buffers on the
+partitions' inputs, which the port budgets set, stayed as they were (1,342
+to 1,334). A clock plan that delays only the gated banks that drive the
+partitions was not tried. The hold buffers are 0.4 mW, 0.6% of the top's
+power with its partitions, and no goal depends on them, but this item of
+the release is missed: it is listed as open below.
 
 Tests
 -----
