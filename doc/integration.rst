@@ -142,79 +142,142 @@ The finishing stage of each level reported no open supply pin.
 Clocking
 --------
 
-The clock figures below come from ``make clock-tree`` on the layout of
-``c2383fa``, which times both levels flat on their netlists and corner
-parasitics, and from the partition's timing views of that layout (``make
-views-partition``).
+The clock figures below come from the gated layout of ``c708cc8``, built
+with ``make all THREADS=4``. Insertion and skew are those of ``make
+clock-tree``, which times both levels flat on their netlists and corner
+parasitics. The arrivals by group of sinks come from a timer script of our
+own on the same flat load, which follows each top sink's clock back to the
+branch buffer that it hangs on. That script is not in the repository, and
+its totals and extremes equal those of ``make clock-tree``. The clock tree
+path arcs are those of the partition's timing views of the same layout
+(``make views-partition``).
 
 ``clk_core`` enters ``rop_top`` on Metal3 at the west edge, 10 um above the
 southwest corner, from the chip's clock receiver. It enters each partition
 at the partition's south pin. The partition's own tree has clusters of at
 most 8 sinks and a skew bound of 0.15 ns, which keeps it from trading skew
-for slack, since the top balances to one insertion. Its timing views carry
-the tree as clock tree path arcs on ``clk_core``. With no input slew these
-give 1.089 to 1.317 ns at the slow corner, 0.708 to 0.836 ns at typical and
-0.486 to 0.572 ns at fast.
+for slack, since the top balances to one insertion. The tree builder
+balances the partition's gated branches itself. Its timing views carry the
+tree as clock tree path arcs on ``clk_core``. For a rising edge with no
+input slew these give 1.132 to 1.362 ns at the slow corner, 0.723 to
+0.860 ns at typical and 0.496 to 0.590 ns at fast.
 
 The top's tree must bring ``clk_core`` to the four partition pins at equal
 arrival and clock the top's own registers at the partitions' insertion. Our
 top runs a trunk from the southwest corner to the band's centre and an H-tree
-of equal branches to a pair of taps below each partition. Each quarter's tree
-is padded until the mean arrival of its sinks reaches the partition pin's
-arrival plus the slow view's insertion. The padding can only add latency, and
-the trees of the two inner quarters, which hold most of the top's flops,
-come out later than that target (run record "Top scan order and clock skew",
-section Skew).
+of equal branches to a pair of taps below each partition. Quarters 0 to 2
+hold clock gates. Each of them feeds two branches, one for its free
+registers behind the quarter's tap and one for its clock gates, which
+leaves ahead of the tap. Quarter 3 holds no gate and keeps one tree. The
+AXI clock behind the clock mux is split into a free and a gated branch in
+the same way. Each quarter's free branch, and the tree of quarter 3, is
+padded until the mean arrival of its sinks reaches the partition pin's
+arrival plus the slow view's insertion, or the gated branch's arrival if
+that is later. Each gated branch is padded to 0.15 ns after that
+(Grenaa-ROP specification, Clock gating). The AXI clock's two branches are
+only evened out in the same way, and the divider's tap sets their arrival
+(below). The padding can only add latency.
 
-.. list-table:: Clock arrival from the ``clk_core`` port (ns)
+.. list-table:: Clock arrival from the ``clk_core`` port, gated layout of ``c708cc8`` (ns)
    :header-rows: 1
 
    * - sinks
      - count
      - slow
      - fast
-   * - top registers and FIFOs, divider apart
-     - 4,482
-     - 3.090 to 3.439
-     - 1.337 to 1.556
+   * - top, quarter 0, free registers
+     - 129
+     - 3.205 to 3.247
+     - 1.489 to 1.513
+   * - top, quarter 0, gated registers
+     - 184
+     - 3.324 to 3.378
+     - 1.560 to 1.604
+   * - top, quarter 1, free registers
+     - 314
+     - 3.152 to 3.201
+     - 1.476 to 1.505
+   * - top, quarter 1, gated registers
+     - 1,232
+     - 3.269 to 3.395
+     - 1.549 to 1.621
+   * - top, quarter 2, free registers
+     - 317
+     - 3.149 to 3.191
+     - 1.482 to 1.509
+   * - top, quarter 2, gated registers
+     - 2,097
+     - 3.225 to 3.341
+     - 1.512 to 1.623
+   * - top, quarter 3, registers (no gates)
+     - 112
+     - 3.170 to 3.181
+     - 1.470 to 1.478
+   * - top, lane FIFO SRAM clock pins
+     - 4
+     - 3.162 to 3.172
+     - 1.479 to 1.497
+   * - top, AXI registers, free
+     - 32
+     - 2.933 to 2.938
+     - 1.221 to 1.226
+   * - top, AXI registers, gated
+     - 66
+     - 3.077 to 3.116
+     - 1.303 to 1.311
    * - ``u_part0``
      - 5,701
-     - 2.973 to 3.196
-     - 1.395 to 1.479
+     - 2.991 to 3.232
+     - 1.406 to 1.504
    * - ``u_part1``
      - 5,701
-     - 2.983 to 3.206
-     - 1.403 to 1.487
+     - 2.999 to 3.240
+     - 1.412 to 1.511
    * - ``u_part2``
      - 5,701
-     - 2.949 to 3.172
-     - 1.384 to 1.468
+     - 2.991 to 3.233
+     - 1.409 to 1.507
    * - ``u_part3``
      - 5,701
-     - 2.938 to 3.162
-     - 1.377 to 1.461
+     - 2.975 to 3.217
+     - 1.394 to 1.492
    * - ``clk_axi`` divider flop
      - 1
-     - 2.021
-     - 0.891
+     - 0.779
+     - 0.361
 
-The insertion is 3.439 ns at the slow corner against the specification's
-5.1 ns. The skew over every flop, latch and SRAM of both levels is 0.500 ns
-at the slow corner and 0.218 ns at the fast one, against 0.6 ns. At the slow
-corner the earliest sinks are the partitions' SRAM clock pins and the latest
-the top's registers in the inner quarters. The port budgets below assume a
-top register or another instance at most 0.45 ns before or after an
-instance's mean register arrival.
+The top's rows hold 4,487 sinks, its 4,483 registers other than the divider
+and the 4 lane FIFO clock pins. Each partition's 5,701 are its 5,697
+registers and latches and the 4 clock pins of its region buffers. Taken by
+their means, the free registers of each quarter lie within 0.06 ns of their
+partition's sinks at both corners. The gated registers lie 0.12 to 0.18 ns
+after them at the slow corner and 0.09 to 0.11 ns at the fast one. The free
+AXI registers lie 0.22 to 0.24 ns before the partitions' sinks at the slow
+corner and 0.23 to 0.25 ns at the fast one.
+
+The insertion is 3.395 ns at the slow corner against the specification's
+5.1 ns, at the gated registers of quarter 1. The skew over every flop, latch
+and SRAM of both levels is 0.462 ns at the slow corner and 0.403 ns at the
+fast one, against 0.6 ns. At both corners the earliest sinks are the free
+AXI registers and the latest are gated registers of the top, in quarter 1 at
+the slow corner and in quarter 2 at the fast one. The port budgets below
+assume a top register or another instance at most 0.45 ns before or after
+an instance's mean register arrival. On this layout every sink of both
+levels lies within 0.26 ns of each instance's mean sink arrival at both
+corners.
 
 The ``clk_axi`` divider and the test-mode clock mux are fixed side by side at
 x = 600 um at the west end. Their tap stands beside them on the trunk's first
 net, ahead of the H-tree, and is padded so that the AXI registers land on the
 common insertion after the divider's clock-to-output, the mux and their own
-tree. The divider's flop is therefore clocked 1.07 to 1.42 ns ahead of the
-top's other registers at the slow corner. The top's sign-off configuration
-lists it as clocked apart, and the clock tree check leaves it out of the
-skew. ``clk_axi`` leaves on ``axi_aclk``, and the AXI budgets
-count from that pin.
+branches. The free AXI registers land earlier than that, as above. The clock
+tree stage padded the AXI clock's free branch with four buffers and its
+gated branch with one to even them out, so the divider's flop is clocked
+2.15 to 2.62 ns ahead of the top's other registers at the slow corner
+(0.779 ns against 2.933 to 3.395 ns), against 1.07 to 1.42 ns in release
+1.0.1. The top's sign-off configuration lists it as clocked apart,
+and the clock tree check leaves it out of the skew. ``clk_axi`` leaves on
+``axi_aclk``, and the AXI budgets count from that pin.
 
 Timing budgets
 --------------
@@ -361,24 +424,24 @@ of the assembly should use.
 Port budget check
 ~~~~~~~~~~~~~~~~~
 
-``make port-budgets`` on the layout of ``c2383fa`` measures, at each
+``make port-budgets`` on the gated layout of ``c708cc8`` measures, at each
 instance's pins, the outside delay that flat timing gives from that
 instance's mean register arrival, and holds it against the budget of the same
 mode. It passes at both corners in both modes.
 
-* The least margin on a maximum is 0.162 ns (``u_part1/drain_ready[15]``,
-  slow, shift), and 0.167 ns in the functional mode
-  (``u_part0/drain_ready[2]``).
-* The least margin on a minimum is 0.129 ns (``u_part0/cfg_window[2]``,
-  fast).
-* The drain inputs take up to 4.735 ns against 4.95 and the chain inputs
-  5.918 ns against 6.12, both at the slow corner.
+* The least margin on a maximum is 0.009 ns (``u_part2/drain_ready[15]``,
+  slow, shift), and 0.056 ns in the functional mode at the same pin.
+* The least margin on a minimum is 0.162 ns (``u_part1/rec_hold_ts[5]``,
+  fast, both modes).
+* The drain inputs take up to 4.782 ns against 4.95 and the chain inputs
+  5.640 ns against 6.12, both at the slow corner in the functional mode.
 * It leaves out 16 pin sides held by case analysis (``scan_en`` and
   ``test_mode``) and the 8 of the unread ``bx_strobe``.
 
-With the scan order of ``c2383fa`` the last instance's chain outputs feed a
-top flop beside the instance, and the worst chain output takes 1.161 ns in
-shift against the 17.95 ns budget, which was set for the former order.
+The last instance's chain outputs enter the top's own segment at the band's
+east end, and the worst chain output takes 1.141 ns in shift
+(``u_part1/scan_out[5]``) against the 17.95 ns budget, which was set for the
+scan order of the first layout.
 
 Timing views
 ------------
@@ -392,7 +455,10 @@ reads ``rop_partition.sdc`` with its ``set_driving_cell`` line left out,
 because the top drives the ports and a driving cell would be counted into
 every arc of the view. The views carry the tree's insertion on ``clk_core``,
 which the top's clock tree stage reads from the slow view. The kit's only fast
-SRAM models are characterized at -55 C, and the fast view uses them.
+SRAM models are characterized at -55 C, and the fast view uses them. On the
+gated layout of ``c708cc8`` the slow view's insertion for a rising edge with
+no input slew is 1.362 ns, and the top's tree was balanced to it (section
+Clocking).
 
 Parasitics by corner
 ~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +478,9 @@ fast          ``rop_partition_fast.spef``  0.88 PF
 ============  ===========================  ====================
 
 ``rop_partition.spef`` is the nominal file again, and the top's files follow
-the same pattern. Sign-off extracts on its own and reads its own files.
+the same pattern. The final files of both levels of the gated layout of
+``c708cc8`` carry these units in their headers, and none scales resistance
+(``*R_UNIT 1 OHM``). Sign-off extracts on its own and reads its own files.
 
 Standalone constraints
 ----------------------
@@ -598,11 +666,11 @@ The first budgets were replaced by the rebudget from flat timing, and the
 layout was closed to the current ones only.
 ``make standalone-timing-first-budgets`` times the first budget files the
 same way for the record, and passes as long as every session reaches its
-verdict, as each did in the release run of 1.0.1. Their setup holds
+verdict, as each did on the gated layout of ``c708cc8``. Their setup holds
 everywhere, but their hold minimums ask for more hold delay than the layout
-has. Hold fails at 8
-``scan_in`` ports at the slow corner (-0.157 ns), at 182 ports at typical
-(-0.228 ns) and at 684 ports at fast (-0.309 ns, ``rec_tot``). These files
+has. In both modes hold fails at 8
+``scan_in`` ports at the slow corner (-0.145 ns), at 182 ports at typical
+(-0.220 ns) and at 680 ports at fast (-0.300 ns, ``rec_map``). These files
 record the first budget version and should not be used to time an
 integration.
 
@@ -636,9 +704,11 @@ divider put a repair inverter pair ahead of the clock mux (run record "Top
 scan order and clock skew", section Scan order). Only the top's ``scan_out``
 ports are rewired by the stitch, never a partition pin.
 
-The top's stitch put 4,479 flops into chains of 559 or 560. ``make scan``
-shifted all 8 chains on the routed netlists of ``c2383fa``, each with 3,404
-to 3,407 flops and 4 lockup latches, 27,789 bits in all. In shift
+On the gated layout of ``c708cc8`` the partition's stitch put its 5,689
+flops into chains of 711 (one of 712), and the top's stitch put 4,484 flops
+into chains of 560 or 561 (the placement stage logs). ``make scan`` shifted
+all 8 chains on the routed netlists of that layout, each with 3,404 to 3,408
+flops and 4 lockup latches, 27,800 bits in all. In shift
 ``clk_core`` runs at 25 MHz, ``scan_en`` and ``test_mode`` are 1 and the
 top's ports have 10 ns each way. In the functional mode the top gives
 ``test_mode`` and ``scan_in`` 3.0 ns and ``scan_en`` the whole cycle up to
@@ -666,11 +736,13 @@ Static IR drop
 
 The specification's limit of 3% per rail is shared between the levels, 1.5%
 each, because their drops add (Grenaa-ROP specification, Static IR drop). Both
-sign-off configurations hold that 1.5%. On the layout of ``c2383fa``
+sign-off configurations hold that 1.5%. On the gated layout of ``c708cc8``
 sign-off's ``ir`` check read these drops, each with ideal supplies at the
-level's own supply pins.
+level's own supply pins. The partition's figures come from its full sign-off
+run (SIGNOFF PASS). For the top, ``ir`` ran on its own with ``signoff run
+signoff/rop_top.toml -D build=build -j 4 --only ir``, and passed.
 
-.. list-table:: Static IR drop, layout of ``c2383fa``, sign-off runs of ``rop_partition`` and ``rop_top``
+.. list-table:: Static IR drop, gated layout of ``c708cc8``, sign-off's ``ir`` check of ``rop_partition`` and ``rop_top``
    :header-rows: 1
 
    * - level
@@ -678,17 +750,17 @@ level's own supply pins.
      - VSS
      - share
    * - ``rop_partition``, at its TopMetal1 pins
-     - 0.047% (0.563 mV)
-     - 0.054% (0.648 mV)
+     - 0.040% (0.477 mV)
+     - 0.044% (0.529 mV)
      - 1.5%
    * - ``rop_top``, at its TopMetal2 pins, estimate
-     - 0.127% (1.53 mV)
-     - 0.116% (1.39 mV)
+     - 0.125% (1.50 mV)
+     - 0.105% (1.26 mV)
      - 1.5%
 
 The top's figure is an estimate, because it takes each partition as one
-load of 25.6 mW, the partition's own power run, drawn at its abstract's
-pins. Added, the two levels drop at most 0.18% against 3%. The two shares
+load of 11.18 mW, the partition's own power run, drawn at its abstract's
+pins. Added, the two levels drop at most 0.17% against 3%. The two shares
 take the whole 3%, so this split leaves no share for a chip grid above the
 top's TopMetal2 pins.
 
@@ -708,7 +780,7 @@ reports to ``build/checks/``. The make variables ``FLAT_TOP_NETLIST`` and
 ``FLAT_PARTITION_NETLIST`` point them at other netlists, such as the
 hand-off's.
 
-.. list-table:: Worst slack at each instance's ports, functional mode, layout of ``c2383fa``, ``make flat-timing`` (ns)
+.. list-table:: Worst slack at each instance's ports, functional mode, gated layout of ``c708cc8``, ``make flat-timing`` (ns)
    :header-rows: 1
 
    * - instance
@@ -717,29 +789,29 @@ hand-off's.
      - hold fast, in
      - hold fast, out
    * - ``u_part0``
-     - +0.795
-     - +1.567
-     - +0.340
-     - +0.445
+     - +0.766
+     - +1.607
+     - +0.352
+     - +0.477
    * - ``u_part1``
-     - +0.741
-     - +1.666
-     - +0.339
-     - +0.461
+     - +0.646
+     - +1.598
+     - +0.345
+     - +0.443
    * - ``u_part2``
-     - +0.742
-     - +1.646
-     - +0.330
-     - +0.433
+     - +0.767
+     - +1.546
+     - +0.342
+     - +0.449
    * - ``u_part3``
-     - +0.727
-     - +1.657
-     - +0.322
-     - +0.446
+     - +0.861
+     - +1.641
+     - +0.353
+     - +0.467
 
-In shift the worst port setup is +17.492 ns (``u_part0`` outputs, slow) and
-the worst port hold +0.321 ns (``u_part3`` inputs, fast). The whole design
-has setup WNS +0.161 ns (slow, func) and hold WNS +0.118 ns (fast, shift),
+In shift the worst port setup is +17.781 ns (``u_part2`` outputs, slow) and
+the worst port hold +0.341 ns (``u_part2`` inputs, fast). The whole design
+has setup WNS +0.646 ns (slow, func) and hold WNS +0.087 ns (fast, shift),
 with no negative slack anywhere.
 
 Sign-off
@@ -789,28 +861,36 @@ netlists and parasitics.
 Known limits
 ------------
 
-* The skew across both levels is 0.500 ns at the slow corner against the
-  specification's 0.6 ns, the least margin of any clock target. It moves by
-  about 0.1 ns with the placement of the top's inner quarters, and every
-  attempt to bring it down broke the drain inputs' hold (run record "Top scan
-  order and clock skew", section Skew).
-* The top's registers lie up to 0.233 ns after the latest partition
-  register at the slow corner. The top's drain port budgets count from the
-  top's mean register arrival, and ``drain_ready`` keeps the least maximum
-  margin of the port budget check, 0.162 ns.
+* On the gated layout of ``c708cc8`` the skew across both levels is
+  0.462 ns at the slow corner and 0.403 ns at the fast one, against the
+  specification's 0.6 ns, the least margin of any clock target. The
+  earliest sinks are the free AXI registers and the latest the top's gated
+  registers, which are held 0.15 ns after the free ones. At the fast corner
+  the skew rose from 0.218 ns in release 1.0.1 (run record "Clock gating").
+  In release 1.0 every attempt to bring the skew down broke the drain
+  inputs' hold (run record "Top scan order and clock skew", section Skew).
+* The top's gated registers lie up to 0.155 ns after the latest partition
+  sink at the slow corner (3.395 against 3.240 ns). The top's drain port
+  budgets count from the top's mean register arrival, and ``drain_ready``
+  keeps the least maximum margin of the port budget check, 0.009 ns in shift
+  and 0.056 ns in the functional mode (``u_part2/drain_ready[15]``, slow),
+  against 0.162 ns in release 1.0.1.
 * The source SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither
   in the repository nor in the hand-off. The standalone files stand in. They
   hold the clock arrivals of one layout. Their delays leave out the common
-  clock path credit, so they are up to 0.083 ns stricter than the source
-  constraints, and the partition meets the current ones alone at every
-  corner and mode. The first budget files fail hold at the layout, which was
-  closed to the current budgets only.
+  clock path credit, so they are up to 0.091 ns stricter than the source
+  constraints on the gated layout of ``c708cc8`` (``make
+  standalone-compare``), and the partition meets the current ones alone at
+  every corner and mode. The first budget files fail hold at the layout,
+  which was closed to the current budgets only.
 * Sign-off does not compare the timing views with the partition's layout (run
   record "Partition to GDS with its views"). The top's sign-off times the
   instances by their views, so its slack is an estimate. The flat timing on
   netlists and parasitics passes beside it.
 * The top's DRC takes the partition as a block that passed at its own level
-  on the same GDS, and no sign-off run checked density.
+  on the same GDS, and no sign-off run checked density. The top's sign-off
+  runs on the gated layout of ``c708cc8`` so far left out ``drc`` (run
+  record "Clock gating"), so the top of that layout is not signed off.
 * On the layout of ``682a836`` the flow's parasitics read the top's
   AXI-to-count paths 0.083 to 0.105 ns slower than sign-off's (run record "Extraction against sign-off's",
   section Unchecked and open). The error lies on the safe side.
