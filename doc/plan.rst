@@ -287,6 +287,8 @@ The clock tree is planned as follows.
    * - ``clk_axi`` registers
      - divider clocked from a tap about 1.4 ns earlier, so that its
        clock-to-Q, the mux and its own tree land on the common insertion
+       (2.15 to 2.62 ns earlier on the gated layout, integration notes,
+       section Clocking)
      - same limits
 
 Clock gating
