@@ -439,40 +439,54 @@ has come back, so a hit taken just before ``RUN`` fell is always counted.
 Sizes
 -----
 
-Sizes are counted in logic cells, as sign-off counts its size limit. These
-are all cells of the synthesized netlist but buffers and ties, so each SRAM
-counts as one cell, and so does each partition instance in the top. The
-requirements estimated 17,000 cells per partition and 10,000 for the top.
-Synthesis at ``OPEN_CORES`` = 4 gives 21,332 and 19,276 logic cells, the same
-counts as in the run record "First full pass of both levels", and these are
-the planned sizes. The size limits of sign-off are twice the estimates
-(34,000 and 20,000 cells), which leaves the top 724 cells below its limit.
+Sizes are counted in logic cells. These are all cells of the synthesized
+netlist but buffers and ties, so each SRAM counts as one cell, and so does
+each partition instance in the top. Sign-off's size check counts the same
+cells without the SRAMs and the partition instances, 2 cells fewer in the
+partition and 8 fewer in the top. The requirements estimated 17,000 cells
+per partition and 10,000 for the top.
+
+Synthesis of the clock-gated RTL at ``OPEN_CORES`` = 4 gives 17,670 logic
+cells for the partition and 14,839 for the top, and these are the planned
+sizes. The partition is 4% over its estimate and the top 48% over its own.
+Release 1.0 had 21,332 and 19,276 logic cells. The sign-off configuration
+plans 34,000 and 20,000 cells, twice the estimates, and its size check fails
+above 1.5 times that. The partition is 16,330 cells below 34,000 and the top 5,161
+cells below 20,000.
 
 The tables split each level by unit. ``make unit-sizes`` synthesizes the
-level again with the same settings and every module kept, in two ways.
+level again with the same settings and every module kept, in two ways, and
+sets the level's own synthesis beside them.
 
 * Across borders. Logic is optimized over the module borders and the cells
-  are grouped into the modules afterwards. The partition's netlist has the
-  same cells as its own synthesis but for 140 more buffers at the kept
-  ports, so its units add up to 21,332. The top's has 134 more buffers and
-  one more inverter, so its units add up to 19,277.
+  are grouped into the modules afterwards. The partition's units add up to
+  17,671 logic cells, one more than its own synthesis, with 151 more
+  buffers at the kept ports. The top's units add up to 14,839, the same as
+  its own synthesis, with 135 more buffers.
 * Borders kept. Nothing crosses a module's ports, so each unit is built as
-  written, where it stands. The total is 621 cells (2.9%) below the
-  partition's own synthesis and 88 cells (0.5%) below the top's. Flat
-  synthesis can restructure and copy logic over the borders, and it meets
-  the clock with less spare time (0.003 ns against 0.02 ns in the
-  partition), so we take the difference as the cost of that freedom. We
-  have not traced it further.
+  written, where it stands. The partition's units add up to 17,936 cells,
+  266 (1.5%) above its own synthesis, and the top's to 14,683, 156 (1.1%)
+  below it. Flat synthesis can restructure and copy logic over the
+  borders, and here that saves cells in the partition and costs cells in
+  the top. The report of ``make unit-sizes`` gives no slack, so we cannot
+  say how much spare time at the clock either way leaves, and we have not
+  traced the difference further.
 
 Where logic is merged over a border, the first way puts its cells into one
-of the modules. The partition's own logic (its input registers, empty status
-and local reset) then holds 1,192 cells against 101 with borders kept. Most
-of them connect to the region writers, which is why the writers come out
-smaller in that column. Registers are flip-flops
-and latches, without the SRAMs.
+of the modules. The partition's own logic (its input registers, empty
+status, local reset and its gate) then holds 1,081 cells against 106 with
+borders kept, and the region writers hold 3,523 against 4,285. The report
+does not show where the merged cells connect, so the writers' smaller
+figure only suggests that many of them are writer logic. Registers are
+flip-flops and latches, without the SRAMs.
 
-The figures come from ``make synth-partition synth-top unit-sizes`` at commit
-``8a25863``.
+Each unit's figures include its clock gates, one cell each with borders
+kept, 417 in the partition and 34 that the report lists in the top, with
+the register block's 13 other gates counted inside its configuration
+pipelines, register file and AXI slave.
+
+The figures of this section come from ``make unit-sizes THREADS=4`` at
+commit ``e9f9d51``, whose report also gives each level's own synthesis.
 
 .. list-table:: Partition by unit
    :header-rows: 1
@@ -484,43 +498,43 @@ The figures come from ``make synth-partition synth-top unit-sizes`` at commit
      - registers
    * - drain port
      - 16
-     - 3,316
-     - 3,265
+     - 1,874
+     - 1,872
      - 848
-   * - region writer, with 32 bin clock gates
+   * - region writer
      - 2
-     - 4,116
-     - 4,660
+     - 3,523
+     - 4,285
      - 1,122
    * - region buffer wrapper (SRAM)
      - 2
      - 2
      - 2
      - 0
-   * - clusterer, with 145 clock gates
+   * - clusterer
      - 2
-     - 5,362
-     - 5,497
+     - 5,092
+     - 5,441
      - 2,150
-   * - encoder, with 3 clock gates
+   * - encoder
      - 2
-     - 3,572
-     - 3,431
+     - 3,437
+     - 3,459
      - 792
    * - merge node
      - 1
-     - 3,555
-     - 3,559
+     - 2,460
+     - 2,571
      - 665
    * - drop counters
      - 1
-     - 209
-     - 188
+     - 194
+     - 192
      - 64
    * - input registers, empty status, local reset and gate
      - 1
-     - 1,192
-     - 101
+     - 1,081
+     - 106
      - 48
    * - lockup latch
      - 8
@@ -529,13 +543,12 @@ The figures come from ``make synth-partition synth-top unit-sizes`` at commit
      - 8
    * - total
      -
-     - 21,332
-     - 20,711
+     - 17,671
+     - 17,936
      - 5,697
 
-The two clusterers take a quarter of the partition and the two writers a
-fifth. The encoders, the merge node and the drain ports take about a sixth
-each.
+The two clusterers take 29% of the partition, the two writers and the two
+encoders about a fifth each, the merge node 14% and the drain ports 11%.
 
 .. list-table:: Top by unit
    :header-rows: 1
@@ -547,28 +560,28 @@ each.
      - registers
    * - level-1 merge node
      - 2
-     - 7,368
-     - 7,253
+     - 5,290
+     - 5,076
      - 1,340
    * - level-2 merge node
      - 1
-     - 3,564
-     - 3,572
+     - 2,590
+     - 2,539
      - 675
    * - framer
      - 1
-     - 4,703
-     - 4,739
+     - 3,835
+     - 3,944
      - 641
    * - register block
      - 1
-     - 1,767
-     - 1,739
-     - 951
+     - 1,518
+     - 1,507
+     - 956
    * - lane FIFO, with its SRAM wrapper
      - 4
-     - 1,572
-     - 1,617
+     - 1,308
+     - 1,344
      - 640
    * - BX counter, with its pipelines to the partitions
      - 1
@@ -597,14 +610,14 @@ each.
      - 0
    * - top's own logic
      - 1
-     - 38
-     - 0
+     - 33
+     - 5
      - 0
    * - total
      -
-     - 19,277
-     - 19,188
-     - 4,479
+     - 14,839
+     - 14,683
+     - 4,484
 
 .. list-table:: Register block by part
    :header-rows: 1
@@ -613,41 +626,49 @@ each.
      - logic cells across borders
      - logic cells, borders kept
    * - register file
-     - 701
-     - 680
+     - 523
+     - 518
    * - AXI slave
-     - 319
-     - 335
+     - 223
+     - 239
    * - count pipelines from the partitions
-     - 520
-     - 520
+     - 260
+     - 260
+   * - count return clock gates
+     - 4
+     - 4
    * - configuration pipelines to the partitions
-     - 176
-     - 176
+     - 192
+     - 196
    * - other pipelines and glue
-     - 51
-     - 28
+     - 316
+     - 290
 
-The top's 19,276 cells are nearly twice its estimate, and the merge levels
-alone are over it.
+The top's 14,839 cells are about one and a half times its estimate, and the
+merge levels take over half of them.
 
-* The three merge nodes take 57% (10,932 cells). Each holds five copies of
+* The three merge nodes take 53% (7,880 cells). Each holds five copies of
   its record of 125 or 126 bits (the two-entry skid buffer of each input
-  and the output register), 670 registers in all, with a 2:1 selection in
-  front of nearly every bit. A node costs about 3,600 cells in the top as
-  in the partition.
-* The framer takes 24% (4,703 cells). It shifts each item of up to 120 bits
+  and the output register), about 670 registers in all. The heads and the
+  output register have a 2:1 selection in front of each bit, and the skid
+  entries, which load from their input only, have none. A node costs 2,590
+  to 2,655 cells in the top and 2,460 in the partition.
+* The framer takes 26% (3,835 cells). It shifts each item of up to 120 bits
   by the fill of the open 64-bit block, a shifter over 184 bits, and
   stripes the closed blocks over the lanes. It has 641 registers.
-* The register block takes 9% (1,767 cells). Its register file with the
-  read selection is 700 cells and the AXI slave 320. The two-stage
-  pipelines that carry the drop counts and empty status from the partitions
-  and the configuration to them are 696 cells, registers only.
-* The four lane FIFOs take 8% (1,572 cells). Each has 160 registers, most of
-  them the 64-bit capture register and the 66-bit ``lane_data`` register.
-  The SRAM wrappers are 2 cells each with borders kept.
+* The register block takes 10% (1,518 cells). Its register file with the
+  read selection is 523 cells and the AXI slave 223. The configuration
+  pipelines to the partitions are 192 cells with their eight clock gates.
+  The count pipelines keep only their first stage (260 registers). Their
+  last stage (256 count bits on the four count return gates and 4 empty
+  flags) lies in the block's own logic and makes up most of the 316 cells
+  of other pipelines and glue.
+* The four lane FIFOs take 9% (1,308 cells). Each has 160 registers, most
+  of them the 64-bit capture register and the 66-bit ``lane_data``
+  register. The SRAM wrappers are 2 cells each with borders kept.
 * The BX counter, the hold limit and reset pipelines, the clocks, the four
-  partition instances and the top's own logic take the last 2% (303 cells).
+  partition instances and the top's own logic take the last 2% (298
+  cells).
 
 Partition floorplan
 -------------------
