@@ -351,7 +351,8 @@ and the test or run that covers it. No requirement was eased.
      - serious
      - Each quarter with gates and the AXI clock feed a free and a gated
        branch, built and padded apart. Skew 0.462 ns slow, 0.403 ns fast.
-       The top's hold buffers rose from 5,175 to 8,154 cells and are open.
+       The top's hold buffers rose from 5,175 to 8,154 cells, with their
+       cause not traced, and are open.
      - ``make clock-tree flat-timing port-budgets``, run record "Clock
        gating"
    * - E5

@@ -378,15 +378,52 @@ Hold buffers by what they feed, on both runs above).
      - 72
 
 The gated branches are held 0.15 ns after the free registers, so that the
-gated registers do not lead the partitions' inputs at the fast corner. The
-paths into the gated banks, from free registers and from the partitions'
-outputs, then need that much more hold. We take this lag to be the cause,
-but no layout without it was made to show it. The hold buffers on the
-partitions' inputs, which the port budgets set, stayed as they were (1,342
-to 1,334). A clock plan that delays only the gated banks that drive the
-partitions was not tried. The hold buffers are 0.4 mW, 0.6% of the top's
-power with its partitions, and no goal depends on them, but this item of
-the release is missed: it is listed as open below.
+gated registers do not lead the partitions' inputs at the fast corner. We
+first took this lag to be the cause of the hold buffers into gated
+registers and tried the top's layout with it at 0 (``gated_lag`` in the
+clock tree stage, an uncommitted trial on ``e73c568``, ``make gds-top
+THREADS=4`` from the partition of the same build). The trial shows that
+the lag is not their cause.
+
+.. list-table:: The top with and without the gated branches' lag
+   :header-rows: 1
+
+   * - figure
+     - lag 0.15 ns (release)
+     - lag 0 (trial)
+   * - hold buffers, all
+     - 8,154
+     - 9,238
+   * - hold buffers into gated registers only
+     - 3,481
+     - 3,498
+   * - hold buffers into partition inputs
+     - 1,334
+     - 1,730
+   * - skew across both levels, slow and fast
+     - 0.462 and 0.403 ns
+     - 0.386 and 0.380 ns
+   * - least port budget margin on a maximum, slow, func and shift
+     - 0.056 and 0.009 ns (``drain_ready``)
+     - 0.001 and 0.004 ns (``drain_hit``)
+   * - flat timing, worst port setup and hold
+     - +0.646 and +0.341 ns
+     - +0.756 and +0.348 ns
+   * - power with the partitions
+     - 67.81 mW
+     - 67.68 mW
+
+The trial's figures come from ``make flat-timing port-budgets clock-tree``,
+``signoff run --only power`` and ``make power-units`` on its build. Without
+the lag, the hold buffers into gated registers stay, and 1,084 more appear
+on the partitions' inputs, the output port buffers, the SRAM pins and the
+free registers. The lag therefore stays. What puts 3,481 hold buffers on
+paths into gated registers was not traced. The gated banks' data paths lost
+the multiplexers that held their value, which shortens their least delay,
+and that is the first thing to measure. The hold buffers are 0.4 mW, 0.6% of
+the top's power with its partitions, and no goal depends on them, but the
+release asked to remove those that the clock plan can remove and none were
+removed: it is listed as open below.
 
 Tests
 -----
@@ -404,7 +441,8 @@ Tests
 Open
 ----
 
-* The top's hold buffers rose by 2,979 cells (0.175 mW), as above.
+* The top's hold buffers rose by 2,979 cells (0.175 mW), 3,481 of them on
+  paths into gated registers, with their cause not traced, as above.
 * The fast corner's skew across both levels rose from 0.218 to 0.403 ns;
   the slow corner's is 0.462 ns, 0.138 ns inside the limit.
 * The port budgets hold with less margin on a maximum: 0.009 ns in shift
