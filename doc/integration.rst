@@ -10,17 +10,17 @@ interface, and structure, clocks and floorplans in the Grenaa-ROP
 specification.
 
 Unless a section says otherwise, every figure in these notes comes from the
-layout of ``c2383fa``, built with ``make all THREADS=4`` and checked with
-``make clock-tree flat-timing port-budgets scan standalone-compare``, and
-signed off as in section Sign-off. This layout is that of releases 1.0
-(``19f245b``) and 1.0.1 (``f4ddc41``). The release run of 1.0.1 rebuilt it
-from a clean checkout (DEF files equal to release 1.0's), gave SIGNOFF PASS
-at both levels in ``make signoff`` and in ``signoff run --release``, and
-passed every own check (run record "Release 1.0.1"). Each section names
-the command behind its figures. Figures that rest on the
-partition's abstract or timing views rather than its netlist and parasitics
-are marked as estimates. Timing figures use the kit's SRAM models of the
-corner in question, so none rests on a typical-only SRAM model.
+gated layout of ``c708cc8``, built with ``make all THREADS=4``, and from the
+own checks on it. This layout is that of release 1.1 (``46e5e51``), whose
+design files are the same. The release run of 1.1 rebuilt it from a clean
+checkout with equal DEF files, gave SIGNOFF PASS at both levels in ``make
+signoff`` and in ``signoff run --release``, and passed every own check (run
+record "Release 1.1"). Releases 1.0 (``19f245b``) and 1.0.1 (``f4ddc41``)
+have the layout of ``c2383fa``, without clock gates. Each section names the
+command behind its figures. Figures that rest on the partition's abstract or
+timing views rather than its netlist and parasitics are marked as estimates.
+Timing figures use the kit's SRAM models of the corner in question, so none
+rests on a typical-only SRAM model.
 
 Hand-off
 --------
@@ -817,46 +817,49 @@ with no negative slack anywhere.
 Sign-off
 --------
 
-Both levels of the layout of ``c2383fa`` ran sign-off with ``signoff run
-signoff/<level>.toml -D build=build -j 4 --record``, each into
-``build/signoff/<level>``. The top's run left out ``drc`` (``--only`` with
-every other check). The release runs of 1.0 at ``19f245b`` and of 1.0.1 at
-``f4ddc41`` then ran every check at both levels on the same layouts and gave
-SIGNOFF PASS with 31 checks each, the top's DRC with the kit's extra rules
-included and the partition taken as a block that had passed at its own
-level. The release run of 1.0.1 also ran ``signoff run --release`` at both
-levels in its own checkout, and both gave SIGNOFF PASS with 31 checks. The
-top's DRC took 8,801 s there, 140 minutes of it in its longest deck, so the
-top's configuration sets ``patience = 3`` to triple sign-off's time-outs.
+The gated layout ran sign-off at ``1cace8b`` with ``signoff run
+signoff/<level>.toml -D build=build -j 4 --record``, each level into
+``build/signoff/<level>``: the partition with every check, the top with
+every check whose figure is recorded, and ``drc`` apart. The release run of
+1.1 at ``46e5e51`` then ran every check at both levels on the same layout
+and gave SIGNOFF PASS with 31 checks each, the top's DRC with the kit's
+extra rules included and the partition taken as a block that had passed at
+its own level. It also ran ``signoff run --release`` at both levels in its
+own checkout, and both gave SIGNOFF PASS with 31 checks. The top's
+configuration sets ``patience = 3`` to triple sign-off's time-outs, since
+the top's longest DRC deck takes over two hours.
 
-.. list-table:: Sign-off on the layout of ``c2383fa``
+.. list-table:: Sign-off of the release run of 1.1 at ``46e5e51``
    :header-rows: 1
 
    * - figure
      - ``rop_partition``
      - ``rop_top``
    * - verdict
-     - SIGNOFF PASS, 30 checks passed, 4 not applicable
-     - PARTIAL, 29 checks passed, 4 not applicable, ``drc`` not run
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
    * - setup slack, worst mode and corner
-     - +0.507 ns
-     - +0.233 ns, estimate
+     - +0.518 ns
+     - +0.558 ns, estimate
    * - hold slack, worst mode and corner
-     - +0.129 ns
-     - +0.138 ns, estimate
+     - +0.133 ns
+     - +0.123 ns, estimate
+   * - power on the workload, func, typical
+     - 11.18 mW
+     - 67.81 mW, four partitions included
    * - utilization
-     - 51.56% (limit 53%)
-     - 70.33%, not capped
+     - 50.22% (limit 53%)
+     - 70.38%, not capped
    * - ``equiv`` and ``rtl``
-     - pass
+     - pass, compared with ``scan_en`` = 0 and the ``scan_out`` ports left out
      - pass, compared with ``scan_en`` = 0 and the ``scan_out`` ports left out
    * - ``rebuilt``
      - 12 of 12 standalone files equal to those written from the layout
      - not applicable
 
 The top's slack is an estimate, because sign-off times the instances by the
-partition's timing views, not flat. The flat timing above is the figure on
-netlists and parasitics.
+partition's timing views, not flat. Section Flat timing gives the figure on
+netlists and parasitics of the same layout.
 
 Known limits
 ------------
@@ -888,9 +891,7 @@ Known limits
   instances by their views, so its slack is an estimate. The flat timing on
   netlists and parasitics passes beside it.
 * The top's DRC takes the partition as a block that passed at its own level
-  on the same GDS, and no sign-off run checked density. The top's sign-off
-  runs on the gated layout of ``c708cc8`` so far left out ``drc`` (run
-  record "Clock gating"), so the top of that layout is not signed off.
+  on the same GDS, and no sign-off run checked density.
 * On the layout of ``682a836`` the flow's parasitics read the top's
   AXI-to-count paths 0.083 to 0.105 ns slower than sign-off's (run record "Extraction against sign-off's",
   section Unchecked and open). The error lies on the safe side.

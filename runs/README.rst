@@ -73,6 +73,12 @@ before and after.
        gated branches of the top's tree, hold buffers
      - 25.61 to 11.18 mW (partition), 144.82 to 67.81 mW (top with its
        partitions), skew 0.462 ns; top hold buffers 5,175 to 8,154
+   * - 013_release_1_1
+     - both
+     - release 1.1 from a clean checkout, ``make signoff``, ``make
+       handoff`` and ``signoff run --release`` in the same checkout
+     - SIGNOFF PASS at both levels (31 checks each), ``--release`` PASS at
+       both levels, own checks pass, 11.18 and 67.81 mW
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -346,4 +352,34 @@ before and after.
      - +0.123 (sign-off)
      - 0
      - 0 router violations
+     - die 7040 x 1614.06, 67.81 mW
+   * - 012, lag 0
+     - uncommitted trial on ``e73c568``
+     - top
+     - 6_final, own checks
+     - +0.756 (flat timing, ports)
+     - 0
+     - +0.348 (flat timing, ports)
+     - 0
+     -
+     - 9,238 hold buffers, skew 0.386 ns
+   * - 013, release
+     - ``46e5e51``
+     - partition
+     - sign-off PASS, ``--release`` PASS
+     - +0.518 (sign-off)
+     - 0
+     - +0.133 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 997.92, 50.22%, 11.18 mW
+   * - 013, release
+     - ``46e5e51``
+     - top
+     - sign-off PASS, ``--release`` PASS
+     - +0.558 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 0
+     - 0 (deck)
      - die 7040 x 1614.06, 67.81 mW
