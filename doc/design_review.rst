@@ -378,3 +378,14 @@ and the test or run that covers it. No requirement was eased.
      - The bad case is written again from the gated drain port and fails
        with 627 unknown values.
      - ``make xcheck-bad-fails``, also in CI
+   * - E8
+     - Release: the recorded figures were those of release 1.0.1, so a
+       release run of the gated layout would fail ``record`` at both
+       levels, and sign-off refuses ``--record`` in a release run.
+     - moderate
+     - The figures were recorded by a run of our own on the same design
+       and layout before the release commit, and the release run's
+       ``record`` check compared with them and passed. A run with
+       ``--record`` in the release checkout afterwards left the file
+       unchanged.
+     - release run of 1.1 (run record "Release 1.1")

@@ -19,7 +19,10 @@ THREADS=4`` at ``1cace8b``: the partition with every check, the top with
 every check whose figure is recorded. The design files are the same from
 ``c708cc8`` to ``46e5e51``. Sign-off refuses ``--record`` in a release run,
 and the release run's ``record`` check compared its figures with that file
-and passed at both levels.
+and passed at both levels. After the release run, ``signoff run --record``
+ran again in the release checkout at ``46e5e51``, the partition with every
+check (SIGNOFF PASS, 30 checks passed) and the top with every check whose
+figure is recorded. It wrote runs/signoff.csv unchanged.
 
 .. list-table:: Times of the release run (UTC, 24 December)
    :header-rows: 1
@@ -213,5 +216,7 @@ Not checked
 -----------
 
 * No sign-off run checked density. It is left to the chip's fill.
+* CI ran on ``88a1bac``, the commit of these results, in a clean clone with
+  an empty ``HOME`` and passed 16 of 16 steps in 904 s.
 * The GDS files were not compared with those of the build on which the
   figures were recorded. Only the DEF files were.
