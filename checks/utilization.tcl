@@ -1,7 +1,9 @@
 set check "UTILIZATION"
 
-# The specification's partition utilization, standard cells and macros over the core.
-set utilization_limit 53.0
+# The specification's partition utilization of 53%, standard cells and macros over the core, within
+# half a point either way.
+set utilization_low 52.5
+set utilization_high 53.5
 
 proc fail {message} {
   puts "$::check FAIL: $message"
@@ -72,10 +74,10 @@ if {$cells == 0} {
 
 # VERDICT
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set summary [format "%s %.2f%% (limit %.0f%%), %d cells %.0f um2, %d macros %.0f um2, core %.1f x %.1f um" \
-  [$block getName] $utilization $utilization_limit $cells $cell_area $macros $macro_area \
+set summary [format "%s %.2f%% (limit %.1f to %.1f%%), %d cells %.0f um2, %d macros %.0f um2, core %.1f x %.1f um" \
+  [$block getName] $utilization $utilization_low $utilization_high $cells $cell_area $macros $macro_area \
   [expr {[$core dx] / $units}] [expr {[$core dy] / $units}]]
-if {$utilization > $utilization_limit} {
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
   puts "$check FAIL $summary"
   exit 1
 }

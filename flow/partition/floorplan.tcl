@@ -12,7 +12,7 @@ link_design $design
 read_constraints
 
 # HEIGHT FROM UTILIZATION
-# Scan flops replace the plain ones, and the clock tree and repairs add 15 to 20% on top, so the rows
+# Scan flops replace the plain ones, and the clock tree and repairs add about 15% on top, so the rows
 # are counted for the grown area.
 source $flow_dir/scan.tcl
 set cell_area 0.0
@@ -32,8 +32,9 @@ foreach inst [[block] getInsts] {
   }
 }
 set core_width [expr {$core_sites * $site_width}]
-# The outline was sized from the first synthesis at the target utilization and is frozen since, because
-# the top places the partitions by it. The rows that the present netlist would need are only reported.
+# The outline is frozen, because the top places the partitions by it. It was sized again from the
+# clock-gated netlist at the target utilization, and the rows that the present netlist would need are
+# only reported.
 set needed_area [expr {($cell_area + $scan_area) * $growth_after_scan + $macro_area}]
 set needed_rows [expr {int(ceil($needed_area / $target_utilization / $core_width / $row_height))}]
 if {[info exists ::env(CORE_ROWS)]} {

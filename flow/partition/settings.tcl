@@ -4,12 +4,14 @@ set site_width 0.48
 set row_height 3.78
 set core_sites 3625
 set target_utilization 0.53
-set growth_after_scan 1.17
+# Release 1.1's layout holds 564,177 um2 of cells against 490,160 um2 of synthesized cells with their
+# scan twins, 15% more.
+set growth_after_scan 1.15
 
 # The rows stop one row short of the south and north edges. An edge rail on the die boundary lies half
 # outside the die, and its via stacks to TopMetal1 short the edge pins.
 set edge_margin 3.78
-set frozen_core_rows 262
+set frozen_core_rows 249
 
 # REGION BUFFERS
 set buffer_master RM_IHPSG13_2P_512x32_c2_bm_bist
