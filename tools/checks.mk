@@ -118,7 +118,7 @@ flat_check = (mkdir -p $(CHECKS) && \
   [ $$status -eq 0 ] && grep -q '^\(FLAT TIMING\|CLOCK TREE\) PASS' $(CHECKS)/$(2)_$(3)_$(4).log)
 
 .PHONY: flat-timing flat-timing-bad flat-timing-bad-fails clock-tree clock-tree-bad clock-tree-bad-fails \
-  port-budgets port-budgets-bad port-budgets-bad-fails utilization utilization-bad utilization-bad-fails scan scan-bad scan-bad-fails \
+  port-budgets port-budgets-bad port-budgets-bad-fails utilization utilization-bad utilization-low utilization-bad-fails scan scan-bad scan-bad-fails \
   standalone-compare standalone-compare-bad-loosen standalone-compare-bad-tighten standalone-compare-bad-fails \
   standalone-timing standalone-timing-first-budgets standalone-timing-bad standalone-timing-bad-fails own-checks
 
@@ -273,8 +273,13 @@ utilization: $(UTILIZATION_DEF)
 utilization-bad: $(UTILIZATION_DEF)
 	@$(call utilization_check,utilization_bad,tests/cases/utilization_bad.tcl)
 
+# Core a tenth larger, must fail
+utilization-low: $(UTILIZATION_DEF)
+	@$(call utilization_check,utilization_low,tests/cases/utilization_low.tcl)
+
 utilization-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory utilization-bad,UTILIZATION FAIL .*limit)
+	@$(call fails_with,$(MAKE) --no-print-directory utilization-low,UTILIZATION FAIL .*limit)
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 # The chains are traced through both levels for their flop counts, then shifted in the simulator
