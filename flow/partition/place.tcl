@@ -52,6 +52,99 @@ foreach bterm [[block] getBTerms] {
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
+
+# RESET TREE
+# Left to the repairs, the local reset's buffers became a chain up to 14 deep. The tree is built
+# here instead, by location: the loads are cut into groups of at most $reset_fanout by halving
+# the longer side, each group gets a buffer at its centre, and the buffers are grouped in turn
+# until one is left. That last buffer stands beside the reset gate, a small cell, so that the gate
+# drives no long wire, which was open to crosstalk. The repairs would rebuild the buffers, so they
+# and their nets are dont_touch from here on.
+proc repeater_driver {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $driver
+}
+
+proc location_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {$size * ((([llength $items] + $size - 1) / $size + 1) / 2)}]
+  return [concat [location_groups [lrange $sorted 0 $half-1] $size] [location_groups [lrange $sorted $half end] $size]]
+}
+
+proc pin_item {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm]
+}
+
+set reset_pins_by_driver {}
+foreach inst [[block] getInsts] {
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [repeater_driver $reset_pin]
+  if {$driver ne "NULL" && ![string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+    dict lappend reset_pins_by_driver $driver $reset_pin
+  }
+}
+set reset_driver [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+  [concat {*}[lmap {driver pins} $reset_pins_by_driver {list $driver [llength $pins]}]]] 0]
+
+set reset_loads {}
+set reset_buffers {}
+set nets [list [$reset_driver getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      lappend reset_buffers [$inst getName]
+      lappend nets [[$inst findITerm X] getNet]
+    } else {
+      lappend reset_loads [pin_item $iterm]
+    }
+  }
+}
+if {[llength $reset_buffers] > 0} {
+  remove_buffers {*}$reset_buffers
+}
+
+set reset_tree {}
+set level 0
+while {[llength $reset_loads] > 1} {
+  set cell [lindex $reset_tree_cells [expr {min($level, [llength $reset_tree_cells] - 1)}]]
+  set next_loads {}
+  foreach group [location_groups $reset_loads $reset_fanout] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    if {[llength $group] == [llength $reset_loads]} {
+      lassign [pin_item $reset_driver] x y
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap item $group {sta::db_to_sta_pin [lindex $item 2]}] \
+      -location [list $x $y] -buffer_name reset_tree_$level -net_name reset_tree_$level]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    lappend reset_tree $buffer [sta::db_net_to_sta [[$db_buffer findITerm X] getNet]]
+    lappend next_loads [list $x $y [$db_buffer findITerm A]]
+  }
+  puts "Reset tree level $level: [llength $next_loads] $cell for [llength $reset_loads] loads"
+  set reset_loads $next_loads
+  incr level
+}
+set_dont_touch [concat $reset_tree [sta::db_net_to_sta [$reset_driver getNet]]]
 estimate_parasitics -placement
 
 # The scan enable is under case analysis in the functional constraints, so its tree needs -case_ports.

@@ -44,3 +44,7 @@ set scan_sync_pattern "*sync*"
 # PLACEMENT
 set place_density 0.62
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# RESET TREE
+set reset_fanout 8
+set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaves first
