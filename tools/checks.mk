@@ -97,6 +97,31 @@ merge-node-bad-fails:
 	done; \
 	exit $$failed
 
+# REGISTER BLOCK ALONE
+# Every count register read over AXI4-Lite against the value at the partition ports. The bad case is
+# a copy of the block patched by tests/cases/registers_return_count_bit.patch, which holds bit 2 of
+# LATE[5] at 0 in the return stage, and must fail on that register.
+REGISTERS_CHECKS := $(CHECKS)/registers
+REGISTERS_SOURCES := -f $(CHECK_KIT) rtl/rop_pkg.sv rtl/rop_clock_gate.sv rtl/rop_reset_gate.sv rtl/rop_pipeline.sv \
+  rtl/rop_gated_pipeline.sv rtl/rop_axi_slave.sv rtl/rop_register_file.sv rtl/rop_reg_block.sv \
+  tests/registers/rop_registers_tb.sv --top rop_registers_tb
+
+.PHONY: registers registers-bad registers-bad-fails
+
+registers:
+	$(call sim_check,registers/rtl,REGISTERS PASS,) $(REGISTERS_SOURCES)
+
+registers-bad:
+	rm -rf $(REGISTERS_CHECKS)/return_count_bit
+	mkdir -p $(REGISTERS_CHECKS)/return_count_bit
+	cp rtl/rop_reg_block.sv $(REGISTERS_CHECKS)/return_count_bit/rop_reg_block.sv
+	patch --silent $(REGISTERS_CHECKS)/return_count_bit/rop_reg_block.sv tests/cases/registers_return_count_bit.patch
+	$(call sim_check,registers/return_count_bit,REGISTERS PASS,$(REGISTERS_CHECKS)/return_count_bit/rop_reg_block.sv) \
+	  $(REGISTERS_SOURCES)
+
+registers-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory registers-bad,REGISTERS FAIL LATE.5. read 0x0000ddd9 expected 0x0000dddd)
+
 # FLAT TIMING AND CLOCK TREE OVER BOTH LEVELS
 # One session for each corner and mode, on the routed netlists and parasitics of both levels.
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
