@@ -122,6 +122,31 @@ registers-bad:
 registers-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory registers-bad,REGISTERS FAIL LATE.5. read 0x0000ddd9 expected 0x0000dddd)
 
+# SURVIVING MUTANTS AGAINST THE RTL
+# Each surviving mutant is a patch in tests/cases, applied to copies of the files that it names.
+# The mutated RTL is compared with the synthesized netlist of the unchanged RTL at the level's
+# ports, from the same reset, after a control job has proved the unchanged RTL equal to that
+# netlist. Only an equal verdict passes. The partitions are boxes at the top, and the inputs are
+# free, so a difference may need inputs that the design never receives, and is read from its
+# trace. The bad case is the register block's return stage patch, which must come out not equal.
+MUTANT_BUDGET_S ?= 1200
+mutant_equivalence = tools/eqcheck_mutants.sh $(1) $(2) '$(3)' '$(4)' tests/cases/$(5).patch $(6) $(THREADS) \
+  $(MUTANT_BUDGET_S)
+
+.PHONY: mutant-equivalence-partition mutant-equivalence-top mutant-equivalence-bad mutant-equivalence-bad-fails
+
+mutant-equivalence-partition: $(PARTITION)/1_synth.v
+	$(call mutant_equivalence,clusterer_next_ts,rop_partition,$(PARTITION_RTL),,mutant_clusterer_next_ts,$<)
+
+mutant-equivalence-top: $(TOP)/1_synth.v
+	$(call mutant_equivalence,framer_empty,rop_top,$(TOP_RTL),rop_partition,mutant_framer_empty,$<)
+
+mutant-equivalence-bad: $(TOP)/1_synth.v
+	$(call mutant_equivalence,return_count_bit,rop_top,$(TOP_RTL),rop_partition,registers_return_count_bit,$<)
+
+mutant-equivalence-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory mutant-equivalence-bad,return_count_bit mutant: eqcheck exit 1.*NOT-EQUIVALENT)
+
 # FLAT TIMING AND CLOCK TREE OVER BOTH LEVELS
 # One session for each corner and mode, on the routed netlists and parasitics of both levels.
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
