@@ -229,6 +229,25 @@ clock-tree-bad: $(FLAT_INPUTS)
 clock-tree-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory clock-tree-bad,skew .* over)
 
+# EARLIEST PATHS INTO THE TOP'S REGISTERS
+# A report for the hold buffers, not a check: each top register's earliest path at the fast corner,
+# both clock paths, the pin where they part and the hold buffers on the data path. HOLD_PATHS_REFERENCE
+# names another layout's report, whose registers of the same name are set beside them.
+HOLD_PATHS_MODE ?= func
+HOLD_PATHS_PIN ?= D
+HOLD_PATHS_REPORT := $(CHECKS)/hold_paths_$(HOLD_PATHS_MODE)_$(HOLD_PATHS_PIN).tsv
+HOLD_PATHS_REFERENCE ?=
+
+.PHONY: hold-paths
+hold-paths: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS) && FLAT_CORNER=fast FLAT_MODE=$(HOLD_PATHS_MODE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TOP_SPEF=$(call flat_top_spef,fast) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  FLAT_PARTITION_SPEF=$(call flat_partition_spef,fast) HOLD_PATHS_REPORT=$(HOLD_PATHS_REPORT) \
+	  HOLD_PATHS_PIN=$(HOLD_PATHS_PIN) $(LAYOUT) checks/hold_paths.tcl > $(HOLD_PATHS_REPORT:.tsv=.log) 2>&1; \
+	  status=$$?; grep '^HOLD PATHS' $(HOLD_PATHS_REPORT:.tsv=.log); [ $$status -eq 0 ]
+	@python3 checks/hold_paths_summary.py $(HOLD_PATHS_REPORT) $(HOLD_PATHS_REFERENCE) > $(HOLD_PATHS_REPORT:.tsv=_summary.tsv)
+	@echo "wrote $(HOLD_PATHS_REPORT:.tsv=_summary.tsv)"
+
 # STANDALONE CONSTRAINTS AGAINST THE SOURCE
 # Two sessions for each corner, mode and budget version on the partition's final netlist: the
 # source constraints with the helper, then the committed standalone file, which compares its port

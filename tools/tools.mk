@@ -18,10 +18,14 @@ synthesize = mkdir -p $(3) && \
   $(SYNTHESIS) tools/synth.tcl > $(3)/synth.log 2>&1 || (tail -40 $(3)/synth.log; exit 1)
 
 # LAYOUT
+# The router's hold repair pads ends that meet the hold margin narrowly, against coupling that
+# sign-off does not time. -hold_missed_only keeps to the margin.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # $(call layout,LEVEL,SCRIPT,LOG)
 # Only the command: the Makefile decides what a failed stage leaves.
 layout = RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports NETLIST=$(BUILD)/$(1)/1_synth.v \
-  SDC_FILE=constraints/$(1).sdc NUM_THREADS=$(THREADS) \
+  SDC_FILE=constraints/$(1).sdc NUM_THREADS=$(THREADS) HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS)' \
   $(LAYOUT) -log $(BUILD)/$(1)/$(3).log $(2) > /dev/null
 
 # EQUIVALENCE
