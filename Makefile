@@ -30,7 +30,7 @@ FORCE:
 
 stamp = $(BUILD)/$(1)/stamps/$(2).sha256
 STAMP_SETTINGS = threads=$(THREADS) platform=$(PLATFORM_DIR) pdk=$(PDK_ROOT) \
-  synthesis=$(SYNTHESIS) layout=$(LAYOUT) $(STAGE_SETTINGS)
+  synthesis=$(SYNTHESIS) layout=$(LAYOUT) hold_repair=$(HOLD_REPAIR_OPTIONS) $(STAGE_SETTINGS)
 
 # STAGE FAILURES
 # A stage that fails its own checks after saving its database leaves a mark, so the next run redoes

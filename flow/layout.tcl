@@ -34,6 +34,15 @@ proc load_corner_stage {name} {
   set_wire_values {slow fast}
 }
 
+# HOLD REPAIR
+# Options of the hold repair that the build passes in HOLD_REPAIR_OPTIONS, for the router in use.
+proc hold_repair_options {} {
+  if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+    return $::env(HOLD_REPAIR_OPTIONS)
+  }
+  return {}
+}
+
 # ROUTING RULES
 # Metal2 and Metal3 carry most pin access, so they keep the larger share of their tracks free for
 # the detailed router. The layer values follow the kit's notes on large blocks.

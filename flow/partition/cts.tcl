@@ -27,7 +27,7 @@ estimate_parasitics -placement
 # The SRAMs' hold checks need 0.1 ns in hand, which the other ends get too.
 set hold_margin 0.1
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -23,7 +23,7 @@ remove_fillers
 set before [instance_places]
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
 set locked [unchanged_instances $before]
 foreach inst $locked {
   $inst setPlacementStatus LOCKED

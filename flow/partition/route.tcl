@@ -20,7 +20,7 @@ report_stage 5_1_grt_unrepaired [list global_route_overflow $overflow]
 # The repaired placement is routed again in full, so the overflow is read on the final routes.
 set hold_margin 0.1
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 set overflow [global_route_overflow $congestion_report]
 check_overflow $overflow $congestion_report

@@ -15,9 +15,6 @@ estimate_parasitics -placement
 # Each sink of clk_core belongs to the quarter of the die that holds its pin. The partitions' clock
 # pins, and the clk_axi divider with the test-mode clock mux, are kept apart.
 set quarter_width [expr {$die_width / 4.0}]
-set clock_gate_master sg13g2_slgcp_1
-set divider_pattern "u_clock_divider.*"
-set clock_mux_pattern "u_clock_mux.*"
 set sinks {}
 foreach pin [get_pins -of_objects [get_nets clk_core]] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -218,10 +215,11 @@ if {[dict exists $branches clock_axi]} {
   lappend tree_nets {*}$axi_nets
 }
 # The trees to the gates span a quarter with a few dozen sinks. Buffered every 160 um they took nine
-# levels, so they are built without that bound.
+# levels, so they are built without that bound. So are the trees behind each gate: a deep tree there
+# put the gate's clock pin up to 0.8 ns ahead of its registers, which the gate's enable lost.
 set gate_tree_nets [lmap name [dict keys $branches] {dict get $branches $name gates_net}]
 foreach nets $tree_nets {
-  if {$nets in $gate_tree_nets} {
+  if {$nets in $gate_tree_nets || $nets in $gated_nets} {
     set spacing {}
   } else {
     set spacing [list -distance_between_buffers $clock_buffer_distance]
@@ -290,8 +288,9 @@ set balance_buffers {}
 set partition_insertion [clock_tree_insertion [partition_library slow]]
 # In a quarter with gates, each branch is padded on its own buffer until it reaches the target or
 # the other branch, whichever is later. The gates' branch drives a long net to its tree, which a small
-# buffer slowed by 0.7 ns, so it is padded with trunk buffers.
-set gated_lag 0.15
+# buffer slowed by 0.7 ns, so it is padded with trunk buffers. Both branches end on the same mean
+# arrival: a lag of 0.15 ns on the gated ones, meant for the partitions' inputs, cost hold buffers into
+# the gated registers and 0.15 ns of skew.
 proc pad_branches {name target} {
   set branch [dict get $::branches $name]
   foreach buffer [dict get $branch buffers] {
@@ -301,7 +300,7 @@ proc pad_branches {name target} {
   set gated_pins [dict get $branch gated_pins]
   set goal [expr {max($target, [mean_arrival $free_pins], [mean_arrival $gated_pins])}]
   puts [pad_tap [dict get $branch free_net] $free_pins $goal clock_balance_${name}_free]
-  puts [pad_tap [dict get $branch gates_net] $gated_pins [expr {$goal + $::gated_lag}] clock_balance_${name}_gates $::trunk_cell]
+  puts [pad_tap [dict get $branch gates_net] $gated_pins $goal clock_balance_${name}_gates $::trunk_cell]
 }
 
 set common 0.0
@@ -356,13 +355,11 @@ read_constraints
 estimate_parasitics -placement
 
 # TIMING REPAIR
-set hold_margin 0.1
+# Hold waits for the global route. The placement estimate takes the trunk's long nets at about
+# twice their routed delay, which put the top's registers up to 1.2 ns after the AXI registers and
+# the divider, and the hold buffers for that stayed in the routed layout.
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
-
-# SHIFT MODE HOLD
-repair_shift_hold $hold_margin {estimate_parasitics -placement}
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement

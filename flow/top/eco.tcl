@@ -26,9 +26,9 @@ remove_fillers
 set before [instance_places]
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
 repair_shift_hold $hold_margin [list read_stage_spef $source_stage]
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
 set locked [unchanged_instances $before]
 foreach inst $locked {
   $inst setPlacementStatus LOCKED

@@ -17,7 +17,7 @@ proc repair_shift_hold {hold_margin parasitics} {
   read_constraints
   uplevel #0 $parasitics
   puts [format "Shift mode before repair: hold %.3f ns" [sta::worst_slack -min]]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   puts [format "Shift mode after repair: hold %.3f ns" [sta::worst_slack -min]]
 
   delete_clock [all_clocks]

@@ -62,12 +62,13 @@ report_stage 5_1_grt_unrepaired [list global_route_overflow $overflow]
 # TIMING REPAIR
 # Only the nets that the repair touches are routed again. A full second route spread the new
 # buffers' wires over gcells that the first route had just filled, and overflowed there.
+set setup_margin 0.1
 set hold_margin 0.1
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
 repair_shift_hold $hold_margin {estimate_parasitics -global_routing}
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 sta::redirect_string_begin
 global_route -end_incremental -verbose -congestion_report_file $congestion_report

@@ -64,6 +64,46 @@ proc keep_off_chain_end {ordered patterns} {
   return [concat [lreplace $ordered $index $index] [list $flop]]
 }
 
+# CLOCK GROUPS
+# In shift, the AXI registers and the divider take clk_core through the clock mux ahead of the core's
+# free registers, and the gated registers lie after the free ones of their tree. A link into a later
+# flop needs hold buffers for the difference, so each band takes its flops from the latest group to
+# the earliest: gated core, free core, gated AXI, then free AXI and the divider.
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {[string match $::divider_pattern [$flop getName]]} {
+    return 3
+  }
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  set source [$driver getInst]
+  if {[string match $::clock_mux_pattern [$source getName]]} {
+    return 3
+  }
+  if {[[$source getMaster] getName] eq $::clock_gate_master} {
+    set gate_net [[$source findITerm CLK] getNet]
+    set gate_driver [$gate_net getFirstOutput]
+    if {$gate_driver ne "NULL" && [string match $::clock_mux_pattern [[$gate_driver getInst] getName]]} {
+      return 2
+    }
+    return 0
+  }
+  return 1
+}
+
+proc group_order {flops} {
+  set ordered {}
+  foreach group {0 1 2 3} {
+    set members [lmap flop $flops {expr {[clock_group $flop] == $group ? $flop : [continue]}}]
+    if {[llength $members]} {
+      lappend ordered {*}[band_order $members]
+    }
+  }
+  return $ordered
+}
+
 set axi_register_pattern "u_reg_block.u_axi_slave.*"
 set flops {}
 foreach inst [[block] getInsts] {
@@ -87,7 +127,7 @@ set lengths {}
 foreach chain $chains {
   set first [expr {$total * $band / $scan_chains}]
   set last [expr {$total * ($band + 1) / $scan_chains - 1}]
-  set ordered [band_order [lrange $flops $first $last]]
+  set ordered [group_order [lrange $flops $first $last]]
   set ordered [keep_off_chain_end $ordered [list $scan_sync_pattern {*}$axi_clock_patterns $axi_register_pattern]]
 
   set port [[block] findBTerm "scan_out\[$chain\]"]

@@ -31,6 +31,11 @@ set axi_clock_x 600.0
 set axi_clock_y 400.0
 set axi_clock_patterns {u_clock_divider.* u_clock_mux.*}
 
+# CLOCK SINKS
+set clock_gate_master sg13g2_slgcp_1
+set divider_pattern "u_clock_divider.*"
+set clock_mux_pattern "u_clock_mux.*"
+
 # CLOCK TRUNK
 # The trunk and its branches run this far below the band's north edge, clear of the partitions'
 # pin channels, where the taps crowded the routes.
