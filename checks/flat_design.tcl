@@ -1,4 +1,8 @@
+# FLAT_CONSTRAINTS names another release's constraints, to time its layout as it was signed off.
 set flat_constraints [file dirname [file dirname [file normalize [info script]]]]/constraints
+if {[info exists ::env(FLAT_CONSTRAINTS)] && $::env(FLAT_CONSTRAINTS) ne ""} {
+  set flat_constraints $::env(FLAT_CONSTRAINTS)
+}
 
 # FAILURES
 # Anything that keeps a check from timing the whole design stops it with a FAIL line and exit 1.
