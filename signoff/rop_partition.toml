@@ -10,10 +10,17 @@ def = "$build/rop_partition/6_final.def"
 gds = "$build/rop_partition/6_final.gds"
 
 # POWER
-# Release 1.1 takes at least 20% off the power of 1.0.1 (25.61 mW on the workload, in func at typical).
+# Release 1.2 keeps the power of release 1.1 (11.18 mW on the workload, in func at typical) within
+# 0.3 mW, with the outline and hold buffers changed.
 [[goal]]
 figure = "power_mw"
-max = 20.5
+max = 11.5
+
+# OUTLINE
+# 249 rows at the specification's 53% utilization, 1740 x 948.78 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1650878
 
 # MODES
 [[mode]]

@@ -15,10 +15,11 @@ def = "$build/rop_top/$stage.def"
 gds = "$build/rop_top/6_final.gds"
 
 # POWER
-# Release 1.1 takes at least 20% off the power of 1.0.1 (144.82 mW on the workload, in func at typical).
+# Release 1.2 keeps the power of release 1.1 (67.81 mW on the workload with the partitions, in func
+# at typical) within 2 mW.
 [[goal]]
 figure = "power_mw"
-max = 115.9
+max = 69.8
 
 # MODES
 [[mode]]
