@@ -122,6 +122,30 @@ registers-bad:
 registers-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory registers-bad,REGISTERS FAIL LATE.5. read 0x0000ddd9 expected 0x0000dddd)
 
+# PARTITION WATERMARK
+# Region 1 held behind region 0 by the link, then WINDOW raised while the partition is empty with
+# RUN at 0, and a hit at the shown watermark. The bad case is the partition with region 1's
+# next-timestamp register loaded in every cycle (tests/cases/mutant_clusterer_next_ts.patch), which
+# must send a record at the watermark that it has shown.
+WATERMARK_CHECKS := $(CHECKS)/watermark
+WATERMARK_SOURCES := -f $(CHECK_KIT) $(PARTITION_RTL) tests/partition/rop_watermark_tb.sv --top rop_watermark_tb
+
+.PHONY: watermark watermark-bad watermark-bad-fails
+
+watermark:
+	$(call sim_check,watermark/rtl,WATERMARK PASS,) $(WATERMARK_SOURCES)
+
+watermark-bad:
+	rm -rf $(WATERMARK_CHECKS)/next_ts
+	mkdir -p $(WATERMARK_CHECKS)/next_ts/rtl
+	cp rtl/rop_clusterer.sv rtl/rop_partition.sv $(WATERMARK_CHECKS)/next_ts/rtl
+	patch --silent -p1 -d $(WATERMARK_CHECKS)/next_ts < tests/cases/mutant_clusterer_next_ts.patch
+	$(call sim_check,watermark/next_ts,WATERMARK PASS,$(WATERMARK_CHECKS)/next_ts/rtl/rop_clusterer.sv \
+	  $(WATERMARK_CHECKS)/next_ts/rtl/rop_partition.sv) $(WATERMARK_SOURCES)
+
+watermark-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory watermark-bad,WATERMARK FAIL record ts [0-9]* at or below watermark [0-9]* shown before it)
+
 # SURVIVING MUTANTS AGAINST THE RTL
 # Each surviving mutant is a patch in tests/cases, applied to copies of the files that it names.
 # The mutated RTL is compared with the synthesized netlist of the unchanged RTL at the level's
