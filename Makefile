@@ -420,7 +420,7 @@ flow-failures:
 SIGNOFF_CHECKS := signoff-partition signoff-top power-units power-units-bad-fails \
   check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
-  bench-bounds-bad-fails merge-node merge-node-bad-fails registers registers-bad-fails \
+  bench-bounds-bad-fails merge-node merge-node-bad-fails registers registers-bad-fails watermark watermark-bad-fails \
   flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
   utilization utilization-bad-fails scan scan-bad-fails standalone-compare standalone-compare-bad-fails \
   standalone-timing standalone-timing-first-budgets standalone-timing-bad-fails handoff-timing flow-failures
