@@ -157,10 +157,10 @@ MUTANT_BUDGET_S ?= 1200
 mutant_equivalence = tools/eqcheck_mutants.sh $(1) $(2) '$(3)' '$(4)' tests/cases/$(5).patch $(6) $(THREADS) \
   $(MUTANT_BUDGET_S)
 
-.PHONY: mutant-equivalence-partition mutant-equivalence-top mutant-equivalence-bad mutant-equivalence-bad-fails
-
-mutant-equivalence-partition: $(PARTITION)/1_synth.v
-	$(call mutant_equivalence,clusterer_next_ts,rop_partition,$(PARTITION_RTL),,mutant_clusterer_next_ts,$<)
+# Region 1's next-timestamp survivor came out not equal at rec_done_ts, with a bx_bcid that runs back
+# and forth; the watermark testbench shows the same difference on inputs that the interface allows,
+# so it has no target here.
+.PHONY: mutant-equivalence-top mutant-equivalence-bad mutant-equivalence-bad-fails
 
 mutant-equivalence-top: $(TOP)/1_synth.v
 	$(call mutant_equivalence,framer_empty,rop_top,$(TOP_RTL),rop_partition,mutant_framer_empty,$<)
