@@ -84,7 +84,7 @@ for key in sorted(groups):
                      mean(data_without_hold(row) for row in rows), mean(float(row["hold_delay"]) for row in rows),
                      mean(float(row["slack"]) for row in rows), str(len(matched)),
                      mean(data_without_hold(row) for row in matched),
-                     mean(int(row["hold_cells"]) for row in matched), mean(float(row["slack"]) for row in matched)]))
+                     str(sum(int(row["hold_cells"]) for row in matched)), mean(float(row["slack"]) for row in matched)]))
 
 # SAMPLE
 # The first gated registers with hold buffers of each unit, in name order.
