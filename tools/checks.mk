@@ -253,6 +253,18 @@ clock-tree-bad: $(FLAT_INPUTS)
 clock-tree-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory clock-tree-bad,skew .* over)
 
+# PARTITION RESET NET
+# A report, not a check: the tree from the reset gate to the reset pins, with its recovery and
+# removal slack, one corner a session on the final layout.
+.PHONY: reset-net
+reset-net: $(PARTITION)/6_final.odb
+	@mkdir -p $(CHECKS); for corner in slow fast; do \
+	  RESET_CORNER=$$corner RESET_DB=$(PARTITION)/6_final.odb RESET_SPEF=$(PARTITION)/6_final_$$corner.spef \
+	    RESET_SDCS="constraints/rop_partition.sdc constraints/rop_partition_func.sdc" \
+	    $(LAYOUT) checks/reset_net.tcl > $(CHECKS)/reset_net_$$corner.log 2>&1; status=$$?; \
+	  grep '^level\|^RESET NET' $(CHECKS)/reset_net_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
 # EARLIEST PATHS INTO THE TOP'S REGISTERS
 # A report for the hold buffers, not a check: each top register's earliest path at the fast corner,
 # both clock paths, the pin where they part and the hold buffers on the data path. HOLD_PATHS_REFERENCE
