@@ -677,6 +677,15 @@ The partition is 1740 um wide: 32 columns of 55 um less a 20 um channel,
 which is 3625 sites of 0.48 um. Its height comes from 53% utilization of
 standard cells and macros over the core.
 
+We size the rows from the synthesized netlist. Its cells with their scan
+twins take 490,160 um2, and the clock tree, repairs and taps add about 15%
+(release 1.1's layout held 564,177 um2 of cells). With the two region
+buffers (301,300 um2) the core needs 864,984 um2 at 53%, which is 248.1
+rows of 3.78 um over 1740 um, so the core has 249 rows (941.22 um) and the
+die is 1740 x 948.78 um with one row of margin at the north and south
+edges. Releases 1.0 to 1.1 had 262 rows, sized from the first synthesis
+before clock gating.
+
 * The region buffers (685.49 x 219.77 um) sit in the southwest and southeast
   corners, flush with the west, east and south core edges, flipped (MX) so
   that their pin edges face north toward the logic. A 10 um halo on their
@@ -705,7 +714,9 @@ ports.
 * The band is 600 um high. The architecture's first estimate was 350 um, but
   nearly every wire of the band runs along it and the partitions' abstracts
   block every signal layer, so Metal3 and Metal5 overflowed at 350 and 500 um
-  (run record "Top band congestion").
+  (run record "Top band congestion"). The shorter partitions of release 1.2
+  change no wire of the band, so the band keeps its height and moves up
+  with them. The die is 1564.92 um high (1614.06 um before).
 * ``clk_core`` enters at the southwest corner. A trunk runs along the band,
   100 um below the partitions' pin channels, to its centre and branches as
   an H-tree to each partition's clock pin, so the four instances see trunks
