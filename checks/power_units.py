@@ -82,7 +82,7 @@ PARTITION_UNITS = [
     ("clusterer", r"g_region\[\d+\]\.u_clusterer\..*"),
     ("encoder", r"g_region\[\d+\]\.u_encoder\..*"),
     ("merge node", r"u_node\..*"),
-    ("counters and registers", r"u_counters\..*|u_reset_gate\..*"
+    ("counters and registers", r"u_counters\..*|u_reset_gate\..*|reset_tree_\d+"
      r"|(bx_now|hold_ts|mask|run|window|rec_empty|reset_sample)(\[\d+\])?\$\w+"),
     ("scan lockups and scan ports", r"g_scan\[\d+\]\.u_lockup\..*"),
 ]
@@ -140,7 +140,8 @@ NOTES = [
     "buffer, inverter or mux that carries a clock to a clock pin or a clock output port. Registers are "
     "flip-flops and latches. Hold holds the cells named hold and every delay cell. Repair holds the "
     "rebuffer, fanout, load_slew, remap, max_length, max_cap and split cells. Port buffers are the "
-    "flow's input, output and port buffers. Logic is every other standard cell.",
+    "flow's input, output and port buffers. Logic is every other standard cell, the partition's "
+    "reset tree (reset_tree) included, which counts with the reset gate in counters and registers.",
     "The unit comes from the instance name where it has hierarchy. A flat logic, tie, repair, hold or "
     "port buffer cell belongs to the unit of the registers, macro pins and ports that its output reaches "
     "first, forward through such cells. Where that is no unit or several, the unit of the registers and "
