@@ -3,21 +3,25 @@ Grenaa-ROP integration notes
 
 Grenaa-ROP reaches chip integration as one hardened partition,
 ``rop_partition``, which the top ``rop_top`` places four times, and as the
-assembled layout of ``rop_top``. The block is a strip of 7040 x 1614.06 um
+assembled layout of ``rop_top``. The block is a strip of 7040 x 1564.92 um
 under the pixel matrix, with the four partitions along its north edge above a
 band of 606.14 um. Ports and resets are specified in the Grenaa-ROP
 interface, and structure, clocks and floorplans in the Grenaa-ROP
 specification.
 
 Unless a section says otherwise, every figure in these notes comes from the
-gated layout of ``c708cc8``, built with ``make all THREADS=4``, and from the
-own checks on it. This layout is that of release 1.1 (``46e5e51``), whose
-design files are the same. The release run of 1.1 rebuilt it from a clean
-checkout with equal DEF files, gave SIGNOFF PASS at both levels in ``make
-signoff`` and in ``signoff run --release``, and passed every own check (run
-record "Release 1.1"). Releases 1.0 (``19f245b``) and 1.0.1 (``f4ddc41``)
-have the layout of ``c2383fa``, without clock gates. Each section names the
-command behind its figures. Figures that rest on the partition's abstract or
+layout that ``make all THREADS=4`` builds at ``e2a1e6c``, and from the own
+checks on it. This is the layout ahead of release 1.2, whose release run has
+not been made yet. Against release 1.1 (``46e5e51``, the gated layout of
+``c708cc8``) the partition has 249 rows instead of 262 and a reset tree of
+its own, and the top has a new clock tree balance, hold repair and scan order
+(run records "Partition outline at 53% and its reset tree" and "Hold buffers
+of the top"). The release run of 1.1 gave SIGNOFF PASS at both levels in
+``make signoff`` and in ``signoff run --release`` (run record "Release
+1.1"). Releases 1.0 (``19f245b``) and 1.0.1 (``f4ddc41``) have the layout of
+``c2383fa``, without clock gates. Each section names the command behind its
+figures, and the few figures not measured again on this layout name the
+layout that they come from. Figures that rest on the partition's abstract or
 timing views rather than its netlist and parasitics are marked as estimates.
 Timing figures use the kit's SRAM models of the corner in question, so none
 rests on a typical-only SRAM model.
@@ -74,12 +78,13 @@ hand-off holds no abstract or timing view of ``rop_top``.
 Placing the partition
 ---------------------
 
-Sizes and positions are those of the layout of ``c2383fa`` (``make all``),
-read from the partition's abstract and the top's final DEF.
+Sizes and positions are those of this layout, read from the partition's
+abstract and the top's final DEF.
 
 The partition is 1740 um wide, which is 32 columns of 55 um less a 20 um
-channel, and 997.92 um high. Its core rows stop one row (3.78 um) inside the
-north and south edges. In ``rop_top`` instance ``u_part<i>`` is fixed at
+channel, and 948.78 um high, with 249 rows (997.92 um and 262 rows up to
+release 1.1). Its core rows stop one row (3.78 um) inside the north and
+south edges. In ``rop_top`` instance ``u_part<i>`` is fixed at
 x = 10 + 1760i um, y = 606.14 um, 10 um below the die's north edge, in
 orientation R0. All four are identical and unmirrored, and the 1760 um pitch
 leaves channels of 20 um between them. The 10 um strip above them holds a
@@ -142,15 +147,11 @@ The finishing stage of each level reported no open supply pin.
 Clocking
 --------
 
-The clock figures below come from the gated layout of ``c708cc8``, built
-with ``make all THREADS=4``. Insertion and skew are those of ``make
-clock-tree``, which times both levels flat on their netlists and corner
-parasitics. The arrivals by group of sinks come from a timer script of our
-own on the same flat load, which follows each top sink's clock back to the
-branch buffer that it hangs on. That script is not in the repository, and
-its totals and extremes equal those of ``make clock-tree``. The clock tree
-path arcs are those of the partition's timing views of the same layout
-(``make views-partition``).
+The clock figures below come from this layout. Insertion, skew and the
+arrivals by level are those of ``make clock-tree``, which times both levels
+flat on their netlists and corner parasitics. The clock tree path arcs are
+those of the partition's timing views of the same layout (``make
+views-partition``).
 
 ``clk_core`` enters ``rop_top`` on Metal3 at the west edge, 10 um above the
 southwest corner, from the chip's clock receiver. It enters each partition
@@ -159,8 +160,8 @@ most 8 sinks and a skew bound of 0.15 ns, which keeps it from trading skew
 for slack, since the top balances to one insertion. The tree builder
 balances the partition's gated branches itself. Its timing views carry the
 tree as clock tree path arcs on ``clk_core``. For a rising edge with no
-input slew these give 1.132 to 1.362 ns at the slow corner, 0.723 to
-0.860 ns at typical and 0.496 to 0.590 ns at fast.
+input slew these give 1.120 to 1.352 ns at the slow corner, 0.718 to
+0.856 ns at typical and 0.495 to 0.582 ns at fast.
 
 The top's tree must bring ``clk_core`` to the four partition pins at equal
 arrival and clock the top's own registers at the partitions' insertion. Our
@@ -170,15 +171,77 @@ hold clock gates. Each of them feeds two branches, one for its free
 registers behind the quarter's tap and one for its clock gates, which
 leaves ahead of the tap. Quarter 3 holds no gate and keeps one tree. The
 AXI clock behind the clock mux is split into a free and a gated branch in
-the same way. Each quarter's free branch, and the tree of quarter 3, is
-padded until the mean arrival of its sinks reaches the partition pin's
-arrival plus the slow view's insertion, or the gated branch's arrival if
-that is later. Each gated branch is padded to 0.15 ns after that
-(Grenaa-ROP specification, Clock gating). The AXI clock's two branches are
-only evened out in the same way, and the divider's tap sets their arrival
-(below). The padding can only add latency.
+the same way. The trees from each branch to its gates and behind each gate
+are built without the 160 um bound on buffer spacing, so that a gate's clock
+pin does not lead its registers by much. Both branches of a quarter are
+padded until the mean arrival of their sinks reaches the partition pin's
+arrival plus the slow view's insertion, or the later branch's own mean
+arrival if that is later, and the tree of quarter 3 is padded to the same
+target. Free and gated registers therefore end on the same mean arrival.
+Release 1.1 padded each gated branch to 0.15 ns after the free one, which
+cost hold buffers into the gated registers and 0.15 ns of skew (run record
+"Hold buffers of the top"). The AXI clock's two branches are only evened
+out in the same way, and the divider's tap sets their arrival (below). The
+padding can only add latency.
 
-.. list-table:: Clock arrival from the ``clk_core`` port, gated layout of ``c708cc8`` (ns)
+.. list-table:: Clock arrival from the ``clk_core`` port by level, ``make clock-tree`` (ns)
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - slow
+     - fast
+   * - top, registers and lane FIFO SRAM clock pins
+     - 4,487
+     - 2.936 to 3.255
+     - 1.242 to 1.557
+   * - ``u_part0``
+     - 5,701
+     - 3.014 to 3.258
+     - 1.419 to 1.511
+   * - ``u_part1``
+     - 5,701
+     - 3.024 to 3.267
+     - 1.427 to 1.519
+   * - ``u_part2``
+     - 5,701
+     - 2.999 to 3.242
+     - 1.418 to 1.510
+   * - ``u_part3``
+     - 5,701
+     - 2.977 to 3.220
+     - 1.399 to 1.491
+   * - ``clk_axi`` divider flop
+     - 1
+     - 0.992
+     - 0.453
+
+The top's rows hold 4,487 sinks, its 4,483 registers other than the divider
+and the 4 lane FIFO clock pins. Each partition's 5,701 are its 5,697
+registers and latches and the 4 clock pins of its region buffers. The mean
+register arrival of ``u_part0`` to ``u_part3`` is 3.048, 3.057, 3.033 and
+3.012 ns at the slow corner and 1.415, 1.423, 1.415 and 1.396 ns at the fast
+one (``make port-budgets``).
+
+The insertion is 3.267 ns at the slow corner against the specification's
+5.1 ns, at a region writer register of ``u_part1``. The skew over every
+flop, latch and SRAM of both levels is 0.331 ns at the slow corner and
+0.315 ns at the fast one, against 0.6 ns (0.462 and 0.403 ns in release
+1.1). At both corners the earliest sinks are the top's AXI read data
+registers. The latest are in ``u_part1`` at the slow corner and are the
+output registers of the level-1 node ``u_node_l1_1`` at the fast one. The
+port budgets below assume a top register or another instance at most
+0.45 ns before or after an instance's mean register arrival. On this layout
+every sink of both levels lies within 0.26 ns of each instance's mean
+register arrival, 0.255 ns at the slow corner and 0.181 ns at the fast one,
+counted from the extremes and means above.
+
+A timer script of our own, which is not in the repository, split the top's
+sinks by quarter and branch on release 1.1's layout. It has not been run on
+this layout, so the split below is that of ``c708cc8``, with the gated
+branches' lag of 0.15 ns and the 160 um spacing behind the gates.
+
+.. list-table:: Clock arrival from the ``clk_core`` port by group, release 1.1's gated layout of ``c708cc8`` (ns)
    :header-rows: 1
 
    * - sinks
@@ -246,38 +309,33 @@ only evened out in the same way, and the divider's tap sets their arrival
      - 0.779
      - 0.361
 
-The top's rows hold 4,487 sinks, its 4,483 registers other than the divider
-and the 4 lane FIFO clock pins. Each partition's 5,701 are its 5,697
-registers and latches and the 4 clock pins of its region buffers. Taken by
-their means, the free registers of each quarter lie within 0.06 ns of their
-partition's sinks at both corners. The gated registers lie 0.12 to 0.18 ns
-after them at the slow corner and 0.09 to 0.11 ns at the fast one. The free
-AXI registers lie 0.22 to 0.24 ns before the partitions' sinks at the slow
-corner and 0.23 to 0.25 ns at the fast one.
-
-The insertion is 3.395 ns at the slow corner against the specification's
-5.1 ns, at the gated registers of quarter 1. The skew over every flop, latch
-and SRAM of both levels is 0.462 ns at the slow corner and 0.403 ns at the
-fast one, against 0.6 ns. At both corners the earliest sinks are the free
-AXI registers and the latest are gated registers of the top, in quarter 1 at
-the slow corner and in quarter 2 at the fast one. The port budgets below
-assume a top register or another instance at most 0.45 ns before or after
-an instance's mean register arrival. On this layout every sink of both
-levels lies within 0.26 ns of each instance's mean sink arrival at both
-corners.
+On that layout, taken by their means, the free registers of each quarter
+lay within 0.06 ns of their partition's sinks at both corners. The gated
+registers lay 0.12 to 0.18 ns after them at the slow corner and 0.09 to
+0.11 ns at the fast one. The free AXI registers lay 0.22 to 0.24 ns before
+the partitions' sinks at the slow corner and 0.23 to 0.25 ns at the fast
+one.
 
 The ``clk_axi`` divider and the test-mode clock mux are fixed side by side at
 x = 600 um at the west end. Their tap stands beside them on the trunk's first
 net, ahead of the H-tree, and is padded so that the AXI registers land on the
 common insertion after the divider's clock-to-output, the mux and their own
-branches. The free AXI registers land earlier than that, as above. The clock
-tree stage padded the AXI clock's free branch with four buffers and its
-gated branch with one to even them out, so the divider's flop is clocked
-2.15 to 2.62 ns ahead of the top's other registers at the slow corner
-(0.779 ns against 2.933 to 3.395 ns), against 1.07 to 1.42 ns in release
-1.0.1. The top's sign-off configuration lists it as clocked apart,
-and the clock tree check leaves it out of the skew. ``clk_axi`` leaves on
-``axi_aclk``, and the AXI budgets count from that pin.
+branches. The AXI registers land earlier than that, as above. The clock
+tree stage padded the AXI clock's free branch with three buffers and its
+gated branch with none to even them out, so the divider's flop is clocked
+1.94 to 2.26 ns ahead of the top's other registers at the slow corner
+(0.992 ns against 2.936 to 3.255 ns), against 2.15 to 2.62 ns in release
+1.1 and 1.07 to 1.42 ns in release 1.0.1. The top's sign-off configuration
+lists it as clocked apart, and the clock tree check leaves it out of the
+skew. ``clk_axi`` leaves on ``axi_aclk``, and the AXI budgets count from
+that pin.
+
+The clock tree stage of the top repairs setup only, and the top's hold is
+repaired from the global route on, where the estimate is close to the routed
+layout. At both levels the hold repair works only on the ends that miss the
+0.1 ns margin. The top's final layout holds 2,488 hold buffers (8,154 in
+release 1.1), and ``make power-units`` counts 1,199 hold cells in the
+partition (2,015 in release 1.1).
 
 Timing budgets
 --------------
@@ -415,8 +473,8 @@ chain inputs keep their first maximum, which the top met with more than
 The top's flow closes against budget views, not against the partition's own
 views. For each corner ``flow/budget_view.py`` rewrites the partition's view
 so that every port arc is the budget, counted from the mean register arrival
-that the view's session measures (1.256 ns slow, 0.547 ns fast on the layout
-of ``c2383fa``), with the top's uncertainty and derate taken out. A top that
+that the view's session measures (1.297 ns slow, 0.559 ns fast on this
+layout), with the top's uncertainty and derate taken out. A top that
 closes on these views keeps to the budgets whatever room the partition
 leaves. The hand-off views are the real ones, which sign-off and any timing
 of the assembly should use.
@@ -424,24 +482,26 @@ of the assembly should use.
 Port budget check
 ~~~~~~~~~~~~~~~~~
 
-``make port-budgets`` on the gated layout of ``c708cc8`` measures, at each
-instance's pins, the outside delay that flat timing gives from that
-instance's mean register arrival, and holds it against the budget of the same
-mode. It passes at both corners in both modes.
+``make port-budgets`` on this layout measures, at each instance's pins, the
+outside delay that flat timing gives from that instance's mean register
+arrival, and holds it against the budget of the same mode. It passes at both
+corners in both modes.
 
-* The least margin on a maximum is 0.009 ns (``u_part2/drain_ready[15]``,
-  slow, shift), and 0.056 ns in the functional mode at the same pin.
-* The least margin on a minimum is 0.162 ns (``u_part1/rec_hold_ts[5]``,
-  fast, both modes).
-* The drain inputs take up to 4.782 ns against 4.95 and the chain inputs
-  5.640 ns against 6.12, both at the slow corner in the functional mode.
+* The least margin on a maximum is 0.074 ns (``u_part2/rec_ts[1]``, slow,
+  both modes), against 0.009 ns at ``u_part2/drain_ready[15]`` in release
+  1.1. ``drain_ready`` now keeps 0.633 ns in shift and 0.681 ns in the
+  functional mode (``u_part3/drain_ready[2]``, slow).
+* The least margin on a minimum is 0.126 ns (``u_part0/scan_in[6]``, fast,
+  shift), and 0.127 ns in the functional mode at the same pin.
+* The drain inputs take up to 4.627 ns against 4.95 and the chain inputs
+  5.773 ns against 6.12, both at the slow corner in the functional mode.
 * It leaves out 16 pin sides held by case analysis (``scan_en`` and
   ``test_mode``) and the 8 of the unread ``bx_strobe``.
 
 The last instance's chain outputs enter the top's own segment at the band's
-east end, and the worst chain output takes 1.141 ns in shift
-(``u_part1/scan_out[5]``) against the 17.95 ns budget, which was set for the
-scan order of the first layout.
+east end, and the worst chain output takes 1.497 ns in shift
+(``u_part3/scan_out[4]``, slow) against the 17.95 ns budget, which was set
+for the scan order of the first layout.
 
 Timing views
 ------------
@@ -455,10 +515,9 @@ reads ``rop_partition.sdc`` with its ``set_driving_cell`` line left out,
 because the top drives the ports and a driving cell would be counted into
 every arc of the view. The views carry the tree's insertion on ``clk_core``,
 which the top's clock tree stage reads from the slow view. The kit's only fast
-SRAM models are characterized at -55 C, and the fast view uses them. On the
-gated layout of ``c708cc8`` the slow view's insertion for a rising edge with
-no input slew is 1.362 ns, and the top's tree was balanced to it (section
-Clocking).
+SRAM models are characterized at -55 C, and the fast view uses them. On this
+layout the slow view's insertion for a rising edge with no input slew is
+1.352 ns, and the top's tree was balanced to it (section Clocking).
 
 Parasitics by corner
 ~~~~~~~~~~~~~~~~~~~~
@@ -478,9 +537,9 @@ fast          ``rop_partition_fast.spef``  0.88 PF
 ============  ===========================  ====================
 
 ``rop_partition.spef`` is the nominal file again, and the top's files follow
-the same pattern. The final files of both levels of the gated layout of
-``c708cc8`` carry these units in their headers, and none scales resistance
-(``*R_UNIT 1 OHM``). Sign-off extracts on its own and reads its own files.
+the same pattern. The final files of both levels of this layout carry these
+units in their headers, and none scales resistance (``*R_UNIT 1 OHM``).
+Sign-off extracts on its own and reads its own files.
 
 Standalone constraints
 ----------------------
@@ -505,7 +564,7 @@ partition's clock path. Their output delays are therefore stricter than the
 source by the credit of each port, and no port is looser than its budget
 counted from the reference register's own arrival.
 
-.. list-table:: Reference register of the standalone files, gated layout of ``c708cc8`` (ns)
+.. list-table:: Reference register of the standalone files, this layout (ns)
    :header-rows: 1
 
    * - corner
@@ -514,25 +573,26 @@ counted from the reference register's own arrival.
      - late
      - credit left out
    * - slow
-     - ``g_region[0].u_clusterer.g_slot[5].g_pixel[6].tot[3]$_DFF_P_``
-     - 1.2816
-     - 1.4165
-     - up to 0.0911
+     - ``u_counters.overflow_count[0][14]$_DFF_PN0_``
+     - 1.2808
+     - 1.4156
+     - up to 0.1347
    * - typ
-     - ``g_region[1].u_encoder.rec_addr[4]$_DFF_P_``
-     - 0.8088
-     - 0.8940
-     - up to 0.0445
+     - ``g_region[1].u_encoder.rec_map[19]$_DFF_P_``
+     - 0.8109
+     - 0.8962
+     - up to 0.0441
    * - fast
-     - ``g_region[1].u_encoder.rec_done_ts[9]$_DFF_PN1_``
-     - 0.5432
-     - 0.6003
-     - up to 0.0489
+     - ``g_region[1].u_clusterer.slot_open[4]$_DFF_PN0_``
+     - 0.5468
+     - 0.6043
+     - up to 0.0311
 
-The committed files were generated from the gated partition layout of
-``c708cc8``. The written-out arrivals belong to that layout, so a new
-partition layout needs the files generated again, and sign-off's ``rebuilt``
-check compares the committed files with those that the build writes.
+The committed files were generated from this layout's partition at 249 rows
+with its reset tree, and equal the files that the build writes from it. The
+written-out arrivals belong to that layout, so a new partition layout needs
+the files generated again, and sign-off's ``rebuilt`` check compares the
+committed files with those that the build writes.
 
 ``make standalone-compare`` reads the source constraints and each standalone
 file, each in a session of its own on the partition's final netlist and the
@@ -553,16 +613,17 @@ Partition alone under the standalone files
 corner's parasitics under each current standalone file alone, at the three
 corners in both modes, and fails on any negative slack at a port. It writes
 the least setup and hold slack of each port group to
-``build/checks/standalone_timing_current_<mode>_<corner>.rpt``, and
-``make handoff-timing`` copies these reports to the hand-off. Every port
-group met its budget in every session on the gated layout of ``c708cc8``,
-built with ``make all THREADS=4`` (run record "Clock gating"). The table
-gives each group's least slack over the six sessions. ``scan_en`` and
-``test_mode`` are held by case analysis, and ``bx_strobe`` reaches no cell in
-the partition. The bad case raises one ``drain_ready`` budget by 2 ns and
-fails there, as ``make standalone-timing-bad-fails`` expects.
+``build/checks/standalone_timing_current_<mode>_<corner>.rpt``, and ``make
+handoff-timing`` copies these reports to the hand-off. Every port group met
+its budget in every session on this layout, with least setup +0.596 ns and
+least hold +0.083 ns. The table gives each group's least slack over the six
+sessions. Where the functional and shift sessions give the same figure, both
+are named. ``scan_en`` and ``test_mode`` are held by case analysis, and
+``bx_strobe`` reaches no cell in the partition. The bad case raises one
+``drain_ready`` budget by 2 ns and fails there, as ``make
+standalone-timing-bad-fails`` expects.
 
-.. list-table:: Least port slack of the partition alone under the current standalone files, gated layout of ``c708cc8`` (ns)
+.. list-table:: Least port slack of the partition alone under the current standalone files, this layout (ns)
    :header-rows: 1
 
    * - port group
@@ -571,104 +632,105 @@ fails there, as ``make standalone-timing-bad-fails`` expects.
      - least hold (corner, mode)
    * - ``bx_bcid``
      - input
-     - +2.367 (slow, func)
-     - +0.158 (fast, shift)
+     - +2.695 (slow, func)
+     - +0.095 (fast, func and shift)
    * - ``cfg_mask``
      - input
-     - +1.676 (slow, func)
-     - +0.160 (fast, shift)
+     - +1.869 (slow, func)
+     - +0.092 (fast, func and shift)
    * - ``cfg_run``
      - input
-     - +1.887 (slow, func)
-     - +0.182 (fast, shift)
+     - +2.130 (slow, func)
+     - +0.096 (fast, func and shift)
    * - ``cfg_window``
      - input
-     - +1.867 (slow, func)
-     - +0.146 (fast, shift)
+     - +2.014 (slow, func)
+     - +0.102 (fast, func and shift)
    * - ``cnt_late``
      - output
-     - +2.630 (slow, func)
-     - +0.117 (fast, shift)
+     - +2.699 (slow, func)
+     - +0.085 (fast, func and shift)
    * - ``cnt_overflow``
      - output
-     - +2.606 (slow, func)
-     - +0.120 (fast, shift)
+     - +2.703 (slow, func)
+     - +0.084 (fast, func and shift)
    * - ``drain_hit``
      - input
-     - +1.189 (slow, func)
-     - +0.157 (fast, shift)
+     - +1.249 (slow, func)
+     - +0.105 (fast, func and shift)
    * - ``drain_ready``
      - output
-     - +1.442 (slow, func)
-     - +0.115 (fast, shift)
+     - +1.479 (slow, func)
+     - +0.091 (fast, func and shift)
    * - ``drain_valid``
      - input
-     - +0.493 (slow, func)
-     - +0.155 (fast, shift)
+     - +0.598 (slow, func)
+     - +0.122 (fast, func and shift)
    * - ``rec_addr``
      - output
-     - +2.040 (slow, func)
-     - +0.129 (fast, shift)
+     - +2.060 (slow, func)
+     - +0.094 (fast, func and shift)
    * - ``rec_done_ts``
      - output
-     - +1.961 (slow, func)
-     - +0.145 (fast, shift)
+     - +1.997 (slow, func)
+     - +0.132 (fast, func and shift)
    * - ``rec_empty``
      - output
-     - +2.759 (slow, func)
-     - +0.112 (fast, shift)
+     - +2.731 (slow, func)
+     - +0.141 (fast, func and shift)
    * - ``rec_hits``
      - output
-     - +2.110 (slow, func)
-     - +0.127 (fast, shift)
+     - +2.189 (slow, func)
+     - +0.110 (fast, func and shift)
    * - ``rec_hold_ts``
      - input
-     - +3.584 (slow, func)
-     - +0.171 (fast, shift)
+     - +3.713 (slow, func)
+     - +0.112 (fast, func and shift)
    * - ``rec_map``
      - output
-     - +2.104 (slow, func)
-     - +0.100 (fast, shift)
+     - +2.151 (slow, func)
+     - +0.083 (fast, func and shift)
    * - ``rec_map_len``
      - output
-     - +2.218 (slow, func)
-     - +0.109 (fast, shift)
+     - +2.187 (slow, func)
+     - +0.097 (fast, func and shift)
    * - ``rec_ready``
      - input
-     - +1.898 (slow, func)
-     - +0.217 (fast, shift)
+     - +1.870 (slow, func)
+     - +0.183 (fast, func and shift)
    * - ``rec_tot``
      - output
-     - +2.050 (slow, func)
-     - +0.102 (fast, shift)
+     - +2.138 (slow, func)
+     - +0.092 (fast, func and shift)
    * - ``rec_ts``
      - output
-     - +1.897 (slow, func)
-     - +0.151 (fast, shift)
+     - +1.922 (slow, func)
+     - +0.142 (fast, func and shift)
    * - ``rec_valid``
      - output
-     - +1.871 (slow, func)
-     - +0.207 (fast, shift)
+     - +1.910 (slow, func)
+     - +0.209 (fast, func and shift)
    * - ``rst_n``
      - input
-     - +3.840 (slow, func)
-     - +0.203 (fast, shift)
+     - +3.882 (slow, func)
+     - +0.173 (fast, func and shift)
    * - ``scan_in``
      - input
-     - +1.199 (slow, func)
-     - +0.282 (fast, shift)
+     - +1.189 (slow, func)
+     - +0.288 (fast, func and shift)
    * - ``scan_out``
      - output
-     - +0.617 (slow, func)
-     - +3.748 (fast, func)
+     - +0.596 (slow, func)
+     - +3.767 (fast, func)
 
 The first budgets were replaced by the rebudget from flat timing, and the
 layout was closed to the current ones only.
 ``make standalone-timing-first-budgets`` times the first budget files the
 same way for the record, and passes as long as every session reaches its
-verdict, as each did on the gated layout of ``c708cc8``. Their setup holds
-everywhere, but their hold minimums ask for more hold delay than the layout
-has. In both modes hold fails at 8
+verdict, as each did on release 1.1's gated layout of ``c708cc8``. It has not
+been run on this layout, so the figures that follow are those of
+``c708cc8``. Their setup held everywhere, but their hold minimums asked for
+more hold delay than the layout had. In both modes hold failed at 8
 ``scan_in`` ports at the slow corner (-0.145 ns), at 182 ports at typical
 (-0.220 ns) and at 680 ports at fast (-0.300 ns, ``rec_map``). These files
 record the first budget version and should not be used to time an
@@ -693,7 +755,12 @@ Each top chain ``i`` runs as follows.
 * It leaves ``u_part3`` into the top's own flops. These are cut into eight
   bands of equal count from south to north, and the chains take the bands in
   the order of their ``scan_out`` ports up the west edge. Within its band a
-  chain snakes from the east end to the west end.
+  chain takes the flops by clock group, from the latest to the earliest:
+  gated core registers, free core registers, gated AXI registers, then the
+  free AXI registers and the divider. Within each group it snakes from the
+  east end to the west end. A link into a later flop needs hold buffers in
+  shift, and release 1.1's order by location alone had many of them (run
+  record "Hold buffers of the top").
 * It ends at ``scan_out[i]`` on the west edge.
 
 No chain ends on a synchronizer, the ``clk_axi`` divider or clock mux, or an
@@ -704,10 +771,11 @@ divider put a repair inverter pair ahead of the clock mux (run record "Top
 scan order and clock skew", section Scan order). Only the top's ``scan_out``
 ports are rewired by the stitch, never a partition pin.
 
-On the gated layout of ``c708cc8`` the partition's stitch put its 5,689
-flops into chains of 711 (one of 712), and the top's stitch put 4,484 flops
-into chains of 560 or 561 (the placement stage logs). ``make scan`` shifted
-all 8 chains on the routed netlists of that layout, each with 3,404 to 3,408
+On this layout the partition's stitch put its 5,689 flops into chains of
+711 (one of 712), and the top's stitch put 4,484 flops into chains of 560 or
+561 (the placement stage logs). ``make scan`` has not been run on this
+layout. On release 1.1's layout of ``c708cc8``, with the same chain lengths,
+it shifted all 8 chains on the routed netlists, each with 3,404 to 3,408
 flops and 4 lockup latches, 27,800 bits in all. In shift
 ``clk_core`` runs at 25 MHz, ``scan_en`` and ``test_mode`` are 1 and the
 top's ports have 10 ns each way. In the functional mode the top gives
@@ -731,18 +799,28 @@ In function the integrator holds or drives these as follows:
 The partition does not read its ``bx_strobe`` pin, and the top does not read
 ``s_axi_awprot``, ``s_axi_arprot`` or ``s_axi_wstrb``.
 
+Inside the partition the local reset register drives its 865 reset pins
+through a tree of four buffer levels, built by location after the placement
+and kept from the repairs (run record "Partition outline at 53% and its
+reset tree"). ``make reset-net`` gives recovery slack of +5.810 ns at the
+slow corner and +7.189 ns at the fast one, and removal slack of +1.315 ns
+and +0.513 ns, against 20 buffer levels, +2.132 and +5.773 ns, and +0.815
+and +0.276 ns in release 1.1.
+
 Static IR drop
 --------------
 
 The specification's limit of 3% per rail is shared between the levels, 1.5%
 each, because their drops add (Grenaa-ROP specification, Static IR drop). Both
-sign-off configurations hold that 1.5%. On the gated layout of ``c708cc8``
-sign-off's ``ir`` check read these drops, each with ideal supplies at the
-level's own supply pins. The partition's figures come from its full sign-off
-run (SIGNOFF PASS). For the top, ``ir`` ran on its own with ``signoff run
-signoff/rop_top.toml -D build=build -j 4 --only ir``, and passed.
+sign-off configurations hold that 1.5%. Sign-off's ``ir`` check read these
+drops, each with ideal supplies at the level's own supply pins. The
+partition's figures come from its full sign-off run on this layout, whose
+``ir`` check passed. The top's come from release 1.1's gated layout of
+``c708cc8``, where ``ir`` ran on its own with ``signoff run
+signoff/rop_top.toml -D build=build -j 4 --only ir`` and passed. The top has
+not been checked again on this layout.
 
-.. list-table:: Static IR drop, gated layout of ``c708cc8``, sign-off's ``ir`` check of ``rop_partition`` and ``rop_top``
+.. list-table:: Static IR drop, sign-off's ``ir`` check of ``rop_partition`` on this layout and of ``rop_top`` on ``c708cc8``
    :header-rows: 1
 
    * - level
@@ -750,19 +828,19 @@ signoff/rop_top.toml -D build=build -j 4 --only ir``, and passed.
      - VSS
      - share
    * - ``rop_partition``, at its TopMetal1 pins
-     - 0.040% (0.477 mV)
-     - 0.044% (0.529 mV)
+     - 0.041% (0.493 mV)
+     - 0.037% (0.442 mV)
      - 1.5%
-   * - ``rop_top``, at its TopMetal2 pins, estimate
+   * - ``rop_top``, at its TopMetal2 pins, estimate, ``c708cc8``
      - 0.125% (1.50 mV)
      - 0.105% (1.26 mV)
      - 1.5%
 
 The top's figure is an estimate, because it takes each partition as one
-load of 11.18 mW, the partition's own power run, drawn at its abstract's
-pins. Added, the two levels drop at most 0.17% against 3%. The two shares
-take the whole 3%, so this split leaves no share for a chip grid above the
-top's TopMetal2 pins.
+load of 11.18 mW, the partition's own power run of release 1.1, drawn at its
+abstract's pins. Added, the two levels drop at most 0.17% against 3%. The
+two shares take the whole 3%, so this split leaves no share for a chip grid
+above the top's TopMetal2 pins.
 
 Flat timing
 -----------
@@ -780,7 +858,7 @@ reports to ``build/checks/``. The make variables ``FLAT_TOP_NETLIST`` and
 ``FLAT_PARTITION_NETLIST`` point them at other netlists, such as the
 hand-off's.
 
-.. list-table:: Worst slack at each instance's ports, functional mode, gated layout of ``c708cc8``, ``make flat-timing`` (ns)
+.. list-table:: Worst slack at each instance's ports, functional mode, this layout, ``make flat-timing`` (ns)
    :header-rows: 1
 
    * - instance
@@ -789,66 +867,73 @@ hand-off's.
      - hold fast, in
      - hold fast, out
    * - ``u_part0``
-     - +0.766
-     - +1.607
-     - +0.352
-     - +0.477
+     - +0.960
+     - +1.794
+     - +0.276
+     - +0.272
    * - ``u_part1``
-     - +0.646
-     - +1.598
-     - +0.345
-     - +0.443
+     - +0.969
+     - +1.766
+     - +0.270
+     - +0.303
    * - ``u_part2``
-     - +0.767
-     - +1.546
-     - +0.342
-     - +0.449
+     - +0.984
+     - +1.832
+     - +0.274
+     - +0.281
    * - ``u_part3``
-     - +0.861
-     - +1.641
-     - +0.353
-     - +0.467
+     - +0.964
+     - +1.552
+     - +0.287
+     - +0.302
 
-In shift the worst port setup is +17.781 ns (``u_part2`` outputs, slow) and
-the worst port hold +0.341 ns (``u_part2`` inputs, fast). The whole design
-has setup WNS +0.646 ns (slow, func) and hold WNS +0.087 ns (fast, shift),
-with no negative slack anywhere.
+In shift the worst port setup is +17.386 ns (``u_part3`` outputs, slow) and
+the worst port hold +0.269 ns (``u_part1`` inputs, fast). The whole design
+has setup WNS +0.125 ns (slow, func) and hold WNS +0.100 ns (fast, func and
+shift), with no negative slack anywhere.
 
 Sign-off
 --------
 
-The gated layout ran sign-off at ``1cace8b`` with ``signoff run
+Release 1.1's gated layout ran sign-off at ``1cace8b`` with ``signoff run
 signoff/<level>.toml -D build=build -j 4 --record``, each level into
-``build/signoff/<level>``: the partition with every check, the top with
-every check whose figure is recorded, and ``drc`` apart. The release run of
-1.1 at ``46e5e51`` then ran every check at both levels on the same layout
-and gave SIGNOFF PASS with 31 checks each, the top's DRC with the kit's
-extra rules included and the partition taken as a block that had passed at
-its own level. It also ran ``signoff run --release`` at both levels in its
-own checkout, and both gave SIGNOFF PASS with 31 checks. The top's
-configuration sets ``patience = 3`` to triple sign-off's time-outs, since
-the top's longest DRC deck takes over two hours.
+``build/signoff/<level>``. The release run of 1.1 at ``46e5e51`` then ran
+every check at both levels on that layout and gave SIGNOFF PASS with 31
+checks each, the top's DRC with the kit's extra rules included and the
+partition taken as a block that had passed at its own level. It also ran
+``signoff run --release`` at both levels in its own checkout, and both gave
+SIGNOFF PASS with 31 checks. The top's configuration sets ``patience = 3``
+to triple sign-off's time-outs, since the top's longest DRC deck takes over
+two hours.
 
-.. list-table:: Sign-off of the release run of 1.1 at ``46e5e51``
+On this layout the partition ran a full sign-off into
+``build/signoff/rop_partition``. Every check that applies passed except
+``record``, because the recorded figures are still those of release 1.1 and
+the die and core areas of 249 rows lie outside the tolerance of the 262 rows
+recorded.
+The top's sign-off on this layout has not been completed, so the top's
+column keeps the figures of the release run of 1.1.
+
+.. list-table:: Sign-off of ``rop_partition`` on this layout and of ``rop_top`` in the release run of 1.1 at ``46e5e51``
    :header-rows: 1
 
    * - figure
-     - ``rop_partition``
-     - ``rop_top``
+     - ``rop_partition``, this layout
+     - ``rop_top``, release 1.1
    * - verdict
-     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - fails at ``record`` alone, 30 checks passed, 3 not applicable
      - SIGNOFF PASS, 31 checks passed, 3 not applicable
    * - setup slack, worst mode and corner
-     - +0.518 ns
+     - +0.627 ns (+0.518 ns in release 1.1)
      - +0.558 ns, estimate
    * - hold slack, worst mode and corner
-     - +0.133 ns
+     - +0.093 ns (+0.133 ns in release 1.1)
      - +0.123 ns, estimate
    * - power on the workload, func, typical
-     - 11.18 mW
-     - 67.81 mW, four partitions included
+     - 11.23 mW (11.18 mW in release 1.1)
+     - 67.81 mW, four partitions of release 1.1 included
    * - utilization
-     - 50.22% (limit 53%)
+     - 52.73% (target 53%, 50.22% in release 1.1)
      - 70.38%, not capped
    * - ``equiv`` and ``rtl``
      - pass, compared with ``scan_en`` = 0 and the ``scan_out`` ports left out
@@ -859,33 +944,34 @@ the top's longest DRC deck takes over two hours.
 
 The top's slack is an estimate, because sign-off times the instances by the
 partition's timing views, not flat. Section Flat timing gives the figure on
-netlists and parasitics of the same layout.
+netlists and parasitics of this layout.
 
 Known limits
 ------------
 
-* On the gated layout of ``c708cc8`` the skew across both levels is
-  0.462 ns at the slow corner and 0.403 ns at the fast one, against the
-  specification's 0.6 ns, the least margin of any clock target. The
-  earliest sinks are the free AXI registers and the latest the top's gated
-  registers, which are held 0.15 ns after the free ones. At the fast corner
-  the skew rose from 0.218 ns in release 1.0.1 (run record "Clock gating").
-  In release 1.0 every attempt to bring the skew down broke the drain
-  inputs' hold (run record "Top scan order and clock skew", section Skew).
-* The top's gated registers lie up to 0.155 ns after the latest partition
-  sink at the slow corner (3.395 against 3.240 ns). The top's drain port
-  budgets count from the top's mean register arrival, and ``drain_ready``
-  keeps the least maximum margin of the port budget check, 0.009 ns in shift
-  and 0.056 ns in the functional mode (``u_part2/drain_ready[15]``, slow),
-  against 0.162 ns in release 1.0.1.
+* On this layout the skew across both levels is 0.331 ns at the slow corner
+  and 0.315 ns at the fast one, against the specification's 0.6 ns, the
+  least margin of any clock target. The earliest sinks are the top's AXI
+  read data registers. Release 1.1 had 0.462 and 0.403 ns, with the top's
+  gated registers held 0.15 ns after the free ones, and release 1.0.1 had
+  0.218 ns at the fast corner (run record "Clock gating"). In release 1.0
+  every attempt to bring the skew down broke the drain inputs' hold (run
+  record "Top scan order and clock skew", section Skew).
+* The top's latest registers lie up to 0.038 ns after the latest partition
+  sink at the fast corner (1.557 against 1.519 ns) and before it at the slow
+  corner (3.255 against 3.267 ns), against up to 0.155 ns after it in
+  release 1.1. The least maximum margin of the port budget check is
+  0.074 ns, at ``u_part2/rec_ts[1]`` (slow, both modes). ``drain_ready``
+  keeps 0.633 ns in shift and 0.681 ns in the functional mode, against
+  0.009 and 0.056 ns in release 1.1 and 0.162 ns in release 1.0.1.
 * The source SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither
   in the repository nor in the hand-off. The standalone files stand in. They
   hold the clock arrivals of one layout. Their delays leave out the common
-  clock path credit, so they are up to 0.091 ns stricter than the source
-  constraints on the gated layout of ``c708cc8`` (``make
-  standalone-compare``), and the partition meets the current ones alone at
-  every corner and mode. The first budget files fail hold at the layout,
-  which was closed to the current budgets only.
+  clock path credit, so they are up to 0.135 ns stricter than the source
+  constraints on this layout (``make standalone-compare``), and the
+  partition meets the current ones alone at every corner and mode. The
+  first budget files failed hold at release 1.1's layout, which was closed
+  to the current budgets only, and have not been timed on this layout.
 * Sign-off does not compare the timing views with the partition's layout (run
   record "Partition to GDS with its views"). The top's sign-off times the
   instances by their views, so its slack is an estimate. The flat timing on
@@ -895,3 +981,8 @@ Known limits
 * On the layout of ``682a836`` the flow's parasitics read the top's
   AXI-to-count paths 0.083 to 0.105 ns slower than sign-off's (run record "Extraction against sign-off's",
   section Unchecked and open). The error lies on the safe side.
+* Not yet run on this layout: the top's sign-off, the top's ``ir`` check,
+  ``make scan``, the first budget files under ``make
+  standalone-timing-first-budgets`` and the split of the top's clock
+  arrivals by quarter and branch. Their figures above are those of release
+  1.1's layout.
