@@ -389,3 +389,80 @@ and the test or run that covers it. No requirement was eased.
        ``--record`` in the release checkout afterwards left the file
        unchanged.
      - release run of 1.1 (run record "Release 1.1")
+   * - F1
+     - Layout: the top held 8,154 hold buffers (5,175 in 1.0.1), 3,481 of
+       them on paths into gated registers, with their cause not traced.
+     - moderate
+     - Traced on 25 paths and by group: the paths into gated registers meet
+       hold without their buffers, and the buffers came from hold repair on
+       the placement estimate of the clock trunk, from padding past the
+       repair's margin and from scan links into gated registers. Hold is
+       now repaired from the global route on and to the margin alone, the
+       trees behind each clock gate are built without the buffer spacing,
+       the gated branches lost their lag and the top's chains run from the
+       latest clock group to the earliest. 2,488 hold buffers remain.
+     - ``make hold-paths power-units``, run record "Hold buffers of the
+       top"
+   * - F2
+     - Layout: the clock-gated partition filled 50.22% of its 262 rows,
+       against the specification's 53%.
+     - moderate
+     - 249 rows sized from the gated netlist with the growth that 1.1's
+       layout showed. 52.73%, and the check holds 52.5 to 53.5% and fails
+       on a core a tenth smaller and a tenth larger. The top's band keeps
+       its height and moves up.
+     - ``make utilization utilization-bad-fails``, sign-off ``goals``
+       (die area at most 1,650,878 um2), run record "Partition outline at
+       53% and its reset tree"
+   * - F3
+     - Layout: the partition's reset net was left to the repairs, 20
+       levels of small buffers, with 2.19 ns of recovery slack at the slow
+       corner.
+     - minor
+     - A tree of four levels built by location after placement and kept
+       from the repairs. Recovery slack 5.82 ns slow, removal 0.51 ns fast.
+       The router warns of coupling on one of its nets, which sign-off does
+       not time, and that is open.
+     - ``make reset-net``, sign-off ``slack``
+   * - F4
+     - Timing: the port budgets kept 0.009 ns on ``drain_ready`` in shift,
+       and the skew across both levels was 0.462 ns.
+     - moderate
+     - The changes of F1 leave least margins of 0.074 ns (maximum,
+       ``rec_ts``) and 0.126 ns (minimum), and a skew of 0.331 ns slow and
+       0.315 ns fast. The enables of the first merge level's clock gates,
+       which start at a partition's ``rec_ts`` and pass the node's compare,
+       are the tightest paths, so the global route's repair keeps a setup
+       margin.
+     - ``make port-budgets clock-tree flat-timing``
+   * - F5
+     - Verification: a top mutant holding bit 2 of a late count in the
+       return stage survived, since no test read that count with the bit
+       set.
+     - minor
+     - A register block testbench reads every overflow and late count
+       over AXI4-Lite with each bit at 1 and at 0, and a moving count
+       within its bound, and fails on the mutant. Sign-off's mutant check
+       runs the locked bench, so the row stays in signoff/pending.
+     - ``make registers registers-bad-fails``, also in CI
+   * - F6
+     - Verification: region 1's next-timestamp register loaded in every
+       cycle survived and was argued equivalent. With region 1 behind and
+       WINDOW raised while the partition is empty, its watermark runs one
+       BX ahead, and a hit at that timestamp leaves in a record behind the
+       watermark.
+     - moderate
+     - No change to the design, whose register holds the watermark back.
+       A partition testbench builds the case from legal inputs and checks
+       every record against the watermarks shown before it. It fails on
+       the mutant. The equivalence checker also found the mutant not
+       equal, with inputs outside the interface.
+     - ``make watermark watermark-bad-fails``, also in CI
+   * - F7
+     - Verification: the framer's empty flag without the lane register term
+       survived and is argued equivalent.
+     - minor
+     - The equivalence checker, comparing from reset at the top's ports,
+       found no relation between the registers and gave no verdict within
+       its budget (1,083 s of 3,600 s). The survivor stays listed.
+     - ``make mutant-equivalence-top MUTANT_BUDGET_S=3600``

@@ -287,8 +287,8 @@ The clock tree is planned as follows.
    * - ``clk_axi`` registers
      - divider clocked from a tap about 1.4 ns earlier, so that its
        clock-to-Q, the mux and its own tree land on the common insertion
-       (2.15 to 2.62 ns earlier on the gated layout, integration notes,
-       section Clocking)
+       (1.94 to 2.26 ns earlier on the layout of release 1.2, integration
+       notes, section Clocking)
      - same limits
 
 Clock gating
@@ -354,9 +354,14 @@ slow corner.
 The partition's tree builder balances its gated branches itself. In the top,
 each quarter with gates and the AXI clock feed two buffers, one for the free
 registers and one, ahead of the quarter's tap, for the gates. The two
-branches are built apart and padded apart to the partitions' insertion, the
-gated one 0.15 ns later, because at the fast corner the gate is relatively
-faster and the gated registers would otherwise lead the partitions' inputs.
+branches are built apart and padded apart to the partitions' insertion.
+The trees behind each gate are built without the buffer spacing of the
+free trees, since a gate's sinks are few and close, and a deep tree there
+put the gate's clock pin up to 0.8 ns ahead of its registers, which the
+enable lost. Release 1.1 held the gated branch 0.15 ns after the free one
+for the partitions' inputs at the fast corner. That lag cost hold buffers
+into the gated registers and skew, and the inputs meet hold without it
+(run record "Hold buffers of the top").
 
 Port budgets
 ------------
@@ -715,8 +720,9 @@ ports.
   nearly every wire of the band runs along it and the partitions' abstracts
   block every signal layer, so Metal3 and Metal5 overflowed at 350 and 500 um
   (run record "Top band congestion"). The shorter partitions of release 1.2
-  change no wire of the band, so the band keeps its height and moves up
-  with them. The die is 1564.92 um high (1614.06 um before).
+  change no wire of the band, so the band keeps its height and its place,
+  the partitions stand on it as before, and the die's north edge comes
+  down with them to 1564.92 um (1614.06 um before).
 * ``clk_core`` enters at the southwest corner. A trunk runs along the band,
   100 um below the partitions' pin channels, to its centre and branches as
   an H-tree to each partition's clock pin, so the four instances see trunks
