@@ -43,6 +43,52 @@ proc hold_repair_options {} {
   return {}
 }
 
+# DEAD CELLS
+# A repair that rebuilds a net can leave the net's old buffer driving nothing but an antenna diode.
+# Such buffers and inverters go, with the diodes on their outputs, until none is left.
+proc remove_dead_cells {diode_cell} {
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [[block] getInsts] {
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set diodes {}
+      set live 0
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+          set live 1
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          } elseif {[[[$load getInst] getMaster] getName] eq $diode_cell} {
+            lappend diodes [$load getInst]
+          } else {
+            set live 1
+          }
+        }
+      }
+      if {!$live} {
+        lappend dead $inst {*}$diodes
+      }
+    }
+    if {[llength $dead] == 0} {
+      return $removed
+    }
+    foreach inst $dead {
+      if {![string match "*$diode_cell" [[$inst getMaster] getName]]} {
+        incr removed
+      }
+      delete_instance [get_cells [$inst getName]]
+    }
+  }
+}
+
 # ROUTING RULES
 # Metal2 and Metal3 carry most pin access, so they keep the larger share of their tracks free for
 # the detailed router. The layer values follow the kit's notes on large blocks.

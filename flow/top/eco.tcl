@@ -19,6 +19,7 @@ report_stage ${eco_stage}_before
 # REPAIR
 set setup_margin 0.1
 set hold_margin 0.1
+set diode_cell sg13g2_antennanp
 
 # Unchanged cells are locked while the new and resized ones are legalized. Only the nets of changed
 # cells lose their wires, so the router keeps the rest of the layout.
@@ -29,6 +30,7 @@ repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
 repair_shift_hold $hold_margin [list read_stage_spef $source_stage]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
+puts "Dead cells removed: [remove_dead_cells $diode_cell]"
 set locked [unchanged_instances $before]
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
@@ -48,7 +50,6 @@ detailed_route -output_drc $reports_dir/$eco_stage.drc.rpt -bottom_routing_layer
   -top_routing_layer $max_signal_layer
 
 # ANTENNAS
-set diode_cell sg13g2_antennanp
 if {[check_antennas] > 0} {
   repair_antennas $diode_cell -ratio_margin 10
   detailed_route -output_drc $reports_dir/$eco_stage.drc.rpt -bottom_routing_layer $min_signal_layer \

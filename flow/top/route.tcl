@@ -69,6 +69,7 @@ repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
 repair_shift_hold $hold_margin {estimate_parasitics -global_routing}
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
+puts "Dead cells removed: [remove_dead_cells $diode_cell]"
 detailed_placement
 sta::redirect_string_begin
 global_route -end_incremental -verbose -congestion_report_file $congestion_report
