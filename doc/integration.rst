@@ -10,7 +10,7 @@ interface, and structure, clocks and floorplans in the Grenaa-ROP
 specification.
 
 Unless a section says otherwise, every figure in these notes comes from the
-layout that ``make all THREADS=4`` builds at ``e2a1e6c``, and from the own
+layout that ``make all THREADS=4`` builds at ``9cb26ef``, and from the own
 checks on it. This is the layout ahead of release 1.2, whose release run has
 not been made yet. Against release 1.1 (``46e5e51``, the gated layout of
 ``c708cc8``) the partition has 249 rows instead of 262 and a reset tree of
@@ -193,23 +193,23 @@ padding can only add latency.
      - fast
    * - top, registers and lane FIFO SRAM clock pins
      - 4,487
-     - 2.936 to 3.255
-     - 1.242 to 1.557
+     - 2.936 to 3.246
+     - 1.242 to 1.552
    * - ``u_part0``
      - 5,701
-     - 3.014 to 3.258
-     - 1.419 to 1.511
+     - 2.999 to 3.242
+     - 1.410 to 1.502
    * - ``u_part1``
      - 5,701
-     - 3.024 to 3.267
-     - 1.427 to 1.519
+     - 3.009 to 3.252
+     - 1.418 to 1.510
    * - ``u_part2``
      - 5,701
-     - 2.999 to 3.242
-     - 1.418 to 1.510
+     - 2.993 to 3.237
+     - 1.414 to 1.506
    * - ``u_part3``
      - 5,701
-     - 2.977 to 3.220
+     - 2.977 to 3.221
      - 1.399 to 1.491
    * - ``clk_axi`` divider flop
      - 1
@@ -219,21 +219,21 @@ padding can only add latency.
 The top's rows hold 4,487 sinks, its 4,483 registers other than the divider
 and the 4 lane FIFO clock pins. Each partition's 5,701 are its 5,697
 registers and latches and the 4 clock pins of its region buffers. The mean
-register arrival of ``u_part0`` to ``u_part3`` is 3.048, 3.057, 3.033 and
-3.012 ns at the slow corner and 1.415, 1.423, 1.415 and 1.396 ns at the fast
+register arrival of ``u_part0`` to ``u_part3`` is 3.033, 3.042, 3.028 and
+3.013 ns at the slow corner and 1.407, 1.414, 1.410 and 1.396 ns at the fast
 one (``make port-budgets``).
 
-The insertion is 3.267 ns at the slow corner against the specification's
+The insertion is 3.252 ns at the slow corner against the specification's
 5.1 ns, at a region writer register of ``u_part1``. The skew over every
-flop, latch and SRAM of both levels is 0.331 ns at the slow corner and
-0.315 ns at the fast one, against 0.6 ns (0.462 and 0.403 ns in release
+flop, latch and SRAM of both levels is 0.317 ns at the slow corner and
+0.310 ns at the fast one, against 0.6 ns (0.462 and 0.403 ns in release
 1.1). At both corners the earliest sinks are the top's AXI read data
 registers. The latest are in ``u_part1`` at the slow corner and are the
 output registers of the level-1 node ``u_node_l1_1`` at the fast one. The
 port budgets below assume a top register or another instance at most
 0.45 ns before or after an instance's mean register arrival. On this layout
-every sink of both levels lies within 0.26 ns of each instance's mean
-register arrival, 0.255 ns at the slow corner and 0.181 ns at the fast one,
+every sink of both levels lies within 0.24 ns of each instance's mean
+register arrival, 0.239 ns at the slow corner and 0.172 ns at the fast one,
 counted from the extremes and means above.
 
 A timer script of our own, which is not in the repository, split the top's
@@ -323,8 +323,8 @@ common insertion after the divider's clock-to-output, the mux and their own
 branches. The AXI registers land earlier than that, as above. The clock
 tree stage padded the AXI clock's free branch with three buffers and its
 gated branch with none to even them out, so the divider's flop is clocked
-1.94 to 2.26 ns ahead of the top's other registers at the slow corner
-(0.992 ns against 2.936 to 3.255 ns), against 2.15 to 2.62 ns in release
+1.94 to 2.25 ns ahead of the top's other registers at the slow corner
+(0.992 ns against 2.936 to 3.246 ns), against 2.15 to 2.62 ns in release
 1.1 and 1.07 to 1.42 ns in release 1.0.1. The top's sign-off configuration
 lists it as clocked apart, and the clock tree check leaves it out of the
 skew. ``clk_axi`` leaves on ``axi_aclk``, and the AXI budgets count from
@@ -333,7 +333,7 @@ that pin.
 The clock tree stage of the top repairs setup only, and the top's hold is
 repaired from the global route on, where the estimate is close to the routed
 layout. At both levels the hold repair works only on the ends that miss the
-0.1 ns margin. The top's final layout holds 2,488 hold buffers (8,154 in
+0.1 ns margin. The top's final layout holds 2,554 hold buffers (8,154 in
 release 1.1), and ``make power-units`` counts 1,199 hold cells in the
 partition (2,015 in release 1.1).
 
@@ -487,20 +487,20 @@ outside delay that flat timing gives from that instance's mean register
 arrival, and holds it against the budget of the same mode. It passes at both
 corners in both modes.
 
-* The least margin on a maximum is 0.074 ns (``u_part2/rec_ts[1]``, slow,
+* The least margin on a maximum is 0.056 ns (``u_part2/rec_ts[1]``, slow,
   both modes), against 0.009 ns at ``u_part2/drain_ready[15]`` in release
-  1.1. ``drain_ready`` now keeps 0.633 ns in shift and 0.681 ns in the
+  1.1. ``drain_ready`` now keeps 0.669 ns in shift and 0.626 ns in the
   functional mode (``u_part3/drain_ready[2]``, slow).
-* The least margin on a minimum is 0.126 ns (``u_part0/scan_in[6]``, fast,
-  shift), and 0.127 ns in the functional mode at the same pin.
+* The least margin on a minimum is 0.137 ns (``u_part2/rec_hold_ts[6]``,
+  fast, both modes).
 * The drain inputs take up to 4.627 ns against 4.95 and the chain inputs
-  5.773 ns against 6.12, both at the slow corner in the functional mode.
+  5.802 ns against 6.12, both at the slow corner in the functional mode.
 * It leaves out 16 pin sides held by case analysis (``scan_en`` and
   ``test_mode``) and the 8 of the unread ``bx_strobe``.
 
 The last instance's chain outputs enter the top's own segment at the band's
-east end, and the worst chain output takes 1.497 ns in shift
-(``u_part3/scan_out[4]``, slow) against the 17.95 ns budget, which was set
+east end, and the worst chain output takes 1.216 ns in shift
+(``u_part0/scan_out[2]``, slow) against the 17.95 ns budget, which was set
 for the scan order of the first layout.
 
 Timing views
@@ -867,29 +867,29 @@ hand-off's.
      - hold fast, in
      - hold fast, out
    * - ``u_part0``
-     - +0.960
-     - +1.794
-     - +0.276
-     - +0.272
+     - +0.956
+     - +1.730
+     - +0.279
+     - +0.271
    * - ``u_part1``
-     - +0.969
-     - +1.766
-     - +0.270
-     - +0.303
+     - +0.965
+     - +1.810
+     - +0.272
+     - +0.299
    * - ``u_part2``
-     - +0.984
-     - +1.832
-     - +0.274
-     - +0.281
+     - +0.988
+     - +1.845
+     - +0.273
+     - +0.282
    * - ``u_part3``
-     - +0.964
-     - +1.552
-     - +0.287
-     - +0.302
+     - +0.974
+     - +1.874
+     - +0.284
+     - +0.307
 
-In shift the worst port setup is +17.386 ns (``u_part3`` outputs, slow) and
-the worst port hold +0.269 ns (``u_part1`` inputs, fast). The whole design
-has setup WNS +0.125 ns (slow, func) and hold WNS +0.100 ns (fast, func and
+In shift the worst port setup is +17.563 ns (``u_part0`` outputs, slow) and
+the worst port hold +0.270 ns (``u_part1`` inputs, fast). The whole design
+has setup WNS +0.152 ns (slow, func) and hold WNS +0.094 ns (fast, func and
 shift), with no negative slack anywhere.
 
 Sign-off
@@ -949,20 +949,20 @@ netlists and parasitics of this layout.
 Known limits
 ------------
 
-* On this layout the skew across both levels is 0.331 ns at the slow corner
-  and 0.315 ns at the fast one, against the specification's 0.6 ns, the
+* On this layout the skew across both levels is 0.317 ns at the slow corner
+  and 0.310 ns at the fast one, against the specification's 0.6 ns, the
   least margin of any clock target. The earliest sinks are the top's AXI
   read data registers. Release 1.1 had 0.462 and 0.403 ns, with the top's
   gated registers held 0.15 ns after the free ones, and release 1.0.1 had
   0.218 ns at the fast corner (run record "Clock gating"). In release 1.0
   every attempt to bring the skew down broke the drain inputs' hold (run
   record "Top scan order and clock skew", section Skew).
-* The top's latest registers lie up to 0.038 ns after the latest partition
-  sink at the fast corner (1.557 against 1.519 ns) and before it at the slow
-  corner (3.255 against 3.267 ns), against up to 0.155 ns after it in
+* The top's latest registers lie up to 0.042 ns after the latest partition
+  sink at the fast corner (1.552 against 1.510 ns) and before it at the slow
+  corner (3.246 against 3.252 ns), against up to 0.155 ns after it in
   release 1.1. The least maximum margin of the port budget check is
-  0.074 ns, at ``u_part2/rec_ts[1]`` (slow, both modes). ``drain_ready``
-  keeps 0.633 ns in shift and 0.681 ns in the functional mode, against
+  0.056 ns, at ``u_part2/rec_ts[1]`` (slow, both modes). ``drain_ready``
+  keeps 0.669 ns in shift and 0.626 ns in the functional mode, against
   0.009 and 0.056 ns in release 1.1 and 0.162 ns in release 1.0.1.
 * The source SDC files depend on ``/opt/signoff/sdc.tcl``, which is neither
   in the repository nor in the hand-off. The standalone files stand in. They
