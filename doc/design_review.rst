@@ -400,7 +400,8 @@ and the test or run that covers it. No requirement was eased.
        now repaired from the global route on and to the margin alone, the
        trees behind each clock gate are built without the buffer spacing,
        the gated branches lost their lag and the top's chains run from the
-       latest clock group to the earliest. 2,488 hold buffers remain.
+       latest clock group to the earliest. 2,615 hold and delay cells
+       remain, 507 of them into gated registers.
      - ``make hold-paths power-units``, run record "Hold buffers of the
        top"
    * - F2
@@ -428,9 +429,9 @@ and the test or run that covers it. No requirement was eased.
      - Timing: the port budgets kept 0.009 ns on ``drain_ready`` in shift,
        and the skew across both levels was 0.462 ns.
      - moderate
-     - The changes of F1 leave least margins of 0.074 ns (maximum,
-       ``rec_ts``) and 0.126 ns (minimum), and a skew of 0.331 ns slow and
-       0.315 ns fast. The enables of the first merge level's clock gates,
+     - The changes of F1 leave least margins of 0.056 ns (maximum,
+       ``rec_ts``) and 0.137 ns (minimum), and a skew of 0.317 ns slow and
+       0.310 ns fast. The enables of the first merge level's clock gates,
        which start at a partition's ``rec_ts`` and pass the node's compare,
        are the tightest paths, so the global route's repair keeps a setup
        margin.

@@ -333,9 +333,8 @@ that pin.
 The clock tree stage of the top repairs setup only, and the top's hold is
 repaired from the global route on, where the estimate is close to the routed
 layout. At both levels the hold repair works only on the ends that miss the
-0.1 ns margin. The top's final layout holds 2,554 hold buffers (8,154 in
-release 1.1), and ``make power-units`` counts 1,199 hold cells in the
-partition (2,015 in release 1.1).
+0.1 ns margin. ``make power-units`` counts 2,615 hold and delay cells in
+the top (8,154 in release 1.1) and 1,199 in the partition (2,015).
 
 Timing budgets
 --------------

@@ -30,7 +30,7 @@ Runs
   clock tree stage that stops ahead of its timing repair and runs the same
   report at the fast corner, on the placement estimate and again after a
   global route of the same database.
-* 1.2: ``make all THREADS=4`` at ``547075b`` with the changes below.
+* 1.2: ``make all THREADS=4`` at ``9cb26ef`` with the changes below.
 
 The paths into gated registers
 ------------------------------
@@ -456,8 +456,9 @@ Where the buffers came from
 ---------------------------
 
 The flow repairs hold to a margin of 0.1 ns at three stages. Per stage and
-mode, 1.1 put in these hold buffers (from the stage logs; the setup repair
-that follows takes a few out again):
+mode, each layout got these hold buffers (from the stage logs). The setup
+repair that follows takes a few out again, and the last row counts the
+hold and delay cells of the final layout (``make power-units``).
 
 .. list-table::
    :header-rows: 1
@@ -466,10 +467,14 @@ that follows takes a few out again):
      - 1.0.1
      - 1.1
      - 1.2
+   * - placement
+     - 7
+     - 10
+     - 4
    * - clock tree, func
      - 2,316
      - 2,239
-     - 0
+     - 1
    * - clock tree, shift, then func again
      - 612 + 1,138
      - 1,805 + 130
@@ -485,15 +490,15 @@ that follows takes a few out again):
    * - ECO on extracted parasitics, func
      - 1,512
      - 1,665
-     - 1,006
+     - 1,216
    * - ECO, shift, then func again
      - 157 + 259
      - 1,559 + 159
-     - 111 + 76
+     - 30 + 13
    * - in the final layout
      - 5,175
      - 8,154
-     - 2,488
+     - 2,554
 
 Three things drove the counts.
 
@@ -543,49 +548,137 @@ At ``efaec17`` (flow) and ``d8d2c00`` (the option for the router):
 * The top's scan chains take each band from the latest clock group to the
   earliest: gated core registers, free core registers, gated AXI
   registers, then the free AXI registers and the divider.
+* At ``9cb26ef``: the global route's repair left eight buffers and
+  inverters that drove only the antenna diodes of nets that it had rebuilt.
+  They are removed with those diodes after the repairs, at the global route
+  and in the ECO round.
 
 Results
 -------
 
-.. list-table:: The top before and after (1.1 release build, 1.2 at ``547075b``)
+.. list-table:: The top before and after (1.1 release build, 1.2 at ``9cb26ef``)
    :header-rows: 1
 
    * - figure
      - 1.1
      - 1.2
-   * - hold buffers in the top
-     - 8,154
-     - 2,488
-   * - hold buffers feeding partition inputs, D pins, lane SRAMs, output ports, scan inputs
-     - 1,880, 2,602, 612, 1,031, 1,167
-     - 1,080, 498, 479, 359, 31
-   * - registers whose earliest path holds hold buffers (cells on those paths)
+   * - hold and delay cells in the top (``make power-units``)
+     - 8,154 (0.420 mW)
+     - 2,615 (0.132 mW)
+   * - of them feeding gated registers only
+     - 3,481
+     - 507
+   * - registers whose earliest path holds hold buffers, and the cells on those paths (``make hold-paths``)
      - 1,768 (3,480)
-     - 485 (554)
-   * - hold buffers in the partition
-     - 1,894
-     - 1,093
-   * - skew across both levels, slow and fast
+     - 494 (560)
+   * - hold and delay cells in the partition (``make power-units``)
+     - 2,015 (0.057 mW, 640 into gated registers)
+     - 1,199 (0.040 mW, 16 into gated registers)
+   * - skew across both levels, slow and fast (``make clock-tree``)
      - 0.462, 0.403 ns
-     - 0.331, 0.315 ns
-   * - least port budget margin, maximum and minimum
+     - 0.317, 0.310 ns
+   * - least port budget margin, maximum and minimum (``make port-budgets``)
      - 0.009, 0.162 ns
-     - 0.074, 0.126 ns
+     - 0.056, 0.137 ns
    * - flat timing, worst hold of the design at the fast corner, func and shift
      - 0.130, 0.087 ns
-     - 0.100, 0.100 ns
+     - 0.094, 0.094 ns
+   * - the top's own cells on the workload (sign-off ``power``)
+     - 23.09 mW
+     - 22.40 mW
 
-The counts by what the buffers feed follow each buffer forward through
-buffers to the first other pins. ``make power-units`` gives the path
-groups and power below.
+.. list-table:: Hold and delay cells of the top by what they feed (``make power-units``)
+   :header-rows: 1
+
+   * - pins reached
+     - 1.1
+     - 1.2
+   * - gated registers only
+     - 3,481
+     - 507
+   * - output port buffers
+     - 1,597
+     - 291
+   * - partition inputs
+     - 1,334
+     - 1,222
+   * - free registers only
+     - 1,009
+     - 64
+   * - SRAM pins
+     - 661
+     - 510
+   * - several kinds, or clock gate enables
+     - 72
+     - 21
+
+The groups of the table "Hold buffers by path" of ``make power-units``,
+with the cause of what remains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - 1.1 cells
+     - 1.2 cells
+     - 1.2 mW
+     - cause of the remaining buffers
+   * - drain and other inputs of the partitions
+     - 1,892
+     - 1,222
+     - 0.013
+     - the partitions' input budgets ask for up to 0.20 ns of minimum
+       delay, and the top's flow times the partitions by their budget
+       views, so the one constraint set holds in every instance
+   * - framer, lane FIFOs and lane outputs
+     - 1,619
+     - 630
+     - 0.100
+     - the lane SRAMs' hold time at the fast corner, and the lane outputs'
+       minimum output delay of 0 ns
+   * - register block, register file and AXI
+     - 2,159
+     - 522
+     - 0.014
+     - the AXI inputs against ``axi_aclk``, and in shift the AXI registers
+       and the divider, which take clk_core through the clock mux ahead of
+       the core's registers
+   * - partition outputs to the first merge level
+     - 763
+     - 172
+     - 0.006
+     - the partitions' output budgets allow a change 0.05 ns before the
+       clock, into the merge level's head registers
+   * - partition outputs to the drain port buffers
+     - 140
+     - 65
+     - 0.000
+     - ``drain_ready``'s minimum output delay at the top's ports
+   * - merge levels, and between them and the framer
+     - 1,580
+     - 4
+     - 0.000
+     - single paths under the margin
+   * - others
+     - 1
+     - 0
+     -
+     -
+
+The partition's 1,199 hold and delay cells feed its port buffers (825, the
+drain inputs' minimum budget), its output ports (156), the region buffers'
+SRAM pins (148) and registers (70).
 
 Still open
 ----------
 
-* 1,080 of the top's hold buffers feed partition inputs. The top's flow
-  times the partitions by their budget views, whose inputs ask for the
-  port budgets' minimum delays, so these buffers keep the one constraint
-  set valid for every instance and are not removed.
+* 1,222 of the top's hold and delay cells feed partition inputs. The
+  top's flow times the partitions by their budget views, whose inputs ask
+  for the port budgets' minimum delays, so these cells keep the one
+  constraint set valid for every instance and are not removed.
+* Flat timing's worst hold, 0.094 ns at the fast corner, lies under the
+  flow's margin of 0.1 ns, since the flow times the partitions by their
+  budget views and flat timing by their netlists.
 * The report script follows the earliest path of each register only. A
   hold buffer on a register's second path is counted by what it feeds,
   not by path.

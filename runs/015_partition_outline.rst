@@ -51,7 +51,7 @@ to the final layout the utilization rose by 0.3 points in 1.1, and it rose
 by 0.03 at 249 rows, since the hold repair now keeps to its margin (run
 record "Hold buffers of the top").
 
-.. list-table:: The partition at 249 rows (``make all THREADS=4`` at ``547075b``)
+.. list-table:: The partition at 249 rows (``make all THREADS=4`` at ``9cb26ef``)
    :header-rows: 1
 
    * - figure

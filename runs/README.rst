@@ -79,6 +79,20 @@ before and after.
        handoff`` and ``signoff run --release`` in the same checkout
      - SIGNOFF PASS at both levels (31 checks each), ``--release`` PASS at
        both levels, own checks pass, 11.18 and 67.81 mW
+   * - 014_top_hold_buffers
+     - top
+     - hold paths into gated registers against 1.0.1, the flow's view
+       before repair, hold repair from the global route and to its margin,
+       the trees behind the clock gates, scan order by clock group
+     - top hold and delay cells 8,154 to 2,615, skew 0.317 ns, least port
+       budget margin 0.056 ns
+   * - 015_partition_outline
+     - both
+     - partition rows sized from the gated netlist, trials at 248 and 250
+       rows, the top around the shorter partitions, the partition's reset
+       tree
+     - 249 rows, utilization 52.73%, reset net 20 to 4 levels, recovery
+       slack 2.19 to 5.82 ns
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
