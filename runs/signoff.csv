@@ -23,15 +23,15 @@ rop_top,bench_straddle_hits_per_cycle,1.687
 rop_top,bench_straddle_records_per_cycle,1.0587
 rop_top,bench_sustained_hits_per_cycle,2.0003
 rop_top,bench_sustained_lost_hits,0
-rop_top,cell_area_um2,585389
-rop_top,core_area_um2,1.12294e+07
-rop_top,die_area_um2,1.1363e+07
+rop_top,cell_area_um2,529692
+rop_top,core_area_um2,1.08835e+07
+rop_top,die_area_um2,1.1017e+07
 rop_top,excepted_endpoints,8
 rop_top,exceptions,5
-rop_top,hold_slack_ns,0.122672
+rop_top,hold_slack_ns,0.091689
 rop_top,period_ns,8.333
-rop_top,power_mw,67.8138
-rop_top,setup_slack_ns,0.557907
+rop_top,power_mw,67.3368
+rop_top,setup_slack_ns,0.169404
 rop_top,synth_cells,15771
 rop_top,timed_endpoints,23979
-rop_top,wire_length_um,3.19116e+06
+rop_top,wire_length_um,3.16266e+06
