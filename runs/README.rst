@@ -397,3 +397,23 @@ before and after.
      - 0
      - 0 (deck)
      - die 7040 x 1614.06, 67.81 mW
+   * - 014 and 015, 1.2 work
+     - ``9cb26ef``
+     - partition
+     - sign-off PASS (``--record``, then a run that compared)
+     - +0.627 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 948.78, 52.73%, 11.24 mW, 1,199 hold cells
+   * - 014 and 015, 1.2 work
+     - ``9cb26ef``
+     - top
+     - sign-off PASS
+     - +0.169 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 7040 x 1564.92, 67.34 mW, 2,615 hold cells
