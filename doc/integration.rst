@@ -726,12 +726,10 @@ The first budgets were replaced by the rebudget from flat timing, and the
 layout was closed to the current ones only.
 ``make standalone-timing-first-budgets`` times the first budget files the
 same way for the record, and passes as long as every session reaches its
-verdict, as each did on release 1.1's gated layout of ``c708cc8``. It has not
-been run on this layout, so the figures that follow are those of
-``c708cc8``. Their setup held everywhere, but their hold minimums asked for
-more hold delay than the layout had. In both modes hold failed at 8
-``scan_in`` ports at the slow corner (-0.145 ns), at 182 ports at typical
-(-0.220 ns) and at 680 ports at fast (-0.300 ns, ``rec_map``). These files
+verdict, as each did on this layout. Their setup held everywhere, but
+their hold minimums asked for more hold delay than the layout had. In both
+modes hold failed with 9 problems at the slow corner (-0.111 ns), 205 at
+typical (-0.207 ns) and 691 at fast (-0.317 ns). These files
 record the first budget version and should not be used to time an
 integration.
 
@@ -772,10 +770,9 @@ ports are rewired by the stitch, never a partition pin.
 
 On this layout the partition's stitch put its 5,689 flops into chains of
 711 (one of 712), and the top's stitch put 4,484 flops into chains of 560 or
-561 (the placement stage logs). ``make scan`` has not been run on this
-layout. On release 1.1's layout of ``c708cc8``, with the same chain lengths,
-it shifted all 8 chains on the routed netlists, each with 3,404 to 3,408
-flops and 4 lockup latches, 27,800 bits in all. In shift
+561 (the placement stage logs). ``make scan`` shifted all 8 chains on the
+routed netlists of this layout, each with 3,404 to 3,408 flops and 4
+lockup latches, 27,800 bits in all. In shift
 ``clk_core`` runs at 25 MHz, ``scan_en`` and ``test_mode`` are 1 and the
 top's ports have 10 ns each way. In the functional mode the top gives
 ``test_mode`` and ``scan_in`` 3.0 ns and ``scan_en`` the whole cycle up to
@@ -814,12 +811,9 @@ each, because their drops add (Grenaa-ROP specification, Static IR drop). Both
 sign-off configurations hold that 1.5%. Sign-off's ``ir`` check read these
 drops, each with ideal supplies at the level's own supply pins. The
 partition's figures come from its full sign-off run on this layout, whose
-``ir`` check passed. The top's come from release 1.1's gated layout of
-``c708cc8``, where ``ir`` ran on its own with ``signoff run
-signoff/rop_top.toml -D build=build -j 4 --only ir`` and passed. The top has
-not been checked again on this layout.
+``ir`` check passed, and so do the top's.
 
-.. list-table:: Static IR drop, sign-off's ``ir`` check of ``rop_partition`` on this layout and of ``rop_top`` on ``c708cc8``
+.. list-table:: Static IR drop, sign-off's ``ir`` check at both levels on this layout
    :header-rows: 1
 
    * - level
@@ -830,14 +824,14 @@ not been checked again on this layout.
      - 0.041% (0.493 mV)
      - 0.037% (0.442 mV)
      - 1.5%
-   * - ``rop_top``, at its TopMetal2 pins, estimate, ``c708cc8``
-     - 0.125% (1.50 mV)
-     - 0.105% (1.26 mV)
+   * - ``rop_top``, at its TopMetal2 pins, estimate
+     - 0.111% (1.33 mV)
+     - 0.095% (1.14 mV)
      - 1.5%
 
 The top's figure is an estimate, because it takes each partition as one
-load of 11.18 mW, the partition's own power run of release 1.1, drawn at its
-abstract's pins. Added, the two levels drop at most 0.17% against 3%. The
+load of 11.24 mW, the partition's own power run, drawn at its abstract's
+pins. Added, the two levels drop at most 0.15% against 3%. The
 two shares take the whole 3%, so this split leaves no share for a chip grid
 above the top's TopMetal2 pins.
 
@@ -905,41 +899,43 @@ SIGNOFF PASS with 31 checks. The top's configuration sets ``patience = 3``
 to triple sign-off's time-outs, since the top's longest DRC deck takes over
 two hours.
 
-On this layout the partition ran a full sign-off into
-``build/signoff/rop_partition``. Every check that applies passed except
-``record``, because the recorded figures are still those of release 1.1 and
-the die and core areas of 249 rows lie outside the tolerance of the 262 rows
-recorded.
-The top's sign-off on this layout has not been completed, so the top's
-column keeps the figures of the release run of 1.1.
+On this layout, at ``9cb26ef``, the partition ran ``signoff run --record``
+and then a full sign-off into ``build/signoff/rop_partition``, and the top
+ran ``--record`` with the checks that record figures and then a full
+sign-off into ``build/signoff/rop_top``. Both full runs gave SIGNOFF PASS
+with 31 checks, ``record`` included, the top's DRC with the kit's extra
+rules (7,973 s). The release run of 1.2 has not been made.
 
-.. list-table:: Sign-off of ``rop_partition`` on this layout and of ``rop_top`` in the release run of 1.1 at ``46e5e51``
+.. list-table:: Sign-off at both levels on this layout
    :header-rows: 1
 
    * - figure
-     - ``rop_partition``, this layout
-     - ``rop_top``, release 1.1
+     - ``rop_partition``
+     - ``rop_top``
    * - verdict
-     - fails at ``record`` alone, 30 checks passed, 3 not applicable
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
      - SIGNOFF PASS, 31 checks passed, 3 not applicable
    * - setup slack, worst mode and corner
      - +0.627 ns (+0.518 ns in release 1.1)
-     - +0.558 ns, estimate
+     - +0.169 ns, estimate (+0.558 ns)
    * - hold slack, worst mode and corner
      - +0.093 ns (+0.133 ns in release 1.1)
-     - +0.123 ns, estimate
+     - +0.092 ns, estimate (+0.123 ns)
    * - power on the workload, func, typical
-     - 11.23 mW (11.18 mW in release 1.1)
-     - 67.81 mW, four partitions of release 1.1 included
+     - 11.24 mW (11.18 mW in release 1.1)
+     - 67.34 mW with four partitions (67.81 mW)
    * - utilization
      - 52.73% (target 53%, 50.22% in release 1.1)
-     - 70.38%, not capped
+     - 68.97%, not capped
    * - ``equiv`` and ``rtl``
      - pass, compared with ``scan_en`` = 0 and the ``scan_out`` ports left out
      - pass, compared with ``scan_en`` = 0 and the ``scan_out`` ports left out
    * - ``rebuilt``
      - 12 of 12 standalone files equal to those written from the layout
      - not applicable
+
+The top's worst setup path runs from the AXI slave's ``request_write`` to
+the register file's ``count_value[0]``.
 
 The top's slack is an estimate, because sign-off times the instances by the
 partition's timing views, not flat. Section Flat timing gives the figure on
