@@ -77,7 +77,7 @@ record "Hold buffers of the top").
      - 1,199 (16 into gated registers)
    * - power on the workload (sign-off ``power``)
      - 11.18 mW
-     - 11.24 mW
+     - 11.23 mW
 
 ``make utilization`` counts standard cells and macros over the core, fill
 cells left out, as in 1.0 and 1.1. The check now holds the specification's

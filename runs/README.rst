@@ -93,6 +93,14 @@ before and after.
        tree
      - 249 rows, utilization 52.73%, reset net 20 to 4 levels, recovery
        slack 2.19 to 5.82 ns
+   * - 016_release_1_2
+     - both
+     - release 1.2 from a clean checkout, ``make signoff``, ``make
+       handoff`` and ``signoff run --release`` in the same checkout, 1.1
+       against 1.2
+     - SIGNOFF PASS at both levels (31 checks each), ``--release`` PASS at
+       both levels, own checks pass, DEF files and GDS layouts equal to the
+       build of ``9cb26ef``, 11.23 and 67.34 mW
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -406,11 +414,31 @@ before and after.
      - +0.093 (sign-off)
      - 0
      - 0 (deck)
-     - die 1740 x 948.78, 52.73%, 11.24 mW, 1,199 hold cells
+     - die 1740 x 948.78, 52.73%, 11.23 mW, 1,199 hold cells
    * - 014 and 015, 1.2 work
      - ``9cb26ef``
      - top
      - sign-off PASS
+     - +0.169 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 7040 x 1564.92, 67.34 mW, 2,615 hold cells
+   * - 016, release
+     - ``c9fd8e1``
+     - partition
+     - sign-off PASS, ``--release`` PASS
+     - +0.627 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 948.78, 52.73%, 11.23 mW, 1,199 hold cells
+   * - 016, release
+     - ``c9fd8e1``
+     - top
+     - sign-off PASS, ``--release`` PASS
      - +0.169 (sign-off)
      - 0
      - +0.092 (sign-off)
