@@ -467,3 +467,13 @@ and the test or run that covers it. No requirement was eased.
        found no relation between the registers and gave no verdict within
        its budget (1,083 s of 3,600 s). The survivor stays listed.
      - ``make mutant-equivalence-top MUTANT_BUDGET_S=3600``
+   * - F8
+     - Release: the work of F1 to F7 was signed off on a development build,
+       and the recorded figures had to match the layout that a clean
+       checkout builds.
+     - moderate
+     - The release run of 1.2 rebuilt both levels from a clean clone with
+       an empty build folder. Its DEF files and GDS layouts equal those
+       of the build on which the figures were recorded, and sign-off, its
+       ``--release`` bars and every own check passed on it.
+     - release run of 1.2 (run record "Release 1.2")

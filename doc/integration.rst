@@ -10,18 +10,21 @@ interface, and structure, clocks and floorplans in the Grenaa-ROP
 specification.
 
 Unless a section says otherwise, every figure in these notes comes from the
-layout that ``make all THREADS=4`` builds at ``9cb26ef``, and from the own
-checks on it. This is the layout ahead of release 1.2, whose release run has
-not been made yet. Against release 1.1 (``46e5e51``, the gated layout of
-``c708cc8``) the partition has 249 rows instead of 262 and a reset tree of
-its own, and the top has a new clock tree balance, hold repair and scan order
-(run records "Partition outline at 53% and its reset tree" and "Hold buffers
-of the top"). The release run of 1.1 gave SIGNOFF PASS at both levels in
-``make signoff`` and in ``signoff run --release`` (run record "Release
-1.1"). Releases 1.0 (``19f245b``) and 1.0.1 (``f4ddc41``) have the layout of
-``c2383fa``, without clock gates. Each section names the command behind its
-figures, and the few figures not measured again on this layout name the
-layout that they come from. Figures that rest on the partition's abstract or
+layout of release 1.2 (``c9fd8e1``). Sign-off's figures and those of the own
+checks in ``make signoff`` come from its release run, which rebuilt the
+layout from a clean clone and ran both on it (run record "Release 1.2").
+The layout equals that of ``make all THREADS=4`` at ``9cb26ef``, on which
+the reports outside ``make signoff``, such as ``make reset-net``, were
+made. Against release 1.1 (``46e5e51``, the gated layout of ``c708cc8``) the
+partition has 249 rows instead of 262 and a reset tree of its own, and the
+top has a new clock tree balance, hold repair and scan order (run records
+"Partition outline at 53% and its reset tree" and "Hold buffers of the
+top"). The release runs of 1.1 and 1.2 gave SIGNOFF PASS at both levels in
+``make signoff`` and in ``signoff run --release`` (run records "Release
+1.1" and "Release 1.2"). Releases 1.0 (``19f245b``) and 1.0.1
+(``f4ddc41``) have the layout of ``c2383fa``, without clock gates. Each
+section names the command behind its figures, and the few figures not
+measured again on this layout name the layout that they come from. Figures that rest on the partition's abstract or
 timing views rather than its netlist and parasitics are marked as estimates.
 Timing figures use the kit's SRAM models of the corner in question, so none
 rests on a typical-only SRAM model.
@@ -830,7 +833,7 @@ partition's figures come from its full sign-off run on this layout, whose
      - 1.5%
 
 The top's figure is an estimate, because it takes each partition as one
-load of 11.24 mW, the partition's own power run, drawn at its abstract's
+load of 11.23 mW, the partition's own power run, drawn at its abstract's
 pins. Added, the two levels drop at most 0.15% against 3%. The
 two shares take the whole 3%, so this split leaves no share for a chip grid
 above the top's TopMetal2 pins.
@@ -888,25 +891,26 @@ shift), with no negative slack anywhere.
 Sign-off
 --------
 
-Release 1.1's gated layout ran sign-off at ``1cace8b`` with ``signoff run
-signoff/<level>.toml -D build=build -j 4 --record``, each level into
-``build/signoff/<level>``. The release run of 1.1 at ``46e5e51`` then ran
-every check at both levels on that layout and gave SIGNOFF PASS with 31
-checks each, the top's DRC with the kit's extra rules included and the
-partition taken as a block that had passed at its own level. It also ran
-``signoff run --release`` at both levels in its own checkout, and both gave
-SIGNOFF PASS with 31 checks. The top's configuration sets ``patience = 3``
-to triple sign-off's time-outs, since the top's longest DRC deck takes over
-two hours.
+The release run of 1.2 at ``c9fd8e1`` ran ``make signoff THREADS=4`` in a
+clean clone with an empty build folder. It runs ``signoff run
+signoff/<level>.toml -D build=build -j 4`` at each level into
+``build/signoff/<level>``, and both gave SIGNOFF PASS with 31 checks, the
+top's DRC with the kit's extra rules included (6,560 s) and the partition
+taken as a block that had passed at its own level. ``signoff run
+--release`` at both levels in the same checkout, each with its own
+``--out``, gave SIGNOFF PASS with 31 checks too. The top's configuration
+sets ``patience = 3`` to triple sign-off's time-outs, since the top's
+longest DRC deck takes over two hours.
 
-On this layout, at ``9cb26ef``, the partition ran ``signoff run --record``
-and then a full sign-off into ``build/signoff/rop_partition``, and the top
-ran ``--record`` with the checks that record figures and then a full
-sign-off into ``build/signoff/rop_top``. Both full runs gave SIGNOFF PASS
-with 31 checks, ``record`` included, the top's DRC with the kit's extra
-rules (7,973 s). The release run of 1.2 has not been made.
+The figures that the ``record`` check compares were written to
+runs/signoff.csv before the release commit, by ``signoff run --record`` on
+the layout of ``9cb26ef``: the partition with every check, the top with
+every check whose figure is recorded. Run again in the release checkout
+after the release run, both left the file unchanged. Release 1.1's
+release run at ``46e5e51`` gave SIGNOFF PASS at both levels in the same
+way (run record "Release 1.1").
 
-.. list-table:: Sign-off at both levels on this layout
+.. list-table:: Sign-off at both levels, release run of 1.2, ``make signoff``
    :header-rows: 1
 
    * - figure
@@ -922,7 +926,7 @@ rules (7,973 s). The release run of 1.2 has not been made.
      - +0.093 ns (+0.133 ns in release 1.1)
      - +0.092 ns, estimate (+0.123 ns)
    * - power on the workload, func, typical
-     - 11.24 mW (11.18 mW in release 1.1)
+     - 11.23 mW (11.18 mW in release 1.1)
      - 67.34 mW with four partitions (67.81 mW)
    * - utilization
      - 52.73% (target 53%, 50.22% in release 1.1)
@@ -976,8 +980,6 @@ Known limits
 * On the layout of ``682a836`` the flow's parasitics read the top's
   AXI-to-count paths 0.083 to 0.105 ns slower than sign-off's (run record "Extraction against sign-off's",
   section Unchecked and open). The error lies on the safe side.
-* Not yet run on this layout: the top's sign-off, the top's ``ir`` check,
-  ``make scan``, the first budget files under ``make
-  standalone-timing-first-budgets`` and the split of the top's clock
-  arrivals by quarter and branch. Their figures above are those of release
-  1.1's layout.
+* Not run on this layout: the split of the top's clock arrivals by
+  quarter and branch in section Clocking, by a script that is not in the
+  repository. Its figures are those of release 1.1's layout.
