@@ -264,3 +264,7 @@ Not checked
 * The strict antenna deck of the open items was not run in the release
   run. Its result of no fault stands on the build of ``9cb26ef``, whose
   GDS layouts equal those of the release.
+* CI ran on ``252004b``, the commit of these results, in a clean clone with
+  an empty ``HOME`` and passed 20 of 20 steps in 804 s. CI runs sign-off's
+  lock, design, bench, coverage and mutant checks at both levels and the
+  partition up to placement, not the whole layout or sign-off.
