@@ -29,4 +29,4 @@ top_supply_layer = "TopMetal1"
 
 [[goal]]
 figure = "die_area_um2"
-max = 1736400
+max = 1650878
