@@ -435,12 +435,12 @@ ignore writes. ``wstrb`` is ignored: every write writes the whole word.
      - ro
      - 0
      - bits 15:0, overflow drops of region ``k`` (partition ``k >> 1``,
-       region ``k & 1``), modulo 65536
+       region ``k & 1``), saturating at 65535
    * - 0x44 + 8k
      - ``LATE[k]``
      - ro
      - 0
-     - bits 15:0, late drops of region ``k``, modulo 65536
+     - bits 15:0, late drops of region ``k``, saturating at 65535
 
 ``IDLE`` is 1 when ``RUN`` is 0, that value has reached every partition, and
 every partition, the merge tree, the framer and the lane FIFOs are empty,
@@ -485,6 +485,12 @@ read returns the count as it was between 4 and 12 cycles before the
 response. A drop in the cycles around the read is counted either in that
 read or in the next one, never in both and never in neither. A ``MASK`` write
 takes effect in the partitions within 8 cycles after the write response.
+
+Each drop counter counts up to 65535 and then stays at 65535 until ``rst_n``.
+Every count below 65535 is exact, so a read of 65535 means 65,535 drops or
+more, and a read below it is the number of drops since the reset. The rule
+above for a drop in the cycles around a read holds while the count is below
+65535.
 
 Resets
 ------
@@ -562,7 +568,8 @@ Partition ports
    * - ``cnt_overflow``, ``cnt_late``
      - out
      - 32, 32
-     - drop counts of region ``r`` in bits ``[16r+15:16r]``, modulo 65536
+     - drop counts of region ``r`` in bits ``[16r+15:16r]``, saturating at
+       65535
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 8, 8
