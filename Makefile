@@ -88,6 +88,35 @@ $(TOP)/1_synth.v: $(call stamp,rop_top,1_synth)
 
 $(call stamp,rop_top,1_synth): $(TOP_RTL) constraints/rop_top.sdc $(SDC_HELPER) tools/synth.tcl
 
+# ECO RTL
+# The change asked for as an ECO is a patch in eco/, applied to a copy of rtl/. rtl/ stays the base's,
+# so that the base's database builds from it unchanged.
+ECO := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_files = $(patsubst rtl/%,$(ECO)/rtl/%,$(1))
+ECO_PARTITION_RTL := $(call eco_files,$(PARTITION_RTL))
+ECO_TOP_RTL := $(call eco_files,$(TOP_RTL))
+PARTITION_ECO := $(BUILD)/rop_partition_eco
+
+.PHONY: eco-rtl synth-partition-eco
+eco-rtl: $(ECO_TOP_RTL)
+
+$(ECO_TOP_RTL) &: $(call stamp,eco,rtl)
+	rm -rf $(ECO)/rtl
+	cp -r rtl $(ECO)/rtl
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO) -p1 < $$patch || exit 1; done
+
+$(call stamp,eco,rtl): $(wildcard rtl/*.sv) $(ECO_PATCHES)
+
+# The patched RTL's own synthesis gives the change's cost in cells and the reference for equivalence.
+# The ECO itself is made on the base's layout from its spare cells.
+synth-partition-eco: $(PARTITION_ECO)/1_synth.v
+
+$(PARTITION_ECO)/1_synth.v: $(call stamp,rop_partition_eco,1_synth)
+	$(call synthesize,rop_partition,constraints/rop_partition.sdc,$(PARTITION_ECO),$(ECO_PARTITION_RTL),,) || { rm -f $@; exit 1; }
+
+$(call stamp,rop_partition_eco,1_synth): $(ECO_PARTITION_RTL) constraints/rop_partition.sdc $(SDC_HELPER) tools/synth.tcl
+
 # PARTITION LAYOUT
 floorplan-partition: $(PARTITION)/2_1_floorplan.odb
 scan-partition: $(PARTITION)/2_2_scan_replace.odb
