@@ -443,6 +443,55 @@ flow-failures:
 	@marks="$(wildcard $(PARTITION)/*.failed $(TOP)/*.failed)"; \
 	if [ -n "$$marks" ]; then echo "stages that failed their checks: $$marks"; exit 1; fi
 
+# METAL-ONLY ECO CHECKS AND SPARE REPORT
+# The ECO's layout against the base's at each level: every component equal in the DEF, and every
+# layer below Metal1 or beside the routing stack equal in the flat GDS. Both checks run, and the
+# target fails if either fails. The layer numbers come from the kit's KLayout layer properties.
+METAL_ONLY_BASE_DIR ?= $(BUILD)
+METAL_ONLY_ECO_DIR ?= $(BUILD)/eco
+METAL_ONLY_STAGE ?= 6_final
+METAL_ONLY_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+METAL_ONLY := $(BUILD)/checks/metal_only
+metal_only_def = $(PYTHON_EXE) checks/metal_only.py def --base $(1) --eco $(2)
+metal_only_gds = $(PYTHON_EXE) checks/metal_only.py gds --base $(1) --eco $(2) --layers $(METAL_ONLY_LAYERS) \
+  --threads $(THREADS)
+
+# $(call metal_only,LEVEL)
+metal_only = base=$(METAL_ONLY_BASE_DIR)/$(1)/$(METAL_ONLY_STAGE); eco=$(METAL_ONLY_ECO_DIR)/$(1)/$(METAL_ONLY_STAGE); \
+  status=0; \
+  $(call metal_only_def,$$base.def,$$eco.def) || status=1; \
+  $(call metal_only_gds,$$base.gds,$$eco.gds) || status=1; \
+  exit $$status
+
+.PHONY: metal-only-partition metal-only-top metal-only-bad-fails
+
+metal-only-partition:
+	@$(call metal_only,rop_partition)
+
+metal-only-top:
+	@$(call metal_only,rop_top)
+
+# The base partition's GDS made again from its DEF must pass against its GDS. A copy of its DEF with
+# a cell added and one with a cell moved, and the GDS made from each as the GDS rules make it, must
+# fail both checks.
+METAL_ONLY_BAD := $(METAL_ONLY)/bad
+METAL_ONLY_BAD_BASE := $(METAL_ONLY_BASE_DIR)/rop_partition/$(METAL_ONLY_STAGE)
+metal_only_gds_from = DEF_FILE=$(1) GDS_FILE=$(2) $(PYTHON_EXE) flow/gds_merge.py
+
+metal-only-bad-fails:
+	@mkdir -p $(METAL_ONLY_BAD)
+	$(call metal_only_gds_from,$(METAL_ONLY_BAD_BASE).def,$(METAL_ONLY_BAD)/base.gds)
+	$(call metal_only_def,$(METAL_ONLY_BAD_BASE).def,$(METAL_ONLY_BAD_BASE).def)
+	$(call metal_only_gds,$(METAL_ONLY_BAD_BASE).gds,$(METAL_ONLY_BAD)/base.gds)
+	$(PYTHON_EXE) tests/cases/metal_only_edit.py add $(METAL_ONLY_BAD_BASE).def $(METAL_ONLY_BAD)/added.def
+	$(call metal_only_gds_from,$(METAL_ONLY_BAD)/added.def,$(METAL_ONLY_BAD)/added.gds)
+	$(PYTHON_EXE) tests/cases/metal_only_edit.py move $(METAL_ONLY_BAD_BASE).def $(METAL_ONLY_BAD)/moved.def
+	$(call metal_only_gds_from,$(METAL_ONLY_BAD)/moved.def,$(METAL_ONLY_BAD)/moved.gds)
+	@$(call fails_with,$(call metal_only_def,$(METAL_ONLY_BAD_BASE).def,$(METAL_ONLY_BAD)/added.def),metal_only_added_inverter: only in the ECO)
+	@$(call fails_with,$(call metal_only_gds,$(METAL_ONLY_BAD_BASE).gds,$(METAL_ONLY_BAD)/added.gds),Cont.drawing 6/0: XOR of [1-9])
+	@$(call fails_with,$(call metal_only_def,$(METAL_ONLY_BAD_BASE).def,$(METAL_ONLY_BAD)/moved.def),: location ( .* ) in the base)
+	@$(call fails_with,$(call metal_only_gds,$(METAL_ONLY_BAD_BASE).gds,$(METAL_ONLY_BAD)/moved.gds),Cont.drawing 6/0: XOR of [1-9])
+
 # Every level from the checkout to GDS with its ECO round, the hand-off folder and the pictures, then
 # the command at each level and the own checks. Every step runs, and the target fails if any of them
 # failed.
