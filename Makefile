@@ -463,7 +463,7 @@ metal_only = base=$(METAL_ONLY_BASE_DIR)/$(1)/$(METAL_ONLY_STAGE); eco=$(METAL_O
   $(call metal_only_gds,$$base.gds,$$eco.gds) || status=1; \
   exit $$status
 
-.PHONY: metal-only-partition metal-only-top metal-only-bad-fails
+.PHONY: metal-only-partition metal-only-top metal-only-bad-fails spare-report spare-report-bad-fails
 
 metal-only-partition:
 	@$(call metal_only,rop_partition)
@@ -491,6 +491,35 @@ metal-only-bad-fails:
 	@$(call fails_with,$(call metal_only_gds,$(METAL_ONLY_BAD_BASE).gds,$(METAL_ONLY_BAD)/added.gds),Cont.drawing 6/0: XOR of [1-9])
 	@$(call fails_with,$(call metal_only_def,$(METAL_ONLY_BAD_BASE).def,$(METAL_ONLY_BAD)/moved.def),: location ( .* ) in the base)
 	@$(call fails_with,$(call metal_only_gds,$(METAL_ONLY_BAD_BASE).gds,$(METAL_ONLY_BAD)/moved.gds),Cont.drawing 6/0: XOR of [1-9])
+
+# Every spare cell of each level's final DEF with its place, region and use, as a table and a
+# summary. The report fails on a spare tie without loads or with a load that is no spare, and on a
+# spare input that is on no net.
+SPARE_REPORT := $(BUILD)/checks/spare_report
+SPARE_REPORT_PARTITION_DEF ?= $(PARTITION)/6_final.def
+SPARE_REPORT_TOP_DEF ?= $(TOP)/6_final.def
+SPARE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# $(call spare_report,LEVEL,DEF,OUT,LEFS)
+spare_report = $(PYTHON_EXE) checks/spare_report.py --level $(1) --def $(2) --lef $(SPARE_LEFS) $(4) \
+  --csv $(3).csv --summary $(3).txt
+
+spare-report:
+	@mkdir -p $(SPARE_REPORT)
+	@status=0; \
+	$(call spare_report,rop_partition,$(SPARE_REPORT_PARTITION_DEF),$(SPARE_REPORT)/rop_partition) || status=1; \
+	$(call spare_report,rop_top,$(SPARE_REPORT_TOP_DEF),$(SPARE_REPORT)/rop_top,$(PARTITION_LEF)) || status=1; \
+	exit $$status
+
+# A spare inverter and its tie added to the partition's DEF must pass, and the same with the
+# spare's output joined to a net that a cell drives must fail.
+spare-report-bad-fails:
+	@mkdir -p $(SPARE_REPORT)/bad
+	$(PYTHON_EXE) tests/cases/spare_connect_output.py $(SPARE_REPORT_PARTITION_DEF) $(SPARE_REPORT)/bad/left.def \
+	  $(SPARE_REPORT)/bad/joined.def
+	$(call spare_report,rop_partition,$(SPARE_REPORT)/bad/left.def,$(SPARE_REPORT)/bad/left)
+	@$(call fails_with,$(call spare_report,rop_partition,$(SPARE_REPORT)/bad/joined.def,$(SPARE_REPORT)/bad/joined),output Y is on net .* which has another driver)
 
 # Every level from the checkout to GDS with its ECO round, the hand-off folder and the pictures, then
 # the command at each level and the own checks. Every step runs, and the target fails if any of them
