@@ -23,9 +23,10 @@ synthesize = mkdir -p $(3) && \
 HOLD_REPAIR_OPTIONS := -hold_missed_only
 
 # $(call layout,LEVEL,SCRIPT,LOG)
-# Only the command: the Makefile decides what a failed stage leaves.
+# Only the command: the Makefile decides what a failed stage leaves. An ECO's folder (LEVEL_eco) takes
+# its level's constraints.
 layout = RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports NETLIST=$(BUILD)/$(1)/1_synth.v \
-  SDC_FILE=constraints/$(1).sdc NUM_THREADS=$(THREADS) HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS)' \
+  SDC_FILE=constraints/$(patsubst %_eco,%,$(1)).sdc NUM_THREADS=$(THREADS) HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS)' \
   $(LAYOUT) -log $(BUILD)/$(1)/$(3).log $(2) > /dev/null
 
 # EQUIVALENCE
