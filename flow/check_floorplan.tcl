@@ -199,6 +199,9 @@ proc trace_chain {chain start_net} {
 proc check_scan_flops {} {
   set scan_count 0
   foreach inst [$::block getInsts] {
+    if {[string match "spare_*" [$inst getName]]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     expect {![regexp {^sg13g2_df} $master]} "[$inst getName] is a flop without scan ($master)"
     if {[string match "sg13g2_sdf*" $master]} {
@@ -245,6 +248,91 @@ proc check_chain_lengths {lengths tolerance} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   expect {$longest - $shortest <= $tolerance} "chain lengths $lengths differ by more than $tolerance"
   expect {$shortest > 0} "a chain holds no flop"
+}
+
+# SPARE CELLS
+# The planned set stands fixed, every input on a spare tie cell's net and every output open, out of
+# the chains and clear of every macro and its halo.
+proc check_spares {halo} {
+  set expected 0
+  foreach {region x y kind} $::spare_clusters {
+    incr expected [llength [dict get $::spare_kinds $kind]]
+  }
+  set spares 0
+  set ties 0
+  set loose 0
+  set unfixed 0
+  set driven 0
+  set inside 0
+  set macro_zones {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_zones [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+        [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match "spare_*" $name]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      incr unfixed
+    }
+    set box [$inst getBBox]
+    foreach zone $macro_zones {
+      lassign $zone x0 y0 x1 y1
+      if {[um [$box xMax]] > $x0 && [um [$box xMin]] < $x1 && [um [$box yMax]] > $y0 && [um [$box yMin]] < $y1} {
+        incr inside
+      }
+    }
+    if {[string match "spare_tie_*" $name]} {
+      incr ties
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm && ![string match "spare_*" [[$load getInst] getName]]} {
+              incr loose
+            }
+          }
+          if {[llength [[$iterm getNet] getBTerms]] > 0} {
+            incr loose
+          }
+        }
+      }
+      continue
+    }
+    incr spares
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach source [$net getITerms] {
+            if {[$source isOutputSignal] && [string match "spare_tie_*" [[$source getInst] getName]]} {
+              set tied 1
+            }
+          }
+        }
+        if {!$tied} {
+          incr loose
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr driven
+      }
+    }
+  }
+  expect {$spares == $expected} "$spares spare cells, the settings plan $expected"
+  expect {$ties > 0} "no spare tie cell"
+  expect {$unfixed == 0} "$unfixed spare cells are not fixed"
+  expect {$loose == 0} "$loose spare inputs or tie loads are not on the spares' own tie nets"
+  expect {$driven == 0} "$driven spare outputs drive a load"
+  expect {$inside == 0} "$inside spare cells lie inside a macro's halo"
+  puts "spare cells $spares, tie cells $ties"
 }
 
 # ROUTING SETTINGS AND PIN LAYERS
@@ -561,8 +649,10 @@ check_placed
 check_layers
 if {$level eq "partition"} {
   check_partition
+  check_spares $::buffer_halo
 } else {
   check_top
+  check_spares $::fifo_halo
 }
 puts "floorplan check: $passes passed, $failures failed"
 if {$failures > 0} {

@@ -67,11 +67,17 @@ proc check_flow_rules {prefix} {
     }
     dict lappend items $heading [string trim $line]
   }
+  # A spare flop's clock is tied, so the timer lists it as unclocked and nothing else.
+  set spare_clocks 0
   dict for {heading names} $items {
     if {[llength $names] == 0} {
       lappend faults "check_setup: $heading"
     }
     foreach name $names {
+      if {[regexp {unclocked register} $heading] && [string match "spare_*/CLK" $name]} {
+        incr spare_clocks
+        continue
+      }
       if {$name ni $clock_ports || ![regexp {missing set_output_delay|unconstrained endpoint} $heading]} {
         lappend faults "check_setup: $heading $name"
       }
@@ -117,6 +123,7 @@ proc check_flow_rules {prefix} {
 
   set file [open $prefix.flow_rules.txt w]
   puts $file $setup_text
+  puts $file "$spare_clocks tied clock pins of spare flops left out"
   foreach fault $faults {
     puts $file "FAIL $fault"
   }

@@ -125,7 +125,7 @@ proc snake {flops band upward} {
 proc stitch_scan_chains {chain_count sync_pattern} {
   set flops {}
   foreach inst [[block] getInsts] {
-    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
       lappend flops $inst
     }
   }

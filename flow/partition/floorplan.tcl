@@ -109,4 +109,8 @@ foreach bterm [[block] getBTerms] {
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$channel_low + 1.0}]-[expr {$channel_high - 1.0}]
 place_pins -hor_layers Metal3 -ver_layers $south_pin_layers -min_distance 5 -min_distance_in_tracks
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+place_spares $spare_clusters $spare_kinds $spare_row_width
+
 save_stage 2_1_floorplan

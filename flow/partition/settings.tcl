@@ -48,3 +48,34 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # RESET TREE
 set reset_fanout 8
 set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaves first
+
+# SPARE CELLS
+# About 1% of the partition's cells, in clusters on a grid over the logic above the region buffers,
+# with the north row beside the drain-side writers, one cluster in the channel at the south ports and
+# two beside the drop counters, each of those two large enough for the saturating counters' change
+# on its own.
+set spare_row_width 25.0
+set spare_kinds {
+  logic {sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand4_1 sg13g2_nor4_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1}
+  logic_flop {sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand4_1 sg13g2_nor4_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+  counters {sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1
+    sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1
+    sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_or4_1 sg13g2_or4_1 sg13g2_or4_1 sg13g2_or4_1
+    sg13g2_and2_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2
+    sg13g2_buf_2}
+}
+set spare_clusters {}
+set spare_columns {145 435 725 1015 1305 1595}
+set spare_grid_rows {330 logic 560 logic 800 drain}
+set spare_index 0
+foreach {y area} $spare_grid_rows {
+  foreach x $spare_columns {
+    set half [expr {$x < 870 ? 0 : 1}]
+    lappend spare_clusters $area$half $x $y [expr {$spare_index % 2 == 0 ? "logic_flop" : "logic"}]
+    incr spare_index
+  }
+}
+lappend spare_clusters channel 870 150 logic_flop
+lappend spare_clusters counters 790 100 counters counters 950 100 counters

@@ -220,4 +220,8 @@ foreach item [lsort -real -index 0 $ports] {
   lset row_ends $chosen [expr {$x + $buffer_width}]
 }
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+place_spares $spare_clusters $spare_kinds $spare_row_width
+
 save_stage 2_1_floorplan

@@ -107,7 +107,7 @@ proc group_order {flops} {
 set axi_register_pattern "u_reg_block.u_axi_slave.*"
 set flops {}
 foreach inst [[block] getInsts] {
-  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
     lappend flops [list [inst_y $inst] $inst]
   }
 }

@@ -59,3 +59,35 @@ set scan_sync_pattern "*sync*"
 set place_density 0.45
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer_cell sg13g2_buf_4  ;# on every port but the drain ports and the clock
+
+# SPARE CELLS
+# About 1% of the top's cells, in clusters on a grid over the band above the lane FIFOs, and three
+# at the lane pins: west of the first FIFO, in the gap at the centre and east of the last.
+set spare_row_width 25.0
+set spare_kinds {
+  logic {sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand4_1 sg13g2_nor4_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1}
+  logic_flop {sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand4_1 sg13g2_nor4_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+}
+set spare_clusters {}
+set spare_index 0
+foreach y {200 420} {
+  for {set column 0} {$column < 15} {incr column} {
+    set x [expr {220 + 470 * $column}]
+    if {$x < 1400} {
+      set area west
+    } elseif {$x < 2900} {
+      set area node01
+    } elseif {$x < 4150} {
+      set area centre
+    } elseif {$x < 5650} {
+      set area node23
+    } else {
+      set area east
+    }
+    lappend spare_clusters $area $x $y [expr {$spare_index % 2 == 0 ? "logic_flop" : "logic"}]
+    incr spare_index
+  }
+}
+lappend spare_clusters lanes 1780 90 logic_flop lanes 3520 90 logic lanes 5260 90 logic_flop
