@@ -86,6 +86,26 @@ proc pin_item {iterm} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm]
 }
 
+# A load farther than $reset_edge_limit from its group's buffer is reached through repeaters spaced
+# evenly on the way, each of the level's cell.
+proc repeat_reset_edge {item x y cell} {
+  lassign $item load_x load_y pin
+  set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+  set segments [expr {int(ceil($distance / $::reset_edge_limit))}]
+  for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
+    set repeater_x [expr {$x + ($load_x - $x) * $step / double($segments)}]
+    set repeater_y [expr {$y + ($load_y - $y) * $step / double($segments)}]
+    set repeater [insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin $pin]] \
+      -location [list $repeater_x $repeater_y] -buffer_name reset_repeater -net_name reset_repeater]
+    set db_repeater [sta::sta_to_db_inst $repeater]
+    lappend ::reset_tree $repeater [sta::db_net_to_sta [[$db_repeater findITerm X] getNet]]
+    lappend ::spaced_nets [[$db_repeater findITerm X] getNet]
+    incr ::reset_repeaters
+    set pin [$db_repeater findITerm A]
+  }
+  return [list $load_x $load_y $pin]
+}
+
 set reset_pins_by_driver {}
 foreach inst [[block] getInsts] {
   set reset_pin [$inst findITerm RESET_B]
@@ -124,27 +144,40 @@ if {[llength $reset_buffers] > 0} {
 }
 
 set reset_tree {}
+set spaced_nets {}
+set reset_repeaters 0
 set level 0
 while {[llength $reset_loads] > 1} {
   set cell [lindex $reset_tree_cells [expr {min($level, [llength $reset_tree_cells] - 1)}]]
   set next_loads {}
-  foreach group [location_groups $reset_loads $reset_fanout] {
+  foreach group [location_groups $reset_loads [expr {$level == 0 ? $reset_fanout : $reset_upper_fanout}]] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
     if {[llength $group] == [llength $reset_loads]} {
       lassign [pin_item $reset_driver] x y
     }
+    if {$level >= $reset_repeater_levels && $reset_edge_limit > 0} {
+      set group [lmap item $group {repeat_reset_edge $item $x $y $cell}]
+    }
     set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap item $group {sta::db_to_sta_pin [lindex $item 2]}] \
       -location [list $x $y] -buffer_name reset_tree_$level -net_name reset_tree_$level]
     set db_buffer [sta::sta_to_db_inst $buffer]
     lappend reset_tree $buffer [sta::db_net_to_sta [[$db_buffer findITerm X] getNet]]
+    if {$level >= $reset_spacing_levels} {
+      lappend spaced_nets [[$db_buffer findITerm X] getNet]
+    }
     lappend next_loads [list $x $y [$db_buffer findITerm A]]
   }
-  puts "Reset tree level $level: [llength $next_loads] $cell for [llength $reset_loads] loads"
+  puts "Reset tree level $level: [llength $next_loads] $cell for [llength $reset_loads] loads, $reset_repeaters repeaters so far"
   set reset_loads $next_loads
   incr level
 }
 set_dont_touch [concat $reset_tree [sta::db_net_to_sta [$reset_driver getNet]]]
+create_ndr -name reset_spacing -spacing *$reset_spacing_factor -width *$reset_width_factor
+foreach net [concat $spaced_nets [list [$reset_driver getNet]]] {
+  assign_ndr -ndr reset_spacing -net [$net getName]
+}
+puts "Reset tree: [llength $spaced_nets] nets above the leaves and the gate's net at [set reset_spacing_factor] times the spacing"
 estimate_parasitics -placement
 
 # The scan enable is under case analysis in the functional constraints, so its tree needs -case_ports.

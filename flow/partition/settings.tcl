@@ -49,6 +49,19 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set reset_fanout 8
 set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaves first
 
+# With groups of eight at every level, the nets above the leaves ran up to 1.25 mm and the leaves up
+# to 0.73 mm, and the router's repair found that switching neighbours could move such a net by 0.63
+# of the supply ahead of reset pins. Stronger buffers and wider spacing alone left the warning. The
+# levels above the leaves now take groups of four, every load farther than the edge limit from its
+# buffer is reached through repeaters, and the nets above the leaves keep the next track on each
+# side free.
+set reset_upper_fanout 4
+set reset_repeater_levels 0
+set reset_edge_limit 200.0
+set reset_spacing_levels 1
+set reset_spacing_factor 3
+set reset_width_factor 1
+
 # SPARE CELLS
 # About 1% of the partition's cells, in clusters on a grid over the logic above the region buffers,
 # with the north row beside the drain-side writers, one cluster in the channel at the south ports and
