@@ -5,6 +5,7 @@ top=$2
 files=$3
 netlist=$4
 threads=$5
+work_name=${6:-eqcheck}
 
 platform_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -17,7 +18,7 @@ done
 # eqcheck refuses paths through links and inputs in its working folder.
 root=$(pwd)
 build=${BUILD:-build}
-work=$(realpath "$build")/$level/eqcheck
+work=$(realpath "$build")/$level/$work_name
 rm -rf "$work"
 mkdir -p "$work/in"
 

@@ -30,10 +30,10 @@ layout = RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports NETLIST=$(B
   $(LAYOUT) -log $(BUILD)/$(1)/$(3).log $(2) > /dev/null
 
 # EQUIVALENCE
-# $(call equivalence,LEVEL,TOP,FILES,NETLIST)
+# $(call equivalence,LEVEL,TOP,FILES,NETLIST[,WORK]): the job runs in LEVEL's folder, under WORK if given
 # eqcheck refuses inputs in its working folder and paths through links, so the job runs in the
 # real build folder with its inputs one folder below.
-equivalence = BUILD=$(BUILD) tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' $(THREADS)
+equivalence = BUILD=$(BUILD) tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' $(THREADS) $(5)
 
 # CELLS BY UNIT
 # $(call unit_sizes,TOP,SDC,OUT,FILES,BLACKBOXES,FLAT_COUNTS,BORDERS)
