@@ -1,6 +1,8 @@
 # OWN CHECKS IN POPPY
-# Included by the Makefile after TOP_RTL is set. CHECK_REPLACE names module files that take the
-# place of the RTL files of the same module, for a trial run while a file is missing.
+# Included by the Makefile after TOP_RTL is set. The checks read the released RTL (CHECK_TOP_RTL and
+# CHECK_PARTITION_RTL) and the released layouts (FINAL_PARTITION and FINAL_TOP), which the Makefile
+# names. CHECK_REPLACE names module files that take the place of the RTL files of the same module,
+# for a trial run while a file is missing.
 CHECKS := build/checks
 CHECK_KIT := tests/xcheck/kit.f
 CHECK_REPLACE ?=
@@ -10,14 +12,14 @@ XCHECK_BENCH := tests/xcheck/rop_xcheck_tb.sv --top rop_xcheck_tb
 LATENCY_BENCH := tests/latency/rop_latency_tb.sv --top rop_latency_tb
 
 # Gate level runs from X with the cell models and no timing.
-XCHECK_SYNTH_NETLISTS := build/rop_top/1_synth.v build/rop_partition/1_synth.v
-XCHECK_ROUTED_NETLISTS := build/rop_top/6_final.v build/rop_partition/6_final.v
+XCHECK_SYNTH_NETLISTS := $(TOP)/1_synth.v $(FINAL_PARTITION)/1_synth.v
+XCHECK_ROUTED_NETLISTS := $(FINAL_TOP)/6_final.v $(FINAL_PARTITION)/6_final.v
 
 .PHONY: xcheck xcheck-synth xcheck-routed xcheck-bad latency latency-bad
 
 # NO UNKNOWN CONTROL OUTPUT AFTER RESET
-xcheck:
-	$(call sim_check,xcheck_rtl,XCHECK PASS,) -f $(CHECK_KIT) $(TOP_RTL) $(XCHECK_BENCH)
+xcheck: $(CHECK_TOP_RTL)
+	$(call sim_check,xcheck_rtl,XCHECK PASS,) -f $(CHECK_KIT) $(CHECK_TOP_RTL) $(XCHECK_BENCH)
 
 xcheck-synth: $(XCHECK_SYNTH_NETLISTS)
 	$(call sim_check,xcheck_synth,XCHECK PASS,) -f $(CHECK_KIT) -nospecify $(XCHECK_SYNTH_NETLISTS) $(XCHECK_BENCH)
@@ -26,16 +28,16 @@ xcheck-routed: $(XCHECK_ROUTED_NETLISTS)
 	$(call sim_check,xcheck_routed,XCHECK PASS,) -f $(CHECK_KIT) -nospecify $(XCHECK_ROUTED_NETLISTS) $(XCHECK_BENCH)
 
 # Drain port whose occupancy lost its reset, must fail
-xcheck-bad:
-	$(call sim_check,xcheck_bad,XCHECK PASS,tests/cases/xcheck_drain_port_unreset.sv) -f $(CHECK_KIT) $(TOP_RTL) $(XCHECK_BENCH)
+xcheck-bad: $(CHECK_TOP_RTL)
+	$(call sim_check,xcheck_bad,XCHECK PASS,tests/cases/xcheck_drain_port_unreset.sv) -f $(CHECK_KIT) $(CHECK_TOP_RTL) $(XCHECK_BENCH)
 
 # LATENCY FROM THE LAST BIN READ TO THE FRAMER
-latency:
-	$(call sim_check,latency,LATENCY PASS,) -f $(CHECK_KIT) $(TOP_RTL) $(LATENCY_BENCH)
+latency: $(CHECK_TOP_RTL)
+	$(call sim_check,latency,LATENCY PASS,) -f $(CHECK_KIT) $(CHECK_TOP_RTL) $(LATENCY_BENCH)
 
 # Bound below the measured latency, must fail
-latency-bad:
-	$(call sim_check,latency_bad,LATENCY PASS,) -f $(CHECK_KIT) $(TOP_RTL) -f tests/cases/latency_bound_below.f $(LATENCY_BENCH)
+latency-bad: $(CHECK_TOP_RTL)
+	$(call sim_check,latency_bad,LATENCY PASS,) -f $(CHECK_KIT) $(CHECK_TOP_RTL) -f tests/cases/latency_bound_below.f $(LATENCY_BENCH)
 
 # MERGE NODE ALONE
 # One directed case for each counterexample of the merge model, then a random run from
@@ -128,14 +130,14 @@ registers-bad-fails:
 # next-timestamp register loaded in every cycle (tests/cases/mutant_clusterer_next_ts.patch), which
 # must send a record at the watermark that it has shown.
 WATERMARK_CHECKS := $(CHECKS)/watermark
-WATERMARK_SOURCES := -f $(CHECK_KIT) $(PARTITION_RTL) tests/partition/rop_watermark_tb.sv --top rop_watermark_tb
+WATERMARK_SOURCES := -f $(CHECK_KIT) $(CHECK_PARTITION_RTL) tests/partition/rop_watermark_tb.sv --top rop_watermark_tb
 
 .PHONY: watermark watermark-bad watermark-bad-fails
 
-watermark:
+watermark: $(CHECK_PARTITION_RTL)
 	$(call sim_check,watermark/rtl,WATERMARK PASS,) $(WATERMARK_SOURCES)
 
-watermark-bad:
+watermark-bad: $(CHECK_PARTITION_RTL)
 	rm -rf $(WATERMARK_CHECKS)/next_ts
 	mkdir -p $(WATERMARK_CHECKS)/next_ts/rtl
 	cp rtl/rop_clusterer.sv rtl/rop_partition.sv $(WATERMARK_CHECKS)/next_ts/rtl
@@ -173,11 +175,11 @@ mutant-equivalence-bad-fails:
 
 # FLAT TIMING AND CLOCK TREE OVER BOTH LEVELS
 # One session for each corner and mode, on the routed netlists and parasitics of both levels.
-FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
-FLAT_PARTITION_NETLIST ?= $(PARTITION)/6_final.v
+FLAT_TOP_NETLIST ?= $(FINAL_TOP)/6_final.v
+FLAT_PARTITION_NETLIST ?= $(FINAL_PARTITION)/6_final.v
 # Each corner reads the parasitics that the flow scaled for it.
-flat_top_spef = $(TOP)/6_final_$(1).spef
-flat_partition_spef = $(PARTITION)/6_final_$(1).spef
+flat_top_spef = $(FINAL_TOP)/6_final_$(1).spef
+flat_partition_spef = $(FINAL_PARTITION)/6_final_$(1).spef
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(foreach corner,slow fast,$(call flat_top_spef,$(corner)) \
   $(call flat_partition_spef,$(corner)))
 
@@ -257,9 +259,9 @@ clock-tree-bad-fails:
 # A report, not a check: the tree from the reset gate to the reset pins, with its recovery and
 # removal slack, one corner a session on the final layout.
 .PHONY: reset-net
-reset-net: $(PARTITION)/6_final.odb
+reset-net: $(FINAL_PARTITION)/6_final.odb
 	@mkdir -p $(CHECKS); for corner in slow fast; do \
-	  RESET_CORNER=$$corner RESET_DB=$(PARTITION)/6_final.odb RESET_SPEF=$(PARTITION)/6_final_$$corner.spef \
+	  RESET_CORNER=$$corner RESET_DB=$(FINAL_PARTITION)/6_final.odb RESET_SPEF=$(FINAL_PARTITION)/6_final_$$corner.spef \
 	    RESET_SDCS="constraints/rop_partition.sdc constraints/rop_partition_func.sdc" \
 	    $(LAYOUT) checks/reset_net.tcl > $(CHECKS)/reset_net_$$corner.log 2>&1; status=$$?; \
 	  grep '^level\|^RESET NET' $(CHECKS)/reset_net_$$corner.log; [ $$status -eq 0 ] || exit 1; \
@@ -288,15 +290,15 @@ hold-paths: $(FLAT_INPUTS)
 # Two sessions for each corner, mode and budget version on the partition's final netlist: the
 # source constraints with the helper, then the committed standalone file, which compares its port
 # figures with the source's.
-STANDALONE_CHECK_NETLIST ?= $(PARTITION)/6_final.v
-STANDALONE_CHECK_SPEFS := $(PARTITION)/6_final.spef $(PARTITION)/6_final_slow.spef $(PARTITION)/6_final_fast.spef
+STANDALONE_CHECK_NETLIST ?= $(FINAL_PARTITION)/6_final.v
+STANDALONE_CHECK_SPEFS := $(FINAL_PARTITION)/6_final.spef $(FINAL_PARTITION)/6_final_slow.spef $(FINAL_PARTITION)/6_final_fast.spef
 
 standalone_committed = constraints/standalone/$(1)/rop_partition_$(2)_$(3).sdc
 
 # $(call standalone_check,NAME,CORNER,MODE,SOURCES,STANDALONE)
 standalone_check = (mkdir -p $(CHECKS) && rm -f $(CHECKS)/$(1)_$(2)_$(3).source $(CHECKS)/$(1)_$(2)_$(3).log && \
   export STANDALONE_CORNER=$(2) STANDALONE_MODE=$(3) STANDALONE_NETLIST=$(STANDALONE_CHECK_NETLIST) \
-    STANDALONE_SPEF=$(call handoff_spef,$(PARTITION),$(2)) && \
+    STANDALONE_SPEF=$(call handoff_spef,$(FINAL_PARTITION),$(2)) && \
   STANDALONE_SIDE=source STANDALONE_SDC='$(4)' STANDALONE_TABLE=$(CHECKS)/$(1)_$(2)_$(3).source \
     $(LAYOUT) checks/standalone_sdc.tcl > $(CHECKS)/$(1)_$(2)_$(3).source.log 2>&1; source_status=$$?; \
   grep '^STANDALONE SDC' $(CHECKS)/$(1)_$(2)_$(3).source.log || tail -5 $(CHECKS)/$(1)_$(2)_$(3).source.log; \
@@ -331,7 +333,7 @@ standalone-compare-bad-fails:
 # $(call standalone_timing,NAME,CORNER,MODE,FILE)
 standalone_timing = (mkdir -p $(CHECKS) && \
   STANDALONE_CORNER=$(2) STANDALONE_MODE=$(3) STANDALONE_SDC=$(4) STANDALONE_REPORT=$(CHECKS)/$(1)_$(3)_$(2).rpt \
-  STANDALONE_NETLIST=$(STANDALONE_CHECK_NETLIST) STANDALONE_SPEF=$(call handoff_spef,$(PARTITION),$(2)) \
+  STANDALONE_NETLIST=$(STANDALONE_CHECK_NETLIST) STANDALONE_SPEF=$(call handoff_spef,$(FINAL_PARTITION),$(2)) \
   $(LAYOUT) checks/standalone_timing.tcl > $(CHECKS)/$(1)_$(3)_$(2).log 2>&1; status=$$?; \
   grep '^\(  \|STANDALONE TIMING\)' $(CHECKS)/$(1)_$(3)_$(2).log || tail -5 $(CHECKS)/$(1)_$(3)_$(2).log; \
   [ $$status -eq 0 ] && grep -q '^STANDALONE TIMING PASS' $(CHECKS)/$(1)_$(3)_$(2).log)
@@ -365,7 +367,7 @@ standalone-timing-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory standalone-timing-bad,drain_ready.* setup -[0-9])
 
 # PARTITION UTILIZATION
-UTILIZATION_DEF ?= $(PARTITION)/6_final.def
+UTILIZATION_DEF ?= $(FINAL_PARTITION)/6_final.def
 utilization_check = (mkdir -p $(CHECKS) && UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_EDIT=$(2) \
   $(LAYOUT) checks/utilization.tcl > $(CHECKS)/$(1).log 2>&1; status=$$?; \
   grep '^UTILIZATION' $(CHECKS)/$(1).log; \
@@ -389,8 +391,8 @@ utilization-bad-fails:
 # SCAN SHIFT THROUGH EVERY CHAIN
 # The chains are traced through both levels for their flop counts, then shifted in the simulator
 # on the flat netlists.
-SCAN_TOP_NETLIST ?= $(TOP)/6_final.v
-SCAN_PARTITION_NETLIST ?= $(PARTITION)/6_final.v
+SCAN_TOP_NETLIST ?= $(FINAL_TOP)/6_final.v
+SCAN_PARTITION_NETLIST ?= $(FINAL_PARTITION)/6_final.v
 SCAN_BENCH := tests/scan/rop_scan_tb.sv --top rop_scan_tb
 
 scan: $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
