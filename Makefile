@@ -5,10 +5,31 @@ include tools/tools.mk
 
 PARTITION := $(BUILD)/rop_partition
 TOP := $(BUILD)/rop_top
+PARTITION_ECO := $(BUILD)/rop_partition_eco
+TOP_ECO := $(BUILD)/rop_top_eco
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PARTITION_RTL := $(call design_files,designs/rop_partition.json)
 TOP_RTL := $(call design_files,design.json)
+
+# ECO RTL
+# The change asked for as an ECO is a patch in eco/, applied to a copy of rtl/. rtl/ stays the base's,
+# so that the base's database builds from it unchanged.
+ECO := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_files = $(patsubst rtl/%,$(ECO)/rtl/%,$(1))
+ECO_PARTITION_RTL := $(call eco_files,$(PARTITION_RTL))
+ECO_TOP_RTL := $(call eco_files,$(TOP_RTL))
+
+# RELEASED DESIGN
+# The release is the ECO: the patched RTL, the partition's ECO layout and the top's base layout around
+# it. The own checks, the hand-off and the views for sign-off read these. FINAL_PARTITION=$(PARTITION)
+# FINAL_TOP=$(TOP) CHECK_TOP_RTL='$(TOP_RTL)' CHECK_PARTITION_RTL='$(PARTITION_RTL)' point them at the
+# base.
+FINAL_PARTITION ?= $(PARTITION_ECO)
+FINAL_TOP ?= $(TOP_ECO)
+CHECK_TOP_RTL ?= $(ECO_TOP_RTL)
+CHECK_PARTITION_RTL ?= $(ECO_PARTITION_RTL)
 
 include tools/checks.mk
 include model/model.mk
@@ -88,16 +109,7 @@ $(TOP)/1_synth.v: $(call stamp,rop_top,1_synth)
 
 $(call stamp,rop_top,1_synth): $(TOP_RTL) constraints/rop_top.sdc $(SDC_HELPER) tools/synth.tcl
 
-# ECO RTL
-# The change asked for as an ECO is a patch in eco/, applied to a copy of rtl/. rtl/ stays the base's,
-# so that the base's database builds from it unchanged.
-ECO := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-eco_files = $(patsubst rtl/%,$(ECO)/rtl/%,$(1))
-ECO_PARTITION_RTL := $(call eco_files,$(PARTITION_RTL))
-ECO_TOP_RTL := $(call eco_files,$(TOP_RTL))
-PARTITION_ECO := $(BUILD)/rop_partition_eco
-
+# ECO RTL COPY
 .PHONY: eco-rtl synth-partition-eco
 eco-rtl: $(ECO_TOP_RTL)
 
@@ -198,30 +210,81 @@ PARTITION_LIBS := $(PARTITION)/rop_partition_slow.lib $(PARTITION)/rop_partition
 abstract-partition: $(PARTITION_LEF) $(PARTITION)/rop_partition_slow.lib
 views-partition: $(PARTITION_LEF) $(PARTITION_LIBS)
 
-# $(call view,CORNER)
-view = $(call stage,rop_partition,flow/partition/abstract.tcl,abstract_$(1),ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1))
+# $(call view,CORNER,LEVEL)
+view = $(call stage,$(2),flow/partition/abstract.tcl,abstract_$(1),ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1))
 written = @[ $(1) -nt $< ] || { echo "the abstract stage wrote no $(1)"; exit 1; }
 
-$(PARTITION_LEF) $(PARTITION)/rop_partition_slow.lib &: $(call stamp,rop_partition,views)
-	$(call view,slow)
-	$(call written,$(PARTITION_LEF))
-	$(call written,$(PARTITION)/rop_partition_slow.lib)
-	$(call written,$(PARTITION)/rop_partition_slow.budgets)
+# $(call partition_views,LEVEL): the views of the base's folder and of the ECO's
+define partition_views
+$(BUILD)/$(1)/rop_partition.lef $(BUILD)/$(1)/rop_partition_slow.lib &: $(call stamp,$(1),views)
+	$$(call view,slow,$(1))
+	$$(call written,$(BUILD)/$(1)/rop_partition.lef)
+	$$(call written,$(BUILD)/$(1)/rop_partition_slow.lib)
+	$$(call written,$(BUILD)/$(1)/rop_partition_slow.budgets)
 
-$(PARTITION)/rop_partition_typ.lib: $(call stamp,rop_partition,views)
-	$(call view,typ)
-	$(call written,$@)
+$(BUILD)/$(1)/rop_partition_typ.lib: $(call stamp,$(1),views)
+	$$(call view,typ,$(1))
+	$$(call written,$$@)
 
-$(PARTITION)/rop_partition_fast.lib: $(call stamp,rop_partition,views)
-	$(call view,fast)
-	$(call written,$@)
-	$(call written,$(PARTITION)/rop_partition_fast.budgets)
+$(BUILD)/$(1)/rop_partition_fast.lib: $(call stamp,$(1),views)
+	$$(call view,fast,$(1))
+	$$(call written,$$@)
+	$$(call written,$(BUILD)/$(1)/rop_partition_fast.budgets)
 
-$(call stamp,rop_partition,views): $(PARTITION)/6_final.odb flow/partition/abstract.tcl flow/budgets.tcl \
+$(call stamp,$(1),views): $(BUILD)/$(1)/6_final.odb flow/partition/abstract.tcl flow/budgets.tcl \
   $(PARTITION_SETTINGS)
+endef
+
+$(eval $(call partition_views,rop_partition))
 
 $(PARTITION)/rop_partition_slow.budgets: $(PARTITION)/rop_partition_slow.lib ;
 $(PARTITION)/rop_partition_fast.budgets: $(PARTITION)/rop_partition_fast.lib ;
+
+# PARTITION ECO
+# The ECO stage rewires spare cells of the base's finished layout and routes again the nets that it
+# changed, on Metal1 to Metal5 alone. Its layout, netlist, parasitics and views stand in a folder of
+# their own beside the base's.
+ECO_SCRIPT := eco/rop_drop_counters_saturate.tcl
+ECO_PARTITION_LEF := $(PARTITION_ECO)/rop_partition.lef
+ECO_PARTITION_LIBS := $(PARTITION_ECO)/rop_partition_slow.lib $(PARTITION_ECO)/rop_partition_typ.lib \
+  $(PARTITION_ECO)/rop_partition_fast.lib
+
+.PHONY: eco-partition views-partition-eco gds-top-eco
+eco-partition: $(PARTITION_ECO)/6_final.gds
+views-partition-eco: $(ECO_PARTITION_LEF) $(ECO_PARTITION_LIBS)
+
+$(PARTITION_ECO)/6_final.odb: $(call stamp,rop_partition_eco,6_final) $(call redo_failed,rop_partition_eco,6_final)
+	$(call stage,rop_partition_eco,$(ECO_SCRIPT),6_final,ECO_BASE=$(PARTITION))
+
+$(call stamp,rop_partition_eco,6_final): $(PARTITION)/6_final.odb $(PARTITION)/6_final_slow.spef \
+  $(PARTITION)/6_final_fast.spef $(ECO_SCRIPT) $(PARTITION_SETTINGS)
+
+$(PARTITION_ECO)/6_final.gds: $(call stamp,rop_partition_eco,6_final_gds)
+	DEF_FILE=$(PARTITION_ECO)/6_final.def GDS_FILE=$@ python3 flow/gds_merge.py
+
+$(call stamp,rop_partition_eco,6_final_gds): $(PARTITION_ECO)/6_final.odb flow/gds_merge.py
+
+$(PARTITION_ECO)/6_final.def $(PARTITION_ECO)/6_final.v $(PARTITION_ECO)/6_final.spef \
+  $(PARTITION_ECO)/6_final_slow.spef $(PARTITION_ECO)/6_final_fast.spef: $(PARTITION_ECO)/6_final.odb ;
+
+$(eval $(call partition_views,rop_partition_eco))
+
+# TOP WITH THE ECO PARTITION
+# The top's own layout, netlist and parasitics stay the base's. Its GDS is assembled again around
+# the ECO partition's layout, and sign-off reads the ECO partition's views.
+TOP_ECO_COPIES := $(addprefix $(TOP_ECO)/,6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef)
+gds-top-eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO_COPIES): $(TOP_ECO)/%: $(TOP)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_ECO)/6_final.gds: $(call stamp,rop_top_eco,6_final_gds)
+	DEF_FILE=$(TOP_ECO)/6_final.def GDS_FILE=$@ EXTRA_LEFS=$(ECO_PARTITION_LEF) \
+	  EXTRA_GDS=$(PARTITION_ECO)/6_final.gds python3 flow/gds_merge.py
+
+$(call stamp,rop_top_eco,6_final_gds): $(TOP_ECO)/6_final.def $(ECO_PARTITION_LEF) $(PARTITION_ECO)/6_final.gds \
+  flow/gds_merge.py
 
 # BUDGET VIEWS
 # The partition's own views give the top its real timing, so the top's repair stops wherever the
@@ -397,6 +460,19 @@ bench-bounds-bad-fails: bench-take-bad-fails bench-trail-bad-fails bench-framer-
 equivalence-partition: $(PARTITION)/3_3_place.odb
 	$(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION)/3_3_place.v)
 
+# EQUIVALENCE OF THE ECO
+# The ECO's finished netlist is proved equal to the patched RTL, and the same job against the base's
+# RTL must end not equal (exit 1). An undecided job (exit 2) fails both.
+.PHONY: equivalence-eco equivalence-eco-base-differs
+equivalence-eco: $(PARTITION_ECO)/6_final.v $(PARTITION_ECO)/1_synth.v
+	$(call equivalence,rop_partition_eco,rop_partition,$(ECO_PARTITION_RTL),$(PARTITION_ECO)/6_final.v)
+
+equivalence-eco-base-differs: $(PARTITION_ECO)/6_final.v $(PARTITION)/1_synth.v
+	@status=0; $(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION_ECO)/6_final.v,eqcheck_eco) \
+	  || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the ECO's netlist differs from the base's RTL, as it must"; \
+	else echo "the job against the base's RTL ended with $$status, not 1 (not equal)"; exit 1; fi
+
 # SIGN-OFF
 # Each run writes to a folder of its own. The configurations find the build through the variable
 # build.
@@ -447,8 +523,6 @@ flow-failures:
 # The ECO's layout against the base's at each level: every component equal in the DEF, and every
 # layer below Metal1 or beside the routing stack equal in the flat GDS. Both checks run, and the
 # target fails if either fails. The layer numbers come from the kit's KLayout layer properties.
-METAL_ONLY_BASE_DIR ?= $(BUILD)
-METAL_ONLY_ECO_DIR ?= $(BUILD)/eco
 METAL_ONLY_STAGE ?= 6_final
 METAL_ONLY_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 METAL_ONLY := $(BUILD)/checks/metal_only
@@ -456,8 +530,8 @@ metal_only_def = $(PYTHON_EXE) checks/metal_only.py def --base $(1) --eco $(2)
 metal_only_gds = $(PYTHON_EXE) checks/metal_only.py gds --base $(1) --eco $(2) --layers $(METAL_ONLY_LAYERS) \
   --threads $(THREADS)
 
-# $(call metal_only,LEVEL)
-metal_only = base=$(METAL_ONLY_BASE_DIR)/$(1)/$(METAL_ONLY_STAGE); eco=$(METAL_ONLY_ECO_DIR)/$(1)/$(METAL_ONLY_STAGE); \
+# $(call metal_only,BASE_FOLDER,ECO_FOLDER)
+metal_only = base=$(1)/$(METAL_ONLY_STAGE); eco=$(2)/$(METAL_ONLY_STAGE); \
   status=0; \
   $(call metal_only_def,$$base.def,$$eco.def) || status=1; \
   $(call metal_only_gds,$$base.gds,$$eco.gds) || status=1; \
@@ -465,17 +539,17 @@ metal_only = base=$(METAL_ONLY_BASE_DIR)/$(1)/$(METAL_ONLY_STAGE); eco=$(METAL_O
 
 .PHONY: metal-only-partition metal-only-top metal-only-bad-fails spare-report spare-report-bad-fails
 
-metal-only-partition:
-	@$(call metal_only,rop_partition)
+metal-only-partition: $(PARTITION)/6_final.gds $(PARTITION_ECO)/6_final.gds
+	@$(call metal_only,$(PARTITION),$(PARTITION_ECO))
 
-metal-only-top:
-	@$(call metal_only,rop_top)
+metal-only-top: $(TOP)/6_final.gds $(TOP_ECO)/6_final.gds
+	@$(call metal_only,$(TOP),$(TOP_ECO))
 
 # The base partition's GDS made again from its DEF must pass against its GDS. A copy of its DEF with
 # a cell added and one with a cell moved, and the GDS made from each as the GDS rules make it, must
 # fail both checks.
 METAL_ONLY_BAD := $(METAL_ONLY)/bad
-METAL_ONLY_BAD_BASE := $(METAL_ONLY_BASE_DIR)/rop_partition/$(METAL_ONLY_STAGE)
+METAL_ONLY_BAD_BASE := $(PARTITION)/$(METAL_ONLY_STAGE)
 metal_only_gds_from = DEF_FILE=$(1) GDS_FILE=$(2) $(PYTHON_EXE) flow/gds_merge.py
 
 metal-only-bad-fails:
@@ -496,8 +570,8 @@ metal-only-bad-fails:
 # summary. The report fails on a spare tie without loads or with a load that is no spare, and on a
 # spare input that is on no net.
 SPARE_REPORT := $(BUILD)/checks/spare_report
-SPARE_REPORT_PARTITION_DEF ?= $(PARTITION)/6_final.def
-SPARE_REPORT_TOP_DEF ?= $(TOP)/6_final.def
+SPARE_REPORT_PARTITION_DEF ?= $(PARTITION_ECO)/6_final.def
+SPARE_REPORT_TOP_DEF ?= $(TOP_ECO)/6_final.def
 SPARE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 

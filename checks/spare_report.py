@@ -188,6 +188,7 @@ def report(arguments):
 
     # Spare ties
     tie_nets = set()
+    unloaded_ties = []
     for name, master in sorted(ties.items()):
         tie_loads = []
         for pin in cell_pins(name, master, "OUTPUT"):
@@ -199,7 +200,7 @@ def report(arguments):
             for other in drivers(net, name, pin):
                 faults.append(f"{name}: its net {net} has another driver {other[0]}/{other[1]}")
         if not tie_loads:
-            faults.append(f"{name}: spare tie without loads")
+            unloaded_ties.append(name)
         for instance, pin in tie_loads:
             if instance not in spares:
                 faults.append(f"{name}: spare tie drives {instance}/{pin}, which is no spare")
@@ -238,6 +239,14 @@ def report(arguments):
         rows.append([master, name, x, y, orientation or "", region, cluster, number,
                      "used" if used else "left", connections])
 
+    # A tie loses its last load only when an ECO takes every spare input on it, so a tie without loads
+    # is a fault unless a spare of its own cluster is used.
+    used_clusters = {(row[5], row[6]) for row in rows if row[8] == "used"}
+    for name in unloaded_ties:
+        region, cluster, _ = SPARE_TIE.fullmatch(name).groups()
+        if (region, int(cluster)) not in used_clusters and (region, cluster) not in used_clusters:
+            faults.append(f"{name}: spare tie without loads")
+
     # OUTPUT
     with open(arguments.csv, "w", newline="") as file:
         writer = csv.writer(file)
@@ -262,7 +271,8 @@ def report(arguments):
 
     used_count = sum(row[8] == "used" for row in rows)
     summary = [f"Spare cells of {arguments.level}: {len(rows)} cells, {used_count} used and "
-               f"{len(rows) - used_count} left, held by {len(ties)} spare tie cells.", ""]
+               f"{len(rows) - used_count} left, held by {len(ties)} spare tie cells, of which "
+               f"{len(unloaded_ties)} lost their last load to used spares.", ""]
     summary += table("cell", 0) + [""] + table("region", 5)
     with open(arguments.summary, "w") as file:
         file.write("\n".join(summary) + "\n")

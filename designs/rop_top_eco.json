@@ -1,0 +1,98 @@
+{
+  "top": "rop_top",
+  "files": [
+    "build/eco/rtl/rop_pkg.sv",
+    "build/eco/rtl/rop_clock_gate.sv",
+    "build/eco/rtl/rop_reset_gate.sv",
+    "build/eco/rtl/rop_lockup.sv",
+    "build/eco/rtl/rop_region_buffer.sv",
+    "build/eco/rtl/rop_drain_port.sv",
+    "build/eco/rtl/rop_region_writer.sv",
+    "build/eco/rtl/rop_clusterer.sv",
+    "build/eco/rtl/rop_encoder.sv",
+    "build/eco/rtl/rop_merge_node.sv",
+    "build/eco/rtl/rop_drop_counters.sv",
+    "build/eco/rtl/rop_pipeline.sv",
+    "build/eco/rtl/rop_gated_pipeline.sv",
+    "build/eco/rtl/rop_reset_pipe.sv",
+    "build/eco/rtl/rop_clock_divider.sv",
+    "build/eco/rtl/rop_clock_mux.sv",
+    "build/eco/rtl/rop_bx_counter.sv",
+    "build/eco/rtl/rop_axi_slave.sv",
+    "build/eco/rtl/rop_register_file.sv",
+    "build/eco/rtl/rop_reg_block.sv",
+    "build/eco/rtl/rop_lane_buffer.sv",
+    "build/eco/rtl/rop_lane_fifo.sv",
+    "build/eco/rtl/rop_framer.sv",
+    "build/eco/rtl/rop_partition.sv",
+    "build/eco/rtl/rop_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rop_tb",
+    "files": [
+      "tb/rop_model.sv",
+      "tb/rop_axi.sv",
+      "tb/rop_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=straddle",
+      "+test=drops +saturation",
+      "+test=flush",
+      "+test=config",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=stall",
+      "+test=run_edges",
+      "+test=long_stall",
+      "+test=lag",
+      "+test=scan",
+      "+test=boundaries"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/rop_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "rop_partition"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rop_top.sdc",
+      "constraints/rop_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

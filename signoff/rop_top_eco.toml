@@ -1,0 +1,95 @@
+include = "signoff/rop_top.limits.toml"
+design = "designs/rop_top_eco.json"
+
+# The kit's extra DRC decks on the 7040 x 1614 um die ran for up to about two hours in the release run of 1.0 and
+# past the 180-minute time-out on a slower machine, so every time-out is tripled.
+patience = 3
+
+[vars]
+build = "build"
+stage = "6_final"
+
+[files]
+synth = "$build/rop_top/1_synth.v"
+def = "$build/rop_top_eco/$stage.def"
+gds = "$build/rop_top_eco/6_final.gds"
+
+# The top's own layout is the base's. Only the partitions' layout and views are the ECO's.
+[frozen]
+start = "$build/rop_top/6_final.def"
+keep = ["netlist", "ports", "placement", "base_layers", "pins", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the ECO changes the partition alone, so the top's layout stays the base's, wires included"
+
+# POWER
+# Release 1.2 keeps the power of release 1.1 (67.81 mW on the workload with the partitions, in func
+# at typical) within 2 mW.
+[[goal]]
+figure = "power_mw"
+max = 69.8
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_top.sdc", "constraints/rop_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "rop_partition"
+lef = "$build/rop_partition_eco/rop_partition.lef"
+gds = "$build/rop_partition_eco/6_final.gds"
+lib = { slow = "$build/rop_partition_eco/rop_partition_slow.lib", typical = "$build/rop_partition_eco/rop_partition_typ.lib", fast = "$build/rop_partition_eco/rop_partition_fast.lib" }
+
+# PORTS BEYOND THE SPECIFICATION'S
+# Scan ports and test mode enter on the west edge beside the strobe and reset, and take their budget
+# in the functional mode. The chain outputs are timed in shift alone.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_core"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "axi_aclk"
+modes = ["func"]
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the layout swaps every top flop for its scan twin and stitches the top's segment of each chain between the last partition and the chain's scan_out port"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot*", "s_axi_arprot*", "s_axi_wstrb*"]
+reason = "the interface ignores the AXI protection bits and the write strobes: every write writes the whole word"
+
+# CLOCKS
+[[timing.offset]]
+name = ["u_clock_divider.divided*"]
+reason = "the clk_axi divider is clocked from an earlier tap of the trunk, so that the AXI registers behind its clock-to-output, the test-mode mux and their own tree land on the common insertion; its path to axi_aclk is the forwarded clock, which the AXI budgets count from at the pin"
