@@ -25,7 +25,7 @@ from collections import defaultdict
 # goes to the top unit on its other side. Cells between two partitions form a row of their own.
 
 CLASSES = ["clock", "registers", "logic", "SRAM", "hold", "repair", "port buffers", "antenna", "tie",
-           "fill and tap", "partition"]
+           "spare", "fill and tap", "partition"]
 
 # Cell families of the kit and the macros
 FILL_CELLS = re.compile(r"sg13g2_(fill|decap)_\d+|sg13g2_\w*tap\w*")
@@ -63,6 +63,8 @@ STANDARD_INPUTS = {"A", "B", "C", "D", "A0", "A1", "A2", "A3", "B1", "B2", "C1",
                    "TE_B"}
 
 # Flow names by class
+# Spare cells and their ties are one class and one unit, used or not, so that they stand apart.
+SPARE_NAMES = re.compile(r"spare_(tie_)?[a-z]+\d*_\d+_\d+")
 CLOCK_NAMES = re.compile(r"clkbuf_\S+|clkload\d+|clock_balance\S*")
 HOLD_NAMES = re.compile(r"hold\d+")
 REPAIR_NAMES = re.compile(r"(rebuffer|fanout|load_slew|remap|max_length|max_cap|split)\d+")
@@ -85,6 +87,7 @@ PARTITION_UNITS = [
     ("counters and registers", r"u_counters\..*|u_reset_gate\..*|reset_tree_\d+"
      r"|(bx_now|hold_ts|mask|run|window|rec_empty|reset_sample)(\[\d+\])?\$\w+"),
     ("scan lockups and scan ports", r"g_scan\[\d+\]\.u_lockup\..*"),
+    ("spare cells", r"spare_(tie_)?[a-z]+\d*_\d+_\d+"),
 ]
 
 PARTITION_PORTS = {
@@ -110,6 +113,7 @@ TOP_UNITS = [
     ("reset pipeline", r"u_reset_pipe\..*"),
     ("clock divider and mux", r"u_clock_divider\..*|u_clock_mux\..*"),
     ("port buffers", r"drain_buffer\d+|port_buffer_\S+"),
+    ("spare cells", r"spare_(tie_)?[a-z]+\d*_\d+_\d+"),
     ("partitions", r"u_part\d+"),
 ]
 
@@ -598,7 +602,9 @@ def find_clock_cells(level):
 def classify(level, clock_cells):
     classes = {}
     for name, cell in level.cell_of.items():
-        if FILL_CELLS.fullmatch(cell):
+        if SPARE_NAMES.fullmatch(name):
+            kind = "spare"
+        elif FILL_CELLS.fullmatch(cell):
             kind = "fill and tap"
         elif ANTENNA_CELLS.fullmatch(cell):
             kind = "antenna"

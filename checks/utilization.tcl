@@ -54,6 +54,8 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set macros 0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} {
@@ -67,6 +69,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     incr cells
   }
+
+  # Spare cells and their ties count in the cell area and are also given apart.
+  if {[string match "spare_*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+  }
 }
 if {$cells == 0} {
   fail "$def_file holds no standard cells"
@@ -74,9 +82,9 @@ if {$cells == 0} {
 
 # VERDICT
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set summary [format "%s %.2f%% (limit %.1f to %.1f%%), %d cells %.0f um2, %d macros %.0f um2, core %.1f x %.1f um" \
-  [$block getName] $utilization $utilization_low $utilization_high $cells $cell_area $macros $macro_area \
-  [expr {[$core dx] / $units}] [expr {[$core dy] / $units}]]
+set summary [format "%s %.2f%% (limit %.1f to %.1f%%), %d cells %.0f um2 (spare cells and ties %d, %.0f um2, %.2f%%), %d macros %.0f um2, core %.1f x %.1f um" \
+  [$block getName] $utilization $utilization_low $utilization_high $cells $cell_area $spares $spare_area \
+  [expr {100.0 * $spare_area / $core_area}] $macros $macro_area [expr {[$core dx] / $units}] [expr {[$core dy] / $units}]]
 if {$utilization < $utilization_low || $utilization > $utilization_high} {
   puts "$check FAIL $summary"
   exit 1
