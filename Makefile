@@ -15,9 +15,9 @@ TOP_RTL := $(call design_files,design.json)
 # ECO RTL
 # The change asked for as an ECO is a patch in eco/, applied to a copy of rtl/. rtl/ stays the base's,
 # so that the base's database builds from it unchanged.
-ECO := $(BUILD)/eco
+ECO_COPY := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-eco_files = $(patsubst rtl/%,$(ECO)/rtl/%,$(1))
+eco_files = $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(1))
 ECO_PARTITION_RTL := $(call eco_files,$(PARTITION_RTL))
 ECO_TOP_RTL := $(call eco_files,$(TOP_RTL))
 
@@ -114,9 +114,9 @@ $(call stamp,rop_top,1_synth): $(TOP_RTL) constraints/rop_top.sdc $(SDC_HELPER) 
 eco-rtl: $(ECO_TOP_RTL)
 
 $(ECO_TOP_RTL) &: $(call stamp,eco,rtl)
-	rm -rf $(ECO)/rtl
-	cp -r rtl $(ECO)/rtl
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO) -p1 < $$patch || exit 1; done
+	rm -rf $(ECO_COPY)/rtl
+	cp -r rtl $(ECO_COPY)/rtl
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_COPY) -p1 < $$patch || exit 1; done
 
 $(call stamp,eco,rtl): $(wildcard rtl/*.sv) $(ECO_PATCHES)
 
@@ -579,12 +579,17 @@ SPARE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_
 spare_report = $(PYTHON_EXE) checks/spare_report.py --level $(1) --def $(2) --lef $(SPARE_LEFS) $(4) \
   --csv $(3).csv --summary $(3).txt
 
-spare-report:
+spare-report: $(addprefix $(SPARE_REPORT)/,rop_partition.csv rop_partition.txt rop_top.csv rop_top.txt)
+
+$(SPARE_REPORT)/rop_partition.csv $(SPARE_REPORT)/rop_partition.txt &: $(SPARE_REPORT_PARTITION_DEF) checks/spare_report.py
 	@mkdir -p $(SPARE_REPORT)
-	@status=0; \
-	$(call spare_report,rop_partition,$(SPARE_REPORT_PARTITION_DEF),$(SPARE_REPORT)/rop_partition) || status=1; \
-	$(call spare_report,rop_top,$(SPARE_REPORT_TOP_DEF),$(SPARE_REPORT)/rop_top,$(PARTITION_LEF)) || status=1; \
-	exit $$status
+	@$(call spare_report,rop_partition,$(SPARE_REPORT_PARTITION_DEF),$(SPARE_REPORT)/rop_partition) || \
+	  { rm -f $(SPARE_REPORT)/rop_partition.csv $(SPARE_REPORT)/rop_partition.txt; exit 1; }
+
+$(SPARE_REPORT)/rop_top.csv $(SPARE_REPORT)/rop_top.txt &: $(SPARE_REPORT_TOP_DEF) $(PARTITION_LEF) checks/spare_report.py
+	@mkdir -p $(SPARE_REPORT)
+	@$(call spare_report,rop_top,$(SPARE_REPORT_TOP_DEF),$(SPARE_REPORT)/rop_top,$(PARTITION_LEF)) || \
+	  { rm -f $(SPARE_REPORT)/rop_top.csv $(SPARE_REPORT)/rop_top.txt; exit 1; }
 
 # A spare inverter and its tie added to the partition's DEF must pass, and the same with the
 # spare's output joined to a net that a cell drives must fail.
@@ -648,12 +653,13 @@ $(STANDALONE)/%.sdc: $(call stamp,rop_partition,standalone)
 	@mkdir -p $(@D)
 	STANDALONE_CORNER=$(call standalone_corner,$*) \
 	  STANDALONE_SOURCES='$(call standalone_sources,$(call standalone_version,$*),$(call standalone_mode,$*))' \
-	  STANDALONE_NETLIST=$(PARTITION)/6_final.v STANDALONE_SPEF=$(call handoff_spef,$(PARTITION),$(call standalone_corner,$*)) \
+	  STANDALONE_NETLIST=$(FINAL_PARTITION)/6_final.v \
+	  STANDALONE_SPEF=$(call handoff_spef,$(FINAL_PARTITION),$(call standalone_corner,$*)) \
 	  STANDALONE_OUT=$@ \
 	  $(LAYOUT) flow/standalone_sdc.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
-$(call stamp,rop_partition,standalone): $(PARTITION)/6_final.v $(PARTITION)/6_final.spef $(PARTITION)/6_final_slow.spef \
-  $(PARTITION)/6_final_fast.spef flow/standalone_sdc.tcl \
+$(call stamp,rop_partition,standalone): $(FINAL_PARTITION)/6_final.v $(FINAL_PARTITION)/6_final.spef \
+  $(FINAL_PARTITION)/6_final_slow.spef $(FINAL_PARTITION)/6_final_fast.spef flow/standalone_sdc.tcl \
   flow/budgets.tcl $(STANDALONE_SOURCES) $(SDC_HELPER)
 
 # PARASITICS BY CORNER
@@ -671,29 +677,36 @@ HANDOFF_FILES := $(HANDOFF)/rop_partition.gds $(HANDOFF)/rop_partition.lef \
   $(HANDOFF)/rop_partition_func.sdc $(HANDOFF)/rop_partition_shift.sdc $(HANDOFF)/rop_top.gds \
   $(addprefix $(HANDOFF)/standalone/,$(HANDOFF_STANDALONE)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rop_partition_$(corner).spef $(HANDOFF)/rop_top_$(corner).spef) \
-  $(HANDOFF)/rop_top.v $(HANDOFF)/rop_top.spef
+  $(HANDOFF)/rop_top.v $(HANDOFF)/rop_top.spef \
+  $(addprefix $(HANDOFF)/spare_cells/,rop_partition.csv rop_partition.txt rop_top.csv rop_top.txt)
 
-handoff: $(HANDOFF_FILES)
+# The hand-off also carries the spare cell reports and the ECO's list of used spares and rewired
+# nets. Its netlist (rop_partition.v) is the ECO's.
+handoff: $(HANDOFF_FILES) $(HANDOFF)/eco/rop_partition_eco_changes.txt
 
-$(HANDOFF)/rop_partition.gds: $(PARTITION)/6_final.gds
-$(HANDOFF)/rop_partition.lef: $(PARTITION_LEF)
-$(HANDOFF)/rop_partition_slow.lib: $(PARTITION)/rop_partition_slow.lib
-$(HANDOFF)/rop_partition_typ.lib: $(PARTITION)/rop_partition_typ.lib
-$(HANDOFF)/rop_partition_fast.lib: $(PARTITION)/rop_partition_fast.lib
-$(HANDOFF)/rop_partition.v: $(PARTITION)/6_final.v
-$(HANDOFF)/rop_partition.spef: $(PARTITION)/6_final.spef
-$(HANDOFF)/rop_partition_slow.spef: $(call handoff_spef,$(PARTITION),slow)
-$(HANDOFF)/rop_partition_typ.spef: $(call handoff_spef,$(PARTITION),typ)
-$(HANDOFF)/rop_partition_fast.spef: $(call handoff_spef,$(PARTITION),fast)
+$(HANDOFF)/rop_partition.gds: $(FINAL_PARTITION)/6_final.gds
+$(HANDOFF)/rop_partition.lef: $(FINAL_PARTITION)/rop_partition.lef
+$(HANDOFF)/rop_partition_slow.lib: $(FINAL_PARTITION)/rop_partition_slow.lib
+$(HANDOFF)/rop_partition_typ.lib: $(FINAL_PARTITION)/rop_partition_typ.lib
+$(HANDOFF)/rop_partition_fast.lib: $(FINAL_PARTITION)/rop_partition_fast.lib
+$(HANDOFF)/rop_partition.v: $(FINAL_PARTITION)/6_final.v
+$(HANDOFF)/rop_partition.spef: $(FINAL_PARTITION)/6_final.spef
+$(HANDOFF)/rop_partition_slow.spef: $(call handoff_spef,$(FINAL_PARTITION),slow)
+$(HANDOFF)/rop_partition_typ.spef: $(call handoff_spef,$(FINAL_PARTITION),typ)
+$(HANDOFF)/rop_partition_fast.spef: $(call handoff_spef,$(FINAL_PARTITION),fast)
 $(HANDOFF)/rop_partition.sdc: constraints/rop_partition.sdc
 $(HANDOFF)/rop_partition_func.sdc: constraints/rop_partition_func.sdc
 $(HANDOFF)/rop_partition_shift.sdc: constraints/rop_partition_shift.sdc
-$(HANDOFF)/rop_top.gds: $(TOP)/6_final.gds
-$(HANDOFF)/rop_top.v: $(TOP)/6_final.v
-$(HANDOFF)/rop_top.spef: $(TOP)/6_final.spef
-$(HANDOFF)/rop_top_slow.spef: $(call handoff_spef,$(TOP),slow)
-$(HANDOFF)/rop_top_typ.spef: $(call handoff_spef,$(TOP),typ)
-$(HANDOFF)/rop_top_fast.spef: $(call handoff_spef,$(TOP),fast)
+$(HANDOFF)/rop_top.gds: $(FINAL_TOP)/6_final.gds
+$(HANDOFF)/rop_top.v: $(FINAL_TOP)/6_final.v
+$(HANDOFF)/rop_top.spef: $(FINAL_TOP)/6_final.spef
+$(HANDOFF)/rop_top_slow.spef: $(call handoff_spef,$(FINAL_TOP),slow)
+$(HANDOFF)/rop_top_typ.spef: $(call handoff_spef,$(FINAL_TOP),typ)
+$(HANDOFF)/rop_top_fast.spef: $(call handoff_spef,$(FINAL_TOP),fast)
+$(HANDOFF)/spare_cells/%: $(SPARE_REPORT)/%
+$(HANDOFF)/eco/rop_partition_eco_changes.txt: $(PARTITION_ECO)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(PARTITION_ECO)/reports/eco_changes.txt $@
 $(addprefix $(HANDOFF)/standalone/,$(HANDOFF_STANDALONE)): $(HANDOFF)/standalone/%: constraints/standalone/%
 
 $(HANDOFF_FILES):
@@ -729,6 +742,10 @@ picture-partition: $(PARTITION)/3_3_place.odb $(PARTITION)/6_final.odb
 picture-top: $(TOP)/3_3_place.odb $(TOP)/6_final.odb
 	$(call picture,$(TOP)/3_3_place,PARTITION_LEF=$(PARTITION_LEF))
 	$(call picture,$(TOP)/6_final,PARTITION_LEF=$(PARTITION_LEF))
+
+# The ECO's partition beside the base's final one
+picture-partition-eco: $(PARTITION_ECO)/6_final.odb
+	$(call picture,$(PARTITION_ECO)/6_final,)
 
 # CONTINUOUS INTEGRATION
 ci:
