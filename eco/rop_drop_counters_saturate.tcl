@@ -35,7 +35,7 @@ proc spare_is_free {inst} {
     }
     set net [$iterm getNet]
     if {[$iterm isInputSignal]} {
-      if {$net eq "NULL" || ![string match "spare_tie_*" [$net getName]]} {
+      if {$net eq "NULL" || ![string match "spare_low_*" [$net getName]]} {
         return 0
       }
     } elseif {$net ne "NULL"} {

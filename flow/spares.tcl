@@ -2,8 +2,9 @@
 # Each cluster is a block of cells in whole rows around its centre, fixed before placement. Every
 # input is tied low through tie cells of the cluster, at most $spare_tie_fanout inputs to a tie cell,
 # and every output is open. Instances are spare_<region>_<cluster>_<n>, their tie cells
-# spare_tie_<region>_<cluster>_<n>. Flops keep no dont_touch, since it stops the tree builder, and
-# stay out of the tree because their clock is tied.
+# spare_tie_<region>_<cluster>_<n> and the tie nets spare_low_<region>_<cluster>_<n>, since a netlist
+# may not give a net the name of a cell. Flops keep no dont_touch, since it stops the tree builder,
+# and stay out of the tree because their clock is tied.
 set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
 
@@ -114,7 +115,7 @@ proc place_spare_cluster {region cluster x y cell_names row_width} {
     foreach pin [spare_inputs [$inst getMaster]] {
       if {$net eq "NULL" || $loads == $::spare_tie_fanout} {
         set tie [lindex $ties $tie_index]
-        set net [odb::dbNet_create [block] [$tie getName]]
+        set net [odb::dbNet_create [block] [string map {spare_tie_ spare_low_} [$tie getName]]]
         [$tie findITerm L_LO] connect $net
         lappend nets $net
         incr tie_index
