@@ -479,22 +479,32 @@ equivalence-eco-base-differs: $(PARTITION_ECO)/6_final.v $(PARTITION)/1_synth.v
 SIGNOFF_OUT := $(BUILD)/signoff
 signoff_run = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS)
 
-early-partition: $(PARTITION)/3_3_place.odb
-	$(call signoff_run,rop_partition) --early $(PARTITION)/3_3_place.def --out $(SIGNOFF_OUT)/rop_partition.early
+# The release is the ECO, so these targets run the ECO's configurations (rop_partition_eco and
+# rop_top_eco, with the same limits). The base's own stand as signoff-base-partition and
+# signoff-base-top.
+early-partition: $(PARTITION)/3_3_place.odb $(ECO_TOP_RTL)
+	$(call signoff_run,rop_partition_eco) --early $(PARTITION)/3_3_place.def --out $(SIGNOFF_OUT)/rop_partition_eco.early
 
-early-top: $(TOP)/1_synth.v
-	$(call signoff_run,rop_top) --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/rop_top.early
+early-top: $(TOP)/1_synth.v $(ECO_TOP_RTL)
+	$(call signoff_run,rop_top_eco) --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/rop_top_eco.early
 
-design-partition:
-	$(call signoff_run,rop_partition) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_partition.design
+design-partition: $(ECO_TOP_RTL)
+	$(call signoff_run,rop_partition_eco) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_partition_eco.design
 
-design-top:
-	$(call signoff_run,rop_top) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_top.design
+design-top: $(ECO_TOP_RTL)
+	$(call signoff_run,rop_top_eco) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_top_eco.design
 
-signoff-partition:
+signoff-partition: $(ECO_TOP_RTL) $(PARTITION_ECO)/1_synth.v
+	$(call signoff_run,rop_partition_eco) --out $(SIGNOFF_OUT)/rop_partition_eco
+
+signoff-top: $(ECO_TOP_RTL)
+	$(call signoff_run,rop_top_eco) --out $(SIGNOFF_OUT)/rop_top_eco
+
+.PHONY: signoff-base-partition signoff-base-top
+signoff-base-partition:
 	$(call signoff_run,rop_partition) --out $(SIGNOFF_OUT)/rop_partition
 
-signoff-top:
+signoff-base-top:
 	$(call signoff_run,rop_top) --out $(SIGNOFF_OUT)/rop_top
 
 # POWER BY UNIT
@@ -504,10 +514,12 @@ signoff-top:
 SIGNOFF_DIR ?= $(SIGNOFF_OUT)
 POWER_UNITS := $(CHECKS)/power_units
 
+# POWER_RUNS names the runs' folders: the ECO's by default, "rop_partition rop_top" for the base's.
+POWER_RUNS ?= rop_partition_eco rop_top_eco
 power-units:
-	python3 checks/power_units.py --level rop_partition --signoff $(SIGNOFF_DIR)/rop_partition --out $(POWER_UNITS)
-	python3 checks/power_units.py --level rop_top --signoff $(SIGNOFF_DIR)/rop_top \
-	  --partition-signoff $(SIGNOFF_DIR)/rop_partition --out $(POWER_UNITS)
+	python3 checks/power_units.py --level rop_partition --signoff $(SIGNOFF_DIR)/$(word 1,$(POWER_RUNS)) --out $(POWER_UNITS)
+	python3 checks/power_units.py --level rop_top --signoff $(SIGNOFF_DIR)/$(word 2,$(POWER_RUNS)) \
+	  --partition-signoff $(SIGNOFF_DIR)/$(word 1,$(POWER_RUNS)) --out $(POWER_UNITS)
 
 # A partition netlist with an instance that no rule places, must fail
 power-units-bad-fails:
@@ -516,7 +528,7 @@ power-units-bad-fails:
 
 # Stages whose own checks failed while the build went on.
 flow-failures:
-	@marks="$(wildcard $(PARTITION)/*.failed $(TOP)/*.failed)"; \
+	@marks="$(wildcard $(PARTITION)/*.failed $(TOP)/*.failed $(PARTITION_ECO)/*.failed)"; \
 	if [ -n "$$marks" ]; then echo "stages that failed their checks: $$marks"; exit 1; fi
 
 # METAL-ONLY ECO CHECKS AND SPARE REPORT
@@ -605,15 +617,18 @@ spare-report-bad-fails:
 # failed.
 SIGNOFF_CHECKS := signoff-partition signoff-top power-units power-units-bad-fails \
   check-partition check-partition-bad check-top check-top-bad \
-  equivalence-partition xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
+  equivalence-partition equivalence-eco equivalence-eco-base-differs metal-only-partition metal-only-top \
+  metal-only-bad-fails spare-report spare-report-bad-fails saturation-bench saturation-bad-fails \
+  xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
   bench-bounds-bad-fails merge-node merge-node-bad-fails registers registers-bad-fails watermark watermark-bad-fails \
   flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
   utilization utilization-bad-fails scan scan-bad-fails standalone-compare standalone-compare-bad-fails \
   standalone-timing standalone-timing-first-budgets standalone-timing-bad-fails handoff-timing flow-failures
 
 signoff-build:
-	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition standalone-sdc gds-top handoff \
-	  picture-partition picture-top
+	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition eco-partition views-partition-eco \
+	  synth-partition-eco standalone-sdc gds-top gds-top-eco spare-report handoff picture-partition \
+	  picture-partition-eco picture-top
 
 signoff: signoff-build
 	$(MAKE) --no-print-directory -k FLOW_CHECKS=keep $(SIGNOFF_CHECKS)

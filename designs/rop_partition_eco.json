@@ -56,7 +56,7 @@
       "+test=drops +saturation",
       "+test=flush",
       "+test=config",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+18",
       "+test=stall",
       "+test=run_edges",
       "+test=long_stall",
