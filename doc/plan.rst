@@ -754,6 +754,82 @@ ports.
   where the two coincide neither via stack is built. The north strip has a
   TopMetal2 pair of its own in its upper 7 um.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later functional change can be made on the metal layers
+alone. Each set is about 1% of its level's cells and stands in clusters that are fixed before
+placement. Every input of a spare is tied low through a tie cell of its own cluster (at most eight
+inputs to a tie cell, the kit's fanout limit), every output is open, and spare flops have their
+clock, data, scan and reset pins tied, so they hold 0 and stay out of the clock tree and the scan
+chains. The repairs may not touch a spare, and their leakage is part of the power figures.
+
+The types are what a small change needs: inverters and buffers to invert, repeat or delay a
+signal, two- and four-input NAND and NOR for decodes and compares, AOI21 and OAI21 for a gated term
+in one cell, a 2:1 multiplexer for a select, and scan flops for a new state bit.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - level
+     - region
+     - clusters
+     - where
+   * - partition
+     - ``logic0``, ``logic1``
+     - 12
+     - a grid of six columns (x = 145 to 1595 um, 290 um apart) at y = 330
+       and 560 um over each region's writer and clusterer
+   * - partition
+     - ``drain0``, ``drain1``
+     - 6
+     - the same columns at y = 800 um, beside the drain-side writers and
+       drain registers
+   * - partition
+     - ``channel``
+     - 1
+     - x = 870, y = 150 um, at the merge node and the south ports
+   * - partition
+     - ``counters``
+     - 2
+     - x = 790 and 950 um, y = 100 um, beside the drop counters
+   * - top
+     - ``west``, ``node01``, ``centre``, ``node23``, ``east``
+     - 30
+     - a grid of 15 columns (x = 220 to 6800 um, 470 um apart) at y = 200
+       and 420 um over the band
+   * - top
+     - ``lanes``
+     - 3
+     - y = 90 um west of the first lane FIFO, in the gap at the centre and
+       east of the last, at the lane pins
+
+A grid cluster holds two inverters, a buffer, a NAND2, a NOR2, a NAND4, a
+NOR4, an AOI21, an OAI21 and a multiplexer, and every other one a scan flop
+as well. Each ``counters`` cluster holds 16 NAND4, four OR4, four AND2, two
+inverters and two buffers. The saturating counters need four NAND4, an OR4
+and an AND2 for each of the partition's four counts, so either cluster
+alone holds the whole change and the two hold it twice over. No spare lies
+inside an SRAM's halo, in the partition's pin escape rows, in the top's
+north strip or in the channels between partitions, because the rows there
+are cut or the halo check forbids it.
+
+.. list-table:: Spare set
+   :header-rows: 1
+
+   * - level
+     - spare cells
+     - tie cells
+     - share of the level's cells
+   * - partition
+     - 256
+     - 91
+     - 1.0%
+   * - top
+     - 347
+     - 116
+     - 1.1%
+
 Static IR drop
 --------------
 
