@@ -11,6 +11,7 @@ package rop_model;
   localparam int BIN_HITS = 16;
   localparam int LAG_LIMIT = 1024;
   localparam int TAG_BITS = 14;
+  localparam int COUNT_FULL = 65535;        // a drop counter stays here until rst_n
 
   // OUTCOMES OF ONE HIT AT THE REGION WRITER
   localparam int STORED = 0;
@@ -1224,6 +1225,21 @@ package rop_model;
       if (counters_valid) begin
         log::note($sformatf("counters: OVF %p LATE %p", overflow_count, late_count));
         for (int k = 0; k < REGIONS; k++) begin
+          // Each count stops at COUNT_FULL and is exact below it, so the two add up to the hits not delivered
+          // unless one of them is full, and a full one stands for at least COUNT_FULL drops.
+          if (certain_late[k] > COUNT_FULL) certain_late[k] = COUNT_FULL;
+          if (certain_overflow[k] > COUNT_FULL) certain_overflow[k] = COUNT_FULL;
+          if (!uncounted[k] && overflow_count[k] < COUNT_FULL && late_count[k] < COUNT_FULL &&
+              overflow_count[k] + late_count[k] != undelivered[k])
+            log::error($sformatf("region %0d: OVF %0d + LATE %0d below saturation, but %0d hits were not delivered", k,
+                                 overflow_count[k], late_count[k], undelivered[k]));
+          if (!uncounted[k] && overflow_count[k] == COUNT_FULL && undelivered[k] - late_count[k] < COUNT_FULL)
+            log::error($sformatf("region %0d: OVF saturated with LATE %0d, but only %0d hits were not delivered", k,
+                                 late_count[k], undelivered[k]));
+          if (!uncounted[k] && late_count[k] == COUNT_FULL && undelivered[k] - overflow_count[k] < COUNT_FULL)
+            log::error($sformatf("region %0d: LATE saturated with OVF %0d, but only %0d hits were not delivered", k,
+                                 overflow_count[k], undelivered[k]));
+          if (overflow_count[k] < COUNT_FULL && late_count[k] < COUNT_FULL)
           if (!uncounted[k] && ((overflow_count[k] + late_count[k]) & 16'hffff) != (undelivered[k] & 16'hffff))
             log::error($sformatf("region %0d: OVF %0d + LATE %0d, but %0d hits were not delivered", k,
                                  overflow_count[k], late_count[k], undelivered[k]));

@@ -1134,6 +1134,127 @@ module rop_tb;
     traffic(1, 0.5);
     ticks(600);
     close_run();
+
+    // saturating counters, in an epoch of their own
+    if ($test$plusargs("saturation")) saturation_runs();
+  endtask
+
+  // SATURATING DROP COUNTERS
+  // Region 0 takes the overflow drops and regions 1 to 3 the late ones, side by side. Each bin of region 0 takes
+  // 16 hits at age 0 and then more hits of its timestamp, all overflow, until SATURATION_BIN_BX crossings after
+  // it, when the next bin starts. Under WINDOW 24 even the early reading of the model has written the last of
+  // them before the bin opens. Four pairs of each late region offer a hit 60 BX old every 4 cycles, so its
+  // writer drops one in every cycle. LATE[1] passes 65535, LATE[2] and LATE[3] stop at 65534 and 65533 and are
+  // read there, then take one more each. Every other late count is 4 to 7, so bit 2 is set in every LATE read.
+  localparam int SATURATION_BIN_BX = 18;
+  localparam int SATURATION_OVERFLOW = COUNT_FULL + 40;
+  localparam int SATURATION_AGE = 60;
+  localparam int SATURATION_EXTRA = 100;
+
+  int saturation_late_first [REGIONS] = '{4, COUNT_FULL + 5, COUNT_FULL - 1, COUNT_FULL - 2, 4, 5, 6, 7};
+  int saturation_late_more [REGIONS] = '{0, SATURATION_EXTRA, 1, 1, 0, 0, 0, 0};
+  int saturation_late_sent [REGIONS];
+  int saturation_overflow_sent = 0;
+
+  task automatic send_late(int region);
+    int sent;
+    sent = saturation_late_sent[region];
+    send_now(8 * region + 4 * (region == 0) + sent % 4, (sent / 4) % 256, (sent / 1024) % 2, SATURATION_AGE);
+    saturation_late_sent[region]++;
+  endtask
+
+  task automatic overflow_stream();
+    int bin_ts;
+    int bin_hits;
+    int total;
+    bin_ts = abs_bx;
+    bin_hits = 0;
+    total = 0;
+    while (saturation_overflow_sent < SATURATION_OVERFLOW) begin
+      if (abs_bx - bin_ts >= SATURATION_BIN_BX) begin
+        bin_ts = abs_bx;
+        bin_hits = 0;
+      end
+      send_now(total % 4, bin_hits / 4, 0, abs_bx - bin_ts);
+      if (bin_hits >= BIN_HITS) saturation_overflow_sent++;
+      bin_hits++;
+      total++;
+      tick();
+    end
+  endtask
+
+  task automatic late_streams();
+    bit busy;
+    busy = 1;
+    while (busy) begin
+      busy = 0;
+      for (int k = 0; k < REGIONS; k++) begin
+        if (saturation_late_sent[k] >= saturation_late_first[k]) continue;
+        send_late(k);
+        busy = 1;
+      end
+      tick();
+    end
+
+    // just below and at saturation, then one count more
+    ticks(40);
+    expect_register(LATE0 + 8, COUNT_FULL, "after 65540 late drops");
+    expect_register(LATE0 + 16, COUNT_FULL - 1, "after 65534 late drops");
+    expect_register(LATE0 + 24, COUNT_FULL - 2, "after 65533 late drops");
+    busy = 1;
+    while (busy) begin
+      busy = 0;
+      for (int k = 0; k < REGIONS; k++) begin
+        if (saturation_late_sent[k] >= saturation_late_first[k] + saturation_late_more[k]) continue;
+        send_late(k);
+        busy = 1;
+      end
+      tick();
+    end
+  endtask
+
+  task automatic saturation_runs();
+    int expected_late [REGIONS];
+    int expected_overflow [REGIONS];
+    int data;
+    longint start;
+
+    power_up();
+    enable_readout(4'hf, 24);
+    foreach (saturation_late_sent[k]) saturation_late_sent[k] = 0;
+    while (abs_bx - epoch_base < SATURATION_AGE + 4) tick();
+    start = cycle;
+
+    // region 0's four late hits go first, since its writer is busy with overflow afterwards
+    for (int i = 0; i < saturation_late_first[0]; i++) begin
+      send_late(0);
+      tick();
+    end
+    fork
+      overflow_stream();
+      late_streams();
+    join
+    quiet();
+
+    foreach (expected_late[k]) begin
+      expected_late[k] = saturation_late_sent[k] < COUNT_FULL ? saturation_late_sent[k] : COUNT_FULL;
+      expected_overflow[k] = 0;
+    end
+    expected_overflow[0] = COUNT_FULL;
+    for (int k = 0; k < REGIONS; k++) begin
+      axi_read(OVF0 + 8 * k, data);
+      if (data != expected_overflow[k])
+        log::error($sformatf("saturation: OVF[%0d] reads %0d, expected %0d", k, data, expected_overflow[k]));
+      axi_read(LATE0 + 8 * k, data);
+      if (data != expected_late[k])
+        log::error($sformatf("saturation: LATE[%0d] reads %0d after %0d late drops, expected %0d", k, data,
+                             saturation_late_sent[k], expected_late[k]));
+    end
+    $display("NOTE saturation: %0d overflow drops past the first 16 hits of each bin in region 0, late drops %0d %0d %0d %0d %0d %0d %0d %0d, %0d cycles",
+             saturation_overflow_sent, saturation_late_sent[0], saturation_late_sent[1], saturation_late_sent[2],
+             saturation_late_sent[3], saturation_late_sent[4], saturation_late_sent[5], saturation_late_sent[6],
+             saturation_late_sent[7], cycle - start);
+    close_run();
   endtask
 
   // TEST: END MARKER AT EVERY BIT POSITION OF A BLOCK
@@ -1426,6 +1547,42 @@ module rop_tb;
     close_run();
   endtask
 
+  // FRESH BINS AFTER A POWER-UP
+  // The run starts in reset, and its reset pipelines may start at 0, so the partitions may see no falling edge of
+  // their reset and must clear each bin's count through its open gate. One hit in every bin of every region, which
+  // a stale count would drop or join to stale hits, then 4 to 7 late hits in each region, so that every LATE read
+  // has bit 2 set.
+  task automatic fresh_bins_round();
+    hit_item sent [$];
+    hit_item item;
+    int late_hits;
+    int missing;
+    for (int b = 0; b < BINS; b++) begin
+      wait_crossing();
+      for (int k = 0; k < REGIONS; k++) begin
+        item = board.make_hit(8 * k + b % 8, 8 * (b / 8) + k % 8, b % 2, urange(0, 15), abs_bx, cycle);
+        port_queue[item.pair].push_back(item.id);
+        sent.push_back(item);
+      end
+    end
+    wait_crossing();
+    for (int k = 0; k < REGIONS; k++) begin
+      for (int i = 0; i < 4 + k % 4; i++) send_now(8 * k + i, 100 + i, 0, 45);
+    end
+    quiet();
+    missing = 0;
+    foreach (sent[i]) begin
+      if (sent[i].delivered) continue;
+      missing++;
+      log::error($sformatf("fresh bins: %s not delivered after the power-up", sent[i].show()));
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      expect_register(OVF0 + 8 * k, 0, "after one hit in each bin");
+      expect_register(LATE0 + 8 * k, 4 + k % 4, "after its late hits");
+    end
+    $display("NOTE resets: %0d of %0d hits in fresh bins delivered", sent.size() - missing, sent.size());
+  endtask
+
   // TEST: RESETS
   task automatic test_resets();
     int data;
@@ -1438,6 +1595,9 @@ module rop_tb;
     axi_write(CTRL, 1);
     expect_register(CTRL, 1);
     ticks(12);
+
+    // nothing stale after the power-up
+    fresh_bins_round();
     traffic(1, 1.0);
     ticks(400 + urange(0, 50));
 
@@ -2137,6 +2297,7 @@ module rop_tb;
   initial begin
     longint limit;
     if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 60000;
+    if ($test$plusargs("saturation")) limit += 110000;
     repeat (limit) @(posedge clk_core);
     log::error($sformatf("watchdog: the run did not end within %0d cycles", limit));
     $display("BENCH FAIL");
