@@ -456,6 +456,42 @@ bench-framer-bad-fails:
 
 bench-bounds-bad-fails: bench-take-bad-fails bench-trail-bad-fails bench-framer-bad-fails
 
+# SATURATING COUNTERS' BAD CASES
+# The bench on a copy of rtl/ with the saturating counters of eco/, alone and with each of the three
+# faults in tests/cases/saturation_NAME.patch on top. The drops run with +saturation must pass on the
+# first copy and fail on each faulty one with its message. Each copy has a folder of its own.
+SATURATION := $(BUILD)/saturation
+SATURATION_ECO := eco/rop_drop_counters_saturate.patch
+SATURATION_CASES := stuck wraps early
+
+# $(call saturation_build,NAME,PATCHES)
+saturation_build = rm -rf $(SATURATION)/$(1) && mkdir -p $(SATURATION)/$(1) && cp -r rtl $(SATURATION)/$(1)/rtl && \
+  for file in $(2); do patch --silent -p1 -d $(SATURATION)/$(1) < $$file || exit 1; done && \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(THREADS) \
+  --x-initial unique --x-assign unique --top-module rop_tb --Mdir $(SATURATION)/$(1)/obj -o bench \
+  $(KIT_MODELS) $(addprefix $(SATURATION)/$(1)/,$(TOP_RTL)) $(BENCH_FILES) > $(SATURATION)/$(1)/build.log 2>&1 || \
+  { tail -20 $(SATURATION)/$(1)/build.log; exit 1; }
+
+# $(call saturation_run,NAME): the drops run with +saturation, which passes only with its BENCH PASS line
+saturation_run = $(SATURATION)/$(1)/obj/bench +verilator+seed+1 +test=drops +saturation +period_ns=8.333 \
+  > $(SATURATION)/$(1)/drops.log 2>&1; status=$$?; grep -E '^(ERROR|BENCH)' $(SATURATION)/$(1)/drops.log | head -5; \
+  [ $$status -eq 0 ] && tail -5 $(SATURATION)/$(1)/drops.log | grep -q '^BENCH PASS'
+
+.PHONY: saturation-bench saturation-bad-fails $(addprefix saturation-bad-,$(SATURATION_CASES))
+
+saturation-bench:
+	@$(call saturation_build,eco,$(SATURATION_ECO))
+	@$(call saturation_run,eco)
+
+$(addprefix saturation-bad-,$(SATURATION_CASES)): saturation-bad-%:
+	@$(call saturation_build,$*,$(SATURATION_ECO) tests/cases/saturation_$*.patch)
+	@$(call saturation_run,$*)
+
+saturation-bad-fails:
+	@$(call fails_with,$(MAKE) --no-print-directory saturation-bad-stuck,register 0x54 reads 0x0000ffff. expected 0x0000fffe after 65534 late drops)
+	@$(call fails_with,$(MAKE) --no-print-directory saturation-bad-wraps,register 0x4c reads 0x00000004. expected 0x0000ffff after 65540 late drops)
+	@$(call fails_with,$(MAKE) --no-print-directory saturation-bad-early,register 0x4c reads 0x0000fffe. expected 0x0000ffff after 65540 late drops)
+
 # EQUIVALENCE OF THE PLACED PARTITION
 equivalence-partition: $(PARTITION)/3_3_place.odb
 	$(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION)/3_3_place.v)
