@@ -92,7 +92,7 @@ FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 	signoff signoff-build signoff-partition signoff-top flow-failures handoff handoff-timing standalone-sdc ci tools-present \
 	power-units power-units-bad-fails
 
-all: gds-partition views-partition gds-top
+all: gds-partition views-partition gds-top eco-partition views-partition-eco gds-top-eco
 
 # SYNTHESIS
 synth-partition: $(PARTITION)/1_synth.v
