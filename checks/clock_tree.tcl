@@ -55,13 +55,19 @@ if {[llength $sinks] == 0} {
 }
 # A register whose output is a clock (the divider) is tapped early on purpose, so it counts for
 # insertion but not for skew.
+# A spare flop's clock pin is tied, so it is no sink. Any other register without an arrival fails.
 set arrivals {}
 set dividers {}
 set unclocked {}
+set spare_flops 0
 set sram_sinks 0
 foreach pin $sinks {
   set insertion [sink_insertion $pin]
   set name [get_full_name $pin]
+  if {$insertion eq "" && [regexp {(^|/)spare_[a-z]+\d*_\d+_\d+/CLK$} $name]} {
+    incr spare_flops
+    continue
+  }
   if {$insertion eq ""} {
     lappend unclocked $name
     continue
@@ -110,7 +116,7 @@ foreach entry $arrivals {
   dict set level_range $level [list [expr {min($low, $insertion)}] [expr {max($high, $insertion)}]]
 }
 
-puts "$check $corner $mode: [llength $arrivals] sinks, $sram_sinks SRAM clock pins"
+puts "$check $corner $mode: [llength $arrivals] sinks, $sram_sinks SRAM clock pins, $spare_flops spare flops with a tied clock left out"
 puts [format "%-20s %7s %9s %9s" level sinks earliest latest]
 dict for {level range} $level_range {
   puts [format "%-20s %7d %9.3f %9.3f" $level [dict get $level_counts $level] {*}$range]

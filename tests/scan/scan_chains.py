@@ -5,6 +5,7 @@ from collections import defaultdict
 
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
+SPARE = re.compile(r"spare_[a-z]+\d*_\d+_\d+")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
 LOCKUP = re.compile(r"sg13g2_dllrq")
 PARTITION = "rop_partition"
@@ -244,8 +245,15 @@ def main():
 
     # COVERAGE
     # Every scan flop and lockup latch of the top and of each instance is on exactly one chain.
-    expected = {name for name, cell in top.cells.items() if SCAN_FLOP.match(cell) or LOCKUP.match(cell)}
-    inner = [name for name, cell in partition.cells.items() if SCAN_FLOP.match(cell) or LOCKUP.match(cell)]
+    # Spare flops are no part of the design until an ECO wires them, so they stay out of the chains.
+    expected = {name for name, cell in top.cells.items()
+                if (SCAN_FLOP.match(cell) or LOCKUP.match(cell)) and not SPARE.fullmatch(name)}
+    inner = [name for name, cell in partition.cells.items()
+             if (SCAN_FLOP.match(cell) or LOCKUP.match(cell)) and not SPARE.fullmatch(name)]
+    spares = sum(1 for name, cell in top.cells.items() if SCAN_FLOP.match(cell) and SPARE.fullmatch(name))
+    spares += len(instances) * sum(1 for name, cell in partition.cells.items()
+                                   if SCAN_FLOP.match(cell) and SPARE.fullmatch(name))
+    print(f"{spares} spare scan flops left out of the chains")
     for instance in instances:
         expected.update(f"{instance}/{name}" for name in inner)
     missed = sorted(expected - visited)
