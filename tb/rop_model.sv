@@ -181,6 +181,8 @@ package rop_model;
     bit unsure_zone;         // accepted while the readout is not predictable
     bit certain_far;         // taken while its region was certainly 1024 BX or more behind
     bit off_timeline;        // kept out of the region timelines, whose bins it would hold for good
+    bit sure_late;           // older than every read pointer that its region can have
+    bit sure_overflow;       // dropped as overflow in every reading of its region
     int early_outcome;
     int late_outcome;
     bit early_far;           // the region was 1024 BX or more behind in the reading
@@ -1042,6 +1044,8 @@ package rop_model;
       if (item.eligible == 0) return EXPECT_DISCARD;
       if (item.eligible < 0) return EXPECT_ANY_UNCOUNTED;
       if (item.certain_far) return EXPECT_OVERFLOW;
+      if (item.sure_overflow) return EXPECT_OVERFLOW;
+      if (item.sure_late) return EXPECT_LATE;
       if (item.unsure_zone) return EXPECT_ANY;
       // A reading between the two is as far behind as the early one at least, so the hit is dropped whether
       // it is late there or not.

@@ -1140,45 +1140,146 @@ module rop_tb;
   endtask
 
   // SATURATING DROP COUNTERS
-  // Region 0 takes the overflow drops and regions 1 to 3 the late ones, side by side. Each bin of region 0 takes
-  // 16 hits at age 0 and then more hits of its timestamp, all overflow, until SATURATION_BIN_BX crossings after
-  // it, when the next bin starts. Under WINDOW 24 even the early reading of the model has written the last of
-  // them before the bin opens. Four pairs of each late region offer a hit 60 BX old every 4 cycles, so its
-  // writer drops one in every cycle. LATE[1] passes 65535, LATE[2] and LATE[3] stop at 65534 and 65533 and are
-  // read there, then take one more each. Every other late count is 4 to 7, so bit 2 is set in every LATE read.
-  localparam int SATURATION_BIN_BX = 18;
+  // Lane 0 alone is enabled, and it is stopped for the whole phase. Regions 0 and 4 fill a bin every
+  // SATURATION_BIN_BX crossings with 16 hits, and are offered more hits of its timestamp until its window nears.
+  // Up to the stop bin each hit has a core of its own, and later ones share four cores, for fewer records. Regions 5 to 7 put four single-hit records in each of their 32 bins from
+  // crossing first_ts. The first 32 bins of each region are fresh, so their hits are stored, and the records up to
+  // the stop bin hold 18,432 bits, more than the lane FIFO, its prefetch registers and the framer's 16 blocks can
+  // take. The framer's watermark stays below the stop bin, so no region opens a bin more than 1023 BX past it.
+  // From hold_ts on, every hit of regions 0 and 4 is for one bin index that never opens, so each one after the
+  // first 16 is overflow in every reading: its bin holds 16 hits, or hits of another timestamp, or has been opened
+  // and not read out, or the region is 1024 BX behind. A region with records waiting may stop opening bins, so
+  // late hits of these regions are older than their first bin. Regions 1 to 3 hold no records and take late hits
+  // one per cycle, older than every read pointer that they can have. OVF[0] and LATE[1] pass 65535. OVF[4] is read
+  // once its first hits past hold_ts are in, then stopped at 65534 and read, and takes one more, as LATE[2] and
+  // LATE[3] do at 65534 and 65533. Every other late count is 4 to 7, so bit 2 is set in every LATE read.
+  localparam int SATURATION_BIN_BX = 15;
   localparam int SATURATION_OVERFLOW = COUNT_FULL + 40;
   localparam int SATURATION_AGE = 60;
   localparam int SATURATION_EXTRA = 100;
+  localparam int SATURATION_FEED_HITS = 4 * BINS;
+  localparam int SATURATION_STOP_BINS = 12;
+  localparam int SATURATION_HOLD_BX = SATURATION_BIN_BX * (SATURATION_STOP_BINS - 1) + LAG_LIMIT + 1;
+  localparam int SATURATION_LATE_LAST = LAG_LIMIT - 24;
 
   int saturation_late_first [REGIONS] = '{4, COUNT_FULL + 5, COUNT_FULL - 1, COUNT_FULL - 2, 4, 5, 6, 7};
   int saturation_late_more [REGIONS] = '{0, SATURATION_EXTRA, 1, 1, 0, 0, 0, 0};
+  bit saturation_feeder [REGIONS] = '{0, 0, 0, 0, 0, 1, 1, 1};
   int saturation_late_sent [REGIONS];
-  int saturation_overflow_sent = 0;
+  int saturation_late_held [REGIONS];
+  int saturation_fed [REGIONS];
+  int saturation_sure [REGIONS];            // overflow in every reading
+  int saturation_taken [REGIONS];           // every hit of the overflow streams
+  int saturation_first_ts = 0;
+  int saturation_hold_ts = 0;
 
+  // A late hit is 60 BX old while that is below every bin that the hold limit lets open, and then older still.
+  // Regions with records take theirs before their first bin.
   task automatic send_late(int region);
+    hit_item item;
     int sent;
+    int ts;
     sent = saturation_late_sent[region];
-    send_now(8 * region + 4 * (region == 0) + sent % 4, (sent / 4) % 256, (sent / 1024) % 2, SATURATION_AGE);
+    if (region == 0 || region >= 4) begin
+      item = board.make_hit(8 * region + 4 + sent % 4, sent / 4, 0, urange(0, 15),
+                            epoch_base + sent % (saturation_first_ts - epoch_base), cycle);
+    end
+    else if (abs_bx - SATURATION_AGE <= epoch_base + SATURATION_LATE_LAST) begin
+      item = board.make_hit(8 * region + sent % 4, (sent / 4) % 256, 0, urange(0, 15), abs_bx - SATURATION_AGE, cycle);
+    end
+    else begin
+      sent = saturation_late_held[region];
+      ts = epoch_base + SATURATION_LATE_LAST - sent / 1024;
+      item = board.make_hit(8 * region + sent % 4, (sent / 4) % 256, 1, urange(0, 15), ts, cycle);
+      saturation_late_held[region]++;
+    end
+    item.off_timeline = 1;
+    item.sure_late = 1;
+    port_queue[item.pair].push_back(item.id);
     saturation_late_sent[region]++;
   endtask
 
-  task automatic overflow_stream();
+  // Four hits in each bin from first_ts on, each in a core of its own
+  task automatic send_feed(int region);
+    hit_item item;
+    int sent;
+    sent = saturation_fed[region];
+    item = board.make_hit(8 * region + sent % 4, 8 * (sent / 4), 1, urange(0, 15), saturation_first_ts + sent / 4, cycle);
+    if (abs_bx - item.abs_ts > SATURATION_BIN_BX - 1)
+      log::error($sformatf("saturation: feed hit %0d of region %0d is %0d BX old", sent, region, abs_bx - item.abs_ts));
+    port_queue[item.pair].push_back(item.id);
+    saturation_fed[region]++;
+  endtask
+
+  function automatic void send_overflow(int region, int pair, int row, int col, int ts, bit sure);
+    hit_item item;
+    item = board.make_hit(8 * region + pair, row, col, urange(0, 15), ts, cycle);
+    item.off_timeline = 1;
+    item.sure_overflow = sure;
+    port_queue[item.pair].push_back(item.id);
+    saturation_taken[region]++;
+    if (sure) saturation_sure[region]++;
+  endfunction
+
+  task automatic wait_region_ports(int region);
+    for (int i = 0; i < 200; i++) begin
+      if (held_queues_empty(64'hff << (8 * region))) break;
+      tick();
+    end
+    ticks(30);
+  endtask
+
+  // Bins of SATURATION_BIN_BX crossings until hold_ts, then one bin index above the hold limit. Region 4 stops
+  // for a read of its count once its first hits there are in, and at 65534.
+  task automatic overflow_stream(int region, int goal);
     int bin_ts;
     int bin_hits;
     int total;
+    int sent;
+    int data;
+    int least;
+    int opened;
     bin_ts = abs_bx;
     bin_hits = 0;
     total = 0;
-    while (saturation_overflow_sent < SATURATION_OVERFLOW) begin
+    opened = 1;
+    while (abs_bx < saturation_hold_ts) begin
       if (abs_bx - bin_ts >= SATURATION_BIN_BX) begin
         bin_ts = abs_bx;
         bin_hits = 0;
+        opened++;
       end
-      send_now(total % 4, bin_hits / 4, 0, abs_bx - bin_ts);
-      if (bin_hits >= BIN_HITS) saturation_overflow_sent++;
+      if (opened <= SATURATION_STOP_BINS)
+        send_overflow(region, total % 4, 8 * (bin_hits / 4), 0, bin_ts, bin_hits >= BIN_HITS);
+      else
+        send_overflow(region, total % 4, (bin_hits / 4) % 8, bin_hits / 32, bin_ts, bin_hits >= BIN_HITS);
       bin_hits++;
       total++;
+      tick();
+    end
+
+    sent = 0;
+    while (saturation_sure[region] < goal) begin
+      send_overflow(region, sent % 4, (sent / 4) % 256, (sent / 1024) % 2, saturation_hold_ts + BINS * (sent / 2048),
+                    sent >= BIN_HITS);
+      sent++;
+      tick();
+      if (region == 4 && sent == BIN_HITS) begin
+        wait_region_ports(region);
+        axi_read(OVF0 + 8 * region, data);
+        least = saturation_sure[region];
+        if (data < least || data > saturation_taken[region])
+          log::error($sformatf("saturation: OVF[%0d] reads %0d after %0d hits that can overflow, %0d of them certainly",
+                               region, data, saturation_taken[region], least));
+        goal = goal - data + least;
+        $display("NOTE saturation: OVF[%0d] reads %0d with %0d certain overflow drops, %0d more to 65534", region, data,
+                 least, goal - least);
+      end
+    end
+    if (region == 4) begin
+      wait_region_ports(region);
+      expect_register(OVF0 + 8 * region, COUNT_FULL - 1, "after 65534 overflow drops");
+      send_overflow(region, sent % 4, (sent / 4) % 256, (sent / 1024) % 2, saturation_hold_ts + BINS * (sent / 2048), 1);
       tick();
     end
   endtask
@@ -1189,9 +1290,14 @@ module rop_tb;
     while (busy) begin
       busy = 0;
       for (int k = 0; k < REGIONS; k++) begin
+        if (saturation_feeder[k] && saturation_fed[k] < SATURATION_FEED_HITS) begin
+          if (saturation_first_ts + saturation_fed[k] / 4 <= abs_bx) send_feed(k);
+          busy = 1;
+          continue;
+        end
         if (saturation_late_sent[k] >= saturation_late_first[k]) continue;
-        send_late(k);
         busy = 1;
+        if (abs_bx - saturation_first_ts >= SATURATION_AGE) send_late(k);
       end
       tick();
     end
@@ -1218,22 +1324,38 @@ module rop_tb;
     int expected_overflow [REGIONS];
     int data;
     longint start;
+    longint blocks;
+    int still;
 
     power_up();
-    enable_readout(4'hf, 24);
-    foreach (saturation_late_sent[k]) saturation_late_sent[k] = 0;
-    while (abs_bx - epoch_base < SATURATION_AGE + 4) tick();
-    start = cycle;
-
-    // region 0's four late hits go first, since its writer is busy with overflow afterwards
-    for (int i = 0; i < saturation_late_first[0]; i++) begin
-      send_late(0);
-      tick();
+    lane_mode = 2;
+    enable_readout(4'b0001, 24);
+    foreach (saturation_late_sent[k]) begin
+      saturation_late_sent[k] = 0;
+      saturation_late_held[k] = 0;
+      saturation_fed[k] = 0;
+      saturation_sure[k] = 0;
+      saturation_taken[k] = 0;
     end
+    start = cycle;
+    saturation_first_ts = abs_bx;
+    saturation_hold_ts = saturation_first_ts + SATURATION_HOLD_BX;
     fork
-      overflow_stream();
+      overflow_stream(0, SATURATION_OVERFLOW);
+      overflow_stream(4, COUNT_FULL - 1);
       late_streams();
     join
+    $display("NOTE saturation: %0d cycles with the lane stopped", cycle - start);
+
+    // the lane takes every block, and the bins above the hold limit are read
+    lane_mode = 0;
+    blocks = reader.data_blocks;
+    still = 0;
+    for (int i = 0; i < 12000 && still < 200; i++) begin
+      tick();
+      still = reader.data_blocks == blocks ? still + 1 : 0;
+      blocks = reader.data_blocks;
+    end
     quiet();
 
     foreach (expected_late[k]) begin
@@ -1241,6 +1363,7 @@ module rop_tb;
       expected_overflow[k] = 0;
     end
     expected_overflow[0] = COUNT_FULL;
+    expected_overflow[4] = COUNT_FULL;
     for (int k = 0; k < REGIONS; k++) begin
       axi_read(OVF0 + 8 * k, data);
       if (data != expected_overflow[k])
@@ -1250,10 +1373,10 @@ module rop_tb;
         log::error($sformatf("saturation: LATE[%0d] reads %0d after %0d late drops, expected %0d", k, data,
                              saturation_late_sent[k], expected_late[k]));
     end
-    $display("NOTE saturation: %0d overflow drops past the first 16 hits of each bin in region 0, late drops %0d %0d %0d %0d %0d %0d %0d %0d, %0d cycles",
-             saturation_overflow_sent, saturation_late_sent[0], saturation_late_sent[1], saturation_late_sent[2],
-             saturation_late_sent[3], saturation_late_sent[4], saturation_late_sent[5], saturation_late_sent[6],
-             saturation_late_sent[7], cycle - start);
+    $display("NOTE saturation: overflow drops certain in region 0 %0d and region 4 %0d of %0d and %0d hits, late drops %0d %0d %0d %0d %0d %0d %0d %0d, %0d cycles",
+             saturation_sure[0], saturation_sure[4], saturation_taken[0], saturation_taken[4], saturation_late_sent[0],
+             saturation_late_sent[1], saturation_late_sent[2], saturation_late_sent[3], saturation_late_sent[4],
+             saturation_late_sent[5], saturation_late_sent[6], saturation_late_sent[7], cycle - start);
     close_run();
   endtask
 
