@@ -338,9 +338,10 @@ to every region. A region that has reached the limit opens no further bin
 until the watermark moves on. Every record and watermark in the tree then
 lies within 1024 BX of every other, inside the half range of the compare,
 however slowly the lanes take blocks. A limit that arrives late was computed
-from an older watermark, so its travel time only makes it stricter. A region
-behind the limit can always open its next bin, so the tree cannot stop on
-it.
+from an older watermark, so its travel time only makes it stricter. The
+limit never stops a region behind it, so the tree cannot stop on it. A
+region whose records cannot leave, because its link is not ready, opens no
+bin either, whatever the limit.
 
 Output stream
 -------------
