@@ -84,7 +84,7 @@ PARTITION_UNITS = [
     ("clusterer", r"g_region\[\d+\]\.u_clusterer\..*"),
     ("encoder", r"g_region\[\d+\]\.u_encoder\..*"),
     ("merge node", r"u_node\..*"),
-    ("counters and registers", r"u_counters\..*|u_reset_gate\..*|reset_tree_\d+"
+    ("counters and registers", r"u_counters\..*|u_reset_gate\..*|reset_(tree|repeater)_?\d+"
      r"|(bx_now|hold_ts|mask|run|window|rec_empty|reset_sample)(\[\d+\])?\$\w+"),
     ("scan lockups and scan ports", r"g_scan\[\d+\]\.u_lockup\..*"),
     ("spare cells", r"spare_(tie_)?[a-z]+\d*_\d+_\d+"),
@@ -1072,10 +1072,14 @@ class Tables:
         by_class = defaultdict(float)
         for (_, kind), value in self.table.items():
             by_class[kind] += value * 1e3
+        # Sign-off counts the spare flops as sequential, so they join the registers here.
+        spare_flops = sum(self.power[name][1][3] * 1e3 for name, kind in self.classes.items()
+                          if kind == "spare" and register_clock_pin(level.cell_of[name]))
         other = sum(value for kind, value in by_class.items() if kind not in ("clock", "registers", "SRAM"))
+        other -= spare_flops
         split = [
             ("clock", by_class["clock"], report["clock_power_mw"]),
-            ("registers", by_class["registers"], report["sequential_power_mw"]),
+            ("registers and spare flops", by_class["registers"] + spare_flops, report["sequential_power_mw"]),
             ("SRAM and partitions", by_class["SRAM"] + partition_power, report["macro_power_mw"]),
             ("all other classes", other, report["combinational_power_mw"]),
         ]
