@@ -15,28 +15,9 @@ def = "$build/rop_top_eco/$stage.def"
 gds = "$build/rop_top_eco/6_final.gds"
 
 # ECO
-# The ECO changes the partition alone. The top's own layout is the base's, wires included.
-[frozen]
-start = "$build/rop_top/6_final.def"
-keep = ["netlist", "ports", "placement", "base_layers", "pins", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the ECO changes the partition alone, so the top's layout stays the base's, wires included"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+# The ECO changes the partition alone. The top's DEF is the base's, so sign-off refuses a frozen
+# table against it (its start would be the final layout itself). make metal-only-top compares the
+# two layouts instead.
 
 # POWER
 # Release 1.2 keeps the power of release 1.1 (67.81 mW on the workload with the partitions, in func
