@@ -457,20 +457,27 @@ bench-framer-bad-fails:
 bench-bounds-bad-fails: bench-take-bad-fails bench-trail-bad-fails bench-framer-bad-fails
 
 # SATURATING COUNTERS' BAD CASES
-# The bench on a copy of rtl/ with the saturating counters of eco/, alone and with each of the three
-# faults in tests/cases/saturation_NAME.patch on top. The drops run with +saturation must pass on the
-# first copy and fail on each faulty one with its message, the early count with the overflow count's
-# message too. Each copy has a folder of its own. The four benches build side by side on a quarter of
-# THREADS each, and the three faulty runs go side by side.
+# The bench on a copy of rtl/ with the saturating counters of eco/, alone and with each of the four
+# faults in tests/cases/saturation_NAME.patch on top. The drops run with +saturation saturates the
+# overflow counts and the lag run with +saturation the late counts of u_part0's regions. Both runs must
+# pass on the first copy. Each faulty copy must fail the drops run with its message, the early count
+# with the overflow count's message too, and each fault of every counter also fails the lag run with
+# its own message. Each copy has a folder of its own. The five benches build side by side on a
+# quarter of THREADS each, and the faulty runs go four side by side.
 SATURATION := $(BUILD)/saturation
 SATURATION_ECO := eco/rop_drop_counters_saturate.patch
-SATURATION_CASES := stuck wraps early
+SATURATION_CASES := stuck wraps early region1_bit6
+SATURATION_LATE_CASES := stuck wraps early
 SATURATION_BENCHES := $(foreach name,eco $(SATURATION_CASES),$(SATURATION)/$(name)/obj/bench)
 SATURATION_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
-SATURATION_MESSAGE_stuck := register 0x4c reads 0x0000fffe. expected 0x0000ffff after 65540 late drops
-SATURATION_MESSAGE_wraps := register 0x4c reads 0x00000004. expected 0x0000ffff after 65540 late drops
+SATURATION_MESSAGE_stuck := register 0x40 reads 0x0000fffe. expected 0x0000ffff after 65535 overflow drops
+SATURATION_MESSAGE_wraps := register 0x40 reads 0x00000027. expected 0x0000ffff after 65575 overflow drops
 SATURATION_MESSAGE_early := register 0x54 reads 0x0000ffff. expected 0x0000fffe after 65534 late drops
 SATURATION_ALSO_early := register 0x60 reads 0x0000ffff. expected 0x0000fffe after 65534 overflow drops
+SATURATION_MESSAGE_region1_bit6 := register 0x48 reads 0x0000ffbf. expected 0x0000fffe after 65534 overflow drops
+SATURATION_LATE_MESSAGE_stuck := register 0x44 reads 0x0000fffe. expected 0x0000ffff after 65535 late drops
+SATURATION_LATE_MESSAGE_wraps := register 0x44 reads 0x00000063. expected 0x0000ffff after 65635 late drops
+SATURATION_LATE_MESSAGE_early := register 0x44 reads 0x0000ffff. expected 0x0000fffe after 65534 late drops
 
 # $(call saturation_build,NAME,PATCHES)
 saturation_build = rm -rf $(SATURATION)/$(1) && mkdir -p $(SATURATION)/$(1) && cp -r rtl $(SATURATION)/$(1)/rtl && \
@@ -480,10 +487,10 @@ saturation_build = rm -rf $(SATURATION)/$(1) && mkdir -p $(SATURATION)/$(1) && c
   $(KIT_MODELS) $(addprefix $(SATURATION)/$(1)/,$(TOP_RTL)) $(BENCH_FILES) > $(SATURATION)/$(1)/build.log 2>&1 || \
   { tail -20 $(SATURATION)/$(1)/build.log; rm -f $(SATURATION)/$(1)/obj/bench; exit 1; }
 
-# $(call saturation_run,NAME): the drops run with +saturation, which passes only with its BENCH PASS line
-saturation_run = $(SATURATION)/$(1)/obj/bench +verilator+seed+1 +test=drops +saturation +period_ns=8.333 \
-  > $(SATURATION)/$(1)/drops.log 2>&1; status=$$?; grep -E '^(ERROR|BENCH)' $(SATURATION)/$(1)/drops.log | head -5; \
-  [ $$status -eq 0 ] && tail -5 $(SATURATION)/$(1)/drops.log | grep -q '^BENCH PASS'
+# $(call saturation_run,NAME,TEST): the run with +saturation, which passes only with its BENCH PASS line
+saturation_run = $(SATURATION)/$(1)/obj/bench +verilator+seed+1 +test=$(2) +saturation +period_ns=8.333 \
+  > $(SATURATION)/$(1)/$(2).log 2>&1; status=$$?; grep -E '^(ERROR|BENCH)' $(SATURATION)/$(1)/$(2).log | head -5; \
+  [ $$status -eq 0 ] && tail -5 $(SATURATION)/$(1)/$(2).log | grep -q '^BENCH PASS'
 
 $(SATURATION)/eco/obj/bench: $(TOP_RTL) $(BENCH_FILES) $(SATURATION_ECO)
 	@$(call saturation_build,eco,$(SATURATION_ECO))
@@ -491,25 +498,36 @@ $(SATURATION)/eco/obj/bench: $(TOP_RTL) $(BENCH_FILES) $(SATURATION_ECO)
 $(SATURATION)/%/obj/bench: $(TOP_RTL) $(BENCH_FILES) $(SATURATION_ECO) tests/cases/saturation_%.patch
 	@$(call saturation_build,$*,$(SATURATION_ECO) tests/cases/saturation_$*.patch)
 
-.PHONY: saturation-benches saturation-bench saturation-bad-fails $(addprefix saturation-bad-,$(SATURATION_CASES)) \
-  $(addprefix saturation-fails-,$(SATURATION_CASES))
+.PHONY: saturation-benches saturation-bench saturation-bad-fails saturation-eco-drops saturation-eco-lag \
+  $(addprefix saturation-bad-,$(SATURATION_CASES)) $(addprefix saturation-fails-,$(SATURATION_CASES)) \
+  $(addprefix saturation-bad-late-,$(SATURATION_LATE_CASES)) $(addprefix saturation-fails-late-,$(SATURATION_LATE_CASES))
 
 saturation-benches:
 	@$(MAKE) --no-print-directory -j 4 $(SATURATION_BENCHES)
 
 saturation-bench: saturation-benches
-	@$(call saturation_run,eco)
+	@$(MAKE) --no-print-directory -j 2 saturation-eco-drops saturation-eco-lag
+
+saturation-eco-drops saturation-eco-lag: saturation-eco-%:
+	@$(call saturation_run,eco,$*)
 
 $(addprefix saturation-bad-,$(SATURATION_CASES)): saturation-bad-%: $(SATURATION)/%/obj/bench
-	@$(call saturation_run,$*)
+	@$(call saturation_run,$*,drops)
+
+$(addprefix saturation-bad-late-,$(SATURATION_LATE_CASES)): saturation-bad-late-%: $(SATURATION)/%/obj/bench
+	@$(call saturation_run,$*,lag)
 
 $(addprefix saturation-fails-,$(SATURATION_CASES)): saturation-fails-%:
 	@$(call fails_with,$(MAKE) --no-print-directory saturation-bad-$*,$(SATURATION_MESSAGE_$*))
 	@$(if $(SATURATION_ALSO_$*),grep -q '$(SATURATION_ALSO_$*)' $(SATURATION)/$*/drops.log || \
 	  { echo "bad case failed without '$(SATURATION_ALSO_$*)'"; exit 1; })
 
+$(addprefix saturation-fails-late-,$(SATURATION_LATE_CASES)): saturation-fails-late-%:
+	@$(call fails_with,$(MAKE) --no-print-directory saturation-bad-late-$*,$(SATURATION_LATE_MESSAGE_$*))
+
 saturation-bad-fails: saturation-benches
-	@$(MAKE) --no-print-directory -j 3 $(addprefix saturation-fails-,$(SATURATION_CASES))
+	@$(MAKE) --no-print-directory -j 4 $(addprefix saturation-fails-,$(SATURATION_CASES)) \
+	  $(addprefix saturation-fails-late-,$(SATURATION_LATE_CASES))
 
 # EQUIVALENCE OF THE PLACED PARTITION
 equivalence-partition: $(PARTITION)/3_3_place.odb

@@ -1140,21 +1140,22 @@ module rop_tb;
   endtask
 
   // SATURATING DROP COUNTERS
-  // Lane 0 alone is enabled, and it is stopped for the whole phase. Regions 0 and 4 fill a bin every
+  // Lane 0 alone is enabled, and it is stopped for the whole phase. Regions 0, 1 and 4 fill a bin every
   // SATURATION_BIN_BX crossings with 16 hits, and are offered more hits of its timestamp until its window nears.
   // Up to the stop bin each hit has a core of its own, and later ones share four cores, for fewer records. Regions 5 to 7 put four single-hit records in each of their 32 bins from
   // crossing first_ts. The first 32 bins of each region are fresh, so their hits are stored, and the records up to
   // the stop bin hold 18,432 bits, more than the lane FIFO, its prefetch registers and the framer's 16 blocks can
   // take. The framer's watermark stays below the stop bin, so no region opens a bin more than 1023 BX past it.
-  // From hold_ts on, every hit of regions 0 and 4 is for one bin index that never opens, so each one after the
+  // From hold_ts on, every hit of regions 0, 1 and 4 is for one bin index that never opens, so each one after the
   // first 16 is overflow in every reading: its bin holds 16 hits, or hits of another timestamp, or has been opened
   // and not read out, or the region is 1024 BX behind. A region with records waiting may stop opening bins, so
-  // late hits of these regions are older than their first bin. Regions 1 to 3 hold no records and take late hits
-  // one per cycle, older than every read pointer that they can have. OVF[0] and LATE[1] pass 65535. OVF[4] is read
-  // once its first hits past hold_ts are in, then stopped at 65534 and read, and takes one more, as LATE[2] and
-  // LATE[3] do at 65534 and 65533. Every other late count is 4 to 7, so bit 2 is set in every LATE read.
+  // late hits of these regions are older than their first bin. Regions 2 and 3 hold no records and take late hits
+  // one per cycle, older than every read pointer that they can have. Each overflow count is read once its first
+  // hits past hold_ts are in, then stopped at 65534 and read, and takes one more, as LATE[2] and LATE[3] do at
+  // 65534 and 65533. OVF[0] and OVF[1] are read at 65535 and then pass it by 40. Every other late count is 4 to 7,
+  // so bit 2 is set in every LATE read. The lag run with +saturation drives LATE[0] and LATE[1] past 65535.
   localparam int SATURATION_BIN_BX = 15;
-  localparam int SATURATION_OVERFLOW = COUNT_FULL + 40;
+  localparam int SATURATION_OVERFLOW_EXTRA = 40;
   localparam int SATURATION_AGE = 60;
   localparam int SATURATION_EXTRA = 100;
   localparam int SATURATION_FEED_HITS = 4 * BINS;
@@ -1162,8 +1163,8 @@ module rop_tb;
   localparam int SATURATION_HOLD_BX = SATURATION_BIN_BX * (SATURATION_STOP_BINS - 1) + LAG_LIMIT + 1;
   localparam int SATURATION_LATE_LAST = LAG_LIMIT - 24;
 
-  int saturation_late_first [REGIONS] = '{4, COUNT_FULL + 5, COUNT_FULL - 1, COUNT_FULL - 2, 4, 5, 6, 7};
-  int saturation_late_more [REGIONS] = '{0, SATURATION_EXTRA, 1, 1, 0, 0, 0, 0};
+  int saturation_late_first [REGIONS] = '{4, 5, COUNT_FULL - 1, COUNT_FULL - 2, 4, 5, 6, 7};
+  int saturation_late_more [REGIONS] = '{0, 0, 1, 1, 0, 0, 0, 0};
   bit saturation_feeder [REGIONS] = '{0, 0, 0, 0, 0, 1, 1, 1};
   int saturation_late_sent [REGIONS];
   int saturation_late_held [REGIONS];
@@ -1172,6 +1173,19 @@ module rop_tb;
   int saturation_taken [REGIONS];           // every hit of the overflow streams
   int saturation_first_ts = 0;
   int saturation_hold_ts = 0;
+  semaphore saturation_reads = new(1);      // the streams' reads one at a time
+
+  task automatic saturation_read(int addr, output int data);
+    saturation_reads.get(1);
+    axi_read(addr, data);
+    saturation_reads.put(1);
+  endtask
+
+  task automatic saturation_expect(int addr, int value, string why);
+    saturation_reads.get(1);
+    expect_register(addr, value, why);
+    saturation_reads.put(1);
+  endtask
 
   // A late hit is 60 BX old while that is below every bin that the hold limit lets open, and then older still.
   // Regions with records take theirs before their first bin.
@@ -1180,7 +1194,7 @@ module rop_tb;
     int sent;
     int ts;
     sent = saturation_late_sent[region];
-    if (region == 0 || region >= 4) begin
+    if (region <= 1 || region >= 4) begin
       item = board.make_hit(8 * region + 4 + sent % 4, sent / 4, 0, urange(0, 15),
                             epoch_base + sent % (saturation_first_ts - epoch_base), cycle);
     end
@@ -1229,9 +1243,10 @@ module rop_tb;
     ticks(30);
   endtask
 
-  // Bins of SATURATION_BIN_BX crossings until hold_ts, then one bin index above the hold limit. Region 4 stops
-  // for a read of its count once its first hits there are in, and at 65534.
-  task automatic overflow_stream(int region, int goal);
+  // Bins of SATURATION_BIN_BX crossings until hold_ts, then one bin index above the hold limit. The region stops
+  // for a read of its count once its first hits there are in, and at 65534, and with extra drops also at 65535.
+  task automatic overflow_stream(int region, int extra);
+    int goal;
     int bin_ts;
     int bin_hits;
     int total;
@@ -1259,14 +1274,15 @@ module rop_tb;
     end
 
     sent = 0;
+    goal = COUNT_FULL - 1;
     while (saturation_sure[region] < goal) begin
       send_overflow(region, sent % 4, (sent / 4) % 256, (sent / 1024) % 2, saturation_hold_ts + BINS * (sent / 2048),
                     sent >= BIN_HITS);
       sent++;
       tick();
-      if (region == 4 && sent == BIN_HITS) begin
+      if (sent == BIN_HITS) begin
         wait_region_ports(region);
-        axi_read(OVF0 + 8 * region, data);
+        saturation_read(OVF0 + 8 * region, data);
         least = saturation_sure[region];
         if (data < least || data > saturation_taken[region])
           log::error($sformatf("saturation: OVF[%0d] reads %0d after %0d hits that can overflow, %0d of them certainly",
@@ -1276,12 +1292,23 @@ module rop_tb;
                  least, goal - least);
       end
     end
-    if (region == 4) begin
-      wait_region_ports(region);
-      expect_register(OVF0 + 8 * region, COUNT_FULL - 1, "after 65534 overflow drops");
+    wait_region_ports(region);
+    saturation_expect(OVF0 + 8 * region, COUNT_FULL - 1, "after 65534 overflow drops");
+    send_overflow(region, sent % 4, (sent / 4) % 256, (sent / 1024) % 2, saturation_hold_ts + BINS * (sent / 2048), 1);
+    sent++;
+    tick();
+    if (extra == 0) return;
+
+    // at 65535, then past it
+    wait_region_ports(region);
+    saturation_expect(OVF0 + 8 * region, COUNT_FULL, "after 65535 overflow drops");
+    for (int i = 0; i < extra; i++) begin
       send_overflow(region, sent % 4, (sent / 4) % 256, (sent / 1024) % 2, saturation_hold_ts + BINS * (sent / 2048), 1);
+      sent++;
       tick();
     end
+    wait_region_ports(region);
+    saturation_expect(OVF0 + 8 * region, COUNT_FULL, $sformatf("after %0d overflow drops", COUNT_FULL + extra));
   endtask
 
   task automatic late_streams();
@@ -1304,9 +1331,8 @@ module rop_tb;
 
     // just below and at saturation, then one count more
     ticks(40);
-    expect_register(LATE0 + 8, COUNT_FULL, "after 65540 late drops");
-    expect_register(LATE0 + 16, COUNT_FULL - 1, "after 65534 late drops");
-    expect_register(LATE0 + 24, COUNT_FULL - 2, "after 65533 late drops");
+    saturation_expect(LATE0 + 16, COUNT_FULL - 1, "after 65534 late drops");
+    saturation_expect(LATE0 + 24, COUNT_FULL - 2, "after 65533 late drops");
     busy = 1;
     while (busy) begin
       busy = 0;
@@ -1341,8 +1367,9 @@ module rop_tb;
     saturation_first_ts = abs_bx;
     saturation_hold_ts = saturation_first_ts + SATURATION_HOLD_BX;
     fork
-      overflow_stream(0, SATURATION_OVERFLOW);
-      overflow_stream(4, COUNT_FULL - 1);
+      overflow_stream(0, SATURATION_OVERFLOW_EXTRA);
+      overflow_stream(1, SATURATION_OVERFLOW_EXTRA);
+      overflow_stream(4, 0);
       late_streams();
     join
     $display("NOTE saturation: %0d cycles with the lane stopped", cycle - start);
@@ -1363,6 +1390,7 @@ module rop_tb;
       expected_overflow[k] = 0;
     end
     expected_overflow[0] = COUNT_FULL;
+    expected_overflow[1] = COUNT_FULL;
     expected_overflow[4] = COUNT_FULL;
     for (int k = 0; k < REGIONS; k++) begin
       axi_read(OVF0 + 8 * k, data);
@@ -1373,8 +1401,9 @@ module rop_tb;
         log::error($sformatf("saturation: LATE[%0d] reads %0d after %0d late drops, expected %0d", k, data,
                              saturation_late_sent[k], expected_late[k]));
     end
-    $display("NOTE saturation: overflow drops certain in region 0 %0d and region 4 %0d of %0d and %0d hits, late drops %0d %0d %0d %0d %0d %0d %0d %0d, %0d cycles",
-             saturation_sure[0], saturation_sure[4], saturation_taken[0], saturation_taken[4], saturation_late_sent[0],
+    $display("NOTE saturation: overflow drops certain in regions 0, 1 and 4 %0d %0d %0d of %0d %0d %0d hits, late drops %0d %0d %0d %0d %0d %0d %0d %0d, %0d cycles",
+             saturation_sure[0], saturation_sure[1], saturation_sure[4], saturation_taken[0], saturation_taken[1],
+             saturation_taken[4], saturation_late_sent[0],
              saturation_late_sent[1], saturation_late_sent[2], saturation_late_sent[3], saturation_late_sent[4],
              saturation_late_sent[5], saturation_late_sent[6], saturation_late_sent[7], cycle - start);
     close_run();
@@ -2137,6 +2166,61 @@ module rop_tb;
     ticks(60);
     board.unsure_zone = 0;
     ticks(600);
+    close_run();
+
+    // saturating late counts, in an epoch of their own
+    if ($test$plusargs("saturation")) late_saturation();
+  endtask
+
+  // SATURATING LATE COUNTS
+  // Every lane is ready and no other hit is sent, so each read pointer follows its region's BX count, and a hit 60
+  // BX old is late in every reading. Regions 0 and 1 take one such hit per cycle side by side. Both counts stop at
+  // 65534 and are read, then take one drop more and read 65535, then 100 more.
+  int late_full_sent [2];
+
+  task automatic send_late_full(int region);
+    hit_item item;
+    int sent;
+    sent = late_full_sent[region];
+    item = board.make_hit(8 * region + sent % 4, (sent / 4) % 256, (sent / 1024) % 2, urange(0, 15),
+                          abs_bx - SATURATION_AGE, cycle);
+    item.off_timeline = 1;
+    item.sure_late = 1;
+    port_queue[item.pair].push_back(item.id);
+    late_full_sent[region]++;
+  endtask
+
+  task automatic late_full_step(int goal);
+    while (late_full_sent[0] < goal || late_full_sent[1] < goal) begin
+      for (int region = 0; region < 2; region++) if (late_full_sent[region] < goal) send_late_full(region);
+      tick();
+    end
+    wait_region_ports(0);
+    wait_region_ports(1);
+    for (int region = 0; region < 2; region++)
+      expect_register(LATE0 + 8 * region, goal < COUNT_FULL ? goal : COUNT_FULL, $sformatf("after %0d late drops", goal));
+  endtask
+
+  task automatic late_saturation();
+    longint start;
+    int first_ts;
+    lag_probes.delete();
+    lag_probe_bx.delete();
+    lag_blocks.delete();
+    framer_hold_ts = -1;
+    watch_recovery = 0;
+    power_up();
+    enable_readout(4'hf, 16);
+    late_full_sent[0] = 0;
+    late_full_sent[1] = 0;
+    start = cycle;
+    first_ts = abs_bx;
+    while (abs_bx - first_ts < SATURATION_AGE) tick();
+    late_full_step(COUNT_FULL - 1);
+    late_full_step(COUNT_FULL);
+    late_full_step(COUNT_FULL + SATURATION_EXTRA);
+    $display("NOTE saturation: LATE[0] and LATE[1] past 65535 with %0d and %0d late drops, %0d cycles",
+             late_full_sent[0], late_full_sent[1], cycle - start);
     close_run();
   endtask
 
