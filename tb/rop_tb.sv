@@ -1140,35 +1140,28 @@ module rop_tb;
   endtask
 
   // SATURATING DROP COUNTERS
-  // Lane 0 alone is enabled, and it is stopped for the whole phase. Regions 0, 1 and 4 fill a bin every
-  // SATURATION_BIN_BX crossings with 16 hits, and are offered more hits of its timestamp until its window nears.
-  // Up to the stop bin each hit has a core of its own, and later ones share four cores, for fewer records. Regions 5 to 7 put four single-hit records in each of their 32 bins from
-  // crossing first_ts. The first 32 bins of each region are fresh, so their hits are stored, and the records up to
-  // the stop bin hold 18,432 bits, more than the lane FIFO, its prefetch registers and the framer's 16 blocks can
-  // take. The framer's watermark stays below the stop bin, so no region opens a bin more than 1023 BX past it.
-  // From hold_ts on, every hit of regions 0, 1 and 4 is for one bin index that never opens, so each one after the
-  // first 16 is overflow in every reading: its bin holds 16 hits, or hits of another timestamp, or has been opened
-  // and not read out, or the region is 1024 BX behind. A region with records waiting may stop opening bins, so
-  // late hits of these regions are older than their first bin. Regions 2 and 3 hold no records and take late hits
-  // one per cycle, older than every read pointer that they can have. Each overflow count is read once its first
-  // hits past hold_ts are in, then stopped at 65534 and read, and takes one more, as LATE[2] and LATE[3] do at
-  // 65534 and 65533. OVF[0] and OVF[1] are read at 65535 and then pass it by 40. Every other late count is 4 to 7,
-  // so bit 2 is set in every LATE read. The lag run with +saturation drives LATE[0] and LATE[1] past 65535.
+  // Lane 0 alone is enabled, and it is stopped for the whole phase. Every region fills a bin every SATURATION_BIN_BX
+  // crossings with 16 hits, and is offered more hits of its timestamp until its window nears. Up to the stop bin
+  // each hit has a core of its own, and later ones share four cores, for fewer records. The first 32 bins of each
+  // region are fresh, so their hits are stored, and the records up to the stop bin hold 36,864 bits, twice what the
+  // lane FIFO, its prefetch registers and the framer's 16 blocks can take. The framer's watermark stays below the
+  // stop bin, so no region opens a bin more than 1023 BX past it. From hold_ts on, every hit of a region is for one
+  // bin index that never opens, so each one after the first 16 is overflow in every reading: its bin holds 16 hits,
+  // or hits of another timestamp, or has been opened and not read out, or the region is 1024 BX behind. A region
+  // with records waiting may stop opening bins, so its late hits are older than its first bin. The eight regions
+  // take their drops side by side, one per cycle each. Each overflow count is read once its first hits past hold_ts
+  // are in, then stopped at 65534 and read, takes one more and reads 65535, then passes it by 40 and reads 65535
+  // again. Every late count is 4 to 7, so bit 2 is set in every LATE read. The lag run with +saturation drives the
+  // late counts of all eight regions past 65535.
   localparam int SATURATION_BIN_BX = 15;
   localparam int SATURATION_OVERFLOW_EXTRA = 40;
   localparam int SATURATION_AGE = 60;
   localparam int SATURATION_EXTRA = 100;
-  localparam int SATURATION_FEED_HITS = 4 * BINS;
   localparam int SATURATION_STOP_BINS = 12;
   localparam int SATURATION_HOLD_BX = SATURATION_BIN_BX * (SATURATION_STOP_BINS - 1) + LAG_LIMIT + 1;
-  localparam int SATURATION_LATE_LAST = LAG_LIMIT - 24;
 
-  int saturation_late_first [REGIONS] = '{4, 5, COUNT_FULL - 1, COUNT_FULL - 2, 4, 5, 6, 7};
-  int saturation_late_more [REGIONS] = '{0, 0, 1, 1, 0, 0, 0, 0};
-  bit saturation_feeder [REGIONS] = '{0, 0, 0, 0, 0, 1, 1, 1};
+  int saturation_late_first [REGIONS] = '{4, 5, 6, 7, 4, 5, 6, 7};
   int saturation_late_sent [REGIONS];
-  int saturation_late_held [REGIONS];
-  int saturation_fed [REGIONS];
   int saturation_sure [REGIONS];            // overflow in every reading
   int saturation_taken [REGIONS];           // every hit of the overflow streams
   int saturation_first_ts = 0;
@@ -1187,42 +1180,17 @@ module rop_tb;
     saturation_reads.put(1);
   endtask
 
-  // A late hit is 60 BX old while that is below every bin that the hold limit lets open, and then older still.
-  // Regions with records take theirs before their first bin.
+  // Late hits are older than the region's first bin
   task automatic send_late(int region);
     hit_item item;
     int sent;
-    int ts;
     sent = saturation_late_sent[region];
-    if (region <= 1 || region >= 4) begin
-      item = board.make_hit(8 * region + 4 + sent % 4, sent / 4, 0, urange(0, 15),
-                            epoch_base + sent % (saturation_first_ts - epoch_base), cycle);
-    end
-    else if (abs_bx - SATURATION_AGE <= epoch_base + SATURATION_LATE_LAST) begin
-      item = board.make_hit(8 * region + sent % 4, (sent / 4) % 256, 0, urange(0, 15), abs_bx - SATURATION_AGE, cycle);
-    end
-    else begin
-      sent = saturation_late_held[region];
-      ts = epoch_base + SATURATION_LATE_LAST - sent / 1024;
-      item = board.make_hit(8 * region + sent % 4, (sent / 4) % 256, 1, urange(0, 15), ts, cycle);
-      saturation_late_held[region]++;
-    end
+    item = board.make_hit(8 * region + 4 + sent % 4, sent / 4, 0, urange(0, 15),
+                          epoch_base + sent % (saturation_first_ts - epoch_base), cycle);
     item.off_timeline = 1;
     item.sure_late = 1;
     port_queue[item.pair].push_back(item.id);
     saturation_late_sent[region]++;
-  endtask
-
-  // Four hits in each bin from first_ts on, each in a core of its own
-  task automatic send_feed(int region);
-    hit_item item;
-    int sent;
-    sent = saturation_fed[region];
-    item = board.make_hit(8 * region + sent % 4, 8 * (sent / 4), 1, urange(0, 15), saturation_first_ts + sent / 4, cycle);
-    if (abs_bx - item.abs_ts > SATURATION_BIN_BX - 1)
-      log::error($sformatf("saturation: feed hit %0d of region %0d is %0d BX old", sent, region, abs_bx - item.abs_ts));
-    port_queue[item.pair].push_back(item.id);
-    saturation_fed[region]++;
   endtask
 
   function automatic void send_overflow(int region, int pair, int row, int col, int ts, bit sure);
@@ -1235,6 +1203,14 @@ module rop_tb;
     if (sure) saturation_sure[region]++;
   endfunction
 
+  // Hit number sent past hold_ts, on all eight pairs of the region, so that its timestamp moves on by one bin
+  // round only every 4096 hits. The last is then 1,670 BX past the first bin, and the region's read pointer, which
+  // can stop as early as its first bin, stays less than 2048 BX behind every such hit, so that none reads as older
+  // across the wrap, which would make it late.
+  function automatic void send_held(int region, int sent, bit sure);
+    send_overflow(region, sent % 8, (sent / 8) % 256, (sent / 2048) % 2, saturation_hold_ts + BINS * (sent / 4096), sure);
+  endfunction
+
   task automatic wait_region_ports(int region);
     for (int i = 0; i < 200; i++) begin
       if (held_queues_empty(64'hff << (8 * region))) break;
@@ -1244,7 +1220,7 @@ module rop_tb;
   endtask
 
   // Bins of SATURATION_BIN_BX crossings until hold_ts, then one bin index above the hold limit. The region stops
-  // for a read of its count once its first hits there are in, and at 65534, and with extra drops also at 65535.
+  // for a read of its count once its first hits there are in, at 65534, at 65535 and after the extra drops.
   task automatic overflow_stream(int region, int extra);
     int goal;
     int bin_ts;
@@ -1276,8 +1252,7 @@ module rop_tb;
     sent = 0;
     goal = COUNT_FULL - 1;
     while (saturation_sure[region] < goal) begin
-      send_overflow(region, sent % 4, (sent / 4) % 256, (sent / 1024) % 2, saturation_hold_ts + BINS * (sent / 2048),
-                    sent >= BIN_HITS);
+      send_held(region, sent, sent >= BIN_HITS);
       sent++;
       tick();
       if (sent == BIN_HITS) begin
@@ -1294,16 +1269,15 @@ module rop_tb;
     end
     wait_region_ports(region);
     saturation_expect(OVF0 + 8 * region, COUNT_FULL - 1, "after 65534 overflow drops");
-    send_overflow(region, sent % 4, (sent / 4) % 256, (sent / 1024) % 2, saturation_hold_ts + BINS * (sent / 2048), 1);
+    send_held(region, sent, 1);
     sent++;
     tick();
-    if (extra == 0) return;
 
     // at 65535, then past it
     wait_region_ports(region);
     saturation_expect(OVF0 + 8 * region, COUNT_FULL, "after 65535 overflow drops");
     for (int i = 0; i < extra; i++) begin
-      send_overflow(region, sent % 4, (sent / 4) % 256, (sent / 1024) % 2, saturation_hold_ts + BINS * (sent / 2048), 1);
+      send_held(region, sent, 1);
       sent++;
       tick();
     end
@@ -1317,29 +1291,9 @@ module rop_tb;
     while (busy) begin
       busy = 0;
       for (int k = 0; k < REGIONS; k++) begin
-        if (saturation_feeder[k] && saturation_fed[k] < SATURATION_FEED_HITS) begin
-          if (saturation_first_ts + saturation_fed[k] / 4 <= abs_bx) send_feed(k);
-          busy = 1;
-          continue;
-        end
         if (saturation_late_sent[k] >= saturation_late_first[k]) continue;
         busy = 1;
         if (abs_bx - saturation_first_ts >= SATURATION_AGE) send_late(k);
-      end
-      tick();
-    end
-
-    // just below and at saturation, then one count more
-    ticks(40);
-    saturation_expect(LATE0 + 16, COUNT_FULL - 1, "after 65534 late drops");
-    saturation_expect(LATE0 + 24, COUNT_FULL - 2, "after 65533 late drops");
-    busy = 1;
-    while (busy) begin
-      busy = 0;
-      for (int k = 0; k < REGIONS; k++) begin
-        if (saturation_late_sent[k] >= saturation_late_first[k] + saturation_late_more[k]) continue;
-        send_late(k);
-        busy = 1;
       end
       tick();
     end
@@ -1347,7 +1301,6 @@ module rop_tb;
 
   task automatic saturation_runs();
     int expected_late [REGIONS];
-    int expected_overflow [REGIONS];
     int data;
     longint start;
     longint blocks;
@@ -1358,8 +1311,6 @@ module rop_tb;
     enable_readout(4'b0001, 24);
     foreach (saturation_late_sent[k]) begin
       saturation_late_sent[k] = 0;
-      saturation_late_held[k] = 0;
-      saturation_fed[k] = 0;
       saturation_sure[k] = 0;
       saturation_taken[k] = 0;
     end
@@ -1369,7 +1320,12 @@ module rop_tb;
     fork
       overflow_stream(0, SATURATION_OVERFLOW_EXTRA);
       overflow_stream(1, SATURATION_OVERFLOW_EXTRA);
-      overflow_stream(4, 0);
+      overflow_stream(2, SATURATION_OVERFLOW_EXTRA);
+      overflow_stream(3, SATURATION_OVERFLOW_EXTRA);
+      overflow_stream(4, SATURATION_OVERFLOW_EXTRA);
+      overflow_stream(5, SATURATION_OVERFLOW_EXTRA);
+      overflow_stream(6, SATURATION_OVERFLOW_EXTRA);
+      overflow_stream(7, SATURATION_OVERFLOW_EXTRA);
       late_streams();
     join
     $display("NOTE saturation: %0d cycles with the lane stopped", cycle - start);
@@ -1385,27 +1341,19 @@ module rop_tb;
     end
     quiet();
 
-    foreach (expected_late[k]) begin
+    foreach (expected_late[k])
       expected_late[k] = saturation_late_sent[k] < COUNT_FULL ? saturation_late_sent[k] : COUNT_FULL;
-      expected_overflow[k] = 0;
-    end
-    expected_overflow[0] = COUNT_FULL;
-    expected_overflow[1] = COUNT_FULL;
-    expected_overflow[4] = COUNT_FULL;
     for (int k = 0; k < REGIONS; k++) begin
       axi_read(OVF0 + 8 * k, data);
-      if (data != expected_overflow[k])
-        log::error($sformatf("saturation: OVF[%0d] reads %0d, expected %0d", k, data, expected_overflow[k]));
+      if (data != COUNT_FULL)
+        log::error($sformatf("saturation: OVF[%0d] reads %0d, expected %0d", k, data, COUNT_FULL));
       axi_read(LATE0 + 8 * k, data);
       if (data != expected_late[k])
         log::error($sformatf("saturation: LATE[%0d] reads %0d after %0d late drops, expected %0d", k, data,
                              saturation_late_sent[k], expected_late[k]));
     end
-    $display("NOTE saturation: overflow drops certain in regions 0, 1 and 4 %0d %0d %0d of %0d %0d %0d hits, late drops %0d %0d %0d %0d %0d %0d %0d %0d, %0d cycles",
-             saturation_sure[0], saturation_sure[1], saturation_sure[4], saturation_taken[0], saturation_taken[1],
-             saturation_taken[4], saturation_late_sent[0],
-             saturation_late_sent[1], saturation_late_sent[2], saturation_late_sent[3], saturation_late_sent[4],
-             saturation_late_sent[5], saturation_late_sent[6], saturation_late_sent[7], cycle - start);
+    $display("NOTE saturation: overflow drops certain %p of %p hits, late drops %p, %0d cycles", saturation_sure,
+             saturation_taken, saturation_late_sent, cycle - start);
     close_run();
   endtask
 
@@ -2174,9 +2122,9 @@ module rop_tb;
 
   // SATURATING LATE COUNTS
   // Every lane is ready and no other hit is sent, so each read pointer follows its region's BX count, and a hit 60
-  // BX old is late in every reading. Regions 0 and 1 take one such hit per cycle side by side. Both counts stop at
-  // 65534 and are read, then take one drop more and read 65535, then 100 more.
-  int late_full_sent [2];
+  // BX old is late in every reading. The eight regions take one such hit per cycle side by side. Every count stops
+  // at 65534 and is read, then takes one drop more and reads 65535, then 100 more and reads 65535 again.
+  int late_full_sent [REGIONS];
 
   task automatic send_late_full(int region);
     hit_item item;
@@ -2191,13 +2139,19 @@ module rop_tb;
   endtask
 
   task automatic late_full_step(int goal);
-    while (late_full_sent[0] < goal || late_full_sent[1] < goal) begin
-      for (int region = 0; region < 2; region++) if (late_full_sent[region] < goal) send_late_full(region);
+    bit busy;
+    busy = 1;
+    while (busy) begin
+      busy = 0;
+      for (int region = 0; region < REGIONS; region++) begin
+        if (late_full_sent[region] >= goal) continue;
+        send_late_full(region);
+        busy = 1;
+      end
       tick();
     end
-    wait_region_ports(0);
-    wait_region_ports(1);
-    for (int region = 0; region < 2; region++)
+    for (int region = 0; region < REGIONS; region++) wait_region_ports(region);
+    for (int region = 0; region < REGIONS; region++)
       expect_register(LATE0 + 8 * region, goal < COUNT_FULL ? goal : COUNT_FULL, $sformatf("after %0d late drops", goal));
   endtask
 
@@ -2211,16 +2165,15 @@ module rop_tb;
     watch_recovery = 0;
     power_up();
     enable_readout(4'hf, 16);
-    late_full_sent[0] = 0;
-    late_full_sent[1] = 0;
+    foreach (late_full_sent[region]) late_full_sent[region] = 0;
     start = cycle;
     first_ts = abs_bx;
     while (abs_bx - first_ts < SATURATION_AGE) tick();
     late_full_step(COUNT_FULL - 1);
     late_full_step(COUNT_FULL);
     late_full_step(COUNT_FULL + SATURATION_EXTRA);
-    $display("NOTE saturation: LATE[0] and LATE[1] past 65535 with %0d and %0d late drops, %0d cycles",
-             late_full_sent[0], late_full_sent[1], cycle - start);
+    $display("NOTE saturation: every late count past 65535 with %p late drops, %0d cycles", late_full_sent,
+             cycle - start);
     close_run();
   endtask
 
