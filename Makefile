@@ -457,27 +457,28 @@ bench-framer-bad-fails:
 bench-bounds-bad-fails: bench-take-bad-fails bench-trail-bad-fails bench-framer-bad-fails
 
 # SATURATING COUNTERS' BAD CASES
-# The bench on a copy of rtl/ with the saturating counters of eco/, alone and with each of the four
+# The bench on a copy of rtl/ with the saturating counters of eco/, alone and with each of the five
 # faults in tests/cases/saturation_NAME.patch on top. The drops run with +saturation saturates the
-# overflow counts and the lag run with +saturation the late counts of u_part0's regions. Both runs must
-# pass on the first copy. Each faulty copy must fail the drops run with its message, the early count
-# with the overflow count's message too, and each fault of every counter also fails the lag run with
-# its own message. Each copy has a folder of its own. The five benches build side by side on a
-# quarter of THREADS each, and the faulty runs go four side by side.
+# overflow counts and the lag run with +saturation the late counts of all eight regions. Both runs
+# must pass on the first copy. Each fault of an overflow count must fail the drops run with its
+# message, the early count with a second region's message too, and each fault of a late count must
+# fail the lag run with its own message. Each copy has a folder of its own. The six benches build
+# four side by side on a quarter of THREADS each, and the faulty runs go four side by side.
 SATURATION := $(BUILD)/saturation
 SATURATION_ECO := eco/rop_drop_counters_saturate.patch
 SATURATION_CASES := stuck wraps early region1_bit6
-SATURATION_LATE_CASES := stuck wraps early
-SATURATION_BENCHES := $(foreach name,eco $(SATURATION_CASES),$(SATURATION)/$(name)/obj/bench)
+SATURATION_LATE_CASES := stuck wraps early part1_late_never
+SATURATION_BENCHES := $(foreach name,eco $(sort $(SATURATION_CASES) $(SATURATION_LATE_CASES)),$(SATURATION)/$(name)/obj/bench)
 SATURATION_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
 SATURATION_MESSAGE_stuck := register 0x40 reads 0x0000fffe. expected 0x0000ffff after 65535 overflow drops
 SATURATION_MESSAGE_wraps := register 0x40 reads 0x00000027. expected 0x0000ffff after 65575 overflow drops
-SATURATION_MESSAGE_early := register 0x54 reads 0x0000ffff. expected 0x0000fffe after 65534 late drops
-SATURATION_ALSO_early := register 0x60 reads 0x0000ffff. expected 0x0000fffe after 65534 overflow drops
+SATURATION_MESSAGE_early := register 0x40 reads 0x0000ffff. expected 0x0000fffe after 65534 overflow drops
+SATURATION_ALSO_early := register 0x48 reads 0x0000ffff. expected 0x0000fffe after 65534 overflow drops
 SATURATION_MESSAGE_region1_bit6 := register 0x48 reads 0x0000ffbf. expected 0x0000fffe after 65534 overflow drops
 SATURATION_LATE_MESSAGE_stuck := register 0x44 reads 0x0000fffe. expected 0x0000ffff after 65535 late drops
 SATURATION_LATE_MESSAGE_wraps := register 0x44 reads 0x00000063. expected 0x0000ffff after 65635 late drops
 SATURATION_LATE_MESSAGE_early := register 0x44 reads 0x0000ffff. expected 0x0000fffe after 65534 late drops
+SATURATION_LATE_MESSAGE_part1_late_never := register 0x5c reads 0x00000063. expected 0x0000ffff after 65635 late drops
 
 # $(call saturation_build,NAME,PATCHES)
 saturation_build = rm -rf $(SATURATION)/$(1) && mkdir -p $(SATURATION)/$(1) && cp -r rtl $(SATURATION)/$(1)/rtl && \
