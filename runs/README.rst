@@ -101,6 +101,14 @@ before and after.
      - SIGNOFF PASS at both levels (31 checks each), ``--release`` PASS at
        both levels, own checks pass, DEF files and GDS layouts equal to the
        build of ``9cb26ef``, 11.23 and 67.34 mW
+   * - 017_spare_cells_and_eco
+     - both
+     - spare cells at both levels, the partition's reset tree against
+       coupling, the 1.3 base's sign-off, the saturating counters as a
+       metal-only ECO on the base's partition, its checks and sign-off
+     - base SIGNOFF PASS at both levels, ECO partition SIGNOFF PASS, 24
+       spares and 108 nets, no cell changed, GDS equal below Metal1; top
+       hold cells 3,162 (open)
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -445,3 +453,43 @@ before and after.
      - 0
      - 0 (deck)
      - die 7040 x 1564.92, 67.34 mW, 2,615 hold cells
+   * - 017, 1.3 base
+     - ``5f3737c``
+     - partition
+     - sign-off PASS (``--record``)
+     - +0.588 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 948.78, 52.88%, 10.97 mW, 1,187 hold cells, 256 spares
+   * - 017, 1.3 base
+     - ``5f3737c``
+     - top
+     - sign-off PASS (``--record``)
+     - +0.236 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 7040 x 1564.92, 66.65 mW, 3,162 hold cells, 347 spares
+   * - 017, 1.3 ECO
+     - ``5f0120e``
+     - partition
+     - ECO stage, sign-off PASS (``--record``)
+     - +0.587 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0 (deck)
+     - the base's cells, 24 spares used, 109 nets rerouted, 10.98 mW
+   * - 017, 1.3 ECO
+     - ``5f0120e``
+     - top
+     - the base's layout; sign-off without the decks
+     - +0.235 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - not run
+     - 66.67 mW
