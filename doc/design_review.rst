@@ -477,3 +477,64 @@ and the test or run that covers it. No requirement was eased.
        of the build on which the figures were recorded, and sign-off, its
        ``--release`` bars and every own check passed on it.
      - release run of 1.2 (run record "Release 1.2")
+   * - G1
+     - Release 1.3, change after the base layers are fixed: release 1.2 had
+       no spare cells, so no change could go in on the metal layers alone.
+     - serious
+     - Spare cells at both levels, about 1% of each level's cells (256 in
+       the partition, 347 in the top), of the types a small change needs,
+       in fixed clusters on a grid, beside the drain-side writers, the
+       counters and the south ports, each input tied through a tie cell of
+       its cluster, each output open, out of the chains and the repairs.
+     - floorplan check (``make check-partition check-top``), ``make
+       spare-report``, specification section Spare cells
+   * - G2
+     - Reset: a net of the partition's reset tree (``reset_tree_15814``,
+       1,121 um, 22% of its capacitance to neighbours) could be moved by
+       0.63 of the supply by switching neighbours, ahead of reset pins.
+     - moderate
+     - Groups of four above the leaves, repeaters on every load farther
+       than 200 um from its buffer, the next track free beside the nets
+       above the leaves. The longest reset net is 461 um and the warning
+       is gone from every stage of the partition.
+     - partition stage logs, ``make reset-net`` (run record "Spare cells,
+       the 1.3 base and the saturating counters as an ECO")
+   * - G3
+     - Function: a wrapped drop count reads a heavy loss as a light one.
+     - moderate
+     - ``OVF[k]`` and ``LATE[k]`` saturate at 65535, first in the
+       interface, then in the model and the bench. The bench drives every
+       counter of ``u_part0`` past 65,535 drops with exact reads at 65534.
+       Counters that wrap, stop at 65534, read 65535 early or saturate on a
+       wrong bit fail it.
+     - bench runs ``drops`` and ``lag`` with ``+saturation``, ``make
+       saturation-bench saturation-bad-fails`` (also in CI)
+   * - G4
+     - ECO: the change must go in on Metal1 to Metal5 alone, from spare
+       cells, with nothing added, removed, moved or resized.
+     - serious
+     - A scripted stage on the base's finished partition rewires 24 spare
+       cells into the four gate enables and routes the 108 changed nets
+       again. It stops on any cell change and reports any fault that would
+       need the base layers.
+     - ``make eco-partition``, sign-off ``frozen`` and goals,
+       ``make metal-only-partition metal-only-top metal-only-bad-fails``
+   * - G5
+     - ECO: the routed netlist must equal the new RTL and differ from the
+       old one.
+     - moderate
+     - The equivalence checker proves the ECO's netlist equal to the
+       patched RTL. Against the base's RTL it localizes the difference at
+       the four gate enables but gives no verdict, since a run that shows
+       it needs 65,535 drops. That check stays open.
+     - ``make equivalence-eco equivalence-eco-base-differs``
+   * - G6
+     - Timing: the base's partition moved the top's hold repair. Its hold
+       and delay cells rose from 2,615 to 3,162.
+     - minor
+     - None that holds: drain port buffers of less drive, no shift timing
+       on the drain inputs and smaller repair margins were tried. The
+       drain paths sit at the repair margin, and the cells change no
+       sign-off figure. Open.
+     - run record "Spare cells, the 1.3 base and the saturating counters as
+       an ECO", section Hold cells of the top

@@ -9,25 +9,23 @@ band of 606.14 um. Ports and resets are specified in the Grenaa-ROP
 interface, and structure, clocks and floorplans in the Grenaa-ROP
 specification.
 
-Unless a section says otherwise, every figure in these notes comes from the
-layout of release 1.2 (``c9fd8e1``). Sign-off's figures and those of the own
-checks in ``make signoff`` come from its release run, which rebuilt the
-layout from a clean clone and ran both on it (run record "Release 1.2").
-The layout equals that of ``make all THREADS=4`` at ``9cb26ef``, on which
-the reports outside ``make signoff``, such as ``make reset-net``, were
-made. Against release 1.1 (``46e5e51``, the gated layout of ``c708cc8``) the
-partition has 249 rows instead of 262 and a reset tree of its own, and the
-top has a new clock tree balance, hold repair and scan order (run records
-"Partition outline at 53% and its reset tree" and "Hold buffers of the
-top"). The release runs of 1.1 and 1.2 gave SIGNOFF PASS at both levels in
-``make signoff`` and in ``signoff run --release`` (run records "Release
-1.1" and "Release 1.2"). Releases 1.0 (``19f245b``) and 1.0.1
-(``f4ddc41``) have the layout of ``c2383fa``, without clock gates. Each
-section names the command behind its figures, and the few figures not
-measured again on this layout name the layout that they come from. Figures that rest on the partition's abstract or
-timing views rather than its netlist and parasitics are marked as estimates.
-Timing figures use the kit's SRAM models of the corner in question, so none
-rests on a typical-only SRAM model.
+Release 1.3 (in progress) makes the drop counters saturate at 65535 as a
+metal-only ECO on a base with spare cells (section Spare cells and ECOs).
+The base is commit ``5f3737c``, whose rtl/ and tb/ are release 1.2's. The
+ECO's layout is the release's. Section Sign-off gives the figures of both,
+from the run record "Spare cells, the 1.3 base and the saturating counters
+as an ECO". Release 1.3's release run has not been made yet.
+
+The other sections give the figures of the layout of release 1.2
+(``c9fd8e1``), from its release run (run record "Release 1.2"), unless they
+say otherwise. Against that layout the 1.3 base adds the spare cells and a
+new reset tree in the partition, so its clock arrivals, port margins and
+slacks differ by the amounts in section Sign-off. Releases 1.0 (``19f245b``)
+and 1.0.1 (``f4ddc41``) have the layout of ``c2383fa``, without clock gates,
+and release 1.1 (``46e5e51``) that of ``c708cc8``. Figures that rest on the
+partition's abstract or timing views rather than its netlist and parasitics
+are marked as estimates. Timing figures use the kit's SRAM models of the
+corner in question, so none rests on a typical-only SRAM model.
 
 Hand-off
 --------
@@ -54,6 +52,8 @@ file                             content                                       b
 ``rop_top.spef``                 the top's parasitics at nominal RC            ``make finish-top``
 ``rop_top_<corner>.spef``        the top's parasitics of each corner           ``make finish-top``
 ``rop_top.gds``                  top with the partition's layout merged in     ``make gds-top``
+``spare_cells/*``                each level's spare cells, used and left       ``make spare-report``
+``eco/*_changes.txt``            the ECO's used spares and rewired nets        ``make eco-partition``
 ===============================  ============================================  =========================
 
 The standalone files are named ``rop_partition_<mode>_<corner>.sdc``, for
@@ -69,6 +69,10 @@ own checks into ``build/handoff/flat_timing/``, and the partition's slack by
 port group under each of the 6 current standalone files into
 ``build/handoff/standalone_timing/`` (``make handoff-timing``). They are not
 part of ``make handoff``.
+
+From release 1.3 on, the partition's files are those of its ECO layout
+(``build/rop_partition_eco``), whose netlist holds the rewired spare cells,
+and ``rop_top.gds`` is the top's base layout assembled around it.
 
 The partition's files other than its GDS are the integration views. The
 top's flow places, routes and times the instances against the abstract and
@@ -799,12 +803,16 @@ The partition does not read its ``bx_strobe`` pin, and the top does not read
 ``s_axi_awprot``, ``s_axi_arprot`` or ``s_axi_wstrb``.
 
 Inside the partition the local reset register drives its 865 reset pins
-through a tree of four buffer levels, built by location after the placement
-and kept from the repairs (run record "Partition outline at 53% and its
-reset tree"). ``make reset-net`` gives recovery slack of +5.810 ns at the
-slow corner and +7.189 ns at the fast one, and removal slack of +1.315 ns
-and +0.513 ns, against 20 buffer levels, +2.132 and +5.773 ns, and +0.815
-and +0.276 ns in release 1.1.
+through a tree built by location after the placement and kept from the
+repairs: groups of eight at the leaves and four above them, a repeater on
+every load farther than 200 um from its buffer, and the next track kept
+free beside the nets above the leaves, so that no reset net runs far beside
+switching neighbours (run record "Spare cells, the 1.3 base and the
+saturating counters as an ECO"). On the 1.3 base it has 158 buffers and 30
+repeaters in 12 levels at most, and ``make reset-net`` gives recovery slack
+of +5.222 ns at the slow corner and +6.905 ns at the fast one, and removal
+slack of +1.671 ns and +0.688 ns, against four levels, +5.810 and +7.189
+ns, and +1.315 and +0.513 ns in release 1.2.
 
 Static IR drop
 --------------
@@ -891,6 +899,44 @@ shift), with no negative slack anywhere.
 Sign-off
 --------
 
+For release 1.3, ``make signoff`` runs sign-off's ECO configurations
+(``signoff/rop_partition_eco.toml`` and ``signoff/rop_top_eco.toml``), with
+the same limits as the base's and the patched RTL. The partition's adds a
+frozen table against the base's finished DEF and goals of no cell added,
+removed, moved or resized. The top's has no frozen table, since its DEF is
+the base's and sign-off refuses a start that is the final layout itself.
+The base's own configurations (``make signoff-base-partition
+signoff-base-top``) stay for the base.
+
+.. list-table:: Sign-off of the 1.3 base (``5f3737c``) and the ECO (``5f0120e``)
+   :header-rows: 1
+
+   * - figure
+     - base ``rop_partition``
+     - base ``rop_top``
+     - ECO ``rop_partition_eco``
+     - ECO ``rop_top_eco``
+   * - verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks, frozen included
+     - every group but the decks passed; DRC and LVS not run
+   * - setup, hold slack
+     - +0.588, +0.099 ns
+     - +0.236, +0.055 ns (estimate)
+     - +0.587, +0.098 ns
+     - +0.235, +0.055 ns (estimate)
+   * - power, workload
+     - 10.97 mW
+     - 66.65 mW
+     - 10.98 mW
+     - 66.67 mW
+   * - frozen, goals
+     - not applicable
+     - not applicable
+     - cells added, removed, moved, resized 0; 109 nets rerouted
+     - not applicable
+
 The release run of 1.2 at ``c9fd8e1`` ran ``make signoff THREADS=4`` in a
 clean clone with an empty build folder. It runs ``signoff run
 signoff/<level>.toml -D build=build -j 4`` at each level into
@@ -945,8 +991,106 @@ The top's slack is an estimate, because sign-off times the instances by the
 partition's timing views, not flat. Section Flat timing gives the figure on
 netlists and parasitics of this layout.
 
+Spare cells and ECOs
+--------------------
+
+Both levels carry spare cells for changes on the metal layers alone
+(specification, section Spare cells). The hand-off's ``spare_cells/`` folder
+holds each level's report from ``make spare-report``: every spare with its
+cell, instance, place in um, orientation, region, cluster and state (``used``
+or ``left``), and a summary by cell and region. A spare is left while every
+input sits on a net of its cluster's tie cells (``spare_low_*``) and its
+output drives nothing.
+
+Release 1.3 makes the saturating counters as such an ECO on the base's
+finished partition (``eco/rop_drop_counters_saturate.tcl``). It takes 24
+spares of the ``counters`` clusters, 4 NAND4, an OR4 and an AND2 for each
+of the four counts, rewires 108 nets and routes them again. The list is
+``eco/rop_partition_eco_changes.txt`` in the hand-off. The top keeps its
+own layout and takes the partition's new views.
+
+.. list-table:: Spare cells left after the ECO
+   :header-rows: 1
+
+   * - cell
+     - partition, of 256
+     - top, of 347
+   * - ``sg13g2_inv_1``
+     - 42
+     - 66
+   * - ``sg13g2_buf_2``
+     - 23
+     - 33
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 19 each
+     - 33 each
+   * - ``sg13g2_nand4_1``
+     - 35
+     - 33
+   * - ``sg13g2_nor4_1``
+     - 19
+     - 33
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 19 each
+     - 33 each
+   * - ``sg13g2_mux2_1``
+     - 19
+     - 33
+   * - ``sg13g2_or4_1``, ``sg13g2_and2_1``
+     - 4 each
+     - none
+   * - ``sg13g2_sdfrbpq_1``
+     - 10
+     - 17
+
+By region, the partition has 32 spares left beside the counters, 11 in the
+channel, 32 and 31 in ``drain0`` and ``drain1``, and 64 and 62 in
+``logic0`` and ``logic1``. The top has 63 in each of ``west``, ``node01``,
+``centre``, ``node23`` and ``east``, and 32 at the lanes.
+
+The next change is made the same way:
+
+1. The RTL change is a patch in eco/ against rtl/, which stays the base's.
+   ``make eco-rtl`` applies every patch there to a copy in ``build/eco/``,
+   and ``make synth-partition-eco`` synthesizes the copy, which gives the
+   change's cost in cells and the reference for equivalence.
+2. An ECO script of its own loads the base's finished database and its
+   parasitics, finds the nets of the change and the nearest free spares by
+   query, and rewires them. Spares and their tie nets are dont_touch, so
+   the script lifts the flag around each edit and sets it again. Only the
+   touched nets lose their wires, and the router routes them again on
+   Metal1 to Metal5. The router may move other signal wires but no cell.
+3. The script stops if any cell was added, removed, moved, flipped or
+   resized, and reports antenna, routing and timing faults that would need
+   a diode, a new buffer or a resized cell as faults of the base layers. It
+   does not mend them.
+4. ``make metal-only-partition metal-only-top`` compares the DEF components
+   of base and ECO and the flat GDS on every layer below Metal1 (Cont
+   included) at both levels. ``make equivalence-eco`` proves the ECO's
+   routed netlist equal to the patched RTL. Sign-off's ECO configurations
+   (``signoff/rop_partition_eco.toml``, ``signoff/rop_top_eco.toml``) hold
+   the frozen table and the goals of no cell changed.
+
+A spare flop has its clock, data, scan and reset pins tied. Using one means
+connecting its clock to a nearby leaf net of the clock tree and its reset to
+a leaf of the reset tree, and checking the skew and the reset timing after
+the route. A new flop in the chains would change the scan length, so a
+spare flop stays out of them.
+
 Known limits
 ------------
+
+* Release 1.3's top holds 3,162 hold and delay cells, against 2,615 in
+  release 1.2. Most feed the partitions' drain pins, whose paths sit at the
+  flow's hold margin against the partition's budget view. They change no
+  sign-off figure beyond power (run record "Spare cells, the 1.3 base and
+  the saturating counters as an ECO", section Hold cells of the top).
+* The equivalence job of the ECO's netlist against the base's RTL gives no
+  verdict, where it should find them not equal. The difference needs 65,535
+  drops into one counter before it shows. The job against the patched RTL
+  proves them equal.
+* A spare flop has a tied clock. Using one means routing a clock leaf to it
+  (section Spare cells and ECOs).
 
 * On this layout the skew across both levels is 0.317 ns at the slow corner
   and 0.310 ns at the fast one, against the specification's 0.6 ns, the
