@@ -245,6 +245,18 @@ The top's decks were not run on the ECO's layout in this work. Its DEF is
 the base's, whose decks passed, and the partition's GDS passed its own DRC
 and LVS as the ECO.
 
+Rebuilt from a clean clone
+--------------------------
+
+``make all THREADS=4`` in a clean clone at ``5f0120e`` with an empty build
+folder rebuilt the base at both levels and applied the ECO stage in 2 min 6
+s. Its DEF files equal those of this work's build in all four folders
+(SHA-256 ``ff69cc05...`` base partition, ``b19226e4...`` base top and ECO
+top, ``f91cfb29...`` ECO partition), and KLayout's ``strmcmp`` finds the
+GDS layouts of the base partition, the ECO partition and the assembled ECO
+top equal. CI passed at ``5f0120e`` on a clean clone with an empty
+``HOME`` (22 steps, 1,106 s, beside sign-off runs).
+
 Release 1.2 against the 1.3 base and the ECO
 --------------------------------------------
 
