@@ -792,7 +792,8 @@ $(HANDOFF)/rop_top.spef: $(FINAL_TOP)/6_final.spef
 $(HANDOFF)/rop_top_slow.spef: $(call handoff_spef,$(FINAL_TOP),slow)
 $(HANDOFF)/rop_top_typ.spef: $(call handoff_spef,$(FINAL_TOP),typ)
 $(HANDOFF)/rop_top_fast.spef: $(call handoff_spef,$(FINAL_TOP),fast)
-$(HANDOFF)/spare_cells/%: $(SPARE_REPORT)/%
+SPARE_HANDOFF := $(addprefix $(HANDOFF)/spare_cells/,rop_partition.csv rop_partition.txt rop_top.csv rop_top.txt)
+$(SPARE_HANDOFF): $(HANDOFF)/spare_cells/%: $(SPARE_REPORT)/%
 $(HANDOFF)/eco/rop_partition_eco_changes.txt: $(PARTITION_ECO)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(PARTITION_ECO)/reports/eco_changes.txt $@
