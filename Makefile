@@ -542,7 +542,7 @@ equivalence-eco: $(PARTITION_ECO)/6_final.v $(PARTITION_ECO)/1_synth.v
 	$(call equivalence,rop_partition_eco,rop_partition,$(ECO_PARTITION_RTL),$(PARTITION_ECO)/6_final.v)
 
 equivalence-eco-base-differs: $(PARTITION_ECO)/6_final.v $(PARTITION)/1_synth.v
-	@status=0; $(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION_ECO)/6_final.v,eqcheck_eco) \
+	@status=0; $(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION_ECO)/6_final.v,equivalence_base_rtl) \
 	  || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "the ECO's netlist differs from the base's RTL, as it must"; \
 	else echo "the job against the base's RTL ended with $$status, not 1 (not equal)"; exit 1; fi

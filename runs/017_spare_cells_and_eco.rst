@@ -54,12 +54,10 @@ both levels together).
 Reset tree coupling
 -------------------
 
-In release 1.2 the router's repair in the partition's ECO round warned:
-
-.. code-block:: text
-
-    [WARNING RSZ-9971] Switching neighbours could flip 1 net(s) ahead of set or reset pins:
-    reset_tree_15814 may move by 0.63 of the supply. Stronger drivers, buffers or space for the wires cure it.
+In release 1.2 the router's repair in the partition's ECO round warned
+that switching neighbours could move ``reset_tree_15814`` by 0.63 of the
+supply, ahead of reset pins, and named stronger drivers, buffers or space
+for the wires as the cure (its message is in tools/README.rst).
 
 ``reset_tree_15814`` was a net of the tree's second level: a ``buf_4``
 driving eight leaf buffers over 1,121 um of wire (20 Metal4 and 19 Metal5
@@ -160,9 +158,10 @@ last load to the used spares and stay in place. The stage takes 9 s.
 .. code-block:: text
 
     ECO: overflow count of region 0 gated by spare_counters_0_19 and spare_counters_0_20
-    [INFO ANT-0002] Found 0 net violations.
-    [INFO DRT-9903] check_drc: 0 violations.
     6_final: setup_wns_slow_ns 0.242, ... hold_wns_fast_ns 0.100, cells 25772, ...
+
+The router's antenna check and DRC check found no violation after the
+route.
 
 Before the ECO the flow read +0.254 ns of setup and +0.099 ns of hold. No
 timing fix was needed.
