@@ -40,6 +40,10 @@ output open, no spare in a chain and none inside a macro's halo.
      - 33
      - not capped
 
+Sign-off's power counts the spares with their ties: 0.040 uW of leakage in
+the partition and 0.055 uW in the top on the workload at the typical corner
+(``make power-units``, class ``spare``).
+
 The first layout named each tie net after its tie cell. Sign-off's netlist
 reader refused the netlist (``Cannot add cell \spare_tie_channel_0_0
 because a signal with the same name was already created``), and every
