@@ -920,7 +920,8 @@ signoff-base-top``) stay for the base.
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 31 checks, frozen included
-     - every group but the decks passed; DRC and LVS not run
+     - every group passed but DRC, which had not ended (LVS in a run of the
+       decks alone)
    * - setup, hold slack
      - +0.588, +0.099 ns
      - +0.236, +0.055 ns (estimate)

@@ -234,6 +234,7 @@ configurations:
     rop_top_eco, every group but the decks: 27 passed, levels failed (the partition's run was
       still going when it looked), drc and lvs not run
     rop_top_eco, levels and power again once the partition had passed: both passed, 66.67 mW
+    rop_top_eco, the decks alone: lvs passed (11 of 11 items); drc had not ended at this record
 
 The ECO's sign-off drew 30 mutants over all modules and 20 more in control
 logic at each level. At the partition 30 and 19 were caught (100% and 95%),
@@ -244,9 +245,10 @@ after the power-up. At the top 29 and 20 were caught (96.7% and 100%), the
 survivor being the framer's empty flag. The return stage's count bit 2,
 another survivor of 1.2, is caught by the same round.
 
-The top's decks were not run on the ECO's layout in this work. Its DEF is
-the base's, whose decks passed, and the partition's GDS passed its own DRC
-and LVS as the ECO.
+The top's LVS passed on the ECO's layout in a run of the decks alone. Its
+DRC had not ended when this record was written. The top's DEF is the
+base's, whose DRC passed, and the partition's GDS passed its own DRC and
+LVS as the ECO.
 
 Rebuilt from a clean clone
 --------------------------

@@ -486,7 +486,7 @@ before and after.
    * - 017, 1.3 ECO
      - ``5f0120e``
      - top
-     - the base's layout; sign-off without the decks
+     - the base's layout; sign-off, the DRC not ended
      - +0.235 (sign-off)
      - 0
      - +0.055 (sign-off)
