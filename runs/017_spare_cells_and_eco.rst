@@ -236,6 +236,18 @@ configurations:
     rop_top_eco, levels and power again once the partition had passed: both passed, 66.67 mW
     rop_top_eco, the decks alone: lvs passed (11 of 11 items); drc had not ended at this record
 
+From the partition's report (``report.json`` of the ECO's run):
+
+.. code-block:: text
+
+    frozen  base_layers     0 changes
+    frozen  placement       0 changes
+    frozen  clock_tree      0 changes
+    frozen  layer/TopMetal1 0 changes
+    rtl     registers       5689 of 5689 registers' next states proved equal to the RTL
+    rtl     macros          624 of 624 macro inputs proved equal to the RTL
+    slack   setup/func/slow_1p08V_125C  0.58731 ns, drain_valid[0] to g_drain[0].u_drain.u_tail_gate.u_cell/GATE
+
 The ECO's sign-off drew 30 mutants over all modules and 20 more in control
 logic at each level. At the partition 30 and 19 were caught (100% and 95%),
 the survivor being region 1's next-timestamp register, which the watermark
