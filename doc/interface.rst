@@ -143,7 +143,11 @@ in which ``bx_strobe`` is sampled at 1 advances it by one, modulo 4096. The
 matrix's timestamp counter must be cleared by the same reset and advanced by
 the same strobe, so that the first strobe after ``rst_n`` is released takes
 both counts from 0 to 1. A hit carries the count of the crossing in which its
-pixel fired.
+pixel fired. It must be taken at its drain port at most 4,064 BX after that
+crossing, counted in strobes at ``bx_strobe``. With the delays of section
+Bounds its age at the writer then stays below 4080, and an older hit cannot be
+told apart from a hit of a crossing 4,096 BX later, as which it may be stored
+and sent.
 
 Timestamps are compared modulo 4096 over a half range: ``a`` is older than
 ``b`` when ``(b - a) mod 4096`` lies in 1 to 2047.
@@ -166,7 +170,8 @@ checked in this order:
      - outcome
    * - ``RUN`` is 0 or its column pair is masked
      - discarded, not counted
-   * - ``ts`` is older than ``rd_ts``, or equal to it once the bin is opened
+   * - the hit's age exceeds the region's lag, or equals it in the cycle in
+       which bin ``rd_ts`` is opened (below)
      - dropped, counted as late
    * - the region is 1024 BX or more behind (its lag, below)
      - dropped, counted as overflow
@@ -179,19 +184,28 @@ checked in this order:
      - stored in the bin
 
 A region's lag is its BX count minus ``rd_ts``, counted exactly and not
-modulo 4096, up to 61,440 BX. The window rule and the 1024 BX rule use this
-lag, so a region that falls 4,096 BX or more behind stays far behind until it
-has caught up by opening bins. A region whose lag reaches 61,440 BX (a stall
+modulo 4096, up to 61,440 BX. The window rule, the late rule and the 1024 BX
+rule use this lag, so a region that falls 4,096 BX or more behind stays far
+behind until it has caught up by opening bins. A region whose lag reaches 61,440 BX (a stall
 of about 1.5 ms) stays far behind until ``rst_n``. It drops every hit that it
 takes and keeps opening bins as the window and the hold limit allow, so its
 watermark still advances and the tree never stops on it.
+
+A hit's age is the region's BX count minus ``ts``, modulo 4096, when the
+writer takes the hit. An age of 4080 to 4095 is a hit 1 to 16 BX newer than
+the count, and such a hit is never late. Any other hit is late exactly when
+its crossing lies before ``rd_ts``, that is, when its age exceeds the lag. A
+hit whose age equals the lag in the cycle in which bin ``rd_ts`` is opened
+is late too, because it would miss the count handed over. A region 4,096 BX
+or more behind has no late hits. The decision compares the age with the
+exact lag and never the timestamp with ``rd_ts``, so it holds for every hit
+that keeps the age limit of section Timestamps and the BX count.
 
 A region writer takes one hit per cycle, in round-robin order over its column
 pairs, starting after the pair served last and with pair 0 after a reset.
 The region's BX count is the top's count delayed by the pipelines, and the
 window rule sees it two cycles later still, which is the same in every
-region. A hit whose timestamp equals ``rd_ts`` in the cycle in which that
-bin is opened is late. The write of a hit and the read of its
+region. The write of a hit and the read of its
 bin cannot meet, because a bin is read only once its timestamp is older than
 every hit that can still be stored in it.
 

@@ -111,8 +111,10 @@ is skipped and left as it is, so a clusterer that has fallen behind never
 reads a later bin as its own. No region opens a bin newer than the
 hold limit ``rec_hold_ts``, which the framer sets 1024 BX past its input
 watermark. A region that falls 1024 BX or more behind its BX count drops every hit
-as overflow, so that the half-range compare of the 12-bit timestamps stays
-valid for every hit that is stored.
+as overflow that is not late, so that the half-range compare of the 12-bit timestamps stays
+valid for every hit that is stored. The late rule itself compares a hit's age
+with the region's exact lag, not its timestamp with ``rd_ts``, so it needs no
+half range.
 
 The merge nodes pass records in timestamp order by the watermark rule of the
 interface note, section Record link. Every clusterer closes bin ``t`` in the
