@@ -73,6 +73,7 @@ module rop_region_writer
   logic [HIT_W-1:0] taken_hit;
   logic [2:0]       taken_pair;
   logic [BINS-1:0]  taken_bin;
+  logic [TS_W-1:0]  taken_age;  // BX count less ts, modulo 4096
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,6 +96,7 @@ module rop_region_writer
     taken_hit <= grant_hit;
     taken_pair <= grant_pair;
     taken_bin <= grant_bin;
+    taken_age <= bx_now - grant_hit[TS_W-1:0];
   end
 
   // BIN STATE
@@ -224,7 +226,9 @@ module rop_region_writer
   logic [4:0]       hit_count;
   logic [TAG_W-1:0] hit_bin_tag;
   logic             hit_busy;
-  logic [TS_W-1:0]  age;
+  logic             newer;
+  logic             in_reach;
+  logic [TS_W:0]    age_past_open;
   logic             older;
   logic             late;
   logic             clash;
@@ -246,11 +250,16 @@ module rop_region_writer
 
   assign hit_busy = (busy_bins & taken_bin) != '0;
 
-  assign age = read_ts - hit_ts;
-  assign older = (age != '0) && !age[TS_W-1];
+  // The age and the lag both count from the BX count of the cycle in which the hit was taken, and
+  // a bin opened in that cycle has moved rd_ts on by one since. Ages from 4080 up are hits newer
+  // than the count, and a region 4096 BX or more behind has no hit older than rd_ts.
+  assign newer = taken_age >= TS_W'(4096 - 16);
+  assign in_reach = !newer && !far;
+  assign age_past_open = {1'b0, taken_age} + (TS_W + 1)'(opened_last);
+  assign older = in_reach && (age_past_open > {1'b0, lag});
 
   // A hit for the bin that opens in this cycle would miss the count handed over, so it is late
-  assign late = older || (open_fire && (hit_ts == read_ts));
+  assign late = older || (open_fire && in_reach && (age_past_open == {1'b0, lag}));
 
   assign clash = ((hit_count != '0) && (hit_bin_tag != hit_tag)) || hit_busy;
   assign overflow = !late && (behind || clash || hit_count[4]);
