@@ -5,31 +5,18 @@ include tools/tools.mk
 
 PARTITION := $(BUILD)/rop_partition
 TOP := $(BUILD)/rop_top
-PARTITION_ECO := $(BUILD)/rop_partition_eco
-TOP_ECO := $(BUILD)/rop_top_eco
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PARTITION_RTL := $(call design_files,designs/rop_partition.json)
 TOP_RTL := $(call design_files,design.json)
 
-# ECO RTL
-# The change asked for as an ECO is a patch in eco/, applied to a copy of rtl/. rtl/ stays the base's,
-# so that the base's database builds from it unchanged.
-ECO_COPY := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-eco_files = $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(1))
-ECO_PARTITION_RTL := $(call eco_files,$(PARTITION_RTL))
-ECO_TOP_RTL := $(call eco_files,$(TOP_RTL))
-
 # RELEASED DESIGN
-# The release is the ECO: the patched RTL, the partition's ECO layout and the top's base layout around
-# it. The own checks, the hand-off and the views for sign-off read these. FINAL_PARTITION=$(PARTITION)
-# FINAL_TOP=$(TOP) CHECK_TOP_RTL='$(TOP_RTL)' CHECK_PARTITION_RTL='$(PARTITION_RTL)' point them at the
-# base.
-FINAL_PARTITION ?= $(PARTITION_ECO)
-FINAL_TOP ?= $(TOP_ECO)
-CHECK_TOP_RTL ?= $(ECO_TOP_RTL)
-CHECK_PARTITION_RTL ?= $(ECO_PARTITION_RTL)
+# The own checks, the hand-off and the views for sign-off read the final layouts of both levels and
+# the RTL of rtl/.
+FINAL_PARTITION ?= $(PARTITION)
+FINAL_TOP ?= $(TOP)
+CHECK_TOP_RTL ?= $(TOP_RTL)
+CHECK_PARTITION_RTL ?= $(PARTITION_RTL)
 
 include tools/checks.mk
 include model/model.mk
@@ -92,7 +79,7 @@ FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 	signoff signoff-build signoff-partition signoff-top flow-failures handoff handoff-timing standalone-sdc ci tools-present \
 	power-units power-units-bad-fails
 
-all: gds-partition views-partition gds-top eco-partition views-partition-eco gds-top-eco
+all: gds-partition views-partition gds-top
 
 # SYNTHESIS
 synth-partition: $(PARTITION)/1_synth.v
@@ -108,26 +95,6 @@ $(TOP)/1_synth.v: $(call stamp,rop_top,1_synth)
 	$(call synthesize,rop_top,constraints/rop_top.sdc,$(TOP),$(TOP_RTL),rop_partition,) || { rm -f $@; exit 1; }
 
 $(call stamp,rop_top,1_synth): $(TOP_RTL) constraints/rop_top.sdc $(SDC_HELPER) tools/synth.tcl
-
-# ECO RTL COPY
-.PHONY: eco-rtl synth-partition-eco
-eco-rtl: $(ECO_TOP_RTL)
-
-$(ECO_TOP_RTL) &: $(call stamp,eco,rtl)
-	rm -rf $(ECO_COPY)/rtl
-	cp -r rtl $(ECO_COPY)/rtl
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_COPY) -p1 < $$patch || exit 1; done
-
-$(call stamp,eco,rtl): $(wildcard rtl/*.sv) $(ECO_PATCHES)
-
-# The patched RTL's own synthesis gives the change's cost in cells and the reference for equivalence.
-# The ECO itself is made on the base's layout from its spare cells.
-synth-partition-eco: $(PARTITION_ECO)/1_synth.v
-
-$(PARTITION_ECO)/1_synth.v: $(call stamp,rop_partition_eco,1_synth)
-	$(call synthesize,rop_partition,constraints/rop_partition.sdc,$(PARTITION_ECO),$(ECO_PARTITION_RTL),,) || { rm -f $@; exit 1; }
-
-$(call stamp,rop_partition_eco,1_synth): $(ECO_PARTITION_RTL) constraints/rop_partition.sdc $(SDC_HELPER) tools/synth.tcl
 
 # PARTITION LAYOUT
 floorplan-partition: $(PARTITION)/2_1_floorplan.odb
@@ -214,7 +181,7 @@ views-partition: $(PARTITION_LEF) $(PARTITION_LIBS)
 view = $(call stage,$(2),flow/partition/abstract.tcl,abstract_$(1),ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1))
 written = @[ $(1) -nt $< ] || { echo "the abstract stage wrote no $(1)"; exit 1; }
 
-# $(call partition_views,LEVEL): the views of the base's folder and of the ECO's
+# $(call partition_views,LEVEL)
 define partition_views
 $(BUILD)/$(1)/rop_partition.lef $(BUILD)/$(1)/rop_partition_slow.lib &: $(call stamp,$(1),views)
 	$$(call view,slow,$(1))
@@ -239,52 +206,6 @@ $(eval $(call partition_views,rop_partition))
 
 $(PARTITION)/rop_partition_slow.budgets: $(PARTITION)/rop_partition_slow.lib ;
 $(PARTITION)/rop_partition_fast.budgets: $(PARTITION)/rop_partition_fast.lib ;
-
-# PARTITION ECO
-# The ECO stage rewires spare cells of the base's finished layout and routes again the nets that it
-# changed, on Metal1 to Metal5 alone. Its layout, netlist, parasitics and views stand in a folder of
-# their own beside the base's.
-ECO_SCRIPT := eco/rop_drop_counters_saturate.tcl
-ECO_PARTITION_LEF := $(PARTITION_ECO)/rop_partition.lef
-ECO_PARTITION_LIBS := $(PARTITION_ECO)/rop_partition_slow.lib $(PARTITION_ECO)/rop_partition_typ.lib \
-  $(PARTITION_ECO)/rop_partition_fast.lib
-
-.PHONY: eco-partition views-partition-eco gds-top-eco
-eco-partition: $(PARTITION_ECO)/6_final.gds
-views-partition-eco: $(ECO_PARTITION_LEF) $(ECO_PARTITION_LIBS)
-
-$(PARTITION_ECO)/6_final.odb: $(call stamp,rop_partition_eco,6_final) $(call redo_failed,rop_partition_eco,6_final)
-	$(call stage,rop_partition_eco,$(ECO_SCRIPT),6_final,ECO_BASE=$(PARTITION))
-
-$(call stamp,rop_partition_eco,6_final): $(PARTITION)/6_final.odb $(PARTITION)/6_final_slow.spef \
-  $(PARTITION)/6_final_fast.spef $(ECO_SCRIPT) $(PARTITION_SETTINGS)
-
-$(PARTITION_ECO)/6_final.gds: $(call stamp,rop_partition_eco,6_final_gds)
-	DEF_FILE=$(PARTITION_ECO)/6_final.def GDS_FILE=$@ python3 flow/gds_merge.py
-
-$(call stamp,rop_partition_eco,6_final_gds): $(PARTITION_ECO)/6_final.odb flow/gds_merge.py
-
-$(PARTITION_ECO)/6_final.def $(PARTITION_ECO)/6_final.v $(PARTITION_ECO)/6_final.spef \
-  $(PARTITION_ECO)/6_final_slow.spef $(PARTITION_ECO)/6_final_fast.spef: $(PARTITION_ECO)/6_final.odb ;
-
-$(eval $(call partition_views,rop_partition_eco))
-
-# TOP WITH THE ECO PARTITION
-# The top's own layout, netlist and parasitics stay the base's. Its GDS is assembled again around
-# the ECO partition's layout, and sign-off reads the ECO partition's views.
-TOP_ECO_COPIES := $(addprefix $(TOP_ECO)/,6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef)
-gds-top-eco: $(TOP_ECO)/6_final.gds
-
-$(TOP_ECO_COPIES): $(TOP_ECO)/%: $(TOP)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(TOP_ECO)/6_final.gds: $(call stamp,rop_top_eco,6_final_gds)
-	DEF_FILE=$(TOP_ECO)/6_final.def GDS_FILE=$@ EXTRA_LEFS=$(ECO_PARTITION_LEF) \
-	  EXTRA_GDS=$(PARTITION_ECO)/6_final.gds python3 flow/gds_merge.py
-
-$(call stamp,rop_top_eco,6_final_gds): $(TOP_ECO)/6_final.def $(ECO_PARTITION_LEF) $(PARTITION_ECO)/6_final.gds \
-  flow/gds_merge.py
 
 # BUDGET VIEWS
 # The partition's own views give the top its real timing, so the top's repair stops wherever the
@@ -457,18 +378,17 @@ bench-framer-bad-fails:
 bench-bounds-bad-fails: bench-take-bad-fails bench-trail-bad-fails bench-framer-bad-fails
 
 # SATURATING COUNTERS' BAD CASES
-# The bench on a copy of rtl/ with the saturating counters of eco/, alone and with each of the five
-# faults in tests/cases/saturation_NAME.patch on top. The drops run with +saturation saturates the
-# overflow counts and the lag run with +saturation the late counts of all eight regions. Both runs
-# must pass on the first copy. Each fault of an overflow count must fail the drops run with its
+# The bench on a copy of rtl/, alone and with each of the five faults in
+# tests/cases/saturation_NAME.patch. The drops run with +saturation saturates the overflow counts
+# and the lag run with +saturation the late counts of all eight regions. Both runs must pass on the
+# plain copy. Each fault of an overflow count must fail the drops run with its
 # message, the early count with a second region's message too, and each fault of a late count must
 # fail the lag run with its own message. Each copy has a folder of its own. The six benches build
 # four side by side on a quarter of THREADS each, and the faulty runs go four side by side.
 SATURATION := $(BUILD)/saturation
-SATURATION_ECO := eco/rop_drop_counters_saturate.patch
 SATURATION_CASES := stuck wraps early region1_bit6
 SATURATION_LATE_CASES := stuck wraps early part1_late_never
-SATURATION_BENCHES := $(foreach name,eco $(sort $(SATURATION_CASES) $(SATURATION_LATE_CASES)),$(SATURATION)/$(name)/obj/bench)
+SATURATION_BENCHES := $(foreach name,rtl $(sort $(SATURATION_CASES) $(SATURATION_LATE_CASES)),$(SATURATION)/$(name)/obj/bench)
 SATURATION_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
 SATURATION_MESSAGE_stuck := register 0x40 reads 0x0000fffe. expected 0x0000ffff after 65535 overflow drops
 SATURATION_MESSAGE_wraps := register 0x40 reads 0x00000027. expected 0x0000ffff after 65575 overflow drops
@@ -493,13 +413,13 @@ saturation_run = $(SATURATION)/$(1)/obj/bench +verilator+seed+1 +test=$(2) +satu
   > $(SATURATION)/$(1)/$(2).log 2>&1; status=$$?; grep -E '^(ERROR|BENCH)' $(SATURATION)/$(1)/$(2).log | head -5; \
   [ $$status -eq 0 ] && tail -5 $(SATURATION)/$(1)/$(2).log | grep -q '^BENCH PASS'
 
-$(SATURATION)/eco/obj/bench: $(TOP_RTL) $(BENCH_FILES) $(SATURATION_ECO)
-	@$(call saturation_build,eco,$(SATURATION_ECO))
+$(SATURATION)/rtl/obj/bench: $(TOP_RTL) $(BENCH_FILES)
+	@$(call saturation_build,rtl,)
 
-$(SATURATION)/%/obj/bench: $(TOP_RTL) $(BENCH_FILES) $(SATURATION_ECO) tests/cases/saturation_%.patch
-	@$(call saturation_build,$*,$(SATURATION_ECO) tests/cases/saturation_$*.patch)
+$(SATURATION)/%/obj/bench: $(TOP_RTL) $(BENCH_FILES) tests/cases/saturation_%.patch
+	@$(call saturation_build,$*,tests/cases/saturation_$*.patch)
 
-.PHONY: saturation-benches saturation-bench saturation-bad-fails saturation-eco-drops saturation-eco-lag \
+.PHONY: saturation-benches saturation-bench saturation-bad-fails saturation-rtl-drops saturation-rtl-lag \
   $(addprefix saturation-bad-,$(SATURATION_CASES)) $(addprefix saturation-fails-,$(SATURATION_CASES)) \
   $(addprefix saturation-bad-late-,$(SATURATION_LATE_CASES)) $(addprefix saturation-fails-late-,$(SATURATION_LATE_CASES))
 
@@ -507,10 +427,10 @@ saturation-benches:
 	@$(MAKE) --no-print-directory -j 4 $(SATURATION_BENCHES)
 
 saturation-bench: saturation-benches
-	@$(MAKE) --no-print-directory -j 2 saturation-eco-drops saturation-eco-lag
+	@$(MAKE) --no-print-directory -j 2 saturation-rtl-drops saturation-rtl-lag
 
-saturation-eco-drops saturation-eco-lag: saturation-eco-%:
-	@$(call saturation_run,eco,$*)
+saturation-rtl-drops saturation-rtl-lag: saturation-rtl-%:
+	@$(call saturation_run,rtl,$*)
 
 $(addprefix saturation-bad-,$(SATURATION_CASES)): saturation-bad-%: $(SATURATION)/%/obj/bench
 	@$(call saturation_run,$*,drops)
@@ -534,51 +454,28 @@ saturation-bad-fails: saturation-benches
 equivalence-partition: $(PARTITION)/3_3_place.odb
 	$(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION)/3_3_place.v)
 
-# EQUIVALENCE OF THE ECO
-# The ECO's finished netlist is proved equal to the patched RTL, and the same job against the base's
-# RTL must end not equal (exit 1). An undecided job (exit 2) fails both.
-.PHONY: equivalence-eco equivalence-eco-base-differs
-equivalence-eco: $(PARTITION_ECO)/6_final.v $(PARTITION_ECO)/1_synth.v
-	$(call equivalence,rop_partition_eco,rop_partition,$(ECO_PARTITION_RTL),$(PARTITION_ECO)/6_final.v)
-
-equivalence-eco-base-differs: $(PARTITION_ECO)/6_final.v $(PARTITION)/1_synth.v
-	@status=0; $(call equivalence,rop_partition,rop_partition,$(PARTITION_RTL),$(PARTITION_ECO)/6_final.v,equivalence_base_rtl) \
-	  || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "the ECO's netlist differs from the base's RTL, as it must"; \
-	else echo "the job against the base's RTL ended with $$status, not 1 (not equal)"; exit 1; fi
-
 # SIGN-OFF
 # Each run writes to a folder of its own. The configurations find the build through the variable
 # build.
 SIGNOFF_OUT := $(BUILD)/signoff
 signoff_run = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS)
 
-# The release is the ECO, so these targets run the ECO's configurations (rop_partition_eco and
-# rop_top_eco, with the same limits). The base's own stand as signoff-base-partition and
-# signoff-base-top.
-early-partition: $(PARTITION)/3_3_place.odb $(ECO_TOP_RTL)
-	$(call signoff_run,rop_partition_eco) --early $(PARTITION)/3_3_place.def --out $(SIGNOFF_OUT)/rop_partition_eco.early
+early-partition: $(PARTITION)/3_3_place.odb
+	$(call signoff_run,rop_partition) --early $(PARTITION)/3_3_place.def --out $(SIGNOFF_OUT)/rop_partition.early
 
-early-top: $(TOP)/1_synth.v $(ECO_TOP_RTL)
-	$(call signoff_run,rop_top_eco) --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/rop_top_eco.early
+early-top: $(TOP)/1_synth.v
+	$(call signoff_run,rop_top) --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/rop_top.early
 
-design-partition: $(ECO_TOP_RTL)
-	$(call signoff_run,rop_partition_eco) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_partition_eco.design
+design-partition:
+	$(call signoff_run,rop_partition) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_partition.design
 
-design-top: $(ECO_TOP_RTL)
-	$(call signoff_run,rop_top_eco) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_top_eco.design
+design-top:
+	$(call signoff_run,rop_top) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rop_top.design
 
-signoff-partition: $(ECO_TOP_RTL) $(PARTITION_ECO)/1_synth.v
-	$(call signoff_run,rop_partition_eco) --out $(SIGNOFF_OUT)/rop_partition_eco
-
-signoff-top: $(ECO_TOP_RTL)
-	$(call signoff_run,rop_top_eco) --out $(SIGNOFF_OUT)/rop_top_eco
-
-.PHONY: signoff-base-partition signoff-base-top
-signoff-base-partition:
+signoff-partition:
 	$(call signoff_run,rop_partition) --out $(SIGNOFF_OUT)/rop_partition
 
-signoff-base-top:
+signoff-top:
 	$(call signoff_run,rop_top) --out $(SIGNOFF_OUT)/rop_top
 
 # POWER BY UNIT
@@ -588,8 +485,8 @@ signoff-base-top:
 SIGNOFF_DIR ?= $(SIGNOFF_OUT)
 POWER_UNITS := $(CHECKS)/power_units
 
-# POWER_RUNS names the runs' folders: the ECO's by default, "rop_partition rop_top" for the base's.
-POWER_RUNS ?= rop_partition_eco rop_top_eco
+# POWER_RUNS names the runs' folders.
+POWER_RUNS ?= rop_partition rop_top
 power-units:
 	python3 checks/power_units.py --level rop_partition --signoff $(SIGNOFF_DIR)/$(word 1,$(POWER_RUNS)) --out $(POWER_UNITS)
 	python3 checks/power_units.py --level rop_top --signoff $(SIGNOFF_DIR)/$(word 2,$(POWER_RUNS)) \
@@ -602,62 +499,18 @@ power-units-bad-fails:
 
 # Stages whose own checks failed while the build went on.
 flow-failures:
-	@marks="$(wildcard $(PARTITION)/*.failed $(TOP)/*.failed $(PARTITION_ECO)/*.failed)"; \
+	@marks="$(wildcard $(PARTITION)/*.failed $(TOP)/*.failed)"; \
 	if [ -n "$$marks" ]; then echo "stages that failed their checks: $$marks"; exit 1; fi
 
-# METAL-ONLY ECO CHECKS AND SPARE REPORT
-# The ECO's layout against the base's at each level: every component equal in the DEF, and every
-# layer below Metal1 or beside the routing stack equal in the flat GDS. Both checks run, and the
-# target fails if either fails. The layer numbers come from the kit's KLayout layer properties.
-METAL_ONLY_STAGE ?= 6_final
-METAL_ONLY_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-METAL_ONLY := $(BUILD)/checks/metal_only
-metal_only_def = $(PYTHON_EXE) checks/metal_only.py def --base $(1) --eco $(2)
-metal_only_gds = $(PYTHON_EXE) checks/metal_only.py gds --base $(1) --eco $(2) --layers $(METAL_ONLY_LAYERS) \
-  --threads $(THREADS)
-
-# $(call metal_only,BASE_FOLDER,ECO_FOLDER)
-metal_only = base=$(1)/$(METAL_ONLY_STAGE); eco=$(2)/$(METAL_ONLY_STAGE); \
-  status=0; \
-  $(call metal_only_def,$$base.def,$$eco.def) || status=1; \
-  $(call metal_only_gds,$$base.gds,$$eco.gds) || status=1; \
-  exit $$status
-
-.PHONY: metal-only-partition metal-only-top metal-only-bad-fails spare-report spare-report-bad-fails
-
-metal-only-partition: $(PARTITION)/6_final.gds $(PARTITION_ECO)/6_final.gds
-	@$(call metal_only,$(PARTITION),$(PARTITION_ECO))
-
-metal-only-top: $(TOP)/6_final.gds $(TOP_ECO)/6_final.gds
-	@$(call metal_only,$(TOP),$(TOP_ECO))
-
-# The base partition's GDS made again from its DEF must pass against its GDS. A copy of its DEF with
-# a cell added and one with a cell moved, and the GDS made from each as the GDS rules make it, must
-# fail both checks.
-METAL_ONLY_BAD := $(METAL_ONLY)/bad
-METAL_ONLY_BAD_BASE := $(PARTITION)/$(METAL_ONLY_STAGE)
-metal_only_gds_from = DEF_FILE=$(1) GDS_FILE=$(2) $(PYTHON_EXE) flow/gds_merge.py
-
-metal-only-bad-fails:
-	@mkdir -p $(METAL_ONLY_BAD)
-	$(call metal_only_gds_from,$(METAL_ONLY_BAD_BASE).def,$(METAL_ONLY_BAD)/base.gds)
-	$(call metal_only_def,$(METAL_ONLY_BAD_BASE).def,$(METAL_ONLY_BAD_BASE).def)
-	$(call metal_only_gds,$(METAL_ONLY_BAD_BASE).gds,$(METAL_ONLY_BAD)/base.gds)
-	$(PYTHON_EXE) tests/cases/metal_only_edit.py add $(METAL_ONLY_BAD_BASE).def $(METAL_ONLY_BAD)/added.def
-	$(call metal_only_gds_from,$(METAL_ONLY_BAD)/added.def,$(METAL_ONLY_BAD)/added.gds)
-	$(PYTHON_EXE) tests/cases/metal_only_edit.py move $(METAL_ONLY_BAD_BASE).def $(METAL_ONLY_BAD)/moved.def
-	$(call metal_only_gds_from,$(METAL_ONLY_BAD)/moved.def,$(METAL_ONLY_BAD)/moved.gds)
-	@$(call fails_with,$(call metal_only_def,$(METAL_ONLY_BAD_BASE).def,$(METAL_ONLY_BAD)/added.def),metal_only_added_inverter: only in the ECO)
-	@$(call fails_with,$(call metal_only_gds,$(METAL_ONLY_BAD_BASE).gds,$(METAL_ONLY_BAD)/added.gds),Cont.drawing 6/0: XOR of [1-9])
-	@$(call fails_with,$(call metal_only_def,$(METAL_ONLY_BAD_BASE).def,$(METAL_ONLY_BAD)/moved.def),: location ( .* ) in the base)
-	@$(call fails_with,$(call metal_only_gds,$(METAL_ONLY_BAD_BASE).gds,$(METAL_ONLY_BAD)/moved.gds),Cont.drawing 6/0: XOR of [1-9])
+# SPARE REPORT
+.PHONY: spare-report spare-report-bad-fails
 
 # Every spare cell of each level's final DEF with its place, region and use, as a table and a
 # summary. The report fails on a spare tie without loads or with a load that is no spare, and on a
 # spare input that is on no net.
 SPARE_REPORT := $(BUILD)/checks/spare_report
-SPARE_REPORT_PARTITION_DEF ?= $(PARTITION_ECO)/6_final.def
-SPARE_REPORT_TOP_DEF ?= $(TOP_ECO)/6_final.def
+SPARE_REPORT_PARTITION_DEF ?= $(PARTITION)/6_final.def
+SPARE_REPORT_TOP_DEF ?= $(TOP)/6_final.def
 SPARE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
@@ -691,8 +544,7 @@ spare-report-bad-fails:
 # failed.
 SIGNOFF_CHECKS := signoff-partition signoff-top power-units power-units-bad-fails \
   check-partition check-partition-bad check-top check-top-bad \
-  equivalence-partition equivalence-eco equivalence-eco-base-differs metal-only-partition metal-only-top \
-  metal-only-bad-fails spare-report spare-report-bad-fails saturation-bench saturation-bad-fails \
+  equivalence-partition spare-report spare-report-bad-fails saturation-bench saturation-bad-fails \
   xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
   bench-bounds-bad-fails merge-node merge-node-bad-fails registers registers-bad-fails watermark watermark-bad-fails \
   flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
@@ -700,9 +552,8 @@ SIGNOFF_CHECKS := signoff-partition signoff-top power-units power-units-bad-fail
   standalone-timing standalone-timing-first-budgets standalone-timing-bad-fails handoff-timing flow-failures
 
 signoff-build:
-	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition eco-partition views-partition-eco \
-	  synth-partition-eco standalone-sdc gds-top gds-top-eco spare-report handoff picture-partition \
-	  picture-partition-eco picture-top
+	-$(MAKE) --no-print-directory -k FLOW_CHECKS=keep gds-partition views-partition standalone-sdc gds-top \
+	  spare-report handoff picture-partition picture-top
 
 signoff: signoff-build
 	$(MAKE) --no-print-directory -k FLOW_CHECKS=keep $(SIGNOFF_CHECKS)
@@ -769,9 +620,8 @@ HANDOFF_FILES := $(HANDOFF)/rop_partition.gds $(HANDOFF)/rop_partition.lef \
   $(HANDOFF)/rop_top.v $(HANDOFF)/rop_top.spef \
   $(addprefix $(HANDOFF)/spare_cells/,rop_partition.csv rop_partition.txt rop_top.csv rop_top.txt)
 
-# The hand-off also carries the spare cell reports and the ECO's list of used spares and rewired
-# nets. Its netlist (rop_partition.v) is the ECO's.
-handoff: $(HANDOFF_FILES) $(HANDOFF)/eco/rop_partition_eco_changes.txt
+# The hand-off also carries the spare cell reports.
+handoff: $(HANDOFF_FILES)
 
 $(HANDOFF)/rop_partition.gds: $(FINAL_PARTITION)/6_final.gds
 $(HANDOFF)/rop_partition.lef: $(FINAL_PARTITION)/rop_partition.lef
@@ -794,9 +644,6 @@ $(HANDOFF)/rop_top_typ.spef: $(call handoff_spef,$(FINAL_TOP),typ)
 $(HANDOFF)/rop_top_fast.spef: $(call handoff_spef,$(FINAL_TOP),fast)
 SPARE_HANDOFF := $(addprefix $(HANDOFF)/spare_cells/,rop_partition.csv rop_partition.txt rop_top.csv rop_top.txt)
 $(SPARE_HANDOFF): $(HANDOFF)/spare_cells/%: $(SPARE_REPORT)/%
-$(HANDOFF)/eco/rop_partition_eco_changes.txt: $(PARTITION_ECO)/6_final.odb
-	@mkdir -p $(@D)
-	cp $(PARTITION_ECO)/reports/eco_changes.txt $@
 $(addprefix $(HANDOFF)/standalone/,$(HANDOFF_STANDALONE)): $(HANDOFF)/standalone/%: constraints/standalone/%
 
 $(HANDOFF_FILES):
@@ -832,10 +679,6 @@ picture-partition: $(PARTITION)/3_3_place.odb $(PARTITION)/6_final.odb
 picture-top: $(TOP)/3_3_place.odb $(TOP)/6_final.odb
 	$(call picture,$(TOP)/3_3_place,PARTITION_LEF=$(PARTITION_LEF))
 	$(call picture,$(TOP)/6_final,PARTITION_LEF=$(PARTITION_LEF))
-
-# The ECO's partition beside the base's final one
-picture-partition-eco: $(PARTITION_ECO)/6_final.odb
-	$(call picture,$(PARTITION_ECO)/6_final,)
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -60,14 +60,14 @@
     "plusargs": [
       "+test=workload",
       "+test=straddle",
-      "+test=drops",
+      "+test=drops +saturation",
       "+test=flush",
       "+test=config",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=stall",
       "+test=run_edges",
       "+test=long_stall",
-      "+test=lag",
+      "+test=lag +saturation",
       "+test=scan",
       "+test=boundaries"
     ]
