@@ -1,25 +1,28 @@
 ECO changes
 ===========
 
-rtl/ holds the base's design, unchanged since release 1.2 (commit ``c9fd8e1``), and ``make`` builds
-the base's layout at both levels from it and from the flow in flow/. A change that is made as an ECO
-stands here twice: as a patch against rtl/, written by ``git diff`` of the changed files, and as a
-script that makes the same change on the base's finished partition from its spare cells.
+The layout is built from rtl/ by ``make``. A change that has to go in on the metal layers alone is
+made here, as a patch against rtl/ written by ``git diff`` of the changed files, and as a script that
+makes the same change on the finished partition from its spare cells.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - change
-     - applied by
+     - state
    * - ``rop_drop_counters_saturate.patch``
      - ``OVF[k]`` and ``LATE[k]`` saturate at 65535
-     - ``make eco-rtl``, to a copy in ``build/eco/rtl/``
+     - part of rtl/ since the late rule's repair
    * - ``rop_drop_counters_saturate.tcl``
      - the same change on 24 spare cells beside the counters, Metal1 to Metal5 alone
-     - ``make eco-partition``, into ``build/rop_partition_eco/``
+     - release 1.3's ECO, no longer built
 
-The patched copy is the release's RTL. The bench, the own checks and sign-off's ECO configurations
-(``signoff/rop_partition_eco.toml``, ``signoff/rop_top_eco.toml``) read it. The bench in tb/ checks
-the saturating counts in runs that take the plusarg ``+saturation``, which the ECO's configurations
-give and the base's do not, so the base keeps passing its own list of runs.
+The repair of the late rule needed 254 cells and 24 registers in the partition, which the spare
+cells cannot give, so the layout was built anew from rtl/ with both changes. The ECO's script, its
+sign-off configurations (``signoff/rop_partition_eco.toml``, ``signoff/rop_top_eco.toml`` with
+``designs/rop_partition_eco.json`` and ``designs/rop_top_eco.json``) and its metal-only check
+(``checks/metal_only.py`` with ``tests/cases/metal_only_edit.py``) are outside the build and CI.
+They run at commit ``aca9dad``, whose ``make all`` and ``make signoff`` build release 1.3's base and
+apply the ECO to it. The next metal-only change starts from the spare cells of the current layout,
+as the integration notes, section Spare cells and ECOs, describe.
