@@ -795,7 +795,8 @@ In function the integrator holds or drives these as follows:
 * ``scan_en`` at 0, as the functional mode files assume.
 * ``rst_n`` low for at least 16 cycles of ``clk_core``, synchronous to it.
 * ``s_axi_aresetn`` low for at least 2 cycles of ``axi_aclk`` after
-  ``axi_aclk`` starts again at the end of a core reset.
+  ``axi_aclk`` first starts at power-up. It may stay high through every
+  later core reset.
 * The matrix's timestamp counter cleared by the same ``rst_n`` and advanced by
   the same ``bx_strobe`` (Grenaa-ROP interface, Timestamps and the BX count).
 

@@ -132,7 +132,9 @@ each port, and never two hits of one pixel with one timestamp.
 in reset, rises within 8 cycles after the first cycle in which ``rst_n`` is
 sampled at 1, and is otherwise 1 whenever the port's two-entry buffer has
 room, also while ``RUN`` is 0. A hit taken while ``RUN`` is 0 at the partition, or while its column pair is
-masked there, is discarded and counted nowhere. Configuration reaches the
+masked there, is discarded and counted nowhere. The port decides this at the
+handshake and discards the hit itself, so such a hit takes no buffer entry
+and no writer cycle. Configuration reaches the
 partitions within 8 cycles after the write response that changed it.
 
 Timestamps and the BX count
@@ -168,8 +170,6 @@ checked in this order:
 
    * - case
      - outcome
-   * - ``RUN`` is 0 or its column pair is masked
-     - discarded, not counted
    * - the hit's age exceeds the region's lag, or equals it in the cycle in
        which bin ``rd_ts`` is opened (below)
      - dropped, counted as late
@@ -259,8 +259,8 @@ Clusters
 A core is 2 columns by 8 rows inside one column pair: core key ``(pair, row
 >> 3)``. The clusterer reads a bin's hits in the order in which they were
 stored and gathers them by core. A hit joins the open core of its key, or
-opens a new core. When ``OPEN_CORES`` cores are open and a hit needs a new
-one, the core that was opened first is closed and sent at once, so a bin with
+opens a new core. ``OPEN_CORES``, the number of cores that can be open at
+once, is 4. When that many cores are open and a hit needs a new one, the core that was opened first is closed and sent at once, so a bin with
 more cores than that gives two records for one core and loses no hit. At the
 end of the bin every open core is closed, in the order in which they were
 opened. Each closed core becomes one record.
@@ -393,18 +393,27 @@ The framer handles it all the same.
 
 Data blocks carry header ``01`` (``lane_data[66l+65:66l+64] = 01``) and go to
 the enabled lanes in turn, in lane order, skipping disabled lanes. After a
-reset and after every change of ``LANE_EN`` the next block goes to the lowest
+reset and after a write that changes ``LANE_EN`` the next block goes to the lowest
 enabled lane. A lane
 whose FIFO is empty sends idle blocks (header ``10``, payload 0). The lane
 FIFO holds 256 blocks and a two-block prefetch register. Each cycle in which
 ``lane_ready[l]`` is 1 the serializer takes ``lane_data`` of lane ``l``, and
-the next block (or an idle block) is on the port in the next cycle. When the
-next lane's FIFO is full, the framer waits.
+the next block (or an idle block) is on the port in the next cycle. A data
+block stays on ``lane_data`` until it is taken, and an idle block can be
+replaced by a data block in any cycle. When the next lane's FIFO is full, the
+framer waits.
+
+A lane starts a read of its FIFO only while at most one block is held past
+the FIFO, so with ``lane_ready`` at 1 in every cycle it sends 2 data blocks
+in 5 cycles, with idle blocks between them. Takes at least 3 cycles apart
+always find the next data block once it has been in the FIFO for 4 cycles.
+The serializer takes a block about every 6.2 cycles.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit words. Bits not listed read 0 and
+Addresses are byte addresses of 32-bit words, and an address whose bits 1:0
+are not 0 is unlisted. Bits not listed read 0 and
 ignore writes. ``wstrb`` is ignored: every write writes the whole word.
 
 .. list-table::
@@ -532,7 +541,8 @@ to the partitions. From the fifth cycle in which ``rst_n`` is sampled at 0
 until the reset has passed that pipeline, ``drain_ready`` is 0,
 ``lane_data`` carries idle blocks and ``axi_aclk`` stays low. ``axi_aclk`` starts with a rising edge 2
 cycles after the first cycle in which ``rst_n`` is sampled at 1, and
-``s_axi_aresetn`` must then stay low for its minimum length before it rises.
+at power-up ``s_axi_aresetn`` must stay low for its minimum length after
+that first edge. It may stay high through every later core reset.
 An AXI access of which any handshake (AW, W or AR) was taken before or
 during a core reset, and which is not yet answered, is answered after the
 reset with SLVERR and has no effect. A response already offered

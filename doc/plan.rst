@@ -142,18 +142,19 @@ which the clusterer sends as one record.
      - 2 hits per cycle / 2.5 hits = 0.8 per cycle
      - 1 per cycle
    * - lane payload
-     - 0.8 x 30 bits + 14 bits / 3 cycles = 29 bits per cycle
+     - 0.8 x 34.5 bits + 14 bits / 3 cycles = 32 bits per cycle
      - 4 x 1.28 Gb/s x 64/66 / 120 MHz = 41.4 bits per cycle
    * - lane FIFO port
      - 1 write per 4 cycles + 1 read per 6.2 cycles
      - 1 access per cycle
 
 The mean record is 12 bits of address and flag, 12.5 bits of map code for
-2.5 hits and 10 bits of ToT, about 30 bits with 5% for tags. Clusters at
-random positions straddle core boundaries in about 30% of cases, giving
-about 1.05 records and 37 bits per cycle. That is over the tree's capacity,
-so the stress run reports its record rate and drops without a claim of no
-loss.
+2.5 hits and 10 bits of ToT, 34.5 bits in all, and each BX adds a 14-bit
+tag. The lanes are then loaded to 78%. Clusters at random positions straddle
+core boundaries in about 30% of cases, giving about 1.05 records and up to
+41 bits per cycle (1.05 x 34.5 + 14 / 3), 99% of the lanes' capacity. That
+is over the tree's capacity, so the stress run reports its record rate and
+drops without a claim of no loss.
 
 Latency
 -------
@@ -439,7 +440,9 @@ has no effect.
 
 While ``RUN`` is 0 the drain ports still take hits and discard them, so that
 hits queued in the matrix during configuration are never filed under a later
-crossing. ``drain_ready`` is 0 only during reset. ``IDLE`` is set only after
+crossing. ``drain_ready`` is 0 during reset and otherwise only while the
+port's buffer is full, as under load when eight pairs share one write per
+cycle. ``IDLE`` is set only after
 ``RUN`` = 0 has reached every partition and every partition's empty status
 has come back, so a hit taken just before ``RUN`` fell is always counted.
 
