@@ -27,10 +27,10 @@ and the test or run that covers it. No requirement was eased.
        input hold at the fast corner with minimum delays of 0
    * - R2
      - Clusters at random positions straddle cores in about 30% of cases:
-       1.05 records per cycle against the tree's 1, 37 of the lanes' 41.4
-       bits per cycle.
+       1.05 records per cycle against the tree's 1, up to 41 of the lanes'
+       41.4 bits per cycle.
      - serious
-     - None to the tree, since a wider tree still loads the lanes to 90%.
+     - None to the tree, since a wider tree still loads the lanes to 99%.
        The throughput requirement's cluster is one core in one BX, so
        2 hits per cycle is 0.8 records per cycle.
      - testbench run ``test=workload`` (sustained rate and lost hits) and
@@ -112,7 +112,8 @@ and the test or run that covers it. No requirement was eased.
        future. They block bins and are sent 4,096 BX late.
      - serious
      - While ``RUN`` is 0 the drain ports take and discard hits.
-       ``drain_ready`` is 0 only during reset.
+       ``drain_ready`` stays 1 while ``RUN`` is 0, and falls only in reset
+       or while the port's buffer is full.
      - testbench run ``test=run_edges`` (hits offered while ``RUN`` is 0
        for 3,000 BX)
    * - S2
