@@ -86,11 +86,10 @@ set_output_delay {*}$outside -max 4.15 $count_outputs
 set_output_delay {*}$outside -min -0.10 $count_outputs
 
 # SCAN PORTS
-# The flow leaves the scan enable free, so that shift paths get hold repair at the functional
-# period. The enable and test mode come from the top's west edge port, up to 6.2 mm away. They
-# change only between shift and capture at the 25 MHz shift clock, so at the functional period the
-# top gets 5.0 ns to bring them here and the partition keeps 3.1 ns for its own tree. Both are held
-# by case analysis in every mode at the top, so flat timing gives no figure and these stay.
+# The enable and test mode come from the top's west edge port, up to 6.2 mm away. They change only
+# between shift and capture at the 25 MHz shift clock, so at the functional period the top gets
+# 5.0 ns to bring them here and the partition keeps 3.1 ns for its own tree. In this mode only the
+# flow times the enable and nothing times test mode, so flat timing gives no figure and these stay.
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 5.0 $scan_controls
 set_input_delay {*}$outside -min -0.30 $scan_controls

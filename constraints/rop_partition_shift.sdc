@@ -7,9 +7,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# SCAN SHIFT
-# Every flop shifts through its scan input, and test mode holds every reset pin inactive.
-set_case_analysis 1 [get_ports scan_en]
+# TEST MODE
+# Test mode holds every reset pin inactive. The scan enable is left free, so this mode times it
+# from its pin to every scan flop and clock gate, and times the shift and capture paths alike.
 set_case_analysis 1 [get_ports test_mode]
 
 # VARIATION
@@ -41,13 +41,20 @@ set_output_delay {*}$outside -max 11.05 $drain_outputs
 set_output_delay {*}$outside -min -0.15 $drain_outputs
 
 # INPUTS FROM TOP REGISTERS
-set_input_delay {*}$outside -max 2.95 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -max 2.95 [get_ports {rst_n test_mode}]
 set_input_delay {*}$outside -max 4.05 [get_ports {bx_*}]
 set_input_delay {*}$outside -max 4.90 [get_ports {cfg_*}]
 set_input_delay {*}$outside -max 3.10 [get_ports {rec_ready rec_hold_ts[*]}]
 set_input_delay {*}$outside -min -0.10 [get_ports {rst_n bx_*}]
 set_input_delay {*}$outside -min -0.05 [get_ports {cfg_* rec_ready rec_hold_ts[*]}]
-set_input_delay {*}$outside -min -0.30 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min -0.30 [get_ports test_mode]
+
+# SCAN ENABLE
+# The top brings the enable from its west edge port, which takes this mode's 10 ns, through its own
+# tree. Flat timing gives it up to 13.22 ns after the mean (u_part0, slow) and 0.61 ns at the
+# earliest (u_part2, fast).
+set_input_delay {*}$outside -max 13.50 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.45 [get_ports scan_en]
 
 # OUTPUTS TO TOP REGISTERS
 set link_outputs [get_ports -filter "direction == output" {rec_valid rec_addr[*] rec_ts[*] rec_map[*] rec_map_len[*] rec_tot[*] rec_hits[*] rec_done_ts[*]}]

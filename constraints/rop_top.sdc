@@ -70,15 +70,14 @@ set_output_delay -clock clk_axi_out -max 7.5 $axi_outputs
 set_output_delay -clock clk_axi_out -min 0.0 $axi_outputs
 
 # SCAN PORTS
-# The flow leaves the scan enable free, so that shift paths get hold repair at the functional
-# period. The scan inputs enter on the west edge beside the strobe and reset and take their budget.
+# The scan inputs enter on the west edge beside the strobe and reset and take their budget.
 set scan_inputs [get_ports {test_mode scan_in[*]}]
 set_input_delay {*}$core -max 3.0 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
 
-# The scan enable changes only between shift and capture, at the 25 MHz shift clock, and the
-# shift mode times it with its own budget. At the functional period it has to cross the die to the
-# last partition, so the flow gives it the whole cycle up to the partition's own budget.
+# The scan enable changes only between shift and capture, at the 25 MHz shift clock. Only the flow
+# times it at the functional period, and since it has to cross the die to the last partition, it
+# gets the whole cycle up to the partition's own budget.
 set_input_delay {*}$core -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 

@@ -11,10 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# SCAN SHIFT
-# Every flop shifts through its scan input, test mode holds every reset pin inactive and puts the
-# AXI domain on the core clock.
-set_case_analysis 1 [get_ports scan_en]
+# TEST MODE
+# Test mode holds every reset pin inactive and puts the AXI domain on the core clock. The scan enable
+# is left free, so this mode times it from its port to every scan flop and clock gate, and times the
+# shift and capture paths alike, at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # VARIATION

@@ -21,7 +21,7 @@ proc repair_shift_hold {hold_margin parasitics} {
   puts [format "Shift mode after repair: hold %.3f ns" [sta::worst_slack -min]]
 
   delete_clock [all_clocks]
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports test_mode]
   set ::env(SDC_FILE) $func_sdc
   read_constraints
   uplevel #0 $parasitics

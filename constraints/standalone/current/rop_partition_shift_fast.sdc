@@ -7,9 +7,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # The port delays below count on the layout's clock tree
 set_propagated_clock [all_clocks]
 
-# SCAN SHIFT
-# Every flop shifts through its scan input, and test mode holds every reset pin inactive.
-set_case_analysis 1 [get_ports scan_en]
+# TEST MODE
+# Test mode holds every reset pin inactive. The scan enable is left free, so this mode times it
+# from its pin to every scan flop and clock gate, and times the shift and capture paths alike.
 set_case_analysis 1 [get_ports test_mode]
 
 # VARIATION
@@ -87,7 +87,8 @@ set_input_delay -clock clk_shift -max 11.3591 [get_ports {{drain_valid[0]} {drai
 set_input_delay -clock clk_shift -max 11.3591 [get_ports {{drain_valid[8]} {drain_valid[9]} {drain_valid[10]} {drain_valid[11]} {drain_valid[12]} {drain_valid[13]} {drain_valid[14]} {drain_valid[15]}}]
 set_input_delay -clock clk_shift -max 3.7091 [get_ports {{rec_hold_ts[0]} {rec_hold_ts[1]} {rec_hold_ts[2]} {rec_hold_ts[3]} {rec_hold_ts[4]} {rec_hold_ts[5]} {rec_hold_ts[6]} {rec_hold_ts[7]}}]
 set_input_delay -clock clk_shift -max 3.7091 [get_ports {{rec_hold_ts[8]} {rec_hold_ts[9]} {rec_hold_ts[10]} {rec_hold_ts[11]} rec_ready}]
-set_input_delay -clock clk_shift -max 3.5591 [get_ports {rst_n scan_en test_mode}]
+set_input_delay -clock clk_shift -max 3.5591 [get_ports {rst_n test_mode}]
+set_input_delay -clock clk_shift -max 14.1091 [get_ports {scan_en}]
 set_input_delay -clock clk_shift -max 22.5591 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]}}]
 set_input_delay -clock clk_shift -min 0.4510 [get_ports {{bx_bcid[0]} {bx_bcid[1]} {bx_bcid[2]} {bx_bcid[3]} {bx_bcid[4]} {bx_bcid[5]} {bx_bcid[6]} {bx_bcid[7]}}]
 set_input_delay -clock clk_shift -min 0.4510 [get_ports {{bx_bcid[8]} {bx_bcid[9]} {bx_bcid[10]} {bx_bcid[11]} bx_strobe rst_n}]
@@ -148,8 +149,9 @@ set_input_delay -clock clk_shift -min 0.3510 [get_ports {{drain_hit[384]} {drain
 set_input_delay -clock clk_shift -min 0.3510 [get_ports {{drain_hit[392]} {drain_hit[393]} {drain_hit[394]} {drain_hit[395]} {drain_hit[396]} {drain_hit[397]} {drain_hit[398]} {drain_hit[399]}}]
 set_input_delay -clock clk_shift -min 0.3510 [get_ports {{drain_valid[0]} {drain_valid[1]} {drain_valid[2]} {drain_valid[3]} {drain_valid[4]} {drain_valid[5]} {drain_valid[6]} {drain_valid[7]}}]
 set_input_delay -clock clk_shift -min 0.3510 [get_ports {{drain_valid[8]} {drain_valid[9]} {drain_valid[10]} {drain_valid[11]} {drain_valid[12]} {drain_valid[13]} {drain_valid[14]} {drain_valid[15]}}]
-set_input_delay -clock clk_shift -min 0.2510 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_shift -min 1.0010 [get_ports {scan_en}]
 set_input_delay -clock clk_shift -min 0.8010 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]}}]
+set_input_delay -clock clk_shift -min 0.2510 [get_ports {test_mode}]
 set_output_delay -clock clk_shift -max 3.5990 [get_ports {{cnt_late[0]} {cnt_late[1]} {cnt_late[2]} {cnt_late[3]} {cnt_late[4]} {cnt_late[5]} {cnt_late[6]} {cnt_late[7]}}]
 set_output_delay -clock clk_shift -max 3.5990 [get_ports {{cnt_late[8]} {cnt_late[9]} {cnt_late[10]} {cnt_late[11]} {cnt_late[12]} {cnt_late[13]} {cnt_late[14]} {cnt_late[15]}}]
 set_output_delay -clock clk_shift -max 3.5990 [get_ports {{cnt_late[16]} {cnt_late[17]} {cnt_late[18]} {cnt_late[19]} {cnt_late[20]} {cnt_late[21]} {cnt_late[22]} {cnt_late[23]}}]
