@@ -111,6 +111,7 @@ set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
 set setup_uncertainty 0.25
 set hold_uncertainty 0.05
+set least_margin 0.05 ;# ns to spare on every budget
 set problems {}
 set groups [dict create]
 set skipped [dict create constant {} unread {} uncaptured {}]
@@ -154,6 +155,9 @@ foreach instance [dict get $design instances] {
         }
         if {$margin < 0} {
           lappend problems [format "%s %s delay %.3f ns outside its budget %.3f ns" $name $side $outside $budget]
+        } elseif {$margin < $least_margin} {
+          lappend problems [format "%s %s delay %.3f ns within %.3f ns of its budget %.3f ns, less than %.3f ns" \
+            $name $side $outside $margin $budget $least_margin]
         }
       }
     }
