@@ -194,7 +194,7 @@ flat_check = (mkdir -p $(CHECKS) && \
   [ $$status -eq 0 ] && grep -q '^\(FLAT TIMING\|CLOCK TREE\) PASS' $(CHECKS)/$(2)_$(3)_$(4).log)
 
 .PHONY: flat-timing flat-timing-bad flat-timing-bad-fails clock-tree clock-tree-bad clock-tree-bad-fails \
-  port-budgets port-budgets-bad port-budgets-bad-fails utilization utilization-bad utilization-low utilization-bad-fails scan scan-bad scan-bad-fails \
+  port-budgets port-budgets-bad port-budgets-margin-bad port-budgets-bad-fails utilization utilization-bad utilization-low utilization-bad-fails scan scan-bad scan-bad-fails \
   standalone-compare standalone-compare-bad-loosen standalone-compare-bad-tighten standalone-compare-bad-fails \
   standalone-timing standalone-timing-first-budgets standalone-timing-bad standalone-timing-bad-fails own-checks
 
@@ -237,8 +237,13 @@ port-budgets: $(FLAT_INPUTS)
 port-budgets-bad: $(FLAT_INPUTS)
 	@$(call port_budget_check,port_budgets_bad,slow,func,tests/cases/port_budgets_tight.sdc)
 
+# Drain inputs budgeted 0.02 ns over their latest arrival, must fail on the margin
+port-budgets-margin-bad: $(FLAT_INPUTS)
+	@$(call port_budget_check,port_budgets_margin_bad,slow,func,tests/cases/port_budgets_margin.sdc)
+
 port-budgets-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory port-budgets-bad,drain_.* max delay .* outside its budget 3.000)
+	@$(call fails_with,$(MAKE) --no-print-directory port-budgets-margin-bad,drain_.* max delay .* within 0.0[0-4][0-9] ns of its budget 4.720)
 
 # INSERTION AND SKEW FROM clk_core TO EVERY FLOP AND SRAM
 clock-tree: $(FLAT_INPUTS)
