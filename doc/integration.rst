@@ -371,7 +371,8 @@ ports                                               func (ns)      shift (ns)   
 ``rec_ready``, ``rec_hold_ts`` in                   3.10, -0.05    3.10, -0.05     2.95, -0.30     2.95, -0.30
 record link out (``rec_valid`` to ``rec_done_ts``)  4.90, -0.05    4.90, -0.05     4.15, -0.45     4.15, -0.45
 ``cnt_*``, ``rec_empty`` out                        4.15, -0.10    4.15, -0.10     4.15, -0.45     4.15, -0.45
-``scan_en``, ``test_mode`` in                       5.0, -0.30     2.95, -0.30     5.0, -0.30      2.95, -0.30
+``scan_en`` in                                      5.0, -0.30     13.50, 0.45     5.0, -0.30      2.95, -0.30
+``test_mode`` in                                    5.0, -0.30     2.95, -0.30     5.0, -0.30      2.95, -0.30
 ``scan_in`` in                                      6.12, 0.25     21.95, 0.25     6.12, -0.30     21.95, -0.30
 ``scan_out`` out                                    2.70, -0.45    17.95, -0.45    1.65, -0.45     13.95, -0.45
 ==================================================  =============  ==============  ==============  ==============
@@ -467,14 +468,20 @@ first layout, from the same run record.
      - -0.30
      - 0.25
      - by the rule. The earliest chain input arrived 0.44 ns after the mean.
+   * - ``scan_en``, shift
+     - 2.95, -0.30
+     - 13.50, 0.45
+     - by the rule, from flat timing of the 1.3 layout, once the shift mode
+       left the enable free (section Scan). The top's port takes 10 ns, and
+       the enable reaches the pins up to 13.22 ns after the mean
+       (``u_part0``, slow) and 0.61 ns at the earliest (``u_part2``, fast).
 
 Some budgets kept their first values. The chain outputs keep their first
-minimum, because they meet the next instance's chain input
-directly, whose minimum rose to 0.25 ns. The scan enable and test mode keep
-theirs, because case analysis holds them in every mode at the top, so flat
-timing gives them no figure. ``rst_n``, the drain inputs, the counts and the
-chain inputs keep their first maximum, which the top met with more than
-0.25 ns to spare.
+minimum, because they meet the next instance's chain input directly, whose
+minimum rose to 0.25 ns. Test mode keeps its budgets and the scan enable its
+functional one, because case analysis holds them there, so flat timing gives
+them no figure. ``rst_n``, the drain inputs, the counts and the chain inputs
+keep their first maximum, which the top met with more than 0.25 ns to spare.
 
 The top's flow closes against budget views, not against the partition's own
 views. For each corner ``flow/budget_view.py`` rewrites the partition's view
@@ -488,25 +495,32 @@ of the assembly should use.
 Port budget check
 ~~~~~~~~~~~~~~~~~
 
-``make port-budgets`` on this layout measures, at each instance's pins, the
-outside delay that flat timing gives from that instance's mean register
-arrival, and holds it against the budget of the same mode. It passes at both
-corners in both modes.
+``make port-budgets`` measures, at each instance's pins, the outside delay
+that flat timing gives from that instance's mean register arrival, and holds
+it against the budget of the same mode. Every budget must keep 0.05 ns to
+spare, and the check fails on any smaller margin. On the 1.3 layout it
+passes at both corners in both modes.
 
-* The least margin on a maximum is 0.056 ns (``u_part2/rec_ts[1]``, slow,
-  both modes), against 0.009 ns at ``u_part2/drain_ready[15]`` in release
-  1.1. ``drain_ready`` now keeps 0.669 ns in shift and 0.626 ns in the
-  functional mode (``u_part3/drain_ready[2]``, slow).
-* The least margin on a minimum is 0.137 ns (``u_part2/rec_hold_ts[6]``,
+* The least margin on a maximum is 0.252 ns (``u_part0/drain_valid[0]``,
+  slow, functional mode), where the drain inputs take up to 4.698 ns against
+  4.95.
+* The least margin on a minimum is 0.126 ns (``u_part1/rec_hold_ts[6]``,
   fast, both modes).
-* The drain inputs take up to 4.627 ns against 4.95 and the chain inputs
-  5.802 ns against 6.12, both at the slow corner in the functional mode.
-* It leaves out 16 pin sides held by case analysis (``scan_en`` and
-  ``test_mode``) and the 8 of the unread ``bx_strobe``.
+* The chain inputs take up to 5.688 ns against 6.12 (slow, functional mode).
+* In shift ``scan_en`` takes up to 13.222 ns against 13.50 (``u_part0``,
+  slow) and 0.610 ns against 0.45 at the earliest (``u_part2``, fast).
+* It leaves out the pin sides that case analysis holds (``test_mode`` in both
+  modes, ``scan_en`` in the functional mode) and the 8 of the unread
+  ``bx_strobe``.
+
+``make port-budgets-bad-fails`` expects two bad cases to fail. One budgets
+the drain inputs at 3.0 ns, which every instance exceeds. The other budgets
+them at 4.72 ns, 0.022 ns over the latest drain input, which is inside the
+margin.
 
 The last instance's chain outputs enter the top's own segment at the band's
-east end, and the worst chain output takes 1.216 ns in shift
-(``u_part0/scan_out[2]``, slow) against the 17.95 ns budget, which was set
+east end, and the worst chain output takes 1.412 ns in shift
+(``u_part3/scan_out[4]``, slow) against the 17.95 ns budget, which was set
 for the scan order of the first layout.
 
 Timing views
@@ -621,13 +635,13 @@ corners in both modes, and fails on any negative slack at a port. It writes
 the least setup and hold slack of each port group to
 ``build/checks/standalone_timing_current_<mode>_<corner>.rpt``, and ``make
 handoff-timing`` copies these reports to the hand-off. Every port group met
-its budget in every session on this layout, with least setup +0.596 ns and
-least hold +0.083 ns. The table gives each group's least slack over the six
-sessions. Where the functional and shift sessions give the same figure, both
-are named. ``scan_en`` and ``test_mode`` are held by case analysis, and
-``bx_strobe`` reaches no cell in the partition. The bad case raises one
-``drain_ready`` budget by 2 ns and fails there, as ``make
-standalone-timing-bad-fails`` expects.
+its budget in every session on the 1.3 layout, with least setup +0.552 ns
+and least hold +0.081 ns. The table gives each group's least slack over the
+six sessions. Where the functional and shift sessions give the same figure,
+both are named. ``test_mode`` is held by case analysis in both modes and
+``scan_en`` in the functional mode, and ``bx_strobe`` reaches no cell in the
+partition. The bad case raises one ``drain_ready`` budget by 2 ns and fails
+there, as ``make standalone-timing-bad-fails`` expects.
 
 .. list-table:: Least port slack of the partition alone under the current standalone files, this layout (ns)
    :header-rows: 1
@@ -638,96 +652,100 @@ standalone-timing-bad-fails`` expects.
      - least hold (corner, mode)
    * - ``bx_bcid``
      - input
-     - +2.695 (slow, func)
-     - +0.095 (fast, func and shift)
+     - +2.620 (slow, func)
+     - +0.106 (fast, func and shift)
    * - ``cfg_mask``
      - input
-     - +1.869 (slow, func)
-     - +0.092 (fast, func and shift)
+     - +1.889 (slow, func)
+     - +0.111 (fast, func and shift)
    * - ``cfg_run``
      - input
-     - +2.130 (slow, func)
-     - +0.096 (fast, func and shift)
+     - +2.019 (slow, func)
+     - +0.137 (fast, func and shift)
    * - ``cfg_window``
      - input
-     - +2.014 (slow, func)
-     - +0.102 (fast, func and shift)
+     - +1.927 (slow, func)
+     - +0.103 (fast, func and shift)
    * - ``cnt_late``
      - output
-     - +2.699 (slow, func)
-     - +0.085 (fast, func and shift)
+     - +2.521 (slow, func)
+     - +0.127 (fast, func and shift)
    * - ``cnt_overflow``
      - output
-     - +2.703 (slow, func)
-     - +0.084 (fast, func and shift)
+     - +2.537 (slow, func)
+     - +0.115 (fast, func and shift)
    * - ``drain_hit``
      - input
-     - +1.249 (slow, func)
-     - +0.105 (fast, func and shift)
+     - +1.212 (slow, func)
+     - +0.104 (fast, func and shift)
    * - ``drain_ready``
      - output
-     - +1.479 (slow, func)
-     - +0.091 (fast, func and shift)
+     - +1.374 (slow, func)
+     - +0.081 (fast, func and shift)
    * - ``drain_valid``
      - input
-     - +0.598 (slow, func)
+     - +0.552 (slow, func)
      - +0.122 (fast, func and shift)
    * - ``rec_addr``
      - output
-     - +2.060 (slow, func)
-     - +0.094 (fast, func and shift)
+     - +2.116 (slow, func)
+     - +0.090 (fast, func and shift)
    * - ``rec_done_ts``
      - output
-     - +1.997 (slow, func)
-     - +0.132 (fast, func and shift)
+     - +1.970 (slow, func)
+     - +0.146 (fast, func and shift)
    * - ``rec_empty``
      - output
-     - +2.731 (slow, func)
-     - +0.141 (fast, func and shift)
+     - +2.619 (slow, func)
+     - +0.174 (fast, func and shift)
    * - ``rec_hits``
      - output
-     - +2.189 (slow, func)
-     - +0.110 (fast, func and shift)
+     - +2.253 (slow, func)
+     - +0.085 (fast, func and shift)
    * - ``rec_hold_ts``
      - input
-     - +3.713 (slow, func)
-     - +0.112 (fast, func and shift)
+     - +3.610 (slow, func)
+     - +0.116 (fast, func and shift)
    * - ``rec_map``
      - output
-     - +2.151 (slow, func)
-     - +0.083 (fast, func and shift)
+     - +2.222 (slow, func)
+     - +0.084 (fast, func and shift)
    * - ``rec_map_len``
      - output
-     - +2.187 (slow, func)
-     - +0.097 (fast, func and shift)
+     - +2.229 (slow, func)
+     - +0.098 (fast, func and shift)
    * - ``rec_ready``
      - input
-     - +1.870 (slow, func)
-     - +0.183 (fast, func and shift)
+     - +1.955 (slow, func)
+     - +0.275 (fast, func and shift)
    * - ``rec_tot``
      - output
-     - +2.138 (slow, func)
-     - +0.092 (fast, func and shift)
+     - +2.155 (slow, func)
+     - +0.082 (fast, func and shift)
    * - ``rec_ts``
      - output
-     - +1.922 (slow, func)
-     - +0.142 (fast, func and shift)
+     - +1.964 (slow, func)
+     - +0.140 (fast, func and shift)
    * - ``rec_valid``
      - output
-     - +1.910 (slow, func)
-     - +0.209 (fast, func and shift)
+     - +1.775 (slow, func)
+     - +0.239 (fast, func and shift)
    * - ``rst_n``
      - input
-     - +3.882 (slow, func)
-     - +0.173 (fast, func and shift)
+     - +3.988 (slow, func)
+     - +0.138 (fast, func and shift)
+   * - ``scan_en``
+     - input
+     - +23.407 (slow, shift)
+     - +0.866 (fast, shift)
    * - ``scan_in``
      - input
-     - +1.189 (slow, func)
-     - +0.288 (fast, func and shift)
+     - +1.165 (slow, func)
+     - +0.253 (fast, func and shift)
    * - ``scan_out``
      - output
-     - +0.596 (slow, func)
-     - +3.767 (fast, func)
+     - +0.595 (slow, func)
+     - +3.760 (fast, func)
 
 The first budgets were replaced by the rebudget from flat timing, and the
 layout was closed to the current ones only.
@@ -779,11 +797,59 @@ On this layout the partition's stitch put its 5,689 flops into chains of
 711 (one of 712), and the top's stitch put 4,484 flops into chains of 560 or
 561 (the placement stage logs). ``make scan`` shifted all 8 chains on the
 routed netlists of this layout, each with 3,404 to 3,408 flops and 4
-lockup latches, 27,800 bits in all. In shift
-``clk_core`` runs at 25 MHz, ``scan_en`` and ``test_mode`` are 1 and the
-top's ports have 10 ns each way. In the functional mode the top gives
-``test_mode`` and ``scan_in`` 3.0 ns and ``scan_en`` the whole cycle up to
-the partition's 5.0 ns, and leaves ``scan_out`` untimed.
+lockup latches, 27,800 bits in all.
+
+Scan timing
+~~~~~~~~~~~
+
+Sign-off's shift mode runs ``clk_core`` at 25 MHz with ``test_mode`` held at
+1 and ``scan_en`` free. At both levels it therefore times ``scan_en`` from the
+port to the scan enable of every scan flop and the test enable of every clock
+gate, for setup and hold at the slow and fast corners, and times the shift
+and capture paths at the shift period. Every top port has 10 ns each way in
+shift. The partition's ``scan_en`` pin has a shift budget of its own
+(section Timing budgets), which ``make port-budgets`` holds at all four
+instances.
+
+In the functional mode sign-off holds ``scan_en`` at 0 at both levels. The
+flow reads the functional constraints without that case analysis, so that
+the scan paths get hold repair, and gives ``scan_en`` the whole cycle up to
+the partition's 5.0 ns. The top gives ``test_mode`` and ``scan_in`` 3.0 ns
+in that mode and leaves ``scan_out`` untimed.
+
+The top's flow also repairs hold under the shift constraints. With
+``scan_en`` free there it found nothing more to repair, and the top rebuilt
+into the same layout. On it sign-off's timing check gave the worst
+``scan_en`` slacks below. The top's figures take the partition's view at its
+pins.
+
+.. list-table:: Worst ``scan_en`` slack in shift, 1.3 layout, sign-off ``timing`` (ns)
+   :header-rows: 1
+
+   * - level
+     - endpoints
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+   * - partition
+     - 6,106 (5,689 flops, 417 clock gates)
+     - +23.425
+     - +25.084
+     - +1.488
+     - +0.864
+   * - top
+     - 4,535 (4,484 flops, 47 clock gates, 4 partition pins)
+     - +23.717
+     - +27.317
+     - +0.660
+     - +0.197
+
+The whole shift mode closed with setup +17.008 ns and hold +0.227 ns (slow)
+and +0.098 ns (fast) at the partition, and +17.492 ns, +0.223 ns and
++0.055 ns at the top. The capture paths from the AXI registers, which take
+``clk_core`` through the clock mux in shift, into the register file keep
+at least +0.104 ns of hold at the fast corner.
 
 Resets and static signals
 -------------------------
