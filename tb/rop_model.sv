@@ -10,6 +10,7 @@ package rop_model;
   localparam int BINS = 32;
   localparam int BIN_HITS = 16;
   localparam int LAG_LIMIT = 1024;
+  localparam int AGE_LIMIT = 4064;          // BX from a hit's crossing to its handshake
   localparam int TAG_BITS = 14;
   localparam int COUNT_FULL = 65535;        // a drop counter stays here until rst_n
 
@@ -53,13 +54,6 @@ package rop_model;
       $display("NOTE %0t: %s", $realtime, text);
     endfunction
   endclass
-
-  // TIMESTAMPS
-  function automatic bit ts_older(int a, int b);
-    int distance;
-    distance = (b - a) & 12'hfff;
-    return distance >= 1 && distance <= 2047;
-  endfunction
 
   // ADDRESSES AND MAP BITS
   function automatic int core_address(int pair, int row);
@@ -462,9 +456,10 @@ package rop_model;
       end
     endfunction
 
+    // Within the age limit, the age against the exact lag is the crossing against rd_ts
     function int write(hit_item item);
       int b;
-      if (ts_older(item.abs_ts & 12'hfff, rd_ts & 12'hfff)) return DROP_LATE;
+      if (item.abs_ts < rd_ts) return DROP_LATE;
       if (bx - rd_ts >= LAG_LIMIT) return DROP_LAG;
       b = item.abs_ts & (BINS - 1);
       if (bin_count[b] > 0 && bin_tag[b] != item.abs_ts) return DROP_TAG;
@@ -1330,6 +1325,7 @@ package rop_model;
     hit_item hits [$];
     hit_item item;
     record_item records [$];
+    region_timeline timeline;
     int ts;
 
     errors_before = log::errors;
@@ -1414,9 +1410,19 @@ package rop_model;
         log::error($sformatf("model: last record %s", records[OPEN_CORES + 1].show()));
     end
 
-    // half-range timestamp order
-    if (!ts_older(4095, 0) || ts_older(0, 4095) || !ts_older(0, 2047) || ts_older(0, 2048) || ts_older(5, 5))
-      log::error("model: timestamp order is wrong");
+    // late rule 1 and 2086 BX before rd_ts, at rd_ts, and a fresh hit in a region 2394 BX behind
+    timeline = new(0, 16);
+    timeline.bx = 2620;
+    timeline.rd_ts = 2606;
+    item = new(0, 19, 0, 0, 0, 520);
+    if (timeline.write(item) != DROP_LATE) log::error("model: a hit 2086 BX before rd_ts is not late");
+    item = new(1, 19, 1, 0, 0, 2605);
+    if (timeline.write(item) != DROP_LATE) log::error("model: a hit 1 BX before rd_ts is not late");
+    item = new(2, 19, 2, 0, 0, 2606);
+    if (timeline.write(item) != STORED) log::error("model: a hit for bin rd_ts is not stored");
+    timeline.bx = 5000;
+    item = new(3, 19, 3, 0, 0, 4999);
+    if (timeline.write(item) != DROP_LAG) log::error("model: a fresh hit in a region 2394 BX behind is not overflow");
 
     if (log::errors != errors_before) log::error("model self-check failed");
   endfunction

@@ -521,6 +521,9 @@ module rop_tb;
       if (drain_valid[p] && seen_ready[p] && port_offer[p] >= 0) begin
         item = board.hits[port_offer[p]];
         board.accept(item, cycle, (bx - item.ts) & 12'hfff, eligibility(p));
+        if (!item.off_timeline && abs_bx - item.abs_ts > AGE_LIMIT)
+          log::error($sformatf("%s taken %0d BX after its crossing, past the limit of %0d", item.show(),
+                               abs_bx - item.abs_ts, AGE_LIMIT));
         note_handshake(p, item);
         port_last[p] = cycle;
         port_offer[p] = -1;
@@ -1204,9 +1207,8 @@ module rop_tb;
   endfunction
 
   // Hit number sent past hold_ts, on all eight pairs of the region, so that its timestamp moves on by one bin
-  // round only every 4096 hits. The last is then 1,670 BX past the first bin, and the region's read pointer, which
-  // can stop as early as its first bin, stays less than 2048 BX behind every such hit, so that none reads as older
-  // across the wrap, which would make it late.
+  // round only every 4096 hits. Most are taken far past the age limit, but neither their crossing nor one a
+  // multiple of 4096 BX later lies before the region's read pointer, so none is late.
   function automatic void send_held(int region, int sent, bit sure);
     send_overflow(region, sent % 8, (sent / 8) % 256, (sent / 2048) % 2, saturation_hold_ts + BINS * (sent / 4096), sure);
   endfunction
@@ -2220,11 +2222,9 @@ module rop_tb;
     longint waiting_start;
     longint watermark;
     longint newest;
-    longint oldest;
     hit_item item;
 
     certain = 0;
-    oldest = epoch_base + LAG_LIMIT;
     foreach (lag_probes[i]) begin
       item = lag_probes[i];
       if (!item.accepted || item.eligible != 1 || item.lost_reset) continue;
@@ -2236,7 +2236,7 @@ module rop_tb;
       if (next >= board.delivered.size()) continue;
       watermark = board.delivered[next].abs_ts - 1;
       newest = watermark + LAG_LIMIT + 1;
-      if (item.abs_ts <= newest || item.abs_ts - oldest > 2047) continue;
+      if (item.abs_ts <= newest) continue;
       if (lag_probe_bx[i] - trail_bound - newest < LAG_LIMIT) continue;
       item.certain_far = 1;
       certain++;
@@ -2247,6 +2247,143 @@ module rop_tb;
       log::error($sformatf("only %0d of %0d probe hits were taken while certainly %0d BX or more behind", certain,
                            lag_probes.size(), LAG_LIMIT));
   endfunction
+
+  // TEST: ONE HIT 2100 BX OLD
+  // Region 2 is current, so its read pointer is one window behind the count when the old hit arrives. Fresh hits
+  // on the region's pairs then find every bin free, including the one that the old hit would hold.
+  localparam int OLD_HIT_COUNT = 2620;
+  localparam int OLD_HIT_AGE = 2100;
+  localparam int OLD_HIT_PAIR = 19;
+  localparam int OLD_HIT_TRAFFIC_BX = 2200;
+
+  task automatic test_late_old_hit();
+    hit_item old_hit;
+    int start;
+    int overflow_data;
+    int late_data;
+    int region;
+
+    unique_keys = 1;
+    power_up();
+    enable_readout(4'hf, 16);
+    while (abs_bx - epoch_base < OLD_HIT_COUNT) tick();
+
+    // the old hit, then fresh hits on pairs 16 to 23
+    old_hit = board.make_hit(OLD_HIT_PAIR, urange(0, 255), urange(0, 1), urange(0, 15), abs_bx - OLD_HIT_AGE, cycle);
+    used_key[old_hit.key()] = 1;
+    port_queue[OLD_HIT_PAIR].push_back(old_hit.id);
+    region = old_hit.region();
+    start = abs_bx;
+    traffic(1, 0.2, 64'hff << (8 * region));
+    while (abs_bx - start < OLD_HIT_TRAFFIC_BX) tick();
+    traffic(0, 0.0);
+    for (int i = 0; i < 100 && !ports_empty(); i++) tick();
+    ticks(take_bound);
+
+    // counters once idle
+    axi_write(CTRL, 0);
+    wait_idle();
+    axi_read(OVF0 + 8 * region, overflow_data);
+    axi_read(LATE0 + 8 * region, late_data);
+    $display("NOTE late_old_hit: %s offered at crossing %0d, OVF[%0d] %0d, LATE[%0d] %0d", old_hit.show(),
+             start - epoch_base, region, overflow_data, region, late_data);
+    if (late_data != 1)
+      log::error($sformatf("LATE[%0d] reads %0d, expected 1: the hit %0d BX old must be dropped as late", region,
+                           late_data, OLD_HIT_AGE));
+    if (overflow_data != 0)
+      log::error($sformatf("OVF[%0d] reads %0d, expected 0: every fresh hit must be stored", region, overflow_data));
+    close_run();
+    if (!old_hit.accepted) log::error($sformatf("the hit %0d BX old was not taken", OLD_HIT_AGE));
+    if (old_hit.delivered)
+      log::error($sformatf("the hit %0d BX old left on the lanes: %s", OLD_HIT_AGE, old_hit.show()));
+    if (old_hit.outlook != EXPECT_LATE)
+      log::error($sformatf("the model does not drop the hit %0d BX old as late", OLD_HIT_AGE));
+  endtask
+
+  // TEST: REGIONS 2048 BX OR MORE BEHIND
+  // The lanes stop while fresh hits arrive at random, so the lane FIFOs fill, the framer waits and the hold limit
+  // stops every region, which then falls more than 2048 BX behind. At 1.2 hits per cycle the FIFOs are full near
+  // crossing 1100, where 0.3 would fill them only near crossing 4000. No hit is sent after the lanes resume, so the
+  // replay of the stop gives every outcome, and its late reading is set free as the lanes resume.
+  localparam int FAR_STOP_BX = 4500;
+  localparam int FAR_DRAIN_CYCLES = 20000;
+
+  task automatic test_late_far_behind();
+    real rate;
+    longint blocks;
+    int still;
+    int start;
+    int stop_end;
+    int overflow_count [REGIONS];
+    int late_count [REGIONS];
+    int dropped [REGIONS];
+    int certain [REGIONS];
+    int watermark_low;
+    int watermark_high;
+    int lag_least;
+
+    if (!$value$plusargs("far_rate=%f", rate)) rate = 1.2;
+    unique_keys = 1;
+    power_up();
+    enable_readout(4'hf, 16);
+
+    // lanes stopped under fresh hits
+    lane_mode = 2;
+    tick();
+    replay_stop = cycle;
+    replay_first_block = reader.data_blocks;
+    start = abs_bx;
+    traffic(1, rate);
+    while (abs_bx - start < FAR_STOP_BX) tick();
+    traffic(0, 0.0);
+    for (int i = 0; i < 100 && !ports_empty(); i++) tick();
+    ticks(take_bound);
+    stop_end = abs_bx;
+
+    // lanes ready, no more hits
+    lane_mode = 0;
+    replay_resume = cycle;
+    replay_free = cycle;
+    replay_hold = 1;
+    blocks = reader.data_blocks;
+    still = 0;
+    for (int i = 0; i < FAR_DRAIN_CYCLES && still < 200; i++) begin
+      tick();
+      still = reader.data_blocks == blocks ? still + 1 : 0;
+      blocks = reader.data_blocks;
+    end
+    axi_write(CTRL, 0);
+    wait_idle();
+    read_counters(overflow_count, late_count);
+    close_run();
+
+    // every drop is overflow, and the count is exact
+    foreach (dropped[k]) begin
+      dropped[k] = 0;
+      certain[k] = 0;
+    end
+    foreach (board.hits[i]) begin
+      if (!board.hits[i].accepted || board.hits[i].epoch != board.epoch || board.hits[i].eligible != 1) continue;
+      if (!board.hits[i].delivered) dropped[board.hits[i].region()]++;
+      if (board.hits[i].outlook == EXPECT_OVERFLOW) certain[board.hits[i].region()]++;
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      if (late_count[k] != 0)
+        log::error($sformatf("LATE[%0d] reads %0d, expected 0: every hit was fresh", k, late_count[k]));
+      if (overflow_count[k] != dropped[k])
+        log::error($sformatf("OVF[%0d] reads %0d, expected %0d: the hits of region %0d not delivered", k,
+                             overflow_count[k], dropped[k], k));
+    end
+    $display("NOTE late_far_behind: OVF %p, hits dropped %p, of them overflow in every reading %p", overflow_count,
+             dropped, certain);
+
+    // The hold limit keeps every read pointer at most 1025 BX past the framer's watermark, which the stream bounds.
+    board.watermark_bounds(replay_first_block, framer_bound, watermark_low, watermark_high);
+    lag_least = stop_end - trail_bound - (watermark_high + LAG_LIMIT + 1);
+    $display("NOTE late_far_behind: every region at least %0d BX behind when the lanes resumed", lag_least);
+    if (lag_least < 2048)
+      log::error($sformatf("the regions are shown only %0d BX behind when the lanes resumed, not 2048", lag_least));
+  endtask
 
   // TEST: IDLE AS THE LAST BLOCKS LEAVE, CORE RESETS ACROSS LANE TRANSFERS, ONE REGION ALONE
   // STATUS is read back to back while the lanes take the last blocks at random after RUN is cleared. A read that
@@ -2494,6 +2631,8 @@ module rop_tb;
       "stall": test_stall(1700, 2060, 1.0, 9000);
       "long_stall": test_stall(300, 5000, 2.0, 24000);
       "lag": test_lag();
+      "late_old_hit": test_late_old_hit();
+      "late_far_behind": test_late_far_behind();
       "scan": test_scan();
       "boundaries": test_boundaries();
       default: log::error($sformatf("unknown test %s", test_name));
