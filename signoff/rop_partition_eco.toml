@@ -65,9 +65,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # PORT BUDGETS
-# One set for all four instances, derived in the functional constraints and set again from flat
-# timing. The first entry takes the loosest bar of each side, and each later one holds a group to
-# its own budget.
+# One set for all four instances, derived in the functional constraints and set again from the
+# first flat timing. The first entry takes the loosest bar of each side, and each later one holds a
+# group to its own budget.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -158,7 +158,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.45, 2.95]
+input_ns = [0.25, 2.95]
 output_ns = [-0.05, 4.15]
 driver = "sg13g2_buf_4"
 load_ff = 10
@@ -217,7 +217,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.45, 13.50]
+input_ns = [-0.30, 2.95]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
