@@ -423,8 +423,9 @@ $(SATURATION)/%/obj/bench: $(TOP_RTL) $(BENCH_FILES) tests/cases/saturation_%.pa
   $(addprefix saturation-bad-,$(SATURATION_CASES)) $(addprefix saturation-fails-,$(SATURATION_CASES)) \
   $(addprefix saturation-bad-late-,$(SATURATION_LATE_CASES)) $(addprefix saturation-fails-late-,$(SATURATION_LATE_CASES))
 
+# The late rule's bad case builds here too, beside the others.
 saturation-benches:
-	@$(MAKE) --no-print-directory -j 4 $(SATURATION_BENCHES)
+	@$(MAKE) --no-print-directory -j 4 $(SATURATION_BENCHES) $(SATURATION)/late_half_range/obj/bench
 
 saturation-bench: saturation-benches
 	@$(MAKE) --no-print-directory -j 2 saturation-rtl-drops saturation-rtl-lag
@@ -449,6 +450,42 @@ $(addprefix saturation-fails-late-,$(SATURATION_LATE_CASES)): saturation-fails-l
 saturation-bad-fails: saturation-benches
 	@$(MAKE) --no-print-directory -j 4 $(addprefix saturation-fails-,$(SATURATION_CASES)) \
 	  $(addprefix saturation-fails-late-,$(SATURATION_LATE_CASES))
+
+# LATE RULE RUNS AND THEIR BAD CASE
+# The runs late_old_hit (a hit 2,100 BX old) and late_far_behind (every region over 2,048 BX
+# behind), on the plain copy of rtl/ and on a copy whose writer decides late drops by the half-range
+# compare of ts with rd_ts, tests/cases/late_half_range.patch. Both runs must pass on the first and
+# fail on the second with their messages. Sign-off's bench list is full, so the runs are also its
+# extra bench for coverage and mutants.
+LATE_RUNS := late_old_hit late_far_behind
+LATE_MESSAGE_late_old_hit := LATE\[2\] reads 0, expected 1
+LATE_MESSAGE_late_far_behind := LATE\[0\] reads [1-9][0-9]*, expected 0
+
+# $(call late_run,NAME,TEST): a run without +saturation, which passes only with its BENCH PASS line
+late_run = $(SATURATION)/$(1)/obj/bench +verilator+seed+1 +test=$(2) +period_ns=8.333 \
+  > $(SATURATION)/$(1)/$(2).log 2>&1; status=$$?; grep -E '^(ERROR|BENCH)' $(SATURATION)/$(1)/$(2).log | head -5; \
+  [ $$status -eq 0 ] && tail -5 $(SATURATION)/$(1)/$(2).log | grep -q '^BENCH PASS'
+
+$(SATURATION)/late_half_range/obj/bench: $(TOP_RTL) $(BENCH_FILES) tests/cases/late_half_range.patch
+	@$(call saturation_build,late_half_range,tests/cases/late_half_range.patch)
+
+.PHONY: late-bench late-bad-fails $(addprefix late-rtl-,$(LATE_RUNS)) $(addprefix late-bad-,$(LATE_RUNS)) \
+  $(addprefix late-fails-,$(LATE_RUNS))
+
+late-bench: $(SATURATION)/rtl/obj/bench
+	@$(MAKE) --no-print-directory -j 2 $(addprefix late-rtl-,$(LATE_RUNS))
+
+$(addprefix late-rtl-,$(LATE_RUNS)): late-rtl-%:
+	@$(call late_run,rtl,$*)
+
+$(addprefix late-bad-,$(LATE_RUNS)): late-bad-%: $(SATURATION)/late_half_range/obj/bench
+	@$(call late_run,late_half_range,$*)
+
+$(addprefix late-fails-,$(LATE_RUNS)): late-fails-%:
+	@$(call fails_with,$(MAKE) --no-print-directory late-bad-$*,$(LATE_MESSAGE_$*))
+
+late-bad-fails: $(SATURATION)/late_half_range/obj/bench
+	@$(MAKE) --no-print-directory -j 2 $(addprefix late-fails-,$(LATE_RUNS))
 
 # EQUIVALENCE OF THE PLACED PARTITION
 equivalence-partition: $(PARTITION)/3_3_place.odb
@@ -545,6 +582,7 @@ spare-report-bad-fails:
 SIGNOFF_CHECKS := signoff-partition signoff-top power-units power-units-bad-fails \
   check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition spare-report spare-report-bad-fails saturation-bench saturation-bad-fails \
+  late-bench late-bad-fails \
   xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
   bench-bounds-bad-fails merge-node merge-node-bad-fails registers registers-bad-fails watermark watermark-bad-fails \
   flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \

@@ -86,3 +86,11 @@ reason = "the interface ignores the AXI protection bits and the write strobes: e
 [[timing.offset]]
 name = ["u_clock_divider.divided*"]
 reason = "the clk_axi divider is clocked from an earlier tap of the trunk, so that the AXI registers behind its clock-to-output, the test-mode mux and their own tree land on the common insertion; its path to axi_aclk is the forwarded clock, which the AXI budgets count from at the pin"
+
+# LATE RULE RUNS
+# The bench's list holds the twelve runs that sign-off allows, so the two runs of the late rule
+# stand here, where coverage and mutants count them. make late-bench runs them as well.
+[[extra_bench]]
+top = "rop_tb"
+files = ["tb/rop_model.sv", "tb/rop_axi.sv", "tb/rop_tb.sv"]
+plusargs = ["+test=late_old_hit", "+test=late_far_behind"]
