@@ -51,10 +51,10 @@ set_input_delay {*}$outside -min -0.30 [get_ports test_mode]
 
 # SCAN ENABLE
 # The top brings the enable from its west edge port, which takes this mode's 10 ns, through its own
-# tree. Flat timing gives it up to 13.22 ns after the mean (u_part0, slow) and 0.61 ns at the
+# tree. Flat timing gives it up to 12.55 ns after the mean (u_part1, slow) and 0.55 ns at the
 # earliest (u_part2, fast).
-set_input_delay {*}$outside -max 13.50 [get_ports scan_en]
-set_input_delay {*}$outside -min 0.45 [get_ports scan_en]
+set_input_delay {*}$outside -max 12.85 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.40 [get_ports scan_en]
 
 # OUTPUTS TO TOP REGISTERS
 set link_outputs [get_ports -filter "direction == output" {rec_valid rec_addr[*] rec_ts[*] rec_map[*] rec_map_len[*] rec_tot[*] rec_hits[*] rec_done_ts[*]}]

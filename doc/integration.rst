@@ -371,7 +371,7 @@ ports                                               func (ns)      shift (ns)   
 ``rec_ready``, ``rec_hold_ts`` in                   3.10, -0.05    3.10, -0.05     2.95, -0.30     2.95, -0.30
 record link out (``rec_valid`` to ``rec_done_ts``)  4.90, -0.05    4.90, -0.05     4.15, -0.45     4.15, -0.45
 ``cnt_*``, ``rec_empty`` out                        4.15, -0.10    4.15, -0.10     4.15, -0.45     4.15, -0.45
-``scan_en`` in                                      5.0, -0.30     13.50, 0.45     5.0, -0.30      2.95, -0.30
+``scan_en`` in                                      5.0, -0.30     12.85, 0.40     5.0, -0.30      2.95, -0.30
 ``test_mode`` in                                    5.0, -0.30     2.95, -0.30     5.0, -0.30      2.95, -0.30
 ``scan_in`` in                                      6.12, 0.25     21.95, 0.25     6.12, -0.30     21.95, -0.30
 ``scan_out`` out                                    2.70, -0.45    17.95, -0.45    1.65, -0.45     13.95, -0.45
@@ -470,11 +470,11 @@ first layout, from the same run record.
      - by the rule. The earliest chain input arrived 0.44 ns after the mean.
    * - ``scan_en``, shift
      - 2.95, -0.30
-     - 13.50, 0.45
-     - by the rule, from flat timing of the 1.3 layout, once the shift mode
-       left the enable free (section Scan). The top's port takes 10 ns, and
-       the enable reaches the pins up to 13.22 ns after the mean
-       (``u_part0``, slow) and 0.61 ns at the earliest (``u_part2``, fast).
+     - 12.85, 0.40
+     - by the rule, from flat timing once the shift mode left the enable
+       free (section Scan). The top's port takes 10 ns, and the enable
+       reaches the pins up to 12.55 ns after the mean (``u_part1``, slow)
+       and 0.55 ns at the earliest (``u_part2``, fast).
 
 Some budgets kept their first values. The chain outputs keep their first
 minimum, because they meet the next instance's chain input directly, whose

@@ -133,7 +133,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.45, 2.95]
+input_ns = [0.40, 2.95]
 output_ns = [-0.05, 4.15]
 driver = "sg13g2_buf_4"
 load_ff = 10
@@ -192,7 +192,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.45, 13.50]
+input_ns = [0.40, 12.85]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -244,3 +244,11 @@ built = "$build/standalone/current/*.sdc"
 [[rebuilt]]
 committed = "constraints/standalone/first_budgets/*.sdc"
 built = "$build/standalone/first_budgets/*.sdc"
+
+# LATE RULE RUNS
+# The bench's list holds the twelve runs that sign-off allows, so the two runs of the late rule
+# stand here, where coverage and mutants count them. make late-bench runs them as well.
+[[extra_bench]]
+top = "rop_tb"
+files = ["rtl/rop_pipeline.sv", "rtl/rop_reset_pipe.sv", "rtl/rop_clock_divider.sv", "rtl/rop_clock_mux.sv", "rtl/rop_bx_counter.sv", "rtl/rop_axi_slave.sv", "rtl/rop_register_file.sv", "rtl/rop_reg_block.sv", "rtl/rop_lane_buffer.sv", "rtl/rop_lane_fifo.sv", "rtl/rop_framer.sv", "rtl/rop_top.sv", "tb/rop_model.sv", "tb/rop_axi.sv", "tb/rop_tb.sv"]
+plusargs = ["+test=late_old_hit", "+test=late_far_behind"]
