@@ -243,7 +243,7 @@ port-budgets-margin-bad: $(FLAT_INPUTS)
 
 port-budgets-bad-fails:
 	@$(call fails_with,$(MAKE) --no-print-directory port-budgets-bad,drain_.* max delay .* outside its budget 3.000)
-	@$(call fails_with,$(MAKE) --no-print-directory port-budgets-margin-bad,drain_.* max delay .* within 0.0[0-4][0-9] ns of its budget 4.720)
+	@$(call fails_with,$(MAKE) --no-print-directory port-budgets-margin-bad,drain_.* max delay .* within 0.0[0-4][0-9] ns of its budget 4.870)
 
 # INSERTION AND SKEW FROM clk_core TO EVERY FLOP AND SRAM
 clock-tree: $(FLAT_INPUTS)
