@@ -539,3 +539,39 @@ and the test or run that covers it. No requirement was eased.
        sign-off figure. Open.
      - run record "Spare cells, the 1.3 base and the saturating counters as
        an ECO", section Hold cells of the top
+   * - H1
+     - Function: a hit 2,100 BX old, offered when ``rd_ts`` is 2,606, is
+       read by the half-range compare as newer than ``rd_ts``. It is stored,
+       blocks its bin for fresh hits (``OVF[2]`` 42) and leaves 4,096 BX
+       after its crossing. In regions 2,049 to 4,095 BX behind, fresh hits
+       read as older and are counted as late (``LATE`` 515 to 581 in every
+       region).
+     - serious
+     - The writer takes each hit's age at the grant and compares it with the
+       exact lag, so a hit is late exactly when its crossing lies before
+       ``rd_ts``. Ages of 4080 and more are hits newer than the count, and a
+       region 4,096 BX or more behind has no late hits. Hits must be taken
+       within 4,064 BX of their crossing (interface, section Timestamps and
+       the BX count). The change takes 240 cells in the partition's
+       synthesis, 24 of them registers, more than its spare cells give, so
+       the layout was built anew.
+     - bench runs ``late_old_hit``, ``late_far_behind`` and ``long_stall``,
+       ``make late-bench late-bad-fails`` (also in CI)
+   * - H2
+     - Timing: every mode held ``scan_en`` constant, so no path from the
+       port to a scan flop's enable or a clock gate's test enable was timed
+       at either level, and the partition's budget for it was checked
+       nowhere.
+     - moderate
+     - The shift mode leaves ``scan_en`` free with ``test_mode`` at 1, at
+       both levels. The partition's shift budget for it is set from flat
+       timing by the rebudget rule (12.85 / 0.40 ns).
+     - sign-off ``timing`` (shift mode at both corners), ``make flat-timing
+       port-budgets``
+   * - H3
+     - Check: ``make port-budgets`` failed only on a negative margin, while
+       the targets ask for 0.05 ns to spare.
+     - minor
+     - The check fails on any margin below 0.05 ns. A bad case budgets the
+       drain inputs 0.019 ns over their latest arrival.
+     - ``make port-budgets port-budgets-bad-fails``

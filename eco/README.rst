@@ -18,8 +18,9 @@ makes the same change on the finished partition from its spare cells.
      - the same change on 24 spare cells beside the counters, Metal1 to Metal5 alone
      - release 1.3's ECO, no longer built
 
-The repair of the late rule needed 254 cells and 24 registers in the partition, which the spare
-cells cannot give, so the layout was built anew from rtl/ with both changes. The ECO's script, its
+The repair of the late rule takes 240 cells in the partition's synthesis, 24 of them registers,
+which the spare cells cannot give (the counters' change took 14), so the layout was built anew
+from rtl/ with both changes. The ECO's script, its
 sign-off configurations (``signoff/rop_partition_eco.toml``, ``signoff/rop_top_eco.toml`` with
 ``designs/rop_partition_eco.json`` and ``designs/rop_top_eco.json``) and its metal-only check
 (``checks/metal_only.py`` with ``tests/cases/metal_only_edit.py``) are outside the build and CI.
