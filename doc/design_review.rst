@@ -518,8 +518,9 @@ and the test or run that covers it. No requirement was eased.
        cells into the four gate enables and routes the 108 changed nets
        again. It stops on any cell change and reports any fault that would
        need the base layers.
-     - ``make eco-partition``, sign-off ``frozen`` and goals,
-       ``make metal-only-partition metal-only-top metal-only-bad-fails``
+     - at ``aca9dad``: ``make eco-partition``, sign-off ``frozen`` and
+       goals, ``make metal-only-partition metal-only-top
+       metal-only-bad-fails``
    * - G5
      - ECO: the routed netlist must equal the new RTL and differ from the
        old one.
@@ -528,7 +529,8 @@ and the test or run that covers it. No requirement was eased.
        patched RTL. Against the base's RTL it localizes the difference at
        the four gate enables but gives no verdict, since a run that shows
        it needs 65,535 drops. That check stays open.
-     - ``make equivalence-eco equivalence-eco-base-differs``
+     - at ``aca9dad``: ``make equivalence-eco
+       equivalence-eco-base-differs``
    * - G6
      - Timing: the base's partition moved the top's hold repair. Its hold
        and delay cells rose from 2,615 to 3,162.
