@@ -9,18 +9,20 @@ band of 606.14 um. Ports and resets are specified in the Grenaa-ROP
 interface, and structure, clocks and floorplans in the Grenaa-ROP
 specification.
 
-Release 1.3 (in progress) makes the drop counters saturate at 65535 as a
-metal-only ECO on a base with spare cells (section Spare cells and ECOs).
-The base is commit ``5f3737c``, whose rtl/ and tb/ are release 1.2's. The
-ECO's layout is the release's. Section Sign-off gives the figures of both,
-from the run record "Spare cells, the 1.3 base and the saturating counters
-as an ECO". Release 1.3's release run has not been made yet.
+The current layout is built from rtl/ at ``5d3821d``, with two functional
+changes since release 1.2: the drop counters saturate at 65535, and a hit is
+late when its age exceeds the region's exact lag. It carries spare cells at
+both levels and the partition's reset tree against coupling. It is not a
+release. Section Sign-off and sections Port budget check and Scan timing give
+its figures, from the run record "Late drops by age, the scan enable's timing
+and the port budget bar".
 
 The other sections give the figures of the layout of release 1.2
 (``c9fd8e1``), from its release run (run record "Release 1.2"), unless they
-say otherwise. Against that layout the 1.3 base adds the spare cells and a
-new reset tree in the partition, so its clock arrivals, port margins and
-slacks differ by the amounts in section Sign-off. Releases 1.0 (``19f245b``)
+say otherwise. Against that layout the current one adds the spare cells, a
+new reset tree and the new writer logic in the partition, so its clock
+arrivals, port margins and slacks differ by the amounts in section
+Sign-off. Releases 1.0 (``19f245b``)
 and 1.0.1 (``f4ddc41``) have the layout of ``c2383fa``, without clock gates,
 and release 1.1 (``46e5e51``) that of ``c708cc8``. Figures that rest on the
 partition's abstract or timing views rather than its netlist and parasitics
@@ -53,7 +55,6 @@ file                             content                                       b
 ``rop_top_<corner>.spef``        the top's parasitics of each corner           ``make finish-top``
 ``rop_top.gds``                  top with the partition's layout merged in     ``make gds-top``
 ``spare_cells/*``                each level's spare cells, used and left       ``make spare-report``
-``eco/*_changes.txt``            the ECO's used spares and rewired nets        ``make eco-partition``
 ===============================  ============================================  =========================
 
 The standalone files are named ``rop_partition_<mode>_<corner>.sdc``, for
@@ -69,10 +70,6 @@ own checks into ``build/handoff/flat_timing/``, and the partition's slack by
 port group under each of the 6 current standalone files into
 ``build/handoff/standalone_timing/`` (``make handoff-timing``). They are not
 part of ``make handoff``.
-
-From release 1.3 on, the partition's files are those of its ECO layout
-(``build/rop_partition_eco``), whose netlist holds the rewired spare cells,
-and ``rop_top.gds`` is the top's base layout assembled around it.
 
 The partition's files other than its GDS are the integration views. The
 top's flow places, routes and times the instances against the abstract and
@@ -498,24 +495,24 @@ Port budget check
 ``make port-budgets`` measures, at each instance's pins, the outside delay
 that flat timing gives from that instance's mean register arrival, and holds
 it against the budget of the same mode. Every budget must keep 0.05 ns to
-spare, and the check fails on any smaller margin. On the 1.3 layout it
+spare, and the check fails on any smaller margin. On the current layout it
 passes at both corners in both modes.
 
-* The least margin on a maximum is 0.252 ns (``u_part0/drain_valid[0]``,
-  slow, functional mode), where the drain inputs take up to 4.698 ns against
+* The least margin on a maximum is 0.099 ns (``u_part0/drain_hit[113]``,
+  slow, functional mode), where the drain inputs take up to 4.851 ns against
   4.95.
-* The least margin on a minimum is 0.126 ns (``u_part1/rec_hold_ts[6]``,
-  fast, both modes).
-* The chain inputs take up to 5.688 ns against 6.12 (slow, functional mode).
-* In shift ``scan_en`` takes up to 13.222 ns against 13.50 (``u_part0``,
-  slow) and 0.610 ns against 0.45 at the earliest (``u_part2``, fast).
+* The least margin on a minimum is 0.101 ns (``u_part2/scan_en``, fast,
+  shift). In the functional mode it is 0.143 ns (``u_part1/rec_hold_ts[4]``,
+  fast).
+* In shift ``scan_en`` takes up to 12.552 ns against 12.85 (``u_part1``,
+  slow) and 0.551 ns against 0.40 at the earliest (``u_part2``, fast).
 * It leaves out the pin sides that case analysis holds (``test_mode`` in both
   modes, ``scan_en`` in the functional mode) and the 8 of the unread
   ``bx_strobe``.
 
 ``make port-budgets-bad-fails`` expects two bad cases to fail. One budgets
 the drain inputs at 3.0 ns, which every instance exceeds. The other budgets
-them at 4.72 ns, 0.022 ns over the latest drain input, which is inside the
+them at 4.87 ns, 0.019 ns over the latest drain input, which is inside the
 margin.
 
 The last instance's chain outputs enter the top's own segment at the band's
@@ -817,39 +814,35 @@ the scan paths get hold repair, and gives ``scan_en`` the whole cycle up to
 the partition's 5.0 ns. The top gives ``test_mode`` and ``scan_in`` 3.0 ns
 in that mode and leaves ``scan_out`` untimed.
 
-The top's flow also repairs hold under the shift constraints. With
-``scan_en`` free there it found nothing more to repair, and the top rebuilt
-into the same layout. On it sign-off's timing check gave the worst
-``scan_en`` slacks below. The top's figures take the partition's view at its
-pins.
+The top's flow also repairs hold under the shift constraints, with
+``scan_en`` free there as in sign-off. On the current layout a flat query of
+the paths from the top's ``scan_en`` port, run outside the repository's
+checks, finds 29,051 endpoints: 6,130 behind each instance's pin and 4,531
+in the top.
 
-.. list-table:: Worst ``scan_en`` slack in shift, 1.3 layout, sign-off ``timing`` (ns)
+.. list-table:: Worst ``scan_en`` slack in shift, current layout, flat timing (ns)
    :header-rows: 1
 
-   * - level
-     - endpoints
+   * - endpoints
      - setup slow
      - setup fast
      - hold slow
      - hold fast
-   * - partition
-     - 6,106 (5,689 flops, 417 clock gates)
-     - +23.425
-     - +25.084
-     - +1.488
-     - +0.864
-   * - top
-     - 4,535 (4,484 flops, 47 clock gates, 4 partition pins)
-     - +23.717
-     - +27.317
-     - +0.660
-     - +0.197
+   * - behind the partitions' pins
+     - +24.261 (``u_part1``)
+     - +27.443 (``u_part1``)
+     - +2.344 (``u_part2``)
+     - +0.950 (``u_part2``)
+   * - in the top
+     - +23.706
+     - +27.330
+     - +0.628
+     - +0.151
 
-The whole shift mode closed with setup +17.008 ns and hold +0.227 ns (slow)
-and +0.098 ns (fast) at the partition, and +17.492 ns, +0.223 ns and
-+0.055 ns at the top. The capture paths from the AXI registers, which take
-``clk_core`` through the clock mux in shift, into the register file keep
-at least +0.104 ns of hold at the fast corner.
+In sign-off's runs the whole shift mode closes with setup +1.281 ns and
+hold +0.096 ns at the partition, where the worst setup path runs from a
+lockup latch to ``scan_out`` against its 17.95 ns budget, and with setup
++17.469 ns and hold +0.060 ns at the top (estimates).
 
 Resets and static signals
 -------------------------
@@ -966,49 +959,46 @@ shift), with no negative slack anywhere.
 Sign-off
 --------
 
-For release 1.3, ``make signoff`` runs sign-off's ECO configurations
-(``signoff/rop_partition_eco.toml`` and ``signoff/rop_top_eco.toml``), with
-the same limits as the base's and the patched RTL. The partition's adds a
-frozen table against the base's finished DEF and goals of no cell added,
-removed, moved or resized. The top's has no frozen table, since its DEF is
-the base's and sign-off refuses a start that is the final layout itself.
-The base's own configurations (``make signoff-base-partition
-signoff-base-top``) stay for the base.
+``make signoff`` runs ``signoff run signoff/<level>.toml -D build=build -j 4``
+at each level into ``build/signoff/<level>`` and then the project's own
+checks. On the current layout it ran in a clean clone at ``5d3821d`` with an
+empty build folder.
 
-.. list-table:: Sign-off of the 1.3 base (``5f3737c``) and the ECO (``5f0120e``)
+.. list-table:: Sign-off of the current layout (clean clone at ``5d3821d``)
    :header-rows: 1
 
    * - figure
-     - base ``rop_partition``
-     - base ``rop_top``
-     - ECO ``rop_partition_eco``
-     - ECO ``rop_top_eco``
+     - ``rop_partition``
+     - ``rop_top``
    * - verdict
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 31 checks, frozen included
-     - every group passed but DRC, which had not ended (LVS in a run of the
-       decks alone)
+     - SIGNOFF PASS, 31 checks, in a second whole run once the figures were
+       recorded
+     - 30 checks passed, DRC with the extra rules (7,128 s)
+       and LVS included; ``levels`` failed on the partition's first run
    * - setup, hold slack
-     - +0.588, +0.099 ns
-     - +0.236, +0.055 ns (estimate)
-     - +0.587, +0.098 ns
-     - +0.235, +0.055 ns (estimate)
+     - +0.588, +0.096 ns
+     - +0.194, +0.060 ns (estimate)
    * - power, workload
-     - 10.97 mW
-     - 66.65 mW
-     - 10.98 mW
-     - 66.67 mW
-   * - frozen, goals
-     - not applicable
-     - not applicable
-     - cells added, removed, moved, resized 0; 109 nets rerouted
-     - not applicable
+     - 11.36 mW
+     - 68.26 mW with four partitions
+   * - shift mode, setup and hold slack
+     - +1.281 ns (lockup latch to ``scan_out``), +0.096 ns
+     - +17.469, +0.060 ns (estimate)
+   * - utilization
+     - 53.01% (52.5 to 53.5% in ``make utilization``)
+     - not capped
+   * - ``equiv``, ``rtl``
+     - pass, compared with ``scan_en`` = 0 and the ``scan_out`` ports left out
+     - pass, the same way
+
+The first partition run failed its ``record`` check alone, on figures
+recorded for the 1.3 base: the timed scan enable and the new writer logic
+moved the exceptions, timed endpoints, power and wire length by more than
+2%. ``signoff run --record`` wrote the new figures into runs/signoff.csv.
 
 The release run of 1.2 at ``c9fd8e1`` ran ``make signoff THREADS=4`` in a
-clean clone with an empty build folder. It runs ``signoff run
-signoff/<level>.toml -D build=build -j 4`` at each level into
-``build/signoff/<level>``, and both gave SIGNOFF PASS with 31 checks, the
+clean clone with an empty build folder, and both levels gave SIGNOFF PASS
+with 31 checks, the
 top's DRC with the kit's extra rules included (6,560 s) and the partition
 taken as a block that had passed at its own level. ``signoff run
 --release`` at both levels in the same checkout, each with its own
@@ -1070,74 +1060,39 @@ or ``left``), and a summary by cell and region. A spare is left while every
 input sits on a net of its cluster's tie cells (``spare_low_*``) and its
 output drives nothing.
 
-Release 1.3 makes the saturating counters as such an ECO on the base's
-finished partition (``eco/rop_drop_counters_saturate.tcl``). It takes 24
-spares of the ``counters`` clusters, 4 NAND4, an OR4 and an AND2 for each
-of the four counts, rewires 108 nets and routes them again. The list is
-``eco/rop_partition_eco_changes.txt`` in the hand-off. The top keeps its
-own layout and takes the partition's new views.
+Every spare of the current layout is left: 256 in the partition with 91 tie
+cells, and 347 in the top with 116. The set by cell and region is that of
+the specification, section Spare cells.
 
-.. list-table:: Spare cells left after the ECO
-   :header-rows: 1
+Release 1.3 made the saturating counters as such an ECO on its base's
+finished partition (``eco/rop_drop_counters_saturate.tcl``, 24 spares of the
+``counters`` clusters and 108 rewired nets). The repair of the late rule
+later needed 240 cells with 24 registers, more than the spares give, so the
+current layout was built anew from rtl/ with both changes. The ECO's script,
+its sign-off configurations and its metal-only check stay in the repository
+outside the build and run at ``aca9dad`` (eco/README.rst).
 
-   * - cell
-     - partition, of 256
-     - top, of 347
-   * - ``sg13g2_inv_1``
-     - 42
-     - 66
-   * - ``sg13g2_buf_2``
-     - 23
-     - 33
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 19 each
-     - 33 each
-   * - ``sg13g2_nand4_1``
-     - 35
-     - 33
-   * - ``sg13g2_nor4_1``
-     - 19
-     - 33
-   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - 19 each
-     - 33 each
-   * - ``sg13g2_mux2_1``
-     - 19
-     - 33
-   * - ``sg13g2_or4_1``, ``sg13g2_and2_1``
-     - 4 each
-     - none
-   * - ``sg13g2_sdfrbpq_1``
-     - 10
-     - 17
+The next change on the metal layers alone is made the same way:
 
-By region, the partition has 32 spares left beside the counters, 11 in the
-channel, 32 and 31 in ``drain0`` and ``drain1``, and 64 and 62 in
-``logic0`` and ``logic1``. The top has 63 in each of ``west``, ``node01``,
-``centre``, ``node23`` and ``east``, and 32 at the lanes.
-
-The next change is made the same way:
-
-1. The RTL change is a patch in eco/ against rtl/, which stays the base's.
-   ``make eco-rtl`` applies every patch there to a copy in ``build/eco/``,
-   and ``make synth-partition-eco`` synthesizes the copy, which gives the
-   change's cost in cells and the reference for equivalence.
-2. An ECO script of its own loads the base's finished database and its
-   parasitics, finds the nets of the change and the nearest free spares by
-   query, and rewires them. Spares and their tie nets are dont_touch, so
-   the script lifts the flag around each edit and sets it again. Only the
-   touched nets lose their wires, and the router routes them again on
-   Metal1 to Metal5. The router may move other signal wires but no cell.
+1. The RTL change is a patch in eco/ against rtl/, applied to a copy of
+   rtl/, whose synthesis gives the change's cost in cells and the reference
+   for equivalence. rtl/ and the layout's scripts stay as they are, so that
+   ``make`` rebuilds the base's database.
+2. An ECO script of its own loads the finished database and its parasitics,
+   finds the nets of the change and the nearest free spares by query, and
+   rewires them. Spares and their tie nets are dont_touch, so the script
+   lifts the flag around each edit and sets it again. Only the touched nets
+   lose their wires, and the router routes them again on Metal1 to Metal5.
+   The router may move other signal wires but no cell.
 3. The script stops if any cell was added, removed, moved, flipped or
-   resized, and reports antenna, routing and timing faults that would need
-   a diode, a new buffer or a resized cell as faults of the base layers. It
+   resized, and reports antenna, routing and timing faults that would need a
+   diode, a new buffer or a resized cell as faults of the base layers. It
    does not mend them.
-4. ``make metal-only-partition metal-only-top`` compares the DEF components
-   of base and ECO and the flat GDS on every layer below Metal1 (Cont
-   included) at both levels. ``make equivalence-eco`` proves the ECO's
-   routed netlist equal to the patched RTL. Sign-off's ECO configurations
-   (``signoff/rop_partition_eco.toml``, ``signoff/rop_top_eco.toml``) hold
-   the frozen table and the goals of no cell changed.
+4. ``checks/metal_only.py`` compares the DEF components of base and ECO and
+   the flat GDS on every layer below Metal1 (Cont included) at both levels.
+   The equivalence checker proves the ECO's routed netlist equal to the
+   patched RTL. A sign-off configuration of the ECO's own holds a frozen
+   table against the base's DEF and goals of no cell changed.
 
 A spare flop has its clock, data, scan and reset pins tied. Using one means
 connecting its clock to a nearby leaf net of the clock tree and its reset to
@@ -1148,15 +1103,11 @@ spare flop stays out of them.
 Known limits
 ------------
 
-* Release 1.3's top holds 3,162 hold and delay cells, against 2,615 in
-  release 1.2. Most feed the partitions' drain pins, whose paths sit at the
-  flow's hold margin against the partition's budget view. They change no
-  sign-off figure beyond power (run record "Spare cells, the 1.3 base and
-  the saturating counters as an ECO", section Hold cells of the top).
-* The equivalence job of the ECO's netlist against the base's RTL gives no
-  verdict, where it should find them not equal. The difference needs 65,535
-  drops into one counter before it shows. The job against the patched RTL
-  proves them equal.
+* The top holds 3,793 hold and delay cells, against 2,615 in release
+  1.2. Most feed the partitions' drain pins, whose paths sit at the flow's
+  hold margin against the partition's budget view. They change no sign-off
+  figure beyond power (run record "Spare cells, the 1.3 base and the
+  saturating counters as an ECO", section Hold cells of the top).
 * A spare flop has a tied clock. Using one means routing a clock leaf to it
   (section Spare cells and ECOs).
 
