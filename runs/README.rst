@@ -109,6 +109,12 @@ before and after.
      - base SIGNOFF PASS at both levels, ECO partition SIGNOFF PASS, 24
        spares and 108 nets, no cell changed, GDS equal below Metal1; top
        hold cells 3,162 (open)
+   * - 018_late_rule_and_scan_enable
+     - both
+     - late drops by age against the exact lag, a new layout with the
+       saturating counters in rtl/, ``scan_en`` timed in shift, the port
+       budget check at 0.05 ns
+     - the late runs fail on the half-range writer and pass on rtl/; partition SIGNOFF PASS (31 checks, after ``--record``); top 30 of 31 checks (``levels`` on the partition's first run); top hold cells 3,793 (open)
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -493,3 +499,23 @@ before and after.
      - 0
      - not run
      - 66.67 mW
+   * - 018, new layout
+     - ``5d3821d``
+     - partition
+     - sign-off PASS (``--record``)
+     - +0.588 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 948.78, 53.01%, 11.36 mW, 1,209 hold cells, 256 spares
+   * - 018, new layout
+     - ``5d3821d``
+     - top
+     - sign-off, 30 checks passed, ``levels`` failed (the partition's first run)
+     - +0.194 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 7040 x 1564.92, 68.26 mW, 3,793 hold cells, 347 spares
