@@ -501,9 +501,8 @@ passes at both corners in both modes.
 * The least margin on a maximum is 0.099 ns (``u_part0/drain_hit[113]``,
   slow, functional mode), where the drain inputs take up to 4.851 ns against
   4.95.
-* The least margin on a minimum is 0.101 ns (``u_part2/scan_en``, fast,
-  shift). In the functional mode it is 0.143 ns (``u_part1/rec_hold_ts[4]``,
-  fast).
+* The least margin on a minimum is 0.143 ns (``u_part1/rec_hold_ts[4]``,
+  fast, both modes).
 * In shift ``scan_en`` takes up to 12.552 ns against 12.85 (``u_part1``,
   slow) and 0.551 ns against 0.40 at the earliest (``u_part2``, fast).
 * It leaves out the pin sides that case analysis holds (``test_mode`` in both

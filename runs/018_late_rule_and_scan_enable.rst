@@ -152,11 +152,11 @@ that build folder was the first, failing run.
      - ``make flat-timing``
    * - least port budget margins, maximum and minimum
      - 0.252, 0.126 ns
-     - 0.099, 0.101 ns
+     - 0.099, 0.143 ns
      - ``make port-budgets``
    * - clock insertion, skew slow and fast
      - 3.309, 0.295, 0.302 ns
-     - 3.378, 0.332, 0.301 ns
+     - 3.391, 0.299, 0.284 ns
      - ``make clock-tree``
    * - timed endpoints, partition and top
      - 25,101, 23,979
@@ -173,8 +173,9 @@ that build folder was the first, failing run.
 
 The least maximum margin is now 0.099 ns at ``u_part0/drain_hit[113]``,
 where the new top brings the drain input 0.15 ns later than the 1.3 top did.
-The least minimum margin, 0.101 ns, is the scan enable's at ``u_part2`` in
-shift. Both keep the 0.05 ns bar. The partition's power rose 0.39 mW with the
+The least minimum margin is 0.143 ns (``u_part1/rec_hold_ts[4]``, fast). The
+scan enable keeps 0.298 ns on its maximum and 0.151 ns on its minimum. All
+keep the 0.05 ns bar. The partition's power rose 0.39 mW with the
 new layout, 0.14 mW under its goal.
 
 What failed or went unchecked
