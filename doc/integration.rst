@@ -1107,6 +1107,10 @@ Known limits
   hold margin against the partition's budget view. They change no sign-off
   figure beyond power (run record "Spare cells, the 1.3 base and the
   saturating counters as an ECO", section Hold cells of the top).
+* In the current top the router warns that switching neighbours could move
+  two nets ahead of reset pins by 0.62 and 0.64 of the supply, one of them
+  the reset gate output of ``u_reset_pipe.g_group[3]``. Sign-off times no
+  coupling, and the cause was not traced.
 * A spare flop has a tied clock. Using one means routing a clock leaf to it
   (section Spare cells and ECOs).
 

@@ -198,4 +198,8 @@ What failed or went unchecked
   the repository's checks. The partition's power rose 0.39 mW against the
   1.3 ECO's. Its region writers take 1.87 mW (``make power-units``), but
   1.3's table by unit was not kept, so the rise is not split by unit.
-
+* The router's repair at the new top warns that switching neighbours could
+  move two nets ahead of reset pins: ``net11409``, between two repair
+  buffers, by 0.62 of the supply in the ECO round, and ``_01391_``, the
+  output of the reset gate of ``u_reset_pipe.g_group[3]``, by 0.64 in the
+  detailed route. The 1.3 top had neither. Not traced.
