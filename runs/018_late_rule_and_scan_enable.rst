@@ -23,7 +23,7 @@ show the fault, and each is now a run of the bench.
   1.2 per cycle, until the hold limit stops the regions more than 2,048 BX
   behind. With a lag of 2,049 to 4,095 BX a fresh hit read as older than
   ``rd_ts``, and late is tested before the lag rule, so it was counted as
-  late. At the brief's 0.3 hits per cycle the lane FIFOs fill only near
+  late. At 0.3 hits per cycle the lane FIFOs fill only near
   crossing 3,940 in this bench, too late for any region to fall that far
   behind, so the run uses 1.2 and proves from the stream that every region
   was at least 2,048 BX behind (2,359 BX).
