@@ -115,6 +115,13 @@ before and after.
        saturating counters in rtl/, ``scan_en`` timed in shift, the port
        budget check at 0.05 ns
      - the late runs fail on the half-range writer and pass on rtl/; partition SIGNOFF PASS (31 checks, after ``--record``); top 30 of 31 checks (``levels`` on the partition's first run); top hold cells 3,793 (open)
+   * - 019_signoff_in_one_run
+     - both
+     - the current layout's ``make signoff`` in a clean clone, unchanged
+       design
+     - SIGNOFF PASS at both levels in one run (31 checks each), own checks
+       pass, DEF files equal to those of ``5d3821d``; top hold cells 3,793
+       (open)
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -519,3 +526,23 @@ before and after.
      - 0
      - 0 (deck)
      - die 7040 x 1564.92, 68.26 mW, 3,793 hold cells, 347 spares
+   * - 019, one run
+     - ``85c5f71``
+     - partition
+     - sign-off PASS
+     - +0.588 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 948.78, 53.01%, 11.36 mW (the layout of 018)
+   * - 019, one run
+     - ``85c5f71``
+     - top
+     - sign-off PASS (DRC 6,578 s)
+     - +0.194 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 7040 x 1564.92, 68.26 mW (the layout of 018)
