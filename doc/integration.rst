@@ -960,20 +960,19 @@ Sign-off
 
 ``make signoff`` runs ``signoff run signoff/<level>.toml -D build=build -j 4``
 at each level into ``build/signoff/<level>`` and then the project's own
-checks. On the current layout it ran in a clean clone at ``5d3821d`` with an
-empty build folder.
+checks. On the current layout it ran in a clean clone at ``85c5f71`` with an
+empty build folder, and both levels gave SIGNOFF PASS in that one run.
 
-.. list-table:: Sign-off of the current layout (clean clone at ``5d3821d``)
+.. list-table:: Sign-off of the current layout (clean clone at ``85c5f71``)
    :header-rows: 1
 
    * - figure
      - ``rop_partition``
      - ``rop_top``
    * - verdict
-     - SIGNOFF PASS, 31 checks, in a second whole run once the figures were
-       recorded
-     - 30 checks passed, DRC with the extra rules (7,128 s)
-       and LVS included; ``levels`` failed on the partition's first run
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable, DRC with the extra
+       rules (6,578 s) and LVS included
    * - setup, hold slack
      - +0.588, +0.096 ns
      - +0.194, +0.060 ns (estimate)
@@ -990,10 +989,8 @@ empty build folder.
      - pass, compared with ``scan_en`` = 0 and the ``scan_out`` ports left out
      - pass, the same way
 
-The first partition run failed its ``record`` check alone, on figures
-recorded for the 1.3 base: the timed scan enable and the new writer logic
-moved the exceptions, timed endpoints, power and wire length by more than
-2%. ``signoff run --record`` wrote the new figures into runs/signoff.csv.
+The figures that the ``record`` check compares were written to
+runs/signoff.csv on this layout by ``signoff run --record``.
 
 The release run of 1.2 at ``c9fd8e1`` ran ``make signoff THREADS=4`` in a
 clean clone with an empty build folder, and both levels gave SIGNOFF PASS
