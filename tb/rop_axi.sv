@@ -18,7 +18,8 @@ package rop_axi;
   localparam int LATE0 = 8'h44;
 
   // ONE ACCESS
-  // A write, a read, or both presented in the same cycle. Delays count axi_aclk cycles before each valid rises.
+  // A write, a read, or both presented in the same cycle. Delays count axi_aclk cycles before each valid rises, and
+  // the edges with a response offered at which bready or rready stays 0.
   class axi_op;
     bit is_write;
     bit is_read;
@@ -28,6 +29,8 @@ package rop_axi;
     int aw_delay;
     int w_delay;
     int ar_delay;
+    int b_delay;
+    int r_delay;
     bit aw_done;
     bit w_done;
     bit b_done;
@@ -53,6 +56,8 @@ package rop_axi;
       aw_delay = 0;
       w_delay = 0;
       ar_delay = 0;
+      b_delay = 0;
+      r_delay = 0;
       aw_done = 0;
       w_done = 0;
       b_done = 0;

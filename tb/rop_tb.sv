@@ -151,6 +151,11 @@ module rop_tb;
   int axi_release_after = 0;       // edges with s_axi_aresetn low before the bench releases it, 0 for never
   bit axi_edge = 1'b0;             // axi_aclk rose at the last rising edge of clk_core
   longint axi_edges = 0;
+  bit b_held = 1'b0;               // bvalid was 1 and bready 0 at the last edge
+  logic [1:0] b_held_resp = '0;
+  bit r_held = 1'b0;               // rvalid was 1 and rready 0 at the last edge
+  logic [1:0] r_held_resp = '0;
+  logic [31:0] r_held_data = '0;
 
   // FIGURES
   longint recovered_cycle = -1;
@@ -340,6 +345,21 @@ module rop_tb;
     if (op.is_read && !op.is_write && op.ar_done && op.accept_cycle < 0) op.accept_cycle = cycle;
   endfunction
 
+  // A response offered and not taken must be offered unchanged at the next edge.
+  function automatic void check_response_hold();
+    if (b_held && (seen_bvalid !== 1'b1 || seen_bresp !== b_held_resp))
+      log::error($sformatf("bvalid %b bresp %0d at the edge after a write response with bresp %0d was not taken",
+                           seen_bvalid, seen_bresp, b_held_resp));
+    if (r_held && (seen_rvalid !== 1'b1 || seen_rresp !== r_held_resp || seen_rdata !== r_held_data))
+      log::error($sformatf("rvalid %b rresp %0d rdata 0x%08h at the edge after a read response with rresp %0d rdata 0x%08h was not taken",
+                           seen_rvalid, seen_rresp, seen_rdata, r_held_resp, r_held_data));
+    b_held = seen_bvalid === 1'b1 && !s_axi_bready;
+    b_held_resp = seen_bresp;
+    r_held = seen_rvalid === 1'b1 && !s_axi_rready;
+    r_held_resp = seen_rresp;
+    r_held_data = seen_rdata;
+  endfunction
+
   function automatic void axi_step();
     axi_op op;
     op = axi_now;
@@ -365,6 +385,8 @@ module rop_tb;
       s_axi_arvalid = 0;
       s_axi_bready = 0;
       s_axi_rready = 0;
+      b_held = 0;
+      r_held = 0;
       if (axi_release_after > 0 && axi_low_edges >= axi_release_after) begin
         s_axi_aresetn = 1;
         axi_release_after = 0;
@@ -374,6 +396,7 @@ module rop_tb;
     end
 
     // handshakes at this edge
+    check_response_hold();
     if (op == null) begin
       if (live && seen_bvalid) log::error("bvalid with no write waiting for its response");
       if (live && seen_rvalid) log::error("rvalid with no read waiting for its data");
@@ -403,11 +426,13 @@ module rop_tb;
     if (op.aw_delay > 0) op.aw_delay--;
     if (op.w_delay > 0) op.w_delay--;
     if (op.ar_delay > 0) op.ar_delay--;
+    if (seen_bvalid && !s_axi_bready && op.b_delay > 0) op.b_delay--;
+    if (seen_rvalid && !s_axi_rready && op.r_delay > 0) op.r_delay--;
     s_axi_awvalid = op.is_write && !op.aw_done && op.aw_delay == 0;
     s_axi_wvalid = op.is_write && !op.w_done && op.w_delay == 0;
     s_axi_arvalid = op.is_read && !op.ar_done && op.ar_delay == 0;
-    s_axi_bready = op.is_write;
-    s_axi_rready = op.is_read;
+    s_axi_bready = op.is_write && op.b_delay == 0;
+    s_axi_rready = op.is_read && op.r_delay == 0;
     if ((!op.is_write || op.b_done) && (!op.is_read || op.r_done)) begin
       op.done = 1;
       op.response_cycle = cycle;
@@ -434,8 +459,8 @@ module rop_tb;
     s_axi_awvalid = op.is_write && op.aw_delay == 0;
     s_axi_wvalid = op.is_write && op.w_delay == 0;
     s_axi_arvalid = op.is_read && op.ar_delay == 0;
-    s_axi_bready = op.is_write;
-    s_axi_rready = op.is_read;
+    s_axi_bready = op.is_write && op.b_delay == 0;
+    s_axi_rready = op.is_read && op.r_delay == 0;
     if (op.is_write) config_may_change(op.write_addr, op.write_data);
   endfunction
 
@@ -718,20 +743,22 @@ module rop_tb;
     if (!op.done) log::error($sformatf("%s not answered within %0d cycles", op.show(), limit));
   endtask
 
-  task automatic axi_write(int addr, int data, int expected = OKAY, int aw_delay = 0, int w_delay = 0);
+  task automatic axi_write(int addr, int data, int expected = OKAY, int aw_delay = 0, int w_delay = 0, int b_delay = 0);
     axi_op op;
     op = new(1, 0, addr, data, 0);
     op.aw_delay = aw_delay;
     op.w_delay = w_delay;
+    op.b_delay = b_delay;
     axi_queue.push_back(op);
     axi_wait(op);
     if (op.done && !op.aborted && expected >= 0 && op.bresp != expected)
       log::error($sformatf("%s answered %0d, expected %0d", op.show(), op.bresp, expected));
   endtask
 
-  task automatic axi_read(int addr, output int data, input int expected = OKAY);
+  task automatic axi_read(int addr, output int data, input int expected = OKAY, input int r_delay = 0);
     axi_op op;
     op = new(0, 1, 0, 0, addr);
+    op.r_delay = r_delay;
     axi_queue.push_back(op);
     axi_wait(op);
     data = op.rdata;
@@ -1576,6 +1603,25 @@ module rop_tb;
     axi_wait(op);
     if (op.bresp != OKAY || op.rresp != OKAY || op.rdata != 32'h0f0f_0f0f)
       log::error($sformatf("write and read in one cycle: bresp %0d rresp %0d data 0x%08h, expected the written 0x0f0f0f0f",
+                           op.bresp, op.rresp, op.rdata));
+
+    // responses held by bready or rready at 0 for 1 to 3 edges
+    for (int held = 1; held <= 3; held++) begin
+      axi_write(MASK0, 32'h0101_0101 * held, OKAY, 0, 0, held);
+      axi_read(MASK0, data, OKAY, held);
+      if (data != 32'h0101_0101 * held)
+        log::error($sformatf("MASK0 read with rready held reads 0x%08h, expected 0x%08h", data, 32'h0101_0101 * held));
+    end
+    axi_write(STATUS, 0, SLVERR, 0, 0, 2);
+    axi_write(8'h3c, 1, DECERR, 0, 0, 2);
+    axi_read(8'h18, data, DECERR, 2);
+    op = new(1, 1, MASK1, 32'h3c3c_3c3c, MASK1);
+    op.b_delay = 3;
+    op.r_delay = 1;
+    axi_queue.push_back(op);
+    axi_wait(op);
+    if (op.bresp != OKAY || op.rresp != OKAY || op.rdata != 32'h3c3c_3c3c)
+      log::error($sformatf("write and read in one cycle, responses held: bresp %0d rresp %0d data 0x%08h, expected the written 0x3c3c3c3c",
                            op.bresp, op.rresp, op.rdata));
     axi_write(MASK0, 0);
     axi_write(MASK1, 0);
