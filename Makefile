@@ -423,9 +423,9 @@ $(SATURATION)/%/obj/bench: $(TOP_RTL) $(BENCH_FILES) tests/cases/saturation_%.pa
   $(addprefix saturation-bad-,$(SATURATION_CASES)) $(addprefix saturation-fails-,$(SATURATION_CASES)) \
   $(addprefix saturation-bad-late-,$(SATURATION_LATE_CASES)) $(addprefix saturation-fails-late-,$(SATURATION_LATE_CASES))
 
-# The late rule's bad case builds here too, beside the others.
+# The bad cases of the late rule and of the bench's own runs build here too, beside the others.
 saturation-benches:
-	@$(MAKE) --no-print-directory -j 4 $(SATURATION_BENCHES) $(SATURATION)/late_half_range/obj/bench
+	@$(MAKE) --no-print-directory -j 4 $(SATURATION_BENCHES) $(SATURATION)/late_half_range/obj/bench $(BENCH_FAULT_BENCHES)
 
 saturation-bench: saturation-benches
 	@$(MAKE) --no-print-directory -j 2 saturation-rtl-drops saturation-rtl-lag
@@ -486,6 +486,32 @@ $(addprefix late-fails-,$(LATE_RUNS)): late-fails-%:
 
 late-bad-fails: $(SATURATION)/late_half_range/obj/bench
 	@$(MAKE) --no-print-directory -j 2 $(addprefix late-fails-,$(LATE_RUNS))
+
+# FAULTS FOR THE BENCH'S OWN RUNS
+# Each fault is tests/cases/NAME.patch on a copy of rtl/, and one run of sign-off's bench list must
+# fail on it with its message. The runs themselves pass on the plain RTL in sign-off's bench check.
+# The two AXI faults change a response while bready or rready is 0, which only the config run's
+# held responses show.
+BENCH_FAULTS := axi_write_response_any_write axi_read_response_every_edge
+BENCH_FAULT_BENCHES := $(foreach name,$(BENCH_FAULTS),$(SATURATION)/$(name)/obj/bench)
+BENCH_FAULT_TEST_axi_write_response_any_write := config
+BENCH_FAULT_MESSAGE_axi_write_response_any_write := bvalid 1 bresp 2 at the edge after a write response with bresp 0 was not taken
+BENCH_FAULT_TEST_axi_read_response_every_edge := config
+BENCH_FAULT_MESSAGE_axi_read_response_every_edge := rvalid 1 rresp 2 rdata 0x00000000 at the edge after a read response with rresp 0 rdata 0x01010101 was not taken
+
+$(BENCH_FAULT_BENCHES): $(SATURATION)/%/obj/bench: $(TOP_RTL) $(BENCH_FILES) tests/cases/%.patch
+	@$(call saturation_build,$*,tests/cases/$*.patch)
+
+.PHONY: bench-faults-bad-fails $(addprefix bench-fault-,$(BENCH_FAULTS)) $(addprefix bench-fails-,$(BENCH_FAULTS))
+
+$(addprefix bench-fault-,$(BENCH_FAULTS)): bench-fault-%: $(SATURATION)/%/obj/bench
+	@$(call late_run,$*,$(BENCH_FAULT_TEST_$*))
+
+$(addprefix bench-fails-,$(BENCH_FAULTS)): bench-fails-%:
+	@$(call fails_with,$(MAKE) --no-print-directory bench-fault-$*,$(BENCH_FAULT_MESSAGE_$*))
+
+bench-faults-bad-fails: $(BENCH_FAULT_BENCHES)
+	@$(MAKE) --no-print-directory -j 4 $(addprefix bench-fails-,$(BENCH_FAULTS))
 
 # EQUIVALENCE OF THE PLACED PARTITION
 equivalence-partition: $(PARTITION)/3_3_place.odb
@@ -582,7 +608,7 @@ spare-report-bad-fails:
 SIGNOFF_CHECKS := signoff-partition signoff-top power-units power-units-bad-fails \
   check-partition check-partition-bad check-top check-top-bad \
   equivalence-partition spare-report spare-report-bad-fails saturation-bench saturation-bad-fails \
-  late-bench late-bad-fails \
+  late-bench late-bad-fails bench-faults-bad-fails \
   xcheck xcheck-bad-fails xcheck-synth xcheck-routed latency latency-bad-fails \
   bench-bounds-bad-fails merge-node merge-node-bad-fails registers registers-bad-fails watermark watermark-bad-fails \
   flat-timing flat-timing-bad-fails port-budgets port-budgets-bad-fails clock-tree clock-tree-bad-fails \
