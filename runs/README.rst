@@ -122,6 +122,12 @@ before and after.
      - SIGNOFF PASS at both levels in one run (31 checks each), own checks
        pass, DEF files equal to those of ``5d3821d``; top hold cells 3,793
        (open)
+   * - 020_held_axi_responses
+     - both
+     - the bench holds AXI responses with ``bready`` and ``rready`` at 0 and
+       checks them unchanged, two faulty slaves as bad cases
+     - both faults caught; SIGNOFF PASS at both levels with the new bench
+       (31 checks each), DEF files and figures unchanged
 
 .. list-table:: Runs (slow corner for setup, fast for hold, extracted after routing)
    :header-rows: 1
@@ -540,6 +546,26 @@ before and after.
      - ``85c5f71``
      - top
      - sign-off PASS (DRC 6,578 s)
+     - +0.194 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 7040 x 1564.92, 68.26 mW (the layout of 018)
+   * - 020, held responses
+     - ``1075dac``
+     - partition
+     - sign-off PASS
+     - +0.588 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 0
+     - 0 (deck)
+     - die 1740 x 948.78, 53.01%, 11.36 mW (the layout of 018)
+   * - 020, held responses
+     - ``1075dac``
+     - top
+     - sign-off PASS (DRC 9,037 s)
      - +0.194 (sign-off)
      - 0
      - +0.060 (sign-off)
