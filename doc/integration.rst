@@ -962,6 +962,9 @@ Sign-off
 at each level into ``build/signoff/<level>`` and then the project's own
 checks. On the current layout it ran in a clean clone at ``85c5f71`` with an
 empty build folder, and both levels gave SIGNOFF PASS in that one run.
+Once the testbench held AXI responses, sign-off ran again at both levels
+at ``1075dac`` on the same layout, and both gave SIGNOFF PASS with the
+figures below (run record "Held AXI responses").
 
 .. list-table:: Sign-off of the current layout (clean clone at ``85c5f71``)
    :header-rows: 1
